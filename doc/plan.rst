@@ -1,0 +1,655 @@
+Generalized-Born solvation cluster
+==================================
+
+The cluster computes the implicit-solvent (generalized-Born) energy, the
+forces and the Born radii of up to 1,024 atoms. It is one of 32 identical
+clusters of a molecular-dynamics accelerator, built in ASAP7 and clocked at
+1.067 GHz. The top level ``gb_cluster`` holds the atom records, the
+accumulator banks, the radius table, a 4x4 tile-to-bank crossbar and the pass
+sequencer. Four copies of the hardened tile ``gb_tile`` (instances
+``u_tile0`` to ``u_tile3``) each evaluate one atom pair per cycle.
+
+This document is the specification. The ports and registers are listed in
+the interface description, which you need alongside it. The Python reference
+model in ``model/`` implements every formula given here, bit for bit, and the
+testbench compares the RTL against it.
+
+Evaluation
+----------
+
+An evaluation is a fixed sequence of phases. The sequencer starts a phase
+only when the previous one has drained, so each barrier is exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Phase
+     - Work
+     - Cycles at 1,024 atoms and 32,768 pairs
+   * - Load
+     - The atom frame writes the atom records and the tiles' caches. The
+       banks are cleared in parallel.
+     - 1,024 (bank clear 256, hidden)
+   * - Pass 1
+     - Descreening sums of both atoms of each pair, into field ``aux``
+     - 8,448 slots at best, 10,240 at 0.8 pairs per cycle
+   * - Radius map
+     - Each atom's sum gives its inverse Born radius factor, its radius
+       slope, its self energy and the self term's radius derivative
+     - 1,024 plus the pipeline depth
+   * - Pass 2
+     - Energy, forces into ``fx fy fz``, radius derivative into ``aux``
+     - as pass 1
+   * - Chain factor
+     - ``aux`` times the radius slope, written into the cached records, four
+       atoms per cycle
+     - 256 plus the pipeline depth
+   * - Pass 3
+     - Chain-rule forces through the radii, into ``fx fy fz``
+     - as pass 1
+   * - Unload
+     - One result beat per atom and one energy beat
+     - 1,025
+   * - Drains
+     - Lane depth, combining-buffer flush and bank pipeline, after each of
+       the six phases that write
+     - about 50 each
+
+The evaluation figure counts the cycles from the first beat of the atom
+frame to the last result beat, with the pair list always valid and the
+result stream always ready. It must not exceed 36,000 cycles. The cycle
+model in ``model/`` gives the expected figure for both revisions' ready
+thresholds; its results are in the section on sizing below.
+
+Atoms, regions and pairs
+------------------------
+
+Atom ``g`` (0 to 1,023) is the ``g``-th atom beat of the atom frame. It
+belongs to region ``g[9:8]``, is cached in tile ``g[9:8]`` at slot
+``g[7:0]``, and its accumulator row is row ``g[9:2]`` of bank ``g[1:0]``.
+Lane ``k`` of the pair list carries only pairs whose two atoms lie in region
+``k``. Four caches of 256 slots hold exactly 1,024 atoms, so an atom is never
+cached twice, and a pair across two regions cannot be evaluated. The
+neighbor-list builder must split the system into four regions with no pair
+between them. The benchmark workload has four regions of 256 atoms and 8,192
+pairs in each.
+
+Pairs come grouped by their first atom ``i``. The tile holds atom ``i`` in a
+register and reads atom ``j`` from its single-port cache each cycle, so a
+word that starts a new ``i`` needs two cache reads. The builder must leave
+the lane's next slot empty after every word that has the new-``i`` flag. The
+other lanes are not affected.
+
+Lane word
+~~~~~~~~~
+
+``pair_data[24k+23:24k]`` is lane ``k``'s word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23
+     - ``valid``
+     - The word carries a pair. An empty slot has ``valid`` = 0.
+   * - 22
+     - ``new_i``
+     - ``slot_i`` differs from the previous pair's first atom in this lane
+   * - 21
+     - ``eop``
+     - End of pass. Set in all four lanes of the last beat of a pass, with
+       or without a pair.
+   * - 20:13
+     - ``slot_i``
+     - Slot of the first atom
+   * - 12:5
+     - ``slot_j``
+     - Slot of the second atom
+   * - 4:0
+     - ``scale``
+     - Pair scale code ``sc``. The pair's table value and slope are
+       multiplied by ``sc / 16``.
+
+A valid word with ``slot_i`` equal to ``slot_j``, a valid word in the slot
+that follows a new-``i`` word, and a valid word while the tile's pass is
+closed are protocol errors. The tile drops such a word and sets the error bit
+of its status register. The first valid word of each pass must have
+``new_i`` set.
+
+Number formats
+--------------
+
+All arithmetic is on integers. ``a >> n`` is an arithmetic shift right
+(rounding toward minus infinity). ``sat_s(n, x)`` clamps ``x`` to the n-bit
+two's-complement range and ``sat_u(n, x)`` to ``0 .. 2^n - 1``. Every
+intermediate result is computed exactly, at the full width of its operands'
+product or sum. Results are truncated only where a shift, a saturation or a
+field width is written below. Every accumulated sum (the four fields of an
+atom and the energy) is a 32-bit two's-complement number that wraps on
+overflow, so the order in which updates are added never changes a result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Unit of one LSB
+   * - Coordinate ``x y z``
+     - unsigned, 24 bits, periodic
+     - 2^-16 nm (a box of 256 nm)
+   * - Charge ``q``
+     - signed, 16 bits
+     - 2^-12 e
+   * - Descreening parameter ``d``
+     - unsigned, 12 bits
+     - scaled radius times screening factor, 2^-12 of the table's unit
+   * - Offset radius ``rho``
+     - unsigned, 8 bits
+     - scales the descreening sum before the radius table
+   * - Radius factor ``kappa``
+     - unsigned, 8 bits
+     - 2^-7; multiplies the radius table's output
+   * - Inverse-root radius ``s``
+     - unsigned, 16 bits
+     - 2^-13 nm^-1/2, ``s = 1 / sqrt(R)`` for Born radius ``R``
+   * - Radius slope ``slope``
+     - signed, 12 bits
+     - ``ds / dsum`` in model units
+   * - Chain factor ``c``
+     - signed, 24 bits
+     - model units
+   * - Sums ``fx fy fz aux`` and energy
+     - signed, 32 bits, wrapping
+     - model units
+
+Records
+~~~~~~~
+
+An atom beat of the atom frame and a record in the top's atom records have
+the same layout. The radius map writes the ``slope`` field; an atom beat
+carries 0 there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Atom record (top)
+     - Cached record (tile)
+   * - 23:0
+     - ``x``
+     - ``x``
+   * - 47:24
+     - ``y``
+     - ``y``
+   * - 71:48
+     - ``z``
+     - ``z``
+   * - 87:72
+     - ``q``
+     - ``q``
+   * - 99:88
+     - ``d``
+     - ``d``
+   * - 107:100
+     - ``rho``
+     - pass word, bits 7:0
+   * - 115:108
+     - ``kappa``
+     - pass word, bits 15:8
+   * - 127:116
+     - ``slope``
+     - pass word, bits 27:16
+
+The cached record's pass word (bits 127:100) is rewritten by the top before
+each pass. The cache macro has no write mask, so the top writes the whole
+record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Pass word
+   * - 1
+     - 0 (written at load)
+   * - 2
+     - ``s`` in bits 15:0, 0 above
+   * - 3
+     - ``c`` in bits 23:0, 0 above
+
+Tables and interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile has a descreening table and a Born-kernel table, each 256 entries
+of 64 bits. An entry holds the three coefficients of a quadratic segment:
+``c0`` signed 24 bits in bits 23:0, ``c1`` signed 20 bits in 43:24 and
+``c2`` signed 20 bits in 63:44. A table is read at a 24-bit unsigned argument
+``u``: the segment is ``u[23:16]`` and the fraction ``t = u[15:0]``. The
+interpolator gives a value and a slope, both multiplied by the pair's scale
+code ``sc``::
+
+    a  = (t * c2) >> 16
+    v  = c0 + ((t * (c1 + a)) >> 16)
+    p  = c1 + ((t * c2) >> 15)
+    vs = (v * sc) >> 4
+    ps = (p * sc) >> 4
+
+The radius table in the top has 256 entries of 34 bits: a correction
+``corr`` (unsigned, bits 17:0) and a slope ``rs`` (signed, bits 33:18). The
+table contents are data. The model generates them from the descreening
+integral, the Born kernel ``1 / sqrt(x + exp(-x / 4))`` and a radius
+correction of the scaled descreening sum, and the testbench loads them with
+table frames.
+
+Geometry
+~~~~~~~~
+
+For the pair ``(i, j)``::
+
+    dx = sign24(x_i - x_j mod 2^24)         (and dy, dz)
+    in_range = |dx|, |dy|, |dz| all < 2^17
+    r2  = dx*dx + dy*dy + dz*dz              (exact, up to 36 bits)
+    in_range = in_range and r2 < 2^34
+    r2q = r2 >> 10                           (24 bits when in range)
+
+A pair that is not in range gives updates of zero. It is still counted,
+still takes the lane's slot and still reaches the combining buffer, so that
+throughput never depends on coordinates.
+
+Pair math
+~~~~~~~~~
+
+Each in-range pair gives an update for ``i`` and one for ``j``, each of four
+32-bit fields, and pass 2 adds an energy term to the tile's energy sum. A
+field that the table below leaves out is 0 and its mask bit is clear. Every
+product below is exact; every update is sign-extended or truncated to 32 bits
+only at the end.
+
+Pass 1, descreening (table: descreening, ``u = r2q``)::
+
+    aux_i = (vs * d_j) >> 12
+    aux_j = (vs * d_i) >> 12
+
+Pass 2, energy, forces and radius derivative (table: Born kernel)::
+
+    w   = (s_i * s_j) >> 14
+    m   = sat_u(24, (w * w) >> 12)
+    u   = sat_u(24, (r2q * m) >> 16)
+    qq  = (q_i * q_j) >> 8
+    e   = (qq * ((w * vs) >> 16)) >> 16          energy sum += e
+    f   = (qq * ((m * ps) >> 16)) >> 16
+    fx_i = (f * dx) >> 16,   fx_j = -fx_i        (and y, z)
+    gk  = vs + ((u * ps) >> 23)
+    aux_i = (qq * ((s_j * gk) >> 16)) >> 16
+    aux_j = (qq * ((s_i * gk) >> 16)) >> 16
+
+Pass 3, chain-rule forces (table: descreening, ``u = r2q``)::
+
+    cs  = (c_i * d_j + c_j * d_i) >> 12
+    f   = (cs * ps) >> 16
+    fx_i = (f * dx) >> 16,   fx_j = -fx_i        (and y, z)
+
+Note that ``fx_j`` is the negation of ``fx_i`` after the shift, so the two
+updates of a pair always cancel exactly.
+
+Radius map and self term
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After pass 1 the top reads each atom's descreening sum ``S`` (field
+``aux``) and its record, and computes::
+
+    sp    = max(S, 0)
+    y     = sat_u(24, (sp * rho) >> 8)
+    T     = corr[y[23:16]] + ((rs[y[23:16]] * y[15:0]) >> 16)
+    s     = sat_u(16, (max(T, 0) * kappa) >> 7)
+    sl    = (rs[y[23:16]] * kappa) >> 7
+    slope = sat_s(12, (sl * rho) >> 12)
+    qs    = (q * s) >> 12
+    eself = -((qs * qs) >> 9)                    energy sum += eself
+    aux   = -((q * qs) >> 12)
+
+``s`` goes into the cached record's pass word for pass 2, ``slope`` into the
+atom record, and ``aux`` replaces the atom's sum in its bank row (``fx fy
+fz`` stay 0). An atom with no pairs therefore still has a radius set by its
+own ``rho`` and ``kappa``, a self energy and a radius derivative, which the
+design review's cases for two atom types and a lone ion check.
+
+Chain factor
+~~~~~~~~~~~~
+
+After pass 2, for every slot of every tile::
+
+    c = sat_s(24, (aux * slope) >> 12)
+
+``c`` goes into the cached record's pass word for pass 3. The record macros
+are single-port, so in the radius map the write of an atom's slope must not
+fall in a cycle in which the same macro is read for a later atom. Four atoms are
+handled per cycle on a diagonal schedule: in cycle ``k`` of the phase, tile
+``t`` gets atom ``g = 256 t + 4 (k >> 2) + ((t + k) mod 4)``. The four reads
+then hit four banks and four record macros, and the four writes go to four
+tiles. The phase visits all 1,024 slots, whatever the atom count.
+
+Results
+~~~~~~~
+
+The result stream gives one beat per atom in atom order, with ``fx`` in bits
+31:0, ``fy`` in 63:32, ``fz`` in 95:64 and ``aux`` in 127:96, then one energy
+beat with the energy sum in bits 31:0 and 0 above. ``tlast`` is set on the
+energy beat. The energy sum is the four tiles' pass-2 sums plus every atom's
+``eself``. A tile clears its energy sum when pass 1 opens.
+
+Tile
+----
+
+The lane is one pipeline. Its stage count follows from timing at the slow
+corner and is not part of the interface; the throughput and the drain
+handshake are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - Pair input
+     - Pin registers, the acceptance rule, atom ``i``'s register and the
+       cache reads
+   * - Atom cache
+     - One ``fakeram_256x128``, written through the fill port between passes
+   * - Geometry
+     - Coordinate differences, squares, ``r2q`` and the range test
+   * - Tables
+     - Descreening and Born-kernel tables, one ``fakeram_256x64`` each
+   * - Interpolator
+     - ``v``, ``p`` and the scale code
+   * - Pair math
+     - The products of the current pass, the two updates and the energy sum
+   * - Combining buffer
+     - ``COMBINE_DEPTH`` entries, each a slot and four 32-bit partial sums
+   * - Eviction port
+     - One committed entry per cycle to the bank that the schedule gives
+   * - Tile registers
+     - Status and the pass counters
+
+Memories are read through wrappers. A read's data is valid only in the cycle
+after the read, and the macro's output is undefined after a cycle without a
+read. A stage that stalls must therefore capture the data or read again.
+
+Combining buffer
+~~~~~~~~~~~~~~~~
+
+Each entry holds a slot, four 32-bit sums, a live or committed state and an
+idle count. Every cycle the buffer can take the two updates of one pair.
+
+1. An update whose slot matches a live entry is added into that entry (a
+   hit). A hit on the entry updated in the previous cycle never stalls. The
+   add loop (entry select, 32-bit add, write enable) closes in one cycle.
+2. An update that misses takes a free entry, which becomes live with the
+   update's sums.
+3. A live entry that has had no hit for ``IDLE_LIMIT`` (2) consecutive
+   cycles is committed. On a drain request every live entry is committed.
+   A committed entry leaves the match set and never changes again.
+4. Each cycle the tile evicts one committed entry whose slot is for the bank
+   of the cycle (``slot[1:0]``), lowest entry index first. The entry is
+   then free.
+
+Each adder is written as a 31-bit add of bits 30:0 and a separate sign bit,
+so the carry into bit 31 is a named net. Revision B takes its overflow flag
+from that carry and the operands' signs.
+
+Because ``i`` and ``j`` differ, the two updates of one cycle never meet in
+one entry. Two entries never hold the same slot while live; a slot can be
+live in one entry and committed in others.
+
+Ready and stall
+~~~~~~~~~~~~~~~
+
+``free`` is the number of free entries. ``next_free`` is the count after the
+current cycle's allocations and evictions. Two registers are loaded from it
+every cycle:
+
+* ``lane_run`` is high when ``next_free`` is above ``STALL_FREE`` (2). When
+  it is low the whole lane holds, from the pin registers to the buffer's
+  input, and the buffer takes no update. Lane ready is copied once per
+  pipeline section, no copy driving more than about 300 flip-flops, and each
+  section is clock-gated by its copy. The copies reset to 1.
+* ``tile_ready`` is high when the pass is open and ``next_free`` is above
+  ``READY_FREE``: 2 in revision A and 4 in revision B.
+
+The cluster's ``pair_ready`` is the AND of the four ``tile_ready`` outputs,
+gated by the core reset. Each tile registers ``pair_valid``, its lane word
+and the returned ``pair_ready`` at its pins. These pin registers load only
+while ``lane_run`` is high and hold otherwise. The acceptance rule is:
+
+* Revision A: a beat is taken when the pin registers hold ``valid`` = 1 and
+  ``ready`` = 1, that is, when ``pair_valid`` and ``pair_ready`` were both
+  high in one cycle at the pins.
+* Revision B: the builder registers its valid once more, so it presents a
+  beat one cycle after it has seen ``pair_ready`` high and counts it as sent.
+  A beat is taken when ``valid`` = 1 and ``pair_ready`` was high in the
+  cycle before the beat. A second register holds the returned ready one
+  cycle longer, and it loads with the pin registers.
+
+The cycle table shows revision A with two free entries left. Cycle 0 is the
+cycle in which ``next_free`` first falls to 2 or below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``next_free``
+     - ``lane_run``, ``tile_ready``
+     - ``pair_ready`` at the pins
+     - Pin registers
+   * - 0
+     - 2
+     - 1, 1 (from cycle -1)
+     - 1: beat P is transferred
+     - load beat P-1
+   * - 1
+     - 2 or more
+     - 0, 0
+     - 0: no transfer
+     - hold P
+   * - k
+     - 3 or more
+     - 1, 1
+     - 1: beat P+1 may be transferred
+     - P enters the lane, load P+1
+
+In revision B ``tile_ready`` falls at four free entries, at least one cycle
+before ``lane_run``, because at most two entries are allocated in a cycle.
+The one beat that the builder still sends after ``pair_ready`` falls lands in
+the pin registers, which hold it if the lane then stalls. No beat is lost or
+taken twice in either revision, and a stalled tile does not hold back the
+lanes of the other tiles, which take their words of the same beat.
+
+Pass barriers
+~~~~~~~~~~~~~
+
+The sequencer opens a pass with a one-cycle ``ctrl_start`` and the pass
+number on ``ctrl_pass``. A tile closes its pass as soon as its pin registers
+hold the beat with ``eop``, and ``tile_ready`` stays low until the next
+``ctrl_start``. Because
+``tile_ready`` is a register behind the pin registers, one more beat
+(revision A) or two (revision B) cross the pins after the end-of-pass beat.
+The builder must leave those beats empty, and the tile drops any valid word
+in them and sets its error bit. Then the sequencer raises ``ctrl_drain``;
+each tile commits every entry, evicts them, and raises ``ctrl_drained`` once
+its lane and buffer are empty. The sequencer waits for all four, then for the
+bank pipeline, before the next phase.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - Pair fan-out
+     - ``pair_valid`` and each lane's word to its tile; ``pair_ready`` from
+       the tiles
+   * - Atom loader
+     - Frames on the atom stream: atoms into the records and caches, tables
+       into the tiles and the radius table
+   * - Atom records
+     - Four ``fakeram_256x128``; atom ``g`` in macro ``g[1:0]`` at
+       ``g[9:2]``
+   * - Crossbar
+     - 4x4 on the rotating schedule, no request or grant
+   * - Accumulator banks
+     - Bank ``b``: 256 rows of 128 bits from four ``fakeregfile_128x64``
+       (two deep, two wide), read, add and write
+   * - Radius map
+     - The radius table (``fakeram7_256x34``) and the formulas above, one
+       atom per cycle
+   * - Chain factor
+     - Four multipliers, one for each bank
+   * - Result streamer
+     - Reads the banks in atom order, then the energy beat
+   * - Sequencer
+     - Phases, barriers and the evaluation counter
+   * - Ring node and register bridge
+     - The byte ring at ``ring_clk``; register accesses cross to ``clk``
+       through a request and acknowledge handshake
+
+Atom stream frames
+~~~~~~~~~~~~~~~~~~
+
+The atom stream carries frames. Each frame is a header beat and its body,
+and ``tlast`` marks the last beat of the body. The header's bits 127:124 give
+the frame type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Header fields
+     - Body
+   * - 1, atoms
+     - ``count`` in bits 10:0 (1 to 1,024)
+     - ``count`` atom beats; the evaluation starts with the header
+   * - 2, descreening table
+     - none
+     - 256 beats, entry in bits 63:0, written into all four tiles
+   * - 3, Born-kernel table
+     - none
+     - 256 beats, as type 2
+   * - 4, radius table
+     - none
+     - 256 beats, entry in bits 33:0
+
+A frame whose ``tlast`` comes early or late, or a header of another type or
+count, sets the loader error bit of the cluster status register. The loader
+then skips beats up to and including the next ``tlast``. Tables stay loaded
+across evaluations and resets of the ring; a core reset leaves the macros'
+contents as they were. ``atom_in_tready`` is high while the cluster is idle
+and during the load phase, and low from the last atom beat until the last
+result beat. Pairs of an evaluation reference only atoms below its count.
+
+Crossbar schedule
+~~~~~~~~~~~~~~~~~
+
+Tile ``t``'s eviction port in cycle ``c`` carries an entry for bank
+``(t + c) mod 4`` only, where ``c`` counts from the release of the core reset
+by the same two-bit counter in every tile and in the top. Bank ``b`` thus
+takes tile ``(b - c) mod 4``. From the cycle an eviction is on the tile's
+port to the bank write is exactly 5 cycles: the top's edge register (1), the
+bank input register (2), the read (3), the add (4) and the write (5). A row
+belongs to one tile and is evicted to at most once in four cycles, and its
+write ends before the next read of it, so the bank needs no forwarding.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode ``func``
+     - Scan shift mode ``shift``
+   * - ``clk``
+     - 0.937 ns
+     - 10 ns
+   * - ``ring_clk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns
+
+``scan_en`` selects shift and enables every clock gate.
+
+The resets ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low,
+asserted asynchronously and released through two-stage synchronizers in the
+top. Every other flip-flop resets synchronously, so that it can be a scan
+flop. Each tile registers the top's synchronized core reset once more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - While asserted
+     - After release
+   * - ``rst_n`` alone
+     - 32 ``clk`` cycles and 4 ``ring_clk`` cycles
+     - ``pair_ready``, ``atom_in_tready`` and ``result_out_tvalid`` are low
+       from the assertion, gated by the asynchronous reset. The sequencer,
+       tiles, loader and streamer return to idle, and data in flight is
+       lost. Ring accesses to the core get an error response. Macro contents
+       are kept.
+     - ``atom_in_tready`` rises within 8 ``clk`` cycles; ``pair_ready``
+       stays low until the next pass opens.
+   * - ``ring_rst_n`` alone
+     - 4 ``ring_clk`` cycles
+     - ``ring_out_valid`` is low from the assertion. Bytes on ``ring_in``
+       are dropped, and a packet in the node is lost. The core runs on, and
+       an access that was crossing completes in the core and its response
+       is dropped.
+     - The node takes bytes from the first ``ring_clk`` edge after its
+       synchronizer releases, within 3 ``ring_clk`` cycles.
+   * - both
+     - both of the above
+     - both of the above
+     - both of the above
+
+The minimum of ``rst_n`` covers the ring side's view of it: the ring node
+samples the core reset through its own synchronizer to answer with an error
+and to abandon a handshake that the core will never finish.
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+A register access crosses from ``ring_clk`` to ``clk`` with a four-phase
+handshake. The ring side holds address, write flag and data stable and
+raises ``req``. The core side synchronizes ``req``, performs the access once
+on its rising edge, holds the read data and raises ``ack``. The ring side
+synchronizes ``ack``, takes the read data, and lowers ``req``; the core side
+then lowers ``ack``. After a core reset the core side starts only once it has
+seen ``req`` low, so a request that was pending when the core was reset is
+never performed late. After a ring reset the ring side starts a new request
+only once it has seen ``ack`` low. The crossing is bounded in timing by
+``set_max_delay`` with no hold check.
+
+Revision B
+----------
+
+Revision B changes the tile master in metal only, from placed spare cells:
+
+* ``READY_FREE`` goes from 2 to 4 and the acceptance rule becomes revision
+  B's, as given above.
+* Bit 1 of the tile status register becomes a sticky overflow flag. It is
+  set in any cycle in which a combining-buffer add overflows (the operands
+  have one sign and the sum the other), and cleared by writing 1 to it. Set
+  and clear in one cycle leave it set.
+
+Whether two updates to one atom overflow depends on whether they meet in one
+entry, which the eviction timing decides. The flag therefore depends on the
+other tiles' traffic, not on the workload alone. Its tests are directed cases
+in which no eviction can fall between two updates.
+
+Revision A prepares for this without holding revision B's function: each
+adder keeps the carry into bit 31 as a named net, and status bit 1 reads 0
+through a read path that is already in place.
