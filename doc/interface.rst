@@ -216,9 +216,13 @@ Every tile port is registered inside the tile, next to its pin.
      - out
      - Stitched in the layout. The RTL drives 0.
 
-The eviction counter ``c`` is a two-bit counter that is cleared by the
-tile's reset and counts every cycle. The top's counter is cleared by the same
-reset, one register earlier, so both agree on ``c`` at the tile's port.
+The tile's schedule counter ``c`` is a two-bit register that is held at 0
+while the tile's registered reset is asserted and counts every cycle after.
+In every cycle the eviction port carries only an entry for bank
+``(tile_id + c) mod 4``, with ``c`` the counter's value in that same cycle.
+The tile registers the top's synchronized reset once more, so ``c`` lags the
+top's own counter, which is cleared by the synchronized reset, by exactly one
+cycle.
 
 Ring packets
 ------------

@@ -555,9 +555,9 @@ Crossbar schedule
 ~~~~~~~~~~~~~~~~~
 
 Tile ``t``'s eviction port in cycle ``c`` carries an entry for bank
-``(t + c) mod 4`` only, where ``c`` counts from the release of the core reset
-by the same two-bit counter in every tile and in the top. Bank ``b`` thus
-takes tile ``(b - c) mod 4``. From the cycle an eviction is on the tile's
+``(t + c) mod 4`` only, where ``c`` counts cycles from the release of the
+core reset, as the interface description defines for the tile's own counter.
+Bank ``b`` thus takes tile ``(b - c) mod 4``. From the cycle an eviction is on the tile's
 port to the bank write is exactly 5 cycles: the top's edge register (1), the
 bank input register (2), the read (3), the add (4) and the write (5). A row
 belongs to one tile and is evicted to at most once in four cycles, and its
