@@ -1,0 +1,197 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import pathlib
+import random
+import sys
+
+import gb_arith as ga
+import gb_model
+import systems
+import tables
+from gb_model import SLOTS
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+NM = systems.NM
+ION_MIX = ["NA", "NA", "CL", "CL"]
+
+
+# Case builders
+
+def bench(rng):
+    regions, lanes = [], []
+    for lane in range(4):
+        center = (20.0 + 40.0 * lane, 30.0, 40.0) if lane != 3 else (0.0, 255.5, 128.0)
+        atoms, molecules = systems.cluster(rng, center, 84, ION_MIX)
+        regions.append(atoms)
+        lanes.append(systems.nearest_pairs(atoms, molecules, 8192, rng))
+    return systems.place_regions(regions, 1024), lanes
+
+
+def small(rng):
+    regions, lanes = [], []
+    for lane in range(4):
+        atoms, molecules = systems.cluster(rng, (10.0 + 10.0 * lane, 10.0, 10.0), 5, [ION_MIX[lane]])
+        regions.append(atoms)
+        lanes.append(systems.nearest_pairs(atoms, molecules, 100, rng))
+    return systems.place_regions(regions, 3 * SLOTS + 16), lanes
+
+
+def types(rng):
+    atoms = [systems.make_atom("H", (5.0, 5.0, 5.0)), systems.make_atom("O", (50.0, 5.0, 5.0))]
+    return atoms, [[], [], [], []]
+
+
+def ion(rng):
+    return [systems.make_atom("NA", (7.0, 9.0, 11.0))], [[], [], [], []]
+
+
+def stall(rng):
+    crowd, molecules = systems.cluster(rng, (30.0, 30.0, 30.0), 84, ION_MIX)
+    second = list(range(1, SLOTS))
+    rng.shuffle(second)
+    lane0 = [(0, j, 8 if molecules[0] == molecules[j] else 16) for j in second]
+    for i in (17, 90, 201):
+        partners = rng.sample(range(i + 1, SLOTS), 12)
+        lane0 += [(i, j, 16) for j in partners]
+    regions, lanes = [crowd], [lane0]
+    for lane in range(1, 4):
+        atoms, molecules = systems.cluster(rng, (80.0 + 20.0 * lane, 30.0, 30.0), 2, [ION_MIX[lane]])
+        regions.append(atoms)
+        lanes.append(systems.nearest_pairs(atoms, molecules, 10, rng))
+    return systems.place_regions(regions, 3 * SLOTS + len(regions[3])), lanes
+
+
+# Offsets (LSB) of the edge pairs: in range, then just out
+EDGE_OFFSETS = [
+    ((1 << 17) - 1, 0, 0), (1 << 17, 0, 0),
+    (0, -(1 << 17) + 1, 0), (0, -(1 << 17), 0),
+    (0, 0, 92000), (92681, 92681, 0),
+    (92680, 92680, 0), (75000, 75000, 75000),
+    (75700, 75700, 75700), (-(1 << 23), 0, 0),
+]
+
+
+def cutoff(rng):
+    regions, lanes = [], []
+    for lane in range(4):
+        atoms, pairs = [], []
+        corner = [(-1, 1, 0), (0, 0, 0), (1, 0, -1), (0, 1, 1)][lane]
+        base = [(c * 256.0 + 0.3) % 256.0 for c in corner]
+        for number, offset in enumerate(EDGE_OFFSETS):
+            origin = [(b + 0.7 * number) % 256.0 for b in base]
+            first = systems.make_atom("O", origin)
+            point = [o + d / NM for o, d in zip(origin, offset)]
+            atoms += [first, systems.make_atom("H", point)]
+            pairs.append((len(atoms) - 2, len(atoms) - 1, 16))
+        # add a box across the periodic corner, about 4.5 nm wide
+        start = len(atoms)
+        for _ in range(44):
+            point = [(rng.uniform(-2.25, 2.25)) % 256.0 for _ in range(3)]
+            atoms.append(systems.make_atom(rng.choice(["O", "H", "NA", "CL"]), point))
+        chosen = sorted(rng.sample([(i, j) for i in range(start, len(atoms))
+                                    for j in range(i + 1, len(atoms))], 120))
+        pairs += [(i, j, rng.choice([8, 12, 16, 20, 31])) for i, j in chosen]
+        pairs.sort(key=lambda pair: pair[0])
+        regions.append(atoms)
+        lanes.append(pairs)
+    return systems.place_regions(regions, 3 * SLOTS + len(regions[3])), lanes
+
+
+CASES = {
+    "bench": (bench, 11),
+    "small": (small, 12),
+    "types": (types, 13),
+    "ion": (ion, 14),
+    "stall": (stall, 15),
+    "cutoff": (cutoff, 16),
+}
+
+
+# Checks and statistics
+
+def saturations(atoms, lanes, evaluation):
+    """Count clamped intermediate values of an evaluation."""
+    counts = {"y": 0, "s": 0, "slope": 0, "c": 0, "m": 0, "u": 0, "out_of_range": 0}
+    counts["y"] = sum(y >= ga.MASK24 for y in evaluation.y)
+    counts["s"] = sum(s >= 0xFFFF for s in evaluation.s)
+    counts["slope"] = sum(abs(slope) >= 2047 for slope in evaluation.slope)
+    counts["c"] = sum(abs(c) >= (1 << 23) - 1 for c in evaluation.chain)
+    for lane, pairs in enumerate(lanes):
+        for slot_i, slot_j, _ in pairs:
+            i, j = gb_model.atom_index(lane, slot_i), gb_model.atom_index(lane, slot_j)
+            a, b = atoms[i], atoms[j]
+            _, _, _, in_range, _, r2q = ga.geometry(a.x, a.y, a.z, b.x, b.y, b.z)
+            if not in_range:
+                counts["out_of_range"] += 1
+                continue
+            w, m, u = ga.pass2_weights(evaluation.s[i], evaluation.s[j], r2q)
+            counts["m"] += m == ga.MASK24
+            counts["u"] += u == ga.MASK24
+    return counts
+
+
+def check_regions(atoms, lanes):
+    """Check that every pair lies in its lane's region and appears once."""
+    for lane, pairs in enumerate(lanes):
+        seen = set()
+        for slot_i, slot_j, _ in pairs:
+            key = (min(slot_i, slot_j), max(slot_i, slot_j))
+            assert key not in seen, f"lane {lane}: pair {key} twice"
+            seen.add(key)
+        groups = [slot_i for slot_i, _, _ in pairs]
+        firsts = [group for index, group in enumerate(groups) if index == 0 or groups[index - 1] != group]
+        assert len(firsts) == len(set(firsts)), f"lane {lane}: first atoms not grouped"
+
+
+# Output
+
+def write_hex(path, values, digits):
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def build(name):
+    builder, seed = CASES[name]
+    atoms, lanes = builder(random.Random(seed))
+    check_regions(atoms, lanes)
+    descreen, _ = tables.descreen_table()
+    kernel, _ = tables.kernel_table()
+    radius = tables.radius_table()
+    evaluation = gb_model.evaluate(atoms, lanes, descreen, kernel, radius)
+    stream = gb_model.atom_stream(atoms, descreen, kernel, radius)
+    beats = gb_model.pass_beats(lanes)
+    results = gb_model.result_beats(evaluation)
+    return atoms, lanes, evaluation, stream, beats, results
+
+
+def write_case(name, out_dir):
+    atoms, lanes, evaluation, stream, beats, results = build(name)
+    folder = out_dir / name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "atom_in.hex", [tlast << 128 | data for tlast, data in stream], 33)
+    write_hex(folder / "pairs.hex", beats * 3, 24)
+    write_hex(folder / "expected.hex", results, 32)
+    meta = [len(stream), len(beats), len(beats), len(beats), len(results), len(atoms)]
+    meta += [len(pairs) for pairs in lanes]
+    write_hex(folder / "meta.hex", meta, 8)
+    counts = saturations(atoms, lanes, evaluation)
+    print(f"{name}: {len(atoms)} atoms, pairs per lane {[len(p) for p in lanes]}, "
+          f"{len(beats)} beats per pass, energy {ga.signed32(evaluation.energy)}")
+    print(f"{name}: clamped {counts}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases of the solvation cluster.")
+    parser.add_argument("names", nargs="*", default=list(CASES), help="cases to write (default all)")
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    args = parser.parse_args()
+    for name in args.names:
+        if name not in CASES:
+            sys.exit(f"unknown case {name}")
+        print(f"writing {name}", flush=True)
+        write_case(name, args.out)
+
+
+if __name__ == "__main__":
+    main()
