@@ -1,0 +1,305 @@
+#!/usr/bin/env python3
+# Lane and combining-buffer cycle model
+
+import argparse
+import pathlib
+import random
+import sys
+from dataclasses import dataclass
+
+import gb_model
+import systems
+from gen_cases import CASES
+
+FREE, LIVE, COMMITTED = 0, 1, 2
+
+STALL_FREE = 2
+READY_FREE = {"A": 2, "B": 4}
+IDLE_LIMIT = 2
+BANK_PIPELINE = 5
+LOAD_TAIL = 2
+RADIUS_DEPTH = 12
+CHAIN_DEPTH = 8
+UNLOAD_LATENCY = 3
+EMPTY_AFTER_EOP = {"A": 1, "B": 2}
+
+
+@dataclass
+class Policy:
+    depth: int = 16
+    lane_depth: int = 24
+    idle_limit: int = IDLE_LIMIT
+    commit_second: bool = False
+    hold_idle: bool = False
+
+
+class Buffer:
+    """Combining buffer of one tile: slot, state and idle count per entry."""
+
+    def __init__(self, policy):
+        self.policy = policy
+        self.state = [FREE] * policy.depth
+        self.slot = [0] * policy.depth
+        self.idle = [0] * policy.depth
+        self.live = {}
+        self.free = policy.depth
+        self.evictions = 0
+        self.peak_used = 0
+
+    def step(self, updates, bank, drain, running=True):
+        """One cycle: take the updates, age, commit and evict; return next_free."""
+        state, slot, idle, live = self.state, self.slot, self.idle, self.live
+        depth = self.policy.depth
+
+        # pick the eviction from the entries committed before this cycle
+        victim = -1
+        for index in range(depth):
+            if state[index] == COMMITTED and slot[index] & 3 == bank:
+                victim = index
+                break
+
+        # add hits and allocate misses
+        touched = set()
+        for position, target in enumerate(updates):
+            index = live.get(target)
+            if index is None:
+                index = state.index(FREE)
+                state[index] = LIVE
+                slot[index] = target
+                live[target] = index
+                self.free -= 1
+                if self.policy.commit_second and position == 1:
+                    idle[index] = self.policy.idle_limit
+                    continue
+            idle[index] = 0
+            touched.add(index)
+
+        # age and commit the live entries
+        for target, index in list(live.items()):
+            if index not in touched and (running or not self.policy.hold_idle):
+                idle[index] += 1
+            if drain or idle[index] >= self.policy.idle_limit:
+                state[index] = COMMITTED
+                del live[target]
+
+        # free the evicted entry
+        if victim >= 0:
+            state[victim] = FREE
+            self.free += 1
+            self.evictions += 1
+        self.peak_used = max(self.peak_used, depth - self.free)
+        return self.free
+
+
+class Tile:
+    """Pin registers, lane pipeline and buffer of one tile."""
+
+    def __init__(self, number, policy, revision):
+        self.number = number
+        self.policy = policy
+        self.revision = revision
+        self.buffer = Buffer(policy)
+        self.pipe = [None] * policy.lane_depth
+        self.pin_valid = 0
+        self.pin_word = 0
+        self.pin_ready = 0
+        self.pin_ready_before = 0
+        self.lane_run = 1
+        self.tile_ready = 0
+        self.pass_open = False
+        self.drain = False
+        self.taken = []
+        self.taken_cycles = []
+        self.stalls = 0
+        self.errors = 0
+
+    def accepted(self):
+        ready = self.pin_ready if self.revision == "A" else self.pin_ready_before
+        return self.pin_valid and ready
+
+    def step(self, cycle, pair_valid, beat, pair_ready, start):
+        """One cycle of the tile; updates its registers at the cycle's end."""
+        word = beat >> (24 * self.number) & 0xFFFFFF
+        pass_open = self.pass_open or start
+        updates = ()
+        if self.lane_run:
+            arriving = None
+            if self.accepted():
+                pin = self.pin_word
+                if pin & gb_model.WORD_VALID:
+                    if not self.pass_open:
+                        self.errors += 1
+                    else:
+                        arriving = ((pin >> 13) & 0xFF, (pin >> 5) & 0xFF)
+                        self.taken.append(arriving)
+                        self.taken_cycles.append(cycle)
+                if pin & gb_model.WORD_EOP:
+                    pass_open = False
+            leaving = self.pipe[-1]
+            self.pipe = [arriving] + self.pipe[:-1]
+            if leaving is not None:
+                updates = leaving
+            self.pin_ready_before = self.pin_ready
+            self.pin_valid, self.pin_word, self.pin_ready = pair_valid, word, pair_ready
+        else:
+            self.stalls += 1
+            if self.accepted() and self.pin_word & gb_model.WORD_EOP:
+                pass_open = False
+
+        free_before = self.buffer.free
+        assert len(updates) <= free_before or all(u in self.buffer.live for u in updates), \
+            f"tile {self.number}: allocation without a free entry"
+        bank = (self.number + cycle) % 4
+        next_free = self.buffer.step(updates, bank, self.drain, bool(self.lane_run))
+        self.pass_open = pass_open
+        self.lane_run = int(next_free > STALL_FREE)
+        self.tile_ready = int(pass_open and next_free > READY_FREE[self.revision])
+
+    def empty(self):
+        lane_empty = all(item is None for item in self.pipe)
+        pin_pending = self.accepted() and self.pin_word & gb_model.WORD_VALID
+        return lane_empty and not pin_pending and self.buffer.free == self.policy.depth
+
+
+class Builder:
+    """Pair-list source: always valid (A) or with a registered valid (B)."""
+
+    def __init__(self, beats, revision):
+        self.beats = beats
+        self.revision = revision
+        self.next = 0
+        self.ready_before = 0
+
+    def present(self):
+        """(pair_valid, beat) at the pins in this cycle."""
+        if self.revision == "A":
+            have = self.next < len(self.beats)
+        else:
+            have = self.ready_before and self.next < len(self.beats)
+        return int(have), self.beats[self.next] if have else 0
+
+    def finish(self, pair_valid, pair_ready):
+        if self.revision == "A":
+            if pair_valid and pair_ready:
+                self.next += 1
+        elif pair_valid:
+            self.next += 1
+        self.ready_before = pair_ready
+
+
+def builder_stream(pass_beats, revision, passes=3):
+    """Beats of the builder: each pass, then the empty beats after its end."""
+    stream = []
+    for _ in range(passes):
+        stream += pass_beats + [0] * EMPTY_AFTER_EOP[revision]
+    return stream
+
+
+def simulate(atoms_count, lanes, policy, revision, limit=200000):
+    """Cycle-run one evaluation; return the figures and per-pass details."""
+    pass_beats = gb_model.pass_beats(lanes)
+    builder = Builder(builder_stream(pass_beats, revision), revision)
+    tiles = [Tile(number, policy, revision) for number in range(4)]
+    cycle = atoms_count + 1 + LOAD_TAIL
+    passes = []
+    for pass_number in (1, 2, 3):
+        for tile in tiles:
+            tile.taken, tile.taken_cycles = [], []
+            tile.buffer.evictions = 0
+        start_cycle = cycle
+        drain_raised = drained_seen = None
+        finish = None
+        while finish is None:
+            assert cycle - start_cycle < limit, (
+                f"pass {pass_number} does not finish; pairs taken "
+                f"{[len(tile.taken) for tile in tiles]} of {[len(pairs) for pairs in lanes]}")
+            start = cycle == start_cycle
+            pair_ready = int(all(tile.tile_ready for tile in tiles))
+            pair_valid, beat = builder.present()
+            closed = all(not tile.pass_open for tile in tiles) and not start
+            drained = all(tile.drain and tile.empty() for tile in tiles)
+            for tile in tiles:
+                tile.step(cycle, pair_valid, beat, pair_ready, start)
+            builder.finish(pair_valid, pair_ready)
+            if closed and drain_raised is None:
+                drain_raised = cycle + 1
+            if drain_raised is not None and cycle + 1 >= drain_raised:
+                for tile in tiles:
+                    tile.drain = True
+            if drained and drained_seen is None:
+                drained_seen = cycle + 1
+                finish = drained_seen + BANK_PIPELINE
+            cycle += 1
+        for tile in tiles:
+            tile.drain = False
+        check_pass(tiles, lanes)
+        rates = []
+        for tile in tiles:
+            if tile.taken_cycles:
+                span = tile.taken_cycles[-1] - tile.taken_cycles[0] + 1
+                rates.append(len(tile.taken) / span)
+        passes.append({"pass": pass_number, "cycles": finish - start_cycle, "rates": rates,
+                       "stalls": [tile.stalls for tile in tiles],
+                       "peak": [tile.buffer.peak_used for tile in tiles]})
+        for tile in tiles:
+            tile.stalls = 0
+            tile.buffer.peak_used = 0
+        cycle = finish
+        if pass_number == 1:
+            cycle += atoms_count + RADIUS_DEPTH + BANK_PIPELINE
+        elif pass_number == 2:
+            cycle += 256 + CHAIN_DEPTH + BANK_PIPELINE
+    cycle += UNLOAD_LATENCY + atoms_count + 1
+    errors = sum(tile.errors for tile in tiles)
+    assert errors == 0, f"{errors} protocol errors"
+    rate = min(rate for entry in passes for rate in entry["rates"])
+    return {"cycles": cycle, "rate": rate, "passes": passes}
+
+
+def check_pass(tiles, lanes):
+    """Check that every tile took its lane's pairs once each, in order."""
+    for tile in tiles:
+        expected = [(slot_i, slot_j) for slot_i, slot_j, _ in lanes[tile.number]]
+        assert tile.taken == expected, (
+            f"tile {tile.number}: took {len(tile.taken)} pairs of {len(expected)}, "
+            f"lost or repeated pairs")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Cycle model of the solvation cluster's lanes.")
+    parser.add_argument("--case", default="bench", choices=list(CASES))
+    parser.add_argument("--depths", default="8-16")
+    parser.add_argument("--revisions", default="A,B")
+    parser.add_argument("--lane-depth", type=int, default=24)
+    parser.add_argument("--idle-limit", type=int, default=IDLE_LIMIT)
+    parser.add_argument("--commit-second", action="store_true",
+                        help="variant: commit the second atom's new entry at once")
+    parser.add_argument("--hold-idle", action="store_true",
+                        help="variant: hold the idle counts while the lane holds")
+    parser.add_argument("--sorted", action="store_true",
+                        help="variant: bench with each group's second atoms in index order")
+    args = parser.parse_args()
+
+    builder, seed = CASES[args.case]
+    rng = random.Random(seed)
+    if args.sorted:
+        original = systems.nearest_pairs
+        systems.nearest_pairs = lambda *a, **k: original(*a, **{**k, "shuffle": False})
+    atoms, lanes = builder(rng)
+    low, _, high = args.depths.partition("-")
+    depths = range(int(low), int(high or low) + 1)
+    print(f"case {args.case}: {len(atoms)} atoms, pairs per lane {[len(p) for p in lanes]}")
+    print(f"{'rev':>3} {'depth':>5} {'pairs/cycle':>11} {'cycles':>7} {'pass cycles':>20} {'stalls':>24}")
+    for revision in args.revisions.split(","):
+        for depth in depths:
+            policy = Policy(depth=depth, lane_depth=args.lane_depth, idle_limit=args.idle_limit,
+                            commit_second=args.commit_second, hold_idle=args.hold_idle)
+            result = simulate(len(atoms), lanes, policy, revision)
+            pass_cycles = "/".join(str(entry["cycles"]) for entry in result["passes"])
+            stalls = "/".join(str(max(entry["stalls"])) for entry in result["passes"])
+            print(f"{revision:>3} {depth:>5} {result['rate']:>11.3f} {result['cycles']:>7} "
+                  f"{pass_cycles:>20} {stalls:>24}", flush=True)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
