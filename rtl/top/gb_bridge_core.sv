@@ -1,0 +1,138 @@
+// Register bridge, core side
+
+module gb_bridge_core (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             request,
+  input  logic [7:0]       request_address,
+  input  logic             request_write,
+  input  logic [31:0]      request_data,
+  output logic             acknowledge,
+  output logic [31:0]      response_data,
+  output logic             local_access,
+  output logic             local_write,
+  output logic [7:0]       local_address,
+  output logic [31:0]      local_write_data,
+  input  logic [31:0]      local_read_data,
+  output logic [3:0]       tile_valid,
+  output logic             tile_write,
+  output logic [1:0]       tile_address,
+  output logic [31:0]      tile_write_data,
+  input  logic [3:0]       tile_rvalid,
+  input  logic [3:0][31:0] tile_rdata
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ACCESS,
+    TILE,
+    ACK
+  } state_t;
+
+  state_t           state;
+  logic             request_sync;
+  logic             armed;
+  logic [3:0]       rvalid_edge;
+  logic [3:0][31:0] rdata_edge;
+  logic             tile_target;
+
+  gb_sync u_request_sync (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .async_in(request),
+    .sync_out(request_sync)
+  );
+
+  // Arm only after seeing the request low, so that a request left over from a reset is dropped
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (!request_sync) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // Take the held request fields once the request is seen
+  always_ff @(posedge clk) begin
+    if (state == IDLE && request_sync && armed) begin
+      local_address <= request_address;
+      local_write <= request_write;
+      local_write_data <= request_data;
+    end
+  end
+
+  assign tile_target = local_address[7:4] == 4'h1;
+
+  // Drive the acknowledge from its own flip-flop, since it crosses to the ring clock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      acknowledge <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (request_sync && armed) begin
+            state <= ACCESS;
+          end
+        end
+        ACCESS: begin
+          if (tile_target) begin
+            state <= TILE;
+          end else begin
+            state <= ACK;
+            acknowledge <= 1'b1;
+          end
+        end
+        TILE: begin
+          if (|rvalid_edge) begin
+            state <= ACK;
+            acknowledge <= 1'b1;
+          end
+        end
+        default: begin
+          if (!request_sync) begin
+            state <= IDLE;
+            acknowledge <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign local_access = state == ACCESS && !tile_target;
+
+  // Hold the read data until the next access
+  always_ff @(posedge clk) begin
+    if (local_access) begin
+      response_data <= local_read_data;
+    end else if (state == TILE && |rvalid_edge) begin
+      response_data <= rdata_edge[local_address[3:2]];
+    end
+  end
+
+  // Register the tile accesses in both directions
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_valid <= 4'd0;
+      rvalid_edge <= 4'd0;
+    end else begin
+      for (int tile = 0; tile < 4; tile++) begin
+        tile_valid[tile] <= state == ACCESS && tile_target && local_address[3:2] == 2'(tile);
+      end
+      rvalid_edge <= tile_rvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tile_write <= local_write;
+    tile_address <= local_address[1:0];
+    tile_write_data <= local_write_data;
+    rdata_edge <= tile_rdata;
+  end
+
+  // Check that each tile answers exactly two cycles after its access
+  for (genvar tile = 0; tile < 4; tile++) begin : g_response
+    a_tile_response : assert property (@(posedge clk) disable iff (!rst_n) $past(tile_valid[tile], 2) |-> tile_rvalid[tile]);
+  end
+
+endmodule
