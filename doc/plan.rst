@@ -62,6 +62,46 @@ result stream always ready. It must not exceed 36,000 cycles. The cycle
 model in ``model/`` gives the expected figure for both revisions' ready
 thresholds; its results are in the section on sizing below.
 
+Sizing
+~~~~~~
+
+Each pair brings one update for a new second atom, and each atom ``i`` of a
+group of about 32 pairs adds one more, so a tile must evict about 1.03
+entries per pair. At 0.8 pairs per cycle that is 0.83 of the eviction port,
+and each entry can leave only in one cycle of four, when the schedule reaches
+its bank. The combining buffer must therefore hold a backlog of committed
+entries for every bank, on top of the live entries and the free entries that
+the ready threshold keeps in reserve (four in revision B).
+
+The cycle model of the four coupled lanes (``runs/cycle_model.rst``) gives
+these figures on the benchmark at ``COMBINE_DEPTH`` = 16, the largest depth
+that the requirements accept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Policy and pair order
+     - Rate (A)
+     - Cycles (A)
+     - Rate (B)
+     - Cycles (B)
+   * - Second atom's entry ages like any other, random order
+     - 0.845
+     - 32,666
+     - 0.674
+     - 40,010
+   * - Second atom's entry committed at once, ascending order
+     - 0.844
+     - 32,715
+     - 0.811
+     - 33,860
+
+The second policy, with the ascending order, is the design. It meets both
+targets in both revisions at depth 16, with a margin of 1.4% on the rate in
+revision B. A builder that sends a group's second atoms in random order
+meets them in revision A only; revision B then runs at about 0.73 pairs per
+cycle.
+
 Atoms, regions and pairs
 ------------------------
 
@@ -79,7 +119,11 @@ Pairs come grouped by their first atom ``i``. The tile holds atom ``i`` in a
 register and reads atom ``j`` from its single-port cache each cycle, so a
 word that starts a new ``i`` needs two cache reads. The builder must leave
 the lane's next slot empty after every word that has the new-``i`` flag. The
-other lanes are not affected.
+other lanes are not affected. Within a group, the builder sends the second
+atoms in ascending slot order, as a cell-list builder produces them. Results
+never depend on the order, but the throughput figures below do, because
+consecutive second atoms then fall into consecutive banks, which the
+rotating eviction schedule serves in turn.
 
 Lane word
 ~~~~~~~~~
@@ -386,8 +430,10 @@ idle count. Every cycle the buffer can take the two updates of one pair.
 1. An update whose slot matches a live entry is added into that entry (a
    hit). A hit on the entry updated in the previous cycle never stalls. The
    add loop (entry select, 32-bit add, write enable) closes in one cycle.
-2. An update that misses takes a free entry, which becomes live with the
-   update's sums.
+2. An update of ``i`` that misses takes a free entry, which becomes live
+   with the update's sums. An update of ``j`` that misses takes a free entry
+   that is committed at once, because the second atoms of a group are all
+   different and such an entry would only wait out its idle count.
 3. A live entry that has had no hit for ``IDLE_LIMIT`` (2) consecutive
    cycles is committed. On a drain request every live entry is committed.
    A committed entry leaves the match set and never changes again.

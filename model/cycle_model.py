@@ -29,7 +29,7 @@ class Policy:
     depth: int = 16
     lane_depth: int = 24
     idle_limit: int = IDLE_LIMIT
-    commit_second: bool = False
+    commit_second: bool = True
     hold_idle: bool = False
 
 
@@ -272,19 +272,19 @@ def main():
     parser.add_argument("--revisions", default="A,B")
     parser.add_argument("--lane-depth", type=int, default=24)
     parser.add_argument("--idle-limit", type=int, default=IDLE_LIMIT)
-    parser.add_argument("--commit-second", action="store_true",
-                        help="variant: commit the second atom's new entry at once")
+    parser.add_argument("--idle-second", action="store_true",
+                        help="variant: the second atom's new entry ages like any other")
     parser.add_argument("--hold-idle", action="store_true",
                         help="variant: hold the idle counts while the lane holds")
-    parser.add_argument("--sorted", action="store_true",
-                        help="variant: bench with each group's second atoms in index order")
+    parser.add_argument("--shuffled", action="store_true",
+                        help="variant: bench with each group's second atoms in random order")
     args = parser.parse_args()
 
     builder, seed = CASES[args.case]
     rng = random.Random(seed)
-    if args.sorted:
+    if args.shuffled:
         original = systems.nearest_pairs
-        systems.nearest_pairs = lambda *a, **k: original(*a, **{**k, "shuffle": False})
+        systems.nearest_pairs = lambda *a, **k: original(*a, **{**k, "shuffle": True})
     atoms, lanes = builder(rng)
     low, _, high = args.depths.partition("-")
     depths = range(int(low), int(high or low) + 1)
@@ -293,7 +293,7 @@ def main():
     for revision in args.revisions.split(","):
         for depth in depths:
             policy = Policy(depth=depth, lane_depth=args.lane_depth, idle_limit=args.idle_limit,
-                            commit_second=args.commit_second, hold_idle=args.hold_idle)
+                            commit_second=not args.idle_second, hold_idle=args.hold_idle)
             result = simulate(len(atoms), lanes, policy, revision)
             pass_cycles = "/".join(str(entry["cycles"]) for entry in result["passes"])
             stalls = "/".join(str(max(entry["stalls"])) for entry in result["passes"])

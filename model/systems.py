@@ -80,11 +80,12 @@ def distance2(a, b):
     return sum(ga.delta(p, q) ** 2 for p, q in ((a.x, b.x), (a.y, b.y), (a.z, b.z))) / NM ** 2
 
 
-def nearest_pairs(atoms, molecules, count, rng, shuffle=True):
+def nearest_pairs(atoms, molecules, count, rng, shuffle=False):
     """The count shortest pairs (i < j) of a region, grouped by i.
 
     Pairs inside one molecule get scale code 8, all others 16. The second
-    atoms of a group are shuffled, as a cell-list builder emits them.
+    atoms of a group come in ascending order, as the builder must send them;
+    shuffle gives the random order of the throughput study.
     """
     candidates = []
     for i in range(len(atoms)):
