@@ -357,7 +357,7 @@ module gb_cluster
   );
 
   // Energy sum
-  gb_energy_sum u_energy (
+  gb_cluster_energy u_energy (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .clear      (energy_clear),

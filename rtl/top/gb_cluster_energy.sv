@@ -1,6 +1,6 @@
-// Energy sum
+// Cluster energy sum
 
-module gb_energy_sum (
+module gb_cluster_energy (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            clear,
