@@ -221,17 +221,18 @@ module gb_combine_buffer (
     end
   end
 
-  // Schedule counter
+  // Schedule counter, and the bank of the next cycle beside it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      schedule <= '0;
+      schedule  <= '0;
+      next_bank <= tile_id + 2'd1;
     end else begin
-      schedule <= schedule + 1'b1;
+      schedule  <= schedule + 1'b1;
+      next_bank <= next_bank + 1'b1;
     end
   end
 
   // Choose the eviction for the next cycle's bank
-  assign next_bank = tile_id + schedule + 1'b1;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin

@@ -80,10 +80,14 @@ module gb_tile (
     tile_rst_n <= rst_n;
   end
 
+  // Load the tile number in reset too, so that the schedule starts from it
+  always_ff @(posedge clk) begin
+    tile_number <= tile_id;
+  end
+
   // Input registers at the pins
   always_ff @(posedge clk) begin
     if (!tile_rst_n) begin
-      tile_number <= '0;
       fill_write  <= 1'b0;
       fill_kind   <= '0;
       fill_index  <= '0;
@@ -92,7 +96,6 @@ module gb_tile (
       start_pass  <= '0;
       drain       <= 1'b0;
     end else begin
-      tile_number <= tile_id;
       fill_write  <= fill_valid;
       fill_kind   <= fill_target;
       fill_index  <= fill_addr;
