@@ -1,0 +1,271 @@
+#!/usr/bin/env python3
+"""Floorplan generator for the tile and the cluster strip."""
+
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+SITE_X = 0.054
+ROW_Y = 0.270
+MARGIN = 1.08
+UTILIZATION = 0.53
+CHANNEL = 5.4
+PIN_HALO = 4.32
+SIDE_HALO = 1.08
+ASPECT = 6.0
+TOP_ESTIMATE_CELLS = 16000
+
+# Placement grows the synthesized area by the scan swap, taps, spares and repair buffers.
+GROWTH = 1.08
+SCAN_EXTRA = {"DFFHQNx1": 0.3645 - 0.2916, "DFFHQNx2": 0.3645 - 0.3159, "DFFHQNx3": 0.4131 - 0.3402}
+
+TILE_MACROS = {"cache": "fakeram_256x128", "descr": "fakeram_256x64", "kernel": "fakeram_256x64"}
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 4)
+
+
+def snap_up(value, grid):
+    return round(math.ceil(value / grid - 1e-9) * grid, 4)
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+                name = None
+    return sizes
+
+
+def netlist_area(netlist, sizes, top):
+    """Standard-cell area, macro area and flop count of the top module of a structural netlist."""
+    text = Path(netlist).read_text()
+    match = re.search(r"\bmodule\s+%s\b(.*?)\bendmodule" % re.escape(top), text, re.S)
+    if not match:
+        sys.exit(f"floorplan: module {top} not found in {netlist}")
+    cells = 0
+    std_area = 0.0
+    macro_area = 0.0
+    extra = 0.0
+    for cell in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:#\(.*?\)\s*)?[\\\w$.\[\]]+\s*\(", match.group(1), re.M):
+        if cell in ("input", "output", "wire", "inout", "assign", "module"):
+            continue
+        if cell not in sizes:
+            continue
+        width, height = sizes[cell]
+        if height > 1.0:
+            macro_area += width * height
+            continue
+        cells += 1
+        std_area += width * height
+        base = cell.split("_ASAP7")[0]
+        extra += SCAN_EXTRA.get(base, 0.0)
+    return {"cells": cells, "std_area": std_area, "macro_area": macro_area, "scan_extra": extra}
+
+
+def strip_height(tile_area, top_area):
+    """Strip height for a 6:1 outline of four tiles, their channels and the top's region."""
+    total = 4 * tile_area + top_area
+    return (4 * CHANNEL + math.sqrt(16 * CHANNEL ** 2 + 4 * ASPECT * total)) / (2 * ASPECT)
+
+
+def top_area_estimate(sizes, average_cell):
+    macros = 4 * area(sizes["fakeram_256x128"]) + 16 * area(sizes["fakeregfile_128x64"]) + area(sizes["fakeram7_256x34"])
+    return macros + TOP_ESTIMATE_CELLS * average_cell * GROWTH / UTILIZATION
+
+
+def area(size):
+    return size[0] * size[1]
+
+
+def halo_boxes(x, y, width, height, pins_east):
+    """Soft keep-out on the pin edge for hold buffers, and narrow hard keep-outs on the other edges."""
+    if pins_east:
+        pin = (x + width, y, x + width + PIN_HALO, y + height)
+        hard = (x - SIDE_HALO, y - SIDE_HALO, x + width, y + height + SIDE_HALO)
+    else:
+        pin = (x - PIN_HALO, y, x, y + height)
+        hard = (x, y - SIDE_HALO, x + width + SIDE_HALO, y + height + SIDE_HALO)
+    return {"pin": [round(v, 4) for v in pin], "hard": [round(v, 4) for v in hard]}
+
+
+def tile_plan(args, sizes):
+    synth = netlist_area(args.netlist, sizes, "gb_tile")
+    placed = (synth["std_area"] + synth["scan_extra"]) * GROWTH
+    macro_area = sum(area(sizes[m]) for m in TILE_MACROS.values())
+    core_area = macro_area + placed / UTILIZATION
+    average_cell = synth["std_area"] / max(synth["cells"], 1)
+    height = strip_height(core_area + 2 * MARGIN * math.sqrt(core_area), top_area_estimate(sizes, average_cell))
+
+    core_height = snap(height - 2 * MARGIN, ROW_Y)
+    column_height = sizes["fakeram_256x128"][1]
+    if core_height < column_height + 2 * SIDE_HALO:
+        core_height = snap(column_height + 2 * SIDE_HALO + 2 * ROW_Y, ROW_Y)
+    core_width = snap(core_area / core_height, SITE_X)
+    die = [0.0, 0.0, round(core_width + 2 * MARGIN, 4), round(core_height + 2 * MARGIN, 4)]
+    core = [MARGIN, MARGIN, round(MARGIN + core_width, 4), round(MARGIN + core_height, 4)]
+
+    # Tables in the outer column, the cache in the next, both with pins toward the top's side
+    table_width, table_height = sizes["fakeram_256x64"]
+    cache_width, cache_height = sizes["fakeram_256x128"]
+    middle = core[1] + core_height / 2
+    table_x = core[0]
+    gap = snap(PIN_HALO + args.table_logic + SIDE_HALO, SITE_X)
+    cache_x = snap(table_x + table_width + gap, SITE_X)
+    descr_y = snap(middle - table_height, ROW_Y)
+    macros = [
+        {"name": "descr", "master": "fakeram_256x64", "x": table_x, "y": descr_y, "orient": "MY"},
+        {"name": "kernel", "master": "fakeram_256x64", "x": table_x, "y": snap_up(descr_y + table_height, ROW_Y), "orient": "MY"},
+        {"name": "cache", "master": "fakeram_256x128", "x": cache_x, "y": snap(middle - cache_height / 2, ROW_Y), "orient": "MY"},
+    ]
+    for macro in macros:
+        width, mheight = sizes[macro["master"]]
+        macro["width"], macro["height"] = width, mheight
+        macro.update(halo_boxes(macro["x"], macro["y"], width, mheight, pins_east=True))
+
+    logic_x = cache_x + cache_width + PIN_HALO
+    pins = {
+        "north": {"pair_word": [logic_x, die[2] - 12.0], "pair_control": [die[2] - 12.0, die[2] - 2.0]},
+        "east": {"interface": [2.0, die[3] - 2.0], "clock": [die[3] / 2 - 3.0, die[3] / 2 + 3.0]},
+        "south": {"scan": [logic_x, die[2] - 2.0]},
+    }
+    return {
+        "level": "gb_tile", "die": die, "core": core, "macros": macros, "pins": pins,
+        "utilization_target": UTILIZATION, "synth": synth, "placed_area_estimate": round(placed, 1),
+        "strip_height": round(height, 2), "layers": {"min": "M2", "max": "M5"},
+    }
+
+
+def cluster_plan(args, sizes):
+    tile = json.loads(Path(args.tile_plan).read_text())
+    tile_width = args.tile_width or tile["die"][2]
+    tile_height = args.tile_height or tile["die"][3]
+    width = snap(ASPECT * tile_height, SITE_X * 4)
+    height = tile_height
+    die = [0.0, 0.0, width, height]
+    core = [0.0, 0.0, width, height]
+
+    # Tiles west to east, with the top's own region in the middle
+    tile_x = [0.0, tile_width + CHANNEL, width - 2 * tile_width - CHANNEL, width - tile_width]
+    tiles = []
+    for index, x in enumerate(tile_x):
+        tiles.append({"name": f"u_tile{index}", "master": "gb_tile", "x": snap(x, SITE_X), "y": 0.0,
+                      "orient": "R0" if index < 2 else "MY", "width": tile_width, "height": tile_height})
+    region = [round(tile_x[1] + tile_width + CHANNEL, 4), MARGIN, round(tile_x[2] - CHANNEL, 4), height - MARGIN]
+
+    # Atom records outside, banks inside, crossbar and streams in the middle
+    record_width, record_height = sizes["fakeram_256x128"]
+    bank_width, bank_height = sizes["fakeregfile_128x64"]
+    radius_width, radius_height = sizes["fakeram7_256x34"]
+    middle = height / 2
+    pitch_record = snap(record_width + PIN_HALO + SIDE_HALO, SITE_X)
+    pitch_bank = snap(bank_width + PIN_HALO + SIDE_HALO, SITE_X)
+    bank_y = [snap(middle - bank_height, ROW_Y)]
+    bank_y.append(snap_up(bank_y[0] + bank_height, ROW_Y))
+    macros = []
+    x = region[0] + SIDE_HALO
+    for index in (0, 1):
+        macros.append({"name": f"record{index}", "master": "fakeram_256x128", "x": snap(x, SITE_X),
+                       "y": snap(middle - record_height / 2, ROW_Y), "orient": "MY"})
+        x += pitch_record
+    for column in range(4):
+        for row in range(2):
+            macros.append({"name": f"bank{2 * column + row}", "master": "fakeregfile_128x64", "x": snap(x, SITE_X),
+                           "y": bank_y[row], "orient": "MY"})
+        x += pitch_bank
+    west_end = x
+    x = region[2] - SIDE_HALO - record_width
+    for index in (3, 2):
+        macros.append({"name": f"record{index}", "master": "fakeram_256x128", "x": snap(x, SITE_X),
+                       "y": snap(middle - record_height / 2, ROW_Y), "orient": "R0"})
+        x -= pitch_record
+    x += pitch_record - pitch_bank
+    for column in range(4):
+        for row in range(2):
+            macros.append({"name": f"bank{15 - 2 * column - row}", "master": "fakeregfile_128x64", "x": snap(x, SITE_X),
+                           "y": bank_y[row], "orient": "R0"})
+        x -= pitch_bank
+    east_end = x + pitch_bank
+    macros.append({"name": "radius", "master": "fakeram7_256x34", "x": snap(west_end + PIN_HALO, SITE_X),
+                   "y": snap(height - MARGIN - SIDE_HALO - radius_height, ROW_Y), "orient": "MY"})
+    for macro in macros:
+        mwidth, mheight = sizes[macro["master"]]
+        macro["width"], macro["height"] = mwidth, mheight
+        macro.update(halo_boxes(macro["x"], macro["y"], mwidth, mheight, pins_east=macro["orient"] == "MY"))
+
+    lanes = [[t["x"] + 2.0, t["x"] + tile_width - 2.0] for t in tiles]
+    pins = {
+        "north": {"lanes": lanes, "pair_control": [width / 2 - 6.0, width / 2 + 6.0]},
+        "south": {"streams": [west_end, east_end], "clock": [width / 2 - 3.0, width / 2 + 3.0],
+                  "scan": [region[0], west_end]},
+        "west": {"ring_in": [middle - 10.0, middle + 10.0], "ring_clock": [middle - 16.0, middle - 11.0]},
+        "east": {"ring_out": [middle - 10.0, middle + 10.0]},
+    }
+    return {
+        "level": "gb_cluster", "die": die, "core": core, "tiles": tiles, "region": region, "macros": macros,
+        "pins": pins, "channel_max": 10.0, "layers": {"min": "M2", "max": "M7"},
+        "region_span": [round(west_end, 3), round(east_end, 3)],
+    }
+
+
+def write_outputs(plan, out):
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
+    die = " ".join(f"{v:.3f}" for v in plan["die"])
+    core = " ".join(f"{v:.3f}" for v in plan["core"])
+    (out / "outline.mk").write_text(
+        "# Generated by flow/floorplan.py from the synthesized netlist; do not edit\n"
+        f"export DIE_AREA = {die}\nexport CORE_AREA = {core}\n")
+    lines = ["# Generated by flow/floorplan.py; do not edit", "set floorplan_macros {"]
+    for macro in plan["macros"]:
+        lines.append("  {%s %s %.3f %.3f %s {%s} {%s}}" % (
+            macro["name"], macro["master"], macro["x"], macro["y"], macro["orient"],
+            " ".join(f"{v:.3f}" for v in macro["pin"]), " ".join(f"{v:.3f}" for v in macro["hard"])))
+    lines.append("}")
+    for instance in plan.get("tiles", []):
+        lines.append("lappend floorplan_tiles {%s %.3f %.3f %s}" % (
+            instance["name"], instance["x"], instance["y"], instance["orient"]))
+    lines.append("set floorplan_pins {%s}" % json_to_tcl(plan["pins"]))
+    (out / "floorplan.tcl").write_text("\n".join(lines) + "\n")
+
+
+def json_to_tcl(value):
+    if isinstance(value, dict):
+        return " ".join(f"{key} {{{json_to_tcl(item)}}}" for key, item in value.items())
+    if isinstance(value, list):
+        return " ".join(f"{{{json_to_tcl(item)}}}" if isinstance(item, (list, dict)) else f"{item:.3f}" for item in value)
+    return f"{value:.3f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=["gb_tile", "gb_cluster"])
+    parser.add_argument("--netlist")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--tile-plan")
+    parser.add_argument("--tile-width", type=float)
+    parser.add_argument("--tile-height", type=float)
+    parser.add_argument("--table-logic", type=float, default=12.96)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    sizes = read_lef_sizes(args.lef)
+    print(f"floorplan: read {len(sizes)} cell and macro sizes")
+    plan = tile_plan(args, sizes) if args.level == "gb_tile" else cluster_plan(args, sizes)
+    write_outputs(plan, Path(args.out))
+    print(f"floorplan: {plan['level']} die {plan['die'][2]:.2f} x {plan['die'][3]:.2f} um, "
+          f"{len(plan['macros'])} macros, written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()

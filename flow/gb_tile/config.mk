@@ -1,0 +1,52 @@
+# Tile layout settings
+
+export DESIGN_NAME = gb_tile
+export DESIGN_NICKNAME = gb_tile
+export PLATFORM = asap7
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PROJECT_DIR
+export LEVEL_BUILD ?= $(PROJECT_DIR)/build/gb_tile
+
+# Libraries
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# Synthesized netlist and constraints
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/gb_tile.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/gb_tile.func.sdc
+export GB_SCAN_FREE = 1
+
+# Floorplan
+include $(LEVEL_BUILD)/floorplan/outline.mk
+export GB_FLOORPLAN_TCL = $(LEVEL_BUILD)/floorplan/floorplan.tcl
+export GB_MACRO_NAMES = cache *cache* descr *descr* kernel *kernel*
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/common/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/gb_tile/pins.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/gb_tile/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GB_SCAN_CHAINS = clk {0 1 2 3 4 5 6 7}
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export GB_SPARE_SHARE = 0.02
+export GB_SPARE_HOTSPOTS = *ent_* *lane_run* *tile_ready* *reg_rdata* *status*
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/spares.tcl
+export SKIP_REPORT_METRICS = 1

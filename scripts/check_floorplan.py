@@ -1,0 +1,239 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed DEF against the flow's floorplan settings."""
+
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+
+TILE_PIN_SIDES = {
+    "pair_word": "N", "pair_valid": "N", "pair_ready": "N", "pair_tile_ready": "N",
+    "fill_": "E", "evict_": "E", "ctrl_": "E", "reg_": "E", "tile_id": "E", "clk": "E", "rst_n": "E",
+    "scan_": "S",
+}
+CLUSTER_PIN_SIDES = {
+    "pair_": "N", "atom_in_": "S", "result_out_": "S", "clk": "S", "rst_n": "S", "scan_": "S",
+    "ring_in_": "W", "ring_clk": "W", "ring_rst_n": "W", "ring_out_": "E",
+}
+MACRO_PREFIXES = ("fakeram", "fakeregfile", "gb_tile")
+ENDCAP_OR_TAP = ("TAPCELL",)
+
+
+def parse_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    components = []
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
+    for match in re.finditer(r"- (\S+) (\S+)(.*?);", section.group(1), re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if place:
+            components.append({"name": name, "master": master, "status": place.group(1),
+                               "x": int(place.group(2)) / units, "y": int(place.group(3)) / units,
+                               "orient": place.group(4)})
+        else:
+            components.append({"name": name, "master": master, "status": "UNPLACED"})
+    pins = {}
+    section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S)
+    for block in re.split(r"\n\s*- ", section.group(1))[1:]:
+        name = block.split()[0]
+        layer = re.search(r"LAYER (\S+)", block)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
+        if place and layer:
+            pins[name] = (layer.group(1), int(place.group(1)) / units, int(place.group(2)) / units)
+    nets = {}
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    if section:
+        for block in re.split(r"\n\s*- ", section.group(1))[1:]:
+            name = block.split()[0]
+            nets[name] = re.findall(r"\( (\S+) (\S+) \)", block.split("+ ROUTED")[0])
+    return units, die, components, pins, nets
+
+
+def side_of(x, y, die):
+    distances = {"W": x - die[0], "E": die[2] - x, "S": y - die[1], "N": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def expected_side(name, table):
+    base = name.split("[")[0]
+    best = None
+    for prefix, side in table.items():
+        if base == prefix or (prefix.endswith("_") and base.startswith(prefix)):
+            if best is None or len(prefix) > len(best[0]):
+                best = (prefix, side)
+    return best[1] if best else None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("plan", help="floorplan.json written by flow/floorplan.py")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--utilization", type=float, default=0.53)
+    parser.add_argument("--tolerance", type=float, default=0.05)
+    parser.add_argument("--chains", type=int, default=0, help="stitched chains expected; 0 skips the chain check")
+    args = parser.parse_args()
+
+    plan = json.load(open(args.plan))
+    failures = []
+    print(f"check_floorplan: reading {args.def_file}")
+    units, die, components, pins, nets = parse_def(args.def_file)
+
+    sizes = {}
+    for path in args.lef:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+                name = None
+    if not sizes:
+        failures.append("no LEF sizes read")
+
+    # Outline
+    if [round(v, 3) for v in die] != [round(v, 3) for v in plan["die"]]:
+        failures.append(f"die {die} differs from the plan {plan['die']}")
+    print(f"check_floorplan: die {die[2]:.2f} x {die[3]:.2f} um")
+    if plan["level"] == "gb_cluster":
+        ratio = (die[2] - die[0]) / (die[3] - die[1])
+        print(f"check_floorplan: aspect {ratio:.2f}")
+        if abs(ratio - 6.0) > 0.1:
+            failures.append(f"aspect {ratio:.2f} is not 6:1")
+
+    # Placement status
+    unplaced = [c["name"] for c in components if c["status"] == "UNPLACED"]
+    if unplaced:
+        failures.append(f"{len(unplaced)} unplaced instances, such as {unplaced[0]}")
+
+    # Macros, orientation and columns
+    placed = {c["name"]: c for c in components if c["status"] != "UNPLACED"}
+    macro_boxes = []
+    for macro in plan["macros"]:
+        found = [c for c in placed.values() if c["master"] == macro["master"]
+                 and abs(c["x"] - macro["x"]) < 0.2 and abs(c["y"] - macro["y"]) < 0.2]
+        if not found:
+            failures.append(f"macro {macro['name']} ({macro['master']}) is not at {macro['x']}, {macro['y']}")
+            continue
+        if found[0]["orient"] != {"MY": "FN", "R0": "N"}[macro["orient"]]:
+            failures.append(f"macro {found[0]['name']} has orientation {found[0]['orient']}")
+        if found[0]["status"] not in ("FIXED", "FIRM"):
+            failures.append(f"macro {found[0]['name']} is not fixed")
+        macro_boxes.append((macro, (macro["x"], macro["y"], macro["x"] + macro["width"], macro["y"] + macro["height"])))
+    if plan["level"] == "gb_tile":
+        core = plan["core"]
+        for macro, box in macro_boxes:
+            if not macro["orient"] == "MY":
+                failures.append(f"tile macro {macro['name']} does not face the top's side")
+        columns = defaultdict(float)
+        for macro, box in macro_boxes:
+            columns[round(box[0], 2)] += box[3] - box[1]
+        for x, height in columns.items():
+            if height < 84.0 - 0.01:
+                failures.append(f"macro column at x {x} is {height:.2f} um tall, not full height")
+
+    # Keep-outs around macros
+    cells = [c for c in placed.values() if c["master"] in sizes and not c["master"].startswith(MACRO_PREFIXES)]
+    for macro, box in macro_boxes:
+        hard = macro["hard"]
+        inside = [c["name"] for c in cells if not c["master"].startswith(ENDCAP_OR_TAP)
+                  and hard[0] < c["x"] + sizes[c["master"]][0] and c["x"] < hard[2]
+                  and hard[1] < c["y"] + sizes[c["master"]][1] and c["y"] < hard[3]]
+        if inside:
+            failures.append(f"{len(inside)} cells inside the keep-out of {macro['name']}, such as {inside[0]}")
+
+    # Utilization over the core less the macros' footprints
+    if plan["level"] == "gb_tile":
+        core = plan["core"]
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        macro_area = sum(m["width"] * m["height"] for m, _ in macro_boxes)
+        cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells
+                        if not c["master"].startswith(("FILLER", "DECAP")))
+        utilization = cell_area / (core_area - macro_area)
+        print(f"check_floorplan: utilization {100 * utilization:.1f}% ({cell_area:.0f} um2 over {core_area - macro_area:.0f} um2)")
+        if abs(utilization - args.utilization) > args.tolerance:
+            failures.append(f"utilization {100 * utilization:.1f}% is not near {100 * args.utilization:.0f}%")
+
+    # Tile placement and channels in the cluster
+    if plan["level"] == "gb_cluster":
+        tiles = sorted((c for c in placed.values() if c["master"] == "gb_tile"), key=lambda c: c["x"])
+        if len(tiles) != 4:
+            failures.append(f"{len(tiles)} tiles placed, not 4")
+        for tile in tiles:
+            expect = next((t for t in plan["tiles"] if t["name"] == tile["name"].replace("\\", "")), None)
+            if expect and tile["orient"] != {"MY": "FN", "R0": "N"}[expect["orient"]]:
+                failures.append(f"{tile['name']} has orientation {tile['orient']}")
+        width = plan["tiles"][0]["width"]
+        for left, right in zip(tiles, tiles[1:]):
+            channel = right["x"] - (left["x"] + width)
+            if channel < 0:
+                failures.append(f"{left['name']} overlaps {right['name']}")
+        for left, right in ((0, 1), (2, 3)):
+            if len(tiles) == 4:
+                channel = tiles[right]["x"] - (tiles[left]["x"] + width)
+                print(f"check_floorplan: channel {tiles[left]['name']} to {tiles[right]['name']} {channel:.2f} um")
+                if channel > plan["channel_max"]:
+                    failures.append(f"channel of {channel:.2f} um exceeds {plan['channel_max']} um")
+
+    # Pin sides and layers
+    table = TILE_PIN_SIDES if plan["level"] == "gb_tile" else CLUSTER_PIN_SIDES
+    allowed = {"gb_tile": ("M4", "M5"), "gb_cluster": ("M4", "M5", "M6", "M7")}[plan["level"]]
+    for name, (layer, x, y) in pins.items():
+        if name in ("VDD", "VSS"):
+            continue
+        side = expected_side(name, table)
+        if side is None:
+            failures.append(f"pin {name} has no side in the settings")
+        elif side_of(x, y, die) != side:
+            failures.append(f"pin {name} is on side {side_of(x, y, die)}, not {side}")
+        if layer not in allowed:
+            failures.append(f"pin {name} is on {layer}")
+    print(f"check_floorplan: {len(pins)} pins checked")
+
+    # Scan chains
+    if args.chains:
+        driven = defaultdict(list)
+        for net, connections in nets.items():
+            for inst, pin in connections:
+                if pin == "SI":
+                    driven[net].append(inst)
+        stitched = 0
+        for index in range(args.chains):
+            port = f"scan_out[{index}]"
+            net = next((n for n, conns in nets.items() if ("PIN", port) in conns), None)
+            if net is None:
+                failures.append(f"{port} is not connected")
+                continue
+            sources = [inst for inst, pin in nets[net] if pin == "QN"]
+            for _ in range(8):
+                if sources:
+                    break
+                buffers = [inst for inst, pin in nets[net] if pin == "Y" and placed.get(inst, {}).get("master", "").startswith("BUF")]
+                if not buffers:
+                    break
+                net = next((n for n, conns in nets.items() if (buffers[0], "A") in conns), None)
+                if net is None:
+                    break
+                sources = [inst for inst, pin in nets[net] if pin == "QN"]
+            if not sources:
+                failures.append(f"{port} is not driven by a scan flop")
+                continue
+            stitched += 1
+        print(f"check_floorplan: {stitched} of {args.chains} chains end at a scan flop")
+        loose = [c["name"] for c in placed.values() if c["master"].startswith("SDFH")
+                 and not any(c["name"] in insts for insts in driven.values())]
+        if loose:
+            failures.append(f"{len(loose)} scan flops have no scan input, such as {loose[0]}")
+
+    for failure in failures:
+        print(f"check_floorplan: FAIL {failure}")
+    print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} findings)")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
