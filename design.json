@@ -29,7 +29,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/gb_model.py",
-  "macros": ["gb_tile", "fakeram_256x128", "fakeregfile_128x64", "fakeram7_256x34"],
+  "macros": ["gb_tile", "fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeram7_256x34"],
   "platform": "asap7",
   "flow": {"config": "flow/gb_cluster/config.mk", "sdc": ["constraints/gb_cluster.func.sdc"]},
   "goal": {"figure": "bench_evaluation_cycles", "claimed": null},

@@ -430,16 +430,24 @@ idle count. Every cycle the buffer can take the two updates of one pair.
 1. An update whose slot matches a live entry is added into that entry (a
    hit). A hit on the entry updated in the previous cycle never stalls. The
    add loop (entry select, 32-bit add, write enable) closes in one cycle.
-2. An update of ``i`` that misses takes a free entry, which becomes live
-   with the update's sums. An update of ``j`` that misses takes a free entry
-   that is committed at once, because the second atoms of a group are all
-   different and such an entry would only wait out its idle count.
+2. An update that misses takes a free entry, which becomes live with the
+   update's sums. The entry of a second atom ``j`` starts one cycle short of
+   its idle limit, because the second atoms of a group are all different. If
+   the next cycle brings no hit on it, it may be evicted in that cycle, and it
+   is committed at the end of it; a hit keeps it live like any other entry.
 3. A live entry that has had no hit for ``IDLE_LIMIT`` (2) consecutive
    cycles is committed. On a drain request every live entry is committed.
    A committed entry leaves the match set and never changes again.
-4. Each cycle the tile evicts one committed entry whose slot is for the bank
-   of the cycle (``slot[1:0]``), lowest entry index first. The entry is
-   then free.
+4. Each cycle the tile evicts one entry whose slot is for the bank of the
+   cycle (``slot[1:0]``), lowest entry index first, from the committed
+   entries and the second-atom entries of the previous cycle that this cycle
+   did not hit. The entry is then free.
+
+A lane whose updates to one second atom come two or more cycles apart, such
+as consecutive groups that share their second atom, does not combine them:
+each takes an entry and waits for its bank, and the lane can stall at one
+such update per four cycles. A neighbor list holds each pair once, so this
+occurs only where groups of one or two pairs share a second atom.
 
 Each adder is written as a 31-bit add of bits 30:0 and a separate sign bit,
 so the carry into bit 31 is a named net. Revision B takes its overflow flag

@@ -45,21 +45,17 @@ class Buffer:
         self.free = policy.depth
         self.evictions = 0
         self.peak_used = 0
+        self.young = set()
 
     def step(self, updates, bank, drain, running=True):
         """One cycle: take the updates, age, commit and evict; return next_free."""
         state, slot, idle, live = self.state, self.slot, self.idle, self.live
         depth = self.policy.depth
 
-        # pick the eviction from the entries committed before this cycle
-        victim = -1
-        for index in range(depth):
-            if state[index] == COMMITTED and slot[index] & 3 == bank:
-                victim = index
-                break
-
         # add hits and allocate misses
         touched = set()
+        allocated = set()
+        young = set()
         for position, target in enumerate(updates):
             index = live.get(target)
             if index is None:
@@ -68,15 +64,31 @@ class Buffer:
                 slot[index] = target
                 live[target] = index
                 self.free -= 1
+                allocated.add(index)
                 if self.policy.commit_second and position == 1:
-                    idle[index] = self.policy.idle_limit
+                    idle[index] = self.policy.idle_limit - 1
+                    young.add(index)
                     continue
             idle[index] = 0
             touched.add(index)
 
+        # pick the eviction from the entries committed before this cycle, or
+        # a second atom's entry of the last cycle that this cycle did not hit
+        victim = -1
+        for index in range(depth):
+            if slot[index] & 3 != bank or index in allocated:
+                continue
+            if state[index] == COMMITTED or (index in self.young and index not in touched):
+                victim = index
+                break
+        self.young = young
+        if victim >= 0 and state[victim] == LIVE:
+            del live[slot[victim]]
+            state[victim] = COMMITTED
+
         # age and commit the live entries
         for target, index in list(live.items()):
-            if index not in touched and (running or not self.policy.hold_idle):
+            if index not in touched and index not in young and (running or not self.policy.hold_idle):
                 idle[index] += 1
             if drain or idle[index] >= self.policy.idle_limit:
                 state[index] = COMMITTED

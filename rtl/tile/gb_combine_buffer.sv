@@ -63,6 +63,8 @@ module gb_combine_buffer (
   logic [DEPTH-1:0] write_i;
   logic [DEPTH-1:0] write_j;
   logic [DEPTH-1:0] fresh;
+  logic [DEPTH-1:0] fresh_j;
+  logic [DEPTH-1:0] young;
   logic [127:0]     addend_i;
   logic [127:0]     addend_j;
   logic [3:0]       addend_mask;
@@ -107,7 +109,9 @@ module gb_combine_buffer (
   assign pick_i      = miss_i ? first_free : '0;
   assign pick_j      = miss_j ? (miss_i ? second_free : first_free) : '0;
 
-  // Commit idle entries, and every entry on a drain, unless hit this cycle
+  // Commit idle entries, and every entry on a drain, unless hit this cycle.
+  // A second atom's new entry starts one step short of its idle limit, since
+  // the second atoms of a group are all different.
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       held[e]   = take & (match_i[e] | match_j[e]);
@@ -124,12 +128,13 @@ module gb_combine_buffer (
         idle[e]      <= '0;
       end else if (pick_i[e] | pick_j[e]) begin
         live[e] <= 1'b1;
-        idle[e] <= '0;
+        idle[e] <= pick_j[e] ? IDLE_WIDTH'(IDLE_LIMIT - 1) : '0;
+      end else if (evict_pick[e]) begin
+        live[e]      <= 1'b0;
+        committed[e] <= 1'b0;
       end else if (commit[e]) begin
         live[e]      <= 1'b0;
         committed[e] <= 1'b1;
-      end else if (evict_pick[e]) begin
-        committed[e] <= 1'b0;
       end else if (live[e]) begin
         idle[e] <= held[e] ? '0 : idle[e] + 1'b1;
       end
@@ -154,12 +159,14 @@ module gb_combine_buffer (
       write_i <= '0;
       write_j <= '0;
       fresh   <= '0;
+      fresh_j <= '0;
     end else begin
       read_i  <= take ? match_i : '0;
       read_j  <= take ? match_j : '0;
       write_i <= (take ? match_i : '0) | pick_i;
       write_j <= (take ? match_j : '0) | pick_j;
       fresh   <= pick_i | pick_j;
+      fresh_j <= pick_j;
     end
   end
 
@@ -234,22 +241,32 @@ module gb_combine_buffer (
 
   // Choose the eviction for the next cycle's bank
 
+  // A second atom's entry that is not hit in the cycle after its allocation
+  // may leave at once; a hit keeps it, so repeated updates still combine.
+  assign young = live & fresh_j & ~held;
+
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      candidate[e] = committed[e] & (slot[e][1:0] == next_bank);
+      candidate[e] = (committed[e] | young[e]) & (slot[e][1:0] == next_bank);
     end
   end
 
   assign evict_pick = lowest_one(candidate);
 
+  // A young entry's sum is being written in this cycle: take the addend,
+  // which equals that sum.
   always_comb begin
     evict_slot      = '0;
     evict_mask_next = '0;
     evict_data_next = '0;
     for (int e = 0; e < DEPTH; e++) begin
       evict_slot      = evict_slot | ({8{evict_pick[e]}} & slot[e]);
-      evict_mask_next = evict_mask_next | ({4{evict_pick[e]}} & mask[e]);
-      evict_data_next = evict_data_next | ({128{evict_pick[e]}} & sums[e]);
+      evict_mask_next = evict_mask_next | ({4{evict_pick[e] & ~fresh_j[e]}} & mask[e]);
+      evict_data_next = evict_data_next | ({128{evict_pick[e] & ~fresh_j[e]}} & sums[e]);
+    end
+    if (|(evict_pick & fresh_j)) begin
+      evict_mask_next = evict_mask_next | addend_mask;
+      evict_data_next = evict_data_next | addend_j;
     end
   end
 
