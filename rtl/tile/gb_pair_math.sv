@@ -54,24 +54,20 @@ module gb_pair_math
   end
 
   // operands carried along the pipeline
-  logic [17:0]        weight [1:13];
+  logic [17:0]        weight [1:12];
   logic signed [23:0] charge_product [1:16];
   logic [15:0]        root_i [1:15];
   logic [15:0]        root_j [1:15];
-  logic [11:0]        descreen_i_carry [1:13];
-  logic [11:0]        descreen_j_carry [1:13];
   logic signed [24:0] operand [3:13];
   logic [23:0]        kernel_u [7:13];
   logic [2:0][17:0]   distance_carry [5:17];
   logic               range_carry [5:19];
-  logic signed [25:0] descreen_update_i [14:18];
-  logic signed [25:0] descreen_update_j [14:18];
+  logic signed [25:0] descreen_update_i [15:18];
+  logic signed [25:0] descreen_update_j [15:18];
 
-  for (genvar stage = 2; stage <= 13; stage++) begin : g_carry_front
+  for (genvar stage = 2; stage <= 12; stage++) begin : g_carry_front
     always_ff @(posedge stage_clk[stage]) begin
       weight[stage] <= weight[stage - 1];
-      descreen_i_carry[stage] <= descreen_i_carry[stage - 1];
-      descreen_j_carry[stage] <= descreen_j_carry[stage - 1];
     end
   end
 
@@ -132,7 +128,7 @@ module gb_pair_math
     end
   end
 
-  for (genvar stage = 15; stage <= 18; stage++) begin : g_carry_descreen_update
+  for (genvar stage = 16; stage <= 18; stage++) begin : g_carry_descreen_update
     always_ff @(posedge carry_clk[stage]) begin
       descreen_update_i[stage] <= descreen_update_i[stage - 1];
       descreen_update_j[stage] <= descreen_update_j[stage - 1];
@@ -153,10 +149,9 @@ module gb_pair_math
     charge_product[1] <= charge_full[31:8];
     chain_product_i <= $signed(word_i) * $signed({1'b0, descreen_j});
     chain_product_j <= $signed(word_j) * $signed({1'b0, descreen_i});
-    root_i[1] <= word_i[15:0];
-    root_j[1] <= word_j[15:0];
-    descreen_i_carry[1] <= descreen_i;
-    descreen_j_carry[1] <= descreen_j;
+    // Pass 1 needs d where pass 2 needs s, so one carry serves both.
+    root_i[1] <= pass == PASS_DESCREEN ? 16'(descreen_i) : word_i[15:0];
+    root_j[1] <= pass == PASS_DESCREEN ? 16'(descreen_j) : word_j[15:0];
   end
 
   // m and cs, stage 2. The square of an 18-bit w shifted by 12 is below 2^24, so m never saturates.
@@ -207,25 +202,27 @@ module gb_pair_math
     kernel_u[7] <= kernel_arg;
   end
 
-  // vs * d, w * vs, ps * m or ps * cs, and u * ps, stage 14
-  logic signed [37:0] descreen_full_i;
-  logic signed [37:0] descreen_full_j;
-  logic signed [34:0] energy_low;
-  logic signed [34:0] energy_high;
+  // Select the factors of vs, stage 13. Pass 1 multiplies vs by d_j and d_i, pass 2 by the halves of w.
+  logic [11:0] value_factor_low;
+  logic [11:0] value_factor_high;
+
+  always_ff @(posedge stage_clk[13]) begin
+    value_factor_low <= pass == PASS_DESCREEN ? root_j[12][11:0] : 12'(weight[12][8:0]);
+    value_factor_high <= pass == PASS_DESCREEN ? root_i[12][11:0] : 12'(weight[12][17:9]);
+  end
+
+  // vs * d or w * vs, ps * m or ps * cs, and u * ps, stage 14
+  logic signed [37:0] energy_low;
+  logic signed [37:0] energy_high;
   logic signed [34:0] force_low;
   logic signed [35:0] force_high;
   logic signed [34:0] gradient_low;
   logic signed [34:0] gradient_high;
   logic signed [25:0] value_14;
 
-  assign descreen_full_i = value * $signed({1'b0, descreen_j_carry[13]});
-  assign descreen_full_j = value * $signed({1'b0, descreen_i_carry[13]});
-
   always_ff @(posedge stage_clk[14]) begin
-    descreen_update_i[14] <= descreen_full_i[37:12];
-    descreen_update_j[14] <= descreen_full_j[37:12];
-    energy_low <= value * $signed({1'b0, weight[13][8:0]});
-    energy_high <= value * $signed({1'b0, weight[13][17:9]});
+    energy_low <= value * $signed({1'b0, value_factor_low});
+    energy_high <= value * $signed({1'b0, value_factor_high});
     force_low <= slope * $signed({1'b0, operand[13][11:0]});
     force_high <= slope * $signed(operand[13][24:12]);
     gradient_low <= slope * $signed({1'b0, kernel_u[13][11:0]});
@@ -252,6 +249,11 @@ module gb_pair_math
     energy_weight <= energy_weight_full[43:16];
     force_weight <= force_weight_full[47:16];
     gradient <= gradient_full[49:23];
+  end
+
+  always_ff @(posedge carry_clk[15]) begin
+    descreen_update_i[15] <= energy_low[37:12];
+    descreen_update_j[15] <= energy_high[37:12];
   end
 
   // qq * energy weight, qq * force weight in two parts, and s * gk, stage 16
@@ -281,11 +283,12 @@ module gb_pair_math
     force_weight_16 <= force_weight;
   end
 
-  // energy term, f, and qq * radius term in two parts, stage 17
+  // Form the energy term, f and qq * radius term in two parts, stage 17. f is
+  // registered once for each axis to keep its load off the stage 18 products.
   logic [47:0]        energy_full;
   logic signed [55:0] force_full;
   logic [31:0]        energy_term;
-  logic signed [38:0] pair_force;
+  logic [2:0][38:0]   pair_force;
   logic signed [37:0] radius_part_low_i;
   logic signed [36:0] radius_part_high_i;
   logic signed [37:0] radius_part_low_j;
@@ -296,16 +299,20 @@ module gb_pair_math
 
   always_ff @(posedge stage_clk[17]) begin
     energy_term <= energy_full[47:16];
-    pair_force <= pass == PASS_ENERGY ? force_full[54:16] : 39'(force_weight_16);
+    for (int axis = 0; axis < 3; axis++) begin
+      pair_force[axis] <= pass == PASS_ENERGY ? force_full[54:16] : 39'(force_weight_16);
+    end
     radius_part_low_i <= charge_product[16] * $signed({1'b0, radius_term_i[13:0]});
     radius_part_high_i <= charge_product[16] * $signed(radius_term_i[26:14]);
     radius_part_low_j <= charge_product[16] * $signed({1'b0, radius_term_j[13:0]});
     radius_part_high_j <= charge_product[16] * $signed(radius_term_j[26:14]);
   end
 
-  // f * dx in two parts for each axis, stage 18. Only the low 48 bits of a product reach the update.
-  logic [2:0][47:0]   force_axis_low;
-  logic [2:0][38:0]   force_axis_high;
+  // f * dx in four parts for each axis, stage 18. Only the low 48 bits of a product reach the update.
+  logic [2:0][28:0]   force_axis_low;
+  logic [2:0][28:0]   force_axis_middle;
+  logic [2:0][27:0]   force_axis_upper;
+  logic [2:0][18:0]   force_axis_high;
   logic [47:0]        radius_full_update_i;
   logic [47:0]        radius_full_update_j;
   logic [31:0]        radius_update_i;
@@ -314,8 +321,10 @@ module gb_pair_math
 
   always_ff @(posedge stage_clk[18]) begin
     for (int axis = 0; axis < 3; axis++) begin
-      force_axis_low[axis] <= pair_force * $signed({1'b0, distance_carry[17][axis][8:0]});
-      force_axis_high[axis] <= pair_force * $signed(distance_carry[17][axis][17:9]);
+      force_axis_low[axis] <= pair_force[axis][19:0] * distance_carry[17][axis][8:0];
+      force_axis_middle[axis] <= $signed({1'b0, pair_force[axis][19:0]}) * $signed(distance_carry[17][axis][17:9]);
+      force_axis_upper[axis] <= $signed(pair_force[axis][38:20]) * $signed({1'b0, distance_carry[17][axis][8:0]});
+      force_axis_high[axis] <= $signed(pair_force[axis][38:20]) * $signed(distance_carry[17][axis][17:9]);
     end
   end
 
@@ -328,27 +337,23 @@ module gb_pair_math
     energy_term_18 <= energy_term;
   end
 
-  // Form the forces of i and of j, stage 19. The negation is folded into the
-  // sum: -floor(x / 2^16) is the floor of (~low + ~high + 2^16 + 1) / 2^16.
+  // force of i, stage 19
   logic [2:0][47:0] force_sum;
-  logic [2:0][47:0] force_negated;
   logic [2:0][31:0] force_i;
-  logic [2:0][31:0] force_j;
   logic [31:0]      aux_i;
   logic [31:0]      aux_j;
   logic [31:0]      energy_term_19;
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      force_sum[axis] = {force_axis_high[axis], 9'd0} + force_axis_low[axis];
-      force_negated[axis] = ~{force_axis_high[axis], 9'd0} + ~force_axis_low[axis] + 48'h1_0001;
+      force_sum[axis] = 48'(force_axis_low[axis]) + ({{19{force_axis_middle[axis][28]}}, force_axis_middle[axis]} << 9)
+                      + (48'(force_axis_upper[axis]) << 20) + (48'(force_axis_high[axis]) << 29);
     end
   end
 
   always_ff @(posedge stage_clk[19]) begin
     for (int axis = 0; axis < 3; axis++) begin
       force_i[axis] <= force_sum[axis][47:16];
-      force_j[axis] <= force_negated[axis][47:16];
     end
   end
 
@@ -383,7 +388,7 @@ module gb_pair_math
     update_j[127:96] <= range_carry[19] ? aux_j : 32'd0;
     for (int axis = 0; axis < 3; axis++) begin
       update_i[32 * axis +: 32] <= force_enable ? force_i[axis] : 32'd0;
-      update_j[32 * axis +: 32] <= force_enable ? force_j[axis] : 32'd0;
+      update_j[32 * axis +: 32] <= force_enable ? -force_i[axis] : 32'd0;
     end
     energy <= energy_enable ? energy_term_19 : 32'd0;
     case (pass)
