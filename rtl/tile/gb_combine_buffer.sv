@@ -312,22 +312,22 @@ module gb_combine_buffer (
   assign empty = (&free) & ~evict_valid;
 
   // Allocate only into a free entry
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     miss_i |-> |pick_i);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     miss_j |-> |pick_j);
 
   // Keep one live entry per slot
   for (genvar a = 0; a < DEPTH; a++) begin : g_unique
     for (genvar b = a + 1; b < DEPTH; b++) begin : g_pair
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(live[a] & live[b] & (slot[a] == slot[b])));
     end
   end
 
   // Evict only for the bank of the cycle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     evict_valid |-> (evict_bank == tile_id + schedule));
 
 endmodule

@@ -187,11 +187,11 @@ module gb_lane (
 
   // The two force updates of a pair cancel, and a field outside the mask is 0.
   for (genvar axis = 0; axis < 3; axis++) begin : g_check_force
-    assert property (@(posedge clk) disable iff (!rst_n) out_valid |-> out_update_j[32 * axis +: 32] == 32'(-out_update_i[32 * axis +: 32]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_valid |-> out_update_j[32 * axis +: 32] == 32'(-out_update_i[32 * axis +: 32]));
   end
 
   for (genvar field = 0; field < 4; field++) begin : g_check_mask
-    assert property (@(posedge clk) disable iff (!rst_n) out_valid && !out_mask[field] |-> out_update_i[32 * field +: 32] == 32'd0 && out_update_j[32 * field +: 32] == 32'd0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_valid && !out_mask[field] |-> out_update_i[32 * field +: 32] == 32'd0 && out_update_j[32 * field +: 32] == 32'd0);
   end
 
 endmodule

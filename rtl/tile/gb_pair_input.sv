@@ -172,11 +172,11 @@ module gb_pair_input (
   assign busy = pin_pair | first_valid | second_valid;
 
   // Keep a taken word in the pins until the lane moves
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pin_taken & ~run |=> pin_taken & $stable(pin_word));
 
   // Transfer a beat only in a cycle in which the pins load
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pair_valid & pair_ready |-> run);
 
 endmodule

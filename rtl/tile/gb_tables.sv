@@ -102,6 +102,6 @@ module gb_tables
   end
 
   // Fills come only between passes.
-  assert property (@(posedge clk) disable iff (!rst_n) !(table_write && read));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(table_write && read));
 
 endmodule
