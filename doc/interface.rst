@@ -300,7 +300,9 @@ Cluster registers
      - as below
      - Tile registers of tile ``t`` (0 to 3)
 
-Other addresses read 0 and ignore writes, with a done response.
+Other addresses read 0 and ignore writes, with a done response. Every
+register, ``ID`` included, is in the core, so while the core is in reset
+every access gets an error response.
 
 Tile registers
 --------------
@@ -322,7 +324,8 @@ Tile registers
    * - 1
      - ``PAIRS``
      - R
-     - Valid lane words taken in the current or last pass
+     - Valid lane words that entered the lane in the current or last pass;
+       words dropped as protocol errors are not counted
    * - 2
      - ``STALLS``
      - R
