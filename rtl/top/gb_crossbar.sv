@@ -48,11 +48,18 @@ module gb_crossbar (
 
   // Rotate the edge registers onto the banks
   // The tile counter lags the schedule by one cycle and the edge register by one more, so an
-  // edge entry of tile t is for bank (t + schedule - 2) mod 4.
+  // edge entry of tile t is for bank (t + schedule - 2) mod 4. Each bank keeps its own copy of
+  // the source tile next to its mux, to avoid one select net across the whole strip.
   assign edge_phase = schedule - 2'd2;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    assign source[bank] = 2'(bank) - edge_phase;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        source[bank] <= 2'(bank) + 2'd2;
+      end else begin
+        source[bank] <= source[bank] - 2'd1;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -67,6 +74,8 @@ module gb_crossbar (
       update_mask[bank] <= edge_mask[source[bank]];
       update_data[bank] <= edge_data[source[bank]];
     end
+
+    a_source : assert property (@(posedge clk) disable iff (!rst_n) source[bank] == 2'(bank) - edge_phase);
   end
 
   assign busy = |edge_valid | |update_valid;

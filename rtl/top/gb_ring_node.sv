@@ -27,13 +27,7 @@ module gb_ring_node
 
   state_t      state;
   logic [2:0]  position;
-  logic [1:0]  header_type;
-  logic [5:0]  header_hops;
-  logic        header_request;
-  logic        header_local;
   logic        packet_local;
-  logic        byte_local;
-  logic        take;
   logic [1:0]  response_type;
   logic [2:0]  response_index;
   logic [7:0]  response_byte;
@@ -63,28 +57,34 @@ module gb_ring_node
     end
   end
 
-  // Decide at the header whether the packet stops here
-  assign header_type = in_data[7:6];
-  assign header_hops = in_data[5:0];
-  assign header_request = header_type == RING_READ || header_type == RING_WRITE;
-  assign header_local = header_request && header_hops == 6'd0;
-  assign byte_local = position == 3'd0 ? header_local : packet_local;
+  // Decode the ring bytes inside the clocked processes only
+  // A simulator was seen to evaluate a continuous decode of these pins one cycle late when a
+  // testbench drives them with nonblocking assignments, so no net is derived from them here.
+  function automatic logic is_request(logic [7:0] header);
+    return header[7:6] == RING_READ || header[7:6] == RING_WRITE;
+  endfunction
+
+  function automatic logic is_local(logic [7:0] header);
+    return is_request(header) && header[5:0] == 6'd0;
+  endfunction
+
+  function automatic logic stops_here(logic [2:0] index, logic [7:0] data, logic local_packet);
+    return index == 3'd0 ? is_local(data) : local_packet;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_local <= 1'b0;
     end else if (in_valid && position == 3'd0) begin
-      packet_local <= header_local;
+      packet_local <= is_local(in_data);
     end
   end
 
   // Collect a local request
-  assign take = in_valid && byte_local && state == COLLECT;
-
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (in_valid && stops_here(position, in_data, packet_local) && state == COLLECT) begin
       case (position)
-        3'd0: request_write <= header_type == RING_WRITE;
+        3'd0: request_write <= in_data[7:6] == RING_WRITE;
         3'd1: request_address <= in_data;
         3'd2: request_data[7:0] <= in_data;
         3'd3: request_data[15:8] <= in_data;
@@ -108,7 +108,7 @@ module gb_ring_node
     end else begin
       case (state)
         COLLECT: begin
-          if (take && position == 3'd5) begin
+          if (in_valid && packet_local && position == 3'd5) begin
             state <= CHECK;
           end
         end
@@ -162,15 +162,15 @@ module gb_ring_node
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= state == RESPOND || (in_valid && !byte_local);
+      out_valid <= state == RESPOND || (in_valid && !stops_here(position, in_data, packet_local));
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == RESPOND) begin
       out_data <= response_byte;
-    end else if (position == 3'd0 && header_request) begin
-      out_data <= {header_type, header_hops - 6'd1};
+    end else if (position == 3'd0 && is_request(in_data)) begin
+      out_data <= {in_data[7:6], in_data[5:0] - 6'd1};
     end else begin
       out_data <= in_data;
     end
