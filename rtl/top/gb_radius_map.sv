@@ -83,7 +83,6 @@ module gb_radius_map (
   logic signed [31:0]  sum2;
   logic [38:0]         scaled_full;
   logic [30:0]         scaled_shift;
-  logic [7:0]          rho6;
   logic [7:0]          kappa6;
   logic [7:0]          rho7;
   logic [7:0]          kappa8;
@@ -192,7 +191,6 @@ module gb_radius_map (
   end
 
   // Interpolate the radius and scale the slope by kappa
-  assign rho6 = record6[107:100];
   assign kappa6 = record6[115:108];
 
   always_ff @(posedge clk) begin
