@@ -159,10 +159,10 @@ module gb_accum_bank (
   assign busy = read_valid | add_valid | sum_valid;
 
   // Keep the direct ports off the update path
-  a_read_port_free : assert property (@(posedge clk) disable iff (!rst_n) !(update_valid && read));
-  a_write_port_free : assert property (@(posedge clk) disable iff (!rst_n) !(sum_valid && write));
+  a_read_port_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(update_valid && read));
+  a_write_port_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sum_valid && write));
 
   // Check that no update reads a row whose write is still in flight
-  a_no_forwarding : assert property (@(posedge clk) disable iff (!rst_n) update_valid |-> !(read_valid && read_stage_row == update_row) && !(add_valid && add_row == update_row) && !(sum_valid && sum_row == update_row));
+  a_no_forwarding : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) update_valid |-> !(read_valid && read_stage_row == update_row) && !(add_valid && add_row == update_row) && !(sum_valid && sum_row == update_row));
 
 endmodule

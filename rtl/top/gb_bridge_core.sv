@@ -132,7 +132,7 @@ module gb_bridge_core (
 
   // Check that each tile answers exactly two cycles after its access
   for (genvar tile = 0; tile < 4; tile++) begin : g_response
-    a_tile_response : assert property (@(posedge clk) disable iff (!rst_n) $past(tile_valid[tile], 2) |-> tile_rvalid[tile]);
+    a_tile_response : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(tile_valid[tile], 2) |-> tile_rvalid[tile]);
   end
 
 endmodule

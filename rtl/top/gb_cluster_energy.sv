@@ -47,6 +47,6 @@ module gb_cluster_energy (
 
   assign busy = remaining != 3'd0;
 
-  a_one_source : assert property (@(posedge clk) disable iff (!rst_n) !(self_valid && remaining != 3'd0));
+  a_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(self_valid && remaining != 3'd0));
 
 endmodule

@@ -75,14 +75,14 @@ module gb_crossbar (
       update_data[bank] <= edge_data[source[bank]];
     end
 
-    a_source : assert property (@(posedge clk) disable iff (!rst_n) source[bank] == 2'(bank) - edge_phase);
+    a_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) source[bank] == 2'(bank) - edge_phase);
   end
 
   assign busy = |edge_valid | |update_valid;
 
   // Check that every row stays with the tile that owns it
   for (genvar tile = 0; tile < 4; tile++) begin : g_owner
-    a_row_owner : assert property (@(posedge clk) disable iff (!rst_n) evict_valid[tile] |-> evict_row[tile][7:6] == 2'(tile));
+    a_row_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) evict_valid[tile] |-> evict_row[tile][7:6] == 2'(tile));
   end
 
 endmodule

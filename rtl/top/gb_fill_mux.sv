@@ -52,7 +52,7 @@ module gb_fill_mux
       end
     end
 
-    a_one_source : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({load_valid[tile], radius_here, chain_valid}));
+    a_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({load_valid[tile], radius_here, chain_valid}));
   end
 
 endmodule

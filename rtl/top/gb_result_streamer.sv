@@ -110,6 +110,6 @@ module gb_result_streamer (
   assign out_last = out_valid && buffer[read_pointer][128];
   assign done = pop && out_last;
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) push |-> count < 3'(DEPTH) || pop);
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count < 3'(DEPTH) || pop);
 
 endmodule

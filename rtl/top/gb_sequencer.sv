@@ -230,7 +230,7 @@ module gb_sequencer
   end
 
   // Keep ctrl_start to one cycle and the drain inside a pass
-  a_start_pulse : assert property (@(posedge clk) disable iff (!rst_n) ctrl_start |=> !ctrl_start);
-  a_drain_in_pass : assert property (@(posedge clk) disable iff (!rst_n) ctrl_drain |-> is_pass);
+  a_start_pulse : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ctrl_start |=> !ctrl_start);
+  a_drain_in_pass : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ctrl_drain |-> is_pass);
 
 endmodule
