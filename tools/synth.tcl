@@ -53,7 +53,11 @@ read_rtl -top $top {*}$rtl_options {*}$::env(GB_RTL)
 # Read the constraints
 read_sdc -read_dir /opt/signoff $::env(GB_SDC)
 
-synthesize -effort $::env(GB_EFFORT)
+# Price the leakiest twin of a cell as larger, which keeps SLVT to the paths that need it
+set_layout_estimate -figures [list leak_price $::env(GB_LEAK_PRICE)]
+
+# Keep the inner stages as hints for the equivalence check
+synthesize -effort $::env(GB_EFFORT) -stages $::env(GB_REPORTS)/stages
 
 # Write the netlist and reports
 write_netlist $::env(GB_NETLIST)
