@@ -8,7 +8,7 @@ export PROJECT_DIR
 export LEVEL_BUILD ?= $(PROJECT_DIR)/build/gb_tile
 
 # Libraries
-export ASAP7_USE_VT = LVT RVT
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
