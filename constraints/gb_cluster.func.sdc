@@ -26,6 +26,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Both resets assert asynchronously and release through two-stage synchronizers, and rst_n also gates the ready and
 # valid outputs at once. Bound them to one core period and drop hold, since no clock launches them.
 set_max_delay 937 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# The reset also drops ready and valid outputs through gates alone. These bounds add the output's own delay to the
+# core period, since the external delay is counted against a set_max_delay to a port.
+set_max_delay 1317 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports pair_ready]
+set_max_delay 1357 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {atom_in_tready result_out_tvalid}]
+# The ring reset crosses the strip from the west edge to ring_out_valid on the east edge, and that output is taken
+# by the next node's ring clock, so its bound is one ring period.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 # No hold check on the asynchronous resets; the bound above stays.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

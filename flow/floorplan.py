@@ -17,6 +17,8 @@ PIN_HALO = 4.32
 SIDE_HALO = 1.08
 ASPECT = 6.0
 TOP_ESTIMATE_CELLS = 16000
+# Rows between the tiles and the die's north and south edges hold the buffers of the ports above and below them
+TILE_EDGE = 2.7
 
 # Placement grows the synthesized area by the scan swap, taps, spares and repair buffers.
 GROWTH = 1.08
@@ -73,15 +75,35 @@ def netlist_area(netlist, sizes, top):
     return {"cells": cells, "std_area": std_area, "macro_area": macro_area, "scan_extra": extra}
 
 
-def strip_height(tile_area, top_area):
-    """Strip height for a 6:1 outline of four tiles, their channels and the top's region."""
-    total = 4 * tile_area + top_area
-    return (4 * CHANNEL + math.sqrt(16 * CHANNEL ** 2 + 4 * ASPECT * total)) / (2 * ASPECT)
+def bank_stack(sizes, core_height):
+    """Accumulator banks that fit in one full-height column of the top's region."""
+    bank_height = sizes["fakeregfile_128x64"][1]
+    return max(1, int((core_height - 2 * SIDE_HALO + 1e-6) // bank_height))
 
 
-def top_area_estimate(sizes, average_cell):
-    macros = 4 * area(sizes["fakeram_256x128"]) + 16 * area(sizes["fakeregfile_128x64"]) + area(sizes["fakeram7_256x34"])
-    return macros + TOP_ESTIMATE_CELLS * average_cell * GROWTH / UTILIZATION
+def tallest_column(sizes):
+    """Strip height that a column of four banks with its halos and margins needs."""
+    return 4 * sizes["fakeregfile_128x64"][1] + 2 * SIDE_HALO + 2 * MARGIN
+
+
+def region_width(sizes, height, average_cell):
+    """Top's region: record and bank columns with their halos, the radius table and the logic between."""
+    core_height = height - 2 * MARGIN
+    record = sizes["fakeram_256x128"][0] + PIN_HALO + SIDE_HALO
+    bank = sizes["fakeregfile_128x64"][0] + PIN_HALO + SIDE_HALO
+    radius = sizes["fakeram7_256x34"][0] + PIN_HALO + SIDE_HALO
+    bank_columns = 2 * math.ceil(8 / bank_stack(sizes, core_height))
+    logic = TOP_ESTIMATE_CELLS * average_cell * GROWTH / UTILIZATION / core_height
+    return 4 * record + bank_columns * bank + radius + logic
+
+
+def strip_height(tile_area, sizes, average_cell):
+    """Height of a 6:1 strip of four tiles of the given area, their channels and the top's region."""
+    height = tallest_column(sizes)
+    for _ in range(50):
+        width = 4 * tile_area / height + 4 * CHANNEL + region_width(sizes, height, average_cell)
+        height = max(tallest_column(sizes), width / ASPECT)
+    return height
 
 
 def area(size):
@@ -105,7 +127,7 @@ def tile_plan(args, sizes):
     macro_area = sum(area(sizes[m]) for m in TILE_MACROS.values())
     core_area = macro_area + placed / UTILIZATION
     average_cell = synth["std_area"] / max(synth["cells"], 1)
-    height = strip_height(core_area + 2 * MARGIN * math.sqrt(core_area), top_area_estimate(sizes, average_cell))
+    height = snap_up(strip_height(core_area + 2 * MARGIN * math.sqrt(core_area), sizes, average_cell), 2 * ROW_Y)
 
     core_height = snap(height - 2 * MARGIN, ROW_Y)
     column_height = sizes["fakeram_256x128"][1]
@@ -148,66 +170,85 @@ def tile_plan(args, sizes):
 
 def cluster_plan(args, sizes):
     tile = json.loads(Path(args.tile_plan).read_text())
-    tile_width = args.tile_width or tile["die"][2]
-    tile_height = args.tile_height or tile["die"][3]
-    width = snap(ASPECT * tile_height, SITE_X * 4)
-    height = tile_height
+    tile_width, tile_height = sizes.get("gb_tile", tile["die"][2:4])
+    tile_width = args.tile_width or tile_width
+    tile_height = args.tile_height or tile_height
+    # Keep the tiles off the die's edge, since no pin can stand where a block touches it
+    height = snap_up(tile_height + 2 * TILE_EDGE, ROW_Y)
+    width = snap(ASPECT * height, SITE_X * 4)
     die = [0.0, 0.0, width, height]
     core = [0.0, 0.0, width, height]
 
     # Tiles west to east, with the top's own region in the middle
-    tile_x = [0.0, tile_width + CHANNEL, width - 2 * tile_width - CHANNEL, width - tile_width]
+    tile_x = [MARGIN, MARGIN + tile_width + CHANNEL, width - MARGIN - 2 * tile_width - CHANNEL, width - MARGIN - tile_width]
     tiles = []
     for index, x in enumerate(tile_x):
-        tiles.append({"name": f"u_tile{index}", "master": "gb_tile", "x": snap(x, SITE_X), "y": 0.0,
+        tiles.append({"name": f"u_tile{index}", "master": "gb_tile", "x": round(math.floor(x / SITE_X + 1e-6) * SITE_X, 4), "y": TILE_EDGE,
                       "orient": "R0" if index < 2 else "MY", "width": tile_width, "height": tile_height})
     region = [round(tile_x[1] + tile_width + CHANNEL, 4), MARGIN, round(tile_x[2] - CHANNEL, 4), height - MARGIN]
 
-    # Atom records outside, banks inside, crossbar and streams in the middle
+    # Atom records outside, banks inside, crossbar and streams in the middle, pins toward the middle
     record_width, record_height = sizes["fakeram_256x128"]
     bank_width, bank_height = sizes["fakeregfile_128x64"]
     radius_width, radius_height = sizes["fakeram7_256x34"]
     middle = height / 2
-    pitch_record = snap(record_width + PIN_HALO + SIDE_HALO, SITE_X)
-    pitch_bank = snap(bank_width + PIN_HALO + SIDE_HALO, SITE_X)
-    bank_y = [snap(middle - bank_height, ROW_Y)]
-    bank_y.append(snap_up(bank_y[0] + bank_height, ROW_Y))
+    stack = min(4, bank_stack(sizes, height - 2 * MARGIN))
+    bank_y = [snap(middle - stack * bank_height / 2 + row * bank_height, ROW_Y) for row in range(stack)]
+    bank_y = [bank_y[0] + round(row * snap_up(bank_height, ROW_Y), 4) for row in range(stack)]
+    record_y = snap(middle - record_height / 2, ROW_Y)
+    pitch_record = snap_up(record_width + PIN_HALO + SIDE_HALO, SITE_X)
+    pitch_bank = snap_up(bank_width + PIN_HALO + SIDE_HALO, SITE_X)
     macros = []
     x = region[0] + SIDE_HALO
     for index in (0, 1):
-        macros.append({"name": f"record{index}", "master": "fakeram_256x128", "x": snap(x, SITE_X),
-                       "y": snap(middle - record_height / 2, ROW_Y), "orient": "MY"})
+        macros.append({"name": f"record{index}", "master": "fakeram_256x128", "x": snap(x, SITE_X), "y": record_y, "orient": "MY"})
         x += pitch_record
-    for column in range(4):
-        for row in range(2):
-            macros.append({"name": f"bank{2 * column + row}", "master": "fakeregfile_128x64", "x": snap(x, SITE_X),
-                           "y": bank_y[row], "orient": "MY"})
+    bank = 0
+    while bank < 8:
+        for row in range(stack):
+            if bank < 8:
+                macros.append({"name": f"bank{bank}", "master": "fakeregfile_128x64", "x": snap(x, SITE_X),
+                               "y": bank_y[row], "orient": "MY"})
+                bank += 1
         x += pitch_bank
     west_end = x
     x = region[2] - SIDE_HALO - record_width
     for index in (3, 2):
-        macros.append({"name": f"record{index}", "master": "fakeram_256x128", "x": snap(x, SITE_X),
-                       "y": snap(middle - record_height / 2, ROW_Y), "orient": "R0"})
+        macros.append({"name": f"record{index}", "master": "fakeram_256x128", "x": snap(x, SITE_X), "y": record_y, "orient": "R0"})
         x -= pitch_record
     x += pitch_record - pitch_bank
-    for column in range(4):
-        for row in range(2):
-            macros.append({"name": f"bank{15 - 2 * column - row}", "master": "fakeregfile_128x64", "x": snap(x, SITE_X),
-                           "y": bank_y[row], "orient": "R0"})
+    bank = 15
+    while bank > 7:
+        for row in range(stack):
+            if bank > 7:
+                macros.append({"name": f"bank{bank}", "master": "fakeregfile_128x64", "x": snap(x, SITE_X),
+                               "y": bank_y[row], "orient": "R0"})
+                bank -= 1
         x -= pitch_bank
     east_end = x + pitch_bank
-    macros.append({"name": "radius", "master": "fakeram7_256x34", "x": snap(west_end + PIN_HALO, SITE_X),
+
+    # Radius table north of the middle, beside the sequencer, pins east toward the logic
+    macros.append({"name": "radius", "master": "fakeram7_256x34", "x": snap(west_end + SIDE_HALO, SITE_X),
                    "y": snap(height - MARGIN - SIDE_HALO - radius_height, ROW_Y), "orient": "MY"})
+    if east_end - west_end < radius_width + PIN_HALO + 2 * SIDE_HALO + 10.0:
+        sys.exit(f"floorplan: the top's middle is {east_end - west_end:.2f} um wide, too narrow for its logic")
     for macro in macros:
         mwidth, mheight = sizes[macro["master"]]
         macro["width"], macro["height"] = mwidth, mheight
         macro.update(halo_boxes(macro["x"], macro["y"], mwidth, mheight, pins_east=macro["orient"] == "MY"))
 
-    lanes = [[t["x"] + 2.0, t["x"] + tile_width - 2.0] for t in tiles]
+    # Lane and scan pins right above and below the tiles' own pins, mirrored with tiles 2 and 3
+    def span(tile, low, high):
+        if tile["orient"] == "MY":
+            return [round(tile["x"] + tile_width - high, 3), round(tile["x"] + tile_width - low, 3)]
+        return [round(tile["x"] + low, 3), round(tile["x"] + high, 3)]
+
+    lanes = [span(t, *tile["pins"]["north"]["pair_word"]) for t in tiles]
     pins = {
         "north": {"lanes": lanes, "pair_control": [width / 2 - 6.0, width / 2 + 6.0]},
         "south": {"streams": [west_end, east_end], "clock": [width / 2 - 3.0, width / 2 + 3.0],
-                  "scan": [region[0], west_end]},
+                  "scan": [region[0], west_end], "scan_in": span(tiles[0], *tile["pins"]["south"]["scan"]),
+                  "scan_out": span(tiles[3], *tile["pins"]["south"]["scan"])},
         "west": {"ring_in": [middle - 10.0, middle + 10.0], "ring_clock": [middle - 16.0, middle - 11.0]},
         "east": {"ring_out": [middle - 10.0, middle + 10.0]},
     }

@@ -39,3 +39,18 @@ foreach entry $floorplan_macros {
   $halo setSoft
   puts "Placed $key: [$chosen getName] ($master) at $x $y $orient"
 }
+
+# Hardened blocks by instance name, mirrored where the settings say so
+if {[info exists floorplan_tiles]} {
+  foreach entry $floorplan_tiles {
+    lassign $entry name x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "Error: no instance $name for the floorplan"
+      exit 1
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    puts "Placed $name ([[$inst getMaster] getName]) at $x $y $orient"
+  }
+}

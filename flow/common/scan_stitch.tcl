@@ -113,3 +113,32 @@ foreach {clock chains} $::env(GB_SCAN_CHAINS) {
     puts "Scan stitch: chain $chain on $clock, [llength $order] flops, ends at [[lindex $order end] getName]"
   }
 }
+
+# Chains that run through hardened blocks leave from the last block's scan outputs
+if {[info exists ::env(GB_SCAN_THROUGH)]} {
+  lassign $::env(GB_SCAN_THROUGH) name chains
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "Error: no instance $name for the scan outputs"
+    exit 1
+  }
+  foreach chain $chains {
+    set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_through_$chain"]
+      [$inst findITerm "scan_out\[$chain\]"] connect $net
+    }
+    set scan_out [port_net $block "scan_out\[$chain\]"]
+    set old [$scan_out getNet]
+    if {$old ne "NULL"} {
+      set tie [driver_of $old]
+      $scan_out disconnect
+      if {$tie ne "" && [llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy [$tie getInst]
+        odb::dbNet_destroy $old
+      }
+    }
+    $scan_out connect $net
+    puts "Scan stitch: chain $chain leaves from $name"
+  }
+}

@@ -2,7 +2,10 @@
 
 cut_rows -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
+# Give the taps the same halos, or they cut the rows again at their own default and drop the short strips
 tapcell \
   -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
-  -endcap_master $::env(TAP_CELL_NAME)
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)

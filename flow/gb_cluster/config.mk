@@ -1,0 +1,63 @@
+# Cluster layout settings
+
+export DESIGN_NAME = gb_cluster
+export DESIGN_NICKNAME = gb_cluster
+export PLATFORM = asap7
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PROJECT_DIR
+export LEVEL_BUILD ?= $(PROJECT_DIR)/build/gb_cluster
+TILE_VIEWS = $(PROJECT_DIR)/build/gb_tile/abstract
+
+# Libraries, with the tile by its placed views
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(TILE_VIEWS)/gb_tile_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(TILE_VIEWS)/gb_tile_FF.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(TILE_VIEWS)/gb_tile_SS.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(TILE_VIEWS)/gb_tile.lef
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# Synthesized netlist and constraints
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/gb_cluster.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/gb_cluster.func.sdc
+export GB_SCAN_FREE = 1
+
+# Floorplan
+include $(LEVEL_BUILD)/floorplan/outline.mk
+export GB_FLOORPLAN_TCL = $(LEVEL_BUILD)/floorplan/floorplan.tcl
+export GB_MACRO_NAMES = record0 *u_records*0* record1 *u_records*1* record2 *u_records*2* record3 *u_records*3* \
+                        radius *u_radius* \
+                        bank0 *bank*0*low_low* bank1 *bank*0*low_high* bank2 *bank*0*high_low* bank3 *bank*0*high_high* \
+                        bank4 *bank*1*low_low* bank5 *bank*1*low_high* bank6 *bank*1*high_low* bank7 *bank*1*high_high* \
+                        bank8 *bank*2*low_low* bank9 *bank*2*low_high* bank10 *bank*2*high_low* bank11 *bank*2*high_high* \
+                        bank12 *bank*3*low_low* bank13 *bank*3*low_high* bank14 *bank*3*high_low* bank15 *bank*3*high_high*
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/common/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+# The macro placer otherwise lays soft halos of 10 um round every block, wider than the channels
+export MACRO_PLACE_HALO = 1.08 1.08
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/gb_cluster/pins.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/gb_cluster/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M6
+export IO_PLACER_V = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GB_SCAN_CHAINS = clk {8} ring_clk {9}
+export GB_SCAN_THROUGH = u_tile3 {0 1 2 3 4 5 6 7}
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export GB_SPARE_SHARE = 0.02
+export GB_SPARE_HOTSPOTS = *u_crossbar* *u_sequencer* *u_fanout* *u_loader* *u_streamer*
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/spares.tcl
+export SKIP_REPORT_METRICS = 1
