@@ -6,12 +6,12 @@ include tools/flow.mk
 
 TILE_RTL ?= rtl/gb_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/tile/*.sv)
 CLUSTER_RTL ?= rtl/gb_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/tile/*.sv)
-LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
        fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef fakeram7_256x34.lef)
 FLOW_SHARED = $(wildcard flow/common/*.tcl) flow/floorplan.py tools/flow.mk
 
 # A stage is redone when the content of its inputs changes: each stamp is named by their hash
-hash = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-16)
+hash = $(shell (cat $(1) 2>/dev/null; echo '$(2)') | sha256sum | cut -c1-16)
 
 .PHONY: all gb_tile gb_cluster
 all: gb_tile gb_cluster
@@ -21,7 +21,7 @@ gb_cluster: gb_cluster-place
 define level_rules
 $(1)_ORFS = $(BUILD)/$(1)/orfs
 $(1)_RESULTS = $$($(1)_ORFS)/results/asap7/$(1)/base
-$(1)_SYNTH_HASH := $$(call hash,$(2) constraints/$(1).func.sdc tools/synth.tcl tools/flow.mk)
+$(1)_SYNTH_HASH := $$(call hash,$(2) $(6) constraints/$(1).func.sdc tools/synth.tcl tools/flow.mk,$$(SYNTH_VT))
 $(1)_FLOOR_HASH := $$(call hash,$$(BUILD)/$(1)/synth/stamp flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $$(FLOW_SHARED) constraints/$(1).func.sdc $(4))
 $(1)_PLACE_HASH := $$(call hash,$$(BUILD)/$(1)/floorplan/stamp flow/$(1)/config.mk $$(FLOW_SHARED))
 
@@ -59,7 +59,110 @@ $$(BUILD)/$(1)/place/stamp.%:
 	@echo $$* > $$(@D)/stamp && touch $$@
 endef
 
-SYNTH_VT ?= LVT RVT
+SYNTH_VT ?= LVT RVT SLVT
 TILE_NETLIST = $(BUILD)/gb_tile/synth/gb_tile.v
 $(eval $(call level_rules,gb_tile,$(TILE_RTL),fakeram_256x128 fakeram_256x64,,,,--netlist $(TILE_NETLIST)))
-$(eval $(call level_rules,gb_cluster,$(CLUSTER_RTL),fakeram_256x128 fakeregfile_128x64 fakeram7_256x34,$(BUILD)/gb_tile/abstract/stamp,gb_tile,$(BUILD)/gb_tile/abstract/gb_tile_slow.lib,--tile-plan $(BUILD)/gb_tile/floorplan/floorplan.json))
+$(eval $(call level_rules,gb_cluster,$(CLUSTER_RTL),fakeram_256x128 fakeregfile_128x64 fakeram7_256x34,$(BUILD)/gb_tile/abstract/stamp,gb_tile,$(BUILD)/gb_tile/abstract/gb_tile_SS.lib,--tile-plan $(BUILD)/gb_tile/floorplan/floorplan.json --lef $(BUILD)/gb_tile/abstract/gb_tile.lef))
+gb_cluster-synth: gb_tile-abstract
+
+# Liberty of one corner: $(call corner_libs,CORNER,MACROS)
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+corner_libs = $(foreach vt,$(SYNTH_VT),$(foreach group,INVBUF_$(vt)_$(1)_nldm_220122.lib.gz AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))) \
+  $(foreach macro,$(2),$(LIB_DIR)/$(macro).lib)
+
+# Views of the placed tile
+TILE_ABSTRACT = $(BUILD)/gb_tile/abstract
+TILE_MACROS = fakeram_256x128 fakeram_256x64
+
+.PHONY: gb_tile-abstract
+gb_tile-abstract: gb_tile-place
+	@$(MAKE) --no-print-directory $(TILE_ABSTRACT)/stamp.$(call hash,$(BUILD)/gb_tile/place/stamp flow/common/abstract.tcl constraints/gb_tile.func.sdc,$(SYNTH_VT))
+
+$(TILE_ABSTRACT)/stamp.%:
+	@mkdir -p $(@D)
+	@echo "views: gb_tile"
+	$(foreach corner,SS TT FF,GB_LEVEL=gb_tile GB_CORNER=$(corner) GB_CORNER_LIBS="$(call corner_libs,$(corner),$(TILE_MACROS))" \
+	  GB_ODB=$(gb_tile_RESULTS)/3_place.odb GB_SDC=$(PROJECT_DIR)/constraints/gb_tile.func.sdc GB_ABSTRACT_DIR=$(@D) \
+	  $(call run_script,$(@D)/abstract_$(corner).log,flow/common/abstract.tcl) &&) true
+	@echo $* > $(@D)/stamp && touch $@
+
+# Timing, electrical and congestion reports at the slow corner after global and detailed placement
+define report_rules
+.PHONY: $(1)-report
+$(1)-report: $(1)-place
+	@echo "reports: $(1)"
+	$(foreach stage,3_3_place_gp:global 3_place:place,mkdir -p $$(BUILD)/$(1)/place/$$(word 2,$$(subst :, ,$(stage))) && \
+	  GB_ODB=$$($(1)_RESULTS)/$$(word 1,$$(subst :, ,$(stage))).odb GB_REPORTS=$$(BUILD)/$(1)/place/$$(word 2,$$(subst :, ,$(stage))) \
+	  SLOW_LIB_FILES="$$(call corner_libs,SS,$(2))" GB_EXTRA_LIBERTY="$(3)" SDC_FILE=$$(PROJECT_DIR)/constraints/$(1).func.sdc GB_SCAN_FREE=1 \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(4) \
+	  $$(call run_script,$$(BUILD)/$(1)/place/$$(word 2,$$(subst :, ,$(stage)))/report.log,flow/common/report_place.tcl) &&) true
+	python3 scripts/vt_share.py $$(BUILD)/$(1)/synth/$(1).v | tee $$(BUILD)/$(1)/place/vt_share.txt
+	python3 scripts/vt_share.py $$(BUILD)/$(1)/place/$(1).def | tee -a $$(BUILD)/$(1)/place/vt_share.txt
+endef
+$(eval $(call report_rules,gb_tile,$(TILE_MACROS),,M5))
+
+# Equivalence of the placed tile with its RTL, scan held off and the scan outputs taken away
+TILE_EQCHECK = $(realpath $(BUILD))/gb_tile/eqcheck
+
+.PHONY: gb_tile-eqcheck
+gb_tile-eqcheck: gb_tile-place
+	@echo "equivalence: gb_tile"
+	rm -rf $(TILE_EQCHECK) && mkdir -p $(TILE_EQCHECK)/in
+	GB_ODB=$(gb_tile_RESULTS)/3_place.odb GB_NETLIST=$(TILE_EQCHECK)/placed.v \
+	  $(call run_script,$(TILE_EQCHECK)/netlist.log,flow/common/write_netlist.tcl)
+	python3 scripts/drop_ports.py $(TILE_EQCHECK)/placed.v --top gb_tile --port scan_out -o $(TILE_EQCHECK)/in/netlist.v
+	$(call run_reference,gb_tile,$(TILE_RTL),$(call corner_libs,SS,$(TILE_MACROS)),scan_out,$(TILE_EQCHECK)/in/reference.v)
+	cp -r $(BUILD)/gb_tile/synth/stages $(TILE_EQCHECK)/in/stages
+	$(call run_equivalence,gb_tile,$(call corner_libs,SS,$(TILE_MACROS)),$(TILE_EQCHECK))
+
+# Picture of a placed level, drawn at the cells' scale and then reduced for the repository
+PICTURE_WIDTH ?= 1400
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+define picture_rules
+.PHONY: $(1)-picture
+$(1)-picture: $(1)-place
+	@echo "picture: $(1)"
+	QT_QPA_PLATFORM=offscreen GB_LEFS="$$(CELL_LEFS) $(2)" GB_DEF=$$(BUILD)/$(1)/place/$(1).def \
+	  GB_IMAGE=$$(BUILD)/$(1)/place/$(1)_full.png GB_RESOLUTION=0.25 \
+	  $$(OPENROAD_VIEWER) -exit -no_init -no_splash flow/common/picture.tcl > $$(BUILD)/$(1)/place/picture.log 2>&1
+	convert $$(BUILD)/$(1)/place/$(1)_full.png -resize '$$(PICTURE_WIDTH)x>' -colors 16 $$(BUILD)/$(1)/place/$(1).png
+	@size=$$$$(stat -c %s $$(BUILD)/$(1)/place/$(1).png); echo "picture: $$(BUILD)/$(1)/place/$(1).png, $$$$size bytes"; \
+	  test $$$$size -lt 300000 || (echo "picture: larger than 300 KB"; exit 1)
+endef
+$(eval $(call picture_rules,gb_tile,$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(TILE_MACROS)))))
+CLUSTER_MACROS = fakeram_256x128 fakeregfile_128x64 fakeram7_256x34
+$(eval $(call report_rules,gb_cluster,$(CLUSTER_MACROS),$(TILE_ABSTRACT)/gb_tile_SS.lib,M7))
+$(eval $(call picture_rules,gb_cluster,$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(CLUSTER_MACROS))) $(TILE_ABSTRACT)/gb_tile.lef))
+
+# Gate on unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies
+define check_rules
+.PHONY: $(1)-check
+$(1)-check: $(1)-place
+	@echo "checks: $(1)"
+	GB_LIBS="$$(call corner_libs,SS,$(2)) $(3)" GB_ODB=$$($(1)_RESULTS)/3_3_place_gp.odb \
+	  GB_SDC=$$(PROJECT_DIR)/constraints/$(1).func.sdc \
+	  $$(call run_script,$$(BUILD)/$(1)/place/check_layout.log,flow/common/check_layout.tcl)
+	python3 scripts/check_flow.py $$(BUILD)/$(1)/place/check_layout.log
+endef
+$(eval $(call check_rules,gb_tile,$(TILE_MACROS),))
+$(eval $(call check_rules,gb_cluster,$(CLUSTER_MACROS),$(TILE_ABSTRACT)/gb_tile_SS.lib))
+
+# Gate for CI: the tile from a clean folder through placement, its checks, the equivalence and the floorplan check.
+# The placed DEF is the one that the early sign-off run reads.
+TILE_PLACED_DEF = $(BUILD)/gb_tile/place/gb_tile.def
+
+.PHONY: ci-flow
+ci-flow:
+	@echo "ci-flow: start at $$(date +%T)"; start=$$(date +%s); \
+	rm -rf $(BUILD)/gb_tile && \
+	$(MAKE) --no-print-directory gb_tile-place && \
+	$(MAKE) --no-print-directory gb_tile-check && \
+	python3 scripts/vt_share.py $(BUILD)/gb_tile/synth/gb_tile.v && \
+	python3 scripts/vt_share.py $(TILE_PLACED_DEF) && \
+	$(MAKE) --no-print-directory gb_tile-eqcheck && \
+	python3 scripts/check_floorplan.py $(TILE_PLACED_DEF) $(BUILD)/gb_tile/floorplan/floorplan.json \
+	  $(addprefix --lef ,$(LEFS)) --chains 8 && \
+	test -s $(TILE_PLACED_DEF) && echo "ci-flow: DEF for the early sign-off run: $(TILE_PLACED_DEF)"; \
+	status=$$?; echo "ci-flow: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status

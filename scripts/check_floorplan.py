@@ -158,6 +158,16 @@ def main():
         if abs(utilization - args.utilization) > args.tolerance:
             failures.append(f"utilization {100 * utilization:.1f}% is not near {100 * args.utilization:.0f}%")
 
+    # Utilization of the top's own cells over the die less the tiles' and macros' footprints, reported only
+    if plan["level"] == "gb_cluster":
+        die_area = (die[2] - die[0]) * (die[3] - die[1])
+        blocks = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed.values()
+                     if c["master"].startswith(MACRO_PREFIXES) and c["master"] in sizes)
+        cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells
+                        if not c["master"].startswith(("FILLER", "DECAP")))
+        print(f"check_floorplan: utilization {100 * cell_area / (die_area - blocks):.1f}% "
+              f"({cell_area:.0f} um2 over {die_area - blocks:.0f} um2)")
+
     # Tile placement and channels in the cluster
     if plan["level"] == "gb_cluster":
         tiles = sorted((c for c in placed.values() if c["master"] == "gb_tile"), key=lambda c: c["x"])
@@ -208,7 +218,8 @@ def main():
             if net is None:
                 failures.append(f"{port} is not connected")
                 continue
-            sources = [inst for inst, pin in nets[net] if pin == "QN"]
+            sources = [inst for inst, pin in nets[net] if pin == "QN" or (pin.startswith("scan_out")
+                       and placed.get(inst, {}).get("master") == "gb_tile")]
             for _ in range(8):
                 if sources:
                     break
@@ -218,7 +229,8 @@ def main():
                 net = next((n for n, conns in nets.items() if (buffers[0], "A") in conns), None)
                 if net is None:
                     break
-                sources = [inst for inst, pin in nets[net] if pin == "QN"]
+                sources = [inst for inst, pin in nets[net] if pin == "QN" or (pin.startswith("scan_out")
+                           and placed.get(inst, {}).get("master") == "gb_tile")]
             if not sources:
                 failures.append(f"{port} is not driven by a scan flop")
                 continue
