@@ -1,0 +1,140 @@
+Floorplan
+=========
+
+The cluster is a strip with an aspect ratio of 6:1 between the neighbor-list
+builder to the north and the integrator to the south. Four copies of the
+hardened tile stand in it, west to east ``u_tile0``, ``u_tile1``, the top's
+own region, ``u_tile2`` and ``u_tile3``. Tiles 2 and 3 are mirrored about the
+vertical axis (MY), so that the fill, eviction, sequencer and register pins
+of every tile face the top's region. The floorplan generator
+(``flow/floorplan.py``) derives every size below from the synthesized tile
+netlist and the macros' LEF, and the floorplan check compares the placed DEF
+with what it wrote.
+
+The figures in this guide come from the runs *Tile with SLVT through
+placement* and *Cluster through placement*, whose records are kept with the
+other runs.
+
+Tile outline
+------------
+
+You size the tile at 53% utilization, counted as the placed standard-cell
+area over the core less the macros' footprints. The synthesized area is
+raised by the scan swap and by 8% for taps, spares and repair buffers before
+the target is applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells after synthesis
+     - 52,811 cells, 7,667 um2
+   * - Scan swap
+     - 689 um2
+   * - Placed estimate (x 1.08)
+     - 9,024 um2
+   * - Macros (cache 16.72 x 84, two tables 16.72 x 42)
+     - 2,809 um2
+   * - Core area, macros plus the estimate at 53%
+     - 19,836 um2
+   * - Core height, from the strip
+     - 136.62 um
+   * - Die, with a 1.08 um margin on every side
+     - 147.37 x 138.78 um
+   * - Utilization after placement
+     - 52.2% (8,883 um2 over 17,029 um2)
+
+The tables stand in the outer column and the cache in the next one, each
+column 84 um tall, with their pins toward the logic. The tile's height is the
+strip's height, so the tile's width follows from its area.
+
+Strip height
+------------
+
+The tallest column of the top is four accumulator banks stacked, with a
+1.08 um halo above and below and the 1.08 um core margin:
+4 x 33.6 + 2 x 1.08 + 2 x 1.08 = 138.72 um. The generator also solves the
+6:1 outline for the tiles' area, four channels and the top's region (its
+record, bank and radius columns with their halos, and 16,000 cells at 53%),
+and takes the larger of the two heights, rounded up to two rows. At the
+present tile area the column decides, and the tile is 138.78 um tall.
+
+The strip adds 2.7 um between the tiles and the die's north and south
+edges. No pin can be placed where a block touches the die's edge, and the
+ports above and below the tiles need rows for their buffers: after the
+1.08 um row halo, six rows remain there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Die height, tile plus 2 x 2.7 um
+     - 144.18 um
+   * - Die width, 6 x height
+     - 865.08 um
+   * - Tiles (R0, R0, MY, MY) at x
+     - 1.08, 153.85, 563.87, 716.63 um
+   * - Top's region
+     - 306.61 to 558.47 um (251.9 um wide)
+
+Channels and halos
+------------------
+
+The channels between neighboring tiles, and between the inner tiles and the
+top's region, are 5.4 um wide, which is within the 10 um that the
+requirements allow and leaves 20 rows of 0.27 um for the repeaters of the
+nets that cross them.
+
+Every macro has a halo on its pin edge of 4.32 um, a soft keep-out that holds
+the room for hold buffers. The fakeram inputs need about 50 ps of hold at
+every corner, about five buffers each, and these must stand next to the pins.
+The other edges have hard halos of 1.08 um (four rows), which is also the
+distance by which the rows are cut around a macro.
+
+The top's region holds, from each side inward, two atom-record columns
+(fakeram_256x128) with their pins toward the middle, then two columns of four
+banks (fakeregfile_128x64). The crossbar, atom loader and result streamer
+stand in the middle, near the south pins, and the radius table
+(fakeram7_256x34) sits at the north end of the middle beside the sequencer.
+
+Port budgets of the tile
+------------------------
+
+The tile's constraints take the cluster's budgets and leave the top its
+share of each path. Every tile port is registered next to its pin, so the
+tile needs little of the cycle at its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile port
+     - Budget outside the tile
+     - Derivation
+   * - ``pair_valid``, ``pair_word``
+     - 660 ps input
+     - 380 ps outside the cluster and 280 ps for the top's wire of up to
+       300 um from the north pins to the tile
+   * - ``pair_ready`` in, ``pair_tile_ready`` out
+     - 700 ps each
+     - The ready loop through the top's AND of four readies
+   * - Fill, sequencer and register inputs, eviction and register outputs
+     - 700 ps
+     - Paths from and to the top's registers across the region and over a
+       neighboring tile
+   * - ``tile_id``
+     - whole cycle
+     - Tied off in the top
+
+With 28 ps of setup uncertainty, a 700 ps budget leaves the tile 209 ps
+between its pin and its register.
+
+Static drop
+-----------
+
+Each rail may drop 3% of 0.63 V (18.9 mV) at the slow corner. The tile takes
+1% (6.3 mV) and the top 2% (12.6 mV). The tile's grid is its M1 and M2 rails
+with M5 straps at a 5.4 um pitch, which are its supply pins. The top adds M6
+straps at 5.4 um and M7 straps at 10.8 um over the whole strip, and joins the
+tiles' M5 straps from M6. The memories join the M5 straps from their M4 pins.
