@@ -31,6 +31,7 @@ module gb_cluster_tb;
   int      atom_gap_pct;
   int      junk_words;
   int      sweep_step;
+  int      sweep_full_every;
   string   sweep_kind;
   real     watchdog_us;
   string   workload_case;
@@ -58,6 +59,34 @@ module gb_cluster_tb;
   logic         scan_en = 1'b0;
   logic [9:0]   scan_in = '0;
   logic [9:0]   scan_out;
+
+  // Pin values for the next falling edge
+  logic         pair_valid_next = 1'b0;
+  logic [95:0]  pair_data_next = '0;
+  logic         atom_valid_next = 1'b0;
+  logic [127:0] atom_data_next = '0;
+  logic         atom_last_next = 1'b0;
+  logic         result_ready_next = 1'b0;
+  logic         ring_valid_next = 1'b0;
+  logic [7:0]   ring_data_next = '0;
+
+  // Drive the inputs on the falling edge of their clock
+  // Processes that wake on a rising edge only set the *_next values. Pins that
+  // changed in the same time step as the edge could reach the design one edge
+  // early under the simulator's timing mode.
+  always @(negedge clk) begin
+    pair_valid        = pair_valid_next;
+    pair_data         = pair_data_next;
+    atom_in_tvalid    = atom_valid_next;
+    atom_in_tdata     = atom_data_next;
+    atom_in_tlast     = atom_last_next;
+    result_out_tready = result_ready_next;
+  end
+
+  always @(negedge ring_clk) begin
+    ring_in_valid = ring_valid_next;
+    ring_in_data  = ring_data_next;
+  end
 
   gb_cluster dut (
     .clk               (clk),
@@ -123,11 +152,20 @@ module gb_cluster_tb;
   endfunction
 
   // Bench random numbers, independent of the simulator's own generator
+  // Each clocked process draws from its own state, so the order in which a
+  // simulator runs the processes of one edge never changes the stimulus.
   int unsigned rng_state;
+  int unsigned builder_rng;
+  int unsigned ready_rng;
+  int unsigned atom_rng;
+
+  function automatic int unsigned rnd_from(inout int unsigned state);
+    state = state * 32'd1664525 + 32'd1013904223;
+    return state ^ (state >> 15);
+  endfunction
 
   function automatic int unsigned rnd();
-    rng_state = rng_state * 32'd1664525 + 32'd1013904223;
-    return rng_state ^ (rng_state >> 15);
+    return rnd_from(rng_state);
   endfunction
 
   function automatic int rnd_range(int low, int high);
@@ -137,6 +175,7 @@ module gb_cluster_tb;
   // Case data
   logic [131:0] hex_lines[$];
   logic [131:0] atom_lines[$];
+  logic [131:0] atom_frame[$];
   logic [95:0]  pair_lines[$];
   logic [127:0] expected[$];
   logic [31:0]  meta[10];
@@ -251,6 +290,8 @@ module gb_cluster_tb;
       fail($sformatf("%s: atom_in.hex is not three table frames and one atom frame", name));
       return 0;
     end
+    atom_frame.delete();
+    for (int i = atom_header_line; i < atom_lines.size(); i++) atom_frame.push_back(atom_lines[i]);
 
     // Check each pass: eop only on its last beat, per-lane counts, regions
     pass_start = 0;
@@ -349,7 +390,7 @@ module gb_cluster_tb;
 
   function automatic logic [95:0] junk_beat();
     logic [95:0] value;
-    value = {rnd(), rnd(), rnd()};
+    for (int w = 0; w < 3; w++) value[32 * w +: 32] = rnd_from(builder_rng);
     if (junk_words == 0) value = '0;
     return value;
   endfunction
@@ -368,6 +409,8 @@ module gb_cluster_tb;
     int  p;
     int  gap;
     bit  show;
+    int unsigned draw;
+    logic [95:0] junk;
     cycle <= cycle + 1;
     next_idx = stream_idx;
 
@@ -399,21 +442,24 @@ module gb_cluster_tb;
     stream_idx <= next_idx;
 
     // Present the next beat
+    // Draw every cycle, whatever the conditions, to keep the stream of numbers fixed
+    draw = rnd_from(builder_rng);
+    junk = junk_beat();
     if (builder_mode == 0) begin
       show = builder_on && next_idx < stream_data.size();
     end else if (pair_valid && !pair_ready) begin
       show = builder_on;
     end else begin
       show = builder_on && next_idx < stream_data.size() && pair_ready &&
-             (rnd() % 100 >= builder_gap_pct);
+             (draw % 100 >= builder_gap_pct);
     end
 
     // Replace an injected filler that missed its cycle, so it cannot reach the next pass
     if (show && pair_valid && !pair_ready && next_idx == stream_idx && stream_fill[next_idx])
-      pair_data <= stream_data[next_idx];
+      pair_data_next <= stream_data[next_idx];
     else
-      pair_data <= show ? beat_at(next_idx) : junk_beat();
-    pair_valid <= show;
+      pair_data_next <= show ? beat_at(next_idx) : junk;
+    pair_valid_next <= show;
   end
 
   // Result stream
@@ -424,9 +470,13 @@ module gb_cluster_tb;
   longint eval_start_cycle = 0;
   bit     atoms_sent = 1'b0;
   bit     ready_low_until_pass = 1'b0;
+  bit     tready_watch = 1'b0;
+  int     tready_edges = 0;
+  string  tready_what = "power-on";
 
   always @(posedge clk) begin
     bit last;
+    int unsigned draw;
     if (result_out_tvalid && result_out_tready) begin
       if (!result_on || result_idx >= expected.size()) begin
         fail($sformatf("unexpected result beat %0d: %032h", result_idx, result_out_tdata));
@@ -453,13 +503,33 @@ module gb_cluster_tb;
       result_idx <= result_idx + 1;
     end
 
+    // Allow no beat after the energy beat
+    if (result_done && result_out_tvalid)
+      fail("result_out_tvalid after the energy beat");
+
+    // Count the cycles until atom_in_tready rises after rst_n
+    // The value seen at edge n was set at edge n - 1.
+    if (tready_watch) begin
+      tready_edges++;
+      if (atom_in_tready) begin
+        tready_watch = 1'b0;
+        checks_done++;
+        if (tready_edges - 1 > 8)
+          fail($sformatf("atom_in_tready rose %0d cycles after rst_n, %s", tready_edges - 1, tready_what));
+      end else if (tready_edges > 40) begin
+        tready_watch = 1'b0;
+        fail($sformatf("atom_in_tready still low 40 cycles after rst_n, %s", tready_what));
+      end
+    end
+
     // Hold the atom stream closed through the evaluation
     if (atoms_sent && !result_done && rst_n && atom_in_tready)
       fail("atom_in_tready high between the last atom beat and the last result beat");
     if (ready_low_until_pass && pair_ready)
       fail("pair_ready high after a core reset before a pass opened");
 
-    result_out_tready <= (ready_pct >= 100) || (rnd() % 100 < ready_pct);
+    draw = rnd_from(ready_rng);
+    result_ready_next <= (ready_pct >= 100) || (draw % 100 < ready_pct);
   end
 
   // Atom stream
@@ -474,6 +544,7 @@ module gb_cluster_tb;
   // Handshake in a clocked block, so that ready is sampled before the edge updates it
   always @(posedge clk) begin
     bit show;
+    int unsigned draw = rnd_from(atom_rng);
     if (atom_in_tvalid && atom_in_tready && atom_next < atom_queue.size()) begin
       if (atom_next == atom_header) begin
         eval_start_cycle <= cycle;
@@ -492,10 +563,10 @@ module gb_cluster_tb;
     if (atom_in_tvalid && !atom_in_tready && atom_next < atom_queue.size())
       show = 1'b1;
     else
-      show = atom_next < atom_queue.size() && !(atom_gap_pct > 0 && rnd() % 100 < atom_gap_pct);
-    atom_in_tvalid <= show;
-    atom_in_tdata  <= show ? atom_queue[atom_next][127:0] : '0;
-    atom_in_tlast  <= show ? atom_queue[atom_next][128] : 1'b0;
+      show = atom_next < atom_queue.size() && !(atom_gap_pct > 0 && draw % 100 < atom_gap_pct);
+    atom_valid_next <= show;
+    atom_data_next  <= show ? atom_queue[atom_next][127:0] : '0;
+    atom_last_next  <= show ? atom_queue[atom_next][128] : 1'b0;
   end
 
   task automatic send_beats(input logic [131:0] beats[$], input int header_line, input bit eval,
@@ -522,6 +593,7 @@ module gb_cluster_tb;
   bit           ring_abort = 1'b0;
   int           ring_resets = 0;
   realtime      tx_last_time;
+  bit           tx_done = 1'b0;
   realtime      rx_first_time;
   event         tx_started;
 
@@ -551,24 +623,26 @@ module gb_cluster_tb;
   // Stop a packet at a ring reset, even one that has already ended
   task automatic ring_send(input logic [47:0] packet, input int gap_pct);
     int resets = ring_resets;
+    tx_done = 1'b0;
     tx_stamps.delete();
     repeat (ring_gap) @(posedge ring_clk);
     @(posedge ring_clk);
     -> tx_started;
     for (int b = 0; b < 6; b++) begin
-      while (gap_pct > 0 && rnd() % 100 < gap_pct) begin
-        ring_in_valid <= 1'b0;
+      while (rnd() % 100 < gap_pct) begin
+        ring_valid_next = 1'b0;
         @(posedge ring_clk);
       end
       if (ring_abort || ring_resets != resets) return;
-      ring_in_valid <= 1'b1;
-      ring_in_data  <= packet[8 * b +: 8];
+      ring_valid_next = 1'b1;
+      ring_data_next = packet[8 * b +: 8];
       @(posedge ring_clk);
     end
     if (ring_abort || ring_resets != resets) return;
-    ring_in_valid <= 1'b0;
-    ring_in_data  <= 8'(rnd());
+    ring_valid_next = 1'b0;
+    ring_data_next = 8'(rnd());
     tx_last_time = $realtime;
+    tx_done = 1'b1;
   endtask
 
   task automatic ring_access(input logic [1:0] kind, input logic [5:0] hop, input logic [7:0] address,
@@ -630,8 +704,24 @@ module gb_cluster_tb;
   real core_reset_ns;
   real ring_reset_ns;
 
+  // Keep reset edges 3 ps clear of both rising edges
+  // A reset edge in the time step of a clock edge would be a race between the
+  // synchronizers and the bench's own count of edges.
+  function automatic bit near_rising_edge();
+    real clk_since  = $realtime - clk_rise_time;
+    real ring_since = $realtime - ring_rise_time;
+    return clk_since < 0.003 || period_ns - clk_since < 0.003 ||
+           ring_since < 0.003 || ring_period_ns - ring_since < 0.003;
+  endfunction
+
+  task automatic clear_of_edges();
+    while (near_rising_edge()) #0.003;
+  endtask
+
   task automatic assert_core_reset();
+    clear_of_edges();
     rst_n = 1'b0;
+    tready_watch = 1'b0;
     builder_on = 1'b0;
     atom_abort = 1'b1;
     result_on = 1'b0;
@@ -644,16 +734,20 @@ module gb_cluster_tb;
   endtask
 
   task automatic release_core_reset();
+    clear_of_edges();
     rst_n = 1'b1;
+    tready_watch = 1'b1;
+    tready_edges = 0;
     atom_abort = 1'b0;
     ready_low_until_pass = 1'b1;
   endtask
 
   task automatic assert_ring_reset();
+    clear_of_edges();
     ring_rst_n = 1'b0;
     ring_abort = 1'b1;
     ring_resets++;
-    ring_in_valid <= 1'b0;
+    ring_valid_next = 1'b0;
     #0.001;
     checks_done++;
     if (ring_out_valid !== 1'b0)
@@ -661,6 +755,7 @@ module gb_cluster_tb;
   endtask
 
   task automatic release_ring_reset();
+    clear_of_edges();
     ring_rst_n = 1'b1;
     ring_abort = 1'b0;
   endtask
@@ -685,14 +780,14 @@ module gb_cluster_tb;
     @(posedge ring_clk);
     rx_packets.delete();
     rx_stamps.delete();
-    ring_in_valid <= 1'b1;
-    ring_in_data  <= {PKT_READ, 6'd0};
+    ring_valid_next = 1'b1;
+    ring_data_next = {PKT_READ, 6'd0};
     @(posedge ring_clk);
     for (int b = 1; b < 6; b++) begin
-      ring_in_data <= (b == 1) ? REG_ID : 8'h00;
+      ring_data_next = (b == 1) ? REG_ID : 8'h00;
       @(posedge ring_clk);
     end
-    ring_in_valid <= 1'b0;
+    ring_valid_next = 1'b0;
     for (int i = 0; i < 200 && rx_packets.size() == 0; i++) @(posedge ring_clk);
     checks_done++;
     if (rx_packets.size() == 0) begin
@@ -719,10 +814,12 @@ module gb_cluster_tb;
     builder_on = 1'b1;
   endtask
 
-  task automatic run_eval(output bit ok);
+  // Send the table frames too unless told that they are still loaded
+  task automatic run_eval(output bit ok, input bit tables = 1'b1);
     bit sent;
     start_eval();
-    send_beats(atom_lines, atom_header_line, 1'b1, sent);
+    if (tables) send_beats(atom_lines, atom_header_line, 1'b1, sent);
+    else send_beats(atom_frame, 0, 1'b1, sent);
     ok = 1'b0;
     if (!sent) return;
     while (!result_done && rst_n) @(posedge clk);
@@ -731,11 +828,8 @@ module gb_cluster_tb;
     atoms_sent = 1'b0;
     result_on = 1'b0;
 
-    // Catch stray beats after the energy beat
-    repeat (20) begin
-      @(posedge clk);
-      if (result_out_tvalid) fail("result_out_tvalid after the energy beat");
-    end
+    // Leave time for a stray beat after the energy beat
+    repeat (20) @(posedge clk);
     checks_done++;
     // The empty beat after the last pass may find pair_ready low and stay unsent
     if (stream_idx < stream_data.size() - 1)
@@ -1002,8 +1096,12 @@ module gb_cluster_tb;
     logic [131:0] beats[$];
     bit           ok;
     beats.push_back({4'h0, 4'(kind), 113'd0, 11'(count)});
-    for (int i = 0; i < body; i++)
-      beats.push_back({3'b000, i == body - 1, rnd(), rnd(), rnd(), rnd()});
+    for (int i = 0; i < body; i++) begin
+      logic [131:0] beat = '0;
+      for (int w = 0; w < 4; w++) beat[32 * w +: 32] = rnd();
+      beat[128] = (i == body - 1);
+      beats.push_back(beat);
+    end
     send_beats(beats, -1, 1'b0, ok);
     repeat (10) @(posedge clk);
     expect_reg(REG_STATUS, 32'h0000_0100, 32'h0000_0100, {"loader error after ", what});
@@ -1037,22 +1135,13 @@ module gb_cluster_tb;
       @(posedge clk);
   endtask
 
-  task automatic recover_after_core_reset(string what);
+  task automatic recover_after_core_reset(string what, bit tables = 1'b1);
     bit ok;
-    int edges = 0;
-    repeat (1) @(negedge clk);
-    fork
-      run_eval(ok);
-      begin
-        while (!atom_in_tready && edges < 20) begin
-          @(posedge clk);
-          edges++;
-        end
-        checks_done++;
-        if (edges > 9) fail($sformatf("atom_in_tready rose %0d cycles after rst_n, %s", edges, what));
-      end
-    join
+    tready_what = what;
+    @(negedge clk);
+    run_eval(ok, tables);
     if (!result_done) fail($sformatf("evaluation after %s did not finish", what));
+    if (tready_watch) fail($sformatf("atom_in_tready rise not seen after %s", what));
     expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE, {"ID after ", what});
   endtask
 
@@ -1136,6 +1225,8 @@ module gb_cluster_tb;
     real         span_ns;
     realtime     hit_time;
     int          steps;
+    bit          full;
+    bit          request_sent;
 
     if (!load_case("small")) return;
 
@@ -1178,31 +1269,39 @@ module gb_cluster_tb;
       join
 
       // Judge the response by where the reset fell
+      // A ring reset before the last request byte stops the sender, so the
+      // request counts as sent only when the sender finished before the hit.
+      request_sent = tx_done && tx_last_time <= hit_time;
       checks_done++;
       if (reset_core && !reset_ring) begin
         if (!got)
           fail($sformatf("sweep point %0d: no response to an ID read under rst_n", s));
         else if (response[7:0] == {PKT_DONE, 6'd0}) begin
-          if (response[47:8] != {ID_VALUE, REG_ID} || hit_time < tx_last_time)
+          if (response[47:8] != {ID_VALUE, REG_ID} || !request_sent)
             fail($sformatf("sweep point %0d: done response %012h for rst_n at %0.3f ns, last request byte at %0.3f ns",
                            s, response, hit_time, tx_last_time));
         end else if (response[15:0] != {REG_ID, PKT_ERROR, 6'd0} || rx_first_time < hit_time)
           fail($sformatf("sweep point %0d: response %012h at %0.3f ns for rst_n at %0.3f ns",
                          s, response, rx_first_time, hit_time));
       end
+      // Evaluate small with its tables at every full_every-th point and at the last
+      // The other points send only the atom frame of ion or types, because the
+      // tables stay loaded across both resets.
+      full = (s % sweep_full_every == 0) || (s == steps - 1);
+      if (!load_case(full ? "small" : (s % 2 == 1) ? "ion" : "types")) return;
       if (!reset_core) begin
         reg_read(REG_STATUS, status);
         if (got && status[8])
           fail($sformatf("sweep point %0d: W1C write answered but the loader error is still set", s));
-        if (hit_time < tx_last_time && !status[8])
+        if (!request_sent && !status[8])
           fail($sformatf("sweep point %0d: W1C write performed although ring_rst_n came before its last byte", s));
         if (status[8]) reg_write(REG_STATUS, 32'h0000_0100);
-        run_eval(ok);
+        run_eval(ok, full);
         if (!result_done) fail($sformatf("evaluation after sweep point %0d did not finish", s));
         expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE, $sformatf("ID after sweep point %0d", s));
       end else begin
         if (reset_ring) check_first_access_after_ring_reset(1'b1);
-        recover_after_core_reset($sformatf("sweep point %0d", s));
+        recover_after_core_reset($sformatf("sweep point %0d", s), full);
       end
       if (errors > 0) return;
     end
@@ -1218,8 +1317,10 @@ module gb_cluster_tb;
   endtask
 
   // Clocks
-  real clk_low_ns;
-  real clk_high_ns;
+  real     clk_low_ns;
+  real     clk_high_ns;
+  realtime clk_rise_time = 0.0;
+  realtime ring_rise_time = 0.0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.937;
@@ -1227,6 +1328,7 @@ module gb_cluster_tb;
     clk_high_ns = period_ns - clk_low_ns;
     #0.5;
     forever begin
+      clk_rise_time = $realtime;
       clk = 1'b1;
       #(clk_high_ns);
       clk = 1'b0;
@@ -1237,6 +1339,7 @@ module gb_cluster_tb;
   initial begin
     #(0.5 + ring_phase());
     forever begin
+      ring_rise_time = $realtime;
       ring_clk = 1'b1;
       #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
@@ -1270,6 +1373,7 @@ module gb_cluster_tb;
     if (!$value$plusargs("atom_gap_pct=%d", atom_gap_pct)) atom_gap_pct = 0;
     if (!$value$plusargs("junk=%d", junk_words)) junk_words = (test_name == "workload") ? 0 : 1;
     if (!$value$plusargs("step=%d", sweep_step)) sweep_step = 1;
+    if (!$value$plusargs("full_every=%d", sweep_full_every)) sweep_full_every = 16;
     if (!$value$plusargs("reset=%s", sweep_kind)) sweep_kind = "core";
     if (!$value$plusargs("case=%s", workload_case)) workload_case = "bench";
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
@@ -1282,6 +1386,9 @@ module gb_cluster_tb;
     ring_period_ns = 5.0;
     phase_ns = ring_phase();
     rng_state = 32'h9e37_79b9 ^ seed;
+    builder_rng = 32'h85eb_ca6b ^ seed;
+    ready_rng = 32'hc2b2_ae35 ^ seed;
+    atom_rng = 32'h27d4_eb2f ^ seed;
     core_reset_ns = (32.0 * period_ns > 4.0 * ring_period_ns ? 32.0 * period_ns : 4.0 * ring_period_ns) + 0.01;
     ring_reset_ns = 4.0 * ring_period_ns + 0.01;
     for (int p = 0; p < 4; p++) begin
