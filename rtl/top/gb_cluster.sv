@@ -287,7 +287,15 @@ module gb_cluster
     a_bank_one_writer : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(clear_write && radius_bank_write[bank]));
   end
 
-  assign bank_quiet = !(|evict_valid) && !crossbar_busy && !(|bank_busy);
+  // Register the quiet flag, since the outer tiles' eviction ports are up to
+  // 300 um away; the sequencer waits for several quiet cycles in a row anyway.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bank_quiet <= 1'b0;
+    end else begin
+      bank_quiet <= !(|evict_valid) && !crossbar_busy && !(|bank_busy);
+    end
+  end
 
   // Radius map
   gb_radius_map u_radius (
