@@ -18,8 +18,9 @@ Commands::
 Results
 -------
 
-The figures are those of the last build, on the tile's views from the
-``ci-flow`` build of the tile, at a placement density of 0.60.
+The figures are those of the last build, on the RTL as committed at
+``5043092`` (the sequencer's bank-quiet flag registered) and on the tile's
+views from the ``ci-flow`` build of the tile, at a placement density of 0.60.
 
 .. list-table::
    :header-rows: 1
@@ -27,50 +28,51 @@ The figures are those of the last build, on the tile's views from the
    * - Figure
      - Value
    * - Cells after synthesis
-     - 35,352 (9,413 registers), against the estimate of 16,000
+     - 35,513 (9,414 registers), against the estimate of 16,000
    * - SLVT share after synthesis and after placement
-     - 5.6%, and 3.7% of 64,772
+     - 6.1%, and 3.6% of 64,873
    * - Outline
      - 865.08 x 144.18 um (6.00:1), channels 5.4 um
    * - Utilization, die less tiles and macros
-     - 28.2% (9,145 um2 over 32,434 um2)
+     - 28.2% (9,134 um2 over 32,434 um2)
    * - Spares
      - 204 groups of 7 cells, 173 um2
    * - Scan
-     - 9,403 flops swapped; chain 8 of 9,343 ``clk`` flops, chain 9 of 66
+     - 9,410 flops swapped; chain 8 of 9,344 ``clk`` flops, chain 9 of 66
        ``ring_clk`` flops; chains 0 to 7 leave from ``u_tile3``
    * - Setup at SS after global placement, WNS and TNS
-     - -72.2 ps, -0.89 ns
+     - -80.6 ps, -1.88 ns
    * - Setup at SS after placement, WNS and TNS
-     - -172.0 ps, -1.37 ns
+     - -157.5 ps, -0.92 ns
    * - Hold at SS after placement
-     - +15.9 ps
-   * - Trial global route after placement
-     - 23.4% of resources, 6,675 tracks of overflow
+     - +22.7 ps
+   * - Trial global route, after global placement and after placement
+     - 23.4% of resources; 5,986 and 7,286 tracks of overflow
    * - Run time
-     - synthesis 8 s, floorplan 11 s, placement 56 s, reports, picture and
-       gate 3 minutes in all
+     - synthesis 8 s, floorplan 11 s, placement 65 s; with reports, picture
+       and gate 3 minutes
 
 Worst paths after placement::
 
-    scan_en               u_tile0/scan_en                    -172.0
-    u_tile3/evict_valid   u_sequencer.stream_start/D         -128.0
-    u_tile3/evict_valid   u_sequencer.ctrl_start/D           -115.7
-    u_fill.fill_data[64]  u_tile0/fill_data[64]               -32.4
+    scan_en                     u_tile3/scan_en                  -157.5
+    u_bridge.tile_write_data[0] u_tile3/reg_wdata[0]             -121.6
+    u_tile0/evict_data[103]     u_crossbar.edge_data[103]/D       -82.2
+    u_tile3/evict_data[100]     u_crossbar.edge_data[484]/D       -68.1
 
-By interface, the worst pair-list input (``pair_data[21]`` to
-``u_fanout.end_of_pass``) has +67.6 ps, and the paths into the tiles'
+By interface, the worst pair-list input (``pair_data[93]`` to
+``u_fanout.end_of_pass``) has +68.7 ps, and the paths into the tiles'
 ``pair_word`` pins have more; the worst path to ``pair_ready`` starts at
-``rst_n`` with +571.9 ps, and ``rst_n`` to ``u_tile0/pair_ready`` has
-+274.2 ps. ``scan_en`` reaches 9,400 flops and four tiles with no buffer
-tree yet, and it is timed in this flow only because the scan enable is left
-free for hold repair; sign-off holds it at 0 in function mode.
-``evict_valid`` of ``u_tile3`` crosses ``u_tile2`` to the sequencer in the
-middle, about 300 um. After global placement the radius map's own stages
-follow the scan enable (-62 ps in ``u_radius.square_high11``).
+``rst_n`` with +573.6 ps, and ``rst_n`` to ``u_tile0/pair_ready`` has
++281.2 ps. The fill port has -14.3 ps at worst. ``scan_en`` reaches 9,400
+flops and four tiles with no buffer tree yet, and it is timed in this flow
+only because the scan enable is left free for hold repair; sign-off holds it
+at 0 in function mode. The register bridge's and the crossbar's paths to and
+from ``u_tile3`` and ``u_tile0`` cross a neighboring tile, about 300 um.
+After global placement the chain factor and the radius map's own stages
+follow the scan enable (-42 ps in ``u_chain.high3``).
 
-A lower placement density, tried on the same tile views, was worse on both
-counts, with five times the overflow:
+A lower placement density, tried on the same tile views and the RTL at
+``d9a1225``, was worse on both counts, with five times the overflow:
 
 .. list-table::
    :header-rows: 1
