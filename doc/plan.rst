@@ -654,16 +654,19 @@ flop. Each tile registers the top's synchronized core reset once more.
        tiles, loader and streamer return to idle, and data in flight is
        lost. Ring accesses to the core get an error response. Macro contents
        are kept.
-     - ``atom_in_tready`` rises within 8 ``clk`` cycles; ``pair_ready``
-       stays low until the next pass opens.
+     - ``atom_in_tready`` rises right after the second rising edge of
+       ``clk`` that follows the release, when the synchronizer's second
+       stage releases the core; ``pair_ready`` stays low until the next pass
+       opens.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
      - ``ring_out_valid`` is low from the assertion. Bytes on ``ring_in``
        are dropped, and a packet in the node is lost. The core runs on, and
        an access that was crossing completes in the core and its response
        is dropped.
-     - The node takes bytes from the first ``ring_clk`` edge after its
-       synchronizer releases, within 3 ``ring_clk`` cycles.
+     - The node takes bytes from the third rising edge of ``ring_clk``
+       that follows the release and drops a byte sampled at an earlier
+       edge.
    * - both
      - both of the above
      - both of the above
