@@ -60,8 +60,8 @@ or by their record in ``runs/``.
      - Request and grant put the bank write nine cycles after the update was
        first on the port.
      - high
-     - Rotating schedule with no request or grant; port to bank write is 5
-       cycles.
+     - Rotating schedule with no request or grant; port to bank write is 6
+       cycles, with a repeater register for the 300 um to the outer tiles.
      - Top assertion on the latency of every eviction, in every run
    * - R6
      - Two isolated atoms of different types had the same descreening sum,

@@ -611,11 +611,16 @@ Crossbar schedule
 Tile ``t``'s eviction port in cycle ``c`` carries an entry for bank
 ``(t + c) mod 4`` only, where ``c`` counts cycles from the release of the
 core reset, as the interface description defines for the tile's own counter.
-Bank ``b`` thus takes tile ``(b - c) mod 4``. From the cycle an eviction is on the tile's
-port to the bank write is exactly 5 cycles: the top's edge register (1), the
-bank input register (2), the read (3), the add (4) and the write (5). A row
-belongs to one tile and is evicted to at most once in four cycles, and its
-write ends before the next read of it, so the bank needs no forwarding.
+Bank ``b`` thus takes tile ``(b - c) mod 4``. From the cycle an eviction is
+on the tile's port to the bank write is exactly 6 cycles, within the
+requirements' bound of 7: the top's edge register beside the tile (1), a
+repeater register on the way to the banks (2), the bank input register (3),
+the read (4), the add (5) and the write (6). The repeater stage is there
+because the outer tiles' ports are up to 300 um from the banks, which one
+cycle at the slow corner does not cover with the edge register's own share.
+Every tile gets the same stages, so that the schedule holds. A row belongs
+to one tile and is evicted to at most once in four cycles, and its write
+ends before the next read of it, so the bank needs no forwarding.
 
 Clocks, resets and modes
 ------------------------
