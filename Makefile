@@ -166,3 +166,8 @@ ci-flow:
 	  $(addprefix --lef ,$(LEFS)) --chains 8 && \
 	test -s $(TILE_PLACED_DEF) && echo "ci-flow: DEF for the early sign-off run: $(TILE_PLACED_DEF)"; \
 	status=$$?; echo "ci-flow: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

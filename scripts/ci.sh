@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one step, keep its log, and count it
+step() {
+  local name=$1
+  shift
+  echo "ci: $name"
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $out/$name.log:"
+    tail -25 "$out/$name.log"
+  fi
+}
+
+# Run the sign-off command into a folder of its own
+signoff_step() {
+  local config=$1
+  local folder=$2
+  shift 2
+  signoff run "$config" "$@" --out "$out/$folder"
+}
+
+# Check that the tools are here
+step tools bash -c 'for tool in gatesyn laypnr poppy eqcheck signoff verilator openroad klayout python3; do command -v $tool || { echo "missing: $tool"; exit 1; }; done'
+
+# Reference model
+step model python3 -m pytest -q model
+
+# Specification's checks on the sources: lock, design, bench, mutants
+step tile-bench signoff_step signoff/gb_tile.toml tile_bench --only lock,design,bench
+step cluster-bench signoff_step signoff/gb_cluster.toml cluster_bench --only lock,design,bench,mutants
+
+# Tile through global placement, its equivalence and its floorplan targets
+step tile-flow make --no-print-directory ci-flow
+
+# Cluster netlist for its early check
+step cluster-synth make --no-print-directory gb_cluster-synth
+
+# Constraints and taps of both levels before routing
+step tile-early signoff_step signoff/gb_tile.toml tile_early --early build/gb_tile/place/gb_tile.def
+step cluster-early signoff_step signoff/gb_cluster.toml cluster_early --early build/gb_cluster/synth/gb_cluster.v
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
