@@ -61,10 +61,10 @@ set_output_delay {*}$outside -max 700 [get_ports {reg_rvalid reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_rvalid reg_rdata[*]}]
 
 # Reset and tile number
-# The reset comes from the top's synchronizer. The tile number is tied off in the top, so its budget is the whole cycle.
+# The reset comes from the top's synchronizer. The tile number is tied off in the top, so any budget holds for it.
 set_input_delay {*}$outside -max 700 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_input_delay {*}$outside -max 0 [get_ports {tile_id[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {tile_id[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {tile_id[*]}]
 
 # Scan ports

@@ -29,3 +29,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Port budgets, derived from the cluster's in the floorplan guide
+[[timing.port]]
+name = "pair_valid"
+modes = ["func"]
+input_ns = [0.0, 0.66]
+
+[[timing.port]]
+name = "pair_word*"
+modes = ["func"]
+input_ns = [0.0, 0.66]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
