@@ -18,6 +18,7 @@ module gb_cluster_tb;
   localparam logic [1:0]  PKT_WRITE    = 2'd1;
   localparam logic [1:0]  PKT_DONE     = 2'd2;
   localparam logic [1:0]  PKT_ERROR    = 2'd3;
+  localparam logic [7:0]  RING_JUNK    = {PKT_DONE, 6'd7};
 
   // Run options
   string   test_name;
@@ -507,15 +508,17 @@ module gb_cluster_tb;
     if (result_done && result_out_tvalid)
       fail("result_out_tvalid after the energy beat");
 
-    // Count the cycles until atom_in_tready rises after rst_n
-    // The value seen at edge n was set at edge n - 1.
+    // Require atom_in_tready to rise right after the second edge after rst_n
+    // The value seen at edge n was set at edge n - 1, so the rise must be
+    // seen first at edge 3.
     if (tready_watch) begin
       tready_edges++;
       if (atom_in_tready) begin
         tready_watch = 1'b0;
         checks_done++;
-        if (tready_edges - 1 > 8)
-          fail($sformatf("atom_in_tready rose %0d cycles after rst_n, %s", tready_edges - 1, tready_what));
+        if (tready_edges != 3)
+          fail($sformatf("atom_in_tready rose after clk edge %0d after rst_n, not edge 2, %s",
+                         tready_edges - 1, tready_what));
       end else if (tready_edges > 40) begin
         tready_watch = 1'b0;
         fail($sformatf("atom_in_tready still low 40 cycles after rst_n, %s", tready_what));
@@ -766,21 +769,25 @@ module gb_cluster_tb;
     release_core_reset();
   endtask
 
-  // Send the first ring byte on the third ring_clk edge after the release
   task automatic ring_reset_pulse();
     assert_ring_reset();
     #(ring_reset_ns);
     release_ring_reset();
   endtask
 
+  // Send a junk byte up to the second ring_clk edge after the release, then an ID read
+  // The node must drop the junk and take the read from the third edge. A node
+  // that took the junk would forward it as a response with hop 7, so no early
+  // or late start can give the expected answer.
   task automatic check_first_access_after_ring_reset(input bit allow_error);
     logic [47:0] response;
     bit          got;
-    @(posedge ring_clk);
-    @(posedge ring_clk);
     rx_packets.delete();
     rx_stamps.delete();
     ring_valid_next = 1'b1;
+    ring_data_next = RING_JUNK;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
     ring_data_next = {PKT_READ, 6'd0};
     @(posedge ring_clk);
     for (int b = 1; b < 6; b++) begin
@@ -791,7 +798,7 @@ module gb_cluster_tb;
     for (int i = 0; i < 200 && rx_packets.size() == 0; i++) @(posedge ring_clk);
     checks_done++;
     if (rx_packets.size() == 0) begin
-      fail("ID read sent on the third ring_clk edge after ring_rst_n: no response");
+      fail("ID read sent from the third ring_clk edge after ring_rst_n: no response");
     end else begin
       response = rx_packets.pop_front();
       if (allow_error && response[15:0] == {REG_ID, PKT_ERROR, 6'd0})
@@ -900,11 +907,18 @@ module gb_cluster_tb;
   endtask
 
   // Power-on reset
+  // The core leaves reset while the first ID read crosses, so an error
+  // response is allowed there.
   task automatic power_on();
     #(2.5 * ring_period_ns + phase_ns);
     release_ring_reset();
-    #(core_reset_ns);
-    release_core_reset();
+    fork
+      check_first_access_after_ring_reset(1'b1);
+      begin
+        #(core_reset_ns);
+        release_core_reset();
+      end
+    join
     repeat (10) @(posedge clk);
   endtask
 
@@ -1052,30 +1066,48 @@ module gb_cluster_tb;
     error_expected[1] = 0;
     check_tile_registers(error_expected);
 
-    // Provoke a protocol error in lane 1, pass 1
-    note("ring: protocol error with slot_i equal to slot_j");
+    // Provoke a protocol error in every lane, pass 1
+    note("ring: protocol errors with slot_i equal to slot_j in all four lanes");
     begin
       int eop_line = int'(meta[1]) - 1;
       logic [95:0] bad = '0;
-      bad[24 +: 24] = {1'b1, 1'b0, 1'b0, 8'd0, 8'd0, 5'd16};
+      for (int k = 0; k < 4; k++) begin
+        bad[24 * k +: 24] = {1'b1, 1'b0, 1'b0, 8'(k + 1), 8'(k + 1), 5'd16};
+        extra_words[1][k] = 1;
+      end
       pair_lines.insert(eop_line, bad);
       meta[1] = meta[1] + 1;
-      extra_words[1][1] = 1;
       run_eval(ok);
-      extra_words[1][1] = 0;
+      for (int k = 0; k < 4; k++) extra_words[1][k] = 0;
       if (!result_done) begin
-        fail("evaluation with a protocol error did not finish");
+        fail("evaluation with protocol errors did not finish");
         return;
       end
     end
-    error_expected[1] = 1;
+    error_expected = '{1, 1, 1, 1};
     check_eval_registers(2);
     check_tile_registers(error_expected);
-    reg_write(8'h10 + 4 + TILE_STATUS, 32'h1);
-    expect_reg(8'h10 + 4 + TILE_STATUS, 32'h1, 32'h0, "tile 1 error after W1C");
+
+    // Clear the error bits one tile at a time
+    // Writes of 0 to bit 0 come first and must leave the bit set, also in the
+    // tiles that are still to be cleared.
+    note("ring: W1C of every tile's error bit");
+    for (int t = 0; t < 4; t++) begin
+      logic [7:0] status_address = 8'h10 + 8'(4 * t) + 8'(TILE_STATUS);
+      reg_write(status_address, 32'h0);
+      expect_reg(status_address, 32'h1f, {27'd0, 1'b0, 2'd3, 1'b0, 1'b1},
+                 $sformatf("tile %0d STATUS after writing 0", t));
+      reg_write(status_address, 32'hffff_fffe);
+      expect_reg(status_address, 32'h1f, {27'd0, 1'b0, 2'd3, 1'b0, 1'b1},
+                 $sformatf("tile %0d STATUS after writing 0 to bit 0 and 1 above", t));
+      reg_write(status_address, 32'h1);
+      expect_reg(status_address, 32'h1f, {27'd0, 1'b0, 2'd3, 1'b0, 1'b0},
+                 $sformatf("tile %0d STATUS after W1C", t));
+    end
 
     // Access during a core reset
     note("ring: accesses during a core reset");
+    tready_what = "rst_n in the ring test";
     assert_core_reset();
     #(core_reset_ns);
     for (int n = 0; n < 2; n++) begin
@@ -1257,7 +1289,10 @@ module gb_cluster_tb;
           if (reset_core && reset_ring) begin
             fork
               core_reset_pulse();
-              ring_reset_pulse();
+              begin
+                ring_reset_pulse();
+                check_first_access_after_ring_reset(1'b1);
+              end
             join
           end else if (reset_core) begin
             core_reset_pulse();
@@ -1300,7 +1335,6 @@ module gb_cluster_tb;
         if (!result_done) fail($sformatf("evaluation after sweep point %0d did not finish", s));
         expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE, $sformatf("ID after sweep point %0d", s));
       end else begin
-        if (reset_ring) check_first_access_after_ring_reset(1'b1);
         recover_after_core_reset($sformatf("sweep point %0d", s), full);
       end
       if (errors > 0) return;
