@@ -28,7 +28,7 @@ module gb_radius_map (
   output logic              busy
 );
 
-  localparam int DEPTH = 13;
+  localparam int DEPTH = 14;
 
   logic                running;
   logic [9:0]          atom;
@@ -57,27 +57,32 @@ module gb_radius_map (
   logic [15:0]         inverse9;
   logic signed [11:0]  slope9;
   logic [115:0]        record9;
-  logic signed [20:0]  charge10;
+  logic signed [24:0]  charge_low10;
+  logic signed [24:0]  charge_high10;
   logic [15:0]         inverse10;
   logic signed [11:0]  slope10;
   logic [115:0]        record10;
-  logic signed [31:0]  square_low11;
-  logic signed [30:0]  square_high11;
-  logic signed [26:0]  cross_low11;
-  logic signed [25:0]  cross_high11;
+  logic signed [20:0]  charge11;
   logic [15:0]         inverse11;
   logic signed [11:0]  slope11;
   logic [115:0]        record11;
-  logic signed [41:0]  square12;
-  logic signed [36:0]  cross12;
+  logic signed [31:0]  square_low12;
+  logic signed [30:0]  square_high12;
+  logic signed [26:0]  cross_low12;
+  logic signed [25:0]  cross_high12;
   logic [15:0]         inverse12;
   logic signed [11:0]  slope12;
   logic [115:0]        record12;
-  logic [31:0]         eself13;
-  logic [31:0]         aux13;
+  logic signed [41:0]  square13;
+  logic signed [36:0]  cross13;
   logic [15:0]         inverse13;
   logic signed [11:0]  slope13;
   logic [115:0]        record13;
+  logic [31:0]         eself14;
+  logic [31:0]         aux14;
+  logic [15:0]         inverse14;
+  logic signed [11:0]  slope14;
+  logic [115:0]        record14;
 
   logic [1:0]          select2;
   logic signed [31:0]  sum2;
@@ -92,11 +97,10 @@ module gb_radius_map (
   logic signed [13:0]  slope_shift;
   logic signed [15:0]  charge9;
   logic signed [32:0]  charge_full;
-  logic signed [20:0]  charge;
   logic [9:0]          atom_write;
   logic [15:0]         fraction5;
   logic [115:0]        record5;
-  logic signed [15:0]  charge_record10;
+  logic signed [15:0]  charge_record11;
 
   // Walk the atoms in order, one per cycle
   always_ff @(posedge clk) begin
@@ -137,7 +141,8 @@ module gb_radius_map (
   assign bank_read_row = atom[9:2];
 
   // Write back the record once its slope is known
-  // The write comes 13 cycles after the read, so it never meets a read of the same macro.
+  // The write comes 14 cycles after the read, when the read is 2 atoms on and in another
+  // macro. Keep DEPTH off a multiple of 4, or the write meets a read of its own macro.
   assign atom_write = atom_stage[DEPTH];
 
   for (genvar macro = 0; macro < 4; macro++) begin : g_record
@@ -146,7 +151,7 @@ module gb_radius_map (
     assign record_address[macro] = record_write[macro] ? atom_write[9:2] : atom[9:2];
   end
 
-  assign record_write_data = {slope13, record13};
+  assign record_write_data = {slope14, record14};
 
   // Select the atom's macro and clamp the sum
   assign select2 = atom_stage[2][1:0];
@@ -227,46 +232,54 @@ module gb_radius_map (
     record9 <= record8;
   end
 
-  // Scale the charge by s
+  // Scale the charge by s in two halves of s
   assign charge9 = record9[87:72];
-  assign charge_full = charge9 * $signed({1'b0, inverse9});
-  assign charge = charge_full[32:12];
 
   always_ff @(posedge clk) begin
-    charge10 <= charge;
+    charge_low10 <= charge9 * $signed({1'b0, inverse9[7:0]});
+    charge_high10 <= charge9 * $signed({1'b0, inverse9[15:8]});
     inverse10 <= inverse9;
     slope10 <= slope9;
     record10 <= record9;
   end
 
-  // Split the wide products over two stages
-  assign charge_record10 = record10[87:72];
+  assign charge_full = (33'(charge_high10) <<< 8) + 33'(charge_low10);
 
   always_ff @(posedge clk) begin
-    square_low11 <= charge10 * $signed({1'b0, charge10[10:0]});
-    square_high11 <= charge10 * $signed(charge10[20:11]);
-    cross_low11 <= charge_record10 * $signed({1'b0, charge10[10:0]});
-    cross_high11 <= charge_record10 * $signed(charge10[20:11]);
+    charge11 <= charge_full[32:12];
     inverse11 <= inverse10;
     slope11 <= slope10;
     record11 <= record10;
   end
 
+  // Split the wide products over two stages
+  assign charge_record11 = record11[87:72];
+
   always_ff @(posedge clk) begin
-    square12 <= (42'(square_high11) <<< 11) + 42'(square_low11);
-    cross12 <= (37'(cross_high11) <<< 11) + 37'(cross_low11);
+    square_low12 <= charge11 * $signed({1'b0, charge11[10:0]});
+    square_high12 <= charge11 * $signed(charge11[20:11]);
+    cross_low12 <= charge_record11 * $signed({1'b0, charge11[10:0]});
+    cross_high12 <= charge_record11 * $signed(charge11[20:11]);
     inverse12 <= inverse11;
     slope12 <= slope11;
     record12 <= record11;
   end
 
-  // Negate the self energy and the radius derivative
   always_ff @(posedge clk) begin
-    eself13 <= -square12[40:9];
-    aux13 <= -32'(cross12 >>> 12);
+    square13 <= (42'(square_high12) <<< 11) + 42'(square_low12);
+    cross13 <= (37'(cross_high12) <<< 11) + 37'(cross_low12);
     inverse13 <= inverse12;
     slope13 <= slope12;
     record13 <= record12;
+  end
+
+  // Negate the self energy and the radius derivative
+  always_ff @(posedge clk) begin
+    eself14 <= -square13[40:9];
+    aux14 <= -32'(cross13 >>> 12);
+    inverse14 <= inverse13;
+    slope14 <= slope13;
+    record14 <= record13;
   end
 
   // Write the bank row, the cached record and the energy term
@@ -275,15 +288,15 @@ module gb_radius_map (
   end
 
   assign bank_write_row = atom_write[9:2];
-  assign bank_write_data = {aux13, 96'd0};
+  assign bank_write_data = {aux14, 96'd0};
 
   assign fill_valid = valid[DEPTH];
   assign fill_tile = atom_write[9:8];
   assign fill_slot = atom_write[7:0];
-  assign fill_data = {12'd0, inverse13, record13[99:0]};
+  assign fill_data = {12'd0, inverse14, record14[99:0]};
 
   assign eself_valid = valid[DEPTH];
-  assign eself = eself13;
+  assign eself = eself14;
 
   assign busy = running | |valid;
 
