@@ -626,11 +626,11 @@ module gb_cluster
     for (genvar tile = 0; tile < 4; tile++) begin : g_check_tile
       assign port_to_bank[bank][tile] = evict_valid[tile] && port_bank[tile] == 2'(bank);
 
-      a_evict_to_write : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) $past(port_to_bank[bank][tile], 5) |-> bank_update_write[bank] && bank_update_row[bank] == $past(evict_row[tile], 5));
+      a_evict_to_write : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) $past(port_to_bank[bank][tile], 6) |-> bank_update_write[bank] && bank_update_row[bank] == $past(evict_row[tile], 6));
     end
 
     a_one_tile_per_bank : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) $onehot0(port_to_bank[bank]));
-    a_write_from_evict : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) bank_update_write[bank] |-> $past(|port_to_bank[bank], 5));
+    a_write_from_evict : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) bank_update_write[bank] |-> $past(|port_to_bank[bank], 6));
   end
 
   // Keep the fills out of an open pass

@@ -19,7 +19,11 @@ module gb_crossbar (
   logic [3:0][7:0]   edge_row;
   logic [3:0][3:0]   edge_mask;
   logic [3:0][127:0] edge_data;
-  logic [1:0]        edge_phase;
+  logic [3:0]        repeat_valid;
+  logic [3:0][7:0]   repeat_row;
+  logic [3:0][3:0]   repeat_mask;
+  logic [3:0][127:0] repeat_data;
+  logic [1:0]        repeat_phase;
   logic [3:0][1:0]   source;
 
   // Count the schedule from the release of the core reset
@@ -31,31 +35,39 @@ module gb_crossbar (
     end
   end
 
-  // Register each eviction port at the edge of the top
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      edge_valid <= 4'd0;
-    end else begin
-      edge_valid <= evict_valid;
+  // Register each eviction port beside its tile, then once more on the way to the banks
+  for (genvar tile = 0; tile < 4; tile++) begin : g_tile
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        edge_valid[tile] <= 1'b0;
+        repeat_valid[tile] <= 1'b0;
+      end else begin
+        edge_valid[tile] <= evict_valid[tile];
+        repeat_valid[tile] <= edge_valid[tile];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      edge_row[tile] <= evict_row[tile];
+      edge_mask[tile] <= evict_mask[tile];
+      edge_data[tile] <= evict_data[tile];
+      repeat_row[tile] <= edge_row[tile];
+      repeat_mask[tile] <= edge_mask[tile];
+      repeat_data[tile] <= edge_data[tile];
     end
   end
 
-  always_ff @(posedge clk) begin
-    edge_row <= evict_row;
-    edge_mask <= evict_mask;
-    edge_data <= evict_data;
-  end
-
-  // Rotate the edge registers onto the banks
-  // The tile counter lags the schedule by one cycle and the edge register by one more, so an
-  // edge entry of tile t is for bank (t + schedule - 2) mod 4. Each bank keeps its own copy of
-  // the source tile next to its mux, to avoid one select net across the whole strip.
-  assign edge_phase = schedule - 2'd2;
+  // Rotate the repeaters onto the banks
+  // The tile counter lags the schedule by one cycle, and the edge register and the repeater
+  // add one each, so a repeater entry of tile t is for bank (t + schedule - 3) mod 4. Each
+  // bank keeps its own copy of the source tile next to its mux, to avoid one select net
+  // across the whole strip.
+  assign repeat_phase = schedule - 2'd3;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        source[bank] <= 2'(bank) + 2'd2;
+        source[bank] <= 2'(bank) + 2'd3;
       end else begin
         source[bank] <= source[bank] - 2'd1;
       end
@@ -65,24 +77,25 @@ module gb_crossbar (
       if (!rst_n) begin
         update_valid[bank] <= 1'b0;
       end else begin
-        update_valid[bank] <= edge_valid[source[bank]];
+        update_valid[bank] <= repeat_valid[source[bank]];
       end
     end
 
     always_ff @(posedge clk) begin
-      update_row[bank] <= edge_row[source[bank]];
-      update_mask[bank] <= edge_mask[source[bank]];
-      update_data[bank] <= edge_data[source[bank]];
+      update_row[bank] <= repeat_row[source[bank]];
+      update_mask[bank] <= repeat_mask[source[bank]];
+      update_data[bank] <= repeat_data[source[bank]];
     end
 
-    a_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) source[bank] == 2'(bank) - edge_phase);
+    a_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) source[bank] == 2'(bank) - repeat_phase);
   end
 
-  assign busy = |edge_valid | |update_valid;
+  assign busy = |edge_valid | |repeat_valid | |update_valid;
 
   // Check that every row stays with the tile that owns it
   for (genvar tile = 0; tile < 4; tile++) begin : g_owner
     a_row_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) evict_valid[tile] |-> evict_row[tile][7:6] == 2'(tile));
+    a_repeat_row_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) repeat_valid[tile] |-> repeat_row[tile][7:6] == 2'(tile));
   end
 
 endmodule
