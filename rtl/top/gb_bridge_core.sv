@@ -15,9 +15,9 @@ module gb_bridge_core (
   output logic [31:0]      local_write_data,
   input  logic [31:0]      local_read_data,
   output logic [3:0]       tile_valid,
-  output logic             tile_write,
-  output logic [1:0]       tile_address,
-  output logic [31:0]      tile_write_data,
+  output logic [3:0]       tile_write,
+  output logic [3:0][1:0]  tile_address,
+  output logic [3:0][31:0] tile_write_data,
   input  logic [3:0]       tile_rvalid,
   input  logic [3:0][31:0] tile_rdata
 );
@@ -32,6 +32,12 @@ module gb_bridge_core (
   state_t           state;
   logic             request_sync;
   logic             armed;
+  logic [3:0]       issue_valid;
+  logic             issue_write;
+  logic [1:0]       issue_address;
+  logic [31:0]      issue_write_data;
+  logic [3:0]       repeat_rvalid;
+  logic [3:0][31:0] repeat_rdata;
   logic [3:0]       rvalid_edge;
   logic [3:0][31:0] rdata_edge;
   logic             tile_target;
@@ -110,29 +116,63 @@ module gb_bridge_core (
     end
   end
 
-  // Register the tile accesses in both directions
+  // Issue the tile access from the middle of the top
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tile_valid <= 4'd0;
-      rvalid_edge <= 4'd0;
+      issue_valid <= 4'd0;
     end else begin
       for (int tile = 0; tile < 4; tile++) begin
-        tile_valid[tile] <= state == ACCESS && tile_target && local_address[3:2] == 2'(tile);
+        issue_valid[tile] <= state == ACCESS && tile_target && local_address[3:2] == 2'(tile);
       end
-      rvalid_edge <= tile_rvalid;
     end
   end
 
   always_ff @(posedge clk) begin
-    tile_write <= local_write;
-    tile_address <= local_address[1:0];
-    tile_write_data <= local_write_data;
-    rdata_edge <= tile_rdata;
+    issue_write <= local_write;
+    issue_address <= local_address[1:0];
+    issue_write_data <= local_write_data;
   end
 
-  // Check that each tile answers exactly two cycles after its access
+  // Repeat the access and its answer once per tile
+  // The outer tiles are up to 300 um from the middle, which one cycle does not cover at the
+  // slow corner. The answer then reaches the edge registers 5 cycles after the issue, and the
+  // TILE state waits for it there.
+  for (genvar tile = 0; tile < 4; tile++) begin : g_repeat
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tile_valid[tile] <= 1'b0;
+        repeat_rvalid[tile] <= 1'b0;
+      end else begin
+        tile_valid[tile] <= issue_valid[tile];
+        repeat_rvalid[tile] <= tile_rvalid[tile];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      tile_write[tile] <= issue_write;
+      tile_address[tile] <= issue_address;
+      tile_write_data[tile] <= issue_write_data;
+      repeat_rdata[tile] <= tile_rdata[tile];
+    end
+  end
+
+  // Register the answers in the middle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rvalid_edge <= 4'd0;
+    end else begin
+      rvalid_edge <= repeat_rvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rdata_edge <= repeat_rdata;
+  end
+
+  // Check that each tile answers exactly two cycles after its access at the port
   for (genvar tile = 0; tile < 4; tile++) begin : g_response
     a_tile_response : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(tile_valid[tile], 2) |-> tile_rvalid[tile]);
+    a_bridge_response : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(issue_valid[tile], 5) |-> rvalid_edge[tile] && state == TILE);
   end
 
 endmodule

@@ -42,15 +42,16 @@ module gb_cluster
   logic [3:0][7:0]   evict_row;
   logic [3:0][3:0]   evict_mask;
   logic [3:0][127:0] evict_data;
-  logic [1:0]        ctrl_pass;
   logic              ctrl_start;
-  logic              ctrl_drain;
+  logic [3:0]        tile_start;
+  logic [3:0][1:0]   tile_pass;
+  logic [3:0]        tile_drain;
   logic [3:0]        ctrl_drained;
   logic [3:0][31:0]  ctrl_energy;
   logic [3:0]        tile_reg_valid;
-  logic              tile_reg_write;
-  logic [1:0]        tile_reg_address;
-  logic [31:0]       tile_reg_write_data;
+  logic [3:0]        tile_reg_write;
+  logic [3:0][1:0]   tile_reg_address;
+  logic [3:0][31:0]  tile_reg_write_data;
   logic [3:0]        tile_reg_rvalid;
   logic [3:0][31:0]  tile_reg_rdata;
   logic [3:0][7:0]   tile_scan;
@@ -414,8 +415,9 @@ module gb_cluster
     .phase       (phase),
     .pass_open   (pass_open),
     .ctrl_start  (ctrl_start),
-    .ctrl_pass   (ctrl_pass),
-    .ctrl_drain  (ctrl_drain),
+    .tile_start  (tile_start),
+    .tile_pass   (tile_pass),
+    .tile_drain  (tile_drain),
     .energy_clear(energy_clear),
     .radius_start(radius_start),
     .chain_start (chain_start),
@@ -498,15 +500,15 @@ module gb_cluster
     .evict_row      (evict_row[0]),
     .evict_mask     (evict_mask[0]),
     .evict_data     (evict_data[0]),
-    .ctrl_pass      (ctrl_pass),
-    .ctrl_start     (ctrl_start),
-    .ctrl_drain     (ctrl_drain),
+    .ctrl_pass      (tile_pass[0]),
+    .ctrl_start     (tile_start[0]),
+    .ctrl_drain     (tile_drain[0]),
     .ctrl_drained   (ctrl_drained[0]),
     .ctrl_energy    (ctrl_energy[0]),
     .reg_valid      (tile_reg_valid[0]),
-    .reg_write      (tile_reg_write),
-    .reg_addr       (tile_reg_address),
-    .reg_wdata      (tile_reg_write_data),
+    .reg_write      (tile_reg_write[0]),
+    .reg_addr       (tile_reg_address[0]),
+    .reg_wdata      (tile_reg_write_data[0]),
     .reg_rvalid     (tile_reg_rvalid[0]),
     .reg_rdata      (tile_reg_rdata[0]),
     .scan_en        (scan_en),
@@ -530,15 +532,15 @@ module gb_cluster
     .evict_row      (evict_row[1]),
     .evict_mask     (evict_mask[1]),
     .evict_data     (evict_data[1]),
-    .ctrl_pass      (ctrl_pass),
-    .ctrl_start     (ctrl_start),
-    .ctrl_drain     (ctrl_drain),
+    .ctrl_pass      (tile_pass[1]),
+    .ctrl_start     (tile_start[1]),
+    .ctrl_drain     (tile_drain[1]),
     .ctrl_drained   (ctrl_drained[1]),
     .ctrl_energy    (ctrl_energy[1]),
     .reg_valid      (tile_reg_valid[1]),
-    .reg_write      (tile_reg_write),
-    .reg_addr       (tile_reg_address),
-    .reg_wdata      (tile_reg_write_data),
+    .reg_write      (tile_reg_write[1]),
+    .reg_addr       (tile_reg_address[1]),
+    .reg_wdata      (tile_reg_write_data[1]),
     .reg_rvalid     (tile_reg_rvalid[1]),
     .reg_rdata      (tile_reg_rdata[1]),
     .scan_en        (scan_en),
@@ -562,15 +564,15 @@ module gb_cluster
     .evict_row      (evict_row[2]),
     .evict_mask     (evict_mask[2]),
     .evict_data     (evict_data[2]),
-    .ctrl_pass      (ctrl_pass),
-    .ctrl_start     (ctrl_start),
-    .ctrl_drain     (ctrl_drain),
+    .ctrl_pass      (tile_pass[2]),
+    .ctrl_start     (tile_start[2]),
+    .ctrl_drain     (tile_drain[2]),
     .ctrl_drained   (ctrl_drained[2]),
     .ctrl_energy    (ctrl_energy[2]),
     .reg_valid      (tile_reg_valid[2]),
-    .reg_write      (tile_reg_write),
-    .reg_addr       (tile_reg_address),
-    .reg_wdata      (tile_reg_write_data),
+    .reg_write      (tile_reg_write[2]),
+    .reg_addr       (tile_reg_address[2]),
+    .reg_wdata      (tile_reg_write_data[2]),
     .reg_rvalid     (tile_reg_rvalid[2]),
     .reg_rdata      (tile_reg_rdata[2]),
     .scan_en        (scan_en),
@@ -594,15 +596,15 @@ module gb_cluster
     .evict_row      (evict_row[3]),
     .evict_mask     (evict_mask[3]),
     .evict_data     (evict_data[3]),
-    .ctrl_pass      (ctrl_pass),
-    .ctrl_start     (ctrl_start),
-    .ctrl_drain     (ctrl_drain),
+    .ctrl_pass      (tile_pass[3]),
+    .ctrl_start     (tile_start[3]),
+    .ctrl_drain     (tile_drain[3]),
     .ctrl_drained   (ctrl_drained[3]),
     .ctrl_energy    (ctrl_energy[3]),
     .reg_valid      (tile_reg_valid[3]),
-    .reg_write      (tile_reg_write),
-    .reg_addr       (tile_reg_address),
-    .reg_wdata      (tile_reg_write_data),
+    .reg_write      (tile_reg_write[3]),
+    .reg_addr       (tile_reg_address[3]),
+    .reg_wdata      (tile_reg_write_data[3]),
     .reg_rvalid     (tile_reg_rvalid[3]),
     .reg_rdata      (tile_reg_rdata[3]),
     .scan_en        (scan_en),

@@ -12,13 +12,15 @@ module gb_cluster_energy (
   output logic            busy
 );
 
+  logic [3:0][31:0] repeat_energy;
   logic [3:0][31:0] captured;
   logic [2:0]       remaining;
   logic [1:0]       tile;
 
-  // Capture the tile sums at the edge every cycle
+  // Capture the tile sums every cycle, through one repeater on the way in
   always_ff @(posedge clk) begin
-    captured <= tile_energy;
+    repeat_energy <= tile_energy;
+    captured <= repeat_energy;
   end
 
   // Add the four tile sums one per cycle after a collect

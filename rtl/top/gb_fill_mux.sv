@@ -23,33 +23,54 @@ module gb_fill_mux
 );
 
   for (genvar tile = 0; tile < 4; tile++) begin : g_tile
-    logic radius_here;
+    logic         radius_here;
+    logic         select_valid;
+    logic [1:0]   select_target;
+    logic [7:0]   select_address;
+    logic [127:0] select_data;
 
     assign radius_here = radius_valid && radius_tile == 2'(tile);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        fill_valid[tile] <= 1'b0;
+        select_valid <= 1'b0;
       end else begin
-        fill_valid[tile] <= load_valid[tile] | radius_here | chain_valid;
+        select_valid <= load_valid[tile] | radius_here | chain_valid;
       end
     end
 
     // Select the one source that is active in this phase
     always_ff @(posedge clk) begin
       if (chain_valid) begin
-        fill_target[tile] <= FILL_CACHE;
-        fill_address[tile] <= chain_slot[tile];
-        fill_data[tile] <= chain_data[tile];
+        select_target <= FILL_CACHE;
+        select_address <= chain_slot[tile];
+        select_data <= chain_data[tile];
       end else if (radius_here) begin
-        fill_target[tile] <= FILL_CACHE;
-        fill_address[tile] <= radius_slot;
-        fill_data[tile] <= radius_data;
+        select_target <= FILL_CACHE;
+        select_address <= radius_slot;
+        select_data <= radius_data;
       end else begin
-        fill_target[tile] <= load_target;
-        fill_address[tile] <= load_address;
-        fill_data[tile] <= load_data;
+        select_target <= load_target;
+        select_address <= load_address;
+        select_data <= load_data;
       end
+    end
+
+    // Repeat the fill on its way to the tile
+    // The outer tiles are up to 300 um from the sources in the middle. The extra cycle is
+    // harmless because every pass opens several cycles after its last fill.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_valid[tile] <= 1'b0;
+      end else begin
+        fill_valid[tile] <= select_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      fill_target[tile] <= select_target;
+      fill_address[tile] <= select_address;
+      fill_data[tile] <= select_data;
     end
 
     a_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({load_valid[tile], radius_here, chain_valid}));

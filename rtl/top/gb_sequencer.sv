@@ -3,30 +3,31 @@
 module gb_sequencer
   import gb_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        eval_start,
-  input  logic        eval_abort,
-  input  logic        atoms_done,
-  input  logic        clear_done,
-  input  logic        end_of_pass,
-  input  logic [3:0]  tile_drained,
-  input  logic        bank_quiet,
-  input  logic        radius_busy,
-  input  logic        chain_busy,
-  input  logic        energy_busy,
-  input  logic        stream_done,
-  output logic [2:0]  phase,
-  output logic        pass_open,
-  output logic        ctrl_start,
-  output logic [1:0]  ctrl_pass,
-  output logic        ctrl_drain,
-  output logic        energy_clear,
-  output logic        radius_start,
-  output logic        chain_start,
-  output logic        stream_start,
-  output logic [31:0] eval_cycles,
-  output logic [31:0] eval_count
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            eval_start,
+  input  logic            eval_abort,
+  input  logic            atoms_done,
+  input  logic            clear_done,
+  input  logic            end_of_pass,
+  input  logic [3:0]      tile_drained,
+  input  logic            bank_quiet,
+  input  logic            radius_busy,
+  input  logic            chain_busy,
+  input  logic            energy_busy,
+  input  logic            stream_done,
+  output logic [2:0]      phase,
+  output logic            pass_open,
+  output logic            ctrl_start,
+  output logic [3:0]      tile_start,
+  output logic [3:0][1:0] tile_pass,
+  output logic [3:0]      tile_drain,
+  output logic            energy_clear,
+  output logic            radius_start,
+  output logic            chain_start,
+  output logic            stream_start,
+  output logic [31:0]     eval_cycles,
+  output logic [31:0]     eval_count
 );
 
   localparam int GAP = 4;
@@ -39,11 +40,14 @@ module gb_sequencer
     STEP_FLUSH
   } step_t;
 
+  logic [1:0]  ctrl_pass;
+  logic        ctrl_drain;
   logic [2:0]  phase_next;
   step_t       step;
   step_t       step_next;
   logic [2:0]  wait_count;
   logic [2:0]  wait_next;
+  logic [3:0]  repeat_drained;
   logic [3:0]  drained;
   logic        is_pass;
   logic        is_pass_next;
@@ -53,12 +57,16 @@ module gb_sequencer
   logic        active;
   logic [31:0] cycles;
 
-  // Register the drained flags at the edge of the top
+  // Register the drained flags on the way in and at the edge of the sequencer
+  // The flags are not cycle-exact, so the two stages only delay the drain step. A flag is
+  // low until its tile has seen the drain request, so no stale flag can end the step early.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      repeat_drained <= 4'd0;
       drained <= 4'd0;
     end else begin
-      drained <= tile_drained;
+      repeat_drained <= tile_drained;
+      drained <= repeat_drained;
     end
   end
 
@@ -204,6 +212,22 @@ module gb_sequencer
     end
   end
 
+  // Repeat the controls once per tile
+  // Every tile gets the same delay, so the tiles still open, close and drain together.
+  for (genvar tile = 0; tile < 4; tile++) begin : g_repeat
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tile_start[tile] <= 1'b0;
+        tile_pass[tile] <= PASS_DESCREEN;
+        tile_drain[tile] <= 1'b0;
+      end else begin
+        tile_start[tile] <= ctrl_start;
+        tile_pass[tile] <= ctrl_pass;
+        tile_drain[tile] <= ctrl_drain;
+      end
+    end
+  end
+
   // Count the cycles of the evaluation, header and last beat included
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,5 +256,8 @@ module gb_sequencer
   // Keep ctrl_start to one cycle and the drain inside a pass
   a_start_pulse : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ctrl_start |=> !ctrl_start);
   a_drain_in_pass : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ctrl_drain |-> is_pass);
+
+  // Check that a drain step ends only on flags raised under its own request
+  a_drained_requested : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) step == STEP_DRAIN && &drained |-> $past(ctrl_drain, 5));
 
 endmodule
