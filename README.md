@@ -1,0 +1,97 @@
+# Nosean-GBC: generalized-Born solvation cluster
+
+This repository holds one cluster of a molecular-dynamics accelerator. The
+cluster computes the implicit-solvent energy, forces and Born radii of up to
+1,024 atoms in four passes separated by barriers. Four copies of the hardened
+pair-pipeline tile `gb_tile` each evaluate one atom pair per cycle, and the
+top `gb_cluster` holds the atom records, the accumulator banks, the radius
+table, a 4x4 tile-to-bank crossbar and the pass sequencer. It is built in
+ASAP7 at 1.067 GHz with 33 SRAM macros.
+
+![Placed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_placed.png)
+
+The design is **not signed off**. It is carried through placement at both
+levels; clock trees, routing, GDS and the whole sign-off run are the next
+work.
+
+## Targets and results
+
+Each figure names the run that made it; the run records give their commits.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Evaluation, 32,768 pairs over 1,024 atoms | at most 36,000 cycles | 31,536 | `+test=workload`, sign-off bench check |
+| Pair rate per tile, lowest over tiles and passes | at least 0.8 | 0.8795 | `+test=workload`, sign-off bench check |
+| Same, revision B's ready threshold (cycle model) | at least 0.8 and 36,000 | 0.811 and 33,860 | `runs/cycle_model.rst` |
+| Core clock at SS, 0.63 V, 100 C, tile after placement | WNS at least 0 (issue aim -47 ps) | -2.0 ps | `runs/tile_slvt_place.rst` |
+| Core clock at SS, cluster after placement | WNS at least 0 (issue aim -47 ps) | -157.5 ps | `runs/cluster_first_place.rst` |
+| SLVT share | at most 25% of cells | tile 10.7%, top 3.6% | the same runs |
+| Tile utilization | 53% | 52.2% | `runs/tile_slvt_place.rst` |
+| Strip outline | 6:1 | 865.08 x 144.18 um | `runs/cluster_first_place.rst` |
+| Channels between tiles | at most 10 um | 5.4 um | the same run |
+| Cells, tile (planned 26,000; limit 1.5 x 52,000) | at most 78,000 | 52,811 | synthesis in `runs/tile_slvt_place.rst` |
+| Cells, top's own logic (planned 16,000; limit 1.5 x 32,000) | at most 48,000 | 35,513 | synthesis in `runs/cluster_first_place.rst` |
+| RTL line and branch coverage | at least 90% | 98.8% and 97.0% | sign-off coverage check |
+| Mutants caught, all modules and control | 85% and 70% | 83.3% and 80% | sign-off mutant check |
+| Tile netlist after placement equal to the RTL | proved | proved | `make gb_tile-eqcheck` |
+
+The cell counts are twice the planned sizes: the lane's multipliers and the
+combining buffer dominate the tile. The plan's sizes are corrected, not met
+by cutting function. Static IR drop, hold at FF, routing, DRC and LVS have no
+figures yet.
+
+## Status
+
+Closed for this stage: the specification (`doc/plan.rst`), the interface
+(`doc/interface.rst`), the review table (`doc/design_review.rst`), the
+bit-exact reference model and cycle model (`model/`), the RTL of both levels
+(`rtl/`), the self-checking testbench (`tb/`, eleven runs in 23 s), the
+constraints of both modes (`constraints/`), and the flow through placement of
+both levels with scan swap and stitching, spares, pin placement and power
+grid (`flow/`).
+
+Open items stand in `signoff/pending` with their figures: the mutant score,
+and every check that needs the routed layout.
+
+## Running
+
+`make ci` is the test command; CI runs it through `.ci/run`. It runs the
+model's tests, the sign-off command's lock, design, bench and mutant checks,
+the tile's flow through placement with its equivalence proof and floorplan
+check, and the early sign-off check of both levels' constraints.
+
+| Command | Does |
+|---|---|
+| `make gb_tile-place` | Synthesis, floorplan and placement of the tile |
+| `make gb_tile-abstract` | The tile's LEF and one Liberty view per corner |
+| `make gb_cluster-place` | The cluster through placement, with the tile's views |
+| `make gb_tile-eqcheck` | Proves the placed tile equal to its RTL |
+| `make ci-flow` | The tile's flow as CI runs it |
+
+Make `build/` a link to a folder outside the checkout before you build.
+Each stage is redone when the content of its inputs changes.
+
+## Tools
+
+The sign-off command `signoff` is required: only SIGNOFF PASS is signed off.
+Synthesis, place and route, simulation and equivalence use the tools and
+versions listed in `tools/README.rst`, and the layout steps are
+OpenROAD-flow-scripts with the ASAP7 platform. Python 3.11 runs the model and
+the scripts; pytest runs the model's tests.
+
+## Layout
+
+| Folder | Holds |
+|---|---|
+| `doc/` | Specification, interface, floorplan guide, review table |
+| `model/` | Reference model, cycle model and the case generator |
+| `rtl/` | RTL: `tile/`, `top/`, and the wrappers in `lib/` |
+| `macros/` | Behavioural models of the four SRAM macro types |
+| `tb/` | The cluster testbench |
+| `tests/cases/` | Generated test cases (see `tests/cases/README.rst`) |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Floorplan generator and layout scripts |
+| `tools/` | Tool-specific scripts and their versions |
+| `scripts/` | Checks of the flow's results and the CI steps |
+| `signoff/` | Sign-off configurations, locked limits, open items |
+| `runs/` | Run table and run records |
