@@ -20,8 +20,8 @@ Each figure names the run that made it; the run records give their commits.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Evaluation, 32,768 pairs over 1,024 atoms | at most 36,000 cycles | 31,536 | `+test=workload`, sign-off bench check |
-| Pair rate per tile, lowest over tiles and passes | at least 0.8 | 0.8795 | `+test=workload`, sign-off bench check |
+| Evaluation, 32,768 pairs over 1,024 atoms | at most 36,000 cycles | 31,545 | `+test=workload`, sign-off bench check |
+| Pair rate per tile, lowest over tiles and passes | at least 0.8 | 0.8794 | `+test=workload`, sign-off bench check |
 | Same, revision B's ready threshold (cycle model) | at least 0.8 and 36,000 | 0.811 and 33,860 | `runs/cycle_model.rst` |
 | Core clock at SS, 0.63 V, 100 C, tile after placement | WNS at least 0 (issue aim -47 ps) | -2.0 ps | `runs/tile_slvt_place.rst` |
 | Core clock at SS, cluster after placement | WNS at least 0 (issue aim -47 ps) | -157.5 ps | `runs/cluster_first_place.rst` |
@@ -32,7 +32,7 @@ Each figure names the run that made it; the run records give their commits.
 | Cells, tile (planned 26,000; limit 1.5 x 52,000) | at most 78,000 | 52,811 | synthesis in `runs/tile_slvt_place.rst` |
 | Cells, top's own logic (planned 16,000; limit 1.5 x 32,000) | at most 48,000 | 35,513 | synthesis in `runs/cluster_first_place.rst` |
 | RTL line and branch coverage | at least 90% | 98.8% and 97.0% | sign-off coverage check |
-| Mutants caught, all modules and control | 85% and 70% | 83.3% and 80% | sign-off mutant check |
+| Mutants caught, all modules and control | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | sign-off mutant check |
 | Tile netlist after placement equal to the RTL | proved | proved | `make gb_tile-eqcheck` |
 
 The cell counts are twice the planned sizes: the lane's multipliers and the
@@ -50,8 +50,10 @@ constraints of both modes (`constraints/`), and the flow through placement of
 both levels with scan swap and stitching, spares, pin placement and power
 grid (`flow/`).
 
-Open items stand in `signoff/pending` with their figures: the mutant score,
-and every check that needs the routed layout.
+Open items stand in `signoff/pending` with their reasons: every check that
+needs the routed layout, and the project's own scripts that are not written
+yet (flat timing, scan shift simulation, four-state reset check, clock-tree
+slew).
 
 ## Running
 
