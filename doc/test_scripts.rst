@@ -1,0 +1,251 @@
+Scan and reset test scripts
+===========================
+
+The placed tile holds its scan flops in eight chains, from ``scan_in[7:0]``
+to ``scan_out[7:0]``. At the cluster, chains 0 to 7 run through the four
+tiles in turn, chain 8 through the top's ``clk`` flip-flops and chain 9
+through its ``ring_clk`` flip-flops. The chains are stitched by location in
+the layout, after the first global placement. Every scan flop has only an
+inverted output, so a chain inverts once at every stage. The two checks on
+this page are the project's own and are not part of the sign-off command.
+Which tool runs each step is listed in Tools, section Simulation checks.
+
+Scan shift check
+----------------
+
+``scripts/scan_shift.py`` reads a placed netlist and traces every chain from
+its ``scan_in`` port through the scan flops' ``SI`` and ``QN`` pins, and
+through buffers, delay cells and inverters, to its ``scan_out`` port. At the
+cluster, a chain that enters a tile's ``scan_in[k]`` continues at the same
+tile's ``scan_out[k]`` with the length and inversion of the tile's chain
+``k``, which the script traces in the tile's netlist first. The trace fails
+when a net leads to no scan input or to more than one, when a chain ends at
+another chain's output, and when the chains together miss a scan flop or a
+tile chain.
+
+The script then writes a testbench into the build folder. The testbench
+holds ``scan_en`` at 1, runs every clock at the shift period of 10 ns, and
+drives all other inputs to 0. It shifts two patterns of 120 bits into every
+chain at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Bits
+   * - 1
+     - Marker ``11100101``, then ``01101001`` fourteen times
+   * - 2
+     - Reversed marker ``10100111``, then 112 bits of a seven-bit LFSR
+
+Each chain's output is compared bit for bit with the pattern that went in,
+inverted when the chain has an odd number of inversions, from the shift at
+which the first bit reaches ``scan_out`` (the chain's length) to the end of
+the pattern. The marker breaks the eight-bit period of the first pattern, so
+a chain that is longer or shorter than traced fails. A chain passes only with
+all 120 bits compared and none wrong in both patterns.
+
+You run the check on the placed layout with::
+
+    make -f Makefile -f tools/sim.mk gb_tile-scan
+    make -f Makefile -f tools/sim.mk gb_cluster-scan
+
+The netlist is written from the level's ``3_place.odb`` into
+``build/LEVEL/scan/placed.v`` whenever the database is newer. The cluster's
+check reads the tile's netlist too. The chain lengths are in
+``build/LEVEL/scan/chains.txt`` and the simulation log in ``sim.log`` beside
+it. To run the check on another netlist, give ``SCAN_NETLIST_gb_tile`` (or
+``SCAN_NETLIST_gb_cluster``) and an output folder ``SCAN_OUT_gb_tile`` on
+the command line.
+
+Latest results
+~~~~~~~~~~~~~~
+
+These figures come from the run of 2026-12-24 00:04 UTC. The tile's netlist
+was written from the tile placement of 2026-12-23 23:55 UTC (``placed.v``
+sha256 ``dbc55ac637b25d74``) and the cluster's from the cluster placement of
+2026-12-24 00:03 UTC (sha256 ``a0028837e9545150``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Flops
+     - Inverted
+     - Bits wrong (pattern 1, 2)
+   * - ``gb_tile``
+     - 0 to 6
+     - 1,184 each
+     - no
+     - 0, 0
+   * - ``gb_tile``
+     - 7
+     - 1,178
+     - no
+     - 0, 0
+   * - ``gb_cluster``
+     - 0 to 6
+     - 4,736 each (four tiles)
+     - no
+     - 0, 0
+   * - ``gb_cluster``
+     - 7
+     - 4,712 (four tiles)
+     - no
+     - 0, 0
+   * - ``gb_cluster``
+     - 8 (``clk``)
+     - 11,085
+     - yes
+     - 0, 0
+   * - ``gb_cluster``
+     - 9 (``ring_clk``)
+     - 66
+     - no
+     - 0, 0
+
+The chains hold all 9,466 scan flops of the tile and all 11,151 of the top.
+Both levels passed. The tile took 6 s and the cluster 35 s, each on four
+threads. The cluster's time includes writing its netlist, which the new
+placement required.
+
+The flip-flops outside every chain are the spare cells and the four reset
+synchronizer stages of the top (``u_core_reset_sync`` and
+``u_ring_reset_sync``), which have an asynchronous reset and so no scan twin.
+
+Faulty inputs
+~~~~~~~~~~~~~
+
+``scripts/scan_break.py`` writes a faulty copy of a netlist. Both faults were
+run on copies of the tile's netlist above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - ``--fault swap-si``: the ``SI`` connections of
+       ``fill_value[64]`` and ``u_lane.u_pair_math.aux_j[6]`` swapped
+     - Failed in the trace: ``the chains of gb_tile pass 9112 of its 9466
+       scan flops``
+   * - ``--fault tie-se``: ``SE`` of ``fill_value[64]`` tied to 0
+     - Failed in simulation: chain 5 had 61 of 120 bits wrong in pattern 1
+       and 62 in pattern 2, the other chains none, last line ``scan: FAIL``
+
+Both flops of the swap lie on chain 5. Before the trace counted the flops on
+the chains, the same swap passed. The trace then followed the rewired chain
+of 830 flops, and the 354 flops that it cut off formed a loop of their own.
+The count of flops on the chains was added for that case.
+
+Not covered
+~~~~~~~~~~~
+
+* The netlists run with zero delay (``-nospecify``), so the check shows the
+  connections and the shift function only. Setup and hold on the shift paths
+  are left to timing in the shift mode.
+* The check reads the placed netlist. The routed layout is not yet checked.
+* A swap between flops of two different chains was not run. The trace would
+  then end at the other chain's ``scan_out`` and fail.
+* Capture (``scan_en`` at 0 for one cycle between shifts) is not simulated.
+
+Four-state reset check
+----------------------
+
+The check runs three testbenches of ``tests/four_state/`` in the four-state
+simulator. Every register starts unknown (X), and the testbench prints the
+tiles' control outputs at time 0 to show it. All data and handshake inputs
+are held at their idle values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Testbench
+     - Sequence
+   * - Cluster RTL
+     - ``cluster_reset_tb.sv``
+     - Both resets asserted at time 0. ``ring_rst_n`` is released after 4
+       ``ring_clk`` cycles and ``rst_n`` after 32 ``clk`` cycles and 4
+       ``ring_clk`` cycles. Then 400 ``clk`` cycles, ``rst_n`` alone for its
+       minimum, 400 cycles, ``ring_rst_n`` alone for its minimum and 400
+       cycles.
+   * - Tile RTL
+     - ``tile_reset_tb.sv``
+     - ``rst_n`` asserted for 32 ``clk`` cycles, then one register read and
+       400 cycles
+   * - Placed tile netlist
+     - ``tile_reset_tb.sv``
+     - As the tile RTL, on ``build/gb_tile/scan/placed.v`` with the cell
+       models and ``-nospecify``
+
+``clk`` runs at 0.937 ns and ``ring_clk`` at 5.0 ns with an offset of 1.3 ns.
+The minimum reset lengths are those of the specification, section Clocks,
+resets and modes. The cluster's outputs are sampled 0.1 ns after every edge
+of both clocks and 0.01 ns after every reset assertion, the tile's 0.1 ns
+after every edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Rule
+   * - ``pair_ready``, ``atom_in_tready``, ``result_out_tvalid``
+     - 0 while ``rst_n`` is low, known from its release on
+   * - ``ring_out_valid``
+     - 0 while ``ring_rst_n`` is low, known from its release on
+   * - ``result_out_tlast``, and ``pair_tile_ready``, ``evict_valid``,
+       ``ctrl_drained`` and ``reg_rvalid`` of every tile
+     - Known from the release of ``rst_n`` on
+
+The tile's testbench also requires exactly one ``reg_rvalid`` response to
+its single read. You run all three with::
+
+    make -f Makefile -f tools/sim.mk four-state
+
+The logs are ``cluster.log``, ``tile_rtl.log`` and ``tile_netlist.log`` in
+``build/four_state/``. Set ``FOUR_STATE_RTL`` to run the cluster on another
+copy of the RTL.
+
+Latest results
+~~~~~~~~~~~~~~
+
+These figures come from the run of 2026-12-24 00:04 UTC, with the tile
+netlist named above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Samples
+     - Errors
+     - Result
+   * - Cluster RTL
+     - 3,050
+     - 0
+     - PASS
+   * - Tile RTL
+     - 817
+     - 0
+     - PASS
+   * - Placed tile netlist
+     - 817
+     - 0
+     - PASS
+
+All three runs took 5 s together.
+
+A copy of the RTL in which the reset of ``count`` in the result streamer was
+removed failed. ``result_out_tvalid`` and ``result_out_tlast`` were unknown
+from 33.9 ns on, a few cycles after the release of ``rst_n``, with 5,788
+errors in 3,050 samples and the last line ``four-state: FAIL``.
+
+Not covered
+~~~~~~~~~~~
+
+* RTL simulation takes the else branch of an ``if`` on an unknown condition,
+  so it can hide an unknown state that gates would show. The tile's netlist
+  run covers the tile in gates. The cluster's netlist was not run from X.
+* Only the idle state after reset is checked. A reset in the middle of an
+  evaluation, a ring access during reset and unknown data inputs are not
+  simulated here.
