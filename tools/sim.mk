@@ -1,0 +1,63 @@
+# Simulation in Poppy
+
+POPPY = poppy
+SIM_THREADS ?= 4
+SIM_FLAGS = --timescale 1ns/1ps --threads $(SIM_THREADS)
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+SIM_BUILD = $(or $(BUILD),$(abspath build))
+
+# $(call sim_verdict,LOG,LAST_LINE): the simulator exits 0 on a bench that only prints FAIL, so the last line decides too
+define sim_verdict
+	status=$$?; tail -n 14 $(1); last=$$(tail -n 1 $(1)); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "$(2)" ]; then echo "simulation: passed"; \
+	  else echo "simulation: failed (exit $$status, last line '$$last')"; exit 1; fi
+endef
+
+# $(call scan_rules,LEVEL,CLOCKS,MACROS,BLOCKS): shift two patterns through every chain of the placed netlist
+define scan_rules
+SCAN_NETLIST_$(1) ?= $$(SIM_BUILD)/$(1)/scan/placed.v
+SCAN_OUT_$(1) ?= $$(SIM_BUILD)/$(1)/scan
+
+# Write the netlist from the placed database as it stands
+$$(SIM_BUILD)/$(1)/scan/placed.v: $$(SIM_BUILD)/$(1)/orfs/results/asap7/$(1)/base/3_place.odb
+	@mkdir -p $$(@D)
+	GB_ODB=$$< GB_NETLIST=$$@ $$(call run_script,$$(@D)/netlist.log,flow/common/write_netlist.tcl)
+
+.PHONY: $(1)-scan
+$(1)-scan: $$(SCAN_NETLIST_$(1)) $(foreach block,$(4),$$(SCAN_NETLIST_$(block)))
+	@echo "scan shift: $(1) from $$(SCAN_NETLIST_$(1))"
+	@start=$$$$(date +%s); rm -f $$(SCAN_OUT_$(1))/sim.log; \
+	python3 scripts/scan_shift.py --top $(1) --netlist $$(SCAN_NETLIST_$(1)) $(foreach block,$(4),--block $(block)=$$(SCAN_NETLIST_$(block))) \
+	  $(addprefix --clock ,$(2)) --cells $$(CELL_MODELS) $(foreach macro,$(3),--model macros/$(macro).sv) --out $$(SCAN_OUT_$(1)) || exit 1; \
+	(cd $$(SCAN_OUT_$(1)) && $$(POPPY) sim -f files.f --top scan_tb -nospecify $$(SIM_FLAGS) > sim.log 2> sim.err); \
+	$$(call sim_verdict,$$(SCAN_OUT_$(1))/sim.log,scan: PASS); echo "scan shift: $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+$(eval $(call scan_rules,gb_tile,clk,fakeram_256x128 fakeram_256x64,))
+$(eval $(call scan_rules,gb_cluster,clk ring_clk,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_256x34,gb_tile))
+
+# Four-state reset of the cluster RTL, the tile RTL and the placed tile netlist
+FOUR_STATE_RTL ?= $(CLUSTER_RTL)
+FOUR_STATE_TILE_RTL ?= $(TILE_RTL)
+FOUR_STATE_TILE_NETLIST ?= $(SIM_BUILD)/gb_tile/scan/placed.v
+FOUR_STATE_OUT ?= $(SIM_BUILD)/four_state
+TILE_MODELS = macros/fakeram_256x128.sv macros/fakeram_256x64.sv
+
+.PHONY: four-state
+four-state: $(FOUR_STATE_TILE_NETLIST)
+	@mkdir -p $(FOUR_STATE_OUT); rm -f $(FOUR_STATE_OUT)/*.log
+	@echo "four-state reset: gb_cluster RTL"
+	@$(POPPY) sim $(SIM_FLAGS) --top cluster_reset_tb $(FOUR_STATE_RTL) $(wildcard macros/*.sv) \
+	  -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/four_state/cluster_reset_tb.sv \
+	  > $(FOUR_STATE_OUT)/cluster.log 2> $(FOUR_STATE_OUT)/cluster.err; \
+	$(call sim_verdict,$(FOUR_STATE_OUT)/cluster.log,four-state: PASS)
+	@echo "four-state reset: gb_tile RTL"
+	@$(POPPY) sim $(SIM_FLAGS) --top tile_reset_tb $(FOUR_STATE_TILE_RTL) $(TILE_MODELS) \
+	  -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/four_state/tile_reset_tb.sv \
+	  > $(FOUR_STATE_OUT)/tile_rtl.log 2> $(FOUR_STATE_OUT)/tile_rtl.err; \
+	$(call sim_verdict,$(FOUR_STATE_OUT)/tile_rtl.log,four-state: PASS)
+	@echo "four-state reset: gb_tile placed netlist $(FOUR_STATE_TILE_NETLIST)"
+	@python3 scripts/scan_shift.py --top gb_tile --netlist $(FOUR_STATE_TILE_NETLIST) --clock clk --cells $(CELL_MODELS) \
+	  $(addprefix --model ,$(TILE_MODELS)) --out $(FOUR_STATE_OUT)/tile_netlist --files-only > /dev/null || exit 1; \
+	$(POPPY) sim $(SIM_FLAGS) -nospecify --top tile_reset_tb -f $(FOUR_STATE_OUT)/tile_netlist/files.f tests/four_state/tile_reset_tb.sv \
+	  > $(FOUR_STATE_OUT)/tile_netlist.log 2> $(FOUR_STATE_OUT)/tile_netlist.err; \
+	$(call sim_verdict,$(FOUR_STATE_OUT)/tile_netlist.log,four-state: PASS)
