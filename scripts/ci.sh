@@ -48,7 +48,12 @@ step cluster-bench signoff_step signoff/gb_cluster.toml cluster_bench --only loc
 # Tile through global placement, its equivalence and its floorplan targets
 step tile-flow make --no-print-directory ci-flow
 
-# Cluster netlist for its early check
+# Scan chains of the placed tile, and the four-state reset check
+step tile-scan make --no-print-directory gb_tile-scan
+step four-state make --no-print-directory four-state
+
+# Cluster netlist for its early check, on the views of the placed tile
+step tile-views make --no-print-directory gb_tile-abstract
 step cluster-synth make --no-print-directory gb_cluster-synth
 
 # Constraints and taps of both levels before routing

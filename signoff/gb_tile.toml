@@ -24,6 +24,15 @@ model = ["macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
+# Macros of the top, which the tile's testbench instantiates around it
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["macros/fakeram7_256x34.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
