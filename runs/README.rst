@@ -1,0 +1,62 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is
+at the slow corner (SS, 0.63 V, 100 C) with 28 ps of setup uncertainty and
+5% derates, on the flow's placement estimate of the wires; hold is at SS.
+Overflow is the trial global route's, in tracks. No run has reached routing,
+so there is no DRC count yet. Area is the placed standard-cell area, taps and
+spares included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 10 9 10 6 17
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Cycle model of the pair passes (``cycle_model.rst``)
+     - model
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Tile stand-in through placement (``tile_standin_place.rst``)
+     - placement
+     - -123.3
+     - -12.42
+     - +15.9
+     - 1,150
+     - none
+     - 6,311
+   * - Tile through placement (``tile_first_place.rst``)
+     - placement
+     - -89.9
+     - -0.168
+     - +16.2
+     - 6
+     - none
+     - 9,344
+   * - Tile with SLVT through placement (``tile_slvt_place.rst``)
+     - placement
+     - -2.0
+     - -0.003
+     - +14.2
+     - 3
+     - none
+     - 8,883
+   * - Cluster through placement (``cluster_first_place.rst``)
+     - placement
+     - -157.5
+     - -0.92
+     - +22.7
+     - 7,286
+     - none
+     - 9,092
