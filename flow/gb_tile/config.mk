@@ -49,4 +49,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tc
 export GB_SPARE_SHARE = 0.02
 export GB_SPARE_HOTSPOTS = *ent_* *lane_run* *tile_ready* *reg_rdata* *status*
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/spares.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/common/scan_tree.tcl
+export GB_TREE_LEAF_FANOUT = 24
+export GB_TREE_BRANCH_FANOUT = 12
+export GB_TREE_LEAF_CELL = BUFx6f_ASAP7_75t_L
+export GB_TREE_BRANCH_CELL = BUFx12f_ASAP7_75t_L
+export GB_TREE_INVERTER_CELL = INVx8_ASAP7_75t_L
+# Placement moves the worst slack by about 20 ps from run to run. The repair after it adds its own allowance for
+# wires of about 1% of the period to this margin, so together they aim about 20 ps past zero.
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
+export GB_PLACE_SETUP_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
