@@ -12,8 +12,10 @@ netlist and the macros' LEF, and the floorplan check compares the placed DEF
 with what it wrote.
 
 The figures in this guide come from the runs *Tile with SLVT through
-placement* and *Cluster through placement*, whose records are kept with the
-other runs.
+placement* and *Cluster through placement*, but for the tile's utilization
+after placement, which comes from the run *Tile with a scan enable tree and
+repair after placement*, and the figures on congestion and fences, which
+come from the run *Cluster with relay registers through placement*. The records are kept with the other runs.
 
 Tile outline
 ------------
@@ -43,7 +45,7 @@ the target is applied.
    * - Die, with a 1.08 um margin on every side
      - 147.37 x 138.78 um
    * - Utilization after placement
-     - 52.2% (8,883 um2 over 17,029 um2)
+     - 52.5% (8,947 um2 over 17,029 um2)
 
 The tables stand in the outer column and the cache in the next one, each
 column 84 um tall, with their pins toward the logic. The tile's height is the
@@ -98,6 +100,35 @@ The top's region holds, from each side inward, two atom-record columns
 banks (fakeregfile_128x64). The crossbar, atom loader and result streamer
 stand in the middle, near the south pins, and the radius table
 (fakeram7_256x34) sits at the north end of the middle beside the sequencer.
+
+Each bank column is 134.4 um tall, so it is a wall to the horizontal layers
+below M6. Every wire between the sides of the region and the middle, and
+every wire of the outer tiles, crosses the bank columns on M6 alone, and the
+congestion of the top lies over them. Pairs of columns back to back with
+their pins facing outward tripled the overflow in a trial of the run
+*Cluster with relay registers through placement*, because each outer bank's
+logic spread across its wall, so the columns keep the order above.
+
+The channel beside each tile's interface pins is a fence for the top's
+registers that belong to that tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Registers
+   * - Beside ``u_tile0`` and ``u_tile3``
+     - The crossbar's edge registers of the tile
+   * - Beside ``u_tile1`` and ``u_tile2``
+     - The crossbar's edge registers of the tile, and the relay registers of
+       the outer tile next to it (the crossbar's repeater, the fill, the
+       register bridge in both directions, the energy and the sequencer's
+       handshake)
+
+The relays of the inner tiles are left to the placer, which puts them
+between the tile's channel and the middle (from 301 to 444 um for
+``u_tile1``). A channel holds about 530 registers on
+rows 3.24 um wide, about 43% of its area.
 
 Port budgets of the tile
 ------------------------

@@ -237,6 +237,13 @@ def cluster_plan(args, sizes):
         macro["width"], macro["height"] = mwidth, mheight
         macro.update(halo_boxes(macro["x"], macro["y"], mwidth, mheight, pins_east=macro["orient"] == "MY"))
 
+    # Channel beside each tile's interface pins, which takes the top's first register of each of its ports
+    edges = []
+    bounds = [tiles[1]["x"], region[0], region[2], tiles[2]["x"] + tile_width]
+    for instance, bound in zip(tiles, bounds):
+        low, high = (instance["x"] + tile_width, bound) if instance["orient"] == "R0" else (bound, instance["x"])
+        edges.append({"tile": instance["name"], "box": [round(low, 4), TILE_EDGE, round(high, 4), round(TILE_EDGE + tile_height, 4)]})
+
     # Lane and scan pins right above and below the tiles' own pins, mirrored with tiles 2 and 3
     def span(tile, low, high):
         if tile["orient"] == "MY":
@@ -254,7 +261,7 @@ def cluster_plan(args, sizes):
     }
     return {
         "level": "gb_cluster", "die": die, "core": core, "tiles": tiles, "region": region, "macros": macros,
-        "pins": pins, "channel_max": 10.0, "layers": {"min": "M2", "max": "M7"},
+        "pins": pins, "edges": edges, "channel_max": 10.0, "layers": {"min": "M2", "max": "M7"},
         "region_span": [round(west_end, 3), round(east_end, 3)],
     }
 
@@ -276,6 +283,8 @@ def write_outputs(plan, out):
     for instance in plan.get("tiles", []):
         lines.append("lappend floorplan_tiles {%s %.3f %.3f %s}" % (
             instance["name"], instance["x"], instance["y"], instance["orient"]))
+    for edge in plan.get("edges", []):
+        lines.append("lappend floorplan_edges {%s %s}" % (edge["tile"], " ".join(f"{v:.3f}" for v in edge["box"])))
     lines.append("set floorplan_pins {%s}" % json_to_tcl(plan["pins"]))
     (out / "floorplan.tcl").write_text("\n".join(lines) + "\n")
 

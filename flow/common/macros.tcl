@@ -54,3 +54,39 @@ if {[info exists floorplan_tiles]} {
     puts "Placed $name ([[$inst getMaster] getName]) at $x $y $orient"
   }
 }
+
+# Fence each tile's edge registers into the channel beside its interface pins, and the relay registers of the outer
+# tiles into the channel of the inner tile next to them, which lies on their way to the middle
+# A register of a flattened per-tile vector belongs to the tile given by its bit index over the width of one tile's share.
+if {[info exists floorplan_edges] && [info exists ::env(GB_EDGE_REGISTERS)]} {
+  set members {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^([^\\\[]*)\\?\[([0-9]+)\\?\]\$} [$inst getName] -> base bit]} {
+      continue
+    }
+    if {[dict exists $::env(GB_EDGE_REGISTERS) $base]} {
+      dict lappend members [expr {$bit / [dict get $::env(GB_EDGE_REGISTERS) $base]}] $inst
+    } elseif {[dict exists $::env(GB_RELAY_REGISTERS) $base]} {
+      set tile [expr {$bit / [dict get $::env(GB_RELAY_REGISTERS) $base]}]
+      if {[dict exists $::env(GB_RELAY_CHANNELS) $tile]} {
+        dict lappend members [dict get $::env(GB_RELAY_CHANNELS) $tile] $inst
+      }
+    }
+  }
+  foreach entry $floorplan_edges {
+    lassign $entry name x0 y0 x1 y1
+    set tile [string range $name end end]
+    if {![dict exists $members $tile]} {
+      puts "Error: no edge registers of $name"
+      exit 1
+    }
+    set region [odb::dbRegion_create $block "edge_$name"]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}[lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}]
+    set group [odb::dbGroup_create $region "edge_$name"]
+    foreach inst [dict get $members $tile] {
+      $group addInst $inst
+    }
+    puts "Fenced [llength [dict get $members $tile]] registers into the channel of $name, $x0 $y0 $x1 $y1"
+  }
+}

@@ -63,7 +63,8 @@ dict for {clock members} $flops {
   puts "Scan stitch: [llength $members] flops on $clock"
 }
 
-# Cut each clock's flops into stripes by x, and run each stripe up its west half and down its east half
+# Cut each clock's flops into stripes by x, and run each stripe up its west half and down its east half, or up and
+# down columns of GB_SCAN_COLUMN um
 set sync_first [expr {[info exists ::env(GB_SYNC_FIRST)] ? $::env(GB_SYNC_FIRST) : "*stage1*"}]
 foreach {clock chains} $::env(GB_SCAN_CHAINS) {
   if {![dict exists $flops $clock]} {
@@ -77,10 +78,28 @@ foreach {clock chains} $::env(GB_SCAN_CHAINS) {
   set size [expr {int(ceil(double([llength $members]) / $count))}]
   for {set index 0} {$index < $count} {incr index} {
     set stripe [lrange $members [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
-    set half [expr {[llength $stripe] / 2}]
-    set up [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
-    set order [lmap item [concat $up $down] {lindex $item 0}]
+    if {[info exists ::env(GB_SCAN_COLUMN)]} {
+      set width [expr {round($::env(GB_SCAN_COLUMN) * [$block getDbUnitsPerMicron])}]
+      set columns {}
+      foreach item $stripe {
+        dict lappend columns [expr {[lindex $item 1] / $width}] $item
+      }
+      set order {}
+      set upward 1
+      foreach column [lsort -integer [dict keys $columns]] {
+        set sorted [lsort -integer -index 2 [dict get $columns $column]]
+        if {!$upward} {
+          set sorted [lreverse $sorted]
+        }
+        lappend order {*}[lmap item $sorted {lindex $item 0}]
+        set upward [expr {!$upward}]
+      }
+    } else {
+      set half [expr {[llength $stripe] / 2}]
+      set up [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+      set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
+      set order [lmap item [concat $up $down] {lindex $item 0}]
+    }
 
     # Keep a synchronizer's first stage off the end of a chain
     if {[string match $sync_first [[lindex $order end] getName]] && [llength $order] > 1} {

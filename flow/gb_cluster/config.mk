@@ -40,6 +40,15 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 # The macro placer otherwise lays soft halos of 10 um round every block, wider than the channels
 export MACRO_PLACE_HALO = 1.08 1.08
+# First registers of each tile's eviction port, and the per-tile relay registers, by flattened vector and the bits
+# that one tile has of it. The relays of tiles 0 and 3 stand beside tiles 1 and 2.
+export GB_EDGE_REGISTERS = u_crossbar.edge_data 128 u_crossbar.edge_mask 4 u_crossbar.edge_row 8 u_crossbar.edge_valid 1
+export GB_RELAY_REGISTERS = u_crossbar.repeat_data 128 u_crossbar.repeat_mask 4 u_crossbar.repeat_row 8 u_crossbar.repeat_valid 1 \
+                            u_fill.fill_data 128 u_fill.fill_address 8 u_fill.fill_target 2 u_fill.fill_valid 1 \
+                            u_bridge.tile_write_data 32 u_bridge.tile_address 2 u_bridge.tile_write 1 u_bridge.tile_valid 1 \
+                            u_bridge.repeat_rdata 32 u_bridge.repeat_rvalid 1 u_energy.repeat_energy 32 \
+                            u_sequencer.tile_start 1 u_sequencer.tile_pass 2 u_sequencer.tile_drain 1 u_sequencer.repeat_drained 1
+export GB_RELAY_CHANNELS = 0 1 3 2
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/gb_cluster/pins.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/gb_cluster/pdn.tcl
@@ -57,7 +66,17 @@ export PLACE_DENSITY = 0.60
 export GB_SCAN_CHAINS = clk {8} ring_clk {9}
 export GB_SCAN_THROUGH = u_tile3 {0 1 2 3 4 5 6 7}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+# One chain of the core clock spans the strip, so it snakes through narrow columns rather than two halves
+export GB_SCAN_COLUMN = 10.8
 export GB_SPARE_SHARE = 0.02
 export GB_SPARE_HOTSPOTS = *u_crossbar* *u_sequencer* *u_fanout* *u_loader* *u_streamer*
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/spares.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/common/scan_tree.tcl
+export GB_TREE_LEAF_FANOUT = 24
+export GB_TREE_BRANCH_FANOUT = 12
+export GB_TREE_LEAF_CELL = BUFx6f_ASAP7_75t_L
+export GB_TREE_BRANCH_CELL = BUFx12f_ASAP7_75t_L
+export GB_TREE_INVERTER_CELL = INVx8_ASAP7_75t_L
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
+export GB_PLACE_SETUP_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
