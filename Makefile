@@ -88,16 +88,21 @@ $(TILE_ABSTRACT)/stamp.%:
 	  $(call run_script,$(@D)/abstract_$(corner).log,flow/common/abstract.tcl) &&) true
 	@echo $* > $(@D)/stamp && touch $@
 
-# Timing, electrical and congestion reports at the slow corner after global and detailed placement
+# Timing, electrical and congestion reports at the slow corner after global and detailed placement, and hold at the
+# slow and fast corners after placement, each corner in a session of its own
 define report_rules
 .PHONY: $(1)-report
 $(1)-report: $(1)-place
 	@echo "reports: $(1)"
 	$(foreach stage,3_3_place_gp:global 3_place:place,mkdir -p $$(BUILD)/$(1)/place/$$(word 2,$$(subst :, ,$(stage))) && \
 	  GB_ODB=$$($(1)_RESULTS)/$$(word 1,$$(subst :, ,$(stage))).odb GB_REPORTS=$$(BUILD)/$(1)/place/$$(word 2,$$(subst :, ,$(stage))) \
-	  SLOW_LIB_FILES="$$(call corner_libs,SS,$(2))" GB_EXTRA_LIBERTY="$(3)" SDC_FILE=$$(PROJECT_DIR)/constraints/$(1).func.sdc GB_SCAN_FREE=1 \
+	  SLOW_LIB_FILES="$$(call corner_libs,SS,$(2))" GB_EXTRA_LIBERTY="$(subst @CORNER@,SS,$(3))" SDC_FILE=$$(PROJECT_DIR)/constraints/$(1).func.sdc GB_SCAN_FREE=1 \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(4) \
 	  $$(call run_script,$$(BUILD)/$(1)/place/$$(word 2,$$(subst :, ,$(stage)))/report.log,flow/common/report_place.tcl) &&) true
+	$(foreach corner,SS FF,mkdir -p $$(BUILD)/$(1)/place/hold_$(corner) && \
+	  GB_ODB=$$($(1)_RESULTS)/3_place.odb GB_REPORTS=$$(BUILD)/$(1)/place/hold_$(corner) \
+	  GB_CORNER_LIBS="$$(call corner_libs,$(corner),$(2)) $(subst @CORNER@,$(corner),$(3))" SDC_FILE=$$(PROJECT_DIR)/constraints/$(1).func.sdc GB_SCAN_FREE=1 \
+	  $$(call run_script,$$(BUILD)/$(1)/place/hold_$(corner)/report.log,flow/common/report_hold.tcl) &&) true
 	python3 scripts/vt_share.py $$(BUILD)/$(1)/synth/$(1).v | tee $$(BUILD)/$(1)/place/vt_share.txt
 	python3 scripts/vt_share.py $$(BUILD)/$(1)/place/$(1).def | tee -a $$(BUILD)/$(1)/place/vt_share.txt
 endef
@@ -134,7 +139,7 @@ $(1)-picture: $(1)-place
 endef
 $(eval $(call picture_rules,gb_tile,$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(TILE_MACROS)))))
 CLUSTER_MACROS = fakeram_256x128 fakeregfile_128x64 fakeram7_256x34
-$(eval $(call report_rules,gb_cluster,$(CLUSTER_MACROS),$(TILE_ABSTRACT)/gb_tile_SS.lib,M7))
+$(eval $(call report_rules,gb_cluster,$(CLUSTER_MACROS),$(TILE_ABSTRACT)/gb_tile_@CORNER@.lib,M7))
 $(eval $(call picture_rules,gb_cluster,$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(CLUSTER_MACROS))) $(TILE_ABSTRACT)/gb_tile.lef))
 
 # Gate on unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies
