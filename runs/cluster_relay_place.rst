@@ -20,8 +20,8 @@ Cause and fix
 
 The scan enable limited the first placement for two reasons. The tile's view
 asked for it 645 ps before the clock, which the tile's own tree now brings
-to 468 ps. At the top it reached 11,151 flops and four tiles through timing
-repeaters alone. The same tree is now built at the top, with the tiles'
+to 468 ps. At the top it reached its flops (11,151 on this RTL) and four
+tiles through timing repeaters alone. The same tree is now built at the top, with the tiles'
 pins on the root net, so that repair buffers that net's long runs along the
 rows under the tiles. A leaf whose loads stand in a fence joins that fence.
 
@@ -38,7 +38,8 @@ records stayed empty because every unit there reads or writes the middle.
 
 One arrangement that faced the outer bank column and the outer record
 outward, into new gaps beside the records, was tried on this RTL. It
-tripled the overflow after global placement (20,839 tracks against 6,546),
+tripled the overflow after global placement (20,839 tracks, against 6,546
+in a trial with the columns as in the first run),
 since each outer bank's logic spread over both sides of its wall, and it
 was dropped. The columns stand as in the first run.
 
@@ -51,7 +52,7 @@ The fixes that were kept are these:
 * The top's chain of 11,085 ``clk`` flops ran up the west half of the strip
   and down the east half, in the order of y alone. It now snakes through
   columns of 10.8 um. On this run's flop positions the old order would hop
-  309 mm in all, and the snake hops about 2 um a link.
+  310 mm in all, and the snake hops about 2 um a link.
 * A setup repair with a 10 ps margin follows detailed placement, as in the
   tile. Before it set the dont-use list itself, one trial of this run used
   hold buffers as repeaters and ended at -229 ps after placement, from
