@@ -60,3 +60,19 @@ spares included.
      - 7,286
      - none
      - 9,092
+   * - Tile with the scan-enable tree (``tile_scan_tree_place.rst``)
+     - placement
+     - +29.2
+     - 0
+     - +14.7
+     - 4
+     - none
+     - 8,947
+   * - Cluster with relay fences (``cluster_relay_place.rst``)
+     - placement
+     - -6.9
+     - -0.023
+     - +20.8
+     - 10,112
+     - none
+     - 9,772
