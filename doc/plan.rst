@@ -695,6 +695,50 @@ never performed late. After a ring reset the ring side starts a new request
 only once it has seen ``ack`` low. The crossing is bounded in timing by
 ``set_max_delay`` with no hold check.
 
+Floorplan
+---------
+
+The cluster is a strip of 6:1 between the neighbor-list builder to the north
+and the integrator to the south. West to east it holds ``u_tile0``,
+``u_tile1``, the top's own region, ``u_tile2`` and ``u_tile3``; tiles 2 and 3
+are mirrored about the vertical axis, so that every tile's fill, eviction,
+control and register pins face the top's region. The pair list enters on the
+north edge, lane ``k`` above tile ``k`` and ``pair_valid`` and ``pair_ready``
+in the middle; the atom streams, the clocks, the core reset and the scan
+ports are on the south edge; the ring enters on the west edge and leaves on
+the east edge, with ``ring_clk`` and ``ring_rst_n``. Tiles route on M1 to
+M5 and the top on M6 and M7 over them. The floorplan guide derives the
+outlines, the channels, the halos and the tile's port budgets, and the
+floorplan generator draws them from the synthesized netlists.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the south edge. Its tree is a trunk along the
+strip's centre line with a tap for each tile's clock pin and one for the
+top's region. Each tile's own insertion delay is added to the top's balance,
+so that the registers on both sides of a tile port see the same mean
+arrival, and the flat timing across both levels is checked by the project's
+own script. The SRAMs' clock pins hang on the register tree, not on a tree of
+their own. ``ring_clk`` reaches only the ring node and the ring side of the
+register bridge, all in the top's region. In scan shift both clocks run at
+10 ns, and ``scan_en`` has a buffer tree of its own at each level.
+
+Power grid and static drop
+--------------------------
+
+The tile's grid is M1 and M2 rails under M5 straps, and the straps are its
+supply pins. The top adds M6 and M7 straps over the whole strip, joins the
+tiles' M5 straps from M6, and is fed at points on its M7 straps at the pitch
+of the chip's grid above. A tile's current flows through the top's grid
+first, so the two levels' drops add on every rail. The requirements allow
+3% per rail. The tile takes 1%, because its current is spread evenly over
+short M2 rails under many M5 straps and its largest load, the three macros
+(6.1 mW), sits at the tile's edge next to the straps. The top takes 2%,
+because it carries the four tiles' current and its own macros (30.2 mW:
+four atom records, sixteen register files and the radius table) across up to
+430 um of M6 and M7 from the nearest feed point.
+
 Revision B
 ----------
 
