@@ -17,6 +17,10 @@ PIN_HALO = 4.32
 SIDE_HALO = 1.08
 ASPECT = 6.0
 TOP_ESTIMATE_CELLS = 16000
+# A bank column holds at most three register files, so that a passage on M2 to M4 stays free above and below it.
+# Outer columns first; the outer one holds two, since its wires cross every column inside it.
+BANK_STACK = 3
+BANK_COLUMNS = (2, 3, 3)
 # Rows between the tiles and the die's north and south edges hold the buffers of the ports above and below them
 TILE_EDGE = 2.7
 
@@ -76,14 +80,15 @@ def netlist_area(netlist, sizes, top):
 
 
 def bank_stack(sizes, core_height):
-    """Accumulator banks that fit in one full-height column of the top's region."""
+    """Register files in one column of the top's region, at most the stack that leaves a passage."""
     bank_height = sizes["fakeregfile_128x64"][1]
-    return max(1, int((core_height - 2 * SIDE_HALO + 1e-6) // bank_height))
+    return max(1, min(BANK_STACK, int((core_height - 2 * SIDE_HALO + 1e-6) // bank_height)))
 
 
 def tallest_column(sizes):
-    """Strip height that a column of four banks with its halos and margins needs."""
-    return 4 * sizes["fakeregfile_128x64"][1] + 2 * SIDE_HALO + 2 * MARGIN
+    """Strip height that a bank column of three with a passage of one register file's height needs."""
+    bank_height = sizes["fakeregfile_128x64"][1]
+    return BANK_STACK * bank_height + bank_height + 2 * SIDE_HALO + 2 * MARGIN
 
 
 def region_width(sizes, height, average_cell):
@@ -192,24 +197,28 @@ def cluster_plan(args, sizes):
     bank_width, bank_height = sizes["fakeregfile_128x64"]
     radius_width, radius_height = sizes["fakeram7_256x34"]
     middle = height / 2
-    stack = min(4, bank_stack(sizes, height - 2 * MARGIN))
-    bank_y = [snap(middle - stack * bank_height / 2 + row * bank_height, ROW_Y) for row in range(stack)]
-    bank_y = [bank_y[0] + round(row * snap_up(bank_height, ROW_Y), 4) for row in range(stack)]
+    bank_pitch_y = snap_up(bank_height, ROW_Y)
     record_y = snap(middle - record_height / 2, ROW_Y)
     pitch_record = snap_up(record_width + PIN_HALO + SIDE_HALO, SITE_X)
     pitch_bank = snap_up(bank_width + PIN_HALO + SIDE_HALO, SITE_X)
+    if sum(BANK_COLUMNS) != 8 or max(BANK_COLUMNS) > bank_stack(sizes, height - 2 * MARGIN):
+        sys.exit(f"floorplan: bank columns {BANK_COLUMNS} do not hold eight register files per side")
+
+    # Each bank column centred on the strip, so that its passages line up with the ends of the records
+    def column(count):
+        low = snap(middle - (count * bank_pitch_y - (bank_pitch_y - bank_height)) / 2, ROW_Y)
+        return [round(low + row * bank_pitch_y, 4) for row in range(count)]
+
     macros = []
     x = region[0] + SIDE_HALO
     for index in (0, 1):
         macros.append({"name": f"record{index}", "master": "fakeram_256x128", "x": snap(x, SITE_X), "y": record_y, "orient": "MY"})
         x += pitch_record
     bank = 0
-    while bank < 8:
-        for row in range(stack):
-            if bank < 8:
-                macros.append({"name": f"bank{bank}", "master": "fakeregfile_128x64", "x": snap(x, SITE_X),
-                               "y": bank_y[row], "orient": "MY"})
-                bank += 1
+    for count in BANK_COLUMNS:
+        for y in column(count):
+            macros.append({"name": f"bank{bank}", "master": "fakeregfile_128x64", "x": snap(x, SITE_X), "y": y, "orient": "MY"})
+            bank += 1
         x += pitch_bank
     west_end = x
     x = region[2] - SIDE_HALO - record_width
@@ -218,12 +227,10 @@ def cluster_plan(args, sizes):
         x -= pitch_record
     x += pitch_record - pitch_bank
     bank = 15
-    while bank > 7:
-        for row in range(stack):
-            if bank > 7:
-                macros.append({"name": f"bank{bank}", "master": "fakeregfile_128x64", "x": snap(x, SITE_X),
-                               "y": bank_y[row], "orient": "R0"})
-                bank -= 1
+    for count in BANK_COLUMNS:
+        for y in column(count):
+            macros.append({"name": f"bank{bank}", "master": "fakeregfile_128x64", "x": snap(x, SITE_X), "y": y, "orient": "R0"})
+            bank -= 1
         x -= pitch_bank
     east_end = x + pitch_bank
 
