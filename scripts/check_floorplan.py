@@ -18,6 +18,12 @@ CLUSTER_PIN_SIDES = {
 }
 MACRO_PREFIXES = ("fakeram", "fakeregfile", "gb_tile")
 ENDCAP_OR_TAP = ("TAPCELL",)
+SITE_X = 0.054
+ROW_Y = 0.270
+MARGIN = 1.08
+SIDE_HALO = 1.08
+BANK_MASTER = "fakeregfile_128x64"
+BANK_STACK = 3
 
 
 def parse_def(path):
@@ -124,6 +130,45 @@ def main():
         if found[0]["status"] not in ("FIXED", "FIRM"):
             failures.append(f"macro {found[0]['name']} is not fixed")
         macro_boxes.append((macro, (macro["x"], macro["y"], macro["x"] + macro["width"], macro["y"] + macro["height"])))
+    # Planned blocks on the placement grid, placed blocks inside the die
+    # The placer shifts a block by up to one M4 pitch so that its pins lie on the tracks, so the grid is checked on the
+    # plan and the die on the DEF.
+    planned = [(m["name"], m["x"], m["y"]) for m in plan["macros"]] + [(t["name"], t["x"], t["y"]) for t in plan.get("tiles", [])]
+    for name, x, y in planned:
+        off_grid = [axis for axis, value, grid in (("x", x - die[0], SITE_X), ("y", y - die[1], ROW_Y))
+                    if abs(value / grid - round(value / grid)) > 1e-3]
+        if off_grid:
+            failures.append(f"{name} at {x}, {y} is off the placement grid in {' and '.join(off_grid)}")
+    blocks = [c for c in placed.values() if c["master"].startswith(MACRO_PREFIXES)]
+    for block in blocks:
+        if block["master"] not in sizes:
+            failures.append(f"no LEF size for {block['master']} of {block['name']}")
+            continue
+        width, height = sizes[block["master"]]
+        if block["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        if block["x"] < die[0] or block["y"] < die[1] or block["x"] + width > die[2] + 1e-6 or block["y"] + height > die[3] + 1e-6:
+            failures.append(f"{block['name']} reaches outside the die")
+    print(f"check_floorplan: {len(planned)} planned blocks on the placement grid and {len(blocks)} placed blocks in the die checked")
+
+    # Bank columns of the top, each with a passage on every layer above or below it
+    if plan["level"] == "gb_cluster":
+        columns = defaultdict(list)
+        for macro, box in macro_boxes:
+            if macro["master"] == BANK_MASTER:
+                columns[round(box[0], 2)].append(box)
+        for x, boxes in sorted(columns.items()):
+            low = min(box[1] for box in boxes) - SIDE_HALO - (die[1] + MARGIN)
+            high = die[3] - MARGIN - (max(box[3] for box in boxes) + SIDE_HALO)
+            bank_height = boxes[0][3] - boxes[0][1]
+            print(f"check_floorplan: bank column at x {x:.2f}, {len(boxes)} register files, "
+                  f"passages {low:.2f} um below and {high:.2f} um above")
+            if len(boxes) > BANK_STACK:
+                failures.append(f"bank column at x {x:.2f} holds {len(boxes)} register files, more than {BANK_STACK}")
+            if low + high < bank_height - 1e-6:
+                failures.append(f"bank column at x {x:.2f} leaves {low + high:.2f} um of passage, "
+                                f"less than one register file's {bank_height:.2f} um")
+
     if plan["level"] == "gb_tile":
         core = plan["core"]
         for macro, box in macro_boxes:
