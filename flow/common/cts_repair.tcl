@@ -1,0 +1,45 @@
+# Timing repair after the tree
+
+# Hang each SRAM clock pin on the leaf of the nearest register of its root net
+set block [ord::get_db_block]
+foreach entry $::gb_macro_clocks {
+  lassign $entry inst_name root_name
+  set iterm [[$block findInst $inst_name] findITerm clk]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach register [dict keys [dict get $::gb_root_sinks $root_name]] {
+    set box [[$block findInst $register] getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $register
+      set best_distance $distance
+    }
+  }
+  set leaf [[[$block findInst $best] findITerm CLK] getNet]
+  $iterm connect $leaf
+  puts "cts: $inst_name/clk on [$leaf getName], beside $best, [expr {$best_distance / 1000.0}] um away"
+}
+
+# Read the constraints again on the built tree
+# Port delays now count from the registers' mean clock arrival, which the SDC takes only once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(GB_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup and hold at both corners
+repair_timing_helper
+
+# Legalize what the repair moved or added
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
