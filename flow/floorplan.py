@@ -18,9 +18,10 @@ SIDE_HALO = 1.08
 ASPECT = 6.0
 TOP_ESTIMATE_CELLS = 16000
 # A bank column holds at most three register files, so that a passage on M2 to M4 stays free above and below it.
-# Outer columns first; the outer one holds two, since its wires cross every column inside it.
 BANK_STACK = 3
-BANK_COLUMNS = (2, 3, 3)
+# Outer columns first. The inner one holds two and so has the widest passages, because every wire between the
+# middle and the outer columns, the records and the outer tiles crosses it.
+BANK_COLUMNS = (3, 3, 2)
 # Rows between the tiles and the die's north and south edges hold the buffers of the ports above and below them
 TILE_EDGE = 2.7
 
