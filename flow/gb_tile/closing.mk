@@ -14,5 +14,8 @@ export GB_SDC_FILE = $(PROJECT_DIR)/constraints/gb_tile.func.sdc
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/route_again.tcl
+
 # Final layout
 export GDS_ALLOW_EMPTY = fake.*
