@@ -236,7 +236,11 @@ def cluster_plan(args, sizes):
     east_end = x + pitch_bank
 
     # Radius table north of the middle, beside the sequencer, pins east toward the logic
-    macros.append({"name": "radius", "master": "fakeram7_256x34", "x": snap(west_end + SIDE_HALO, SITE_X),
+    # It stands just west of the pair handshake pins rather than against the west bank column, where it closed the
+    # exit of that column's north passage.
+    pair_control = [width / 2 - 6.0, width / 2 + 6.0]
+    radius_x = max(west_end + SIDE_HALO, pair_control[0] - PIN_HALO - radius_width)
+    macros.append({"name": "radius", "master": "fakeram7_256x34", "x": round(math.floor(radius_x / SITE_X + 1e-6) * SITE_X, 4),
                    "y": snap(height - MARGIN - SIDE_HALO - radius_height, ROW_Y), "orient": "MY"})
     if east_end - west_end < radius_width + PIN_HALO + 2 * SIDE_HALO + 10.0:
         sys.exit(f"floorplan: the top's middle is {east_end - west_end:.2f} um wide, too narrow for its logic")
@@ -260,7 +264,7 @@ def cluster_plan(args, sizes):
 
     lanes = [span(t, *tile["pins"]["north"]["pair_word"]) for t in tiles]
     pins = {
-        "north": {"lanes": lanes, "pair_control": [width / 2 - 6.0, width / 2 + 6.0]},
+        "north": {"lanes": lanes, "pair_control": pair_control},
         "south": {"streams": [west_end, east_end], "clock": [width / 2 - 3.0, width / 2 + 3.0],
                   "scan": [region[0], west_end], "scan_in": span(tiles[0], *tile["pins"]["south"]["scan"]),
                   "scan_out": span(tiles[3], *tile["pins"]["south"]["scan"])},
