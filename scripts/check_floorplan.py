@@ -185,9 +185,11 @@ def main():
     cells = [c for c in placed.values() if c["master"] in sizes and not c["master"].startswith(MACRO_PREFIXES)]
     for macro, box in macro_boxes:
         hard = macro["hard"]
+        # Compare to half a database unit, since a cell that abuts a keep-out sums to its edge only within rounding
+        slack = 0.5 / units
         inside = [c["name"] for c in cells if not c["master"].startswith(ENDCAP_OR_TAP)
-                  and hard[0] < c["x"] + sizes[c["master"]][0] and c["x"] < hard[2]
-                  and hard[1] < c["y"] + sizes[c["master"]][1] and c["y"] < hard[3]]
+                  and hard[0] + slack < c["x"] + sizes[c["master"]][0] and c["x"] < hard[2] - slack
+                  and hard[1] + slack < c["y"] + sizes[c["master"]][1] and c["y"] < hard[3] - slack]
         if inside:
             failures.append(f"{len(inside)} cells inside the keep-out of {macro['name']}, such as {inside[0]}")
 
@@ -265,7 +267,8 @@ def main():
                 continue
             sources = [inst for inst, pin in nets[net] if pin == "QN" or (pin.startswith("scan_out")
                        and placed.get(inst, {}).get("master") == "gb_tile")]
-            for _ in range(8):
+            # Follow the repair buffers back to the chain's last flop, which can be a dozen deep on a long output
+            for _ in range(64):
                 if sources:
                     break
                 buffers = [inst for inst, pin in nets[net] if pin == "Y" and placed.get(inst, {}).get("master", "").startswith("BUF")]
