@@ -65,8 +65,10 @@ slew).
 
 `make ci` is the test command; CI runs it through `.ci/run`. It runs the
 model's tests, the sign-off command's lock, design, bench and mutant checks,
-the tile's flow through placement with its equivalence proof and floorplan
-check, and the early sign-off check of both levels' constraints.
+the tile's flow through placement with its equivalence proof, floorplan
+check and scan shift simulation, the four-state reset check, and the early
+sign-off check of both levels' constraints. On commit `7e9a6e6` it passed
+its eleven steps in 15 minutes 39 seconds from a clean clone.
 
 | Command | Does |
 |---|---|
