@@ -236,11 +236,11 @@ def cluster_plan(args, sizes):
     east_end = x + pitch_bank
 
     # Radius table north of the middle, beside the sequencer, pins east toward the logic
-    # It stands just west of the pair handshake pins rather than against the west bank column, where it closed the
-    # exit of that column's north passage.
+    # It stands just east of the pair handshake pins, clear of the bank columns' north passages. West of those pins
+    # the loader's write data registers sat at its pins and missed hold at FF.
     pair_control = [width / 2 - 6.0, width / 2 + 6.0]
-    radius_x = max(west_end + SIDE_HALO, pair_control[0] - PIN_HALO - radius_width)
-    macros.append({"name": "radius", "master": "fakeram7_256x34", "x": round(math.floor(radius_x / SITE_X + 1e-6) * SITE_X, 4),
+    radius_x = min(east_end - SIDE_HALO - PIN_HALO - radius_width, pair_control[1] + SIDE_HALO)
+    macros.append({"name": "radius", "master": "fakeram7_256x34", "x": snap_up(radius_x, SITE_X),
                    "y": snap(height - MARGIN - SIDE_HALO - radius_height, ROW_Y), "orient": "MY"})
     if east_end - west_end < radius_width + PIN_HALO + 2 * SIDE_HALO + 10.0:
         sys.exit(f"floorplan: the top's middle is {east_end - west_end:.2f} um wide, too narrow for its logic")
