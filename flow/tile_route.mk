@@ -24,7 +24,8 @@ endef
 
 .PHONY: gb_tile-cts gb_tile-grt gb_tile-route gb_tile-final gb_tile-route-picture
 
-# The stages start from the placement as it stands and never rebuild it: run gb_tile-place first.
+# The stages take the placement as it stands and never rebuild it, because the hooks in flow/common also enter the
+# placement's hash. Run gb_tile-place first.
 gb_tile-cts:
 	@$(TILE_STAGE_MAKE) $(TILE_CTS)/stamp.$(call hash,$(BUILD)/gb_tile/place/stamp $(TILE_CLOSING_INPUTS) $(wildcard flow/common/cts_*.tcl))
 gb_tile-grt: gb_tile-cts
