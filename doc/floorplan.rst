@@ -14,8 +14,10 @@ with what it wrote.
 The figures in this guide come from the runs *Tile with SLVT through
 placement* and *Cluster through placement*, but for the tile's utilization
 after placement, which comes from the run *Tile with a scan enable tree and
-repair after placement*, and the figures on congestion and fences, which
-come from the run *Cluster with relay registers through placement*. The records are kept with the other runs.
+repair after placement*, the figures on fences, which come from the run
+*Cluster with relay registers through placement*, and the bank columns and
+congestion, which come from the run *Cluster with bank passages through
+placement*. The records are kept with the other runs.
 
 Tile outline
 ------------
@@ -54,13 +56,24 @@ strip's height, so the tile's width follows from its area.
 Strip height
 ------------
 
-The tallest column of the top is four accumulator banks stacked, with a
-1.08 um halo above and below and the 1.08 um core margin:
-4 x 33.6 + 2 x 1.08 + 2 x 1.08 = 138.72 um. The generator also solves the
-6:1 outline for the tiles' area, four channels and the top's region (its
-record, bank and radius columns with their halos, and 16,000 cells at 53%),
-and takes the larger of the two heights, rounded up to two rows. At the
-present tile area the column decides, and the tile is 138.78 um tall.
+The tallest column of the top is a bank column of three register files
+(fakeregfile_128x64, 33.6 um each). The strip must also leave passages of
+one register file's height in all, above and below that column and free on
+every layer, for the wires that cross the bank columns. With a 1.08 um halo above and below the
+column and the 1.08 um core margin, the height is
+3 x 33.6 + 33.6 + 2 x 1.08 + 2 x 1.08 = 138.72 um.
+
+The passages are sized by the crossing demand. In the run *Cluster with
+relay registers through placement*, about 2,500 nets crossed the west bank
+columns, and the M6 tracks over a column's height give about 1,400 of them
+at the trial route's adjustment of 0.3. At that adjustment, 33.6 um of
+passage adds about 490 M4 tracks and 650 M2 tracks, which covers the
+difference. The generator also solves the 6:1 outline for the tiles' area,
+four channels and the top's region (its record, bank and radius columns with
+their halos, and 16,000 cells at 53%), and takes the larger of the two
+heights, rounded up to two rows. At the present tile area the column and its
+passage decide, and the tile is 138.78 um tall, as it was when the column
+was four register files high.
 
 The strip adds 2.7 um between the tiles and the die's north and south
 edges. No pin can be placed where a block touches the die's edge, and the
@@ -96,18 +109,59 @@ The other edges have hard halos of 1.08 um (four rows), which is also the
 distance by which the rows are cut around a macro.
 
 The top's region holds, from each side inward, two atom-record columns
-(fakeram_256x128) with their pins toward the middle, then two columns of four
-banks (fakeregfile_128x64). The crossbar, atom loader and result streamer
-stand in the middle, near the south pins, and the radius table
-(fakeram7_256x34) sits at the north end of the middle beside the sequencer.
+(fakeram_256x128), then three bank columns of fakeregfile_128x64 with three,
+three and two register files. Every record and bank column has its pins
+toward the middle, and every column is centred on the strip, so that its
+passages line up with the ends of the records. A column of three leaves
+about 19.4 um below it and 19.3 um above it, and the inner column of two
+leaves about 36 um at each end. The crossbar, atom loader and result
+streamer stand in the middle, near the south pins, and the radius table
+(fakeram7_256x34) sits at the north end of the middle beside the sequencer,
+just east of the pair handshake pins.
 
-Each bank column is 134.4 um tall, so it is a wall to the horizontal layers
-below M6. Every wire between the sides of the region and the middle, and
-every wire of the outer tiles, crosses the bank columns on M6 alone, and the
-congestion of the top lies over them. Pairs of columns back to back with
-their pins facing outward tripled the overflow in a trial of the run
-*Cluster with relay registers through placement*, because each outer bank's
-logic spread across its wall, so the columns keep the order above.
+.. list-table::
+   :header-rows: 1
+
+   * - Column, west side
+     - x (um)
+     - Register files, bottom to top
+   * - Outer
+     - 351.97
+     - Bank 0 ``low_low``, ``low_high``, ``high_low``
+   * - Middle
+     - 365.74
+     - Bank 0 ``high_high``, bank 1 ``low_low``, ``low_high``
+   * - Inner
+     - 379.51
+     - Bank 1 ``high_low``, ``high_high``
+
+The east side mirrors the west side at 504.74, 490.97 and 477.20 um, with
+banks 3 and 2 in place of banks 0 and 1 and each bank's register files in
+the reverse order. The middle spans 393.28 to 477.22 um.
+
+Every wire between the middle and the outer bank columns, the records and
+the outer tiles crosses the inner column, so the inner column holds two
+register files and has the widest passages. With the outer column of two
+instead, the inner columns kept most of the overflow (2,296 of 2,821 tracks
+after placement in the run *Cluster with three-high bank columns through
+placement*). A bank column of four
+register files is 134.4 um tall and leaves no passage, so every such wire
+crossed it on M6 alone. Pairs of columns back to back with their pins facing
+outward tripled the overflow in a trial of the run *Cluster with relay
+registers through placement*, because each outer bank's logic spread across
+its wall, so every bank column faces the middle.
+
+In the run *Cluster with bank passages through placement*, the trial global
+route leaves 18 tracks of overflow after global placement and 911 after
+placement. Only 196 of them lie over the bank columns, against 9,551 with
+columns of four. The rest lies in the rows above ``u_tile1`` and ``u_tile2``,
+where the repeaters of the nets that cross those tiles are placed.
+
+The radius table's inputs need 50 ps of hold, like every memory here. In
+the run *Cluster with shared outer channels through placement* it stood
+just west of the handshake pins, the loader's write data registers were
+placed at its pins, and the fast corner missed hold by 4.4 ps, so the table
+now stands east of them.
 
 The channel beside each tile's interface pins is a fence for the top's
 registers that belong to that tile:
@@ -127,8 +181,14 @@ registers that belong to that tile:
 
 The relays of the inner tiles are left to the placer, which puts them
 between the tile's channel and the middle (from 301 to 444 um for
-``u_tile1``). A channel holds about 530 registers on
-rows 3.24 um wide, about 43% of its area.
+``u_tile1``). A channel of an inner tile holds about 530 registers on
+rows 3.24 um wide, about 43% of its area, and takes no other cells. The
+channels of the outer tiles hold only their 141 edge registers, about 7% of
+their area, and also take other cells, so that the repeaters of the fill and
+register nets to those tiles can stand next to the pins. When these channels
+took only their edge registers, the repeaters went to the channel's ends,
+and in the run *Cluster with the widest passages inside through placement*
+a fill net of ``u_tile0`` missed setup by 63 ps.
 
 Port budgets of the tile
 ------------------------
