@@ -76,3 +76,35 @@ spares included.
      - 10,112
      - none
      - 9,772
+   * - Cluster with three-high bank columns through placement
+     - placement
+     - -6.2
+     - -0.006
+     - +20.0
+     - 2,821
+     - none
+     - 9,686
+   * - Cluster with the widest passages inside through placement
+     - placement
+     - -63.3
+     - -0.122
+     - +19.9
+     - 1,384
+     - none
+     - 9,860
+   * - Cluster with shared outer channels through placement
+     - placement
+     - +3.5
+     - 0
+     - +20.3
+     - 844
+     - none
+     - 9,703
+   * - Cluster with bank passages through placement
+     - placement
+     - -1.3
+     - -0.003
+     - +20.4
+     - 911
+     - none
+     - 9,968
