@@ -57,8 +57,6 @@ if {[info exists floorplan_tiles]} {
 
 # Fence each tile's edge registers into the channel beside its interface pins, and the relay registers of the outer
 # tiles into the channel of the inner tile next to them, which lies on their way to the middle
-# A shared channel also takes other cells, so that the repeaters of the nets to an outer tile's pins can stand next
-# to them rather than at the channel's ends.
 # A register of a flattened per-tile vector belongs to the tile given by its bit index over the width of one tile's share.
 if {[info exists floorplan_edges] && [info exists ::env(GB_EDGE_REGISTERS)]} {
   set members {}
@@ -83,11 +81,7 @@ if {[info exists floorplan_edges] && [info exists ::env(GB_EDGE_REGISTERS)]} {
       exit 1
     }
     set region [odb::dbRegion_create $block "edge_$name"]
-    if {[info exists ::env(GB_SHARED_CHANNELS)] && [lsearch -exact $::env(GB_SHARED_CHANNELS) $name] >= 0} {
-      $region setRegionType INCLUSIVE
-    } else {
-      $region setRegionType EXCLUSIVE
-    }
+    $region setRegionType EXCLUSIVE
     odb::dbBox_create $region {*}[lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}]
     set group [odb::dbGroup_create $region "edge_$name"]
     foreach inst [dict get $members $tile] {

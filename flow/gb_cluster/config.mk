@@ -49,8 +49,6 @@ export GB_RELAY_REGISTERS = u_crossbar.repeat_data 128 u_crossbar.repeat_mask 4 
                             u_bridge.repeat_rdata 32 u_bridge.repeat_rvalid 1 u_energy.repeat_energy 32 \
                             u_sequencer.tile_start 1 u_sequencer.tile_pass 2 u_sequencer.tile_drain 1 u_sequencer.repeat_drained 1
 export GB_RELAY_CHANNELS = 0 1 3 2
-# The outer tiles' channels hold only their edge registers, about 7% of the area, so other cells may use the rest
-export GB_SHARED_CHANNELS = u_tile0 u_tile3
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/gb_cluster/pins.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/gb_cluster/pdn.tcl
