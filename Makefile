@@ -4,6 +4,7 @@ export PROJECT_DIR := $(abspath .)
 BUILD := $(PROJECT_DIR)/build
 include tools/flow.mk
 include tools/sim.mk
+include flow/tile_route.mk
 
 TILE_RTL ?= rtl/gb_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/tile/*.sv)
 CLUSTER_RTL ?= rtl/gb_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/tile/*.sv)
