@@ -181,14 +181,17 @@ registers that belong to that tile:
 
 The relays of the inner tiles are left to the placer, which puts them
 between the tile's channel and the middle (from 301 to 444 um for
-``u_tile1``). A channel of an inner tile holds about 530 registers on
-rows 3.24 um wide, about 43% of its area, and takes no other cells. The
-channels of the outer tiles hold only their 141 edge registers, about 7% of
-their area, and also take other cells, so that the repeaters of the fill and
-register nets to those tiles can stand next to the pins. When these channels
-took only their edge registers, the repeaters went to the channel's ends,
-and in the run *Cluster with the widest passages inside through placement*
-a fill net of ``u_tile0`` missed setup by 63 ps.
+``u_tile1``). A channel holds about 530 registers on
+rows 3.24 um wide, about 43% of its area.
+
+The fill and register nets of the outer tiles cross the inner tiles, so
+their repeaters stand in the rows above and below ``u_tile1`` and
+``u_tile2`` and at the ends of the outer tiles' channels. In the run
+*Cluster with the widest passages inside through placement*, a fill net of
+``u_tile0`` reached its pin through a buffer at the channel's south end and
+140 um of wire, and missed setup by 63 ps. Letting other cells into that
+channel did not bring the repeaters in (run *Cluster with shared outer
+channels through placement*), so these paths stay open to such a miss.
 
 Port budgets of the tile
 ------------------------

@@ -3,16 +3,16 @@ Cluster with bank passages through placement
 
 This run takes the cluster of the run *Cluster with relay registers through
 placement*, with the same synthesized netlist (38,852 cells) and the same
-tile views, through the floorplan and placement with the bank columns, the
-shared outer channels and the radius table as committed at ``5e6f20f``. It
-ends the series of runs *Cluster with three-high bank columns*, *Cluster
-with the widest passages inside* and *Cluster with shared outer channels*,
-each through placement. Four threads were used.
+tile views, through the floorplan and placement with the bank columns and
+the radius table as committed at ``fd3c7d3``. It ends the series of runs
+*Cluster with three-high bank columns*, *Cluster with the widest passages
+inside* and *Cluster with shared outer channels*, each through placement.
+Four threads were used.
 
 Commands::
 
-    make -o gb_tile-abstract gb_cluster-place gb_cluster-report
-    make -o gb_tile-abstract gb_cluster-picture gb_cluster-check
+    make -o gb_tile-abstract gb_cluster-place gb_cluster-report \
+        gb_cluster-picture gb_cluster-check
     python3 scripts/check_floorplan.py build/gb_cluster/place/gb_cluster.def \
         build/gb_cluster/floorplan/floorplan.json --lef ... --chains 10
 
@@ -26,9 +26,15 @@ inward, centred on the strip, with passages on every layer above and below
 them. The inner column, which every crossing passes, holds two and has the
 widest passages. The radius table stands at the north end of the middle just
 east of the pair handshake pins (x 439.67 um), clear of both inner columns'
-north passages and of the loader's write data registers. The channels
-beside the outer tiles also take other cells, so that the repeaters of the
-nets to those tiles' pins stand next to them.
+north passages and of the loader's write data registers.
+
+The run was made twice. The first time (``5e6f20f``) the channels beside
+the outer tiles still took other cells, as in the run *Cluster with shared
+outer channels through placement*. The second time they were fenced for
+their edge registers alone again, and the placement was the same to the
+cell, only the fences' type in the DEF differing, so every figure below
+holds for both. The setting is dropped, since the placer gives it no
+effect.
 
 Results
 -------
@@ -102,8 +108,8 @@ Checks
 ------
 
 The layout gate passed: no unconstrained endpoint, no constraint that
-matches nothing, 25 macros inside the die without overlap and the supply pins of 75,697 instances on supply nets. The
-floorplan check passed with ten chains, the aspect of 6.00, channels of
+matches nothing, 25 macros inside the die without overlap and the supply
+pins of 75,697 instances on supply nets. The floorplan check passed with ten chains, the aspect of 6.00, channels of
 5.42 um, the 25 planned blocks on the site and row grid and every bank
 column of at most three register files with passages of 38.76 um or more in
 all. The placer moves a block by up to 0.048 um from its planned position, so
@@ -120,12 +126,16 @@ Open
 Of the 911 tracks of overflow after placement, 714 lie in the rows above
 ``u_tile1`` and ``u_tile2``, where the repeaters of the nets that cross
 those tiles are placed (about 640 repair buffers between x 160 and 220 um
-alone). This is not a matter of the bank columns, and it was between 490
-and 740 tracks in each run of this series.
+alone, among them chains of the fill nets of ``u_tile0``). This is not a matter of the bank columns, and it was between
+490 and 740 tracks in each run of this series. Of the 160 repeaters of 16
+fill bits of ``u_tile0``, 126 stand in the rows above and below the tiles
+and none in the tile's channel, so the fill paths of the outer tiles can
+still miss as they did in the run *Cluster with the widest passages inside
+through placement*.
 
 After global placement the WNS of -76.7 ps and the TNS of -2.04 ns are worse
-than with columns of four, and they vary from run to run of this series
-(+13.3 to -96.1 ps) with the positions that the repairs then change.
+than with columns of four. They vary from run to run of this series (+13.3
+to -96.1 ps), since global placement is timed before any repair.
 
 Not run: the clock tree, so the figures use ideal clocks, hold repair, and
 the early sign-off run on this DEF. The tile's floorplan and placement were

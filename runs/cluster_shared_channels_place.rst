@@ -7,7 +7,8 @@ same commands:
 
 * The channels beside ``u_tile0`` and ``u_tile3`` take other cells besides
   the tiles' edge registers (``ec0935a``). They hold 141 registers each,
-  12% of their rows at global placement.
+  12% of their rows at global placement. The fence is made inclusive rather
+  than exclusive.
 * The radius table stands just west of the pair handshake pins, at x
   413.26 um, instead of against the west inner bank column (``e528200``).
 
@@ -16,9 +17,15 @@ Cause and fix
 
 The previous run missed setup on two fill paths of ``u_tile0`` because the
 repeaters of those nets were kept out of the channel beside the tile's pins
-and went to the channel's ends. After placement, 381 cells other than edge
-registers now stand in that channel, and no path of the fill or the register
-bridge is among the 20 worst.
+and went to the channel's ends. Letting other cells into that channel did
+not bring them in. After placement, 207 cells other than edge registers
+stood in the channel (197 in the previous run), nearly all repair buffers
+of the edge registers' own nets. Of the 129 repeaters of 16 fill bits of
+``u_tile0``, traced back from the tile's pins, none stood in the channel and
+83 stood in the rows above and below the tiles (0 and 98 of 139 in the
+previous run). The fill paths met setup in this run, but their cause is not
+removed. The run *Cluster with bank passages through placement* placed
+the same to the cell with and without the setting, and dropped it.
 
 The radius table had closed the exit of the west inner column's north
 passage. After placement, the overflow between x 390 and 410 um fell from
@@ -71,4 +78,4 @@ The fast corner missed hold at the radius table::
 The loader's write data register stood at (429.0, 109.6) um, next to the
 table's pins at x 422.2 um. The flow repairs no hold before the clock tree,
 so the next run moves the table east of the handshake pins, away from
-where the loader's registers are placed. The shared channels are kept.
+where the loader's registers are placed.
