@@ -116,6 +116,17 @@ all. The placer moves a block by up to 0.048 um from its planned position, so
 that its pins lie on the M4 tracks, and the check compares the placed
 position with the plan within 0.2 um.
 
+The early sign-off run on this DEF (``signoff run signoff/gb_cluster.toml
+--early``) passed lock, placement (taps only), exceptions, constrained and
+sdc, and ended SIGNOFF PARTIAL, since an early run leaves the other checks
+out. It noted that ``rst_n`` and ``ring_rst_n`` are timed by their
+set_max_delay alone::
+
+    PASS  placement    2 of 2 items passed, 22 s
+    PASS  constrained  19 of 19 items passed, 212 s
+    PASS  sdc          21 of 21 items passed, 212 s
+    figures: timed_endpoints=50134 exceptions=19 excepted_endpoints=372
+
 The electrical report after placement lists four slews above the limit of
 320 ps, the worst 373.3 ps at ``_65231_/A``, against one in the run with
 columns of four.
@@ -137,7 +148,6 @@ After global placement the WNS of -76.7 ps and the TNS of -2.04 ns are worse
 than with columns of four. They vary from run to run of this series (+13.3
 to -96.1 ps), since global placement is timed before any repair.
 
-Not run: the clock tree, so the figures use ideal clocks, hold repair, and
-the early sign-off run on this DEF. The tile's floorplan and placement were
+Not run: the clock tree, so the figures use ideal clocks, and hold repair. The tile's floorplan and placement were
 not rebuilt; their stamps hash the shared generator and macro script, which
 changed, so the next build of the tile will redo them.
