@@ -148,6 +148,8 @@ After global placement the WNS of -76.7 ps and the TNS of -2.04 ns are worse
 than with columns of four. They vary from run to run of this series (+13.3
 to -96.1 ps), since global placement is timed before any repair.
 
-Not run: the clock tree, so the figures use ideal clocks, and hold repair. The tile's floorplan and placement were
-not rebuilt; their stamps hash the shared generator and macro script, which
-changed, so the next build of the tile will redo them.
+Not run: the clock tree, so the figures use ideal clocks, and hold repair.
+The tile's floorplan and placement were not rebuilt. Their stamps hash the
+shared floorplan generator, which changed, so the next build of the tile
+will redo them, although the generator writes the same tile floorplan byte
+for byte.

@@ -13,7 +13,7 @@ Commands::
         build/gb_cluster/floorplan/floorplan.json --lef ... --chains 10
 
 The ``-o gb_tile-abstract`` keeps the tile's floorplan, placement and views
-as built, since the generator and the macro script are shared with the tile.
+as built, since the floorplan generator is shared with the tile.
 
 Cause and fix
 -------------
