@@ -24,13 +24,13 @@ Each figure names the run that made it; the run records give their commits.
 | Pair rate per tile, lowest over tiles and passes | at least 0.8 | 0.8793 | `+test=workload`, sign-off bench check |
 | Same, revision B's ready threshold (cycle model) | at least 0.8 and 36,000 | 0.811 and 33,860 | `runs/cycle_model.rst` |
 | Core clock at SS, 0.63 V, 100 C, tile after placement | WNS at least 0 (at placement, -47 ps) | +29.2 ps, TNS 0 | `runs/tile_scan_tree_place.rst` |
-| Core clock at SS, cluster after placement | WNS at least 0 (at placement, -47 ps) | -6.9 ps, TNS -0.023 ns | `runs/cluster_relay_place.rst` |
+| Core clock at SS, cluster after placement | WNS at least 0 (at placement, -47 ps) | -1.3 ps, TNS -0.003 ns | `runs/cluster_passages_place.rst` |
 | Hold at SS and FF after placement, tile | at least 0 | +14.7 and +0.8 ps | `runs/tile_scan_tree_place.rst` |
-| Hold at SS and FF after placement, cluster | at least 0 | +20.8 and +4.8 ps | `runs/cluster_relay_place.rst` |
-| Trial global route after placement, overflow | 0 tracks | tile 4, cluster 10,112 | the same runs |
-| SLVT share after placement | at most 25% of cells | tile 14.0%, top 4.4% | the same runs |
+| Hold at SS and FF after placement, cluster | at least 0 | +20.4 and +5.1 ps | `runs/cluster_passages_place.rst` |
+| Trial global route after placement, overflow | 0 tracks | tile 4, cluster 911 | the same runs |
+| SLVT share after placement | at most 25% of cells | tile 14.0%, top 5.3% | the same runs |
 | Tile utilization | 53% | 52.5% | `runs/tile_scan_tree_place.rst` |
-| Strip outline | 6:1 | 865.08 x 144.18 um | `runs/cluster_relay_place.rst` |
+| Strip outline | 6:1 | 865.08 x 144.18 um | `runs/cluster_passages_place.rst` |
 | Channels between tiles | at most 10 um | 5.4 um | the same run |
 | Cells, tile (planned 26,000; limit 1.5 x 52,000) | at most 78,000 | 52,811 | synthesis in `runs/tile_scan_tree_place.rst` |
 | Cells, top's own logic (planned 16,000; limit 1.5 x 32,000) | at most 48,000 | 38,852 | synthesis in `runs/cluster_relay_place.rst` |
@@ -41,9 +41,10 @@ Each figure names the run that made it; the run records give their commits.
 The cell counts are twice the planned sizes: the lane's multipliers and the
 combining buffer dominate the tile, and the top's relay registers for the
 outer tiles add to the top. The plan's sizes are corrected, not met by
-cutting function. The cluster's trial global route overflows over the bank
-columns, whose four stacked register files block M2 to M4, so the top's
-macro columns must change before routing. Static IR drop, clock trees,
+cutting function. The cluster's bank columns hold at most three register
+files, so that every layer has a passage past them; the trial global route's
+remaining overflow lies in the thin rows above the inner tiles, where the
+repeaters of the nets to the outer tiles are chained. Static IR drop, clock trees,
 routing, DRC and LVS have no figures yet.
 
 ## Status
