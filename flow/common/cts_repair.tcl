@@ -1,7 +1,11 @@
 # Timing repair after the tree
 
-# Hang each SRAM clock pin on the leaf of the nearest register of its root net
+# Give each SRAM clock pin a buffer of its own beside it
+# The buffer hangs on the net above the leaf of the nearest register of the SRAM's root net, so that the SRAM is
+# clocked with the registers. An SRAM clock pin of 25 fF on a register leaf slowed that leaf's edges past the slew limit.
 set block [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
 foreach entry $::gb_macro_clocks {
   lassign $entry inst_name root_name
   set iterm [[$block findInst $inst_name] findITerm clk]
@@ -19,9 +23,20 @@ foreach entry $::gb_macro_clocks {
     }
   }
   set leaf [[[$block findInst $best] findITerm CLK] getNet]
-  $iterm connect $leaf
-  puts "cts: $inst_name/clk on [$leaf getName], beside $best, [expr {$best_distance / 1000.0}] um away"
+  set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: $inst_name/clk on clkbuf_macro_$index from [$parent getName], beside the leaf of $best"
+  incr index
 }
+global_connect
 
 # Read the constraints again on the built tree
 # Port delays now count from the registers' mean clock arrival, which the SDC takes only once the tree is built.
