@@ -114,7 +114,7 @@ then failed on clock slew at TT (65.7 ps at most 60, on five register pins),
 which the SRAM buffers mended.
 
 On the second layout ``--only slack,electrical,routing,antenna,clocks`` took
-17 min 44 s, and again only the pending rows failed::
+17 min 44 s, and only the pending rows of that time failed::
 
     FAIL  antenna      0 of 1 items passed, 23 s
             fail pending/*: nothing fails under the pending row gb_*:antenna: remove the row
@@ -165,15 +165,15 @@ violation.
 Not checked
 -----------
 
-The five pending rows cover the cluster too, which is not routed, so they stay
-until the rows name the levels apart. The run left out the other checks, among
-them drc, lvs, power, ir, parasitics, corners and the equivalence of the
-routed netlist. Hold at FF ends 0.2 ps above zero on the second layout
-although the repair aimed at 10 ps, and it is a scan input path. The flow
-repairs with both corners in one session, where the port budgets take one
-reference register for both corners, and on the first layout its hold reading
-at FF after global route was 3.8 ps better than the session with the fast
-corner alone. A hold repair with the fast corner alone was not tried. The 1
-track over the reserve was not removed, and detailed routing was started with
-it. The tile's views in ``build/gb_tile/abstract`` were not written again from
-the routed tile.
+The rows for slack, electrical, routing and antenna now name the cluster
+alone. The clocks row still covers the tile, and failed here because nothing
+fails under it. The run left out the other checks, among them drc, lvs, power,
+ir, parasitics, corners and the equivalence of the routed netlist. Hold at FF
+ends 0.2 ps above zero on the second layout although the repair aimed at 10
+ps, and it is a scan input path. The flow repairs with both corners in one
+session, where the port budgets take one reference register for both corners,
+and on the first layout its hold reading at FF after global route was 3.8 ps
+better than the session with the fast corner alone. A hold repair with the
+fast corner alone was not tried. The 1 track over the reserve was not removed,
+and detailed routing was started with it. The tile's views in
+``build/gb_tile/abstract`` were not written again from the routed tile.
