@@ -10,7 +10,7 @@ TILE_RTL ?= rtl/gb_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/tile/*.sv)
 CLUSTER_RTL ?= rtl/gb_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/tile/*.sv)
 LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
        fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef fakeram7_256x34.lef)
-FLOW_SHARED = $(wildcard flow/common/*.tcl) flow/floorplan.py tools/flow.mk
+FLOW_SHARED = $(filter-out flow/common/cts_% flow/common/route_% flow/common/finish_%,$(wildcard flow/common/*.tcl)) flow/floorplan.py tools/flow.mk
 
 # A stage is redone when the content of its inputs changes: each stamp is named by their hash
 hash = $(shell (cat $(1) 2>/dev/null; echo '$(2)') | sha256sum | cut -c1-16)
