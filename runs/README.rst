@@ -108,3 +108,19 @@ spares included.
      - 911
      - none
      - 9,968
+   * - Tile clock tree (``tile_clock_tree.rst``)
+     - clock tree
+     - -1.9
+     - -0.003
+     - +16.4
+     -
+     - none
+     - 54.9% of the core less macros
+   * - Tile through routing (``tile_route.rst``), sign-off command's figures
+     - routed, GDS
+     - +23.4
+     - 0
+     - +8.0 (FF +0.2)
+     - 1 (global route)
+     - 0 router violations
+     - 55.5% of the core less macros

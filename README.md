@@ -10,8 +10,12 @@ ASAP7 at 1.067 GHz with 33 SRAM macros.
 
 ![Placed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_placed.png)
 
-The design is **not signed off**. It is carried through placement at both
-levels; clock trees, routing, GDS and the whole sign-off run are the next
+The design is **not signed off**. Both levels are placed at the
+requirements' clock. The tile also has its clock tree, its route with no
+router violation and its GDS, and on that layout the sign-off command's
+slack, electrical, routing, antenna and clocks checks pass (the routed tile
+is shown below). The cluster's clock trunk and route, the tile's views from
+its routed layout, and whole sign-off runs of both levels are the next
 work.
 
 ## Targets and results
@@ -26,6 +30,10 @@ Each figure names the run that made it; the run records give their commits.
 | Core clock at SS, 0.63 V, 100 C, tile after placement | WNS at least 0 (at placement, -47 ps) | +29.2 ps, TNS 0 | `runs/tile_scan_tree_place.rst` |
 | Core clock at SS, cluster after placement | WNS at least 0 (at placement, -47 ps) | -1.3 ps, TNS -0.003 ns | `runs/cluster_passages_place.rst` |
 | Hold at SS and FF after placement, tile | at least 0 | +14.7 and +0.8 ps | `runs/tile_scan_tree_place.rst` |
+| Routed tile, setup at SS, TT and FF (sign-off command, extracted) | at least 0 | +23.4, +83.0, +109.8 ps | `runs/tile_route.rst` |
+| Routed tile, hold at SS, TT and FF (sign-off command, extracted) | at least 0 | +8.0, +2.9, +0.2 ps | `runs/tile_route.rst` |
+| Routed tile, router violations | 0 | 0 | `runs/tile_route.rst` |
+| Routed tile, clock skew and clock-pin slew | within the command's limits (slew 60 ps at TT) | 36.7 ps, 26.4 ps | `runs/tile_route.rst` |
 | Hold at SS and FF after placement, cluster | at least 0 | +20.4 and +5.1 ps | `runs/cluster_passages_place.rst` |
 | Trial global route after placement, overflow | 0 tracks | tile 4, cluster 911 | the same runs |
 | SLVT share after placement | at most 25% of cells | tile 14.0%, top 5.3% | the same runs |
@@ -47,20 +55,23 @@ remaining overflow lies in the thin rows above the inner tiles, where the
 repeaters of the nets to the outer tiles are chained. Static IR drop, clock trees,
 routing, DRC and LVS have no figures yet.
 
+![Routed tile: the descreening and kernel tables in the outer column, the atom cache beside them, the lane and combining buffer to the east](doc/images/gb_tile_routed.png)
+
 ## Status
 
 Closed for this stage: the specification (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), the
 bit-exact reference model and cycle model (`model/`), the RTL of both levels
 (`rtl/`), the self-checking testbench (`tb/`, eleven runs in 23 s), the
-constraints of both modes (`constraints/`), and the flow through placement of
+constraints of both modes (`constraints/`), the flow through placement of
 both levels with scan swap and stitching, spares, pin placement and power
-grid (`flow/`).
+grid (`flow/`), the tile's clock tree and route (`flow/tile_route.mk`), and
+the project's own scan shift simulation and four-state reset check
+(`doc/test_scripts.rst`), which pass on the placed layouts.
 
 Open items stand in `signoff/pending` with their reasons: every check that
-needs the routed layout, and the project's own scripts that are not written
-yet (flat timing, scan shift simulation, four-state reset check, clock-tree
-slew).
+the routed tile has not yet been judged by, every layout check of the
+cluster, and the flat timing across both levels, which is not written yet.
 
 ## Running
 
