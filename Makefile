@@ -110,18 +110,18 @@ endef
 $(eval $(call report_rules,gb_tile,$(TILE_MACROS),,M5))
 
 # Equivalence of the placed tile with its RTL, scan held off and the scan outputs taken away
-TILE_EQCHECK = $(realpath $(BUILD))/gb_tile/eqcheck
+TILE_EQUIVALENCE = $(realpath $(BUILD))/gb_tile/equivalence
 
-.PHONY: gb_tile-eqcheck
-gb_tile-eqcheck: gb_tile-place
+.PHONY: gb_tile-equivalence
+gb_tile-equivalence: gb_tile-place
 	@echo "equivalence: gb_tile"
-	rm -rf $(TILE_EQCHECK) && mkdir -p $(TILE_EQCHECK)/in
-	GB_ODB=$(gb_tile_RESULTS)/3_place.odb GB_NETLIST=$(TILE_EQCHECK)/placed.v \
-	  $(call run_script,$(TILE_EQCHECK)/netlist.log,flow/common/write_netlist.tcl)
-	python3 scripts/drop_ports.py $(TILE_EQCHECK)/placed.v --top gb_tile --port scan_out -o $(TILE_EQCHECK)/in/netlist.v
-	$(call run_reference,gb_tile,$(TILE_RTL),$(call corner_libs,SS,$(TILE_MACROS)),scan_out,$(TILE_EQCHECK)/in/reference.v)
-	cp -r $(BUILD)/gb_tile/synth/stages $(TILE_EQCHECK)/in/stages
-	$(call run_equivalence,gb_tile,$(call corner_libs,SS,$(TILE_MACROS)),$(TILE_EQCHECK))
+	rm -rf $(TILE_EQUIVALENCE) && mkdir -p $(TILE_EQUIVALENCE)/in
+	GB_ODB=$(gb_tile_RESULTS)/3_place.odb GB_NETLIST=$(TILE_EQUIVALENCE)/placed.v \
+	  $(call run_script,$(TILE_EQUIVALENCE)/netlist.log,flow/common/write_netlist.tcl)
+	python3 scripts/drop_ports.py $(TILE_EQUIVALENCE)/placed.v --top gb_tile --port scan_out -o $(TILE_EQUIVALENCE)/in/netlist.v
+	$(call run_reference,gb_tile,$(TILE_RTL),$(call corner_libs,SS,$(TILE_MACROS)),scan_out,$(TILE_EQUIVALENCE)/in/reference.v)
+	cp -r $(BUILD)/gb_tile/synth/stages $(TILE_EQUIVALENCE)/in/stages
+	$(call run_equivalence,gb_tile,$(call corner_libs,SS,$(TILE_MACROS)),$(TILE_EQUIVALENCE))
 
 # Picture of a placed level, drawn at the cells' scale and then reduced for the repository
 PICTURE_WIDTH ?= 1400
@@ -168,7 +168,7 @@ ci-flow:
 	$(MAKE) --no-print-directory gb_tile-check && \
 	python3 scripts/vt_share.py $(BUILD)/gb_tile/synth/gb_tile.v && \
 	python3 scripts/vt_share.py $(TILE_PLACED_DEF) && \
-	$(MAKE) --no-print-directory gb_tile-eqcheck && \
+	$(MAKE) --no-print-directory gb_tile-equivalence && \
 	python3 scripts/check_floorplan.py $(TILE_PLACED_DEF) $(BUILD)/gb_tile/floorplan/floorplan.json \
 	  $(addprefix --lef ,$(LEFS)) --chains 8 && \
 	test -s $(TILE_PLACED_DEF) && echo "ci-flow: DEF for the early sign-off run: $(TILE_PLACED_DEF)"; \

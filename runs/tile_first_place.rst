@@ -11,7 +11,7 @@ used throughout.
 Commands::
 
     make gb_tile-place
-    laypnr -threads 4 -exit -no_init flow/common/report_place.tcl   (on 3_3 and 3_place)
+    make gb_tile-report   (the timing reports on 3_3 and 3_place)
     python3 scripts/check_floorplan.py build/gb_tile/place/gb_tile.def \
         build/gb_tile/floorplan/floorplan.json --lef ... --chains 8
 

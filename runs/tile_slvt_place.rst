@@ -12,7 +12,7 @@ were used throughout.
 Commands::
 
     make gb_tile-abstract gb_tile-report gb_tile-check gb_tile-picture
-    make gb_tile-eqcheck
+    make gb_tile-equivalence
     python3 scripts/check_floorplan.py build/gb_tile/place/gb_tile.def \
         build/gb_tile/floorplan/floorplan.json --lef ... --chains 8
     signoff run signoff/gb_tile.toml --early build/gb_tile/place/gb_tile.def

@@ -36,7 +36,7 @@ signoff_step() {
 }
 
 # Check that the tools are here
-step tools bash -c 'for tool in gatesyn laypnr poppy eqcheck signoff verilator openroad klayout python3; do command -v $tool || { echo "missing: $tool"; exit 1; }; done'
+step tools bash tools/check_tools.sh
 
 # Reference model
 step model python3 -m pytest -q model

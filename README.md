@@ -44,7 +44,7 @@ Each figure names the run that made it; the run records give their commits.
 | Cells, top's own logic (planned 16,000; limit 1.5 x 32,000) | at most 48,000 | 38,852 | synthesis in `runs/cluster_relay_place.rst` |
 | RTL line and branch coverage | at least 90% | 98.8% and 97.0% | sign-off coverage check |
 | Mutants caught, all modules and control | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | sign-off mutant check |
-| Tile netlist after placement equal to the RTL | proved | proved | `make gb_tile-eqcheck` |
+| Tile netlist after placement equal to the RTL | proved | proved | `make gb_tile-equivalence` |
 
 The cell counts are twice the planned sizes: the lane's multipliers and the
 combining buffer dominate the tile, and the top's relay registers for the
@@ -87,7 +87,7 @@ its eleven steps in 15 minutes 39 seconds from a clean clone.
 | `make gb_tile-place` | Synthesis, floorplan and placement of the tile |
 | `make gb_tile-abstract` | The tile's LEF and one Liberty view per corner |
 | `make gb_cluster-place` | The cluster through placement, with the tile's views |
-| `make gb_tile-eqcheck` | Proves the placed tile equal to its RTL |
+| `make gb_tile-equivalence` | Proves the placed tile equal to its RTL |
 | `make ci-flow` | The tile's flow as CI runs it |
 
 Make `build/` a link to a folder outside the checkout before you build.
