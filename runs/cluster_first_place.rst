@@ -19,7 +19,7 @@ Results
 -------
 
 The figures are those of the last build, on the RTL as committed at
-``5043092`` (the sequencer's bank-quiet flag registered) and on the tile's
+``d6a9f93`` (the sequencer's bank-quiet flag registered) and on the tile's
 views from the ``ci-flow`` build of the tile, at a placement density of 0.60.
 
 .. list-table::

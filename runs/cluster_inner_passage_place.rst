@@ -3,7 +3,7 @@ Cluster with the widest passages inside through placement
 
 This run repeats the run *Cluster with three-high bank columns through
 placement* with the bank columns holding three, three and two register
-files from the records inward (``c268cab``), on the same netlist and tile
+files from the records inward (``99b0276``), on the same netlist and tile
 views, with the same commands.
 
 Cause and fix

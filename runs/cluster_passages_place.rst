@@ -4,7 +4,7 @@ Cluster with bank passages through placement
 This run takes the cluster of the run *Cluster with relay registers through
 placement*, with the same synthesized netlist (38,852 cells) and the same
 tile views, through the floorplan and placement with the bank columns and
-the radius table as committed at ``fd3c7d3``. It ends the series of runs
+the radius table as committed at ``a273337``. It ends the series of runs
 *Cluster with three-high bank columns*, *Cluster with the widest passages
 inside* and *Cluster with shared outer channels*, each through placement.
 Four threads were used.
@@ -28,7 +28,7 @@ widest passages. The radius table stands at the north end of the middle just
 east of the pair handshake pins (x 439.67 um), clear of both inner columns'
 north passages and of the loader's write data registers.
 
-The run was made twice. The first time (``5e6f20f``) the channels beside
+The run was made twice. The first time (``7cca7b2``) the channels beside
 the outer tiles still took other cells, as in the run *Cluster with shared
 outer channels through placement*. The second time they were fenced for
 their edge registers alone again, and the placement was the same to the

@@ -2,9 +2,9 @@ Cluster with relay registers through placement
 ===============================================
 
 This run takes the cluster RTL with the crossbar's repeater stage
-(``fcfe269``), the radius map's split charge product (``914b26c``) and the
+(``9a5ed1b``), the radius map's split charge product (``6f52a5c``) and the
 per-tile relay registers of the fill, register and control paths
-(``e9cdb5f``) through synthesis, the strip floorplan, the scan swap and
+(``e86b55f``) through synthesis, the strip floorplan, the scan swap and
 stitch, spares and placement. The tiles are macros given by the views of the
 run *Tile with a scan enable tree and repair after placement*. Four threads
 were used throughout.

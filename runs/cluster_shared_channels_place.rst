@@ -6,11 +6,11 @@ placement* with two changes, on the same netlist and tile views, with the
 same commands:
 
 * The channels beside ``u_tile0`` and ``u_tile3`` take other cells besides
-  the tiles' edge registers (``ec0935a``). They hold 141 registers each,
+  the tiles' edge registers (``9ad7566``). They hold 141 registers each,
   12% of their rows at global placement. The fence is made inclusive rather
   than exclusive.
 * The radius table stands just west of the pair handshake pins, at x
-  413.26 um, instead of against the west inner bank column (``e528200``).
+  413.26 um, instead of against the west inner bank column (``ee848d5``).
 
 Cause and fix
 -------------

@@ -4,7 +4,7 @@ Cluster with three-high bank columns through placement
 This run takes the cluster of the run *Cluster with relay registers through
 placement*, with the same synthesized netlist and the same tile views,
 through the floorplan and placement again with new bank columns
-(``e5f7eeb``). Four threads were used.
+(``73a14ef``). Four threads were used.
 
 Commands::
 
