@@ -711,6 +711,14 @@ M5 and the top on M6 and M7 over them. The floorplan guide derives the
 outlines, the channels, the halos and the tile's port budgets, and the
 floorplan generator draws them from the synthesized netlists.
 
+The first syntheses replace the planned sizes. The tile has about 52,800
+cells, against 26,000 planned, because the lane's pair math holds about
+twenty multipliers and the combining buffer sixteen entries of 136 bits with
+eight adders. The top's own logic has about 38,900 cells, against 16,000
+planned, because of the radius map, the chain factor's four multipliers and
+the relay registers toward the outer tiles. The floorplan and the sign-off
+size check use these figures; no function was cut to approach the plan.
+
 Clocking
 --------
 
