@@ -79,8 +79,8 @@ cluster, and the flat timing across both levels, which is not written yet.
 model's tests, the sign-off command's lock, design, bench and mutant checks,
 the tile's flow through placement with its equivalence proof, floorplan
 check and scan shift simulation, the four-state reset check, and the early
-sign-off check of both levels' constraints. On commit `c49f9ce` it passed
-its eleven steps in 15 minutes 39 seconds from a clean clone.
+sign-off check of both levels' constraints. On commit `b42965f` it passed
+its eleven steps in 14 minutes 48 seconds from a clean clone.
 
 | Command | Does |
 |---|---|
