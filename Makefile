@@ -73,19 +73,30 @@ corner_libs = $(foreach vt,$(SYNTH_VT),$(foreach group,INVBUF_$(vt)_$(1)_nldm_22
   OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))) \
   $(foreach macro,$(2),$(LIB_DIR)/$(macro).lib)
 
-# Views of the placed tile
+# Views of the tile, one corner a session: from the routed tile with its extracted parasitics (the default), or from
+# the placed tile with estimated wires (TILE_VIEWS_FROM=place, as CI builds them without routing the tile)
 TILE_ABSTRACT = $(BUILD)/gb_tile/abstract
 TILE_MACROS = fakeram_256x128 fakeram_256x64
+TILE_VIEWS_FROM ?= final
+ifeq ($(TILE_VIEWS_FROM),final)
+TILE_VIEW_STAMP = $(BUILD)/gb_tile/final/stamp
+TILE_VIEW_ODB = $(BUILD)/gb_tile/route/orfs/results/asap7/gb_tile/base/6_final.odb
+TILE_VIEW_SPEF = $(BUILD)/gb_tile/route/orfs/results/asap7/gb_tile/base/6_final.spef
+else
+TILE_VIEW_STAMP = $(BUILD)/gb_tile/place/stamp
+TILE_VIEW_ODB = $(gb_tile_RESULTS)/3_place.odb
+TILE_VIEW_SPEF =
+endif
 
 .PHONY: gb_tile-abstract
-gb_tile-abstract: gb_tile-place
-	@$(MAKE) --no-print-directory $(TILE_ABSTRACT)/stamp.$(call hash,$(BUILD)/gb_tile/place/stamp flow/common/abstract.tcl constraints/gb_tile.func.sdc,$(SYNTH_VT))
+gb_tile-abstract: gb_tile-$(TILE_VIEWS_FROM)
+	@$(MAKE) --no-print-directory $(TILE_ABSTRACT)/stamp.$(call hash,$(TILE_VIEW_STAMP) flow/common/abstract.tcl constraints/gb_tile.func.sdc,$(SYNTH_VT) $(TILE_VIEWS_FROM))
 
 $(TILE_ABSTRACT)/stamp.%:
 	@mkdir -p $(@D)
-	@echo "views: gb_tile"
+	@echo "views: gb_tile from its $(TILE_VIEWS_FROM) layout"
 	$(foreach corner,SS TT FF,GB_LEVEL=gb_tile GB_CORNER=$(corner) GB_CORNER_LIBS="$(call corner_libs,$(corner),$(TILE_MACROS))" \
-	  GB_ODB=$(gb_tile_RESULTS)/3_place.odb GB_SDC=$(PROJECT_DIR)/constraints/gb_tile.func.sdc GB_ABSTRACT_DIR=$(@D) \
+	  GB_ODB=$(TILE_VIEW_ODB) GB_SPEF=$(TILE_VIEW_SPEF) GB_SDC=$(PROJECT_DIR)/constraints/gb_tile.func.sdc GB_ABSTRACT_DIR=$(@D) \
 	  $(call run_script,$(@D)/abstract_$(corner).log,flow/common/abstract.tcl) &&) true
 	@echo $* > $(@D)/stamp && touch $@
 

@@ -52,9 +52,9 @@ step tile-flow make --no-print-directory ci-flow
 step tile-scan make --no-print-directory gb_tile-scan
 step four-state make --no-print-directory four-state
 
-# Cluster netlist for its early check, on the views of the placed tile
-step tile-views make --no-print-directory gb_tile-abstract
-step cluster-synth make --no-print-directory gb_cluster-synth
+# Cluster netlist for its early check, on the views of the placed tile (CI does not route the tile)
+step tile-views make --no-print-directory gb_tile-abstract TILE_VIEWS_FROM=place
+step cluster-synth make --no-print-directory gb_cluster-synth TILE_VIEWS_FROM=place
 
 # Constraints and taps of both levels before routing
 step tile-early signoff_step signoff/gb_tile.toml tile_early --early build/gb_tile/place/gb_tile.def

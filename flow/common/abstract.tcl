@@ -1,7 +1,8 @@
-# Views of a placed block, one corner a session
+# Views of a block, one corner a session, from its routed layout with extracted parasitics or from its placement
 
 set corner $::env(GB_CORNER)
 set name $::env(GB_LEVEL)
+set routed [expr {$::env(GB_SPEF) ne ""}]
 
 # Read one corner only, so that each view keeps its own clock-to-output
 foreach file $::env(GB_CORNER_LIBS) {
@@ -10,11 +11,22 @@ foreach file $::env(GB_CORNER_LIBS) {
 read_db $::env(GB_ODB)
 
 # Read the constraints without drivers, which would count into every arc
+# On the routed block the port delays count from the registers' mean clock arrival, as in the block's own sign-off.
 set ::env(GB_ABSTRACT) 1
 set ::env(GB_SCAN_FREE) 1
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(GB_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  # The kit has one set of extraction rules, so every corner reads the same parasitics
+  read_spef $::env(GB_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+report_clock_latency -digits 1
 
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(GB_ABSTRACT_DIR)/${name}_$corner.lib
 if {$corner eq "SS"} {
