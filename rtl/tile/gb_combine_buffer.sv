@@ -25,6 +25,10 @@ module gb_combine_buffer (
   output logic         empty
 );
 
+  // The assertions judge nothing until a reset has acted, since flip-flops start at random
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   import gb_pkg::*;
 
   localparam int DEPTH       = COMBINE_DEPTH;
@@ -312,22 +316,22 @@ module gb_combine_buffer (
   assign empty = (&free) & ~evict_valid;
 
   // Allocate only into a free entry
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     miss_i |-> |pick_i);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     miss_j |-> |pick_j);
 
   // Keep one live entry per slot
   for (genvar a = 0; a < DEPTH; a++) begin : g_unique
     for (genvar b = a + 1; b < DEPTH; b++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
         !(live[a] & live[b] & (slot[a] == slot[b])));
     end
   end
 
   // Evict only for the bank of the cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     evict_valid |-> (evict_bank == tile_id + schedule));
 
 endmodule

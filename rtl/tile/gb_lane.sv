@@ -26,6 +26,10 @@ module gb_lane (
   output logic         busy
 );
 
+  // The assertions judge nothing until a reset has acted, since flip-flops start at random
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   localparam int LAST_STAGE = 20;
 
   logic input_clk;
@@ -187,11 +191,11 @@ module gb_lane (
 
   // The two force updates of a pair cancel, and a field outside the mask is 0.
   for (genvar axis = 0; axis < 3; axis++) begin : g_check_force
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_valid |-> out_update_j[32 * axis +: 32] == 32'(-out_update_i[32 * axis +: 32]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) out_valid |-> out_update_j[32 * axis +: 32] == 32'(-out_update_i[32 * axis +: 32]));
   end
 
   for (genvar field = 0; field < 4; field++) begin : g_check_mask
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_valid && !out_mask[field] |-> out_update_i[32 * field +: 32] == 32'd0 && out_update_j[32 * field +: 32] == 32'd0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) out_valid && !out_mask[field] |-> out_update_i[32 * field +: 32] == 32'd0 && out_update_j[32 * field +: 32] == 32'd0);
   end
 
 endmodule

@@ -27,6 +27,10 @@ module gb_pair_input (
   output logic         busy
 );
 
+  // The assertions judge nothing until a reset has acted, since flip-flops start at random
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   logic        run;
   logic        gated_clk;
 
@@ -172,11 +176,11 @@ module gb_pair_input (
   assign busy = pin_pair | first_valid | second_valid;
 
   // Keep a taken word in the pins until the lane moves
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     pin_taken & ~run |=> pin_taken & $stable(pin_word));
 
   // Transfer a beat only in a cycle in which the pins load
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     pair_valid & pair_ready |-> run);
 
 endmodule

@@ -19,6 +19,10 @@ module gb_tables
   output logic [15:0] fraction
 );
 
+  // The assertions judge nothing until a reset has acted, since flip-flops start at random
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   logic run;
   logic stage_clk;
 
@@ -102,6 +106,6 @@ module gb_tables
   end
 
   // Fills come only between passes.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(table_write && read));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(table_write && read));
 
 endmodule

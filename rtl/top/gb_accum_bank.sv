@@ -18,6 +18,10 @@ module gb_accum_bank (
   output logic         busy
 );
 
+  // The assertions judge nothing until a reset has acted, since flip-flops start at random
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   logic         read_enable;
   logic [7:0]   read_address;
   logic         read_upper;
@@ -159,10 +163,10 @@ module gb_accum_bank (
   assign busy = read_valid | add_valid | sum_valid;
 
   // Keep the direct ports off the update path
-  a_read_port_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(update_valid && read));
-  a_write_port_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sum_valid && write));
+  a_read_port_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(update_valid && read));
+  a_write_port_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(sum_valid && write));
 
   // Check that no update reads a row whose write is still in flight
-  a_no_forwarding : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) update_valid |-> !(read_valid && read_stage_row == update_row) && !(add_valid && add_row == update_row) && !(sum_valid && sum_row == update_row));
+  a_no_forwarding : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) update_valid |-> !(read_valid && read_stage_row == update_row) && !(add_valid && add_row == update_row) && !(sum_valid && sum_row == update_row));
 
 endmodule

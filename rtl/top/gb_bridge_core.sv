@@ -22,6 +22,10 @@ module gb_bridge_core (
   input  logic [3:0][31:0] tile_rdata
 );
 
+  // The assertions judge nothing until a reset has acted, since flip-flops start at random
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   typedef enum logic [1:0] {
     IDLE,
     ACCESS,
@@ -171,8 +175,8 @@ module gb_bridge_core (
 
   // Check that each tile answers exactly two cycles after its access at the port
   for (genvar tile = 0; tile < 4; tile++) begin : g_response
-    a_tile_response : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(tile_valid[tile], 2) |-> tile_rvalid[tile]);
-    a_bridge_response : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(issue_valid[tile], 5) |-> rvalid_edge[tile] && state == TILE);
+    a_tile_response : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) $past(tile_valid[tile], 2) |-> tile_rvalid[tile]);
+    a_bridge_response : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) $past(issue_valid[tile], 5) |-> rvalid_edge[tile] && state == TILE);
   end
 
 endmodule

@@ -29,6 +29,10 @@ module gb_cluster
 
   // Resets
   logic              core_rst_n;
+
+  // The assertions judge nothing until a reset has acted, since flip-flops start at random
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!core_rst_n) checks_on <= 1'b1;
   logic              ring_sync_rst_n;
 
   // Tile ports
@@ -229,7 +233,7 @@ module gb_cluster
     assign record_address[macro] = load_record_write[macro] ? load_record_address : (radius_record_enable[macro] ? radius_record_address[macro] : chain_record_address[macro]);
     assign record_write_data[macro] = load_record_write[macro] ? load_record_data : radius_record_data;
 
-    a_record_one_user : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) $onehot0({load_record_write[macro], radius_record_enable[macro], chain_record_enable[macro]}));
+    a_record_one_user : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !checks_on) $onehot0({load_record_write[macro], radius_record_enable[macro], chain_record_enable[macro]}));
   end
 
   gb_atom_records u_records (
@@ -284,8 +288,8 @@ module gb_cluster
       .busy            (bank_busy[bank])
     );
 
-    a_bank_one_reader : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) $onehot0({radius_bank_read[bank], chain_bank_read[bank], stream_bank_read[bank]}));
-    a_bank_one_writer : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(clear_write && radius_bank_write[bank]));
+    a_bank_one_reader : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !checks_on) $onehot0({radius_bank_read[bank], chain_bank_read[bank], stream_bank_read[bank]}));
+    a_bank_one_writer : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !checks_on) !(clear_write && radius_bank_write[bank]));
   end
 
   // Register the quiet flag, since the outer tiles' eviction ports are up to
@@ -628,14 +632,14 @@ module gb_cluster
     for (genvar tile = 0; tile < 4; tile++) begin : g_check_tile
       assign port_to_bank[bank][tile] = evict_valid[tile] && port_bank[tile] == 2'(bank);
 
-      a_evict_to_write : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) $past(port_to_bank[bank][tile], 6) |-> bank_update_write[bank] && bank_update_row[bank] == $past(evict_row[tile], 6));
+      a_evict_to_write : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !checks_on) $past(port_to_bank[bank][tile], 6) |-> bank_update_write[bank] && bank_update_row[bank] == $past(evict_row[tile], 6));
     end
 
-    a_one_tile_per_bank : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) $onehot0(port_to_bank[bank]));
-    a_write_from_evict : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) bank_update_write[bank] |-> $past(|port_to_bank[bank], 6));
+    a_one_tile_per_bank : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !checks_on) $onehot0(port_to_bank[bank]));
+    a_write_from_evict : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !checks_on) bank_update_write[bank] |-> $past(|port_to_bank[bank], 6));
   end
 
   // Keep the fills out of an open pass
-  a_no_fill_in_pass : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) |fill_valid |-> !(phase == PHASE_PASS1 || phase == PHASE_PASS2 || phase == PHASE_PASS3));
+  a_no_fill_in_pass : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !checks_on) |fill_valid |-> !(phase == PHASE_PASS1 || phase == PHASE_PASS2 || phase == PHASE_PASS3));
 
 endmodule

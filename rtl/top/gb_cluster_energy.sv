@@ -12,6 +12,10 @@ module gb_cluster_energy (
   output logic            busy
 );
 
+  // The assertions judge nothing until a reset has acted, since flip-flops start at random
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   logic [3:0][31:0] repeat_energy;
   logic [3:0][31:0] captured;
   logic [2:0]       remaining;
@@ -49,6 +53,6 @@ module gb_cluster_energy (
 
   assign busy = remaining != 3'd0;
 
-  a_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(self_valid && remaining != 3'd0));
+  a_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(self_valid && remaining != 3'd0));
 
 endmodule

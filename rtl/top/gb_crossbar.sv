@@ -15,6 +15,10 @@ module gb_crossbar (
   output logic              busy
 );
 
+  // The assertions judge nothing until a reset has acted, since flip-flops start at random
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   logic [3:0]        edge_valid;
   logic [3:0][7:0]   edge_row;
   logic [3:0][3:0]   edge_mask;
@@ -87,15 +91,15 @@ module gb_crossbar (
       update_data[bank] <= repeat_data[source[bank]];
     end
 
-    a_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) source[bank] == 2'(bank) - repeat_phase);
+    a_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) source[bank] == 2'(bank) - repeat_phase);
   end
 
   assign busy = |edge_valid | |repeat_valid | |update_valid;
 
   // Check that every row stays with the tile that owns it
   for (genvar tile = 0; tile < 4; tile++) begin : g_owner
-    a_row_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) evict_valid[tile] |-> evict_row[tile][7:6] == 2'(tile));
-    a_repeat_row_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) repeat_valid[tile] |-> repeat_row[tile][7:6] == 2'(tile));
+    a_row_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) evict_valid[tile] |-> evict_row[tile][7:6] == 2'(tile));
+    a_repeat_row_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) repeat_valid[tile] |-> repeat_row[tile][7:6] == 2'(tile));
   end
 
 endmodule

@@ -22,6 +22,10 @@ module gb_fill_mux
   output logic [3:0][127:0] fill_data
 );
 
+  // The assertions judge nothing until a reset has acted, since flip-flops start at random
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   for (genvar tile = 0; tile < 4; tile++) begin : g_tile
     logic         radius_here;
     logic         select_valid;
@@ -73,7 +77,7 @@ module gb_fill_mux
       fill_data[tile] <= select_data;
     end
 
-    a_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({load_valid[tile], radius_here, chain_valid}));
+    a_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) $onehot0({load_valid[tile], radius_here, chain_valid}));
   end
 
 endmodule

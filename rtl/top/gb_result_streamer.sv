@@ -16,6 +16,10 @@ module gb_result_streamer (
   output logic              done
 );
 
+  // The assertions judge nothing until a reset has acted, since flip-flops start at random
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   localparam int DEPTH = 4;
 
   logic              running;
@@ -110,6 +114,6 @@ module gb_result_streamer (
   assign out_last = out_valid && buffer[read_pointer][128];
   assign done = pop && out_last;
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count < 3'(DEPTH) || pop);
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) push |-> count < 3'(DEPTH) || pop);
 
 endmodule

@@ -30,6 +30,10 @@ module gb_sequencer
   output logic [31:0]     eval_count
 );
 
+  // The assertions judge nothing until a reset has acted, since flip-flops start at random
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   localparam int GAP = 4;
 
   typedef enum logic [2:0] {
@@ -254,10 +258,10 @@ module gb_sequencer
   end
 
   // Keep ctrl_start to one cycle and the drain inside a pass
-  a_start_pulse : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ctrl_start |=> !ctrl_start);
-  a_drain_in_pass : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ctrl_drain |-> is_pass);
+  a_start_pulse : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) ctrl_start |=> !ctrl_start);
+  a_drain_in_pass : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) ctrl_drain |-> is_pass);
 
   // Check that a drain step ends only on flags raised under its own request
-  a_drained_requested : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) step == STEP_DRAIN && &drained |-> $past(ctrl_drain, 5));
+  a_drained_requested : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) step == STEP_DRAIN && &drained |-> $past(ctrl_drain, 5));
 
 endmodule
