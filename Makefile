@@ -108,12 +108,12 @@ $(1)-report: $(1)-place
 	@echo "reports: $(1)"
 	$(foreach stage,3_3_place_gp:global 3_place:place,mkdir -p $$(BUILD)/$(1)/place/$$(word 2,$$(subst :, ,$(stage))) && \
 	  GB_ODB=$$($(1)_RESULTS)/$$(word 1,$$(subst :, ,$(stage))).odb GB_REPORTS=$$(BUILD)/$(1)/place/$$(word 2,$$(subst :, ,$(stage))) \
-	  SLOW_LIB_FILES="$$(call corner_libs,SS,$(2))" GB_EXTRA_LIBERTY="$(subst @CORNER@,SS,$(3))" SDC_FILE=$$(PROJECT_DIR)/constraints/$(1).func.sdc GB_SCAN_FREE=1 \
+	  SLOW_LIB_FILES="$$(call corner_libs,SS,$(2))" GB_EXTRA_LIBERTY="$(subst @CORNER@,SS,$(3))" SDC_FILE=$$(PROJECT_DIR)/constraints/$(1).func.sdc GB_SCAN_FREE=1 LAYER_PARASITICS_FILE=$(wildcard $(PROJECT_DIR)/flow/$(1)/wire_rc.tcl) \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(4) \
 	  $$(call run_script,$$(BUILD)/$(1)/place/$$(word 2,$$(subst :, ,$(stage)))/report.log,flow/common/report_place.tcl) &&) true
 	$(foreach corner,SS FF,mkdir -p $$(BUILD)/$(1)/place/hold_$(corner) && \
 	  GB_ODB=$$($(1)_RESULTS)/3_place.odb GB_REPORTS=$$(BUILD)/$(1)/place/hold_$(corner) \
-	  GB_CORNER_LIBS="$$(call corner_libs,$(corner),$(2)) $(subst @CORNER@,$(corner),$(3))" SDC_FILE=$$(PROJECT_DIR)/constraints/$(1).func.sdc GB_SCAN_FREE=1 \
+	  GB_CORNER_LIBS="$$(call corner_libs,$(corner),$(2)) $(subst @CORNER@,$(corner),$(3))" SDC_FILE=$$(PROJECT_DIR)/constraints/$(1).func.sdc GB_SCAN_FREE=1 LAYER_PARASITICS_FILE=$(wildcard $(PROJECT_DIR)/flow/$(1)/wire_rc.tcl) \
 	  $$(call run_script,$$(BUILD)/$(1)/place/hold_$(corner)/report.log,flow/common/report_hold.tcl) &&) true
 	python3 scripts/vt_share.py $$(BUILD)/$(1)/synth/$(1).v | tee $$(BUILD)/$(1)/place/vt_share.txt
 	python3 scripts/vt_share.py $$(BUILD)/$(1)/place/$(1).def | tee -a $$(BUILD)/$(1)/place/vt_share.txt

@@ -7,7 +7,12 @@ read_db $::env(GB_ODB)
 set reports $::env(GB_REPORTS)
 
 # Estimate wires as the stage did
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The level's own wire estimates where it has them, else the kit's
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 if {$::env(GB_PARASITICS) eq "placement"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

@@ -5,7 +5,12 @@ foreach file $::env(GB_CORNER_LIBS) {
 }
 read_db $::env(GB_ODB)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The level's own wire estimates where it has them, else the kit's
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 # Worst hold paths and the summary

@@ -41,14 +41,65 @@ foreach pattern $::env(GB_SPARE_HOTSPOTS) {
 }
 set near [expr {[llength $hotspots] > 0 ? $groups / 4 : 0}]
 set spread [expr {$groups - $near}]
-set columns [expr {max(1, int(ceil(sqrt($spread * double([$core dx]) / [$core dy]))))}]
-set rows [expr {max(1, int(ceil(double($spread) / $columns)))}]
-set places {}
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    lappend places [list [expr {[$core xMin] + int(($column + 0.5) * [$core dx] / $columns)}] \
-                         [expr {[$core yMin] + int(($row + 0.5) * [$core dy] / $rows)}]]
+
+# Places on a grid over the core. With GB_SPARE_CLEAR_OF_BLOCKS, places over a block or a macro, or within that
+# many microns of one, and places in a fence are left out and the grid is made finer until enough remain, so that no group is legalized
+# into the nearest free rows and scattered there.
+set clear [expr {[info exists ::env(GB_SPARE_CLEAR_OF_BLOCKS)] ? int($::env(GB_SPARE_CLEAR_OF_BLOCKS) * $dbu) : -1}]
+set blocked {}
+if {$clear >= 0} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocked [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+                            [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+    }
   }
+  # Fences are kept for their own registers
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+proc spare_is_free {x y blocked} {
+  foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+set wanted $spread
+set places {}
+while {[llength $places] < $spread && $wanted < 64 * $spread + 64} {
+  set columns [expr {max(1, int(ceil(sqrt($wanted * double([$core dx]) / [$core dy]))))}]
+  set rows [expr {max(1, int(ceil(double($wanted) / $columns)))}]
+  set free {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {[$core xMin] + int(($column + 0.5) * [$core dx] / $columns)}]
+      set y [expr {[$core yMin] + int(($row + 0.5) * [$core dy] / $rows)}]
+      if {[spare_is_free $x $y $blocked]} {
+        lappend free [list $x $y]
+      }
+    }
+  }
+  if {$clear < 0} {
+    # Every place of the first grid, as many as it has
+    set places $free
+  } elseif {[llength $free] >= $spread} {
+    # Take the free places evenly, in row order
+    for {set index 0} {$index < $spread} {incr index} {
+      lappend places [lindex $free [expr {$index * [llength $free] / $spread}]]
+    }
+  }
+  set wanted [expr {$wanted * 2}]
+}
+if {[llength $places] < $spread} {
+  puts "Spares: only [llength $places] free places for $spread groups"
+  exit 1
 }
 for {set index 0} {$index < $near} {incr index} {
   lassign [lindex $hotspots [expr {$index % [llength $hotspots]}]] x y

@@ -80,3 +80,7 @@ export GB_TREE_INVERTER_CELL = INVx8_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
 export GB_PLACE_SETUP_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# Wire estimates, with spares kept clear of the tiles and macros (the rows beside them are too thin for a group)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/gb_cluster/wire_rc.tcl
+export GB_SPARE_CLEAR_OF_BLOCKS = 2
