@@ -27,6 +27,14 @@ if {$routed} {
   estimate_parasitics -placement
 }
 report_clock_latency -digits 1
+if {$routed} {
+  # The registers' mean clock arrival, which the top adds to the arrival at the block's clock pin in its balance
+  set latency [mean_clock_arrival clk]
+  set file [open $::env(GB_ABSTRACT_DIR)/${name}_clock_$corner.txt w]
+  puts $file $latency
+  close $file
+  puts "Mean clock arrival at the registers of $name at $corner: $latency"
+}
 
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(GB_ABSTRACT_DIR)/${name}_$corner.lib
 if {$corner eq "SS"} {

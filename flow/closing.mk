@@ -1,0 +1,88 @@
+# Stages after placement, for each level: clock tree, global route, detailed route, final layout and picture
+
+ifndef CLOSING_RULES
+CLOSING_RULES = 1
+
+CLOSING_STAGE_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile -f $(PROJECT_DIR)/flow/closing.mk
+
+# $(call closing_rules,LEVEL,CORNER_LIBS,LEFS,FINAL_INPUTS): CORNER_LIBS are the macros' and blocks' Liberty files with
+# @CORNER@ for the corner; FINAL_INPUTS are stamps of what the GDS merge reads (a block's layout)
+define closing_rules
+$(1)_CLOSING = $$(PROJECT_DIR)/flow/$(1)/closing.mk
+$(1)_CLOSING_INPUTS = flow/$(1)/closing.mk flow/$(1)/config.mk constraints/$(1).func.sdc tools/flow.mk
+$(1)_CTS = $$(BUILD)/$(1)/cts
+$(1)_GRT = $$(BUILD)/$(1)/route/global
+$(1)_ROUTE = $$(BUILD)/$(1)/route
+$(1)_FINAL = $$(BUILD)/$(1)/final
+$(1)_CTS_RESULTS = $$($(1)_CTS)/orfs/results/asap7/$(1)/base
+$(1)_ROUTE_RESULTS = $$($(1)_ROUTE)/orfs/results/asap7/$(1)/base
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-route-picture
+
+# The stages take the placement as it stands and never rebuild it, because the hooks in flow/common also enter the
+# placement's hash. Run $(1)-place first.
+$(1)-cts:
+	@$$(CLOSING_STAGE_MAKE) $$($(1)_CTS)/stamp.$$(call hash,$$(BUILD)/$(1)/place/stamp $$($(1)_CLOSING_INPUTS) $$(wildcard flow/common/cts_*.tcl) $$(wildcard flow/$(1)/cts_*.tcl))
+$(1)-grt: $(1)-cts
+	@$$(CLOSING_STAGE_MAKE) $$($(1)_GRT)/stamp.$$(call hash,$$($(1)_CTS)/stamp $$($(1)_CLOSING_INPUTS) $$(wildcard flow/common/route_*.tcl) $$(wildcard flow/$(1)/route_*.tcl))
+$(1)-route: $(1)-grt
+	@$$(CLOSING_STAGE_MAKE) $$($(1)_ROUTE)/stamp.$$(call hash,$$($(1)_GRT)/stamp $$($(1)_CLOSING_INPUTS))
+$(1)-final: $(1)-route
+	@$$(CLOSING_STAGE_MAKE) $$($(1)_FINAL)/stamp.$$(call hash,$$($(1)_ROUTE)/stamp $$($(1)_CLOSING_INPUTS) $$(wildcard flow/common/finish_*.tcl) $(4))
+
+# Clock tree, with timing repair at both corners
+$$($(1)_CTS)/stamp.%:
+	@echo "clock tree: $(1)"
+	rm -rf $$($(1)_CTS) && mkdir -p $$($(1)_CTS_RESULTS)
+	cp $$(addprefix $$($(1)_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 3_place.odb 3_place.sdc) $$($(1)_CTS_RESULTS)
+	$$(call run_layout,$$($(1)_CLOSING),$$($(1)_CTS)/orfs,$(1),do-cts,$$($(1)_CTS)/orfs.log)
+	GB_ODB=$$($(1)_CTS_RESULTS)/4_cts.odb GB_DEF=$$($(1)_CTS)/$(1).def $$(OPENROAD_EXE) -exit -no_init flow/common/write_def.tcl > $$($(1)_CTS)/def.log 2>&1
+	$$(call closing_corner_reports,$(1),$(2),$$($(1)_CTS_RESULTS)/4_cts.odb,$$($(1)_CTS),placement)
+	@echo $$* > $$($(1)_CTS)/stamp && touch $$@
+
+# Global route, with repair on its parasitics
+$$($(1)_GRT)/stamp.%:
+	@echo "global route: $(1)"
+	rm -rf $$($(1)_ROUTE) && mkdir -p $$($(1)_GRT) $$($(1)_ROUTE_RESULTS)
+	cp $$(addprefix $$($(1)_CTS_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 4_cts.odb 4_cts.sdc) $$($(1)_ROUTE_RESULTS)
+	$$(call run_layout,$$($(1)_CLOSING),$$($(1)_ROUTE)/orfs,$(1),do-grt,$$($(1)_GRT)/orfs.log)
+	$$(call closing_corner_reports,$(1),$(2),$$($(1)_ROUTE_RESULTS)/5_1_grt.odb,$$($(1)_GRT),global)
+	@echo $$* > $$($(1)_GRT)/stamp && touch $$@
+
+# Detailed route, antenna repair and filler cells
+$$($(1)_ROUTE)/stamp.%:
+	@echo "detailed route: $(1)"
+	rm -f $$($(1)_ROUTE_RESULTS)/5_2_* $$($(1)_ROUTE_RESULTS)/5_3_* $$($(1)_ROUTE_RESULTS)/5_route.*
+	$$(call run_layout,$$($(1)_CLOSING),$$($(1)_ROUTE)/orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$$($(1)_ROUTE)/orfs.log)
+	@echo $$* > $$($(1)_ROUTE)/stamp && touch $$@
+
+# Final report, DEF and GDS
+$$($(1)_FINAL)/stamp.%:
+	@echo "final layout: $(1)"
+	rm -rf $$($(1)_FINAL) && mkdir -p $$($(1)_FINAL)
+	$$(call run_layout,$$($(1)_CLOSING),$$($(1)_ROUTE)/orfs,$(1),do-finish do-gds,$$($(1)_FINAL)/orfs.log)
+	GB_ODB=$$($(1)_ROUTE_RESULTS)/6_final.odb GB_DEF=$$($(1)_FINAL)/$(1).def $$(OPENROAD_EXE) -exit -no_init flow/common/write_def.tcl > $$($(1)_FINAL)/def.log 2>&1
+	cp $$($(1)_ROUTE_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
+	@echo $$* > $$($(1)_FINAL)/stamp && touch $$@
+
+# Picture of the routed level
+$(1)-route-picture: $(1)-final
+	@echo "picture: routed $(1)"
+	QT_QPA_PLATFORM=offscreen GB_LEFS="$$(CELL_LEFS) $(3)" \
+	  GB_DEF=$$($(1)_FINAL)/$(1).def GB_IMAGE=$$($(1)_FINAL)/$(1)_full.png GB_RESOLUTION=0.25 \
+	  $$(OPENROAD_VIEWER) -exit -no_init -no_splash flow/common/picture.tcl > $$($(1)_FINAL)/picture.log 2>&1
+	convert $$($(1)_FINAL)/$(1)_full.png -resize '$$(PICTURE_WIDTH)x>' -colors 16 $$($(1)_FINAL)/$(1).png
+	@echo "picture: $$($(1)_FINAL)/$(1).png, $$$$(stat -c %s $$($(1)_FINAL)/$(1).png) bytes"
+endef
+
+# $(call closing_corner_reports,LEVEL,CORNER_LIBS,ODB,FOLDER,PARASITICS): timing of one stage, each corner in a session
+# of its own
+define closing_corner_reports
+	$(foreach corner,SS FF,mkdir -p $(4)/$(corner) && \
+	  GB_CORNER_LIBS="$(call corner_libs,$(corner),) $(subst @CORNER@,$(corner),$(2))" GB_ODB=$(3) GB_REPORTS=$(4)/$(corner) \
+	  GB_SDC=$(PROJECT_DIR)/constraints/$(1).func.sdc GB_SCAN_FREE=1 GB_PARASITICS=$(5) \
+	  GB_GUIDES=$($(1)_ROUTE_RESULTS)/route.guide LAYER_PARASITICS_FILE=$(wildcard $(PROJECT_DIR)/flow/$(1)/wire_rc.tcl) \
+	  $(call run_script,$(4)/$(corner)/report.log,flow/common/cts_report.tcl) &&) true
+endef
+
+endif
