@@ -34,7 +34,7 @@ module gb_interp (
   );
 
   // scale code, stages 1 to 12
-  logic [4:0] scale_code [1:12];
+  logic [12:1][4:0] scale_code;
 
   always_ff @(posedge front_clk) begin
     scale_code[1] <= scale;

@@ -69,8 +69,8 @@ module gb_lane (
   logic [4:0]   scale;
 
   logic [LAST_STAGE:0] stage_valid;
-  logic [7:0]          slot_i [0:LAST_STAGE];
-  logic [7:0]          slot_j [0:LAST_STAGE];
+  logic [LAST_STAGE:0][7:0] slot_i;
+  logic [LAST_STAGE:0][7:0] slot_j;
 
   always_ff @(posedge input_clk) begin
     if (!rst_n) begin

@@ -54,16 +54,16 @@ module gb_pair_math
   end
 
   // operands carried along the pipeline
-  logic [17:0]        weight [1:12];
-  logic signed [23:0] charge_product [1:16];
-  logic [15:0]        root_i [1:15];
-  logic [15:0]        root_j [1:15];
-  logic signed [24:0] operand [3:13];
-  logic [23:0]        kernel_u [7:13];
-  logic [2:0][17:0]   distance_carry [5:17];
-  logic               range_carry [5:19];
-  logic signed [25:0] descreen_update_i [15:18];
-  logic signed [25:0] descreen_update_j [15:18];
+  logic [12:1][17:0]      weight;
+  logic [16:1][23:0]      charge_product;
+  logic [15:1][15:0]      root_i;
+  logic [15:1][15:0]      root_j;
+  logic [13:3][24:0]      operand;
+  logic [13:7][23:0]      kernel_u;
+  logic [17:5][2:0][17:0] distance_carry;
+  logic [19:5]            range_carry;
+  logic [18:15][25:0]     descreen_update_i;
+  logic [18:15][25:0]     descreen_update_j;
 
   for (genvar stage = 2; stage <= 12; stage++) begin : g_carry_front
     always_ff @(posedge stage_clk[stage]) begin
@@ -271,10 +271,10 @@ module gb_pair_math
   assign radius_full_j = $signed({1'b0, root_i[15]}) * gradient;
 
   always_ff @(posedge stage_clk[16]) begin
-    energy_part_low <= charge_product[15] * $signed({1'b0, energy_weight[13:0]});
-    energy_part_high <= charge_product[15] * $signed(energy_weight[27:14]);
-    force_part_low <= charge_product[15] * $signed({1'b0, force_weight[15:0]});
-    force_part_high <= charge_product[15] * $signed(force_weight[31:16]);
+    energy_part_low <= $signed(charge_product[15]) * $signed({1'b0, energy_weight[13:0]});
+    energy_part_high <= $signed(charge_product[15]) * $signed(energy_weight[27:14]);
+    force_part_low <= $signed(charge_product[15]) * $signed({1'b0, force_weight[15:0]});
+    force_part_high <= $signed(charge_product[15]) * $signed(force_weight[31:16]);
     radius_term_i <= radius_full_i[42:16];
     radius_term_j <= radius_full_j[42:16];
   end
@@ -302,10 +302,10 @@ module gb_pair_math
     for (int axis = 0; axis < 3; axis++) begin
       pair_force[axis] <= pass == PASS_ENERGY ? force_full[54:16] : 39'(force_weight_16);
     end
-    radius_part_low_i <= charge_product[16] * $signed({1'b0, radius_term_i[13:0]});
-    radius_part_high_i <= charge_product[16] * $signed(radius_term_i[26:14]);
-    radius_part_low_j <= charge_product[16] * $signed({1'b0, radius_term_j[13:0]});
-    radius_part_high_j <= charge_product[16] * $signed(radius_term_j[26:14]);
+    radius_part_low_i <= $signed(charge_product[16]) * $signed({1'b0, radius_term_i[13:0]});
+    radius_part_high_i <= $signed(charge_product[16]) * $signed(radius_term_i[26:14]);
+    radius_part_low_j <= $signed(charge_product[16]) * $signed({1'b0, radius_term_j[13:0]});
+    radius_part_high_j <= $signed(charge_product[16]) * $signed(radius_term_j[26:14]);
   end
 
   // f * dx in four parts for each axis, stage 18. Only the low 48 bits of a product reach the update.
@@ -361,8 +361,8 @@ module gb_pair_math
   always_ff @(posedge carry_clk[19]) begin
     case (pass)
       PASS_DESCREEN: begin
-        aux_i <= 32'(descreen_update_i[18]);
-        aux_j <= 32'(descreen_update_j[18]);
+        aux_i <= 32'($signed(descreen_update_i[18]));
+        aux_j <= 32'($signed(descreen_update_j[18]));
       end
       PASS_ENERGY: begin
         aux_i <= radius_update_i;
