@@ -4,7 +4,7 @@ export PROJECT_DIR := $(abspath .)
 BUILD := $(PROJECT_DIR)/build
 include tools/flow.mk
 include tools/sim.mk
-include flow/tile_route.mk
+include flow/closing.mk
 
 TILE_RTL ?= rtl/gb_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/tile/*.sv)
 CLUSTER_RTL ?= rtl/gb_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/tile/*.sv)
@@ -189,3 +189,29 @@ ci-flow:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Clock tree, routes and final layout of each level (flow/closing.mk)
+$(eval $(call closing_rules,gb_tile,$(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(TILE_MACROS))),$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(TILE_MACROS))),))
+$(eval $(call closing_rules,gb_cluster,$(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(CLUSTER_MACROS))) $(TILE_ABSTRACT)/gb_tile_@CORNER@.lib,$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(CLUSTER_MACROS))) $(TILE_ABSTRACT)/gb_tile.lef,$(BUILD)/gb_tile/final/stamp))
+
+# Flat timing of the cluster with its tiles, from both levels' sign-off runs (their final netlists and extracted
+# parasitics), each mode and corner in a session of its own; make -j3 runs three at once
+FLAT_TILE_RUN ?= $(BUILD)/signoff/gb_tile
+FLAT_TOP_RUN ?= $(BUILD)/signoff/gb_cluster
+FLAT = $(BUILD)/flat_timing
+FLAT_CASES = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)/$(corner)))
+
+.PHONY: flat-timing
+flat-timing: $(addprefix $(FLAT)/,$(addsuffix /summary.txt,$(FLAT_CASES)))
+	python3 scripts/flat_summary.py $^
+
+$(FLAT)/%/summary.txt: $(FLAT_TILE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v
+	@mkdir -p $(@D)
+	GB_MODE=$(word 1,$(subst /, ,$*)) GB_CORNER=$(word 2,$(subst /, ,$*)) GB_REPORTS=$(@D) GB_TOP=gb_cluster \
+	  GB_TILES="u_tile0 u_tile1 u_tile2 u_tile3" \
+	  GB_CORNER_LIBS="$(call corner_libs,$(word 2,$(subst /, ,$*)),$(TILE_MACROS) fakeregfile_128x64 fakeram7_256x34)" \
+	  GB_TILE_NETLIST=$(FLAT_TILE_RUN)/layout/final.v GB_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+	  GB_TILE_SPEF=$(FLAT_TILE_RUN)/parasitics/$(word 2,$(subst /, ,$*)).spef \
+	  GB_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(word 2,$(subst /, ,$*)).spef \
+	  GB_SDC=$(PROJECT_DIR)/constraints/gb_cluster.$(word 1,$(subst /, ,$*)).sdc \
+	  sta -no_init -exit flow/common/flat_timing.tcl > $(@D)/flat.log 2>&1 || (tail -20 $(@D)/flat.log; exit 1)
