@@ -4,31 +4,6 @@ source $::env(GB_FLOORPLAN_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Move a macro sideways by less than one track so that its first signal pin lies under a track of the vertical layer
-# above its pins. The memories' pins are 24 nm squares on M4: off that grid, a pin takes no via from M5, and the
-# router reached two of them only with a wire into the macro's supply pin beside them.
-proc align_pins_to_vertical_tracks {inst} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL"} continue
-    set pin [$iterm getBBox]
-    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-    break
-  }
-  set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
-  if {[$above getDirection] ne "VERTICAL"} return
-  set grid [$block findTrackGrid $above]
-  lassign [$grid getGridPatternX 0] origin count pitch
-  set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set offset [expr {($centre - $origin) % $pitch}]
-  set shift [expr {$offset <= $pitch / 2 ? -$offset : $pitch - $offset}]
-  lassign [$inst getLocation] x y
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $shift}] $y
-  puts "Aligned [$inst getName] with the [$above getName] tracks, moved by $shift nm"
-}
-
 # Find each macro by its master and the name pattern of the settings, else in name order
 set taken {}
 foreach entry $floorplan_macros {
@@ -59,7 +34,6 @@ foreach entry $floorplan_macros {
 
   # Place it and keep hold buffers' room on the pin edge free of other logic
   place_macro -macro_name [$chosen getName] -location [list $x $y] -orientation $orient
-  align_pins_to_vertical_tracks $chosen
   $chosen setPlacementStatus FIRM
   set halo [odb::dbBlockage_create $block {*}[lmap v $pin_halo {expr {round($v * $dbu)}}]]
   $halo setSoft
