@@ -5,6 +5,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Clock trunk along the centre line, the tree of the top's registers below its region tap, and the ring clock's tree
 export GB_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export GB_DELAY_CELL = BUFx2_ASAP7_75t_L
+export GB_DELAY_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+                        BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                        BUFx16f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export GB_BALANCE_TOLERANCE = 5
 export GB_TILE_CLOCK = $(TILE_VIEWS)/gb_tile_clock_SS.txt
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets {clk_region ring_clk}

@@ -69,6 +69,19 @@ while {[tcl::mathfunc::max {*}[dict values $misses]] > $tolerance && $index < 40
   puts "balance: region delayed by $index buffers, top registers at $top ps, misses $misses"
 }
 
+# Take the last delay buffer of a tap out again
+proc undo_delay {tap index} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst clkdelay_${tap}_$index]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set load [[$block findInst $tap] findITerm A]
+  $load disconnect
+  $load connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
 # Then each tile that comes early gets its own delay, while a buffer brings it nearer
 foreach entry $::gb_tile_taps {
   lassign $entry tile tap
@@ -81,10 +94,31 @@ foreach entry $::gb_tile_taps {
     lassign [tile_misses $slow $tile_latency] top misses
     puts "balance: $tile delayed by $index buffers, miss [dict get $misses $tile] ps"
     if {abs([dict get $misses $tile]) > abs($before)} {
-      puts "balance: $tile overshot; the last buffer stays, since it is within one buffer's delay"
+      incr index -1
+      undo_delay $tap $index
+      estimate_parasitics -placement
+      lassign [tile_misses $slow $tile_latency] top misses
+      puts "balance: $tile overshot, so the last buffer is taken out again, miss [dict get $misses $tile] ps"
       break
     }
   }
+
+  # Size the last delay buffer of the tap, or the tap itself, for the least miss
+  set last [expr {$index > 0 ? "clkdelay_${tap}_[expr {$index - 1}]" : $tap}]
+  set inst [[ord::get_db_block] findInst $last]
+  set best [list [expr {abs([dict get $misses $tile])}] [[$inst getMaster] getName]]
+  foreach size $::env(GB_DELAY_SIZES) {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    lassign [tile_misses $slow $tile_latency] top misses
+    if {abs([dict get $misses $tile]) < [lindex $best 0]} {
+      set best [list [expr {abs([dict get $misses $tile])}] $size]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  estimate_parasitics -placement
+  lassign [tile_misses $slow $tile_latency] top misses
+  puts "balance: $tile's $last sized as [lindex $best 1], miss [dict get $misses $tile] ps"
 }
 lassign [tile_misses $slow $tile_latency] top misses
 puts "balance: done, top registers at $top ps, tiles' misses $misses"
