@@ -80,6 +80,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--utilization", type=float, default=0.53)
     parser.add_argument("--tolerance", type=float, default=0.05)
+    parser.add_argument("--spare-min", type=float, default=0.015, help="least share of spare cells in the cell area")
+    parser.add_argument("--spare-max", type=float, default=0.03, help="largest share of spare cells in the cell area")
     parser.add_argument("--chains", type=int, default=0, help="stitched chains expected; 0 skips the chain check")
     args = parser.parse_args()
 
@@ -192,6 +194,16 @@ def main():
                   and hard[1] + slack < c["y"] + sizes[c["master"]][1] and c["y"] < hard[3] - slack]
         if inside:
             failures.append(f"{len(inside)} cells inside the keep-out of {macro['name']}, such as {inside[0]}")
+
+    # Spare cells' share of the cell area
+    logic_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells
+                     if not c["master"].startswith(("FILLER", "DECAP") + ENDCAP_OR_TAP))
+    spare_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells if c["name"].startswith("spare_"))
+    if logic_area > 0:
+        share = spare_area / logic_area
+        print(f"check_floorplan: spare cells {100 * share:.2f}% of the cell area ({spare_area:.1f} of {logic_area:.0f} um2)")
+        if not args.spare_min <= share <= args.spare_max:
+            failures.append(f"spare share {100 * share:.2f}% is outside {100 * args.spare_min:.1f} to {100 * args.spare_max:.1f}%")
 
     # Utilization over the core less the macros' footprints
     if plan["level"] == "gb_tile":
