@@ -215,3 +215,8 @@ $(FLAT)/%/summary.txt: $(FLAT_TILE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/fi
 	  GB_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(word 2,$(subst /, ,$*)).spef \
 	  GB_SDC=$(PROJECT_DIR)/constraints/gb_cluster.$(word 1,$(subst /, ,$*)).sdc \
 	  sta -no_init -exit flow/common/flat_timing.tcl > $(@D)/flat.log 2>&1 || (tail -20 $(@D)/flat.log; exit 1)
+
+# Both levels from their sources to GDS, the sign-off command on each, and the project's own checks of the rest
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
