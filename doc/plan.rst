@@ -722,13 +722,26 @@ size check use these figures; no function was cut to approach the plan.
 Clocking
 --------
 
-``clk`` enters at the middle of the south edge. Its tree is a trunk along the
-strip's centre line with a tap for each tile's clock pin and one for the
-top's region. Each tile's own insertion delay is added to the top's balance,
-so that the registers on both sides of a tile port see the same mean
-arrival, and the flat timing across both levels is checked by the project's
-own script. The SRAMs' clock pins hang on the register tree, not on a tree of
-their own. ``ring_clk`` reaches only the ring node and the ring side of the
+``clk`` enters at the middle of the south edge. A buffer on the strip's
+centre line above the port starts the trunk. From it one branch runs west
+and one east along the centre line, each to a buffer at the region's edge,
+and each branch has two taps: a buffer in the region beside the inner
+tile's clock pin, and a buffer in the outer tile's edge channel beside its
+clock pin. The trunk crosses the inner tiles on M6 and M7, where there is no
+room for a cell. A fifth tap, ``clk_region``, beside the first buffer feeds
+the tree of the top's own registers, which the tree builder makes below it.
+
+Each tile's registers are clocked at the arrival at its pin plus the tile's
+own mean latency (307 ps at SS on the routed tile). The balance therefore
+aims every tile pin at the mean arrival of the top's registers less that
+latency, at the slow corner. After the tree is built, delay buffers go ahead
+of the region's tap until no tile is late, and then ahead of each tile's
+tap until it is within 5 ps. The flat timing across both levels, with each
+level's registers and clock arrivals, is the project's own script
+(``make flat-timing``).
+
+The SRAMs' clock pins hang on the register tree, not on a tree of their
+own. ``ring_clk`` reaches only the ring node and the ring side of the
 register bridge, all in the top's region. In scan shift both clocks run at
 10 ns, and ``scan_en`` has a buffer tree of its own at each level.
 
@@ -738,14 +751,16 @@ Power grid and static drop
 The tile's grid is M1 and M2 rails under M5 straps, and the straps are its
 supply pins. The top adds M6 and M7 straps over the whole strip, joins the
 tiles' M5 straps from M6, and is fed at points on its M7 straps at the pitch
-of the chip's grid above. A tile's current flows through the top's grid
+of the chip's grid above. That grid is taken as 50 um in both directions,
+centred on the strip: 17 by 2 points for each rail, each on the nearest M7
+strap of its net. A tile's current flows through the top's grid
 first, so the two levels' drops add on every rail. The requirements allow
 3% per rail. The tile takes 1%, because its current is spread evenly over
 short M2 rails under many M5 straps and its largest load, the three macros
 (6.1 mW), sits at the tile's edge next to the straps. The top takes 2%,
 because it carries the four tiles' current and its own macros (30.2 mW:
-four atom records, sixteen register files and the radius table) across up to
-430 um of M6 and M7 from the nearest feed point.
+four atom records, sixteen register files and the radius table) through its
+M6 and M7 straps to the feed points.
 
 Revision B
 ----------
