@@ -41,9 +41,9 @@ step tools bash tools/check_tools.sh
 # Reference model
 step model python3 -m pytest -q model
 
-# Specification's checks on the sources: lock, design, bench, mutants
+# Specification's checks on the sources: lock, design, bench, coverage (90% of lines and branches), mutants
 step tile-bench signoff_step signoff/gb_tile.toml tile_bench --only lock,design,bench
-step cluster-bench signoff_step signoff/gb_cluster.toml cluster_bench --only lock,design,bench,mutants
+step cluster-bench signoff_step signoff/gb_cluster.toml cluster_bench --only lock,design,bench,coverage,mutants
 
 # Tile through global placement, its equivalence and its floorplan targets
 step tile-flow make --no-print-directory ci-flow
