@@ -31,6 +31,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/common/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/gb_tile/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/gb_tile/pin_length.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/gb_tile/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl

@@ -10,10 +10,6 @@ set north [dict get $floorplan_pins north]
 set east [dict get $floorplan_pins east]
 set south [dict get $floorplan_pins south]
 
-# Make pins deeper than the default. The tile's abstract obstructs its whole area on every layer that it uses, so at
-# the top a via that stands at a pin's inner end reached into the obstruction on seven pins of the pair list.
-set_pin_length -hor_length 0.2 -ver_length 0.2
-
 # Pair list on the north edge, handshake at the end nearest the top's region
 set_io_pin_constraint -pin_names {pair_word[*]} -region [span top [dict get $north pair_word]]
 set_io_pin_constraint -pin_names {pair_valid pair_ready pair_tile_ready} -region [span top [dict get $north pair_control]]
