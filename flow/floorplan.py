@@ -27,6 +27,8 @@ TILE_EDGE = 2.7
 
 # Placement grows the synthesized area by the scan swap, taps, spares and repair buffers.
 GROWTH = 1.08
+M5_TRACKS = (0.012, 0.048)
+PIN_EDGE = 0.024
 SCAN_EXTRA = {"DFFHQNx1": 0.3645 - 0.2916, "DFFHQNx2": 0.3645 - 0.3159, "DFFHQNx3": 0.4131 - 0.3402}
 
 TILE_MACROS = {"cache": "fakeram_256x128", "descr": "fakeram_256x64", "kernel": "fakeram_256x64"}
@@ -38,6 +40,18 @@ def snap(value, grid):
 
 def snap_up(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 4)
+
+
+def clear_of_track_midpoints(macro, width):
+    """Move a memory by one site where its pin column stands midway between two M5 tracks.
+
+    Its pins are 24 nm squares on M4 at one edge. The router reached such a pin, midway between the tracks above it,
+    only with a wire into the supply stripe beside it (register files at x 490.968 um in two cluster runs).
+    """
+    centre = macro["x"] + (width - PIN_EDGE / 2 if macro["orient"] == "MY" else PIN_EDGE / 2)
+    offset = round((centre - M5_TRACKS[0]) % M5_TRACKS[1], 4)
+    if abs(offset - M5_TRACKS[1] / 2) < 0.005:
+        macro["x"] = round(macro["x"] + SITE_X, 4)
 
 
 def read_lef_sizes(paths):
@@ -159,6 +173,7 @@ def tile_plan(args, sizes):
     for macro in macros:
         width, mheight = sizes[macro["master"]]
         macro["width"], macro["height"] = width, mheight
+        clear_of_track_midpoints(macro, width)
         macro.update(halo_boxes(macro["x"], macro["y"], width, mheight, pins_east=True))
 
     logic_x = cache_x + cache_width + PIN_HALO
@@ -247,6 +262,7 @@ def cluster_plan(args, sizes):
     for macro in macros:
         mwidth, mheight = sizes[macro["master"]]
         macro["width"], macro["height"] = mwidth, mheight
+        clear_of_track_midpoints(macro, mwidth)
         macro.update(halo_boxes(macro["x"], macro["y"], mwidth, mheight, pins_east=macro["orient"] == "MY"))
 
     # Channel beside each tile's interface pins, which takes the top's first register of each of its ports
