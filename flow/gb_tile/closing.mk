@@ -10,8 +10,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export GB_SDC_FILE = $(PROJECT_DIR)/constraints/gb_tile.func.sdc
 
 # Repair margins, in ps
-# Hold inside the tile reads 4 to 6 ps worse in flat timing of the cluster than alone, so the repair keeps 10 ps.
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the tile reads 4 to 6 ps worse in flat timing of the cluster than alone, and with a margin of 10 ps
+# the sign-off command still found the cache's write data 0.1 ps short at FF, so the repair keeps 20 ps.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # Global route
