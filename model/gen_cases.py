@@ -99,6 +99,110 @@ def cutoff(rng):
     return systems.place_regions(regions, 3 * SLOTS + len(regions[3])), lanes
 
 
+# Slots and gaps of the combining case
+FILLERS_PER_BANK = 12
+FIRST_HEAD = 64
+ROUNDS = 16
+COMBINE_ATOMS = FIRST_HEAD + 5 * ROUNDS
+QUIET_BEATS = 56
+TAIL_BEATS = 100
+
+
+def combine_fillers(bank, start, count):
+    """Slots of count fillers of one bank, in ascending order."""
+    return sorted(4 * ((start + n) % FILLERS_PER_BANK) + bank for n in range(count))
+
+
+def combine_entries(lane):
+    """One lane's pairs and empty slots (None), in rounds of three episodes.
+
+    No episode can use more than 13 entries of the combining buffer, and each
+    but the first starts after a quiet gap in which the buffer empties.
+    """
+    entries = []
+    for turn in range(ROUNDS):
+        first, probe, second, restart, back = range(FIRST_HEAD + 5 * turn, FIRST_HEAD + 5 * turn + 5)
+        bank = (turn + lane) % 4
+        chain = combine_fillers(bank, 5 * turn, 6 + turn % 5)
+        again = combine_fillers((bank + 1) % 4, 7 * turn, 3 + turn % 7)
+        extra = combine_fillers((bank + 3) % 4, 3 * turn, 2)
+        episodes = [
+            combine_group(first, chain) + combine_group(probe, [first]) + combine_group(second, [probe]),
+            combine_group(restart, again) + [None, None, (restart, extra[0], 16), None, (restart, extra[1], 16)],
+            combine_group(back, [probe, second, restart]),
+        ]
+        for number, episode in enumerate(episodes):
+            if entries:
+                entries += [None] * (QUIET_BEATS + (3 * turn + number + lane) % 4)
+            entries += episode
+    return entries + [None] * TAIL_BEATS
+
+
+def combine_group(slot_i, second):
+    """A group's pairs, with the empty slot after its first word."""
+    group = []
+    for index, slot_j in enumerate(second):
+        group.append((slot_i, slot_j, 12 + 4 * ((slot_i + slot_j) % 3)))
+        if index == 0:
+            group.append(None)
+    return group
+
+
+def combine(rng):
+    """Atoms of a dense box in each region and the pairs of the episodes."""
+    regions, lanes = [], []
+    for lane in range(4):
+        center = (20.0 + 40.0 * lane, 60.0, 70.0)
+        kinds = rng.choices(["H", "O", "NA", "CL"], weights=[4, 3, 1, 1], k=COMBINE_ATOMS)
+        regions.append([systems.make_atom(kind, [c + rng.uniform(-0.5, 0.5) for c in center])
+                        for kind in kinds])
+        lanes.append([entry for entry in combine_entries(lane) if entry])
+    return systems.place_regions(regions, 3 * SLOTS + COMBINE_ATOMS), lanes
+
+
+def combine_beats(lanes):
+    """Pass beats of the episodes, with their empty slots and quiet gaps."""
+    words = []
+    for lane, pairs in enumerate(lanes):
+        entries = combine_entries(lane)
+        assert [entry for entry in entries if entry] == pairs
+        lane_list, previous = [], None
+        for entry in entries:
+            if entry is None:
+                lane_list.append(0)
+                continue
+            slot_i, slot_j, sc = entry
+            word = gb_model.WORD_VALID | slot_i << 13 | slot_j << 5 | sc
+            lane_list.append(word | (gb_model.WORD_NEW_I if slot_i != previous else 0))
+            previous = slot_i
+        words.append(lane_list)
+    length = max(len(lane_list) for lane_list in words)
+    beats = []
+    for index in range(length):
+        beat = 0
+        for lane, lane_list in enumerate(words):
+            word = lane_list[index] if index < len(lane_list) else 0
+            if index == length - 1:
+                word |= gb_model.WORD_EOP
+            beat |= word << (24 * lane)
+        beats.append(beat)
+    return beats
+
+
+def signs(rng):
+    """The small case's atoms and pairs, read through the signed tables."""
+    return small(rng)
+
+
+def alternate_signs(entries):
+    """Table entries with every odd segment negated."""
+    flipped = []
+    for segment, entry in enumerate(entries):
+        c0, c1, c2 = ga.split_entry(entry)
+        flipped.append(ga.pack_entry(-c0, -c1, -c2) if segment % 2 else entry)
+    return flipped
+
+
 CASES = {
     "bench": (bench, 11),
     "small": (small, 12),
@@ -106,7 +210,13 @@ CASES = {
     "ion": (ion, 14),
     "stall": (stall, 15),
     "cutoff": (cutoff, 16),
+    "combine": (combine, 17),
+    "signs": (signs, 12),
 }
+
+# Cases with their own beats or tables
+BEATS = {"combine": combine_beats}
+TABLES = {"signs": alternate_signs}
 
 
 # Checks and statistics
@@ -158,9 +268,11 @@ def build(name):
     descreen, _ = tables.descreen_table()
     kernel, _ = tables.kernel_table()
     radius = tables.radius_table()
+    if name in TABLES:
+        descreen, kernel = TABLES[name](descreen), TABLES[name](kernel)
     evaluation = gb_model.evaluate(atoms, lanes, descreen, kernel, radius)
     stream = gb_model.atom_stream(atoms, descreen, kernel, radius)
-    beats = gb_model.pass_beats(lanes)
+    beats = BEATS.get(name, gb_model.pass_beats)(lanes)
     results = gb_model.result_beats(evaluation)
     return atoms, lanes, evaluation, stream, beats, results
 
