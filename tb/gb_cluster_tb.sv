@@ -19,6 +19,7 @@ module gb_cluster_tb;
   localparam logic [1:0]  PKT_DONE     = 2'd2;
   localparam logic [1:0]  PKT_ERROR    = 2'd3;
   localparam logic [7:0]  RING_JUNK    = {PKT_DONE, 6'd7};
+  localparam int          IDLE_LIMIT   = 2;
 
   // Run options
   string   test_name;
@@ -353,6 +354,8 @@ module gb_cluster_tb;
   int          inject_lane[4];
   int          extra_words[4][4];
   int          injected[4];
+  longint      last_cycles[4][$];
+  logic [23:0] last_words[4][$];
 
   // Build the stream with the one empty beat after each end of pass
   task automatic builder_load();
@@ -376,6 +379,10 @@ module gb_cluster_tb;
       stream_eop.push_back(1'b0);
       stream_first.push_back(1'b0);
       stream_fill.push_back(1'b1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      last_cycles[k].delete();
+      last_words[k].delete();
     end
     for (int p = 0; p < 4; p++) begin
       eop_cycle[p] = -1;
@@ -434,6 +441,10 @@ module gb_cluster_tb;
             lane_count[p][k]++;
             if (lane_first[p][k] < 0) lane_first[p][k] = cycle;
             lane_last[p][k] = cycle;
+            if (p == 3) begin
+              last_cycles[k].push_back(cycle);
+              last_words[k].push_back(pair_data[24 * k +: 24]);
+            end
           end
         end
         if (stream_eop[stream_idx]) eop_cycle[p] = cycle;
@@ -966,6 +977,87 @@ module gb_cluster_tb;
     check_tile_registers(no_errors);
   endtask
 
+  // Count the entries that the combining rules allocate in one lane's pass 3
+  // The count holds only while the lane never stalls, so that each update
+  // reaches the buffer a fixed time after its beat crossed the pins, and only
+  // when every update has left the lane before the drain request. A new-i
+  // word may reach the buffer one cycle late, in its empty slot, so the count
+  // is made both ways, and the case uses only patterns for which they agree.
+  function automatic int rule_entries(int lane, int new_i_delay);
+    int     idle[int];
+    int     live[$];
+    longint arrival[$];
+    int     entries = 0;
+    int     next = 0;
+    int     slot_i;
+    int     slot_j;
+    bit     present;
+    bit     hit_i;
+    bit     hit_j;
+    longint now;
+    if (last_cycles[lane].size() == 0) return 0;
+    for (int n = 0; n < last_cycles[lane].size(); n++)
+      arrival.push_back(last_cycles[lane][n] + (last_words[lane][n][22] ? new_i_delay : 0));
+    now = arrival[0];
+    while (next < arrival.size() || idle.num() > 0) begin
+      present = next < arrival.size() && arrival[next] == now;
+      slot_i = present ? int'(last_words[lane][next][20:13]) : -1;
+      slot_j = present ? int'(last_words[lane][next][12:5]) : -1;
+      hit_i = present && idle.exists(slot_i);
+      hit_j = present && idle.exists(slot_j);
+
+      // Age the live entries
+      live.delete();
+      foreach (idle[slot]) live.push_back(slot);
+      foreach (live[n]) begin
+        if (live[n] == slot_i || live[n] == slot_j) idle[live[n]] = 0;
+        else if (idle[live[n]] == IDLE_LIMIT - 1) idle.delete(live[n]);
+        else idle[live[n]]++;
+      end
+
+      // Allocate the misses
+      if (present && !hit_i) begin
+        idle[slot_i] = 0;
+        entries++;
+      end
+      if (present && !hit_j) begin
+        idle[slot_j] = IDLE_LIMIT - 1;
+        entries++;
+      end
+      if (present) next++;
+      now++;
+    end
+    return entries;
+  endfunction
+
+  // Compare each tile's evictions in pass 3 with the combining rules
+  // The case uses at most 13 entries between quiet gaps that empty the
+  // buffer, so no lane may stall, and every pass ends with 100 empty beats.
+  task automatic test_combine();
+    bit          no_errors[4] = '{0, 0, 0, 0};
+    logic [31:0] value;
+    int          wanted;
+    evaluate_case("combine");
+    if (!result_done) return;
+    check_tile_registers(no_errors);
+    for (int t = 0; t < 4; t++) begin
+      reg_read(8'h10 + 4 * t + TILE_STALLS, value);
+      checks_done++;
+      if (value != 0) fail($sformatf("tile %0d STALLS %0d in the combine case, expected 0", t, value));
+      wanted = rule_entries(t, 0);
+      if (rule_entries(t, 1) != wanted) begin
+        fail($sformatf("combine case, lane %0d: %0d or %0d entries, as a new-i word enters at once or a cycle late",
+                       t, wanted, rule_entries(t, 1)));
+        continue;
+      end
+      reg_read(8'h10 + 4 * t + TILE_EVICTS, value);
+      note($sformatf("tile %0d EVICTIONS %0d, combining rules give %0d", t, value, wanted));
+      checks_done++;
+      if (value != wanted)
+        fail($sformatf("tile %0d EVICTIONS %0d in pass 3, the combining rules give %0d", t, value, wanted));
+    end
+  endtask
+
   // Put a valid word into the beat after the end of passes 2 and 3
   task automatic test_barrier();
     bit error_expected[4] = '{1, 0, 1, 0};
@@ -1440,10 +1532,14 @@ module gb_cluster_tb;
       "ion":      test_case("ion");
       "types":    test_case("types");
       "cutoff":   test_case("cutoff");
+      "signs":    test_case("signs");
+      "combine":  test_combine();
       "cases": begin
         test_case("ion");
         test_case("types");
         test_case("cutoff");
+        test_case("signs");
+        test_combine();
       end
       "ring":     test_ring();
       "loader":   test_loader();
