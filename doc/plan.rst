@@ -163,6 +163,11 @@ closed are protocol errors. The tile drops such a word and sets the error bit
 of its status register. The first valid word of each pass must have
 ``new_i`` set.
 
+A new-``i`` word takes two reads of the atom cache, atom ``i`` first and then
+atom ``j``, so its pair enters the lane one cycle later than a word without
+``new_i``, in the cycle of the empty slot that follows it. Every later stage
+takes the same number of cycles for every pair while the lane runs.
+
 Number formats
 --------------
 
