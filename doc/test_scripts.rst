@@ -249,3 +249,51 @@ Not covered
 * Only the idle state after reset is checked. A reset in the middle of an
   evaluation, a ring access during reset and unknown data inputs are not
   simulated here.
+
+Layout figures
+--------------
+
+Three scripts give the figures of the final layouts that the sign-off
+command does not measure. ``make signoff`` runs them after the two sign-off
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Figure
+     - Fails when
+   * - ``scripts/check_floorplan.py``
+     - Utilization as the plan defines it (tile), channel widths, aspect,
+       blocks on their planned places, pins on their edges, scan chain ends,
+       and the spare cells' share of the cell area
+     - a figure is outside its target; the spare share outside 1.5% to 3%
+   * - ``scripts/vt_share.py``
+     - SLVT share of the cells
+     - over 25%
+   * - ``scripts/power_sources.py``
+     - Feed points of the cluster's static drop, written into
+       ``signoff/gb_cluster.toml``
+     - a supply net has no M7 strap, or none crosses a row of points
+
+The floorplan check failed as it should on the final tile when given
+``--spare-min 0.03`` (a share of 1.96% against a bound of 3%). The feed
+point script exited with an error on a net name that the DEF lacks.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the cluster with its tiles in one session for each
+mode and corner: the final netlists and extracted parasitics of both levels'
+sign-off runs (``build/signoff/LEVEL/layout/final.v`` and
+``parasitics/CORNER.spef``), the tile's parasitics read once for each of its
+four instances, and the cluster's SDC of the mode with the clocks
+propagated. Each session writes ``build/flat_timing/MODE/CORNER/``:
+``summary.txt`` (setup and hold WNS and TNS, and the core clock's mean,
+least and largest arrival at the registers of each level), the worst paths,
+and the worst paths that cross a tile's pins. ``scripts/flat_summary.py``
+prints the table and fails on negative slack, on a missing figure or on a
+line that it cannot read; it failed as it should on a summary with a setup
+WNS of -3 ps, on one without its TNS lines and on one with an unreadable
+line.
+
