@@ -25,7 +25,9 @@ set_max_delay 937 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The reset also drops ready and valid outputs through gates alone. These bounds add the outputs' shift-mode delay
 # to the core period, since the external delay is counted against a set_max_delay to a port.
 set_max_delay 3937 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {pair_ready atom_in_tready result_out_tvalid}]
-set_max_delay 3937 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
+# The ring reset crosses the whole strip to ring_out_valid on the east edge, and that output is taken by the next
+# node's ring clock, so its bound is one ring clock period, 10 ns in shift, as in function mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 # No hold check on the asynchronous resets; the bound above stays.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
