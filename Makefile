@@ -192,7 +192,7 @@ ci:
 
 # Clock tree, routes and final layout of each level (flow/closing.mk)
 $(eval $(call closing_rules,gb_tile,$(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(TILE_MACROS))),$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(TILE_MACROS))),))
-$(eval $(call closing_rules,gb_cluster,$(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(CLUSTER_MACROS))) $(TILE_ABSTRACT)/gb_tile_@CORNER@.lib,$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(CLUSTER_MACROS))) $(TILE_ABSTRACT)/gb_tile.lef,$(BUILD)/gb_tile/final/stamp))
+$(eval $(call closing_rules,gb_cluster,$(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(CLUSTER_MACROS))) $(TILE_ABSTRACT)/gb_tile_@CORNER@.lib,$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(CLUSTER_MACROS))) $(TILE_ABSTRACT)/gb_tile.lef,$(BUILD)/gb_tile/final/stamp,eco))
 
 # Flat timing of the cluster with its tiles, from both levels' sign-off runs (their final netlists and extracted
 # parasitics), each mode and corner in a session of its own; make -j3 runs three at once

@@ -5,8 +5,9 @@ CLOSING_RULES = 1
 
 CLOSING_STAGE_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile -f $(PROJECT_DIR)/flow/closing.mk
 
-# $(call closing_rules,LEVEL,CORNER_LIBS,LEFS,FINAL_INPUTS): CORNER_LIBS are the macros' and blocks' Liberty files with
-# @CORNER@ for the corner; FINAL_INPUTS are stamps of what the GDS merge reads (a block's layout)
+# $(call closing_rules,LEVEL,CORNER_LIBS,LEFS,FINAL_INPUTS,ECO): CORNER_LIBS are the macros' and blocks' Liberty files
+# with @CORNER@ for the corner; FINAL_INPUTS are stamps of what the GDS merge reads (a block's layout); ECO is "eco"
+# for a slew repair on the routed layout ahead of the final stage
 define closing_rules
 $(1)_CLOSING = $$(PROJECT_DIR)/flow/$(1)/closing.mk
 $(1)_CLOSING_INPUTS = flow/$(1)/closing.mk flow/$(1)/config.mk constraints/$(1).func.sdc tools/flow.mk
@@ -14,10 +15,11 @@ $(1)_CTS = $$(BUILD)/$(1)/cts
 $(1)_GRT = $$(BUILD)/$(1)/route/global
 $(1)_ROUTE = $$(BUILD)/$(1)/route
 $(1)_FINAL = $$(BUILD)/$(1)/final
+$(1)_ECO = $$(BUILD)/$(1)/eco
 $(1)_CTS_RESULTS = $$($(1)_CTS)/orfs/results/asap7/$(1)/base
 $(1)_ROUTE_RESULTS = $$($(1)_ROUTE)/orfs/results/asap7/$(1)/base
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-route-picture
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-route-picture
 
 # The stages take the placement as it stands and never rebuild it, because the hooks in flow/common also enter the
 # placement's hash. Run $(1)-place first.
@@ -27,8 +29,15 @@ $(1)-grt: $(1)-cts
 	@$$(CLOSING_STAGE_MAKE) $$($(1)_GRT)/stamp.$$(call hash,$$($(1)_CTS)/stamp $$($(1)_CLOSING_INPUTS) $$(wildcard flow/common/route_*.tcl) $$(wildcard flow/$(1)/route_*.tcl))
 $(1)-route: $(1)-grt
 	@$$(CLOSING_STAGE_MAKE) $$($(1)_ROUTE)/stamp.$$(call hash,$$($(1)_GRT)/stamp $$($(1)_CLOSING_INPUTS))
+ifeq ($(5),eco)
+$(1)-eco: $(1)-route
+	@$$(CLOSING_STAGE_MAKE) $$($(1)_ECO)/stamp.$$(call hash,$$($(1)_ROUTE)/stamp $$($(1)_CLOSING_INPUTS) flow/common/eco_slew.tcl)
+$(1)-final: $(1)-eco
+	@$$(CLOSING_STAGE_MAKE) $$($(1)_FINAL)/stamp.$$(call hash,$$($(1)_ECO)/stamp $$($(1)_CLOSING_INPUTS) $$(wildcard flow/common/finish_*.tcl) $(4))
+else
 $(1)-final: $(1)-route
 	@$$(CLOSING_STAGE_MAKE) $$($(1)_FINAL)/stamp.$$(call hash,$$($(1)_ROUTE)/stamp $$($(1)_CLOSING_INPUTS) $$(wildcard flow/common/finish_*.tcl) $(4))
+endif
 
 # Clock tree, with timing repair at both corners
 $$($(1)_CTS)/stamp.%:
@@ -52,9 +61,24 @@ $$($(1)_GRT)/stamp.%:
 # Detailed route, antenna repair and filler cells
 $$($(1)_ROUTE)/stamp.%:
 	@echo "detailed route: $(1)"
-	rm -f $$($(1)_ROUTE_RESULTS)/5_2_* $$($(1)_ROUTE_RESULTS)/5_3_* $$($(1)_ROUTE_RESULTS)/5_route.*
+	rm -f $$($(1)_ROUTE_RESULTS)/5_2_* $$($(1)_ROUTE_RESULTS)/5_3_* $$($(1)_ROUTE_RESULTS)/5_route.* $$($(1)_ROUTE_RESULTS)/5_route_routed.odb
 	$$(call run_layout,$$($(1)_CLOSING),$$($(1)_ROUTE)/orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$$($(1)_ROUTE)/orfs.log)
 	@echo $$* > $$($(1)_ROUTE)/stamp && touch $$@
+
+# Slew repair on the routed layout: the pins over their limit on extracted parasitics get a buffer halfway on their
+# net, and the routed layout that the final stage reads is replaced by the repaired one
+$$($(1)_ECO)/stamp.%:
+	@echo "slew repair: $(1)"
+	rm -rf $$($(1)_ECO) && mkdir -p $$($(1)_ECO)
+	test -f $$($(1)_ROUTE_RESULTS)/5_route_routed.odb || cp $$($(1)_ROUTE_RESULTS)/5_route.odb $$($(1)_ROUTE_RESULTS)/5_route_routed.odb
+	cp $$($(1)_ROUTE_RESULTS)/5_route_routed.odb $$($(1)_ECO)/5_route_routed.odb
+	$$(foreach step,find repair check,GB_ECO_STEP=$$(step) GB_CORNER_LIBS="$$(call corner_libs,SS,) $$(subst @CORNER@,SS,$(2))" \
+	  GB_ODB_IN=$$($(1)_ECO)/$$(if $$(filter check,$$(step)),5_route_repaired,5_route_routed).odb GB_ODB_OUT=$$($(1)_ECO)/5_route_repaired.odb GB_VIOLATORS=$$($(1)_ECO)/violators.txt \
+	  GB_SDC=$$(PROJECT_DIR)/constraints/$(1).func.sdc GB_REPORTS=$$($(1)_ECO) GB_ECO_BUFFER=BUFx8_ASAP7_75t_R \
+	  GB_FILL_CELLS="$$(foreach vt,L R SL,$$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$$(cell)_ASAP7_75t_$$(vt)))" \
+	  $$(call run_script,$$($(1)_ECO)/$$(step).log,flow/common/eco_slew.tcl) &&) true
+	cp $$($(1)_ECO)/5_route_repaired.odb $$($(1)_ROUTE_RESULTS)/5_route.odb
+	@echo $$* > $$($(1)_ECO)/stamp && touch $$@
 
 # Final report, DEF and GDS
 $$($(1)_FINAL)/stamp.%:
