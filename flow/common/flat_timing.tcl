@@ -51,6 +51,10 @@ set arrivals [dict create]
 set missing 0
 foreach pin [get_pins -hierarchical */CLK] {
   set name [get_full_name $pin]
+  # Count flip-flops only; a clock gate's CLK pin is earlier in its tree
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
   set level top
   foreach tile $tiles {
     if {[string match $tile/* $name]} {
