@@ -1,5 +1,9 @@
 # Timing repair after the tree
 
+# Keep a buffer at every port through the later repairs. The repair on the global routes took out the hold buffers
+# behind two of the tile's fill_data inputs, which then met logic with no buffer between.
+set_opt_config -keep_port_buffers 1
+
 # Give each SRAM clock pin a buffer of its own beside it
 # The buffer hangs on the net above the leaf of the nearest register of the SRAM's root net, so that the SRAM is
 # clocked with the registers. An SRAM clock pin of 25 fF on a register leaf slowed that leaf's edges past the slew limit.
