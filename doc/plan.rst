@@ -756,9 +756,10 @@ Power grid and static drop
 The tile's grid is M1 and M2 rails under M5 straps, and the straps are its
 supply pins. The top adds M6 and M7 straps over the whole strip, joins the
 tiles' M5 straps from M6, and is fed at points on its M7 straps at the pitch
-of the chip's grid above. That grid is taken as 50 um in both directions,
-centred on the strip: 17 by 2 points for each rail, each on the nearest M7
-strap of its net. A tile's current flows through the top's grid
+of the chip's grid above. That grid is taken as horizontal straps every
+50 um, three rows centred on the strip (22.09, 72.09 and 122.09 um), each
+joined by vias to every M7 strap of its net that it crosses: 240 feed points
+for each rail. A tile's current flows through the top's grid
 first, so the two levels' drops add on every rail. The requirements allow
 3% per rail. The tile takes 1%, because its current is spread evenly over
 short M2 rails under many M5 straps and its largest load, the three macros

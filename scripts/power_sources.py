@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Feed points of the cluster's supplies for the static drop
 
-Prints the [power] sources of the sign-off configuration: for each point of the chip's grid above the cluster, the
-nearest spot on an M7 strap of each supply net in the final DEF.
+Prints the [power] sources of the sign-off configuration. The chip's grid above the cluster is taken as horizontal
+straps at a fixed pitch, centred on the die, each joined by vias to every M7 strap of its net that it crosses: a feed
+point for each crossing, from the straps in the final DEF.
 """
 import argparse
+import math
 import re
 import sys
 
@@ -48,39 +50,28 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--layer", default="M7")
-    parser.add_argument("--pitch", type=float, default=50.0, help="pitch of the chip's grid, um")
-    parser.add_argument("--width", type=float, required=True, help="die width, um")
+    parser.add_argument("--pitch", type=float, default=50.0, help="pitch of the chip's straps above, um")
     parser.add_argument("--height", type=float, required=True, help="die height, um")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     args = parser.parse_args()
 
     straps = read_straps(args.def_file, args.layer)
-    columns = int(args.width // args.pitch)
-    rows = int(args.height // args.pitch)
-    x_start = (args.width - (columns - 1) * args.pitch) / 2
+    rows = math.ceil(args.height / args.pitch)
     y_start = (args.height - (rows - 1) * args.pitch) / 2
-    print(f"# Feed points: a {args.pitch:g} um grid of {columns} x {rows} points centred on the die, each on the")
-    print(f"# nearest {args.layer} strap of its net. Written by scripts/power_sources.py from the final DEF.")
+    print(f"# Feed points: chip straps every {args.pitch:g} um, {rows} rows centred on the die, each joined to every")
+    print(f"# {args.layer} strap of its net. Written by scripts/power_sources.py from the final DEF.")
     for net in args.nets:
         if net not in straps:
             print(f"power sources: no {args.layer} stripe of {net} in {args.def_file}", file=sys.stderr)
             return 1
         points = []
         for row in range(rows):
-            for column in range(columns):
-                x = x_start + column * args.pitch
-                y = y_start + row * args.pitch
-                best = None
-                for x0, y0, x1, y1 in straps[net]:
-                    if not y0 <= y <= y1:
-                        continue
-                    centre = (x0 + x1) / 2
-                    if best is None or abs(centre - x) < abs(best - x):
-                        best = centre
-                if best is None:
-                    print(f"power sources: no {net} strap crosses y {y:.3f}", file=sys.stderr)
-                    return 1
-                points.append(f'["{args.layer}", {best:.3f}, {y:.3f}]')
+            y = y_start + row * args.pitch
+            crossed = sorted({round((x0 + x1) / 2, 3) for x0, y0, x1, y1 in straps[net] if y0 <= y <= y1})
+            if not crossed:
+                print(f"power sources: no {net} strap crosses y {y:.3f}", file=sys.stderr)
+                return 1
+            points.extend(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x in crossed)
         print(f"sources.{net} = [")
         for index in range(0, len(points), 4):
             print("    " + ", ".join(points[index:index + 4]) + ",")
