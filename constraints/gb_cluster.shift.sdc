@@ -32,7 +32,7 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Scan enable
-# Shift mode: every flip-flop takes its scan input and every clock gate is open.
+# In shift, every flip-flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
