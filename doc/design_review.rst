@@ -137,8 +137,10 @@ or by their record in ``runs/``.
      - The pin registers load only while ``lane_run`` is high.
      - ``+test=stall``; tile assertion on the pin registers
 
-Cases that were suspected and not shown: the tile's 1% share of static drop
-with M2 rails and M5 straps, pin access to the tile's 84-um macro column,
-on-chip variation on the 300-um clock trunk to the outer tiles, and the
-precision of the radius slope (12 bits in the atom record). Each is checked
-by the first run that can show it.
+Cases that were suspected and checked by the first full pass of both levels
+(run *First full pass of both levels*): the tile's static drop is 0.48% of
+its 1% share; every pin of the tile's macro columns routed with no router
+violation; on-chip variation on the unshared trunk to the outer tiles leaves
+setup at +0.9 ps and hold at +6.8 ps or more in flat timing of both levels
+at every corner; and the radius slope's 12 bits pass every bench run. The
+top's static drop of 3.6% against its 2% share is open.

@@ -297,3 +297,7 @@ line that it cannot read; it failed as it should on a summary with a setup
 WNS of -3 ps, on one without its TNS lines and on one with an unreadable
 line.
 
+In shift mode OpenSTA passes no clock edge through a clock gate whose scan
+enable is held at one, so the flat shift runs leave the registers behind the
+tile's stage clock gates untimed (6,379 of 9,466 in each tile); each level's
+own sign-off run times them.
