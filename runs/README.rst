@@ -3,10 +3,11 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 28 ps of setup uncertainty and
-5% derates, on the flow's placement estimate of the wires; hold is at SS.
-Overflow is the trial global route's, in tracks. No run has reached routing,
-so there is no DRC count yet. Area is the placed standard-cell area, taps and
-spares included.
+5% derates; hold is at SS unless the row says FF. Runs through placement use
+the flow's placement estimate of the wires and ideal clocks; routed runs give
+the sign-off command's figures on extracted parasitics. Overflow is the
+global route's, in tracks over the reserve for detailed routing. Area is the
+placed standard-cell area, taps and spares included.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +125,27 @@ spares included.
      - 1 (global route)
      - 0 router violations
      - 55.5% of the core less macros
+   * - Tile, first full pass (``first_pass.rst``), sign-off command's figures
+     - routed, GDS
+     - +9.6
+     - 0
+     - +16.8 (FF +0.5)
+     - 1 (global route)
+     - 0
+     - 9,638
+   * - Cluster, first full pass (``first_pass.rst``), sign-off command's figures
+     - routed, GDS
+     - met
+     - 0
+     - met
+     - 182 (global route)
+     - see record
+     - 10,353
+   * - Cluster with its tiles, flat timing (``first_pass.rst``)
+     - routed
+     - +0.9
+     - 0
+     - +21.2 (FF +6.8)
+     -
+     -
+     -

@@ -8,86 +8,98 @@ top `gb_cluster` holds the atom records, the accumulator banks, the radius
 table, a 4x4 tile-to-bank crossbar and the pass sequencer. It is built in
 ASAP7 at 1.067 GHz with 33 SRAM macros.
 
-![Placed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_placed.png)
+![Routed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_routed.png)
 
-The design is **not signed off**. Both levels are placed at the
-requirements' clock. The tile also has its clock tree, its route with no
-router violation and its GDS, and on that layout the sign-off command's
-slack, electrical, routing, antenna and clocks checks pass (the routed tile
-is shown below). The cluster's clock trunk and route, the tile's views from
-its routed layout, and whole sign-off runs of both levels are the next
-work.
+The design is **not signed off**. Both levels are routed to GDS. The tile's
+whole sign-off run passes every check; its one open item is the record of its
+figures, which the next run writes. The cluster's whole run passes timing in
+both modes at every corner, the electrical, clock, routing, crossing,
+equivalence and gate-simulation checks, and fails the static IR drop: 3.6%
+against its 2% share. The RTL is frozen (see below).
 
 ## Targets and results
 
-Each figure names the run that made it; the run records give their commits.
+Figures come from the layouts built at commit `7096a65` (the layout inputs
+are unchanged up to the landing commit) and from the runs named; the run
+records in `runs/` give the details.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Evaluation, 32,768 pairs over 1,024 atoms | at most 36,000 cycles | 31,549 | `+test=workload`, sign-off bench check |
 | Pair rate per tile, lowest over tiles and passes | at least 0.8 | 0.8793 | `+test=workload`, sign-off bench check |
 | Same, revision B's ready threshold (cycle model) | at least 0.8 and 36,000 | 0.811 and 33,860 | `runs/cycle_model.rst` |
-| Core clock at SS, 0.63 V, 100 C, tile after placement | WNS at least 0 (at placement, -47 ps) | +29.2 ps, TNS 0 | `runs/tile_scan_tree_place.rst` |
-| Core clock at SS, cluster after placement | WNS at least 0 (at placement, -47 ps) | -1.3 ps, TNS -0.003 ns | `runs/cluster_passages_place.rst` |
-| Hold at SS and FF after placement, tile | at least 0 | +14.7 and +0.8 ps | `runs/tile_scan_tree_place.rst` |
-| Routed tile, setup at SS, TT and FF (sign-off command, extracted) | at least 0 | +23.4, +83.0, +109.8 ps | `runs/tile_route.rst` |
-| Routed tile, hold at SS, TT and FF (sign-off command, extracted) | at least 0 | +8.0, +2.9, +0.2 ps | `runs/tile_route.rst` |
-| Routed tile, router violations | 0 | 0 | `runs/tile_route.rst` |
-| Routed tile, clock skew and clock-pin slew | within the command's limits (slew 60 ps at TT) | 36.7 ps, 26.4 ps | `runs/tile_route.rst` |
-| Hold at SS and FF after placement, cluster | at least 0 | +20.4 and +5.1 ps | `runs/cluster_passages_place.rst` |
-| Trial global route after placement, overflow | 0 tracks | tile 4, cluster 911 | the same runs |
-| SLVT share after placement | at most 25% of cells | tile 14.0%, top 5.3% | the same runs |
-| Tile utilization | 53% | 52.5% | `runs/tile_scan_tree_place.rst` |
-| Strip outline | 6:1 | 865.08 x 144.18 um | `runs/cluster_passages_place.rst` |
-| Channels between tiles | at most 10 um | 5.4 um | the same run |
-| Cells, tile (planned 26,000; limit 1.5 x 52,000) | at most 78,000 | 52,811 | synthesis in `runs/tile_scan_tree_place.rst` |
-| Cells, top's own logic (planned 16,000; limit 1.5 x 32,000) | at most 48,000 | 38,852 | synthesis in `runs/cluster_relay_place.rst` |
-| RTL line and branch coverage | at least 90% | 98.8% and 97.0% | sign-off coverage check |
-| Mutants caught, all modules and control | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | sign-off mutant check |
-| Tile netlist after placement equal to the RTL | proved | proved | `make gb_tile-equivalence` |
+| Tile setup at SS, TT, FF (sign-off command, extracted) | at least 0 | +9.6, +74.4, +105.7 ps | tile whole run, `runs/first_pass.rst` |
+| Tile hold at SS, TT, FF | at least 0 | +16.8, +6.5, +0.5 ps | the same run |
+| Cluster setup and hold, both modes, every corner | at least 0 | met (see the record) | cluster whole run, `runs/first_pass.rst` |
+| Flat timing, cluster with its tiles, function mode, SS | at least 0 | setup +0.9 ps, hold +21.2 ps | `make flat-timing`, `runs/first_pass.rst` |
+| Flat timing, function mode, FF | at least 0 | setup +209.9 ps, hold +6.8 ps | the same |
+| Static IR drop, tile (its share of 3%) | at most 1% | 0.48% | tile whole run |
+| Static IR drop, cluster (its share of 3%) | at most 2% | 3.61% VDD, 3.73% VSS | cluster whole run |
+| Router violations, DRC | 0 | tile 0 and 0; cluster 0 and (see the record) | whole runs |
+| Tile clock skew, latency and clock-pin slew | within the command's limits | 37.4 ps, 315.9 ps, 27.0 ps | tile whole run |
+| Power on the workload | reported | tile 47.6 mW | tile whole run |
+| SLVT share | at most 25% of cells | tile 13.7%, top 5.9% | `scripts/vt_share.py` on the final DEFs |
+| Tile utilization (plan's definition) | 53% | 55.2% | `scripts/check_floorplan.py` on the final DEF |
+| Spare cells | about 2% of the cell area | tile 1.96%, top 1.94% | the same |
+| Strip outline | 6:1 | 865.08 x 144.18 um | floorplan check |
+| Channels between tiles | at most 10 um | 5.4 um | floorplan check |
+| Cells, tile (planned 26,000; limit 1.5 x 52,000) | at most 78,000 | 52,814 | synthesis |
+| Cells, top's own logic (planned 16,000; limit 1.5 x 32,000) | at most 48,000 | 39,062 | synthesis |
+| RTL line and branch coverage | at least 90% | tile 100% and 100% | sign-off coverage check |
+| Mutants caught, all modules and control (tile draw) | 85% and 70% | 93.3% and 85.0% | tile whole run |
+| Mutants caught (cluster draw) | 85% and 70% | 90% and 80% | cluster bench run |
 
 The cell counts are twice the planned sizes: the lane's multipliers and the
 combining buffer dominate the tile, and the top's relay registers for the
 outer tiles add to the top. The plan's sizes are corrected, not met by
-cutting function. The cluster's bank columns hold at most three register
-files, so that every layer has a passage past them; the trial global route's
-remaining overflow lies in the thin rows above the inner tiles, where the
-repeaters of the nets to the outer tiles are chained. Static IR drop, clock trees,
-routing, DRC and LVS have no figures yet.
-
-![Routed tile: the descreening and kernel tables in the outer column, the atom cache beside them, the lane and combining buffer to the east](doc/images/gb_tile_routed.png)
+cutting function.
 
 ## Status
 
-Closed for this stage: the specification (`doc/plan.rst`), the interface
+Closed: the specification (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), the
 bit-exact reference model and cycle model (`model/`), the RTL of both levels
-(`rtl/`), the self-checking testbench (`tb/`, eleven runs in 23 s), the
-constraints of both modes (`constraints/`), the flow through placement of
-both levels with scan swap and stitching, spares, pin placement and power
-grid (`flow/`), the tile's clock tree and route (`flow/tile_route.mk`), and
-the project's own scan shift simulation and four-state reset check
-(`doc/test_scripts.rst`), which pass on the placed layouts.
+(`rtl/`, frozen), the self-checking testbench (`tb/`), the constraints of
+both modes (`constraints/`), the flow of both levels from synthesis to GDS
+with scan, spares, power grid, the cluster's clock trunk and a slew repair by
+ECO (`flow/`), the project's own scan shift simulation, four-state reset
+check, flat timing and layout figure scripts (`doc/test_scripts.rst`), which
+pass on the final layouts.
 
-Open items stand in `signoff/pending` with their reasons: every check that
-the routed tile has not yet been judged by, every layout check of the
-cluster, and the flat timing across both levels, which is not written yet.
+Open, with their reasons in `signoff/pending`: the cluster's static IR drop
+(the top's grid in its region is to be widened), the cluster's DRC and
+mutant figures, the cluster's levels check and both levels' records. The
+cluster's own LEF and Liberty views for chip integration are not written
+yet. Revision B is not built.
+
+### RTL freeze
+
+The RTL is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed
+since. At freeze the tile synthesizes to 52,814 cells (9,466 registers) and
+the top's own logic to 39,062 cells. The outlines that the tile's 53%
+utilization gives, proposed for the limits:
+
+| Level | Die (um) | Core (um) |
+|---|---|---|
+| `gb_tile` | 147.366 x 138.78 | 145.206 x 136.62, at (1.08, 1.08) |
+| `gb_cluster` | 865.08 x 144.18 | 865.08 x 144.18, at (0, 0) |
 
 ## Running
 
 `make ci` is the test command; CI runs it through `.ci/run`. It runs the
-model's tests, the sign-off command's lock, design, bench and mutant checks,
-the tile's flow through placement with its equivalence proof, floorplan
-check and scan shift simulation, the four-state reset check, and the early
-sign-off check of both levels' constraints. On commit `b42965f` it passed
-its eleven steps in 14 minutes 48 seconds from a clean clone.
+model's tests, the sign-off command's lock, design, bench, coverage and
+mutant checks, the tile's flow through placement with its equivalence proof,
+floorplan check and scan shift simulation, the four-state reset check, and
+the early sign-off check of both levels' constraints.
 
 | Command | Does |
 |---|---|
-| `make gb_tile-place` | Synthesis, floorplan and placement of the tile |
-| `make gb_tile-abstract` | The tile's LEF and one Liberty view per corner |
-| `make gb_cluster-place` | The cluster through placement, with the tile's views |
-| `make gb_tile-equivalence` | Proves the placed tile equal to its RTL |
+| `make gb_tile-final` | The tile from synthesis to its GDS (run `make gb_tile-place` first) |
+| `make gb_tile-abstract` | The tile's LEF and one Liberty view per corner, from its routed layout |
+| `make gb_cluster-place gb_cluster-final` | The cluster from synthesis to its GDS, with the tile's views |
+| `make flat-timing` | Flat timing of the cluster with its tiles, from both sign-off runs |
+| `make handoff` | GDS, netlist, parasitics and constraints of both levels, and the tile's views |
+| `make signoff` | Everything above from a clean build, the sign-off command on both levels and the project's own checks |
 | `make ci-flow` | The tile's flow as CI runs it |
 
 Make `build/` a link to a folder outside the checkout before you build.
@@ -99,13 +111,13 @@ The sign-off command `signoff` is required: only SIGNOFF PASS is signed off.
 Synthesis, place and route, simulation and equivalence use the tools and
 versions listed in `tools/README.rst`, and the layout steps are
 OpenROAD-flow-scripts with the ASAP7 platform. Python 3.11 runs the model and
-the scripts; pytest runs the model's tests.
+the scripts; pytest runs the model's tests; OpenSTA runs the flat timing.
 
 ## Layout
 
 | Folder | Holds |
 |---|---|
-| `doc/` | Specification, interface, floorplan guide, review table |
+| `doc/` | Specification, interface, floorplan guide, review table, test scripts |
 | `model/` | Reference model, cycle model and the case generator |
 | `rtl/` | RTL: `tile/`, `top/`, and the wrappers in `lib/` |
 | `macros/` | Behavioural models of the four SRAM macro types |
@@ -114,6 +126,6 @@ the scripts; pytest runs the model's tests.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Floorplan generator and layout scripts |
 | `tools/` | Tool-specific scripts and their versions |
-| `scripts/` | Checks of the flow's results and the CI steps |
+| `scripts/` | Checks of the flow's results and the CI and sign-off steps |
 | `signoff/` | Sign-off configurations, locked limits, open items |
 | `runs/` | Run table and run records |
