@@ -50,11 +50,14 @@ proc delay_tap {tap index} {
   set y [expr {[$box yMin] / 1000.0 + 0.27 * (1 + $index % 4)}]
   set buffer [insert_buffer -buffer_cell $::env(GB_DELAY_CELL) -load_pins [get_pins $tap/A] -location [list $x $y] \
                 -buffer_name clkdelay_${tap}_$index -net_name clkdelay_${tap}_$index]
+  set name [get_full_name $buffer]
   set group [$inst getGroup]
   if {$group ne "NULL"} {
-    $group addInst [$block findInst [get_full_name $buffer]]
+    $group addInst [$block findInst $name]
   }
+  dict lappend ::gb_delays $tap $name
 }
+set ::gb_delays [dict create]
 
 lassign [tile_misses $slow $tile_latency] top misses
 puts "balance: top registers at $top ps, tiles' misses $misses"
@@ -70,9 +73,11 @@ while {[tcl::mathfunc::max {*}[dict values $misses]] > $tolerance && $index < 40
 }
 
 # Take the last delay buffer of a tap out again
-proc undo_delay {tap index} {
+proc undo_delay {tap} {
   set block [ord::get_db_block]
-  set buffer [$block findInst clkdelay_${tap}_$index]
+  set names [dict get $::gb_delays $tap]
+  set buffer [$block findInst [lindex $names end]]
+  dict set ::gb_delays $tap [lrange $names 0 end-1]
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]
   set load [[$block findInst $tap] findITerm A]
@@ -95,7 +100,7 @@ foreach entry $::gb_tile_taps {
     puts "balance: $tile delayed by $index buffers, miss [dict get $misses $tile] ps"
     if {abs([dict get $misses $tile]) > abs($before)} {
       incr index -1
-      undo_delay $tap $index
+      undo_delay $tap
       estimate_parasitics -placement
       lassign [tile_misses $slow $tile_latency] top misses
       puts "balance: $tile overshot, so the last buffer is taken out again, miss [dict get $misses $tile] ps"
@@ -104,7 +109,7 @@ foreach entry $::gb_tile_taps {
   }
 
   # Size the last delay buffer of the tap, or the tap itself, for the least miss
-  set last [expr {$index > 0 ? "clkdelay_${tap}_[expr {$index - 1}]" : $tap}]
+  set last [expr {$index > 0 ? [lindex [dict get $::gb_delays $tap] end] : $tap}]
   set inst [[ord::get_db_block] findInst $last]
   set best [list [expr {abs([dict get $misses $tile])}] [[$inst getMaster] getName]]
   foreach size $::env(GB_DELAY_SIZES) {
