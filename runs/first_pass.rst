@@ -3,8 +3,7 @@ First full pass of both levels
 
 This run takes both levels from synthesis to GDS and runs the sign-off
 command whole on each, then the project's flat timing and layout checks. The
-layouts were built at commit ``7096a65``; the later commits up to the
-landing change no input of a layout stage. Eight threads were used for the
+layouts were built from the files of commit ``164a8c2``. Eight threads were used for the
 layout stages and six or seven for each sign-off run, with the two runs side
 by side.
 

@@ -19,9 +19,8 @@ against its 2% share. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures come from the layouts built at commit `7096a65` (the layout inputs
-are unchanged up to the landing commit) and from the runs named; the run
-records in `runs/` give the details.
+Figures come from the layouts built from the files of commit `164a8c2` and
+from the runs named; the run records in `runs/` give the details.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
