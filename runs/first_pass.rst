@@ -124,7 +124,10 @@ Results
      - ``gb_cluster``
    * - Setup at SS, TT, FF (function mode)
      - +9.6, +74.4, +105.7 ps
-     - see the command's report
+     - +2.6, +153.5, +222.9 ps
+   * - Setup at SS, TT, FF (shift mode)
+     - +6,749 ps at SS
+     - +449.8, +597.5, +681.8 ps
    * - Hold at SS, TT, FF
      - +16.8, +6.5, +0.5 ps
      - +21.2, +14.3, +6.8 ps
@@ -137,12 +140,21 @@ Results
    * - Static IR drop, VDD
      - 0.48%
      - 3.61%
+   * - DRC (deck windows run), router violations
+     - 0 (42 windows), 0
+     - 0 (261 of 1,305 windows), 0
    * - Power on the workload
      - 47.6 mW
-     - see the command's report
+     - 175.2 mW
    * - Clock skew, latency, clock-pin slew (the command's, own level)
      - 37.4 ps, 315.9 ps, 27.0 ps
-     -
+     - 60.1 ps, 471.4 ps, 29.4 ps
+   * - Mutants caught, all and control
+     - 93.3%, 85.0%
+     - 93.3%, 90.0%
+   * - Coverage, lines and branches
+     - 100%, 100%
+     - 98.8%, 97.2%
    * - Placed cells, SLVT share
      - 65,858, 13.7%
      - 72,999, 5.9%
@@ -204,6 +216,19 @@ Open
 The cluster's static drop is 3.61% on VDD and 3.73% on VSS against its 2%
 share, worst at the bank register files. Each register file counts 5.9 mW
 from its Liberty at the workload plus the requirements' 1.2 mW. The tiles
-counted no power in this run of the cluster's drop. The region's grid (M6
-straps of 0.288 um and M7 straps of 0.544 um) is to be widened. The
-cluster's DRC and mutant figures are in the command's report of its run.
+counted no power in this run of the cluster's drop, since no recorded run of
+the tile had judged its GDS yet. The region's grid (M6 straps of 0.288 um
+and M7 straps of 0.544 um) is to be widened. The cluster's levels check and
+record wait for its next whole run, after the tile's recorded one.
+
+Sign-off summary lines::
+
+    SIGNOFF FAIL gb_cluster (not signed off): 10 passed; failed: gatesim,
+      equiv, rtl, structure, crossings, frozen, placement, macros, grid,
+      routing, antenna, power, drc, lvs, corners, parasitics, slack, clocks,
+      electrical, rebuilt; open: ir, levels, record
+    (every check under "failed" failed only on a pending row under which
+    nothing fails, since removed)
+    figures: bench_evaluation_cycles=31549 bench_pairs_per_cycle=0.8793
+      synth_cells=39250 power_mw=175.23 setup_slack_ns=0.002636
+      hold_slack_ns=0.006848 ir_drop_pct=3.73

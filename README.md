@@ -13,9 +13,9 @@ ASAP7 at 1.067 GHz with 33 SRAM macros.
 The design is **not signed off**. Both levels are routed to GDS. The tile's
 whole sign-off run passes every check; its one open item is the record of its
 figures, which the next run writes. The cluster's whole run passes timing in
-both modes at every corner, the electrical, clock, routing, crossing,
-equivalence and gate-simulation checks, and fails the static IR drop: 3.6%
-against its 2% share. The RTL is frozen (see below).
+both modes at every corner, DRC, LVS, the electrical, clock, routing,
+crossing, equivalence, gate-simulation, coverage and mutant checks and its
+throughput goals, and fails the static IR drop: 3.73% against its 2% share. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -29,24 +29,26 @@ from the runs named; the run records in `runs/` give the details.
 | Same, revision B's ready threshold (cycle model) | at least 0.8 and 36,000 | 0.811 and 33,860 | `runs/cycle_model.rst` |
 | Tile setup at SS, TT, FF (sign-off command, extracted) | at least 0 | +9.6, +74.4, +105.7 ps | tile whole run, `runs/first_pass.rst` |
 | Tile hold at SS, TT, FF | at least 0 | +16.8, +6.5, +0.5 ps | the same run |
-| Cluster setup and hold, both modes, every corner | at least 0 | met (see the record) | cluster whole run, `runs/first_pass.rst` |
+| Cluster setup at SS, TT, FF, function mode (sign-off command, extracted) | at least 0 | +2.6, +153.5, +222.9 ps | cluster whole run, `runs/first_pass.rst` |
+| Cluster hold at SS, TT, FF, both modes | at least 0 | +21.2, +14.3, +6.8 ps | the same run |
 | Flat timing, cluster with its tiles, function mode, SS | at least 0 | setup +0.9 ps, hold +21.2 ps | `make flat-timing`, `runs/first_pass.rst` |
 | Flat timing, function mode, FF | at least 0 | setup +209.9 ps, hold +6.8 ps | the same |
+| Flat timing, shift mode, SS and FF | at least 0 | setup +299.5 and +578.9 ps, hold +21.2 and +6.8 ps | the same |
 | Static IR drop, tile (its share of 3%) | at most 1% | 0.48% | tile whole run |
 | Static IR drop, cluster (its share of 3%) | at most 2% | 3.61% VDD, 3.73% VSS | cluster whole run |
-| Router violations, DRC | 0 | tile 0 and 0; cluster 0 and (see the record) | whole runs |
-| Tile clock skew, latency and clock-pin slew | within the command's limits | 37.4 ps, 315.9 ps, 27.0 ps | tile whole run |
-| Power on the workload | reported | tile 47.6 mW | tile whole run |
+| Router violations, DRC (no class beyond a stock block's) | 0 | 0 and 0 at both levels | whole runs |
+| Clock skew, latency and clock-pin slew (the command's, own level) | within the command's limits | tile 37.4, 315.9, 27.0 ps; top 60.1, 471.4, 29.4 ps | whole runs |
+| Power on the workload | reported | tile 47.6 mW, cluster 175.2 mW | whole runs |
 | SLVT share | at most 25% of cells | tile 13.7%, top 5.9% | `scripts/vt_share.py` on the final DEFs |
 | Tile utilization (plan's definition) | 53% | 55.2% | `scripts/check_floorplan.py` on the final DEF |
 | Spare cells | about 2% of the cell area | tile 1.96%, top 1.94% | the same |
 | Strip outline | 6:1 | 865.08 x 144.18 um | floorplan check |
 | Channels between tiles | at most 10 um | 5.4 um | floorplan check |
-| Cells, tile (planned 26,000; limit 1.5 x 52,000) | at most 78,000 | 52,814 | synthesis |
-| Cells, top's own logic (planned 16,000; limit 1.5 x 32,000) | at most 48,000 | 39,062 | synthesis |
-| RTL line and branch coverage | at least 90% | tile 100% and 100% | sign-off coverage check |
+| Cells, tile (planned 26,000; limit 1.5 x 52,000) | at most 78,000 | 52,811 | sign-off size check |
+| Cells, top's own logic (planned 16,000; limit 1.5 x 32,000) | at most 48,000 | 39,250 | sign-off size check |
+| RTL line and branch coverage | at least 90% | cluster 98.8% and 97.2%; tile 100% and 100% | sign-off coverage check |
 | Mutants caught, all modules and control (tile draw) | 85% and 70% | 93.3% and 85.0% | tile whole run |
-| Mutants caught (cluster draw) | 85% and 70% | 90% and 80% | cluster bench run |
+| Mutants caught (cluster draw) | 85% and 70% | 93.3% and 90.0% | cluster whole run |
 
 The cell counts are twice the planned sizes: the lane's multipliers and the
 combining buffer dominate the tile, and the top's relay registers for the
@@ -66,16 +68,16 @@ check, flat timing and layout figure scripts (`doc/test_scripts.rst`), which
 pass on the final layouts.
 
 Open, with their reasons in `signoff/pending`: the cluster's static IR drop
-(the top's grid in its region is to be widened), the cluster's DRC and
-mutant figures, the cluster's levels check and both levels' records. The
+(the top's grid in its region is to be widened), the cluster's levels check
+(its run came before the tile's recorded run) and its record. The
 cluster's own LEF and Liberty views for chip integration are not written
 yet. Revision B is not built.
 
 ### RTL freeze
 
 The RTL is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed
-since. At freeze the tile synthesizes to 52,814 cells (9,466 registers) and
-the top's own logic to 39,062 cells. The outlines that the tile's 53%
+since. At freeze the tile synthesizes to 52,811 cells (9,466 registers) and
+the top's own logic to 39,250 cells, as the sign-off command counts them. The outlines that the tile's 53%
 utilization gives, proposed for the limits:
 
 | Level | Die (um) | Core (um) |
