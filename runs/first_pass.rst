@@ -221,7 +221,15 @@ the tile had judged its GDS yet. The region's grid (M6 straps of 0.288 um
 and M7 straps of 0.544 um) is to be widened. The cluster's levels check and
 record wait for its next whole run, after the tile's recorded one.
 
-Sign-off summary lines::
+The tile's run with ``--record`` on the same layout (46 minutes, six
+cores) ended::
+
+    SIGNOFF PASS gb_tile: 27 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults, record
+
+and wrote its 14 main figures to ``runs/signoff.csv``.
+
+Sign-off summary lines of the cluster::
 
     SIGNOFF FAIL gb_cluster (not signed off): 10 passed; failed: gatesim,
       equiv, rtl, structure, crossings, frozen, placement, macros, grid,

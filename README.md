@@ -10,9 +10,9 @@ ASAP7 at 1.067 GHz with 33 SRAM macros.
 
 ![Routed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS. The tile's
-whole sign-off run passes every check; its one open item is the record of its
-figures, which the next run writes. The cluster's whole run passes timing in
+The cluster is **not signed off**; the tile is. Both levels are routed to
+GDS. The tile's whole sign-off run ends SIGNOFF PASS and has recorded its
+figures in `runs/signoff.csv`. The cluster's whole run passes timing in
 both modes at every corner, DRC, LVS, the electrical, clock, routing,
 crossing, equivalence, gate-simulation, coverage and mutant checks and its
 throughput goals, and fails the static IR drop: 3.73% against its 2% share. The RTL is frozen (see below).
@@ -27,6 +27,7 @@ from the runs named; the run records in `runs/` give the details.
 | Evaluation, 32,768 pairs over 1,024 atoms | at most 36,000 cycles | 31,549 | `+test=workload`, sign-off bench check |
 | Pair rate per tile, lowest over tiles and passes | at least 0.8 | 0.8793 | `+test=workload`, sign-off bench check |
 | Same, revision B's ready threshold (cycle model) | at least 0.8 and 36,000 | 0.811 and 33,860 | `runs/cycle_model.rst` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, figures in `runs/signoff.csv` | tile whole run with `--record` |
 | Tile setup at SS, TT, FF (sign-off command, extracted) | at least 0 | +9.6, +74.4, +105.7 ps | tile whole run, `runs/first_pass.rst` |
 | Tile hold at SS, TT, FF | at least 0 | +16.8, +6.5, +0.5 ps | the same run |
 | Cluster setup at SS, TT, FF, function mode (sign-off command, extracted) | at least 0 | +2.6, +153.5, +222.9 ps | cluster whole run, `runs/first_pass.rst` |
@@ -67,7 +68,8 @@ ECO (`flow/`), the project's own scan shift simulation, four-state reset
 check, flat timing and layout figure scripts (`doc/test_scripts.rst`), which
 pass on the final layouts.
 
-Open, with their reasons in `signoff/pending`: the cluster's static IR drop
+The tile has no open item. Open, with their reasons in `signoff/pending`:
+the cluster's static IR drop
 (the top's grid in its region is to be widened), the cluster's levels check
 (its run came before the tile's recorded run) and its record. The
 cluster's own LEF and Liberty views for chip integration are not written
@@ -91,7 +93,8 @@ utilization gives, proposed for the limits:
 model's tests, the sign-off command's lock, design, bench, coverage and
 mutant checks, the tile's flow through placement with its equivalence proof,
 floorplan check and scan shift simulation, the four-state reset check, and
-the early sign-off check of both levels' constraints.
+the early sign-off check of both levels' constraints. On commit `d26a6aa` it
+passed its eleven steps in 19 minutes 8 seconds from a clean clone.
 
 | Command | Does |
 |---|---|
