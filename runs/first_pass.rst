@@ -16,6 +16,8 @@ Commands::
     make -j3 flat-timing
     make gb_tile-route-picture gb_cluster-route-picture
 
+These are the steps of ``make signoff``, run one by one on the same build;
+the target itself has not yet been run as one command from a clean checkout.
 The cluster's closing stages are the clock trunk and its balance, the global
 route with timing repair, the detailed route, the slew repair by ECO on the
 routed layout, and the final report and GDS merge with the tiles' GDS.

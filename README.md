@@ -73,7 +73,9 @@ the cluster's static IR drop
 (the top's grid in its region is to be widened), the cluster's levels check
 (its run came before the tile's recorded run) and its record. The
 cluster's own LEF and Liberty views for chip integration are not written
-yet. Revision B is not built.
+yet. `make signoff` has not yet been run as one command from a clean
+checkout; for this pass its steps were run one by one on the same build.
+Revision B is not built.
 
 ### RTL freeze
 
