@@ -92,3 +92,8 @@ max = 36000
 [[goal]]
 figure = "bench_pairs_per_cycle"
 min = 0.8
+
+# Outline at RTL freeze: 865.08 x 144.18 um die, a 6:1 strip of the tile's height
+[[goal]]
+figure = "die_area_um2"
+max = 124728

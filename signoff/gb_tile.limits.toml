@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.028]
 [power]
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram_256x64 = 1.8
+
+# Outline at RTL freeze: 147.366 x 138.78 um die, 53% utilization in the core less the macros
+[[goal]]
+figure = "die_area_um2"
+max = 20452
