@@ -53,6 +53,18 @@ read_rtl -top $top {*}$rtl_options {*}$::env(GB_RTL)
 # Read the constraints
 read_sdc -read_dir /opt/signoff $::env(GB_SDC)
 
+# Keep the nets that a later metal-only patch taps, by name
+if {[info exists ::env(GB_KEEP_NETS)] && [file exists $::env(GB_KEEP_NETS)]} {
+  set kept {}
+  foreach line [split [read [open $::env(GB_KEEP_NETS)]] "\n"] {
+    if {[lindex $line 0] eq "net"} {
+      lappend kept [lindex $line 1]
+    }
+  }
+  set_dont_touch [get_nets $kept]
+  puts "Kept [llength $kept] nets for the patch"
+}
+
 # Price the leakiest twin of a cell as larger, which keeps SLVT to the paths that need it
 set_layout_estimate -figures [list leak_price $::env(GB_LEAK_PRICE)]
 
