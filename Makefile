@@ -23,7 +23,7 @@ gb_cluster: gb_cluster-place
 define level_rules
 $(1)_ORFS = $(BUILD)/$(1)/orfs
 $(1)_RESULTS = $$($(1)_ORFS)/results/asap7/$(1)/base
-$(1)_SYNTH_HASH := $$(call hash,$(2) $(6) constraints/$(1).func.sdc tools/synth.tcl tools/flow.mk,$$(SYNTH_VT))
+$(1)_SYNTH_HASH := $$(call hash,$(2) $(6) constraints/$(1).func.sdc tools/synth.tcl tools/flow.mk $(wildcard flow/$(1)/revb_taps.txt),$$(SYNTH_VT))
 $(1)_FLOOR_HASH := $$(call hash,$$(BUILD)/$(1)/synth/stamp flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $$(FLOW_SHARED) constraints/$(1).func.sdc $(4))
 $(1)_PLACE_HASH := $$(call hash,$$(BUILD)/$(1)/floorplan/stamp flow/$(1)/config.mk $$(FLOW_SHARED))
 
@@ -63,7 +63,9 @@ endef
 
 SYNTH_VT ?= LVT RVT SLVT
 TILE_NETLIST = $(BUILD)/gb_tile/synth/gb_tile.v
-$(eval $(call level_rules,gb_tile,$(TILE_RTL),fakeram_256x128 fakeram_256x64,,,,--netlist $(TILE_NETLIST)))
+# Tile outline at RTL freeze
+TILE_OUTLINE = 147.366 138.78
+$(eval $(call level_rules,gb_tile,$(TILE_RTL),fakeram_256x128 fakeram_256x64,,,,--netlist $(TILE_NETLIST) --die $(TILE_OUTLINE)))
 $(eval $(call level_rules,gb_cluster,$(CLUSTER_RTL),fakeram_256x128 fakeregfile_128x64 fakeram7_256x34,$(BUILD)/gb_tile/abstract/stamp,gb_tile,$(BUILD)/gb_tile/abstract/gb_tile_SS.lib,--tile-plan $(BUILD)/gb_tile/floorplan/floorplan.json --lef $(BUILD)/gb_tile/abstract/gb_tile.lef))
 gb_cluster-synth: gb_tile-abstract
 
@@ -181,7 +183,7 @@ ci-flow:
 	python3 scripts/vt_share.py $(TILE_PLACED_DEF) && \
 	$(MAKE) --no-print-directory gb_tile-equivalence && \
 	python3 scripts/check_floorplan.py $(TILE_PLACED_DEF) $(BUILD)/gb_tile/floorplan/floorplan.json \
-	  $(addprefix --lef ,$(LEFS)) --chains 8 && \
+	  $(addprefix --lef ,$(LEFS)) --chains 8 --spare-clock clk && \
 	test -s $(TILE_PLACED_DEF) && echo "ci-flow: DEF for the early sign-off run: $(TILE_PLACED_DEF)"; \
 	status=$$?; echo "ci-flow: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 

@@ -154,6 +154,11 @@ def tile_plan(args, sizes):
     if core_height < column_height + 2 * SIDE_HALO:
         core_height = snap(column_height + 2 * SIDE_HALO + 2 * ROW_Y, ROW_Y)
     core_width = snap(core_area / core_height, SITE_X)
+
+    # Keep the outline of the RTL freeze once it is given
+    if args.die:
+        core_width = round(args.die[0] - 2 * MARGIN, 4)
+        core_height = round(args.die[1] - 2 * MARGIN, 4)
     die = [0.0, 0.0, round(core_width + 2 * MARGIN, 4), round(core_height + 2 * MARGIN, 4)]
     core = [MARGIN, MARGIN, round(MARGIN + core_width, 4), round(MARGIN + core_height, 4)]
 
@@ -333,6 +338,7 @@ def main():
     parser.add_argument("--tile-plan")
     parser.add_argument("--tile-width", type=float)
     parser.add_argument("--tile-height", type=float)
+    parser.add_argument("--die", type=float, nargs=2, help="frozen die width and height of the tile")
     parser.add_argument("--table-logic", type=float, default=12.96)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

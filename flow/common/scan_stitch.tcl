@@ -2,40 +2,7 @@
 
 set block [ord::get_db_block]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# Follow a clock pin back through gates, buffers and inverters to its port
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      foreach bterm [$net getBTerms] {
-        return [$bterm getName]
-      }
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-    if {$net eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
+source $::env(PROJECT_DIR)/flow/common/scan_procs.tcl
 
 proc port_net {block name} {
   set bterm [$block findBTerm $name]

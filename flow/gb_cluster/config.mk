@@ -69,6 +69,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tc
 # One chain of the core clock spans the strip, so it snakes through narrow columns rather than two halves
 export GB_SCAN_COLUMN = 10.8
 export GB_SPARE_SHARE = 0.02
+export GB_SPARE_CLOCK = clk
+export GB_SPARE_KIT = SDFHx1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OA21x2_ASAP7_75t_R AO31x2_ASAP7_75t_R NOR3x1_ASAP7_75t_R \
+  AOI21x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR3x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 export GB_SPARE_HOTSPOTS = *u_crossbar* *u_sequencer* *u_fanout* *u_loader* *u_streamer*
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/spares.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/common/scan_tree.tcl
