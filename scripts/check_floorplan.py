@@ -58,6 +58,167 @@ def parse_def(path):
     return units, die, components, pins, nets
 
 
+OUTPUT_PINS = {"QN", "Q", "Y", "L", "H", "GCLK", "CON", "SN"}
+CLOCK_PATH = re.compile(r"^(BUF|INV|CKINV|HB)")
+
+
+def connection_maps(placed, nets):
+    """Net of each instance pin, and the driver of each net."""
+    pin_net = {}
+    driver = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+            master = placed.get(inst, {}).get("master", "")
+            if inst != "PIN" and (pin in OUTPUT_PINS or (master == "gb_tile" and pin.startswith("scan_out"))):
+                driver[net] = (inst, pin)
+    return pin_net, driver
+
+
+def check_spares(placed, nets, clock_port, failures):
+    """Every spare flop is in a chain and is clocked from the port through buffers and inverters only."""
+    pin_net, driver = connection_maps(placed, nets)
+    spares = [name for name, c in placed.items() if name.startswith("spare_") and c["master"].startswith("SDFH")]
+    if not spares:
+        failures.append("no spare scan flop found")
+        return
+    unclocked = []
+    for spare in spares:
+        net = pin_net.get((spare, "CLK"))
+        reason = None
+        for _ in range(64):
+            if net is None:
+                reason = "open clock pin"
+                break
+            if ("PIN", clock_port) in nets[net]:
+                break
+            source = driver.get(net)
+            if source is None:
+                reason = f"clock net {net} has no driver"
+                break
+            master = placed[source[0]]["master"]
+            if not CLOCK_PATH.match(master):
+                reason = f"clock comes from {source[0]} ({master})"
+                break
+            net = pin_net.get((source[0], "A"))
+        else:
+            reason = "clock path deeper than 64 cells"
+        if reason:
+            unclocked.append((spare, reason))
+    outside = []
+    for spare in spares:
+        # Back to a scan input port, then on to a scan output port
+        ends = []
+        for step_pin, towards in (("SI", "back"), ("QN", "on")):
+            net = pin_net.get((spare, step_pin))
+            end = None
+            for _ in range(100000):
+                if net is None:
+                    break
+                connections = nets[net]
+                if towards == "back":
+                    if any(inst == "PIN" and pin.startswith("scan_in") for inst, pin in connections):
+                        end = "scan_in"
+                        break
+                    source = driver.get(net)
+                    if source is None:
+                        break
+                    inst, pin = source
+                    master = placed[inst]["master"]
+                    if master == "gb_tile":
+                        end = "block"
+                        break
+                    step = "SI" if master.startswith("SDFH") else "A" if CLOCK_PATH.match(master) else None
+                    net = pin_net.get((inst, step)) if step else None
+                else:
+                    if any(inst == "PIN" and pin.startswith("scan_out") for inst, pin in connections):
+                        end = "scan_out"
+                        break
+                    # The next link hangs on this net, or behind buffers and inverters that also feed logic
+                    following = None
+                    frontier = [net]
+                    for _ in range(12):
+                        links = [(inst, pin) for front in frontier for inst, pin in nets[front] if inst != "PIN" and
+                                 ((pin == "SI" and placed[inst]["master"].startswith("SDFH")) or
+                                  (placed[inst]["master"] == "gb_tile" and pin.startswith("scan_in")))]
+                        outputs = [front for front in frontier if any(inst == "PIN" and pin.startswith("scan_out")
+                                                                      for inst, pin in nets[front])]
+                        if links or outputs:
+                            following = links[0] if links else ("PIN", "scan_out")
+                            break
+                        frontier = [pin_net.get((inst, "Y")) for front in frontier for inst, pin in nets[front]
+                                    if inst != "PIN" and pin == "A" and CLOCK_PATH.match(placed[inst]["master"])]
+                        frontier = [front for front in frontier if front]
+                    if following is None:
+                        break
+                    if following[0] == "PIN":
+                        end = "scan_out"
+                        break
+                    inst, pin = following
+                    if placed[inst]["master"] == "gb_tile":
+                        end = "block"
+                        break
+                    net = pin_net.get((inst, "QN"))
+            ends.append(end)
+        if None in ends:
+            outside.append(spare)
+    print(f"check_floorplan: {len(spares)} spare flops, {len(spares) - len(unclocked)} clocked from {clock_port} "
+          f"through buffers and inverters, {len(spares) - len(outside)} in a chain")
+    for spare, reason in unclocked[:5]:
+        print(f"check_floorplan: spare flop {spare}: {reason}")
+    if unclocked:
+        failures.append(f"{len(unclocked)} spare flops are not on the ungated tree of {clock_port}, such as {unclocked[0][0]}")
+    if outside:
+        failures.append(f"{len(outside)} spare flops are in no scan chain, such as {outside[0]}")
+
+
+def check_m1(path, placed, nets, taps, failures):
+    """No M1 wire or patch on the spares' nets and on the nets that the patch taps."""
+    pin_net, _ = connection_maps(placed, nets)
+    wanted = {net for net, connections in nets.items() if any(inst.startswith("spare_") for inst, _ in connections)}
+    missing = []
+    if taps:
+        for line in open(taps):
+            words = line.split()
+            if len(words) < 2 or words[0].startswith("#"):
+                continue
+            kind, name = words[0], words[1]
+            escaped = name.replace("[", "\\[").replace("]", "\\]")
+            if kind == "net":
+                found = name if name in nets else escaped if escaped in nets else None
+            elif kind == "pin":
+                found = pin_net.get((name, words[2])) or pin_net.get((escaped, words[2]))
+            else:
+                found = name if name in nets else next((n for n, c in nets.items() if ("PIN", name) in c), None)
+            if found is None:
+                missing.append(" ".join(words))
+            else:
+                wanted.add(found)
+    text = open(path).read()
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S).group(1)
+    total = 0
+    on_wanted = []
+    for block in re.split(r"\n\s*- ", section)[1:]:
+        name = block.split()[0]
+        if "+ ROUTED" not in block:
+            continue
+        routed = block.split("+ ROUTED", 1)[1]
+        shapes = 0
+        for segment in re.split(r"\bNEW\b", routed):
+            words = segment.split()
+            if words and words[0] == "M1" and (segment.count("(") >= 2 or "RECT" in segment):
+                shapes += 1
+        total += shapes
+        if shapes and name in wanted:
+            on_wanted.append(name)
+    print(f"check_floorplan: {total} M1 wires and patches in the routed nets, "
+          f"{len(on_wanted)} of them on the {len(wanted)} spare and tapped nets")
+    if missing:
+        failures.append(f"{len(missing)} taps of the patch are not in the layout, such as {missing[0]}")
+    if on_wanted:
+        failures.append(f"{len(on_wanted)} spare or tapped nets have M1 wires, such as {on_wanted[0]}")
+
+
 def side_of(x, y, die):
     distances = {"W": x - die[0], "E": die[2] - x, "S": y - die[1], "N": die[3] - y}
     return min(distances, key=distances.get)
@@ -83,6 +244,9 @@ def main():
     parser.add_argument("--spare-min", type=float, default=0.015, help="least share of spare cells in the cell area")
     parser.add_argument("--spare-max", type=float, default=0.03, help="largest share of spare cells in the cell area")
     parser.add_argument("--chains", type=int, default=0, help="stitched chains expected; 0 skips the chain check")
+    parser.add_argument("--spare-clock", help="port whose ungated tree must clock every spare flop")
+    parser.add_argument("--taps", help="nets and pins that the revision-B patch taps (kind and name a line)")
+    parser.add_argument("--routed", action="store_true", help="check that no tapped or spare net has an M1 wire")
     args = parser.parse_args()
 
     plan = json.load(open(args.plan))
@@ -300,6 +464,11 @@ def main():
                  and not any(c["name"] in insts for insts in driven.values())]
         if loose:
             failures.append(f"{len(loose)} scan flops have no scan input, such as {loose[0]}")
+
+    if args.spare_clock:
+        check_spares(placed, nets, args.spare_clock, failures)
+    if args.routed:
+        check_m1(args.def_file, placed, nets, args.taps, failures)
 
     for failure in failures:
         print(f"check_floorplan: FAIL {failure}")

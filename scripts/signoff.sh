@@ -48,10 +48,11 @@ step cluster-signoff signoff run signoff/gb_cluster.toml -j "$jobs" --out build/
 # Own checks of what the command does not measure
 step flat-timing make --no-print-directory -j 3 flat-timing
 step tile-floorplan python3 scripts/check_floorplan.py build/gb_tile/final/gb_tile.def \
-  build/gb_tile/floorplan/floorplan.json $(lefs fakeram_256x128 fakeram_256x64) --chains 8
+  build/gb_tile/floorplan/floorplan.json $(lefs fakeram_256x128 fakeram_256x64) --chains 8 --spare-clock clk \
+  --routed --taps flow/gb_tile/revb_taps.txt
 step cluster-floorplan python3 scripts/check_floorplan.py build/gb_cluster/final/gb_cluster.def \
   build/gb_cluster/floorplan/floorplan.json $(lefs fakeram_256x128 fakeregfile_128x64 fakeram7_256x34) \
-  --lef build/gb_tile/abstract/gb_tile.lef --chains 10
+  --lef build/gb_tile/abstract/gb_tile.lef --chains 10 --spare-clock clk --routed
 step tile-slvt python3 scripts/vt_share.py build/gb_tile/final/gb_tile.def
 step cluster-slvt python3 scripts/vt_share.py build/gb_cluster/final/gb_cluster.def
 step tile-scan make --no-print-directory gb_tile-scan SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile/layout/final.v"
