@@ -1,0 +1,224 @@
+Revision B patch plan
+=====================
+
+Revision B is made from revision A's routed tile by connecting placed spare
+cells in metal only. No cell is added, moved or resized, and every layer
+through M1 stays as it is. This plan gives, for each of the two changes of
+the plan's "Revision B" section, the gates it takes from the spare kit, the
+nets of revision A that it taps, and its gate count. The limit is 30 gates
+for each change.
+
+Every register of the tile is a scan flip-flop (``SDFHx1``), which has only
+an inverted output ``QN``. The plan therefore taps each register at ``QN``
+and chooses gates whose inputs take the complement where that saves a gate.
+``Q(x)`` below means the value of register ``x`` and ``QN(x)`` its
+complement, which is the net on the register's output pin.
+
+Spare kit
+---------
+
+The spares are placed after global placement, about 2% of the tile's cell
+area, each group with its own tie-low cell on its inputs:
+
+* General groups, spread over the core, a quarter of them beside the pin
+  registers, ``lane_run``, ``tile_ready`` and the register block:
+  ``SDFHx1``, ``AOI22x1``, ``OA21x2``, ``AO31x2``, ``NOR3x1``, ``AOI21x1``,
+  ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR3x1``, ``INVx1``, ``BUFx2``.
+* One adder group beside the addend sign register of each of the eight
+  entry adders: ``XOR2x1``, ``XNOR2x1``, ``AOI222xp33``, ``NAND3x1``,
+  ``INVx1``.
+
+The spare flip-flop of each general group is a scan flop whose clock pin is
+a leaf of the ungated core clock tree, whose scan enable is on the
+``scan_en`` tree, whose data input is tied low, and which is stitched into
+the nearest scan chain. A patch that takes it keeps its clock, scan enable
+and chain links and only moves its data input from the tie to the new
+logic.
+
+Nets that synthesis keeps
+-------------------------
+
+Synthesis flattens the tile and would absorb the signals below into larger
+gates. The synthesis script keeps them as nets of the final netlist by name
+(``flow/gb_tile/revb_taps.txt`` lists them with the register pins that the
+patch taps):
+
+* ``u_buffer.next_free[5:0]``, the free count after the cycle's
+  allocations and evictions.
+* ``u_buffer.g_field[f].u_add_i.carry_sign`` and ``..u_add_j.carry_sign``
+  for ``f`` = 0 to 3, the carry into bit 31 of each entry adder.
+* ``u_buffer.operand_i[32f+31]`` and ``u_buffer.operand_j[32f+31]``, the
+  augend signs.
+
+The addend signs are registers (``u_buffer.addend_i[32f+31]``,
+``u_buffer.addend_j[32f+31]``), and so are ``u_input.run``,
+``u_input.pin_ready``, ``u_buffer.tile_ready`` and the register block's
+``request``, ``request_write``, ``request_addr`` and ``reg_rdata[1]``.
+Registers keep their names through synthesis and layout.
+
+Change 1: ready at four free entries and the new acceptance rule
+----------------------------------------------------------------
+
+``tile_ready`` is loaded with ``pass_open & ~closing & (next_free > 4)``
+instead of ``> 2``. Because ``next_free > 4`` implies ``next_free > 2``,
+the new data input is revision A's data input ANDed with ``next_free > 4``,
+so the logic that forms ``pass_open & ~closing`` and the reset stays.
+
+The second ready register ``pin_ready_last`` holds the returned ready one
+cycle longer and loads with the pin registers. The pin registers sit behind
+the section's clock gate, which is enabled by ``u_input.run``; the spare
+flop is on the ungated clock, so it takes a multiplexer that holds its value
+while ``run`` is low. It stores the value itself, so that its ``QN`` has the
+polarity of ``QN(pin_ready)``, and every reader of ``QN(pin_ready)`` but the
+next scan flop moves to ``QN(pin_ready_last)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 46 30
+
+   * - Gate
+     - Cell
+     - Inputs
+     - Output
+   * - C1
+     - ``OA21x2``
+     - ``next_free[1]``, ``next_free[0]``; ``next_free[2]``
+     - ``t = next_free[2] & (next_free[1] | next_free[0])``
+   * - C2
+     - ``OR3x1``
+     - ``next_free[5]``, ``next_free[4]``, ``next_free[3]``
+     - ``u = next_free[5:3] != 0``
+   * - C3
+     - ``OA21x2``
+     - ``u``, ``t``; D net of ``tile_ready``
+     - new D of ``tile_ready``
+   * - C4
+     - ``INVx1``
+     - ``QN(run)``
+     - ``run``
+   * - C5
+     - ``AOI22x1``
+     - ``run``, ``QN(pin_ready)``; ``QN(run)``, ``QN(pin_ready_last)``
+     - D of the spare flop ``pin_ready_last``
+   * - F1
+     - ``SDFHx1``
+     - spare flop of a general group
+     - ``QN(pin_ready_last)`` to the acceptance logic
+
+Change 1 takes 5 gates and 1 spare flop. C3's output replaces the net on
+``tile_ready``'s data pin; the old net keeps its other readers.
+
+Change 2: sticky overflow flag
+------------------------------
+
+The flag is set in a cycle in which an entry add overflows, that is, when
+both operands have one sign and the sum the other. With ``a`` the augend
+sign, ``b`` the addend sign and ``c`` the carry into bit 31, the sum sign is
+``a ^ b ^ c``, and the add overflows exactly when ``(a ^ c) & (b ^ c)``.
+The adders compute on the entries that the previous cycle's lookup selected,
+and an adder whose entry was not hit adds to zero, which never overflows, so
+the term needs no valid qualifier.
+
+The clear is a ring write of 1 to status bit 1. The register block drops
+``request_data[1]`` in revision A, since nothing reads it, so a second spare
+flop takes its place with revision A's reset. The status read goes through
+``reg_rdata[1]``, whose data input in revision A reads 0 for the status
+register; the patch ORs the flag into it for an access at address 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 46 30
+
+   * - Gate
+     - Cell
+     - Inputs
+     - Output
+   * - O1 to O8
+     - ``XOR2x1``
+     - augend sign ``a``, carry ``c`` of each adder
+     - ``a ^ c``
+   * - O9 to O16
+     - ``XNOR2x1``
+     - ``QN(addend sign)``, carry ``c`` of each adder
+     - ``b ^ c``
+   * - O17, O18
+     - ``AOI222xp33``
+     - the pairs of adders 0 to 2 and 3 to 5
+     - no overflow in these adders
+   * - O19
+     - ``AOI22x1``
+     - the pairs of adders 6 and 7
+     - no overflow in these adders
+   * - O20
+     - ``NAND3x1``
+     - O17, O18, O19
+     - ``overflow_set``
+   * - O21
+     - ``AND2x2``
+     - ``rst_n``, ``reg_wdata[1]``
+     - D of the spare flop ``request_data[1]``
+   * - O22
+     - ``AND2x2``
+     - ``QN(request_addr[1])``, ``QN(request_addr[0])``
+     - ``request_addr == 0``
+   * - O23
+     - ``NOR3x1``
+     - ``QN(request)``, ``QN(request_write)``, ``QN(request_data[1])``
+     - write of 1 to bit 1
+   * - O24
+     - ``AOI21x1``
+     - O23, O22; ``QN(overflow)``
+     - ``overflow & ~clear_overflow``
+   * - O25
+     - ``OA21x2``
+     - O20, O24; ``rst_n``
+     - D of the spare flop ``overflow``
+   * - O26
+     - ``NOR2x1``
+     - ``QN(request)``, ``QN(overflow)``
+     - ``request & overflow``
+   * - O27
+     - ``AO31x2``
+     - O26, O22, ``rst_n``; D net of ``reg_rdata[1]``
+     - new D of ``reg_rdata[1]``
+   * - F2, F3
+     - ``SDFHx1``
+     - spare flops of general groups
+     - ``overflow``, ``request_data[1]``
+
+Change 2 takes 27 gates and 2 spare flops. Set wins over clear because O25
+ORs ``overflow_set`` with the held value, and the reset of both new
+registers follows revision A's synchronous reset through ``rst_n``.
+
+Gate count
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Gates
+     - Spare flops
+     - Limit
+   * - Ready at four free entries, acceptance rule
+     - 5
+     - 1
+     - 30
+   * - Sticky overflow flag
+     - 27
+     - 2
+     - 30
+
+A count of 32 to 34 gates for the flag assumed two-input gates and an
+inverter on every register output. The plan comes under 30 because it reads
+the registers' complements directly, takes the sum sign from the carry, and
+merges the eight overflow terms in AND-OR-invert gates.
+
+Routing layers
+--------------
+
+Every connection that the patch changes, the ties on the spares' inputs and
+the tapped nets, lies on M2 and above. The router's lowest layer is M2, and
+the routed tile is checked for M1 wires and patches on these nets
+(``scripts/check_floorplan.py --routed``), so that the patch can be routed
+without a change below M2.
