@@ -137,6 +137,114 @@ or by their record in ``runs/``.
      - The pin registers load only while ``lane_run`` is high.
      - ``+test=stall``; tile assertion on the pin registers
 
+Revision B
+----------
+
+Revision B changes the acceptance rule and the ready threshold, which is an
+architecture change, so its specification sections and the gate-level patch
+plan (*Revision B patch plan*) were reviewed in the same way by a reviewer
+who had only the requirements, the specification and the plan. The reviewer
+traced ready falling with the builder's extra valid register, barriers,
+resets in mid-traffic, the flag's set and clear, and every gate of the plan.
+The ready and stall rule held in every traced case (no pair lost or taken
+twice, no buffer overflow, the four tiles consistent).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The specification did not say how the sequencer learns that the
+       end-of-pass beat was taken; a top that counts only beats with valid
+       and ready high together would miss one taken under revision B's rule
+       while ready had just fallen, and hang.
+     - high
+     - None needed in the design: the top's pair fan-out already marks an
+       end-of-pass beat offered while ready is low but was high a cycle
+       earlier, and counts it under either rule. The specification now
+       states it (Pass barriers).
+     - Revision-B bench, barrier with ready falling on the end-of-pass beat
+   * - B2
+     - The overflow term has no valid qualifier, so an overflowing hit held
+       through a stall might set the flag for an add that is not performed.
+     - high
+     - None needed: the augend select registers load zero in any cycle in
+       which the buffer takes no update, so each add is performed once, in
+       the cycle after its lookup, and a stalled adder adds zero. The plan
+       now states it.
+     - Revision-B bench, overflowing hit followed by a stall
+   * - B3
+     - The plan tapped ``rst_n`` although the tile's reset is the register
+       ``tile_rst_n``, whose only output is its complement.
+     - medium
+     - The plan taps ``QN(tile_rst_n)`` and uses gates that take the
+       active-high reset; the written clear bit has no reset. Change 2 is
+       26 gates.
+     - Equivalence of the patched tile with revision B's RTL
+   * - B4
+     - ``pin_ready_last`` has no reset while the plan said every other
+       register resets synchronously.
+     - medium
+     - Stated as a register without reset in revision B's RTL and the plan;
+       it holds 0 after two clocks of reset.
+     - Revision-B bench, reset in mid-traffic; four-state reset check
+   * - B5
+     - Under revision B's rule a beat presented in the cycle in which the
+       core reset is asserted counts as sent by the builder and is lost.
+     - medium
+     - Stated in the interface as the one exception to the rule that no
+       port takes a transfer in reset; the pass is discarded by the reset.
+     - Revision-B bench, reset in mid-traffic
+   * - B6
+     - The overflow term adds two gates and a wire to the end of the
+       adders' carry chains on the add loop, with no slack figure.
+     - medium
+     - The patch's timing run reads its slack; the fallback (a set term one
+       cycle later) is written in the plan.
+     - Revision-B sign-off of the tile (slack)
+   * - B7
+     - "The slot after a new ``i``" was undefined when ready falls between
+       two beats.
+     - medium
+     - The specification now says the slot is the next cycle of the pin
+       registers; a cycle in which the builder sends nothing counts.
+     - Revision-B bench, ready pattern 1, 0, 1 after a new ``i``
+   * - B8
+     - The interface gave no reset values for the status bits and no
+       outcome for a status read in the cycle of a set.
+     - low
+     - Reset value 0 for bits 0 and 1; a read returns the value before a set
+       or clear in the same cycle.
+     - Revision-B bench, set and clear
+   * - B9
+     - The revision-A cycle table's wording was loose, and revision B had no
+       table.
+     - low
+     - Wording fixed and a revision-B table added.
+     - Specification
+   * - B10
+     - ``next_free[5]`` could be a constant that synthesis removes.
+     - low
+     - The count can wrap below zero combinationally, so the bit is a net of
+       the netlist; the floorplan check confirms every tap in the layout.
+     - Floorplan check of the routed tile (taps)
+   * - B11
+     - The 30-gate limit did not say whether spare flops count.
+     - low
+     - Both changes stay within 30 with the flops counted (6 and 28 cells).
+     - Revision B patch plan; gate count of the patch's netlist difference
+   * - B12
+     - The plan's 0.73 pairs per cycle for revision B with a random order of
+       second atoms had no row in its table.
+     - low
+     - The figure is traced to its cycle-model run or taken out.
+     - Cycle model record
+
 Cases that were suspected and checked by the first full pass of both levels
 (run *First full pass of both levels*): the tile's static drop is 0.48% of
 its 1% share; every pin of the tile's macro columns routed with no router

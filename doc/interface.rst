@@ -320,7 +320,7 @@ Tile registers
      - R, W1C
      - Bit 0 error, set by a protocol error on the lane and cleared by
        writing 1; bit 1 reserved, reads 0 (revision B: overflow, W1C); bits
-       3:2 current pass; bit 4 pass open
+       3:2 current pass; bit 4 pass open. Bits 0 and 1 reset to 0.
    * - 1
      - ``PAIRS``
      - R
@@ -375,3 +375,10 @@ Where requests meet
      - The bit stays set.
    * - Overflow set and cleared in one cycle (revision B)
      - The bit stays set.
+   * - A STATUS read in the cycle of a set or a clear
+     - Returns the value before it; the next read shows the change.
+   * - A beat offered in the cycle in which the core reset is asserted,
+       with ``pair_ready`` high in the cycle before (revision B)
+     - Counts as sent by the builder and is lost with the pass that the
+       reset discards. It is the one transfer that revision B's rule makes
+       while the logic behind the port goes into reset.

@@ -99,8 +99,8 @@ that the requirements accept:
 The second policy, with the ascending order, is the design. It meets both
 targets in both revisions at depth 16, with a margin of 1.4% on the rate in
 revision B. A builder that sends a group's second atoms in random order
-meets them in revision A only; revision B then runs at about 0.73 pairs per
-cycle.
+meets them in revision A only; revision B then runs at 0.726 pairs per cycle
+in the cycle model (*Cycle model*, random order).
 
 Atoms, regions and pairs
 ------------------------
@@ -119,7 +119,9 @@ Pairs come grouped by their first atom ``i``. The tile holds atom ``i`` in a
 register and reads atom ``j`` from its single-port cache each cycle, so a
 word that starts a new ``i`` needs two cache reads. The builder must leave
 the lane's next slot empty after every word that has the new-``i`` flag. The
-other lanes are not affected. Within a group, the builder sends the second
+slot is the next cycle of the tile's pin registers, so a cycle in which the
+builder sends nothing, because ``pair_ready`` was low, serves as that slot.
+The other lanes are not affected. Within a group, the builder sends the second
 atoms in ascending slot order, as a cell-list builder produces them. Results
 never depend on the order, but the throughput figures below do, because
 consecutive second atoms then fall into consecutive banks, which the
@@ -506,14 +508,14 @@ cycle in which ``next_free`` first falls to 2 or below.
      - 2
      - 1, 1 (from cycle -1)
      - 1: beat P is transferred
-     - load beat P-1
+     - P-1 enters the lane, load P
    * - 1
      - 2 or more
      - 0, 0
      - 0: no transfer
      - hold P
    * - k
-     - 3 or more
+     - 3 or more in cycle k-1
      - 1, 1
      - 1: beat P+1 may be transferred
      - P enters the lane, load P+1
@@ -521,7 +523,55 @@ cycle in which ``next_free`` first falls to 2 or below.
 In revision B ``tile_ready`` falls at four free entries, at least one cycle
 before ``lane_run``, because at most two entries are allocated in a cycle.
 The one beat that the builder still sends after ``pair_ready`` falls lands in
-the pin registers, which hold it if the lane then stalls. No beat is lost or
+the pin registers, which hold it if the lane then stalls. The table shows a
+tile that allocates two entries a cycle with no eviction until cycle 4;
+``pin_ready_last`` is the register that holds the returned ready one cycle
+longer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``next_free``
+     - ``lane_run``, ``tile_ready``
+     - ``pair_ready``, beat offered
+     - Pin registers (valid, ready, ``pin_ready_last``)
+   * - 0
+     - 6
+     - 1, 1
+     - 1, beat B0
+     - B-1, 1, 1: B-1 is taken
+   * - 1
+     - 4
+     - 1, 1
+     - 1, beat B1
+     - B0, 1, 1: B0 is taken
+   * - 2
+     - 2
+     - 1, 0
+     - 0, beat B2 (ready was high in cycle 1)
+     - B1, 1, 1: B1 is taken
+   * - 3
+     - 2
+     - 0, 0
+     - 0, none
+     - B2, 0, 1: held
+   * - 4
+     - 3 after an eviction
+     - 0, 0
+     - 0, none
+     - B2, 0, 1: held
+   * - 5
+     - 1 after two allocations
+     - 1, 0
+     - 0, none
+     - B2, 0, 1: B2 is taken once
+   * - k
+     - 5 or more in cycle k-1
+     - 1, 1
+     - 1, none (the builder offers B3 in cycle k+1)
+     - empty
+ No beat is lost or
 taken twice in either revision, and a stalled tile does not hold back the
 lanes of the other tiles, which take their words of the same beat.
 
@@ -535,7 +585,12 @@ hold the beat with ``eop``, and ``tile_ready`` stays low until the next
 ``tile_ready`` is a register behind the pin registers, one more beat
 (revision A) or two (revision B) cross the pins after the end-of-pass beat.
 The builder must leave those beats empty, and the tile drops any valid word
-in them and sets its error bit. Then the sequencer raises ``ctrl_drain``;
+in them and sets its error bit. The top's pair fan-out sees the end-of-pass
+beat at the pins under either rule: a beat with ``eop`` that is offered
+while ``pair_ready`` is high, or while it is low but was high in the cycle
+before, is counted as taken (the latter once the builder withdraws it in
+revision B, or once ready rises in revision A). Then the sequencer raises
+``ctrl_drain``;
 each tile commits every entry, evicts them, and raises ``ctrl_drained`` once
 its lane and buffer are empty. The sequencer waits for all four, then for the
 bank pipeline, before the next phase.

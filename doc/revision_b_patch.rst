@@ -22,7 +22,7 @@ area, each group with its own tie-low cell on its inputs:
 
 * General groups, spread over the core, a quarter of them beside the pin
   registers, ``lane_run``, ``tile_ready`` and the register block:
-  ``SDFHx1``, ``AOI22x1``, ``OA21x2``, ``AO31x2``, ``NOR3x1``, ``AOI21x1``,
+  ``SDFHx1``, ``AOI22x1``, ``OA21x2``, ``AO21x1``, ``AND4x1``, ``NOR3x1``,
   ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR3x1``, ``INVx1``, ``BUFx2``.
 * One adder group beside the addend sign register of each of the eight
   entry adders: ``XOR2x1``, ``XNOR2x1``, ``AOI222xp33``, ``NAND3x1``,
@@ -52,8 +52,9 @@ patch taps):
 
 The addend signs are registers (``u_buffer.addend_i[32f+31]``,
 ``u_buffer.addend_j[32f+31]``), and so are ``u_input.run``,
-``u_input.pin_ready``, ``u_buffer.tile_ready`` and the register block's
-``request``, ``request_write``, ``request_addr`` and ``reg_rdata[1]``.
+``u_input.pin_ready``, ``u_buffer.tile_ready``, ``tile_rst_n`` and the
+register block's ``request``, ``request_write``, ``request_addr`` and
+``reg_rdata[1]``.
 Registers keep their names through synthesis and layout.
 
 Change 1: ready at four free entries and the new acceptance rule
@@ -105,6 +106,10 @@ next scan flop moves to ``QN(pin_ready_last)``.
      - spare flop of a general group
      - ``QN(pin_ready_last)`` to the acceptance logic
 
+``pin_ready_last`` has no reset, as in revision B's RTL. ``run`` resets to 1
+and ``pin_ready`` to 0, so after two clocks of reset it holds 0, well inside
+the specification's minimum reset length.
+
 Change 1 takes 5 gates and 1 spare flop. C3's output replaces the net on
 ``tile_ready``'s data pin; the old net keeps its other readers.
 
@@ -115,15 +120,25 @@ The flag is set in a cycle in which an entry add overflows, that is, when
 both operands have one sign and the sum the other. With ``a`` the augend
 sign, ``b`` the addend sign and ``c`` the carry into bit 31, the sum sign is
 ``a ^ b ^ c``, and the add overflows exactly when ``(a ^ c) & (b ^ c)``.
-The adders compute on the entries that the previous cycle's lookup selected,
-and an adder whose entry was not hit adds to zero, which never overflows, so
-the term needs no valid qualifier.
+
+The term needs no valid qualifier. The entry registers that select the
+augends (``read_i``, ``read_j``) are loaded every cycle with the lookup's
+hits, and with zero in a cycle in which the buffer takes no update, a stall
+included. An add is therefore performed exactly once, in the cycle after its
+lookup, and an adder whose entry was not hit adds to zero, which never
+overflows. A stall that follows an overflowing hit sets the flag once, in
+the cycle of that add.
 
 The clear is a ring write of 1 to status bit 1. The register block drops
 ``request_data[1]`` in revision A, since nothing reads it, so a second spare
-flop takes its place with revision A's reset. The status read goes through
-``reg_rdata[1]``, whose data input in revision A reads 0 for the status
-register; the patch ORs the flag into it for an access at address 0.
+flop takes the written bit. It has no reset, because only an access that
+``request`` marks reads it and ``request`` resets. The status read goes
+through ``reg_rdata[1]``, whose data input in revision A reads 0 for the
+status register; the patch ORs the flag into it for an access at address 0.
+
+The tile's own reset ``tile_rst_n`` is a register, so the patch taps its
+complement ``QN(tile_rst_n)``, the active-high reset, and uses gates that
+take it as it is.
 
 .. list-table::
    :header-rows: 1
@@ -150,45 +165,52 @@ register; the patch ORs the flag into it for an access at address 0.
      - the pairs of adders 6 and 7
      - no overflow in these adders
    * - O20
-     - ``NAND3x1``
-     - O17, O18, O19
-     - ``overflow_set``
-   * - O21
-     - ``AND2x2``
-     - ``rst_n``, ``reg_wdata[1]``
-     - D of the spare flop ``request_data[1]``
-   * - O22
      - ``AND2x2``
      - ``QN(request_addr[1])``, ``QN(request_addr[0])``
      - ``request_addr == 0``
-   * - O23
+   * - O21
      - ``NOR3x1``
-     - ``QN(request)``, ``QN(request_write)``, ``QN(request_data[1])``
+     - ``QN(request)``, ``QN(request_write)``, ``QN(clear_bit)``
      - write of 1 to bit 1
+   * - O22
+     - ``AO21x1``
+     - O21, O20; ``QN(overflow)``
+     - ``clear_overflow | ~overflow``
+   * - O23
+     - ``AND4x1``
+     - O17, O18, O19, O22
+     - neither set nor held
    * - O24
-     - ``AOI21x1``
-     - O23, O22; ``QN(overflow)``
-     - ``overflow & ~clear_overflow``
-   * - O25
-     - ``OA21x2``
-     - O20, O24; ``rst_n``
-     - D of the spare flop ``overflow``
-   * - O26
      - ``NOR2x1``
-     - ``QN(request)``, ``QN(overflow)``
-     - ``request & overflow``
-   * - O27
-     - ``AO31x2``
-     - O26, O22, ``rst_n``; D net of ``reg_rdata[1]``
+     - ``QN(tile_rst_n)``, O23
+     - D of the spare flop ``overflow``
+   * - O25
+     - ``NOR3x1``
+     - ``QN(request)``, ``QN(overflow)``, ``QN(tile_rst_n)``
+     - ``request & overflow``, out of reset
+   * - O26
+     - ``AO21x1``
+     - O25, O20; D net of ``reg_rdata[1]``
      - new D of ``reg_rdata[1]``
-   * - F2, F3
+   * - F2
      - ``SDFHx1``
-     - spare flops of general groups
-     - ``overflow``, ``request_data[1]``
+     - spare flop of a general group, D from O24
+     - ``overflow``
+   * - F3
+     - ``SDFHx1``
+     - spare flop of a general group, D from the port ``reg_wdata[1]``
+     - ``clear_bit``
 
-Change 2 takes 27 gates and 2 spare flops. Set wins over clear because O25
-ORs ``overflow_set`` with the held value, and the reset of both new
-registers follows revision A's synchronous reset through ``rst_n``.
+Change 2 takes 26 gates and 2 spare flops. Set wins over clear because O24
+gives ``overflow_set | (overflow & ~clear_overflow)``, and the flag resets
+with the tile's other registers. A status read in the cycle of a set or a
+clear returns the value before it, as for the error bit.
+
+The overflow term runs from the end of the adders' carry chains through two
+gates and a wire to the flag's data input, beside the sum bits' own path on
+the add loop. Its slack is read in the patch's timing run; if it misses, the
+flag takes its set term from a register one cycle later, which changes the
+specification and the RTL of revision B.
 
 Gate count
 ----------
@@ -205,14 +227,16 @@ Gate count
      - 1
      - 30
    * - Sticky overflow flag
-     - 27
+     - 26
      - 2
      - 30
 
-A count of 32 to 34 gates for the flag assumed two-input gates and an
-inverter on every register output. The plan comes under 30 because it reads
-the registers' complements directly, takes the sum sign from the carry, and
-merges the eight overflow terms in AND-OR-invert gates.
+Both changes stay within 30 cells with the spare flops counted as well (6
+and 28). A count of 32 to 34 gates for the flag assumed two-input gates and
+an inverter on every register output. The plan comes under 30 because it
+reads the registers' complements directly, takes the sum sign from the
+carry, merges the eight overflow terms in AND-OR-invert gates, and leaves
+the written clear bit without a reset.
 
 Routing layers
 --------------

@@ -49,8 +49,8 @@ export GB_SCAN_CHAINS = clk {0 1 2 3 4 5 6 7}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export GB_SPARE_SHARE = 0.02
 export GB_SPARE_CLOCK = clk
-export GB_SPARE_KIT = SDFHx1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OA21x2_ASAP7_75t_R AO31x2_ASAP7_75t_R NOR3x1_ASAP7_75t_R \
-  AOI21x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR3x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export GB_SPARE_KIT = SDFHx1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OA21x2_ASAP7_75t_R AO21x1_ASAP7_75t_R AND4x1_ASAP7_75t_R \
+  NOR3x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR3x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 export GB_SPARE_HOTSPOTS = *u_input.pin_ready$$* *u_input.run$$* *u_buffer.tile_ready$$* *u_buffer.lane_run$$* *u_regs.reg_rdata* *u_regs.request*
 # One group of XOR gates and their merge beside the addend sign of each entry adder, for the overflow flag
 export GB_SPARE_LOGIC_KIT = XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R AOI222xp33_ASAP7_75t_R NAND3x1_ASAP7_75t_R INVx1_ASAP7_75t_R
