@@ -196,6 +196,9 @@ ci:
 $(eval $(call closing_rules,gb_tile,$(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(TILE_MACROS))),$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(TILE_MACROS))),))
 $(eval $(call closing_rules,gb_cluster,$(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(CLUSTER_MACROS))) $(TILE_ABSTRACT)/gb_tile_@CORNER@.lib,$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(CLUSTER_MACROS))) $(TILE_ABSTRACT)/gb_tile.lef,$(BUILD)/gb_tile/final/stamp,eco))
 
+# Revision B, patched on the final layout of revision A
+include flow/revb.mk
+
 # Flat timing of the cluster with its tiles, from both levels' sign-off runs (their final netlists and extracted
 # parasitics), each mode and corner in a session of its own; make -j3 runs three at once
 FLAT_TILE_RUN ?= $(BUILD)/signoff/gb_tile

@@ -1,0 +1,298 @@
+# Revision B patch from placed spares
+
+read_db $::env(GB_ODB_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Read the taps: net NAME, pin INSTANCE PIN, port NAME
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+set taps [dict create]
+set file [open $::env(GB_TAPS)]
+foreach line [split [read $file] "\n"] {
+  set words [split [string trim $line]]
+  if {[llength $words] < 2 || [string match #* [lindex $words 0]]} {
+    continue
+  }
+  lassign $words kind name pin
+  switch $kind {
+    net {
+      set net [find_net $name]
+    }
+    pin {
+      set inst [find_inst $name]
+      set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin] getNet]}]
+    }
+    port {
+      set bterm [$block findBTerm $name]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    }
+  }
+  if {$net eq "NULL"} {
+    puts "revb: tap $line is not in the layout"
+    exit 1
+  }
+  dict set taps "$kind $name[expr {$pin ne "" ? " $pin" : ""}]" $net
+}
+close $file
+puts "revb: [dict size $taps] taps found"
+proc tap {key} {
+  return [dict get $::taps $key]
+}
+
+# Signals of the plan, by name
+set signal [dict create]
+foreach bit {0 1 2 3 4 5} {
+  dict set signal next_free$bit [tap "net u_buffer.next_free\[$bit\]"]
+}
+dict set signal tile_ready_d [tap "pin u_buffer.tile_ready\$_DFF_P_ D"]
+dict set signal run_n [tap "pin u_input.run\$_DFF_P_ QN"]
+dict set signal pin_ready_n [tap "pin u_input.pin_ready\$_DFF_P_ QN"]
+set adders {}
+foreach side {i j} {
+  foreach field {0 1 2 3} {
+    set bit [expr {32 * $field + 31}]
+    set adder $side$field
+    lappend adders $adder
+    dict set signal augend_$adder [tap "net u_buffer.operand_$side\[$bit\]"]
+    dict set signal carry_$adder [tap "net u_buffer.g_field\[$field\].u_add_$side.carry_sign"]
+    dict set signal addend_n_$adder [tap "pin u_buffer.addend_$side\[$bit\]\$_DFF_P_ QN"]
+  }
+}
+dict set signal request_n [tap "pin u_regs.request\$_DFF_P_ QN"]
+dict set signal write_n [tap "pin u_regs.request_write\$_DFF_P_ QN"]
+dict set signal address0_n [tap "pin u_regs.request_addr\[0\]\$_DFF_P_ QN"]
+dict set signal address1_n [tap "pin u_regs.request_addr\[1\]\$_DFF_P_ QN"]
+dict set signal rdata1_d [tap "pin u_regs.reg_rdata\[1\]\$_DFF_P_ D"]
+dict set signal wdata1 [tap "port reg_wdata\[1\]"]
+dict set signal reset [tap "pin tile_rst_n\$_DFF_P_ QN"]
+
+# Gates of the plan: name, change, cell, pins and their signals. A signal named after a gate is its output.
+set plan {
+  ready_c1 ready OA21x2 {A1 next_free1 A2 next_free0 B next_free2}
+  ready_c2 ready OR3x1 {A next_free5 B next_free4 C next_free3}
+  ready_c3 ready OA21x2 {A1 ready_c2 A2 ready_c1 B tile_ready_d}
+  ready_c4 ready INVx1 {A run_n}
+  ready_f1 ready SDFHx1 {D ready_c5}
+  ready_c5 ready AOI22x1 {A1 ready_c4 A2 pin_ready_n B1 run_n B2 ready_f1}
+}
+foreach adder $adders {
+  lappend plan overflow_x$adder overflow XOR2x1 [list A augend_$adder B carry_$adder]
+  lappend plan overflow_n$adder overflow XNOR2x1 [list A addend_n_$adder B carry_$adder]
+}
+lappend plan overflow_g0 overflow AOI222xp33 {A1 overflow_xi0 A2 overflow_ni0 B1 overflow_xi1 B2 overflow_ni1 C1 overflow_xi2 C2 overflow_ni2}
+lappend plan overflow_g1 overflow AOI222xp33 {A1 overflow_xi3 A2 overflow_ni3 B1 overflow_xj0 B2 overflow_nj0 C1 overflow_xj1 C2 overflow_nj1}
+lappend plan overflow_g2 overflow AOI22x1 {A1 overflow_xj2 A2 overflow_nj2 B1 overflow_xj3 B2 overflow_nj3}
+lappend plan overflow_f3 overflow SDFHx1 {D wdata1}
+lappend plan overflow_a0 overflow AND2x2 {A address1_n B address0_n}
+lappend plan overflow_f2 overflow SDFHx1 {D overflow_s1}
+lappend plan overflow_w1 overflow NOR3x1 {A request_n B write_n C overflow_f3}
+lappend plan overflow_h1 overflow AO21x1 {A1 overflow_w1 A2 overflow_a0 B overflow_f2}
+lappend plan overflow_a4 overflow AND4x1 {A overflow_g0 B overflow_g1 C overflow_g2 D overflow_h1}
+lappend plan overflow_s1 overflow NOR2x1 {A reset B overflow_a4}
+lappend plan overflow_r1 overflow NOR3x1 {A request_n B overflow_f2 C reset}
+lappend plan overflow_r2 overflow AO21x1 {A1 overflow_r1 A2 overflow_a0 B rdata1_d}
+
+# Free spares by cell: every input still on its group's tie
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match spare_tie_* [$inst getName]]} {
+    continue
+  }
+  set cell [string map {_ASAP7_75t_R ""} [[$inst getMaster] getName]]
+  set pin [expr {$cell eq "SDFHx1" ? "D" : "A"}]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm A1]
+  }
+  if {[string match spare_low_* [[$iterm getNet] getName]]} {
+    dict lappend free $cell $inst
+  }
+}
+
+# Where a signal is: its driver's place, or its port's
+proc signal_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return ""
+}
+
+# Take for each gate the free spare of its cell nearest to the signals it reads
+set taken [dict create]
+set remaining $plan
+for {set round 0} {$round < 4 && [llength $remaining] > 0} {incr round} {
+  set later {}
+  foreach {gate change cell pins} $remaining {
+    set xs {}
+    set ys {}
+    foreach {pin source} $pins {
+      if {[dict exists $taken $source]} {
+        lassign [[dict get $taken $source] getLocation] x y
+      } elseif {[dict exists $signal $source]} {
+        set place [signal_place [dict get $signal $source]]
+        if {$place eq ""} {
+          continue
+        }
+        lassign $place x y
+      } else {
+        continue
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] == 0} {
+      lappend later $gate $change $cell $pins
+      continue
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set best ""
+    foreach inst [expr {[dict exists $free $cell] ? [dict get $free $cell] : {}}] {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $inst $distance]
+      }
+    }
+    if {$best eq ""} {
+      puts "revb: no free spare $cell for $gate"
+      exit 1
+    }
+    set inst [lindex $best 0]
+    dict set free $cell [lsearch -all -inline -not -exact [dict get $free $cell] $inst]
+    dict set taken $gate $inst
+    puts "revb: $gate ($change) takes [$inst getName], [format %.1f [expr {[lindex $best 1] / 1000.0}]] um from its signals"
+  }
+  set remaining $later
+}
+if {[llength $remaining] > 0} {
+  puts "revb: gates without a place: $remaining"
+  exit 1
+}
+
+# Free the taken spares and the tapped nets for editing
+foreach inst [dict values $taken] {
+  $inst setDoNotTouch 0
+}
+foreach net [dict values $signal] {
+  $net setDoNotTouch 0
+}
+
+# Output nets of the gates; a spare flop keeps its chain net on QN
+set output [dict create]
+set touched {}
+foreach {gate change cell pins} $plan {
+  set inst [dict get $taken $gate]
+  if {$cell eq "SDFHx1"} {
+    dict set output $gate [[$inst findITerm QN] getNet]
+  } else {
+    set net [odb::dbNet_create $block revb_${gate}]
+    [$inst findITerm Y] connect $net
+    dict set output $gate $net
+  }
+  lappend touched [dict get $output $gate]
+}
+
+# Move the readers of the old data inputs and of pin_ready to the new logic before wiring the gates
+proc move_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  lappend ::touched [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+}
+move_pin [find_inst "u_buffer.tile_ready\$_DFF_P_"] D [dict get $output ready_c3]
+move_pin [find_inst "u_regs.reg_rdata\[1\]\$_DFF_P_"] D [dict get $output overflow_r2]
+# A buffer or inverter that leads to the next scan input stays, since it is the chain's link
+proc leads_to_scan {iterm} {
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set scan 0
+  set logic 0
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    if {[leads_to_scan $load]} {
+      set scan 1
+    } else {
+      set logic 1
+    }
+  }
+  if {$scan && $logic} {
+    puts "revb: [$inst getName] feeds both the chain and logic"
+    exit 1
+  }
+  return $scan
+}
+set moved 0
+foreach iterm [[dict get $signal pin_ready_n] getITerms] {
+  if {[$iterm isOutputSignal] || [leads_to_scan $iterm]} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [dict get $output ready_f1]
+  incr moved
+}
+puts "revb: $moved readers of pin_ready moved to pin_ready_last"
+lappend touched [dict get $signal pin_ready_n]
+
+# Wire each gate's inputs from its tie to its signals
+dict set counts ready 0
+dict set counts overflow 0
+foreach {gate change cell pins} $plan {
+  set inst [dict get $taken $gate]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [string match spare_low_* [[$iterm getNet] getName]]} {
+      lappend touched [$iterm getNet]
+    }
+  }
+  foreach {pin source} $pins {
+    set net [expr {[dict exists $output $source] ? [dict get $output $source] : [dict get $signal $source]}]
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+    lappend touched $net
+  }
+  dict incr counts $change
+}
+dict for {change count} $counts {
+  puts "revb: change $change uses $count spare cells"
+}
+
+# Route the touched nets again, in metal from M2 up as the router's layers allow
+set names [lsort -unique [lmap net $touched {$net getName}]]
+global_route -start_incremental
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(GB_REPORTS)/revb_drc.rpt -droute_end_iter 64 -verbose 1
+puts "revb: [llength $names] nets routed again"
+write_db $::env(GB_ODB_OUT)
