@@ -240,3 +240,6 @@ handoff: gb_tile-abstract gb_cluster-final
 	  cp $(BUILD)/$(level)/route/orfs/results/asap7/$(level)/base/6_final.spef $(HANDOFF)/$(level)/$(level).spef && \
 	  cp constraints/$(level).func.sdc constraints/$(level).shift.sdc $(HANDOFF)/$(level) &&) true
 	@ls -l $(HANDOFF)/gb_tile $(HANDOFF)/gb_cluster
+
+# Revision B: the patched copy of the sources, its lint and the tile's synthesis
+include eco/revb.mk
