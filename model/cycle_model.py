@@ -14,8 +14,8 @@ from gen_cases import CASES
 FREE, LIVE, COMMITTED = 0, 1, 2
 
 STALL_FREE = 2
-READY_FREE = {"A": 2, "B": 4}
-IDLE_LIMIT = 2
+READY_FREE = gb_model.READY_FREE
+IDLE_LIMIT = gb_model.IDLE_LIMIT
 BANK_PIPELINE = 6
 LOAD_TAIL = 2
 RADIUS_DEPTH = 12
@@ -126,8 +126,7 @@ class Tile:
         self.errors = 0
 
     def accepted(self):
-        ready = self.pin_ready if self.revision == "A" else self.pin_ready_before
-        return self.pin_valid and ready
+        return gb_model.beat_taken(self.revision, self.pin_valid, self.pin_ready, self.pin_ready_before)
 
     def step(self, cycle, pair_valid, beat, pair_ready, start):
         """One cycle of the tile; updates its registers at the cycle's end."""

@@ -17,6 +17,13 @@ WORD_VALID = 1 << 23
 WORD_NEW_I = 1 << 22
 WORD_EOP = 1 << 21
 
+# Revisions of the tile
+REVISIONS = ("A", "B")
+READY_FREE = {"A": 2, "B": 4}
+IDLE_LIMIT = 2
+STATUS_ERROR = 1 << 0
+STATUS_OVERFLOW = 1 << 1
+
 
 @dataclass
 class Atom:
@@ -33,6 +40,7 @@ class Atom:
 class Evaluation:
     results: list
     energy: int
+    overflow: list = field(default_factory=lambda: [False] * LANES)
     sums_pass1: list = field(default_factory=list)
     s: list = field(default_factory=list)
     slope: list = field(default_factory=list)
@@ -102,7 +110,122 @@ def atom_index(lane, slot):
     return SLOTS * lane + slot
 
 
+# Acceptance rule and tile status
+
+def beat_taken(revision, pin_valid, pin_ready, pin_ready_last):
+    """Whether the beat in the pin registers is taken.
+
+    Revision A takes it when valid and the returned ready were high in one
+    cycle at the pins; revision B takes it when ready was high one cycle
+    before the beat (pin_ready_last, loaded with the pin registers).
+    """
+    ready = pin_ready if revision == "A" else pin_ready_last
+    return bool(pin_valid and ready)
+
+
+class TileStatus:
+    """Status register of one tile: the error bit, and in revision B the overflow bit."""
+
+    def __init__(self, revision):
+        assert revision in REVISIONS
+        self.revision = revision
+        self.error = False
+        self.overflow = False
+
+    def step(self, error_set=False, overflow_set=False, write=None):
+        """One cycle; write is the data of a status write in this cycle, or None.
+
+        A bit written 1 is cleared, and a set in the same cycle wins.
+        """
+        clear = 0 if write is None else write
+        self.error = bool(error_set) or (self.error and not clear & STATUS_ERROR)
+        if self.revision == "B":
+            self.overflow = bool(overflow_set) or (self.overflow and not clear & STATUS_OVERFLOW)
+
+    def read(self, pass_number=0, pass_open=False):
+        """Value of the status register."""
+        value = int(self.error) | int(self.overflow) << 1
+        return value | (pass_number & 3) << 2 | int(pass_open) << 4
+
+
+# Combining-buffer overflow (revision B)
+
+def add_overflows(augend, addend):
+    """Whether a 32-bit add overflows: the operands have one sign and the sum the other."""
+    total = ga.add32(augend, addend)
+    sign_a, sign_b, sign_s = augend >> 31 & 1, addend >> 31 & 1, total >> 31 & 1
+    return sign_a == sign_b and sign_s != sign_a
+
+
+def lane_timeline(pairs, updates):
+    """Buffer input of one lane, cycle by cycle, with the lane running and no gaps.
+
+    A new-i word's pair reaches the buffer one cycle after its beat, in the empty
+    slot that follows it, so each group starts with an empty cycle. Each entry is
+    None or (slot_i, slot_j, update_i, update_j).
+    """
+    timeline = []
+    previous = None
+    for (slot_i, slot_j, _), (update_i, update_j) in zip(pairs, updates):
+        if slot_i != previous:
+            timeline.append(None)
+        timeline.append((slot_i, slot_j, update_i, update_j))
+        previous = slot_i
+    return timeline
+
+
+def buffer_overflow(timeline, idle_limit=IDLE_LIMIT):
+    """Whether any entry add of the combining buffer overflows on a timeline.
+
+    Entries follow the match and commit rules of the buffer: a hit adds into the
+    live entry of its slot, a miss starts a new entry (a second atom's one step
+    short of its idle limit), and a live entry without a hit for idle_limit
+    cycles is committed and leaves the match set. Evictions only take entries
+    that have already left it, so they do not enter. The timeline must be one
+    without stalls or drains: an update that the hardware receives after a
+    stall, a builder gap or a drain may meet a different entry.
+    """
+    live = {}
+    overflow = False
+    for cycle in timeline:
+        touched = set()
+        if cycle is not None:
+            slot_i, slot_j, update_i, update_j = cycle
+            for position, (slot, update) in enumerate(((slot_i, update_i), (slot_j, update_j))):
+                entry = live.get(slot)
+                if entry is None:
+                    idle = idle_limit - 1 if position == 1 else 0
+                    live[slot] = {"sums": list(update), "idle": idle}
+                else:
+                    for field_index in range(4):
+                        overflow |= add_overflows(entry["sums"][field_index], update[field_index])
+                        entry["sums"][field_index] = ga.add32(entry["sums"][field_index], update[field_index])
+                    entry["idle"] = 0
+                touched.add(slot)
+        for slot in [slot for slot in live if slot not in touched]:
+            if live[slot]["idle"] >= idle_limit - 1:
+                del live[slot]
+            else:
+                live[slot]["idle"] += 1
+    return overflow
+
+
 # Evaluation
+
+def pass_updates(pass_number, atoms, pairs, lane, words, descreen, kernel):
+    """Updates (i, j) of one lane's pairs in one pass, fields out of the pass's mask as 0."""
+    updates = []
+    for slot_i, slot_j, sc in pairs:
+        i, j = atom_index(lane, slot_i), atom_index(lane, slot_j)
+        atom_i = (atoms[i].x, atoms[i].y, atoms[i].z, atoms[i].q, atoms[i].d)
+        atom_j = (atoms[j].x, atoms[j].y, atoms[j].z, atoms[j].q, atoms[j].d)
+        upd_i, upd_j, mask, _ = ga.pair_update(pass_number, atom_i, atom_j, words[i], words[j],
+                                               sc, descreen, kernel)
+        keep = [mask >> bit & 1 for bit in range(4)]
+        updates.append((tuple(value if bit else 0 for value, bit in zip(upd_i, keep)),
+                        tuple(value if bit else 0 for value, bit in zip(upd_j, keep))))
+    return updates
+
 
 def run_pass(pass_number, atoms, lanes, words, descreen, kernel, sums):
     """Add one pass's updates into the sums; return the pass's energy."""
@@ -131,16 +254,32 @@ def check_pairs(atoms, lanes):
             assert 0 <= sc < 32
 
 
-def evaluate(atoms, lanes, descreen, kernel, radius):
-    """Whole evaluation; results are the 128-bit beats without the energy beat."""
+def evaluate(atoms, lanes, descreen, kernel, radius, revision="A"):
+    """Whole evaluation; results are the 128-bit beats without the energy beat.
+
+    In revision B, overflow gives each tile's overflow bit at the end of the
+    evaluation, with no clear in between. It holds only for directed cases whose
+    lanes run without stalls or gaps (see buffer_overflow); results and energy
+    are the same in both revisions.
+    """
     assert 1 <= len(atoms) <= ATOMS_MAX
+    assert revision in REVISIONS
     check_pairs(atoms, lanes)
     count = len(atoms)
     sums = [[0, 0, 0, 0] for _ in range(count)]
     out = Evaluation(results=[], energy=0)
 
+    # flag the overflows of one pass's buffer adds
+    def flag_overflows(pass_number):
+        if revision == "A":
+            return
+        for lane, pairs in enumerate(lanes):
+            updates = pass_updates(pass_number, atoms, pairs, lane, words, descreen, kernel)
+            out.overflow[lane] |= buffer_overflow(lane_timeline(pairs, updates))
+
     # run pass 1
     words = [0] * count
+    flag_overflows(1)
     energy = run_pass(1, atoms, lanes, words, descreen, kernel, sums)
     assert energy == 0
     out.sums_pass1 = [row[3] for row in sums]
@@ -159,6 +298,7 @@ def evaluate(atoms, lanes, descreen, kernel, radius):
         sums[g] = [0, 0, 0, aux]
 
     # run pass 2
+    flag_overflows(2)
     energy = ga.add32(energy, run_pass(2, atoms, lanes, words, descreen, kernel, sums))
 
     # form the chain factors
@@ -168,6 +308,7 @@ def evaluate(atoms, lanes, descreen, kernel, radius):
         words[g] = c & ga.MASK24
 
     # run pass 3
+    flag_overflows(3)
     run_pass(3, atoms, lanes, words, descreen, kernel, sums)
 
     out.results = [row[0] | row[1] << 32 | row[2] << 64 | row[3] << 96 for row in sums]
