@@ -843,3 +843,69 @@ in which no eviction can fall between two updates.
 Revision A prepares for this without holding revision B's function: each
 adder keeps the carry into bit 31 as a named net, and status bit 1 reads 0
 through a read path that is already in place.
+
+Revision B's RTL
+~~~~~~~~~~~~~~~~
+
+Revision A's sources stay as they are, so that the default targets still
+build revision A. Revision B's RTL is the patch ``eco/revb/rtl.patch``
+against ``rtl/``. Its testbench changes, when they exist, are the patch
+``eco/revb/tb.patch``. Both are applied with ``patch -p1`` from the root of a
+copy of the sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make revb-src``
+     - Copies ``rtl/``, ``tb/``, ``macros/``, ``model/`` and ``tests/`` into
+       ``build/revb/src/`` and applies the patches. A hunk that needs fuzz or
+       an offset fails the target. The copy is redone when a source or a
+       patch changes.
+   * - ``make revb-lint``
+     - Lints the patched tile and cluster in Verilator. Every warning fails
+       except the two that revision A also gives (the lane's per-section
+       clocks and the cell models' specify blocks).
+   * - ``make revb-synth``
+     - Synthesizes the patched tile with revision A's constraints and
+       settings into ``build/revb/gb_tile/synth/``
+   * - ``make revb-diff``
+     - Rewrites ``eco/revb/rtl.patch`` from an edited ``build/revb/src/rtl/``
+
+To change revision B, run ``make revb-src``, edit the copy, run
+``make revb-diff`` and commit the patch. ``designs/gb_tile_revb.json`` and
+``design_revb.json`` name the copy's RTL, testbench and cases, so run
+``make revb-src`` before the sign-off command reads them.
+
+The patch changes the tile alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - ``gb_pkg``
+     - ``READY_FREE`` is 4
+   * - ``gb_pair_input``
+     - ``pin_ready_last`` loads ``pin_ready`` with the pin registers (no
+       reset) and ``pin_taken`` is ``pin_valid & pin_ready_last``. The
+       assertions check revision B's rule.
+   * - ``gb_combine_buffer``
+     - Output ``overflow``, the OR over the eight entry adders of
+       (augend sign XOR carry into bit 31) AND (addend sign XOR the same
+       carry)
+   * - ``gb_tile_regs``
+     - ``overflow`` is a register, reset to 0, set by the buffer's output and
+       cleared by a status write with bit 1 set. A set wins.
+
+The adders run in every cycle, also without an update, but their augend is
+then 0, and a sum with 0 never overflows. Four-state RTL simulation is more
+pessimistic. The addend register has no reset, and while it holds X the
+``+`` operator gives an X carry, so the flag takes X after a reset and keeps
+it. In a workload run of the four-state simulator, with a builder that
+follows revision B's rule, every tile's STATUS read at the end gave X in
+bit 1. This does not happen in the hardware or in
+Verilator, which read 0. A testbench that checks bit 1 in a four-state
+simulator must therefore write 1 to it once the lane has carried a pair, so
+that the addend is known. That clear has not been run yet.

@@ -149,3 +149,11 @@ placed standard-cell area, taps and spares included.
      -
      -
      -
+   * - Revision B tile, synthesis of the patched RTL (``revb_rtl.rst``)
+     - synthesis
+     - -188.3
+     - -15.48
+     -
+     -
+     -
+     - 10,262 (synthesis)

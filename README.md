@@ -75,7 +75,9 @@ the cluster's static IR drop
 cluster's own LEF and Liberty views for chip integration are not written
 yet. `make signoff` has not yet been run as one command from a clean
 checkout; for this pass its steps were run one by one on the same build.
-Revision B is not built.
+Revision B's RTL is a patch on a copy of the sources (`make revb-src`, see
+the specification, section Revision B, and the run record of revision B's
+RTL); its testbench, layout and ECO are not built yet.
 
 ### RTL freeze
 
