@@ -867,6 +867,10 @@ copy of the sources.
      - Lints the patched tile and cluster in Verilator. Every warning fails
        except the two that revision A also gives (the lane's per-section
        clocks and the cell models' specify blocks).
+   * - ``make revb-flag``
+     - Drives the patched combining buffer and tile registers with random
+       updates and accesses, and compares the overflow flag with the
+       reference model (``tests/revb_flag/``)
    * - ``make revb-synth``
      - Synthesizes the patched tile with revision A's constraints and
        settings into ``build/revb/gb_tile/synth/``

@@ -13,7 +13,7 @@ REVB_TILE_RTL = $(addprefix $(REVB_SRC)/,rtl/gb_pkg.sv rtl/lib/gb_clock_gate.sv 
 REVB_CLUSTER_RTL = $(REVB_TILE_RTL) $(addprefix $(REVB_SRC)/,rtl/lib/gb_sync.sv rtl/lib/gb_reset_sync.sv rtl/lib/gb_sram_256x34.sv \
   rtl/lib/gb_regfile_128x64.sv $(patsubst %,rtl/top/%,$(sort $(notdir $(wildcard rtl/top/*.sv)))))
 
-.PHONY: revb-src revb-lint revb-synth revb-diff
+.PHONY: revb-src revb-lint revb-flag revb-synth revb-diff
 
 # Copy the sources and apply the patches; a hunk that needs an offset or fuzz fails the copy
 revb-src: $(REVB_SRC)/stamp.$(REVB_SRC_HASH)
@@ -48,6 +48,24 @@ revb-lint: revb-src
 	  $(wildcard $(REVB_SRC)/macros/*.sv) -v $(REVB_LINT_CELLS) \
 	  > $(REVB)/lint/gb_cluster.log 2>&1 || (tail -30 $(REVB)/lint/gb_cluster.log; exit 1)
 	@echo "revision B: lint passed, logs in $(REVB)/lint"
+
+# Overflow flag of the patched buffer and registers against the reference model, on random stimulus
+REVB_FLAG = $(REVB)/flag
+REVB_FLAG_SEED ?= 1
+
+revb-flag: revb-src
+	@rm -rf $(REVB_FLAG) && mkdir -p $(REVB_FLAG)
+	python3 tests/revb_flag/flag_check.py stimulus $(REVB_FLAG) --seed $(REVB_FLAG_SEED)
+	@echo "revision B: building the flag probes"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --Mdir $(REVB_FLAG)/buffer_obj \
+	  --top-module buffer_flag_tb $(addprefix $(REVB_SRC)/rtl/,gb_pkg.sv lib/gb_clock_gate.sv tile/gb_add31.sv tile/gb_combine_buffer.sv) \
+	  $(REVB_SRC)/tests/revb_flag/buffer_flag_tb.sv -v $(REVB_LINT_CELLS) -o buffer_flag > $(REVB_FLAG)/build.log 2>&1 \
+	  || (tail -20 $(REVB_FLAG)/build.log; exit 1)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --Mdir $(REVB_FLAG)/regs_obj \
+	  --top-module regs_flag_tb $(REVB_SRC)/rtl/tile/gb_tile_regs.sv $(REVB_SRC)/tests/revb_flag/regs_flag_tb.sv \
+	  -o regs_flag >> $(REVB_FLAG)/build.log 2>&1 || (tail -20 $(REVB_FLAG)/build.log; exit 1)
+	cd $(REVB_FLAG) && ./buffer_obj/buffer_flag > buffer.log && ./regs_obj/regs_flag > regs.log
+	python3 tests/revb_flag/flag_check.py compare $(REVB_FLAG)
 
 # Synthesis of the patched tile, with revision A's constraints and settings
 REVB_SYNTH = $(REVB)/gb_tile/synth

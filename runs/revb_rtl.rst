@@ -14,6 +14,7 @@ Commands::
     python3 scripts/vt_share.py build/gb_tile/synth/gb_tile.v
     python3 scripts/vt_share.py build/revb/gb_tile/synth/gb_tile.v
     python3 -m pytest -q model
+    make revb-flag
 
 The testbench was built by hand from the copy's files in Verilator
 (``--binary --timing``, with the kit's sequential cell models for the clock
@@ -111,8 +112,26 @@ after each end of pass) was run as a probe and is not committed.
 
 The cycle model gives 33,901 cycles and 0.811 pairs per cycle for revision
 B on the same case. The X in bit 1 is described in the specification
-(section Revision B's RTL). The overflow flag itself has not been set or
-cleared in any RTL simulation yet: no directed case exists.
+(section Revision B's RTL).
+
+Overflow flag
+-------------
+
+``make revb-flag`` drives the patched ``gb_combine_buffer`` with 428 short
+random timelines on four slots, each after a reset, and ``gb_tile_regs``
+with 3,000 cycles of random accesses, errors and overflows, both in
+Verilator. It compares the buffer's output with the model's prediction for
+each timeline and every status read's bit 1 with the model's register::
+
+    flag check: buffer, 428 timelines, 206 with an overflow
+    flag check: register, 883 reads, 40 cycles with a set and a clear
+    flag check: PASS, 0 misses
+
+No timeline stalled the buffer. The check failed, as it should, on a copy
+whose clear won over a set (40 misses) and on one whose flag left out the
+second atom's adders (70 misses). It tests the buffer and the registers
+alone. The flag has not been set or cleared through the tile's ports or in
+the cluster's testbench, for which no directed case exists yet.
 
 Open
 ----
