@@ -1,7 +1,7 @@
 # Revision B of the tile: the metal-only patch on revision A's final layout, then its final report, DEF and GDS
 
 REVB = $(BUILD)/revb
-REVB_TILE = $(REVB)/gb_tile
+REVB_TILE = $(REVB)/gb_tile/patch
 REVB_TILE_RESULTS = $(REVB_TILE)/orfs/results/asap7/gb_tile/revb
 
 .PHONY: gb_tile-revb
@@ -24,3 +24,55 @@ $(REVB_TILE)/stamp.%:
 	GB_ODB=$(REVB_TILE_RESULTS)/6_final.odb GB_DEF=$(REVB_TILE)/gb_tile.def $(OPENROAD_EXE) -exit -no_init flow/common/write_def.tcl > $(REVB_TILE)/def.log 2>&1
 	cp $(REVB_TILE_RESULTS)/6_final.gds $(REVB_TILE)/gb_tile.gds
 	@echo $* > $(REVB_TILE)/stamp && touch $@
+
+# Netlist difference against revision A: no cell added, removed or resized, and at most 30 cells a change
+.PHONY: gb_tile-revb-diff
+gb_tile-revb-diff: gb_tile-revb
+	python3 scripts/netlist_diff.py $(gb_tile_ROUTE_RESULTS)/6_final.v $(REVB_TILE_RESULTS)/6_final.v | tee $(REVB_TILE)/netlist_diff.txt
+
+# Equivalence of the patched tile with revision B's RTL, scan held off and the scan outputs taken away
+REVB_EQUIVALENCE = $(realpath $(BUILD))/revb/gb_tile/equivalence
+
+.PHONY: gb_tile-revb-equivalence
+gb_tile-revb-equivalence: gb_tile-revb revb-src
+	@echo "equivalence: gb_tile, revision B"
+	rm -rf $(REVB_EQUIVALENCE) && mkdir -p $(REVB_EQUIVALENCE)/in
+	GB_ODB=$(REVB_TILE_RESULTS)/6_final.odb GB_NETLIST=$(REVB_EQUIVALENCE)/patched.v \
+	  $(call run_script,$(REVB_EQUIVALENCE)/netlist.log,flow/common/write_netlist.tcl)
+	python3 scripts/drop_ports.py $(REVB_EQUIVALENCE)/patched.v --top gb_tile --port scan_out -o $(REVB_EQUIVALENCE)/in/netlist.v
+	$(call run_reference,gb_tile,$(REVB_TILE_RTL),$(call corner_libs,SS,$(TILE_MACROS)),scan_out,$(REVB_EQUIVALENCE)/in/reference.v)
+	cp -r $(BUILD)/gb_tile/synth/stages $(REVB_EQUIVALENCE)/in/stages
+	$(call run_equivalence,gb_tile,$(call corner_libs,SS,$(TILE_MACROS)),$(REVB_EQUIVALENCE))
+
+# Views of revision B's tile, one corner a session, from its final layout and extracted parasitics
+REVB_TILE_ABSTRACT = $(REVB)/gb_tile/abstract
+
+.PHONY: gb_tile-revb-abstract
+gb_tile-revb-abstract: gb_tile-revb
+	@$(MAKE) --no-print-directory $(REVB_TILE_ABSTRACT)/stamp.$(call hash,$(REVB_TILE)/stamp flow/common/abstract.tcl constraints/gb_tile.func.sdc,$(SYNTH_VT))
+
+$(REVB_TILE_ABSTRACT)/stamp.%:
+	@mkdir -p $(@D)
+	@echo "views: gb_tile, revision B"
+	$(foreach corner,SS TT FF,GB_LEVEL=gb_tile GB_CORNER=$(corner) GB_CORNER_LIBS="$(call corner_libs,$(corner),$(TILE_MACROS))" \
+	  GB_ODB=$(REVB_TILE_RESULTS)/6_final.odb GB_SPEF=$(REVB_TILE_RESULTS)/6_final.spef GB_SDC=$(PROJECT_DIR)/constraints/gb_tile.func.sdc \
+	  GB_ABSTRACT_DIR=$(@D) $(call run_script,$(@D)/abstract_$(corner).log,flow/common/abstract.tcl) &&) true
+	@echo $* > $(@D)/stamp && touch $@
+
+# The cluster with revision B's tiles: revision A's layout, its GDS merged with revision B's tile
+REVB_CLUSTER = $(REVB)/gb_cluster
+REVB_CLUSTER_RESULTS = $(REVB_CLUSTER)/orfs/results/asap7/gb_cluster/revb
+
+.PHONY: gb_cluster-revb
+gb_cluster-revb: gb_cluster-final gb_tile-revb
+	@$(MAKE) --no-print-directory $(REVB_CLUSTER)/stamp.$(call hash,$(BUILD)/gb_cluster/final/stamp $(REVB_TILE)/stamp flow/revb.mk)
+
+$(REVB_CLUSTER)/stamp.%:
+	@echo "revision B: gb_cluster"
+	rm -rf $(REVB_CLUSTER) && mkdir -p $(REVB_CLUSTER_RESULTS)
+	cp $(addprefix $(gb_cluster_ROUTE_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 6_final.odb 6_final.def 6_final.v 6_final.sdc) $(REVB_CLUSTER_RESULTS)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/gb_cluster/closing.mk WORK_HOME=$(REVB_CLUSTER)/orfs FLOW_VARIANT=revb \
+	  ADDITIONAL_GDS=$(REVB_TILE)/gb_tile.gds do-gds > $(REVB_CLUSTER)/gds.log 2>&1 || (tail -30 $(REVB_CLUSTER)/gds.log; exit 1)
+	cp $(REVB_CLUSTER_RESULTS)/6_final.gds $(REVB_CLUSTER)/gb_cluster.gds
+	cp $(BUILD)/gb_cluster/final/gb_cluster.def $(REVB_CLUSTER)/gb_cluster.def
+	@echo $* > $(@D)/stamp && touch $@

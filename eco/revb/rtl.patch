@@ -159,22 +159,28 @@ diff -ruN a/rtl/tile/gb_tile_regs.sv b/rtl/tile/gb_tile_regs.sv
    input  logic [1:0]  pass,
    input  logic        pass_open,
    input  logic        pair_taken,
-@@ -31,6 +32,7 @@
+@@ -31,6 +32,8 @@
    logic [31:0] evictions;
    logic [31:0] read_value;
    logic        clear_error;
 +  logic        clear_overflow;
++  logic        clear_bit;
  
    // Register the access at the pins
    always_ff @(posedge clk) begin
-@@ -58,8 +60,16 @@
+@@ -58,8 +61,21 @@
      end
    end
  
 -  // Keep the read path of status bit 1, which has no function in this revision
 -  assign overflow = 1'b0;
++  // Written bit 1 for the overflow clear; it is read only with request, which resets, so it has no reset
++  always_ff @(posedge clk) begin
++    clear_bit <= reg_wdata[1];
++  end
++
 +  // Overflow bit; an overflow wins over a clear in the same cycle
-+  assign clear_overflow = request & request_write & (request_addr == 2'd0) & request_data[1];
++  assign clear_overflow = request & request_write & (request_addr == 2'd0) & clear_bit;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
