@@ -192,7 +192,9 @@ ci-flow:
 ci:
 	bash scripts/ci.sh
 
-# Clock tree, routes and final layout of each level (flow/closing.mk)
+# Clock tree, routes and final layout of each level (flow/closing.mk). The tile's last setup misses on the sign-off
+# extraction are mended by threshold swaps on its final layout, to this margin in ps.
+gb_tile_ECO_VT = 12
 $(eval $(call closing_rules,gb_tile,$(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(TILE_MACROS))),$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(TILE_MACROS))),))
 $(eval $(call closing_rules,gb_cluster,$(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(CLUSTER_MACROS))) $(TILE_ABSTRACT)/gb_tile_@CORNER@.lib,$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(CLUSTER_MACROS))) $(TILE_ABSTRACT)/gb_tile.lef,$(BUILD)/gb_tile/final/stamp,eco))
 

@@ -33,10 +33,10 @@ ifeq ($(5),eco)
 $(1)-eco: $(1)-route
 	@$$(CLOSING_STAGE_MAKE) $$($(1)_ECO)/stamp.$$(call hash,$$($(1)_ROUTE)/stamp $$($(1)_CLOSING_INPUTS) flow/common/eco_slew.tcl)
 $(1)-final: $(1)-eco
-	@$$(CLOSING_STAGE_MAKE) $$($(1)_FINAL)/stamp.$$(call hash,$$($(1)_ECO)/stamp $$($(1)_CLOSING_INPUTS) $$(wildcard flow/common/finish_*.tcl) $(4))
+	@$$(CLOSING_STAGE_MAKE) $$($(1)_FINAL)/stamp.$$(call hash,$$($(1)_ECO)/stamp $$($(1)_CLOSING_INPUTS) $$(wildcard flow/common/finish_*.tcl) $(4) flow/common/eco_vt.tcl,$$($(1)_ECO_VT))
 else
 $(1)-final: $(1)-route
-	@$$(CLOSING_STAGE_MAKE) $$($(1)_FINAL)/stamp.$$(call hash,$$($(1)_ROUTE)/stamp $$($(1)_CLOSING_INPUTS) $$(wildcard flow/common/finish_*.tcl) $(4))
+	@$$(CLOSING_STAGE_MAKE) $$($(1)_FINAL)/stamp.$$(call hash,$$($(1)_ROUTE)/stamp $$($(1)_CLOSING_INPUTS) $$(wildcard flow/common/finish_*.tcl) $(4) flow/common/eco_vt.tcl,$$($(1)_ECO_VT))
 endif
 
 # Clock tree, with timing repair at both corners
@@ -87,6 +87,7 @@ $$($(1)_FINAL)/stamp.%:
 	$$(call run_layout,$$($(1)_CLOSING),$$($(1)_ROUTE)/orfs,$(1),do-finish do-gds,$$($(1)_FINAL)/orfs.log)
 	GB_ODB=$$($(1)_ROUTE_RESULTS)/6_final.odb GB_DEF=$$($(1)_FINAL)/$(1).def $$(OPENROAD_EXE) -exit -no_init flow/common/write_def.tcl > $$($(1)_FINAL)/def.log 2>&1
 	cp $$($(1)_ROUTE_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
+	$$(if $$($(1)_ECO_VT),$$(call eco_vt,$(1),$(2)))
 	@echo $$* > $$($(1)_FINAL)/stamp && touch $$@
 
 # Picture of the routed level
@@ -97,6 +98,23 @@ $(1)-route-picture: $(1)-final
 	  $$(OPENROAD_VIEWER) -exit -no_init -no_splash flow/common/picture.tcl > $$($(1)_FINAL)/picture.log 2>&1
 	convert $$($(1)_FINAL)/$(1)_full.png -resize '$$(PICTURE_WIDTH)x>' -colors 16 $$($(1)_FINAL)/$(1).png
 	@echo "picture: $$($(1)_FINAL)/$(1).png, $$$$(stat -c %s $$($(1)_FINAL)/$(1).png) bytes"
+endef
+
+# $(call eco_vt,LEVEL,CORNER_LIBS): the setup paths below LEVEL_ECO_VT ps on the sign-off extraction take faster
+# threshold twins of their gates, which keep every footprint and wire; hold is checked at the fast corner, and the
+# final report and GDS are written again
+define eco_vt
+	signoff run signoff/$(1).toml --only parasitics --out $($(1)_FINAL)/signoff > $($(1)_FINAL)/parasitics.log 2>&1 || (tail -20 $($(1)_FINAL)/parasitics.log; exit 1)
+	GB_ECO_STEP=setup GB_CORNER_LIBS="$(call corner_libs,SS,) $(subst @CORNER@,SS,$(2))" GB_ODB_IN=$($(1)_ROUTE_RESULTS)/6_final.odb \
+	  GB_ODB_OUT=$($(1)_FINAL)/6_1_fill.odb GB_SPEF=$($(1)_FINAL)/signoff/parasitics/SS.spef GB_SDC=$(PROJECT_DIR)/constraints/$(1).func.sdc \
+	  GB_ECO_MARGIN=$($(1)_ECO_VT) GB_SWAPS=$($(1)_FINAL)/swaps.txt $(call run_script,$($(1)_FINAL)/eco_setup.log,flow/common/eco_vt.tcl)
+	GB_ECO_STEP=hold GB_CORNER_LIBS="$(call corner_libs,FF,) $(subst @CORNER@,FF,$(2))" GB_ODB_IN=$($(1)_FINAL)/6_1_fill.odb \
+	  GB_SPEF=$($(1)_FINAL)/signoff/parasitics/FF.spef GB_SDC=$(PROJECT_DIR)/constraints/$(1).func.sdc GB_ECO_MARGIN=$($(1)_ECO_VT) \
+	  $(call run_script,$($(1)_FINAL)/eco_hold.log,flow/common/eco_vt.tcl)
+	cp $($(1)_FINAL)/6_1_fill.odb $($(1)_ROUTE_RESULTS)/6_1_fill.odb
+	$(call run_layout,$($(1)_CLOSING),$($(1)_ROUTE)/orfs,$(1),do-6_report do-gds,$($(1)_FINAL)/eco_orfs.log)
+	GB_ODB=$($(1)_ROUTE_RESULTS)/6_final.odb GB_DEF=$($(1)_FINAL)/$(1).def $(OPENROAD_EXE) -exit -no_init flow/common/write_def.tcl > $($(1)_FINAL)/def.log 2>&1
+	cp $($(1)_ROUTE_RESULTS)/6_final.gds $($(1)_FINAL)/$(1).gds
 endef
 
 # $(call closing_corner_reports,LEVEL,CORNER_LIBS,ODB,FOLDER,PARASITICS): timing of one stage, each corner in a session
