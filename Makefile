@@ -245,3 +245,47 @@ handoff: gb_tile-abstract gb_cluster-final
 
 # Revision B: the patched copy of the sources, its lint and the tile's synthesis
 include eco/revb.mk
+
+# Base-layer XOR of revision B against revision A, each level flat on its top cell (scripts/base_xor.py). The base
+# layers are those of the kit's layer map up to M1 and V0 that the layouts hold; the cluster's top also labels its M1
+# rails. Set BASE_XOR_A and BASE_XOR_B to the two revisions' build folders.
+BASE_XOR_A ?= $(BUILD)
+BASE_XOR_B ?= $(BUILD)
+BASE_XOR = $(BUILD)/base_xor
+BASE_XOR_THREADS = 4
+BASE_XOR_TILE_UM = 20
+PYTHON_EXE ?= python3
+BASE_LAYERS = WELL=1/0 WELL.PIN=1/251 FIN=2/0 PSUB.PIN=3/251 GATE=7/0 GCUT=10/0 ACTIVE=11/0 NSELECT=12/0 PSELECT=13/0 \
+  LIG=16/0 LISD=17/0 V0=18/0 M1=19/0 M1.PIN=19/251 SDT=88/0 SLVT=97/0 LVT=98/0 BOUNDARY=100/0
+BASE_LAYERS_gb_tile = $(BASE_LAYERS)
+BASE_LAYERS_gb_cluster = $(BASE_LAYERS) M1.LABEL=19/2
+
+# Leave out M2 to M9, V1 to V9, the die area, and the placement blockages (31/0) and fences (32/0) that the GDS
+# merge draws from the DEF outside the kit's map
+NOT_BASE_LAYERS = 20/* 21/* 25/* 30/* 35/* 40/* 45/* 50/* 55/* 60/* 65/* 70/* 75/* 80/* 85/* 90/* 95/* 235/* 31/0 32/0
+
+# Run the XOR: $(call base_xor,LEVEL,GDS_A,GDS_B,REPORT)
+base_xor = $(PYTHON_EXE) scripts/base_xor.py $(2) $(3) --top $(1) --layers $(BASE_LAYERS_$(1)) \
+  --ignore $(foreach layer,$(NOT_BASE_LAYERS),'$(layer)') --threads $(BASE_XOR_THREADS) --tile-um $(BASE_XOR_TILE_UM) \
+  --log $(4)
+
+.PHONY: base-xor base-xor-gb_tile base-xor-gb_cluster base-xor-bad base-xor-test
+base-xor: base-xor-gb_tile base-xor-gb_cluster
+
+define base_xor_rules
+base-xor-$(1):
+	@mkdir -p $$(BASE_XOR)
+	$$(call base_xor,$(1),$$(BASE_XOR_A)/$(1)/final/$(1).gds,$$(BASE_XOR_B)/$(1)/final/$(1).gds,$$(BASE_XOR)/$(1).txt)
+endef
+$(foreach level,gb_tile gb_cluster,$(eval $(call base_xor_rules,$(level))))
+
+# Bad inputs from revision A's tile: a standard cell moved by one site must fail, a wider M2 shape must pass
+base-xor-bad:
+	@mkdir -p $(BASE_XOR)/bad
+	python3 tests/test_base_xor.py $(BASE_XOR_A)/gb_tile/final/gb_tile.gds gb_tile $(BASE_XOR)/bad
+	$(call base_xor,gb_tile,$(BASE_XOR_A)/gb_tile/final/gb_tile.gds,$(BASE_XOR)/bad/gb_tile_moved.gds,$(BASE_XOR)/bad/moved.txt); \
+	  test $$? -eq 1 && grep -q "layers differ" $(BASE_XOR)/bad/moved.txt && echo "base-xor-bad: the moved cell failed, as it must"
+	$(call base_xor,gb_tile,$(BASE_XOR_A)/gb_tile/final/gb_tile.gds,$(BASE_XOR)/bad/gb_tile_m2.gds,$(BASE_XOR)/bad/m2.txt)
+
+base-xor-test:
+	python3 -m pytest -q tests/test_base_xor.py

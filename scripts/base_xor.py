@@ -113,10 +113,9 @@ def polygon_xor(pairs, dbu, threads, tile_um, log):
 
 def text_marks(layout, top, index, trans):
     marks = Counter()
-    cells = [layout.cell(cell_index) for cell_index in top.called_cells()] + [top]
-    if not any(any(True for _ in cell.shapes(index).each(db.Shapes.STexts)) for cell in cells):
-        return marks
-    for text in db.Texts(layout.begin_shapes(top, index), trans).each():
+    shapes = layout.begin_shapes(top, index)
+    shapes.shape_flags = db.Shapes.STexts
+    for text in db.Texts(shapes, trans).each():
         marks[(text.string, text.x, text.y)] += 1
     return marks
 

@@ -5,8 +5,8 @@ design = "designs/gb_tile_revb.json"
 
 [files]
 synth = "build/revb/gb_tile/synth/gb_tile.v"
-def = "build/revb/gb_tile/gb_tile.def"
-gds = "build/revb/gb_tile/gb_tile.gds"
+def = "build/revb/gb_tile/patch/gb_tile.def"
+gds = "build/revb/gb_tile/patch/gb_tile.gds"
 
 # Metal-only patch on revision A's final layout
 [frozen]
