@@ -76,3 +76,10 @@ $(REVB_CLUSTER)/stamp.%:
 	cp $(REVB_CLUSTER_RESULTS)/6_final.gds $(REVB_CLUSTER)/gb_cluster.gds
 	cp $(BUILD)/gb_cluster/final/gb_cluster.def $(REVB_CLUSTER)/gb_cluster.def
 	@echo $* > $(@D)/stamp && touch $@
+
+# Base-layer XOR of revision B's GDS against revision A's, for the tile and the cluster's merged GDS
+.PHONY: revb-xor
+revb-xor: gb_tile-revb gb_cluster-revb
+	@mkdir -p $(BASE_XOR)
+	$(call base_xor,gb_tile,$(BUILD)/gb_tile/final/gb_tile.gds,$(REVB_TILE)/gb_tile.gds,$(BASE_XOR)/revb_gb_tile.txt)
+	$(call base_xor,gb_cluster,$(BUILD)/gb_cluster/final/gb_cluster.gds,$(REVB_CLUSTER)/gb_cluster.gds,$(BASE_XOR)/revb_gb_cluster.txt)

@@ -40,7 +40,7 @@ step tools bash tools/check_tools.sh
 
 # Reference model
 step model python3 -m pytest -q model
-step scripts python3 -m pytest -q scripts
+step scripts python3 -m pytest -q scripts tests/test_base_xor.py
 
 # Specification's checks on the sources: lock, design, bench, coverage (90% of lines and branches), mutants
 step tile-bench signoff_step signoff/gb_tile.toml tile_bench --only lock,design,bench
