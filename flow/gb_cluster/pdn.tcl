@@ -12,7 +12,7 @@ add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0}
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {1.35}
-add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.16} -pitch {10.8} -offset {2.7}
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.16} -pitch {5.4} -offset {2.7}
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
@@ -23,6 +23,13 @@ add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name {tiles} -voltage_domains {CORE} -macro -cells {gb_tile} -halo {0 0 0 0}
 add_pdn_connect -grid {tiles} -layers {M5 M6}
 
-# Memories joined from the M5 straps to their M4 pins
+# Register files: six M5 straps of each net across every M4 pin, clear of the signal pins on either edge.
+# The halo is kept only beside the pin edges, so that the rails above and below keep their vias to the core straps.
+define_pdn_grid -name {register_files} -voltage_domains {CORE} -macro -cells {fakeregfile_128x64} -halo {1.08 0 1.08 0}
+add_pdn_stripe -grid {register_files} -layer {M5} -width {0.12} -spacing {0.072} -pitch {1.152} -offset {0.6} -number_of_straps {6}
+add_pdn_connect -grid {register_files} -layers {M4 M5}
+add_pdn_connect -grid {register_files} -layers {M5 M6}
+
+# Other memories joined from the M5 straps to their M4 pins
 define_pdn_grid -name {memories} -voltage_domains {CORE} -macro -orient {R0 R180 MX MY} -halo {1.08 1.08 1.08 1.08} -default
 add_pdn_connect -grid {memories} -layers {M4 M5}
