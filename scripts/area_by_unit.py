@@ -127,10 +127,13 @@ def split_path(name):
     return name.split(".")[:-1]
 
 
-def unit_of(name, expand, merge):
+def unit_of(name, expand, merge, by_name):
     hierarchy = split_path(name)
     unit = TOP_LEVEL
-    if hierarchy:
+    if not hierarchy and by_name:
+        prefix = re.match(r"[A-Za-z]*", name).group(0)
+        unit = f"{TOP_LEVEL} {prefix or 'unnamed'}"
+    elif hierarchy:
         depth = 1
         for prefix in expand:
             if hierarchy[:len(prefix)] == prefix:
@@ -153,6 +156,8 @@ def main():
     parser.add_argument("--expand", action="append", default=[], help="also split this unit into its children")
     parser.add_argument("--merge", action="append", default=[], metavar="LABEL=PATTERN",
                         help="count the units that match PATTERN as one, named LABEL")
+    parser.add_argument("--top-level-by-name", action="store_true",
+                        help="split the cells without a module path by the leading letters of their names")
     parser.add_argument("--format", choices=("text", "rst", "csv"), default="text")
     args = parser.parse_args()
 
@@ -191,7 +196,7 @@ def main():
         if cell is None:
             unknown[master] += 1
             continue
-        row = table[unit_of(name, expand, merge)]
+        row = table[unit_of(name, expand, merge, args.top_level_by_name)]
         if cell.block:
             row["blocks"] += 1
             row["block_area"] += cell.area
@@ -225,8 +230,10 @@ def main():
     elif args.format == "rst":
         print(".. list-table::\n   :header-rows: 1\n")
         for line in [header] + lines:
-            print("\n".join(("   * - " if index == 0 else "     - ") + (f"``{field}``" if index == 0 and
-                            field.startswith(("u_", "g_")) else field) for index, field in enumerate(line)).rstrip())
+            for index, field in enumerate(line):
+                if index == 0 and field.startswith(("u_", "g_")):
+                    field = f"``{field}``"
+                print((("   * - " if index == 0 else "     - ") + field).rstrip())
     else:
         widths = [max(len(line[index]) for line in [header] + lines) for index in range(len(header))]
         for line in [header] + lines:

@@ -147,3 +147,12 @@ def test_def_with_a_short_component_section_fails(tmp_path):
     result, _ = run(tmp_path, DEF.replace("COMPONENTS 5 ;", "COMPONENTS 6 ;"), suffix=".def")
     assert result.returncode != 0
     assert "read 5 components, the section declares 6" in result.stderr
+
+
+def test_top_level_by_name(tmp_path):
+    layout = DEF.replace("COMPONENTS 5 ;", "COMPONENTS 7 ;").replace(
+        "END COMPONENTS", "    - hold12 INVx1_T + PLACED ( 0 0 ) N ;\n    - hold7 INVx1_T + PLACED ( 0 0 ) N ;\nEND COMPONENTS")
+    result, rows = run(tmp_path, layout, "--top-level-by-name", "--merge", "hold buffers=* hold", suffix=".def")
+    assert result.returncode == 0
+    assert rows["hold buffers"][:3] == ["2", "40.0%", "0"]
+    assert rows["(top level) unnamed"][:3] == ["1", "20.0%", "0"]
