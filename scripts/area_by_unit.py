@@ -14,6 +14,18 @@ DECLARATIONS = {"input", "output", "inout", "wire", "reg", "assign", "supply0", 
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 TOP_LEVEL = "(top level)"
 
+# Names that the layout flow gives the cells it adds, by their leading letters
+ORIGINS = [
+    ("hold buffers", "hold"),
+    ("timing repair", "rebuffer"), ("timing repair", "remap"), ("timing repair", "load"),
+    ("timing repair", "max"), ("timing repair", "eco"),
+    ("clock tree", "clk*"),
+    ("scan enable tree", "scan"),
+    ("port buffers", "input"), ("port buffers", "output"),
+    ("spare cells", "spare"),
+    ("blocks and their tie cells", "u"),
+]
+
 
 class Cell:
     def __init__(self, area, flop, block):
@@ -158,6 +170,8 @@ def main():
                         help="count the units that match PATTERN as one, named LABEL")
     parser.add_argument("--top-level-by-name", action="store_true",
                         help="split the cells without a module path by the leading letters of their names")
+    parser.add_argument("--by-origin", action="store_true",
+                        help="group a layout's cells into the logic from synthesis and what each layout step added")
     parser.add_argument("--format", choices=("text", "rst", "csv"), default="text")
     args = parser.parse_args()
 
@@ -183,6 +197,9 @@ def main():
             fail(f"--merge {item}: expected LABEL=PATTERN")
         merge.append(tuple(item.split("=", 1)))
     expand = [split_path(unit + ".") for unit in args.expand]
+    if args.by_origin:
+        args.top_level_by_name = True
+        merge += [(label, f"{TOP_LEVEL} {prefix}") for label, prefix in ORIGINS] + [("logic from synthesis", "*")]
 
     # Sum by unit, with macros and hardened blocks apart from standard cells
     table = defaultdict(lambda: {"cells": 0, "flops": 0, "area": 0.0, "blocks": 0, "block_area": 0.0})

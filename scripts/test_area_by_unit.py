@@ -156,3 +156,16 @@ def test_top_level_by_name(tmp_path):
     assert result.returncode == 0
     assert rows["hold buffers"][:3] == ["2", "40.0%", "0"]
     assert rows["(top level) unnamed"][:3] == ["1", "20.0%", "0"]
+
+
+def test_by_origin(tmp_path):
+    layout = DEF.replace("COMPONENTS 5 ;", "COMPONENTS 8 ;").replace(
+        "END COMPONENTS", "    - hold12 INVx1_T + PLACED ( 0 0 ) N ;\n    - rebuffer3 INVx1_T + PLACED ( 0 0 ) N ;\n"
+        "    - clkbuf_1_0__f INVx1_T + PLACED ( 0 0 ) N ;\nEND COMPONENTS")
+    result, rows = run(tmp_path, layout, "--by-origin", suffix=".def")
+    assert result.returncode == 0
+    assert rows["logic from synthesis"][:3] == ["3", "50.0%", "2"]
+    assert rows["logic from synthesis"][4:] == ["1", "100.0"]
+    assert rows["hold buffers"][0] == "1"
+    assert rows["timing repair"][0] == "1"
+    assert rows["clock tree"][0] == "1"
