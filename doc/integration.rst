@@ -1,0 +1,798 @@
+Chip integration
+================
+
+``gb_cluster`` is one of the 32 generalized-Born solvation clusters of the
+accelerator, a hardened strip that computes the implicit-solvent energy,
+forces and Born radii of up to 1,024 atoms from a neighbor list. It holds
+four copies of the hardened pair-pipeline tile ``gb_tile`` and runs at
+1.067 GHz in ASAP7.
+
+Formats, registers and protocols are in the specification and the
+interface description. The figures below come from the runs of the run
+record *First full pass of both levels* unless the text names another run.
+That pass is not final for the cluster, whose static drop and whole
+sign-off run are still open.
+
+Deliverables
+------------
+
+``make handoff`` copies the views of both levels into ``build/handoff/``.
+Revision A is the default build. Revision B's tile is made from revision
+A's routed tile in metal only, and its own targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``gb_tile``
+     - ``gb_cluster``
+   * - GDS
+     - ``gb_tile.gds``
+     - ``gb_cluster.gds``, with the tiles' GDS merged in
+   * - LEF
+     - ``gb_tile.lef``
+     - To be filled: not written yet
+   * - Liberty, SS, TT and FF
+     - ``gb_tile_SS.lib``, ``gb_tile_TT.lib``, ``gb_tile_FF.lib``
+     - To be filled: not written yet
+   * - Netlist
+     - ``gb_tile.v``
+     - ``gb_cluster.v``, with the tiles as blocks
+   * - SPEF
+     - ``gb_tile.spef``, one file from the router's final extraction
+     - ``gb_cluster.spef``, the same
+   * - SDC, function and scan shift modes
+     - ``gb_tile.func.sdc``, ``gb_tile.shift.sdc``
+     - ``gb_cluster.func.sdc``, ``gb_cluster.shift.sdc``
+
+The kit has one set of extraction rules, so the SPEF of every corner is the
+same. The cluster's whole sign-off run extracted 159.4 pF of wire
+capacitance at each of SS, TT and FF. ``make handoff`` copies one SPEF for
+each level. A copy for each corner, named by corner, is still open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision B view
+     - Target
+     - State
+   * - Tile GDS and DEF, patched from spares
+     - ``make gb_tile-revb``
+     - Built by the target, not yet copied by ``make handoff``
+   * - Tile LEF and Liberty, SS, TT and FF
+     - ``make gb_tile-revb-abstract``
+     - The same
+   * - Cluster GDS with revision B's tiles
+     - ``make gb_cluster-revb``
+     - The same
+   * - Cluster netlist, SPEF and SDC
+     - none
+     - Revision A's, unchanged, since the cluster's own layout is frozen
+   * - Timing of the patched tile
+     - the tile's revision-B sign-off run
+     - To be filled: not run yet
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Routing layers
+     - Supply pins
+   * - ``gb_cluster``
+     - 865.08 x 144.18, core the whole die
+     - M2 to M7, and only M6 and M7 over the tiles
+     - M7 straps of 0.544 um at a 10.8 um pitch (VDD at x = 3.404 um
+       plus multiples of 10.8 um, VSS at x = 2.700 um plus the same)
+   * - ``gb_tile``
+     - 147.366 x 138.78, core 145.206 x 136.62 at (1.08, 1.08)
+     - M1 rails, M2 to M5 signals
+     - M5 straps of 0.12 um at a 5.4 um pitch
+
+Nothing of the cluster lies above M7, so you can route and place your
+straps over it from M8 up. The tiles stand west to east at x = 1.08,
+153.85, 563.87 and 716.63 um. Tiles 2 and 3 are mirrored about the vertical
+axis, so that the interface edge of every tile faces the top's region in
+the middle (306.61 to 558.47 um).
+
+Pins
+----
+
+The pins are placed by the layout inside the regions that the floorplan
+generator gives each interface. A rebuild of a level can move a pin within
+its region, so take the positions from the views of the build that you
+integrate. The
+spans below come from the final layouts of the first full pass. x is
+measured from the die's west edge and y from its south edge.
+
+.. list-table:: ``gb_cluster``
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - Pair list, lane ``k`` above tile ``k``
+     - ``pair_data[24k+23:24k]``
+     - north
+     - M7
+     - x 58.4 to 136.3, 211.1 to 289.2, 576.3 to 654.0, 728.7 to 806.7
+   * - Pair handshake
+     - ``pair_valid``, ``pair_ready``
+     - north
+     - M7
+     - x 430.0 to 430.1
+   * - Atom stream
+     - ``atom_in_*``
+     - south
+     - M7
+     - x 393.4 to 428.4
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     - south
+     - M7
+     - x 429.6 to 429.7
+   * - Result stream
+     - ``result_out_*``
+     - south
+     - M7
+     - x 436.6 to 475.8
+   * - Scan inputs of the tile chains
+     - ``scan_in[7:0]``
+     - south
+     - M7
+     - x 58.4 to 134.2, under ``u_tile0``
+   * - Scan outputs of the tile chains
+     - ``scan_out[7:0]``
+     - south
+     - M7
+     - x 721.2 to 806.7, under ``u_tile3``
+   * - Scan enable and the top's chains
+     - ``scan_en``, ``scan_in[9:8]``, ``scan_out[9:8]``
+     - south
+     - M7
+     - x 306.7 to 393.2
+   * - Ring clock and reset
+     - ``ring_clk``, ``ring_rst_n``
+     - west
+     - M6
+     - y 60.3 to 60.4
+   * - Ring in
+     - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - west
+     - M6
+     - y 81.0 to 82.1
+   * - Ring out
+     - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - east
+     - M6
+     - y 81.0 to 82.1
+
+For reference, the tile as drawn (R0), from the tile's LEF of the same
+pass:
+
+.. list-table:: ``gb_tile``
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - Lane word
+     - ``pair_word[23:0]``
+     - north
+     - M5
+     - x 57.2 to 133.0
+   * - Pair handshake
+     - ``pair_valid``, ``pair_ready``, ``pair_tile_ready``
+     - north
+     - M5
+     - x 135.4 to 136.0
+   * - Clock and reset
+     - ``clk``, ``rst_n``
+     - east
+     - M4
+     - y 66.4 to 71.2
+   * - Fill, eviction, sequencer and register ports, tile number
+     - ``fill_*``, ``evict_*``, ``ctrl_*``, ``reg_*``, ``tile_id``
+     - east
+     - M4
+     - y 2.0 to 136.7
+   * - Scan
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M5
+     - x 57.2 to 142.9
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Scan shift mode
+     - Uncertainty, setup and hold
+   * - ``clk``
+     - 0.937 ns (1.067 GHz)
+     - 10 ns
+     - 28 ps and 8 ps
+   * - ``ring_clk``
+     - 5 ns (200 MHz), asynchronous to ``clk``
+     - 10 ns
+     - 28 ps and 8 ps
+
+A port budget is the part of the cycle that lies outside the cluster. It
+counts from the mean clock arrival at the cluster's registers, not from the
+clock pin. For an input it is the latest arrival that you may deliver, and
+for an output the time that you need after the pin. Every minimum is 0.
+Each input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and each output
+with a 5 fF load. The budgets are those of ``constraints/gb_cluster.func.sdc``
+and the cluster's sign-off limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input budget
+     - Output budget
+   * - ``pair_valid``, ``pair_data``; ``pair_ready``
+     - ``clk``
+     - 380 ps
+     - 380 ps
+   * - ``atom_in_*``; ``atom_in_tready``
+     - ``clk``
+     - 420 ps
+     - 420 ps
+   * - ``result_out_tready``; ``result_out_*``
+     - ``clk``
+     - 420 ps
+     - 420 ps
+   * - ``scan_in[8:0]``; ``scan_out[8:0]``
+     - ``clk``
+     - 300 ps
+     - 300 ps
+   * - ``scan_in[9]``; ``scan_out[9]``
+     - ``ring_clk``
+     - 1,500 ps
+     - 1,500 ps
+   * - ``ring_in_*``; ``ring_out_*``
+     - ``ring_clk``
+     - 2,500 ps
+     - 2,500 ps
+   * - ``scan_en``
+     - ``clk``
+     - none, the whole cycle is inside; hold it at 0 in function mode
+     -
+   * - Every port, scan shift mode
+     - 10 ns clocks
+     - 3,000 ps
+     - 3,000 ps
+
+The resets are asynchronous and have bounds instead of budgets: 937 ps from
+``rst_n`` and ``ring_rst_n`` to any register, 1,317 ps from ``rst_n`` to
+``pair_ready``, 1,357 ps from ``rst_n`` to ``atom_in_tready`` and
+``result_out_tvalid``, and 5,000 ps from ``ring_rst_n`` to
+``ring_out_valid``. Hold is not checked on either reset.
+
+Clock latency at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the budgets count from the cluster's registers, your clock must
+reach the cluster's clock pin earlier than your own registers by the
+cluster's insertion delay below, or your timing must give the pin that
+latency. These are the mean arrivals from the pin at the flip-flops, in
+flat timing of the extracted layouts (``make flat-timing`` of the first
+full pass, its summaries kept with the run record) and, for ``ring_clk``,
+in the cluster's whole sign-off run of the same pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - SS
+     - TT
+     - FF
+   * - Top, ``clk``, mean (spread)
+     - 471.4 ps (59.8)
+     - 346.6 ps (59.3)
+     - 276.6 ps (60.1)
+   * - Tiles 0 to 3, ``clk``, mean
+     - 472.6, 487.2, 488.7, 473.3 ps
+     - 355.0, 362.1, 363.6, 355.7 ps
+     - 288.3, 291.8, 293.2, 289.0 ps
+   * - All registers, ``clk``, earliest and latest
+     - 459.1 and 519.6 ps
+     - 338.2 and 397.4 ps
+     - 268.8 and 328.9 ps
+   * - Top, ``ring_clk``, mean
+     - 304.6 ps
+     - 236.3 ps
+     - 197.4 ps
+   * - ``gb_tile`` alone, from its own clock pin (the sign-off command's
+       latency in the tile's recorded run)
+     - 315.9 ps
+     -
+     -
+
+In the same flat timing, function mode met setup by 0.9 ps at SS and hold by
+6.8 ps at FF. These figures are from the first full pass and are not final.
+
+Power feed and static drop
+--------------------------
+
+The static drop of the cluster was computed with the supplies fed from the
+chip's grid above it. That grid is taken as horizontal straps of both rails
+every 50 um, in three rows centred on the strip at y = 22.09, 72.09 and
+122.09 um. Each of these straps is joined by vias to every M7 strap of its
+net that it crosses, which gives 240 feed points for each rail.
+``scripts/power_sources.py`` writes these points into the cluster's sign-off
+configuration from the final DEF. Each feed point is taken at the nominal
+supply, so the drop of your grid down to these points is not part of the
+cluster's share.
+
+You must therefore provide, over the whole strip, straps of VDD and VSS
+above M7 at these three rows or more densely, each with vias down to every
+M7 strap of its own net that it crosses. Fewer feed points raise the drop:
+fed at 34 single points for each rail, the cluster's region dropped 12.2%
+in the first full pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit at SS (0.63 V)
+     - Result
+     - Run
+   * - ``gb_tile``
+     - 1% (6.3 mV)
+     - 0.48%
+     - The tile's recorded whole sign-off run
+   * - ``gb_cluster``, its own grid
+     - 2% (12.6 mV)
+     - 3.61% on VDD, 3.73% on VSS (26.1 mV), open
+     - The cluster's whole sign-off run, first full pass. The tiles counted
+       no power in it.
+   * - Sum on each rail
+     - 3% (18.9 mV)
+     - To be filled after the cluster's next whole run
+     -
+
+On the workload, the cluster's whole sign-off run gives 175.2 mW, with its
+tiles counted at no power, since no recorded run of the tile existed then.
+The tile's recorded run gives 47.6 mW for one tile on the same workload,
+which puts the whole cluster at about 366 mW (175.2 + 4 x 47.6 mW) by
+estimate. The figure that counts both levels in one run is to be filled by
+the cluster's next whole run.
+
+Resets
+------
+
+Both resets are active low. You may assert them at any time and release them
+at any time, since the cluster asserts them asynchronously and releases them
+through two-stage synchronizers of its own. Each tile registers the top's
+synchronized core reset once more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - After release
+   * - ``rst_n``
+     - 32 ``clk`` cycles and 4 ``ring_clk`` cycles
+     - ``atom_in_tready`` rises right after the second rising edge of
+       ``clk``. ``pair_ready`` stays low until the next pass opens.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - The ring node takes bytes from the third rising edge of
+       ``ring_clk`` and drops any byte sampled earlier.
+
+While ``rst_n`` is low, ``pair_ready``, ``atom_in_tready`` and
+``result_out_tvalid`` are held low from the assertion on, data in flight is
+lost and every ring access gets an error response. The contents of the
+memories, and so the tables, are kept. While ``ring_rst_n`` is low,
+``ring_out_valid`` is low and bytes on ``ring_in`` are dropped, and the core
+runs on. Hold both resets inactive during scan shift.
+
+Register ring
+-------------
+
+The ring enters on the west edge and leaves on the east edge, so that you
+join the ``ring_out`` pins of one cluster to the ``ring_in`` pins of its
+eastern neighbor. Bytes move on ``ring_clk`` in packets of six, one byte
+in each cycle in which ``valid`` is high, and a node forwards each byte one
+``ring_clk`` cycle after it arrives. The ring controller must keep at most
+one packet on the ring and send the next only after the last response has
+come back. The budgets of 2,500 ps on each side leave half of the ring
+period to each neighbor, so the wire between two clusters and the
+difference between their ``ring_clk`` arrivals must fit in them.
+
+The neighbor-list builder
+-------------------------
+
+The pair list carries one word per lane in every beat. The builder that
+drives it must keep these rules, which the tiles check and count as protocol
+errors where they can.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Revision A
+     - Revision B
+   * - A beat is taken when
+     - ``pair_valid`` and ``pair_ready`` are high in the same cycle
+     - ``pair_valid`` is high and ``pair_ready`` was high in the cycle
+       before. The builder registers its valid once more, shows a beat one
+       cycle after it has seen ``pair_ready`` high, and counts it as sent.
+   * - Empty beats after the end-of-pass beat
+     - one
+     - two
+   * - Empty slot after a word with ``new_i``
+     - the lane's next slot
+     - the same
+
+The end-of-pass flag ``eop`` is set in all four lanes of the last beat of a
+pass. A cycle in which the builder sends nothing, because ``pair_ready``
+was low, serves as the empty slot after a new-``i`` word. The first valid
+word of each pass must have ``new_i`` set, and a word must never carry
+equal ``slot_i`` and ``slot_j``. Lane ``k`` carries only pairs of atoms in
+region ``k``, and no pair may join two regions.
+
+Within a group of one atom ``i``, the builder must send the second atoms in
+ascending slot order, as a cell-list builder produces them. The results do
+not depend on the order, but the throughput does. In the cycle model (run
+record *Cycle model*) the benchmark runs at 0.844 pairs per cycle in
+revision A and 0.811 in revision B in ascending order, and at 0.726 in
+revision B in random order, below the requirement of 0.8.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+     - Resets
+   * - ``func``
+     - 0
+     - ``clk`` 0.937 ns, ``ring_clk`` 5 ns
+     - as needed
+   * - ``shift``
+     - 1, which also opens every clock gate
+     - both 10 ns
+     - held inactive
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input and output
+     - Clock
+     - Flip-flops
+   * - 0 to 7, through ``u_tile0`` to ``u_tile3`` in turn
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``clk``
+     - 4,736 each, 4,712 in chain 7
+   * - 8, the top's ``clk`` registers
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk``
+     - 11,085, inverting
+   * - 9, the top's ``ring_clk`` registers
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``ring_clk``
+     - 66
+
+The lengths are those that the scan shift check traced in the final
+netlists of the first full pass. Every scan flop has only an inverted
+output, and chain 8 returns the pattern inverted. Chain 8 sets the
+shift length, about 111 us at 10 ns. The chains are stitched in the layout,
+so the RTL drives ``scan_out`` with 0 and only the netlists of the
+hand-off shift. The four reset synchronizer stages of the top and the spare
+flip-flops are on no chain. The tile rebuilt with revision B's spare kit
+stitches its spare flip-flops into the nearest chains, so the next pass
+gives longer tile chains. Capture has not been simulated and the hand-off
+holds no test patterns.
+
+Revision B
+----------
+
+Revision B changes the tile in metal only, from spare cells placed in
+revision A. No cell is added, moved or resized, nothing changes on M1, and
+the tile keeps its outline, pins, placement and clock tree. The cluster
+keeps its whole layout and takes the patched tile's GDS. At the pins you
+see these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Revision A
+     - Revision B
+   * - Free entries at or below which a tile lowers its ready
+     - 2
+     - 4
+   * - Acceptance rule and empty beats after an end of pass
+     - as in the builder's table
+     - as in the builder's table
+   * - Tile ``STATUS`` bit 1
+     - reads 0
+     - sticky overflow flag of the combining buffer's adders, cleared by
+       writing 1, set wins over clear
+
+A builder that follows revision A's rule fails on revision B's tiles, so
+the builder must match the revision of the tiles. In a probe of the
+cluster's RTL with a revision-B builder, the benchmark ran at 0.8097 pairs
+per cycle in 33,911 cycles (run record *Revision B RTL: lint, simulation
+and synthesis*). In four-state RTL simulation, ``STATUS`` bit 1 reads X after a
+reset until it is written with 1, which the specification explains in
+section Revision B's RTL. The patch plan is in *Revision B patch plan*.
+
+Size by unit
+------------
+
+The final netlists are flat and give their gates made-up names, while
+registers keep their module paths. The split by unit below therefore comes
+from a synthesis of the RTL with every module kept, with the libraries,
+constraints and settings of the build, optimized across module borders as
+the flat build is. Logic at a border can then count in the unit on either
+side, and the inverters between modules count at the top level. This
+synthesis gives 52,100 tile cells and 38,822 top cells, against the 52,811
+and 39,250 that the sign-off command counted in the flat syntheses of the
+first full pass. The totals come from the final layouts, and every unit has
+the same flip-flops there as in this synthesis.
+
+::
+
+    tools/synth_units.tcl gb_tile build/units/gb_tile
+    tools/synth_units.tcl gb_cluster build/units/gb_cluster build/gb_tile/abstract/gb_tile_SS.lib
+    NLDM=$FLOW_HOME/platforms/asap7/lib/NLDM
+    LIBS="$NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib* $NLDM/fake*.lib build/gb_tile/abstract/gb_tile_SS.lib"
+    python3 scripts/area_by_unit.py build/units/gb_tile/gb_tile.units.v --lib $LIBS \
+      --expand u_lane --merge 'u_lane clock sections=u_lane.u_*_section'
+    python3 scripts/area_by_unit.py build/units/gb_cluster/gb_cluster.units.v --lib $LIBS \
+      --merge 'g_bank[0..3] (banks)=g_bank*' --merge 'reset synchronizers=u_*_reset_sync'
+    python3 scripts/area_by_unit.py build/signoff/gb_tile/layout/final.def --lib $LIBS --by-origin
+    python3 scripts/area_by_unit.py build/gb_cluster/final/gb_cluster.def --lib $LIBS --by-origin
+
+The cell area is that of the standard cells in the slow Liberty. Macros
+are counted apart.
+
+.. list-table:: ``gb_tile``, planned at 26,000 cells
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+     - Macros
+   * - ``u_lane.u_pair_math``, pair math
+     - 29,085
+     - 4,396
+     - 4,129.5
+     -
+   * - ``u_buffer``, combining buffer and eviction port
+     - 14,053
+     - 2,805
+     - 2,079.3
+     -
+   * - ``u_lane.u_interp``, interpolator
+     - 3,011
+     - 433
+     - 417.5
+     -
+   * - ``u_lane.u_geometry``, geometry
+     - 2,148
+     - 418
+     - 315.0
+     -
+   * - ``u_lane``, its own stage registers
+     - 996
+     - 610
+     - 197.0
+     -
+   * - ``u_regs``, tile registers
+     - 527
+     - 135
+     - 73.8
+     -
+   * - ``u_input``, pair input
+     - 407
+     - 200
+     - 79.9
+     -
+   * - ``u_lane.u_tables``, tables
+     - 381
+     - 162
+     - 69.1
+     - 2 ``fakeram_256x64``
+   * - ``u_energy``, energy sum
+     - 234
+     - 32
+     - 29.1
+     -
+   * - ``u_cache``, atom cache
+     - 210
+     - 125
+     - 41.3
+     - 1 ``fakeram_256x128``
+   * - ``u_lane``, section clock gates
+     - 9
+     - 3
+     - 1.8
+     -
+   * - Top level, fill registers and inverters between modules
+     - 1,039
+     - 147
+     - 103.8
+     -
+   * - Total, synthesis by unit
+     - 52,100
+     - 9,466
+     - 7,537.2
+     - 3, 2,751.9 um2
+   * - Total, final layout of the first full pass (the tile's recorded
+       sign-off run)
+     - 65,858
+     - 9,670
+     - 9,638.4
+     - 3
+   * - Total, final layout rebuilt with revision B's spare kit
+       (``build/gb_tile/final/gb_tile.def``)
+     - 67,007
+     - 9,582
+     - 9,703.9
+     - 3
+
+.. list-table:: ``gb_cluster``'s own logic, planned at 16,000 cells
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+     - Macros
+   * - ``u_radius``, radius map
+     - 8,986
+     - 2,212
+     - 1,331.9
+     - 1 ``fakeram7_256x34``
+   * - ``g_bank[0..3].u_bank``, accumulator banks
+     - 7,408
+     - 2,196
+     - 1,125.8
+     - 16 ``fakeregfile_128x64``
+   * - ``u_chain``, chain factor
+     - 6,017
+     - 1,658
+     - 947.8
+     -
+   * - ``u_crossbar``, crossbar with edge and repeater registers
+     - 4,004
+     - 1,700
+     - 713.9
+     -
+   * - ``u_fill``, fill multiplexer and relays
+     - 3,673
+     - 1,112
+     - 582.0
+     -
+   * - ``u_streamer``, result streamer
+     - 1,738
+     - 543
+     - 281.4
+     -
+   * - ``u_records``, atom records
+     - 1,656
+     - 516
+     - 284.9
+     - 4 ``fakeram_256x128``
+   * - ``u_bridge``, register bridge, core side
+     - 954
+     - 526
+     - 188.6
+     -
+   * - ``u_energy``, energy sum
+     - 698
+     - 293
+     - 124.4
+     -
+   * - ``u_sequencer``, sequencer
+     - 606
+     - 140
+     - 82.1
+     -
+   * - ``u_loader``, atom loader
+     - 335
+     - 184
+     - 68.5
+     -
+   * - ``u_ring``, ring node
+     - 269
+     - 66
+     - 39.3
+     -
+   * - ``u_fanout``, pair fan-out
+     - 11
+     - 3
+     - 1.6
+     -
+   * - ``u_core_reset_sync``, ``u_ring_reset_sync``, reset synchronizers
+     - 6
+     - 4
+     - 1.6
+     -
+   * - ``u_regs``, cluster registers
+     - 5
+     - 1
+     - 0.6
+     -
+   * - Top level, inverters between modules and glue
+     - 2,456
+     - 1
+     - 143.0
+     -
+   * - Total, synthesis by unit
+     - 38,822
+     - 11,155
+     - 5,917.4
+     - 21, 10,272.3 um2
+   * - Total, final layout of the first full pass
+       (``build/gb_cluster/final/gb_cluster.def``)
+     - 72,999
+     - 11,373
+     - 10,009.9
+     - 21
+
+The tile's pair math alone exceeds the tile's planned size, because it holds
+about twenty multipliers. The top's radius map, banks and chain factor give
+more than half of its logic. The final layouts of the first full pass add
+these cells to what synthesis gave, counted by the names that the layout
+gives them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells in the final layout
+     - ``gb_tile``
+     - ``gb_cluster``
+   * - Logic from synthesis
+     - 51,527
+     - 39,537
+   * - Timing repair buffers and restructured gates
+     - 3,722
+     - 22,713
+   * - Hold buffers
+     - 7,477
+     - 7,440
+   * - Spare cells
+     - 1,632
+     - 1,744
+   * - Clock tree
+     - 590
+     - 528
+   * - Scan enable tree
+     - 585
+     - 665
+   * - Port buffers
+     - 325
+     - 365
+   * - Tie cells of the tiles' numbers
+     -
+     - 7
+   * - Total
+     - 65,858
+     - 72,999
+
+Most of what the layout adds is timing repair at the top and hold buffers
+in the tile.
