@@ -1,0 +1,644 @@
+diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
+--- a/tb/gb_cluster_tb.sv
++++ b/tb/gb_cluster_tb.sv
+@@ -21,6 +21,14 @@
+   localparam logic [7:0]  RING_JUNK    = {PKT_DONE, 6'd7};
+   localparam int          IDLE_LIMIT   = 2;
+ 
++  // Acceptance rule of the revision under test
++`ifdef GB_REVB
++  localparam bit          REVISION_B   = 1'b1;
++`else
++  localparam bit          REVISION_B   = 1'b0;
++`endif
++  localparam int          EOP_EMPTY    = REVISION_B ? 2 : 1;
++
+   // Run options
+   string   test_name;
+   string   case_root;
+@@ -115,6 +123,8 @@
+     .scan_out          (scan_out)
+   );
+ 
++  gb_revb_tests revb ();
++
+   gb_port_checks checks (
+     .clk               (clk),
+     .rst_n             (rst_n),
+@@ -352,12 +362,14 @@
+   longint      lane_last[4][4];
+   longint      eop_cycle[4];
+   int          inject_lane[4];
++  int          inject_filler[4];
++  logic        ready_before = 1'b0;
+   int          extra_words[4][4];
+   int          injected[4];
+   longint      last_cycles[4][$];
+   logic [23:0] last_words[4][$];
+ 
+-  // Build the stream with the one empty beat after each end of pass
++  // Build the stream with the empty beats after each end of pass
+   task automatic builder_load();
+     int b = 0;
+     stream_data.delete();
+@@ -374,11 +386,13 @@
+         stream_fill.push_back(1'b0);
+         b++;
+       end
+-      stream_data.push_back('0);
+-      stream_pass.push_back(p);
+-      stream_eop.push_back(1'b0);
+-      stream_first.push_back(1'b0);
+-      stream_fill.push_back(1'b1);
++      repeat (EOP_EMPTY) begin
++        stream_data.push_back('0);
++        stream_pass.push_back(p);
++        stream_eop.push_back(1'b0);
++        stream_first.push_back(1'b0);
++        stream_fill.push_back(1'b1);
++      end
+     end
+     for (int k = 0; k < 4; k++) begin
+       last_cycles[k].delete();
+@@ -403,11 +417,18 @@
+     return value;
+   endfunction
+ 
++  // Count the empty beats ahead of a filler in its pass's tail
++  function automatic int filler_number(int index);
++    int number = 0;
++    while (index - number > 0 && stream_fill[index - number - 1]) number++;
++    return number;
++  endfunction
++
+   // Present the filler beat with a bad word when a pass asks for one
+   function automatic logic [95:0] beat_at(int index);
+     logic [95:0] value = stream_data[index];
+     int          p = stream_pass[index];
+-    if (stream_fill[index] && inject_lane[p] >= 0)
++    if (stream_fill[index] && inject_lane[p] >= 0 && filler_number(index) == inject_filler[p])
+       value[24 * inject_lane[p] +: 24] = {1'b1, 1'b0, 1'b0, 8'd1, 8'd0, 5'd16};
+     return value;
+   endfunction
+@@ -420,10 +441,12 @@
+     int unsigned draw;
+     logic [95:0] junk;
+     cycle <= cycle + 1;
++    ready_before <= pair_ready;
+     next_idx = stream_idx;
+ 
+     // Record a transfer
+-    if (pair_valid && pair_ready) begin
++    // Revision B takes a valid beat when pair_ready was high one cycle earlier.
++    if (pair_valid && (REVISION_B ? ready_before : pair_ready)) begin
+       if (stream_idx >= stream_data.size()) begin
+         fail("pair beat transferred with no beat presented");
+       end else begin
+@@ -434,7 +457,8 @@
+             fail($sformatf("pass %0d began %0d cycles after pass %0d ended, before its barrier (%0d)",
+                            p, cycle - eop_cycle[p - 1], p - 1, gap));
+         end
+-        if (stream_fill[stream_idx] && inject_lane[p] >= 0 && pair_data[24 * inject_lane[p] + 23])
++        if (stream_fill[stream_idx] && inject_lane[p] >= 0 && filler_number(stream_idx) == inject_filler[p] &&
++            pair_data[24 * inject_lane[p] + 23])
+           injected[p]++;
+         for (int k = 0; k < 4; k++) begin
+           if (pair_data[24 * k + 23] && !stream_fill[stream_idx]) begin
+@@ -457,7 +481,10 @@
+     // Draw every cycle, whatever the conditions, to keep the stream of numbers fixed
+     draw = rnd_from(builder_rng);
+     junk = junk_beat();
+-    if (builder_mode == 0) begin
++    if (REVISION_B) begin
++      show = builder_on && next_idx < stream_data.size() && pair_ready && !revb.holding(next_idx) &&
++             (builder_mode == 0 || draw % 100 >= builder_gap_pct);
++    end else if (builder_mode == 0) begin
+       show = builder_on && next_idx < stream_data.size();
+     end else if (pair_valid && !pair_ready) begin
+       show = builder_on;
+@@ -467,11 +494,17 @@
+     end
+ 
+     // Replace an injected filler that missed its cycle, so it cannot reach the next pass
+-    if (show && pair_valid && !pair_ready && next_idx == stream_idx && stream_fill[next_idx])
++    if (!REVISION_B && show && pair_valid && !pair_ready && next_idx == stream_idx && stream_fill[next_idx])
+       pair_data_next <= stream_data[next_idx];
+     else
+       pair_data_next <= show ? beat_at(next_idx) : junk;
+     pair_valid_next <= show;
++
++    // Fill the cycles after a low pair_ready with valid junk, which revision B must ignore
++    if (REVISION_B && !show && !pair_ready && junk_words != 0) begin
++      pair_valid_next <= 1'b1;
++      pair_data_next  <= revb.noise_beat(junk);
++    end
+   end
+ 
+   // Result stream
+@@ -849,8 +882,8 @@
+     // Leave time for a stray beat after the energy beat
+     repeat (20) @(posedge clk);
+     checks_done++;
+-    // The empty beat after the last pass may find pair_ready low and stay unsent
+-    if (stream_idx < stream_data.size() - 1)
++    // The empty beats after the last pass may find pair_ready low and stay unsent
++    if (stream_idx < stream_data.size() - EOP_EMPTY)
+       fail($sformatf("builder sent %0d of %0d pair beats", stream_idx, stream_data.size()));
+     for (int p = 1; p <= 3; p++)
+       for (int k = 0; k < 4; k++)
+@@ -874,10 +907,14 @@
+     logic [31:0] value;
+     logic [31:0] pairs;
+     for (int t = 0; t < 4; t++) begin
++      bit readable = 1'b1;
+       reg_read(8'h10 + 4 * t + TILE_PAIRS, pairs);
+       check_equal($sformatf("tile %0d PAIRS", t), pairs, lane_pairs_meta[t]);
+-      reg_read(8'h10 + 4 * t + TILE_STATUS, value);
+-      check_equal($sformatf("tile %0d STATUS", t), value[4:0], {1'b0, 2'd3, 1'b0, error_expected[t]});
++      if (REVISION_B) revb.prepare_read(t, readable);
++      if (readable) begin
++        reg_read(8'h10 + 4 * t + TILE_STATUS, value);
++        check_equal($sformatf("tile %0d STATUS", t), value[4:0], {1'b0, 2'd3, 1'b0, error_expected[t]});
++      end
+       reg_read(8'h10 + 4 * t + TILE_EVICTS, value);
+       checks_done++;
+       if (pairs != 0 && (value == 0 || value > 2 * pairs))
+@@ -1519,6 +1556,7 @@
+     ring_reset_ns = 4.0 * ring_period_ns + 0.01;
+     for (int p = 0; p < 4; p++) begin
+       inject_lane[p] = -1;
++      inject_filler[p] = 0;
+       for (int k = 0; k < 4; k++) extra_words[p][k] = 0;
+     end
+     note($sformatf("test %s seed %0d clk %0.3f ns ring_clk %0.1f ns phase %0.3f ns builder %0d ready %0d%%",
+@@ -1545,7 +1583,11 @@
+       "loader":   test_loader();
+       "reset":    test_reset();
+       "sweep":    test_sweep();
+-      default:    fail($sformatf("unknown test %s", test_name));
++      default: begin
++        bit known;
++        revb.run(test_name, known);
++        if (!known) fail($sformatf("unknown test %s", test_name));
++      end
+     endcase
+ 
+     repeat (20) @(posedge clk);
+diff -ruN a/tb/gb_revb_tests.sv b/tb/gb_revb_tests.sv
+--- a/tb/gb_revb_tests.sv
++++ b/tb/gb_revb_tests.sv
+@@ -0,0 +1,454 @@
++// Revision B tests
++
++module gb_revb_tests;
++
++  timeunit 1ns;
++  timeprecision 1ps;
++
++  localparam logic [31:0] OVERFLOW = 32'h2;
++  localparam logic [31:0] ERROR    = 32'h1;
++
++  // Tile register address
++  function automatic logic [7:0] tile_register(int tile, int index);
++    return 8'h10 + 8'(4 * tile + index);
++  endfunction
++
++  // Valid junk for the cycles after a low pair_ready
++  // The junk never carries eop: the cluster's end-of-pass detection takes a
++  // valid beat with eop under a high pair_ready as the end of the pass, even
++  // when pair_ready was low a cycle earlier and no tile takes the beat.
++  function automatic logic [95:0] noise_beat(logic [95:0] junk);
++    logic [95:0] value = junk;
++    for (int k = 0; k < 4; k++) begin
++      value[24 * k + 23] = 1'b1;
++      value[24 * k + 21] = 1'b0;
++    end
++    return value;
++  endfunction
++
++  // Builder holds
++  // The builder stops ahead of each held beat until release_cycle, so that
++  // the beat crosses the pins in exactly that cycle.
++  bit     hold_on = 1'b0;
++  int     hold_beats[$];
++  int     release_index = -1;
++  longint release_cycle = 0;
++  longint crossed_cycle[int];
++
++  function automatic bit holding(int index);
++    if (!hold_on) return 1'b0;
++    foreach (hold_beats[n])
++      if (hold_beats[n] == index)
++        return !(index == release_index && gb_cluster_tb.cycle >= release_cycle - 1);
++    return 1'b0;
++  endfunction
++
++  // Watch the pins: beats in flight when pair_ready falls, and the beats after an end of pass
++  bit     ready_last = 1'b0;
++  int     falls_in_flight = 0;
++  longint eop_seen = -1;
++  int     after_eop = 0;
++  int     eop_checked = 0;
++  bit     watch_eop = 1'b0;
++
++  always @(posedge gb_cluster_tb.clk) begin
++    bit taken;
++    bit words;
++    taken = gb_cluster_tb.pair_valid && ready_last;
++    words = 1'b0;
++    for (int k = 0; k < 4; k++) words |= gb_cluster_tb.pair_data[24 * k + 23];
++    if (taken && words && !gb_cluster_tb.pair_ready && gb_cluster_tb.builder_on &&
++        gb_cluster_tb.stream_idx < gb_cluster_tb.stream_data.size() &&
++        !gb_cluster_tb.stream_fill[gb_cluster_tb.stream_idx])
++      falls_in_flight++;
++    if (gb_cluster_tb.REVISION_B && gb_cluster_tb.builder_on && taken &&
++        gb_cluster_tb.stream_idx < gb_cluster_tb.stream_data.size())
++      crossed_cycle[gb_cluster_tb.stream_idx] = gb_cluster_tb.cycle;
++
++    // Two beats cross after an end of pass, then pair_ready must be low
++    if (watch_eop && eop_seen >= 0 && gb_cluster_tb.cycle - eop_seen <= 2) begin
++      if (taken) after_eop++;
++      if (gb_cluster_tb.cycle - eop_seen == 2) begin
++        eop_checked++;
++        gb_cluster_tb.checks_done++;
++        if (after_eop != 2 || gb_cluster_tb.pair_ready)
++          gb_cluster_tb.fail($sformatf("%0d beats crossed after the end of pass, pair_ready %b two cycles later; expected 2 and 0",
++                                       after_eop, gb_cluster_tb.pair_ready));
++      end
++    end
++    if (watch_eop && taken && gb_cluster_tb.stream_idx < gb_cluster_tb.stream_data.size() &&
++        gb_cluster_tb.stream_eop[gb_cluster_tb.stream_idx]) begin
++      eop_seen = gb_cluster_tb.cycle;
++      after_eop = 0;
++    end
++    ready_last = gb_cluster_tb.pair_ready;
++  end
++
++  // Overflow flag in the four-state simulator
++  // The adders' addend register has no reset, so four-state simulation gives
++  // the flag X from power-on until a pair has passed and a write of 1 has
++  // cleared it, and an X read over the ring trips the port checks. There the
++  // bench clears the flag of a tile that has carried pairs before its first
++  // read that expects 0, and does not read the STATUS of a tile that has
++  // carried none. A two-state simulator reads every STATUS as it is.
++  bit carried[4] = '{0, 0, 0, 0};
++  bit settled[4] = '{0, 0, 0, 0};
++  bit four_state = 1'b0;
++  logic unknown_probe;
++
++  initial begin
++    unknown_probe = 1'bx;
++    #0.1 four_state = (unknown_probe === 1'bx);
++  end
++
++  always @(posedge gb_cluster_tb.clk) begin
++    if (gb_cluster_tb.pair_valid && ready_last)
++      for (int k = 0; k < 4; k++)
++        if (gb_cluster_tb.pair_data[24 * k + 23]) carried[k] = 1'b1;
++  end
++
++  task automatic prepare_read(input int tile, output bit readable);
++    readable = 1'b1;
++    if (!four_state || settled[tile]) return;
++    if (carried[tile]) begin
++      gb_cluster_tb.note($sformatf("tile %0d: overflow flag cleared ahead of its first read (four-state)", tile));
++      write_status(tile, OVERFLOW);
++      settled[tile] = 1'b1;
++    end else begin
++      gb_cluster_tb.note($sformatf("tile %0d: STATUS not read, no pair has made its flag known (four-state)", tile));
++      readable = 1'b0;
++    end
++  endtask
++
++  // Tile STATUS under a mask
++  task automatic expect_status(int tile, logic [31:0] mask, logic [31:0] want, string what);
++    bit readable = 1'b1;
++    if (!(mask[1] && want[1])) prepare_read(tile, readable);
++    if (readable)
++      gb_cluster_tb.expect_reg(tile_register(tile, gb_cluster_tb.TILE_STATUS), mask, want,
++                               $sformatf("tile %0d STATUS %s", tile, what));
++  endtask
++
++  task automatic write_status(int tile, logic [31:0] value);
++    gb_cluster_tb.reg_write(tile_register(tile, gb_cluster_tb.TILE_STATUS), value);
++  endtask
++
++  // Evaluations since the last core reset, for EVAL_COUNT
++  int evaluations = 0;
++
++  task automatic evaluate(string name);
++    bit ok;
++    if (!gb_cluster_tb.load_case(name)) return;
++    gb_cluster_tb.run_eval(ok);
++    if (!gb_cluster_tb.result_done) gb_cluster_tb.fail($sformatf("evaluation of %s did not finish", name));
++    else evaluations++;
++  endtask
++
++  // Ready falling with a beat in flight
++  // The second atoms of each lane's groups lie in one bank, which takes one
++  // eviction in four cycles, so the buffers fill and pair_ready falls again
++  // and again. Every beat sent after a high pair_ready must be taken once,
++  // also when pair_ready has fallen in the cycle of the beat.
++  task automatic test_ready_fall();
++    bit          no_errors[4] = '{0, 0, 0, 0};
++    logic [31:0] stalls;
++    logic [31:0] total = 0;
++    falls_in_flight = 0;
++    evaluate("bank_stall");
++    if (!gb_cluster_tb.result_done) return;
++    gb_cluster_tb.check_eval_registers(evaluations);
++    gb_cluster_tb.check_tile_registers(no_errors);
++    for (int t = 0; t < 4; t++) begin
++      gb_cluster_tb.reg_read(tile_register(t, gb_cluster_tb.TILE_STALLS), stalls);
++      total += stalls;
++    end
++    gb_cluster_tb.note($sformatf("ready_fall: %0d beats with pairs crossed as pair_ready fell, lanes stalled %0d cycles",
++                                 falls_in_flight, total));
++    gb_cluster_tb.checks_done++;
++    if (falls_in_flight < 10)
++      gb_cluster_tb.fail($sformatf("pair_ready fell under a beat with pairs only %0d times, expected at least 10",
++                                   falls_in_flight));
++    gb_cluster_tb.checks_done++;
++    if (total == 0) gb_cluster_tb.fail("no lane stalled, so no pin register had to hold a beat");
++  endtask
++
++  // Two empty beats after each end of pass
++  // The second run puts a valid word into the first empty beat after pass 1
++  // (lane 1), the second after pass 2 (lane 2) and the second after pass 3
++  // (lane 0). Each must cross the pins, be dropped and set its tile's error.
++  task automatic test_barrier();
++    bit error_expected[4] = '{1, 1, 1, 0};
++    watch_eop = 1'b1;
++    eop_checked = 0;
++    evaluate("small");
++    if (!gb_cluster_tb.result_done) return;
++    gb_cluster_tb.note("barrier_b: repeat with valid words in the empty beats");
++    gb_cluster_tb.inject_lane = '{-1, 1, 2, 0};
++    gb_cluster_tb.inject_filler = '{0, 0, 1, 1};
++    evaluate("small");
++    gb_cluster_tb.inject_lane = '{-1, -1, -1, -1};
++    gb_cluster_tb.inject_filler = '{0, 0, 0, 0};
++    watch_eop = 1'b0;
++    if (!gb_cluster_tb.result_done) return;
++    gb_cluster_tb.checks_done++;
++    if (eop_checked != 6) gb_cluster_tb.fail($sformatf("%0d ends of pass checked, expected 6", eop_checked));
++    gb_cluster_tb.checks_done++;
++    if (gb_cluster_tb.injected[1] != 1 || gb_cluster_tb.injected[2] != 1 || gb_cluster_tb.injected[3] != 1) begin
++      gb_cluster_tb.fail($sformatf("injected words crossed the pins %0d, %0d and %0d times, expected once each",
++                                   gb_cluster_tb.injected[1], gb_cluster_tb.injected[2], gb_cluster_tb.injected[3]));
++      return;
++    end
++    gb_cluster_tb.check_eval_registers(evaluations);
++    gb_cluster_tb.check_tile_registers(error_expected);
++    for (int t = 0; t < 3; t++) write_status(t, ERROR);
++    for (int t = 0; t < 4; t++) expect_status(t, 32'h3, 32'h0, "after W1C of the error");
++  endtask
++
++  // Overflow in each adder
++  // Lane k of overflow_i overflows field k (fx, fy, fz, aux) of the first
++  // atom's entry at the last pair of one group, and lane k of overflow_j the
++  // same field through the second atom's adder, in the pair after a group
++  // whose first atom is that second atom. No other adder of the tile
++  // overflows, so each tile's flag shows one adder.
++  task automatic test_overflow(string name);
++    string side = (name == "overflow_i") ? "first" : "second";
++    string field[4] = '{"fx", "fy", "fz", "aux"};
++    for (int t = 0; t < 4; t++) expect_status(t, 32'h3, 32'h0, {"before ", name});
++    evaluate(name);
++    if (!gb_cluster_tb.result_done) return;
++    gb_cluster_tb.check_eval_registers(evaluations);
++    for (int t = 0; t < 4; t++)
++      expect_status(t, 32'h1f, {27'd0, 1'b0, 2'd3, 1'b1, 1'b0},
++                    $sformatf("after an overflow of %s through the %s atom's adder", field[t], side));
++  endtask
++
++  // Clear by a write of 1 to bit 1 alone
++  task automatic test_clear();
++    test_overflow("overflow_i");
++    if (gb_cluster_tb.errors > 0) return;
++    gb_cluster_tb.note("overflow_clear: the flag stays through a fresh evaluation without overflow");
++    evaluate("small");
++    for (int t = 0; t < 4; t++) expect_status(t, 32'h3, OVERFLOW, "after an evaluation without overflow");
++    gb_cluster_tb.note("overflow_clear: writes that must leave the flag set, then W1C");
++    write_status(0, 32'h0);
++    write_status(1, ERROR);
++    write_status(2, 32'hffff_fffd);
++    write_status(3, 32'h0000_0100);
++    for (int t = 0; t < 4; t++) expect_status(t, 32'h3, OVERFLOW, "after writes with bit 1 clear");
++    for (int t = 0; t < 4; t++) begin
++      write_status(t, t == 0 ? OVERFLOW : 32'hffff_ffff);
++      expect_status(t, 32'h3, 32'h0, "after W1C of bit 1");
++    end
++  endtask
++
++  // Set and clear in one cycle
++  // Each group of lane 0 in pass 2 of overflow_once overflows fx once, at its
++  // second pair. The builder holds every group until a chosen cycle, and a
++  // register access to tile 0 starts at a ring edge with a fixed phase to clk,
++  // so that the access and the overflow keep one distance in cycles for one
++  // offset. A read returns the flag before the access's cycle, and a write of
++  // 1 clears it in that cycle, so for every offset exactly one of them must
++  // see the flag: the read if the overflow came before the access, the flag
++  // after the write if the overflow came in its cycle or later.
++  int     sweep_low  = -30;
++  int     sweep_high = 20;
++  int     episode = 0;
++
++  // Wait for a ring edge whose access will end at a fixed phase to clk, then start the access
++  task automatic episode_access(input int offset, input bit write, output bit seen, output bit ok);
++    logic [47:0] response;
++    bit          got;
++    longint      period_ps = longint'(gb_cluster_tb.period_ns * 1000.0);
++    longint      ring_ps = longint'(gb_cluster_tb.ring_period_ns * 1000.0);
++    longint      reference_ps;
++    longint      clk_edge;
++    longint      lead;
++    int          index = hold_beats[episode];
++    ok = 1'b0;
++    seen = 1'b0;
++    while (gb_cluster_tb.rst_n && gb_cluster_tb.stream_idx != index) @(posedge gb_cluster_tb.clk);
++
++    // Let the previous access's handshake settle, so that the request is not held back
++    repeat (20) @(posedge gb_cluster_tb.ring_clk);
++    forever begin
++      @(posedge gb_cluster_tb.ring_clk);
++      reference_ps = longint'($realtime * 1000.0) + 7 * ring_ps;
++      clk_edge = (reference_ps - 500) / period_ps + 1;
++      lead = 500 + clk_edge * period_ps - reference_ps;
++      if (lead * 100 >= 78 * period_ps && lead * 100 <= 89 * period_ps &&
++          clk_edge + offset - 1 > gb_cluster_tb.cycle + 2)
++        break;
++    end
++    release_index = index;
++    release_cycle = clk_edge + offset;
++    gb_cluster_tb.ring_access(write ? gb_cluster_tb.PKT_WRITE : gb_cluster_tb.PKT_READ, 6'd0,
++                              tile_register(0, gb_cluster_tb.TILE_STATUS), write ? OVERFLOW : 32'h0, 200,
++                              response, got);
++    while (gb_cluster_tb.stream_idx <= index + 2) @(posedge gb_cluster_tb.clk);
++    repeat (60) @(posedge gb_cluster_tb.clk);
++    gb_cluster_tb.checks_done++;
++    if (!got || response[7:0] != {gb_cluster_tb.PKT_DONE, 6'd0}) begin
++      gb_cluster_tb.fail($sformatf("set_clear offset %0d: access answered %012h (got %b)", offset, response, got));
++      return;
++    end
++    if (!crossed_cycle.exists(index) || crossed_cycle[index] != release_cycle) begin
++      gb_cluster_tb.fail($sformatf("set_clear offset %0d: group crossed in cycle %0d, not %0d", offset,
++                                   crossed_cycle.exists(index) ? crossed_cycle[index] : -1, release_cycle));
++      return;
++    end
++    if (write) begin
++      logic [31:0] value;
++      gb_cluster_tb.reg_read(tile_register(0, gb_cluster_tb.TILE_STATUS), value);
++      seen = value[1];
++    end else begin
++      seen = response[17];
++    end
++    write_status(0, OVERFLOW);
++    episode++;
++    ok = 1'b1;
++  endtask
++
++  task automatic sweep_flag();
++    bit seen;
++    bit ok;
++    bit read_seen[int];
++    bit write_seen[int];
++    int low = sweep_low;
++    int high = sweep_high;
++    int middle;
++    int boundary;
++
++    // Clear the flag once pass 1 has made the adders' inputs known
++    while (gb_cluster_tb.rst_n && gb_cluster_tb.stream_idx != hold_beats[0]) @(posedge gb_cluster_tb.clk);
++    write_status(0, OVERFLOW);
++    settled[0] = 1'b1;
++
++    // Find the first offset at which a read no longer sees the overflow
++    episode_access(low, 1'b0, seen, ok);
++    if (!ok) return;
++    read_seen[low] = seen;
++    episode_access(high, 1'b0, seen, ok);
++    if (!ok) return;
++    read_seen[high] = seen;
++    gb_cluster_tb.checks_done++;
++    if (!read_seen[low] || read_seen[high]) begin
++      gb_cluster_tb.fail($sformatf("set_clear: reads at offsets %0d and %0d saw the flag %b and %b, the sweep does not span the overflow",
++                                   low, high, read_seen[low], read_seen[high]));
++      return;
++    end
++    while (high - low > 1) begin
++      middle = (low + high) / 2;
++      episode_access(middle, 1'b0, seen, ok);
++      if (!ok) return;
++      read_seen[middle] = seen;
++      if (seen) low = middle;
++      else high = middle;
++    end
++    boundary = high;
++    gb_cluster_tb.note($sformatf("set_clear: a read at offset %0d is the first that misses the overflow", boundary));
++
++    // Write at the boundary and beside it
++    for (int offset = boundary - 1; offset <= boundary + 1; offset++) begin
++      episode_access(offset, 1'b1, seen, ok);
++      if (!ok) return;
++      write_seen[offset] = seen;
++      if (!read_seen.exists(offset)) begin
++        episode_access(offset, 1'b0, seen, ok);
++        if (!ok) return;
++        read_seen[offset] = seen;
++      end
++      gb_cluster_tb.note($sformatf("set_clear: offset %0d, read sees %b, flag after the write %b", offset,
++                                   read_seen[offset], write_seen[offset]));
++      gb_cluster_tb.checks_done++;
++      if (read_seen[offset] == write_seen[offset])
++        gb_cluster_tb.fail($sformatf("set_clear offset %0d: the read saw the flag %b and the flag after a write of 1 in the same cycle was %b",
++                                     offset, read_seen[offset], write_seen[offset]));
++    end
++  endtask
++
++  task automatic test_set_clear();
++    bit ok;
++    if (!gb_cluster_tb.load_case("overflow_once")) return;
++    hold_on = 1'b1;
++    episode = 0;
++    crossed_cycle.delete();
++    release_index = -1;
++    fork
++      gb_cluster_tb.run_eval(ok);
++      begin
++        // Hold every group of lane 0 in pass 2, once the builder has its stream
++        repeat (3) @(posedge gb_cluster_tb.clk);
++        hold_beats.delete();
++        for (int n = 0; n < gb_cluster_tb.stream_data.size(); n++)
++          if (gb_cluster_tb.stream_pass[n] == 2 && gb_cluster_tb.stream_data[n][22] && gb_cluster_tb.stream_data[n][23])
++            hold_beats.push_back(n);
++        sweep_flag();
++        hold_on = 1'b0;
++      end
++    join
++    hold_on = 1'b0;
++    if (!gb_cluster_tb.result_done) return;
++    evaluations++;
++    write_status(0, OVERFLOW);
++    expect_status(0, 32'h3, 32'h0, "after the last W1C");
++  endtask
++
++  // Core reset in mid-traffic
++  // The flags are set first. rst_n falls in the cycle after the builder saw
++  // pair_ready high, with its beat on the way, and the builder keeps valid
++  // junk on the pins through the reset. Nothing of it may be taken.
++  task automatic test_reset_traffic();
++    bit ok;
++    bit no_errors[4] = '{0, 0, 0, 0};
++    test_overflow("overflow_i");
++    if (!gb_cluster_tb.load_case("small")) return;
++    gb_cluster_tb.note("reset_traffic: rst_n with a beat in flight in pass 2");
++    fork
++      gb_cluster_tb.run_eval(ok);
++      begin
++        gb_cluster_tb.wait_for_pass(2, gb_cluster_tb.rnd_range(20, 60));
++        while (!(gb_cluster_tb.pair_ready && gb_cluster_tb.stream_idx < gb_cluster_tb.stream_data.size()))
++          @(posedge gb_cluster_tb.clk);
++        #(gb_cluster_tb.rnd_range(10, 900) * gb_cluster_tb.period_ns / 1000.0);
++        gb_cluster_tb.core_reset_pulse();
++      end
++    join
++    gb_cluster_tb.recover_after_core_reset("rst_n in mid-traffic");
++    evaluations = 1;
++    gb_cluster_tb.check_eval_registers(1);
++    gb_cluster_tb.check_tile_registers(no_errors);
++  endtask
++
++  // Test selection
++  task automatic run(input string name, output bit known);
++    known = 1'b1;
++    if (!gb_cluster_tb.REVISION_B &&
++        name inside {"ready_fall", "barrier_b", "overflow_i", "overflow_j", "overflow_clear", "set_clear",
++                     "reset_traffic", "revb"}) begin
++      gb_cluster_tb.fail($sformatf("test %s needs the bench built for revision B", name));
++      return;
++    end
++    case (name)
++      "ready_fall":     test_ready_fall();
++      "barrier_b":      test_barrier();
++      "overflow_i":     test_overflow("overflow_i");
++      "overflow_j":     test_overflow("overflow_j");
++      "overflow_clear": test_clear();
++      "set_clear":      test_set_clear();
++      "reset_traffic":  test_reset_traffic();
++      "revb": begin
++        test_ready_fall();
++        test_barrier();
++        test_overflow("overflow_i");
++        for (int t = 0; t < 4; t++) write_status(t, OVERFLOW);
++        test_overflow("overflow_j");
++        for (int t = 0; t < 4; t++) write_status(t, OVERFLOW);
++        test_set_clear();
++        test_clear();
++        test_reset_traffic();
++      end
++      default: known = 1'b0;
++    endcase
++  endtask
++
++endmodule
