@@ -1,3 +1,281 @@
+diff -ruN a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -422,8 +422,9 @@
+ 62,477, far inside the clamp at 8,388,607. Reaching it would take a radius
+ derivative sum some 70 times larger than in any case, which no realistic
+ charge and neighbor count gives, so the only way to test it would be a
+-contrived atom. A W1C write that meets a new error in the same cycle,
+-revision B's acceptance rule and its overflow bit are not tested.
++contrived atom. A W1C write that meets a new error in the same cycle is not
++tested. Revision B's acceptance rule and overflow bit are tested by the runs
++of the section on revision B.
+ 
+ No reset edge falls within 3 ps of a rising clock edge, so a reset edge in
+ the same time step as a clock edge is never simulated. The synchronizers'
+@@ -468,3 +469,262 @@
+   when at most two other entries are free, so the lane stalls in the next
+   cycle. The extra entries change no result, and under stalls the count
+   depends on the lane's stage count, which is not part of the interface.
++
++Revision B
++----------
++
++Revision B's testbench is this testbench built with the macro ``GB_REVB``
++(``+define+GB_REVB``, or ``"defines": ["GB_REVB"]`` in the bench entry of the
++design file). It then follows revision B's acceptance rule (Ready and stall,
++in the specification): a beat crosses the pins when ``pair_valid`` is high and
++``pair_ready`` was high one cycle earlier. Without the macro the testbench is
++revision A's. The new code is in ``gb_revb_tests.sv``, instance ``revb`` of
++the bench. The design files of revision B name the case folder of the
++patched copy with ``+cases``, for example
++``+cases=build/revb/src/tests/cases``.
++
++The builder model registers its valid once more. In every cycle in which it
++sees ``pair_ready`` high it decides whether to send, and the beat it picks is
++on the pins in the next cycle and counts as sent. ``+builder=1`` leaves one
++decision in ten idle. Each pass ends with two empty beats, which both cross
++the pins. In a cycle that follows a low ``pair_ready`` the builder drives
++``pair_valid`` high with random lane words whose valid bits are set and whose
++``eop`` bits are clear, which no tile may take. ``+junk=0`` turns this off,
++and ``workload`` runs without it.
++
++Every test of revision A runs unchanged on revision B. The directed runs of
++revision B are below, and ``+test=revb`` runs them all in turn. The cases
++are described in ``tests/cases/README.rst``.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 22 78
++
++   * - Plusargs
++     - What the run checks
++   * - ``+test=ready_fall``
++     - The ``bank_stall`` case, whose groups have second atoms of one bank,
++       so the buffers fill and ``pair_ready`` falls again and again. At least
++       10 beats with pairs must cross in a cycle in which ``pair_ready`` has
++       just fallen, the lanes must stall, and every result, every lane's
++       count of transferred words and every tile's PAIRS must be exact, so no
++       pair is lost or taken twice.
++   * - ``+test=barrier_b``
++     - The ``small`` case twice. In every pass exactly two beats must cross
++       after the end-of-pass beat, and ``pair_ready`` must be low at the
++       second edge after it. The second time the first empty beat after
++       pass 1 carries a valid word in lane 1, and the second empty beat
++       after passes 2 and 3 one in lanes 2 and 0. Each must cross once, the
++       results must stay exact, the error bits of tiles 0, 1 and 2 must be
++       set and tile 3's clear, and a write of 1 must clear them.
++   * - ``+test=overflow_i``
++     - The ``overflow_i`` case, in which lane ``k`` overflows field ``k``
++       (``fx``, ``fy``, ``fz``, ``aux``) of a first atom's entry and no other
++       adder. Every tile's overflow flag, read over the ring, must be clear
++       before and set after the evaluation, and the results exact.
++   * - ``+test=overflow_j``
++     - The same with ``overflow_j``, in which each field overflows in the
++       second atom's adder, at a pair whose second atom is the first atom of
++       the group just before it.
++   * - ``+test=overflow_clear``
++     - ``overflow_i``, then an evaluation of ``small`` without overflow,
++       after which every flag must still be set. Writes of 0, of 1 (the
++       error bit), of FFFF_FFFDh and of 100h must leave the flags set, and a
++       write of 2 or of FFFF_FFFFh must clear them.
++   * - ``+test=set_clear``
++     - The ``overflow_once`` case, whose lane-0 groups in pass 2 each
++       overflow ``fx`` once (see below).
++   * - ``+test=reset_traffic``
++     - ``overflow_i`` sets every flag. Then ``rst_n`` falls during pass 2 of
++       ``small``, within the cycle after the builder has seen ``pair_ready``
++       high, so that its beat is on the way, while valid junk stays on the
++       pins through the reset. After the release a fresh evaluation must be
++       exact, EVAL_COUNT must read 1, and every tile's PAIRS must equal the
++       new case's count with its error and overflow bits clear.
++
++Set and clear in one cycle
++~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++The cycle in which a register access reaches a tile is not visible at the
++ports, so ``set_clear`` compares a read and a write made with the same timing.
++The builder holds each group of ``overflow_once`` until a chosen cycle, and
++the access to tile 0's STATUS starts at a ring edge whose last request byte
++arrives between 0.78 and 0.89 of a ``clk`` period ahead of a rising edge of
++``clk``, so that the access and the overflow keep one distance in cycles for
++one offset. A read returns the flag as it was before the access's cycle, and
++a write of 1 clears it in that cycle, so for every offset exactly one of the
++two must see the overflow: the read if the overflow came earlier, the flag
++after the write if the overflow came in the write's cycle or later. A search
++with reads over offsets -30 to 20 finds the first offset at which the read
++misses the overflow. That is the offset at which the overflow and the access
++fall in one cycle. Writes at it and on either side of it must then give
++the complement of the reads. Each access waits 20 ``ring_clk`` cycles after
++the previous one, because an access that starts while the previous
++handshake is still closing reaches the core later.
++
++Sustained workload
++~~~~~~~~~~~~~~~~~~
++
++``+test=workload`` on revision B prints the figures ``evaluation_cycles``
++and ``pairs_per_cycle`` in the same form as on revision A, and the sign-off
++command takes them as ``bench_evaluation_cycles`` and
++``bench_pairs_per_cycle``. The requirements are at least 0.8 pairs per cycle
++and at most 36,000 cycles.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 34 22 22 22
++
++   * - Plusargs
++     - ``evaluation_cycles``
++     - ``pairs_per_cycle``
++     - Requirement
++   * - ``+test=workload``
++     - 33,911
++     - 0.8097
++     - met, 1.2% above the rate
++   * - ``+test=workload +builder=1``
++     - 32,878
++     - 0.8362
++     - met
++
++Both simulators print the same figures.
++
++Four-state simulation
++~~~~~~~~~~~~~~~~~~~~~
++
++The combining buffer's addend register has no reset, so in the four-state
++simulator the overflow flag reads X from power-on until a pair has passed
++and a write of 1 has cleared it (Revision B, in the specification), and an X
++read over the ring fails ``ring_known``. The testbench therefore finds out
++whether it runs in four states. There it writes 1 to bit 1 of a tile that
++has carried pairs before the first read of its STATUS that expects 0, and it
++does not read the STATUS of a tile that has carried none (``ion`` and
++``types``, and every tile before its first evaluation). In Verilator every
++STATUS read is made as in revision A, with bit 1 expected 0 wherever no
++overflow is due.
++
++Checks seen to fail
++~~~~~~~~~~~~~~~~~~~
++
++Each check below was made to fail once on a copy of revision B's sources with
++one fault put in, outside the repository, in the four-state simulator. The
++overflow faults take one adder out of the flag, so each failed in its own
++tile alone, with X in bit 1 because that tile's flag was never set.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 24 38 38
++
++   * - Check
++     - Fault
++     - Message
++   * - No pair lost or taken twice as ``pair_ready`` falls
++       (``+test=ready_fall``)
++     - Revision A's acceptance rule in the tile (valid and ready of the
++       same cycle)
++     - ``result beat 0 (atom 0): expected fx 000049ab ..., seen fx
++       0000480a ...``, after the tile's own assertion of the rule
++   * - Two beats after the end of pass, then ``pair_ready`` low
++       (``+test=barrier_b``)
++     - ``tile_ready`` without the closing term
++     - ``pair_ready still high two cycles after the end-of-pass beat``
++   * - Two empty beats (``+test=barrier_b``)
++     - The builder leaves one empty beat after each end of pass
++     - ``pass 2 began 2 cycles after pass 1 ended, before its barrier
++       (784)``
++   * - Valid words in both empty beats (``+test=barrier_b``)
++     - Revision A's acceptance rule in the tile
++     - ``result beat 0 (atom 0): expected fx ffffd153 ..., seen fx ffffcd3f
++       ...``
++   * - ``fx`` through the first atom's adder (``+test=overflow_i``)
++     - The ``fx`` adder of the first atom left out of the flag
++     - ``tile 0 STATUS after an overflow of fx through the first atom's
++       adder (register 10): expected e, seen X``
++   * - ``fy``, first atom
++     - The same for ``fy``
++     - ``tile 1 STATUS after an overflow of fy through the first atom's
++       adder (register 14): expected e, seen X``
++   * - ``fz``, first atom
++     - The same for ``fz``
++     - ``tile 2 STATUS after an overflow of fz through the first atom's
++       adder (register 18): expected e, seen X``
++   * - ``aux``, first atom
++     - The same for ``aux``
++     - ``tile 3 STATUS after an overflow of aux through the first atom's
++       adder (register 1c): expected e, seen X``
++   * - ``fx`` through the second atom's adder (``+test=overflow_j``)
++     - The ``fx`` adder of the second atom left out of the flag
++     - ``tile 0 STATUS after an overflow of fx through the second atom's
++       adder (register 10): expected e, seen X``
++   * - ``fy``, second atom
++     - The same for ``fy``
++     - ``tile 1 STATUS after an overflow of fy through the second atom's
++       adder (register 14): expected e, seen X``
++   * - ``fz``, second atom
++     - The same for ``fz``
++     - ``tile 2 STATUS after an overflow of fz through the second atom's
++       adder (register 18): expected e, seen X``
++   * - ``aux``, second atom
++     - The same for ``aux``
++     - ``tile 3 STATUS after an overflow of aux through the second atom's
++       adder (register 1c): expected e, seen X``
++   * - Flag sticky through the passes (``+test=overflow_i``)
++     - The flag is cleared whenever a pass opens
++     - ``tile 0 STATUS after an overflow of fx through the first atom's
++       adder (register 10): expected e, seen c``
++   * - Flag sticky through an evaluation (``+test=overflow_clear``)
++     - The flag is cleared when pass 1 of the next evaluation opens
++     - ``tile 0 STATUS after an evaluation without overflow (register 10):
++       expected 2, seen 0``
++   * - Writes with bit 1 clear keep the flag (``+test=overflow_clear``)
++     - Every write to STATUS clears the flag
++     - ``tile 0 STATUS after writes with bit 1 clear (register 10): expected
++       2, seen 0``
++   * - The same
++     - A write of 1 to bit 0 clears the flag
++     - ``tile 1 STATUS after writes with bit 1 clear (register 14): expected
++       2, seen 0``
++   * - Set wins over clear (``+test=set_clear``)
++     - The clear wins
++     - ``set_clear offset -16: the read saw the flag 0 and the flag after a
++       write of 1 in the same cycle was 0``
++   * - Flag cleared by a core reset (``+test=reset_traffic``)
++     - The flag keeps its value through ``rst_n``
++     - ``tile 0 STATUS: expected c, seen e``
++
++Limits of revision B's tests
++~~~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++The cluster's end-of-pass detection takes a valid beat with ``eop`` under a
++high ``pair_ready`` as the end of the pass, even when ``pair_ready`` was low a
++cycle earlier, so that no tile takes the beat under revision B's rule. With
++junk that carried random ``eop`` bits, the sequencer raised the drain request
++while the tiles' passes were still open, the combining of ``overflow_j`` was
++lost, and only the results stayed exact. A builder that follows revision B
++never drives such a beat, so the junk keeps ``eop`` clear. Whether a valid
++beat without ready in the cycle before may carry ``eop`` is not fixed by the
++specification.
++
++In the four-state simulator the first write of 1 to a tile's bit 1 would also
++hide a flag set by mistake in the tile's first evaluation, and the STATUS of
++a tile without pairs is not read there. Verilator makes both checks.
++
++``set_clear`` rests on a read and a write with the same timing reaching the
++tile in the same cycle, as the register bridge performs both once on one
++edge. Its search found the boundary at offset -16, within the swept range,
++and fails when the range does not span the overflow.
++
++``ready_fall`` saw 12 beats with pairs cross as ``pair_ready`` fell, against
++its floor of 10, and the lanes stalled for 1,373 cycles, because a full
++buffer keeps ``pair_ready`` low for long stretches rather than for single
++cycles.
++
++A pin register of ``pair_ready`` that keeps its value through a core reset
++was tried as a fault and not seen. The cluster's ``pair_ready`` falls with
++``rst_n`` before the tile's registered reset arrives, so the register holds
++0 in every case, and no port shows the fault.
++
++The overflow cases rely on the lanes not stalling, so that no eviction can
++fall between the updates that overflow, and ``overflow_i`` and ``overflow_j``
++require every tile's STALLS to read 0. ``overflow_once`` does not check it.
 diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
 --- a/tb/gb_cluster_tb.sv
 +++ b/tb/gb_cluster_tb.sv
@@ -187,7 +465,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
 diff -ruN a/tb/gb_revb_tests.sv b/tb/gb_revb_tests.sv
 --- a/tb/gb_revb_tests.sv
 +++ b/tb/gb_revb_tests.sv
-@@ -0,0 +1,454 @@
+@@ -0,0 +1,476 @@
 +// Revision B tests
 +
 +module gb_revb_tests;
@@ -234,44 +512,61 @@ diff -ruN a/tb/gb_revb_tests.sv b/tb/gb_revb_tests.sv
 +  endfunction
 +
 +  // Watch the pins: beats in flight when pair_ready falls, and the beats after an end of pass
-+  bit     ready_last = 1'b0;
++  // The watch samples 100 ps after each rising edge, once the edge's updates
++  // have settled, so that it does not depend on the order in which a
++  // simulator runs the processes of the edge. pair_valid and the lane words
++  // still hold the beat of the edge, pair_ready already holds the value for
++  // the next edge, and the bench's index and cycle have moved on by one.
++  bit     ready_now = 1'b0;
++  bit     ready_before = 1'b0;
 +  int     falls_in_flight = 0;
 +  longint eop_seen = -1;
 +  int     after_eop = 0;
 +  int     eop_checked = 0;
 +  bit     watch_eop = 1'b0;
++  bit     carried[4] = '{0, 0, 0, 0};
 +
 +  always @(posedge gb_cluster_tb.clk) begin
-+    bit taken;
-+    bit words;
-+    taken = gb_cluster_tb.pair_valid && ready_last;
++    bit     taken;
++    bit     words;
++    int     index;
++    longint now;
++    #0.1;
++    now = gb_cluster_tb.cycle - 1;
++    taken = gb_cluster_tb.pair_valid && (gb_cluster_tb.REVISION_B ? ready_before : ready_now);
++    index = gb_cluster_tb.stream_idx - 1;
 +    words = 1'b0;
-+    for (int k = 0; k < 4; k++) words |= gb_cluster_tb.pair_data[24 * k + 23];
-+    if (taken && words && !gb_cluster_tb.pair_ready && gb_cluster_tb.builder_on &&
-+        gb_cluster_tb.stream_idx < gb_cluster_tb.stream_data.size() &&
-+        !gb_cluster_tb.stream_fill[gb_cluster_tb.stream_idx])
-+      falls_in_flight++;
-+    if (gb_cluster_tb.REVISION_B && gb_cluster_tb.builder_on && taken &&
-+        gb_cluster_tb.stream_idx < gb_cluster_tb.stream_data.size())
-+      crossed_cycle[gb_cluster_tb.stream_idx] = gb_cluster_tb.cycle;
++    for (int k = 0; k < 4; k++) begin
++      words |= gb_cluster_tb.pair_data[24 * k + 23];
++      if (taken && gb_cluster_tb.pair_data[24 * k + 23]) carried[k] = 1'b1;
++    end
++    if (taken && gb_cluster_tb.builder_on && index >= 0 && index < gb_cluster_tb.stream_data.size()) begin
++      crossed_cycle[index] = now;
++      if (words && !ready_now && !gb_cluster_tb.stream_fill[index]) falls_in_flight++;
++    end
 +
 +    // Two beats cross after an end of pass, then pair_ready must be low
-+    if (watch_eop && eop_seen >= 0 && gb_cluster_tb.cycle - eop_seen <= 2) begin
-+      if (taken) after_eop++;
-+      if (gb_cluster_tb.cycle - eop_seen == 2) begin
++    if (watch_eop && eop_seen >= 0 && now - eop_seen <= 2) begin
++      if (taken && now > eop_seen) after_eop++;
++      if (now - eop_seen == 1) begin
 +        eop_checked++;
 +        gb_cluster_tb.checks_done++;
-+        if (after_eop != 2 || gb_cluster_tb.pair_ready)
-+          gb_cluster_tb.fail($sformatf("%0d beats crossed after the end of pass, pair_ready %b two cycles later; expected 2 and 0",
-+                                       after_eop, gb_cluster_tb.pair_ready));
++        if (gb_cluster_tb.pair_ready)
++          gb_cluster_tb.fail("pair_ready still high two cycles after the end-of-pass beat");
++      end
++      if (now - eop_seen == 2) begin
++        gb_cluster_tb.checks_done++;
++        if (after_eop != 2)
++          gb_cluster_tb.fail($sformatf("%0d beats crossed after the end-of-pass beat, expected 2", after_eop));
 +      end
 +    end
-+    if (watch_eop && taken && gb_cluster_tb.stream_idx < gb_cluster_tb.stream_data.size() &&
-+        gb_cluster_tb.stream_eop[gb_cluster_tb.stream_idx]) begin
-+      eop_seen = gb_cluster_tb.cycle;
++    if (watch_eop && taken && gb_cluster_tb.builder_on && index >= 0 && index < gb_cluster_tb.stream_data.size() &&
++        gb_cluster_tb.stream_eop[index]) begin
++      eop_seen = now;
 +      after_eop = 0;
 +    end
-+    ready_last = gb_cluster_tb.pair_ready;
++    ready_before = ready_now;
++    ready_now = gb_cluster_tb.pair_ready;
 +  end
 +
 +  // Overflow flag in the four-state simulator
@@ -281,7 +576,6 @@ diff -ruN a/tb/gb_revb_tests.sv b/tb/gb_revb_tests.sv
 +  // bench clears the flag of a tile that has carried pairs before its first
 +  // read that expects 0, and does not read the STATUS of a tile that has
 +  // carried none. A two-state simulator reads every STATUS as it is.
-+  bit carried[4] = '{0, 0, 0, 0};
 +  bit settled[4] = '{0, 0, 0, 0};
 +  bit four_state = 1'b0;
 +  logic unknown_probe;
@@ -289,12 +583,6 @@ diff -ruN a/tb/gb_revb_tests.sv b/tb/gb_revb_tests.sv
 +  initial begin
 +    unknown_probe = 1'bx;
 +    #0.1 four_state = (unknown_probe === 1'bx);
-+  end
-+
-+  always @(posedge gb_cluster_tb.clk) begin
-+    if (gb_cluster_tb.pair_valid && ready_last)
-+      for (int k = 0; k < 4; k++)
-+        if (gb_cluster_tb.pair_data[24 * k + 23]) carried[k] = 1'b1;
 +  end
 +
 +  task automatic prepare_read(input int tile, output bit readable);
@@ -407,9 +695,17 @@ diff -ruN a/tb/gb_revb_tests.sv b/tb/gb_revb_tests.sv
 +    evaluate(name);
 +    if (!gb_cluster_tb.result_done) return;
 +    gb_cluster_tb.check_eval_registers(evaluations);
-+    for (int t = 0; t < 4; t++)
++    for (int t = 0; t < 4; t++) begin
++      logic [31:0] stalls;
 +      expect_status(t, 32'h1f, {27'd0, 1'b0, 2'd3, 1'b1, 1'b0},
 +                    $sformatf("after an overflow of %s through the %s atom's adder", field[t], side));
++      settled[t] = 1'b1;
++
++      // Check that no stall let an entry leave between the updates
++      gb_cluster_tb.reg_read(tile_register(t, gb_cluster_tb.TILE_STALLS), stalls);
++      gb_cluster_tb.checks_done++;
++      if (stalls != 0) gb_cluster_tb.fail($sformatf("tile %0d STALLS %0d in %s, expected 0", t, stalls, name));
++    end
 +  endtask
 +
 +  // Clear by a write of 1 to bit 1 alone
@@ -596,10 +892,14 @@ diff -ruN a/tb/gb_revb_tests.sv b/tb/gb_revb_tests.sv
 +    fork
 +      gb_cluster_tb.run_eval(ok);
 +      begin
++        // Find an edge at which pair_ready was high, from the watch's settled sample
 +        gb_cluster_tb.wait_for_pass(2, gb_cluster_tb.rnd_range(20, 60));
-+        while (!(gb_cluster_tb.pair_ready && gb_cluster_tb.stream_idx < gb_cluster_tb.stream_data.size()))
++        do begin
 +          @(posedge gb_cluster_tb.clk);
-+        #(gb_cluster_tb.rnd_range(10, 900) * gb_cluster_tb.period_ns / 1000.0);
++          #0.2;
++        end while (!(ready_before && gb_cluster_tb.builder_on &&
++                     gb_cluster_tb.stream_idx < gb_cluster_tb.stream_data.size()));
++        #(gb_cluster_tb.rnd_range(0, 650) * gb_cluster_tb.period_ns / 1000.0);
 +        gb_cluster_tb.core_reset_pulse();
 +      end
 +    join
