@@ -13,7 +13,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  No reset edge falls within 3 ps of a rising clock edge, so a reset edge in
  the same time step as a clock edge is never simulated. The synchronizers'
-@@ -468,3 +469,262 @@
+@@ -468,3 +469,327 @@
    when at most two other entries are free, so the lane stalls in the next
    cycle. The extra entries change no result, and under stalls the count
    depends on the lane's stage count, which is not part of the interface.
@@ -107,8 +107,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +misses the overflow. That is the offset at which the overflow and the access
 +fall in one cycle. Writes at it and on either side of it must then give
 +the complement of the reads. Each access waits 20 ``ring_clk`` cycles after
-+the previous one, because an access that starts while the previous
-+handshake is still closing reaches the core later.
++the previous one, so that the previous access's four-phase handshake has
++ended before the next request is raised.
 +
 +Sustained workload
 +~~~~~~~~~~~~~~~~~~
@@ -136,7 +136,72 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     - 0.8362
 +     - met
 +
-+Both simulators print the same figures.
++The figures come from the runs listed under Run times below, and both
++simulators printed the same figures.
++
++Run times
++~~~~~~~~~
++
++The plusargs list of revision B's design files is revision A's eleven runs
++and ``+test=revb``, twelve in all, each with the ``+cases`` of the patched
++copy. The times below are of one build of each simulator from the patched
++copy, two runs side by side on a machine with a load average of about 24 on
++15 cores. The Verilator times are the CPU seconds that each run reports. The
++four-state times are wall-clock seconds and include the compile. Every run
++ended with BENCH PASS in both. Revision A's eleven runs took 27.8 s in
++Verilator at the same load, against the 20.3 s above, so the machine ran
++about 1.4 times slower than in revision A's measure. The sign-off command's
++own measure of the twelve Verilator runs was 26.8 s (figure
++``rtl_simulation_s``), in ``signoff run ... --only design,bench`` on revision
++B's design file with the macro and this list added, where both checks
++passed and every run ended with BENCH PASS.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 44 18 18
++
++   * - Plusargs
++     - Verilator (s)
++     - Four-state (s)
++   * - ``+test=workload``
++     - 3.1
++     - 5.6
++   * - ``+test=workload +builder=1``
++     - 2.9
++     - 5.9
++   * - ``+test=stall``
++     - 0.6
++     - 1.7
++   * - ``+test=barrier``
++     - 0.8
++     - 2.7
++   * - ``+test=cases``
++     - 2.7
++     - 4.4
++   * - ``+test=ring``
++     - 1.3
++     - 3.0
++   * - ``+test=loader``
++     - 0.6
++     - 1.9
++   * - ``+test=reset``
++     - 1.9
++     - 3.5
++   * - ``+test=sweep +reset=core``
++     - 5.2
++     - 7.4
++   * - ``+test=sweep +reset=ring``
++     - 6.1
++     - 11.2
++   * - ``+test=sweep +reset=both``
++     - 5.4
++     - 8.6
++   * - ``+test=revb``
++     - 5.5
++     - 6.6
++   * - Total
++     - 36.2
++     - 62.5
 +
 +Four-state simulation
 +~~~~~~~~~~~~~~~~~~~~~
@@ -279,25 +344,18 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
 --- a/tb/gb_cluster_tb.sv
 +++ b/tb/gb_cluster_tb.sv
-@@ -21,6 +21,14 @@
-   localparam logic [7:0]  RING_JUNK    = {PKT_DONE, 6'd7};
-   localparam int          IDLE_LIMIT   = 2;
- 
-+  // Acceptance rule of the revision under test
-+`ifdef GB_REVB
-+  localparam bit          REVISION_B   = 1'b1;
-+`else
-+  localparam bit          REVISION_B   = 1'b0;
-+`endif
-+  localparam int          EOP_EMPTY    = REVISION_B ? 2 : 1;
-+
-   // Run options
-   string   test_name;
-   string   case_root;
-@@ -115,6 +123,8 @@
+@@ -115,6 +115,16 @@
      .scan_out          (scan_out)
    );
  
++  // Acceptance rule of the revision under test
++`ifdef GB_REVB
++  localparam bit REVISION_B = 1'b1;
++`else
++  localparam bit REVISION_B = 1'b0;
++`endif
++  localparam int EOP_EMPTY = REVISION_B ? 2 : 1;
++
 +  gb_revb_tests revb ();
 +
    gb_port_checks checks (
