@@ -47,7 +47,11 @@
       "+test=reset +cases=build/revb/src/tests/cases",
       "+test=sweep +reset=core +cases=build/revb/src/tests/cases",
       "+test=sweep +reset=ring +cases=build/revb/src/tests/cases",
-      "+test=sweep +reset=both +cases=build/revb/src/tests/cases"
+      "+test=sweep +reset=both +cases=build/revb/src/tests/cases",
+      "+test=revb +cases=build/revb/src/tests/cases"
+    ],
+    "defines": [
+      "GB_REVB"
     ]
   },
   "spec": "doc/plan.rst",

@@ -589,7 +589,10 @@ in them and sets its error bit. The top's pair fan-out sees the end-of-pass
 beat at the pins under either rule: a beat with ``eop`` that is offered
 while ``pair_ready`` is high, or while it is low but was high in the cycle
 before, is counted as taken (the latter once the builder withdraws it in
-revision B, or once ready rises in revision A). Then the sequencer raises
+revision B, or once ready rises in revision A). In revision B the builder
+may leave ``valid`` high on a beat that is not taken (``pair_ready`` low in
+the cycle before), but such a beat must not carry ``eop``, because the
+fan-out would count it as offered with ready high. Then the sequencer raises
 ``ctrl_drain``;
 each tile commits every entry, evicts them, and raises ``ctrl_drained`` once
 its lane and buffer are empty. The sequencer waits for all four, then for the
