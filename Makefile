@@ -205,7 +205,7 @@ include flow/revb.mk
 # parasitics), each mode and corner in a session of its own; make -j3 runs three at once
 FLAT_TILE_RUN ?= $(BUILD)/signoff/gb_tile
 FLAT_TOP_RUN ?= $(BUILD)/signoff/gb_cluster
-FLAT = $(BUILD)/flat_timing
+FLAT ?= $(BUILD)/flat_timing
 FLAT_CASES = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)/$(corner)))
 
 .PHONY: flat-timing

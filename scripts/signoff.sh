@@ -35,21 +35,32 @@ lefs() {
   done
 }
 
-# Build the tile to its GDS and views, then the cluster
+# Build the tile to its GDS and views, then the cluster, then revision B from revision A's final layouts
 step tile-layout make --no-print-directory gb_tile-place gb_tile-final NUM_CORES="$jobs"
 step tile-views make --no-print-directory gb_tile-abstract NUM_CORES="$jobs"
 step cluster-layout make --no-print-directory gb_cluster-place gb_cluster-final NUM_CORES="$jobs"
 step pictures make --no-print-directory gb_tile-route-picture gb_cluster-route-picture
+step revb-source make --no-print-directory revb-src revb-synth NUM_CORES="$jobs"
+step revb-tile make --no-print-directory gb_tile-revb gb_tile-revb-diff gb_tile-revb-abstract NUM_CORES="$jobs"
+step revb-cluster make --no-print-directory gb_cluster-revb NUM_CORES="$jobs"
 
-# Sign-off command on both levels, the tile first
-step tile-signoff signoff run signoff/gb_tile.toml -j "$jobs" --out build/signoff/gb_tile
-step cluster-signoff signoff run signoff/gb_cluster.toml -j "$jobs" --out build/signoff/gb_cluster
+# Sign-off command on both levels and revisions, each tile first
+step tile-signoff signoff run signoff/gb_tile.toml -j "$jobs" --record --out build/signoff/gb_tile
+step cluster-signoff signoff run signoff/gb_cluster.toml -j "$jobs" --record --out build/signoff/gb_cluster
+step revb-tile-signoff signoff run signoff/gb_tile_revb.toml -j "$jobs" --out build/signoff/gb_tile_revb
+step revb-cluster-signoff signoff run signoff/gb_cluster_revb.toml -j "$jobs" --out build/signoff/gb_cluster_revb
 
 # Own checks of what the command does not measure
 step flat-timing make --no-print-directory -j 3 flat-timing
+step revb-flat-timing make --no-print-directory -j 3 flat-timing FLAT_TILE_RUN="$PWD/build/signoff/gb_tile_revb" \
+  FLAT_TOP_RUN="$PWD/build/signoff/gb_cluster_revb" FLAT="$PWD/build/flat_timing_revb"
+step revb-equivalence make --no-print-directory gb_tile-revb-equivalence NUM_CORES="$jobs"
+step revb-xor make --no-print-directory revb-xor
 step tile-floorplan python3 scripts/check_floorplan.py build/gb_tile/final/gb_tile.def \
   build/gb_tile/floorplan/floorplan.json $(lefs fakeram_256x128 fakeram_256x64) --chains 8 --spare-clock clk \
   --routed --taps flow/gb_tile/revb_taps.txt
+step revb-tile-floorplan python3 scripts/check_floorplan.py build/revb/gb_tile/patch/gb_tile.def \
+  build/gb_tile/floorplan/floorplan.json $(lefs fakeram_256x128 fakeram_256x64) --chains 8 --spare-clock clk --routed
 step cluster-floorplan python3 scripts/check_floorplan.py build/gb_cluster/final/gb_cluster.def \
   build/gb_cluster/floorplan/floorplan.json $(lefs fakeram_256x128 fakeregfile_128x64 fakeram7_256x34) \
   --lef build/gb_tile/abstract/gb_tile.lef --chains 10 --spare-clock clk --routed
@@ -58,6 +69,7 @@ step cluster-slvt python3 scripts/vt_share.py build/gb_cluster/final/gb_cluster.
 step tile-scan make --no-print-directory gb_tile-scan SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile/layout/final.v"
 step cluster-scan make --no-print-directory gb_cluster-scan SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile/layout/final.v" \
   SCAN_NETLIST_gb_cluster="$PWD/build/signoff/gb_cluster/layout/final.v"
+step revb-tile-scan make --no-print-directory gb_tile-scan SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile_revb/layout/final.v"
 step four-state make --no-print-directory four-state FOUR_STATE_TILE_NETLIST="$PWD/build/signoff/gb_tile/layout/final.v"
 
 echo "signoff: failed steps: ${failures[*]:-none}"
