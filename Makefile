@@ -212,7 +212,8 @@ FLAT_CASES = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)/$(corne
 flat-timing: $(addprefix $(FLAT)/,$(addsuffix /summary.txt,$(FLAT_CASES)))
 	python3 scripts/flat_summary.py $^
 
-$(FLAT)/%/summary.txt: $(FLAT_TILE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v
+$(FLAT)/%/summary.txt: $(FLAT_TILE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v flow/common/flat_timing.tcl \
+                       constraints/gb_cluster.func.sdc constraints/gb_cluster.shift.sdc
 	@mkdir -p $(@D)
 	GB_MODE=$(word 1,$(subst /, ,$*)) GB_CORNER=$(word 2,$(subst /, ,$*)) GB_REPORTS=$(@D) GB_TOP=gb_cluster \
 	  GB_TILES="u_tile0 u_tile1 u_tile2 u_tile3" \

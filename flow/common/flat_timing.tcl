@@ -37,37 +37,95 @@ report_checks -path_delay max -through [get_pins -quiet [lmap tile $tiles {strin
 report_checks -path_delay min -through [get_pins -quiet [lmap tile $tiles {string cat $tile/*}]] -group_path_count 5 \
   -format full_clock_expanded -digits 1 > $reports/hold_across.rpt
 
-# Measure the core clock's arrival at every register of each level
-proc rise_arrival {pin} {
+# Collect the arrivals of each clock's rising edge as a rising edge at a pin, one {clock early late} each
+proc rise_arrivals {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
+  set arrivals {}
   foreach line [split $text "\n"] {
-    if {[regexp {^\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
-      return [list $early $late]
+    if {[regexp {^\((\S+) \^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $line -> clock early late]} {
+      lappend arrivals [list $clock $early $late]
     }
   }
-  return {}
+  return $arrivals
 }
-set arrivals [dict create]
-set missing 0
-foreach pin [get_pins -hierarchical */CLK] {
-  set name [get_full_name $pin]
-  # Count flip-flops only; a clock gate's CLK pin is earlier in its tree
-  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
-  set level top
+
+# Sort the registers of the netlist by level
+proc level_of {name tiles} {
   foreach tile $tiles {
     if {[string match $tile/* $name]} {
-      set level $tile
+      return $tile
     }
   }
-  set arrival [rise_arrival $name]
-  if {$arrival eq ""} {
+  return top
+}
+set levels [concat top $tiles]
+set register_cells [dict create]
+set register_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  dict set register_cells [get_full_name $cell] $cell
+  dict lappend register_pins [get_full_name $cell] $pin
+}
+puts "flat timing: [dict size $register_pins] registers in the netlist"
+
+# Count the registers whose clock pins all see a rising clock edge
+proc tally {level key} {
+  upvar registers registers
+  dict set registers $level $key [expr {[dict get $registers $level $key] + 1}]
+}
+foreach level $levels {
+  foreach count {flops memories held timed untimed} {
+    dict set registers $level $count 0
+  }
+}
+set arrivals [dict create]
+set untimed_report [open $reports/untimed_registers.rpt w]
+dict for {name pins} $register_pins {
+  set level [level_of $name $tiles]
+  set cell [dict get $register_cells $name]
+  set memory [get_property [get_property $cell liberty_cell] is_memory]
+  set tied 1
+  set clocked 1
+  foreach pin $pins {
+    if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+      set tied 0
+    }
+    set pin_arrivals [rise_arrivals $pin]
+    if {$pin_arrivals eq ""} {
+      set clocked 0
+    }
+    foreach arrival $pin_arrivals {
+      lassign $arrival clock early late
+      if {$clock eq "clk" && !$memory} {
+        dict lappend arrivals $level [expr {($early + $late) / 2}]
+      }
+    }
+  }
+  # Leave out spare flip-flops, whose clock pins are tied
+  if {$tied} {
+    tally $level held
     continue
   }
-  dict lappend arrivals $level [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+  tally $level [expr {$memory ? "memories" : "flops"}]
+  if {$clocked} {
+    tally $level timed
+  } else {
+    tally $level untimed
+    puts $untimed_report "$level [get_property $cell ref_name] $name"
+  }
 }
-foreach level [concat top $tiles] {
+close $untimed_report
+set untimed_total 0
+foreach level $levels {
+  set counts [dict get $registers $level]
+  puts $summary "registers_$level [join $counts]"
+  puts "flat timing: $level registers $counts"
+  incr untimed_total [dict get $counts untimed]
+}
+
+# Write the core clock's arrival at the flip-flops of each level
+set missing 0
+foreach level $levels {
   if {![dict exists $arrivals $level]} {
     puts $summary "clock_$level none"
     incr missing
@@ -89,5 +147,9 @@ report_clock_skew -digits 1 > $reports/clock_skew.rpt
 puts "flat timing: $mode $corner written to $reports"
 if {$missing > 0} {
   puts "flat timing: $missing levels have no clocked register"
+  exit 1
+}
+if {$untimed_total > 0} {
+  puts "flat timing: FAIL, $untimed_total registers see no rising clock edge, listed in $reports/untimed_registers.rpt"
   exit 1
 }
