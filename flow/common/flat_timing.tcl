@@ -13,9 +13,60 @@ read_verilog $::env(GB_TILE_NETLIST)
 read_verilog $::env(GB_TOP_NETLIST)
 link_design $::env(GB_TOP)
 
-# Read the mode's constraints on the built trees, then each level's extracted parasitics
+# Read the mode's constraints on the built trees
 set ::clock_tree_built 1
 read_sdc $::env(GB_SDC)
+
+# Move the shift mode's scan_en constant from the port to its loads, less the clock gates' SE pins
+# With SE at 1 the ICG cells' conditional CLK to GCLK arc is true and OpenSTA turns the unconditional arc off, but
+# the conditional arcs carry the falling edge alone, so no rising edge passes a gate. A free SE keeps the
+# unconditional arc, which is the gate held open as SE = 1 holds it.
+if {$mode eq "shift"} {
+  set scan_port [get_ports scan_en]
+  set scan_loads [get_fanout -from $scan_port -flat -endpoints_only -trace_arcs all]
+
+  # Check that only buffers and inverters stand between the port and its loads
+  set load_names [dict create]
+  foreach pin $scan_loads {
+    dict set load_names [get_full_name $pin] 1
+  }
+  foreach pin [get_fanout -from $scan_port -flat -trace_arcs all] {
+    if {[get_property $pin is_port] || [dict exists $load_names [get_full_name $pin]]} {
+      continue
+    }
+    set lib_cell [get_property [get_cells -of_objects $pin] liberty_cell]
+    if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+      puts "flat timing: FAIL, scan_en reaches [get_full_name $pin] of [get_name $lib_cell] ahead of its loads"
+      exit 1
+    }
+  }
+
+  # Hold each load at the value that the port's constant gives it
+  set held [dict create 0 {} 1 {}]
+  set gate_pins {}
+  foreach pin $scan_loads {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend gate_pins $pin
+      continue
+    }
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value ni {0 1}} {
+      puts "flat timing: FAIL, scan_en leaves [get_full_name $pin] at $value"
+      exit 1
+    }
+    dict lappend held $value $pin
+  }
+  unset_case_analysis $scan_port
+  dict for {value pins} $held {
+    if {$pins ne ""} {
+      set_case_analysis $value $pins
+    }
+  }
+  puts "flat timing: scan_en held at 1 on [llength [dict get $held 1]] loads and at 0 on\
+        [llength [dict get $held 0]], [llength $gate_pins] clock gate SE pins left free"
+}
+
+# Read each level's extracted parasitics
 read_spef $::env(GB_TOP_SPEF)
 foreach tile $tiles {
   read_spef -path $tile $::env(GB_TILE_SPEF)
