@@ -94,7 +94,11 @@ the loads of the ``scan_en`` tree. It takes the case analysis off the port,
 and holds each load at the value that the port's constant gives it, less the
 clock gates' ``SE`` pins, which are left free. It fails if anything other
 than a buffer or an inverter stands between the port and its loads, or if a
-load would not be held at 0 or 1. On this netlist the tree ends at 49,015
+load would not be held at 0 or 1. The first of these failed as it should on
+the example above with an AND gate put into ``scan_en``, with ``flat timing:
+FAIL, scan_en reaches u_and/Y of AND2x2_ASAP7_75t_R ahead of its loads``. The
+second cannot fail behind a tree of buffers and inverters alone, and was not
+seen to fail. On this netlist the tree ends at 49,015
 flip-flop ``SE`` pins, which are held at 1, and at the 144 clock gates (36 in
 each tile).
 
