@@ -1,15 +1,15 @@
 name,figure,value
 gb_tile,bench_evaluation_cycles,31549
 gb_tile,bench_pairs_per_cycle,0.8793
-gb_tile,cell_area_um2,9638.36
+gb_tile,cell_area_um2,9703.89
 gb_tile,core_area_um2,19838
 gb_tile,die_area_um2,20451.5
 gb_tile,excepted_endpoints,0
 gb_tile,exceptions,2
-gb_tile,hold_slack_ns,0.000467
+gb_tile,hold_slack_ns,0.004911
 gb_tile,period_ns,0.937
-gb_tile,power_mw,47.6398
-gb_tile,setup_slack_ns,0.009598
-gb_tile,synth_cells,52811
-gb_tile,timed_endpoints,38934
-gb_tile,wire_length_um,325414
+gb_tile,power_mw,48.7224
+gb_tile,setup_slack_ns,0.003614
+gb_tile,synth_cells,52295
+gb_tile,timed_endpoints,39166
+gb_tile,wire_length_um,341140
