@@ -8,9 +8,9 @@ gb_cluster_BALANCE_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # Largest miss of a tile's registers against the top's, at SS and FF, in ps
 gb_cluster_BALANCE_TOLERANCE = 5
 
-# Slowest edge, in ps, that a change may leave at a tile's clock pin or the region's root, unless one was already
-# slower before it
-gb_cluster_BALANCE_PIN_SLEW = 25
+# Slowest edge, in ps, that a change may leave at a tile's clock pin, unless one was already slower before it. The
+# routed trunk gives them 14 to 19 ps at SS.
+gb_cluster_BALANCE_PIN_SLEW = 20
 
 # Rounds of measurement and change, and the most changes on one tap's path in a round
 gb_cluster_BALANCE_ROUNDS = 1 2 3

@@ -143,8 +143,8 @@ if {$step in {measure check}} {
   }
 
   # Measure the mean arrival at the top's registers, each block's miss against it, and the slowest edge at the
-  # blocks' clock pins and the region's root. A change on a tile's path leaves the top's registers as they were, so
-  # their mean is then given.
+  # blocks' clock pins. A change on a tile's path leaves the top's registers as they were, so their mean is then
+  # given.
   proc measure {{top ""}} {
     if {$top eq ""} {
       set sum 0
@@ -158,7 +158,7 @@ if {$step in {measure check}} {
       lappend misses $tile [format %.2f [expr {[clock_arrival $tile/clk] + $::latency - $top}]]
     }
     set slew 0
-    foreach pin [concat [lmap tile $::tiles {string cat $tile/clk}] $::region/Y] {
+    foreach pin [lmap tile $::tiles {string cat $tile/clk}] {
       set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
     }
     return [list [format %.2f $top] [format %.2f $slew] $misses]
@@ -229,7 +229,8 @@ if {$step in {measure check}} {
 }
 
 # Read both corners' tables: the misses as they stand, and what each change did to them
-# A change may leave no edge slower than the limit, or than the slowest edge before it at that corner
+# A change may leave no edge at a tile's clock pin slower than the limit, or than the slowest one before it at that
+# corner
 set base [dict create]
 set deltas [dict create]
 set slow [dict create]
@@ -259,8 +260,11 @@ puts "balance: misses at [join $corners {, }] as they stand: $start ps"
 
 # Group the measured changes by the tap whose path they are on: those on the region's path move the top's registers
 # and so every tile's miss, those on a tile's path that tile's alone (and its neighbour's on the branch a little).
-# Changes that slow an edge at a tile's clock pin or the region's root are left out, because the tile's own latency
-# holds only for the edge that its views were made with.
+# Changes that slow an edge at a tile's clock pin are left out, because the tile's own latency holds only for the
+# edge that its views were made with. The top's registers are measured whole, so the region's root needs no such
+# bound. In a first version with the bound on the root's edge alone, which was already at 31.6 ps, the outer taps
+# became BUFx2 and slowed the outer tiles' edges from 19 to 30 ps; flat timing with the tile's own netlist then put
+# their registers 4 ps behind the top where this measurement gave 4 ps ahead, 4 ps more than at the inner tiles.
 set group_of [dict create]
 set place [dict create]
 foreach tap $taps {
