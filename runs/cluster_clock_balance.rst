@@ -12,9 +12,9 @@ the earlier stages are not rebuilt::
     make -f Makefile -f flow/closing.mk $PWD/build/gb_cluster/eco/stamp.seed
 
 The stage's logs and tables are in ``build/gb_cluster/balance/`` and the slew
-repair's in ``build/gb_cluster/eco/``. The scripts are those of commit
-b7cd30e; the stage ran before a two-line comment in
-``flow/gb_cluster/eco_balance.tcl`` was corrected there.
+repair's in ``build/gb_cluster/eco/``. The stage ran with the scripts of
+commit b7cd30e, before a two-line comment there was corrected and before the
+check on the trunk's parasitics took its present form (see below).
 
 Cause and fix
 -------------
@@ -134,6 +134,18 @@ The judgement ends::
 Round 3 started within the tolerance and changed nothing. The same
 judgement on the tables of the routed layout before the stage exits 1
 (largest miss 12.9 ps).
+
+Each measurement first checks that every net of the trunk is routed and has
+the parasitics of its wire. Its first form looked only for nets without
+parasitics, and it passed a copy of the balanced layout with the wire of
+``clktap_u_tile0_out`` taken away, because the extraction gives such a net
+parasitics with no wire capacitance (an open net). The present form stops on
+that copy::
+
+    balance: clktap_u_tile0_out at clktap_u_tile0/Y has no routed wire with parasitics
+
+and passes the routed layout before the stage and the balanced one, with the
+same misses as above.
 
 The changes (four resized cells, eight added buffers, none taken out):
 
@@ -261,8 +273,6 @@ Open and not checked
   measurement covers both.
 * A round that starts within the tolerance still spends about 5 minutes on
   its two measurements.
-* The check that stops the stage when a trunk net has no parasitics was not
-  seen to fail on a bad input.
 * In the first version the flat SS setup slack fell to -13.3 ps on the input
   ``result_out_tready``, whose reference register for the port delay moved
   20 ps while the capture clock moved 7 ps. With the final balance it is

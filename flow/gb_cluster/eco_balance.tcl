@@ -90,15 +90,16 @@ if {$step in {measure check}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-  # Stop unless every net of the trunk has parasitics
-  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-  set unannotated [lmap line [split $text "\n"] {string trim $line}]
+  # Stop unless every net of the trunk is routed and has the parasitics of its wire
+  # A net that lost its wire is extracted as an open net with no wire capacitance, not as one without parasitics.
   foreach tap $taps {
     foreach cell [concat [dict get $chains $tap] $tap] {
       foreach pin {A Y} {
-        set driver [get_full_name [get_pins -of_objects [get_nets -of_objects [get_pins $cell/$pin]] -filter "direction == output"]]
-        if {$driver ne "" && $driver in $unannotated} {
-          puts "balance: the net of $cell/$pin has no parasitics"
+        set net [get_full_name [get_nets -of_objects [get_pins $cell/$pin]]]
+        with_output_to_variable text [list report_net -digits 3 $net]
+        if {[[$block findNet $net] getWire] eq "NULL" || ![regexp {Wire capacitance: ([0-9.]+)} $text -> wire]
+            || $wire == 0} {
+          puts "balance: $net at $cell/$pin has no routed wire with parasitics"
           exit 1
         }
       }
