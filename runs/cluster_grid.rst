@@ -26,7 +26,7 @@ What the drop check counts
 
 A run with ``--only ir`` first runs what the drop needs: the final netlist
 and parasitics from the DEF, the workload on the final netlist and the power
-of every instance (about 10 of its 13 to 17 minutes). A register file counts
+of every instance, which take most of its 13 to 17 minutes. A register file counts
 5.9 mW from its Liberty plus the requirements' 1.2 mW. A tile counts the
 power figure of its own sign-off run, read from that run's report under
 ``build/signoff/gb_tile``. It does not read ``runs/signoff.csv``. In a build
@@ -40,8 +40,8 @@ Cause and fix
 -------------
 
 In the first grid the register files took their supply from one core M5
-strap of each net, which crossed the 44 M4 supply pins of each net of a register
-file at one point each, 0.8 um from its centre. The current of a register file
+strap of each net, which crossed the 44 M4 supply pins of that net at one
+point each, 0.8 um from the centre of the register file. The current of a register file
 (about 10 mA) came down from a single M7 strap through 2.9 um of 0.288 um M6,
 one M5-M6 via array and that M5 strap. In ``ir_0`` that M6 span alone
 carried 2.1 mA with about 8 mV across it, and the worst point was the
@@ -146,9 +146,9 @@ The designs, each on top of the one before unless stated:
   0.216 um, and M6 straps of 0.544 um in a grid of their own over the tiles.
   The tiles dropped 17.6 mV. Their M6 straps start from each tile's origin,
   2.736 um above the core's, so none lies at the feed row through the tiles'
-  centres (y 72.09 um). That is the likely cause; it was not pursued. Where a core M7 strap straddles
-  the west edge of u_tile1, the V6 arrays of both grids stood too close: 150
-  cut spacing violations on V6 at x 153.68 um.
+  centres (y 72.09 um). That is the likely cause; it was not pursued.
+  Where a core M7 strap straddles the west edge of u_tile1, the V6 arrays of
+  both grids stood too close: 150 cut spacing violations on V6 at x 153.68 um.
 * C: B without the tiles' M6 straps, and core M6 straps of 0.416 um instead
   of 0.288 um. It has the lowest drop, but detailed routing ended with 5
   violations: end-of-line, keep-out and minimum area on M6 between two signal
