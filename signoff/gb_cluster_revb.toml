@@ -12,7 +12,6 @@ gds = "build/revb/gb_cluster/gb_cluster.gds"
 [frozen]
 start = "build/gb_cluster/final/gb_cluster.def"
 keep = ["ports", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1"]
 
 [[mode]]
 name = "func"
