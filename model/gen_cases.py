@@ -189,9 +189,167 @@ def combine_beats(lanes):
     return beats
 
 
+# Rounds and tail of the drain case
+DRAIN_ROUNDS = 12
+DRAIN_CHAIN = 10
+DRAIN_FIRST = 64
+DRAIN_TAIL_PAIRS = 24
+DRAIN_ATOMS = DRAIN_FIRST + 2 * DRAIN_ROUNDS + 1
+
+
+def drain_entries(lane):
+    """One lane's rounds, padded to a common length, then the tail group.
+
+    Each round is a group A of ten second atoms of one bank, which leave one
+    in four cycles, and right after it a group B of five pairs, whose first
+    atom then takes an entry high in the buffer (entry 9 in several rounds of
+    every lane, whatever the schedule's phase) with no stall. Between rounds
+    the buffer empties. The tail group has its pairs two slots apart and
+    ends on the end-of-pass beat, so that the drain request meets its last
+    pairs in the lane.
+    """
+    body = []
+    for turn in range(DRAIN_ROUNDS):
+        first, second = DRAIN_FIRST + 2 * turn, DRAIN_FIRST + 2 * turn + 1
+        bank = (turn + lane) % 4
+        chain = sorted(4 * ((3 * turn + n) % 16) + bank for n in range(DRAIN_CHAIN))
+        after = sorted(4 * ((5 * turn + n) % 16) + (bank + 2) % 4 for n in range(5))
+        if body:
+            body += [None] * (QUIET_BEATS + (turn + lane) % 4)
+        body += combine_group(first, chain) + combine_group(second, after)
+    return body
+
+
+def drain_tail():
+    """The tail group: its first pair and empty slot, then a pair every other slot."""
+    slot_i = DRAIN_FIRST + 2 * DRAIN_ROUNDS
+    tail = []
+    for slot_j in range(DRAIN_TAIL_PAIRS):
+        if tail:
+            tail.append(None)
+        tail.append((slot_i, slot_j, 16))
+    return tail
+
+
+def drain_lists():
+    bodies = [drain_entries(lane) for lane in range(4)]
+    length = max(len(body) for body in bodies) + QUIET_BEATS
+    tail = drain_tail()
+    return [body + [None] * (length - len(body)) + tail for body in bodies]
+
+
+def drain(rng):
+    """Atoms of a dense box in each region and the pairs of the rounds and the tail."""
+    regions, lanes = [], []
+    for lane, entries in enumerate(drain_lists()):
+        center = (20.0 + 40.0 * lane, 60.0, 110.0)
+        kinds = rng.choices(["H", "O", "NA", "CL"], weights=[4, 3, 1, 1], k=DRAIN_ATOMS)
+        regions.append([systems.make_atom(kind, [c + rng.uniform(-0.5, 0.5) for c in center])
+                        for kind in kinds])
+        lanes.append([entry for entry in entries if entry])
+    return systems.place_regions(regions, 3 * SLOTS + DRAIN_ATOMS), lanes
+
+
+def drain_beats(lanes):
+    """Pass beats of the rounds and the tail, with their empty slots."""
+    return entry_beats(drain_lists(), lanes)
+
+
+def entry_beats(entry_lists, lanes):
+    """Pass beats of lanes given as pairs and empty slots (None)."""
+    words = []
+    for entries, pairs in zip(entry_lists, lanes):
+        assert [entry for entry in entries if entry] == pairs
+        lane_list, previous = [], None
+        for entry in entries:
+            if entry is None:
+                lane_list.append(0)
+                continue
+            slot_i, slot_j, sc = entry
+            word = gb_model.WORD_VALID | slot_i << 13 | slot_j << 5 | sc
+            lane_list.append(word | (gb_model.WORD_NEW_I if slot_i != previous else 0))
+            previous = slot_i
+        words.append(lane_list)
+    length = max(len(lane_list) for lane_list in words)
+    beats = []
+    for index in range(length):
+        beat = 0
+        for lane, lane_list in enumerate(words):
+            word = lane_list[index] if index < len(lane_list) else 0
+            if index == length - 1:
+                word |= gb_model.WORD_EOP
+            beat |= word << (24 * lane)
+        beats.append(beat)
+    return beats
+
+
 def signs(rng):
     """The small case's atoms and pairs, read through the signed tables."""
     return small(rng)
+
+
+# Charges of the clamp case, in LSB of 2^-12 e
+CHARGE_MAX = (1 << 15) - 1
+CHARGE_MIN = -(1 << 15)
+CLAMP_PARTNERS = 12
+CLAMP_SPREAD_NM = 0.6
+FACTOR_MAX = (1 << 23) - 1
+
+
+def clamp_groups(rng):
+    """Three ions, each with partners of charge -8 e within 0.6 nm, 10 nm apart."""
+    atoms, pairs = [], []
+    for number in range(3):
+        center = (30.0 + 10.0 * number, 30.0, 30.0)
+        hub = len(atoms)
+        atoms.append(systems.make_atom("NA", center))
+        for _ in range(CLAMP_PARTNERS):
+            point = [c + rng.uniform(-CLAMP_SPREAD_NM, CLAMP_SPREAD_NM) for c in center]
+            atoms.append(systems.make_atom("CL", point))
+            atoms[-1].q = CHARGE_MIN
+            pairs.append((hub, len(atoms) - 1, 16))
+    return atoms, pairs
+
+
+def clamp(rng):
+    """Chain factors above and below the clamp, and one just under it.
+
+    Ion 0 has the largest charge and clamps high, ion 1 the smallest and
+    clamps low. Ion 2's charge, then the charge of its first partner, are
+    searched so that its c lies between 2^23 - 64 and 2^23 - 33, which only
+    an exact comparison against 2^23 - 1 keeps unclamped.
+    """
+    atoms, pairs = clamp_groups(rng)
+    probe = 2 * (CLAMP_PARTNERS + 1)
+    atoms[0].q = CHARGE_MAX
+    atoms[CLAMP_PARTNERS + 1].q = CHARGE_MIN
+    lanes = [pairs, [], [], []]
+    descreen, _ = tables.descreen_table()
+    kernel, _ = tables.kernel_table()
+    radius = tables.radius_table()
+
+    def probe_factor(charge, partner_charge):
+        atoms[probe].q = charge
+        atoms[probe + 1].q = partner_charge
+        return gb_model.evaluate(atoms, lanes, descreen, kernel, radius).chain[probe]
+
+    # find the lowest ion charge that reaches the window, then lower c by the partner
+    low, high = 0, CHARGE_MAX
+    while high - low > 1:
+        middle = (low + high) // 2
+        if probe_factor(middle, CHARGE_MIN) >= FACTOR_MAX - 63:
+            high = middle
+        else:
+            low = middle
+    for partner_charge in range(CHARGE_MIN, 0):
+        if probe_factor(high, partner_charge) <= FACTOR_MAX - 33:
+            break
+    factor = probe_factor(high, partner_charge)
+    assert FACTOR_MAX - 63 <= factor <= FACTOR_MAX - 33, f"clamp: ion 2 reaches c = {factor}"
+    chain = gb_model.evaluate(atoms, lanes, descreen, kernel, radius).chain
+    assert chain[0] == FACTOR_MAX and chain[CLAMP_PARTNERS + 1] == -FACTOR_MAX - 1, "clamp: ions 0 and 1 not clamped"
+    print(f"clamp: ion 2 charge {high}, partner {partner_charge}, c {factor}")
+    return systems.place_regions([atoms], len(atoms)), lanes
 
 
 def alternate_signs(entries):
@@ -212,10 +370,12 @@ CASES = {
     "cutoff": (cutoff, 16),
     "combine": (combine, 17),
     "signs": (signs, 12),
+    "clamp": (clamp, 18),
+    "drain": (drain, 19),
 }
 
 # Cases with their own beats or tables
-BEATS = {"combine": combine_beats}
+BEATS = {"combine": combine_beats, "drain": drain_beats}
 TABLES = {"signs": alternate_signs}
 
 

@@ -20,6 +20,9 @@ module gb_cluster_tb;
   localparam logic [1:0]  PKT_ERROR    = 2'd3;
   localparam logic [7:0]  RING_JUNK    = {PKT_DONE, 6'd7};
   localparam int          IDLE_LIMIT   = 2;
+  localparam int          DRAIN_OFFSET = -15;
+  localparam int          BENCH_CYCLES = 31549;
+  localparam int          BENCH_CYCLES_BUILDER = 32124;
 
   // Run options
   string   test_name;
@@ -37,6 +40,7 @@ module gb_cluster_tb;
   string   sweep_kind;
   real     watchdog_us;
   string   workload_case;
+  int      drain_offset;
 
   // Ports
   logic         clk = 1'b0;
@@ -944,8 +948,27 @@ module gb_cluster_tb;
       return;
     end
     report_figures();
+    check_bench_cycles(name);
     check_eval_registers(1);
     check_tile_registers(no_errors);
+  endtask
+
+  // Compare the benchmark's evaluation with this revision's cycle count
+  // The count is exact, so any change in the phases, drains or flushes shows.
+  // The count holds for the streams of the sign-off runs alone: the result
+  // stream always ready, no gaps on the atom stream, and for the builder with
+  // idle cycles, seed 1.
+  task automatic check_bench_cycles(string name);
+    longint measured = result_last_cycle - eval_start_cycle + 1;
+    int     wanted = (builder_mode == 1) ? BENCH_CYCLES_BUILDER : BENCH_CYCLES;
+    if (name != "bench") return;
+    if ((builder_mode == 1 && seed != 1) || ready_pct < 100 || atom_gap_pct > 0) begin
+      note("evaluation cycles not compared: the streams differ from the sign-off runs");
+      return;
+    end
+    checks_done++;
+    if (measured != wanted)
+      fail($sformatf("bench evaluation took %0d cycles, this revision takes %0d", measured, wanted));
   endtask
 
   task automatic test_stall();
@@ -983,7 +1006,8 @@ module gb_cluster_tb;
   // when every update has left the lane before the drain request. A new-i
   // word may reach the buffer one cycle late, in its empty slot, so the count
   // is made both ways, and the case uses only patterns for which they agree.
-  function automatic int rule_entries(int lane, int new_i_delay);
+  // From drain_from on, every live entry that has no hit is committed at once.
+  function automatic int rule_entries(int lane, int new_i_delay, longint drain_from = -1);
     int     idle[int];
     int     live[$];
     longint arrival[$];
@@ -1011,7 +1035,7 @@ module gb_cluster_tb;
       foreach (idle[slot]) live.push_back(slot);
       foreach (live[n]) begin
         if (live[n] == slot_i || live[n] == slot_j) idle[live[n]] = 0;
-        else if (idle[live[n]] == IDLE_LIMIT - 1) idle.delete(live[n]);
+        else if (idle[live[n]] == IDLE_LIMIT - 1 || (drain_from >= 0 && now >= drain_from)) idle.delete(live[n]);
         else idle[live[n]]++;
       end
 
@@ -1055,6 +1079,39 @@ module gb_cluster_tb;
       checks_done++;
       if (value != wanted)
         fail($sformatf("tile %0d EVICTIONS %0d in pass 3, the combining rules give %0d", t, value, wanted));
+    end
+  endtask
+
+  // Compare each tile's evictions in pass 3 of the drain case with the combining rules
+  // Pairs of the tail group that reach the buffer after the drain request
+  // each take a new entry for the first atom, so the count rests on the
+  // cycle in which the request takes effect. That cycle is DRAIN_OFFSET
+  // cycles from the end-of-pass beat at the pins, a figure of this
+  // revision's lane and sequencer (see the README).
+  task automatic test_drain();
+    bit          no_errors[4] = '{0, 0, 0, 0};
+    logic [31:0] value;
+    int          wanted;
+    int          undrained;
+    evaluate_case("drain");
+    if (!result_done) return;
+    check_tile_registers(no_errors);
+    for (int t = 0; t < 4; t++) begin
+      reg_read(8'h10 + 4 * t + TILE_STALLS, value);
+      checks_done++;
+      if (value != 0) fail($sformatf("tile %0d STALLS %0d in the drain case, expected 0", t, value));
+      wanted = rule_entries(t, 1, eop_cycle[3] + drain_offset);
+      undrained = rule_entries(t, 1);
+      checks_done++;
+      if (wanted <= undrained)
+        fail($sformatf("drain case, lane %0d: the drain request meets no pair of the tail (%0d entries)", t, wanted));
+      reg_read(8'h10 + 4 * t + TILE_EVICTS, value);
+      note($sformatf("tile %0d EVICTIONS %0d, combining rules give %0d with the drain and %0d without",
+                     t, value, wanted, undrained));
+      checks_done++;
+      if (value != wanted)
+        fail($sformatf("tile %0d EVICTIONS %0d in pass 3 of the drain case, the combining rules give %0d",
+                       t, value, wanted));
     end
   endtask
 
@@ -1502,6 +1559,7 @@ module gb_cluster_tb;
     if (!$value$plusargs("full_every=%d", sweep_full_every)) sweep_full_every = 16;
     if (!$value$plusargs("reset=%s", sweep_kind)) sweep_kind = "core";
     if (!$value$plusargs("case=%s", workload_case)) workload_case = "bench";
+    if (!$value$plusargs("drain_offset=%d", drain_offset)) drain_offset = DRAIN_OFFSET;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
       watchdog_us = (test_name == "sweep") ? 3000.0 : (test_name == "workload") ? 200.0 : 600.0;
     if (test_name == "stall" && !$test$plusargs("ready_pct=")) ready_pct = 70;
@@ -1533,13 +1591,17 @@ module gb_cluster_tb;
       "types":    test_case("types");
       "cutoff":   test_case("cutoff");
       "signs":    test_case("signs");
+      "clamp":    test_case("clamp");
       "combine":  test_combine();
+      "drain":    test_drain();
       "cases": begin
         test_case("ion");
         test_case("types");
         test_case("cutoff");
         test_case("signs");
+        test_case("clamp");
         test_combine();
+        test_drain();
       end
       "ring":     test_ring();
       "loader":   test_loader();
