@@ -193,8 +193,9 @@ def combine_beats(lanes):
 DRAIN_ROUNDS = 12
 DRAIN_CHAIN = 10
 DRAIN_FIRST = 64
-DRAIN_TAIL_PAIRS = 24
-DRAIN_ATOMS = DRAIN_FIRST + 2 * DRAIN_ROUNDS + 1
+DRAIN_TAIL_CHAIN = 11
+DRAIN_TAIL_PAIRS = 4
+DRAIN_ATOMS = DRAIN_FIRST + 2 * DRAIN_ROUNDS + 2
 
 
 def drain_entries(lane):
@@ -204,9 +205,11 @@ def drain_entries(lane):
     in four cycles, and right after it a group B of five pairs, whose first
     atom then takes an entry high in the buffer (entry 9 in several rounds of
     every lane, whatever the schedule's phase) with no stall. Between rounds
-    the buffer empties. The tail group has its pairs two slots apart and
-    ends on the end-of-pass beat, so that the drain request meets its last
-    pairs in the lane.
+    the buffer empties. The tail is the same in every lane, so the four
+    tiles meet it at the four phases of the schedule. It fills the buffer to
+    about eleven entries, and its last group's pairs, two slots apart, reach
+    the buffer after the drain request, so that each takes a new entry for
+    its first atom, entry 11 among them in two of the four phases.
     """
     body = []
     for turn in range(DRAIN_ROUNDS):
@@ -221,13 +224,17 @@ def drain_entries(lane):
 
 
 def drain_tail():
-    """The tail group: its first pair and empty slot, then a pair every other slot."""
-    slot_i = DRAIN_FIRST + 2 * DRAIN_ROUNDS
-    tail = []
-    for slot_j in range(DRAIN_TAIL_PAIRS):
-        if tail:
+    """The tail: a group of eleven second atoms of bank 0, then a group of four
+    pairs of bank 2 two slots apart, the same in every lane."""
+    first = DRAIN_FIRST + 2 * DRAIN_ROUNDS
+    chain = [4 * n for n in range(DRAIN_TAIL_CHAIN)]
+    tail = combine_group(first, chain)
+    for n in range(DRAIN_TAIL_PAIRS):
+        if n:
             tail.append(None)
-        tail.append((slot_i, slot_j, 16))
+        tail.append((first + 1, 4 * (8 + n) + 2, 16))
+        if n == 0:
+            tail.append(None)
     return tail
 
 
