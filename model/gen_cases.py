@@ -298,15 +298,16 @@ def signs(rng):
 # Charges of the clamp case, in LSB of 2^-12 e
 CHARGE_MAX = (1 << 15) - 1
 CHARGE_MIN = -(1 << 15)
+CLAMP_IONS = 6
 CLAMP_PARTNERS = 12
 CLAMP_SPREAD_NM = 0.6
 FACTOR_MAX = (1 << 23) - 1
 
 
 def clamp_groups(rng):
-    """Three ions, each with partners of charge -8 e within 0.6 nm, 10 nm apart."""
+    """Six ions, each with partners of charge -8 e within 0.6 nm, 10 nm apart."""
     atoms, pairs = [], []
-    for number in range(3):
+    for number in range(CLAMP_IONS):
         center = (30.0 + 10.0 * number, 30.0, 30.0)
         hub = len(atoms)
         atoms.append(systems.make_atom("NA", center))
@@ -319,43 +320,52 @@ def clamp_groups(rng):
 
 
 def clamp(rng):
-    """Chain factors above and below the clamp, and one just under it.
+    """Chain factors above and below the clamp, and four just under it.
 
     Ion 0 has the largest charge and clamps high, ion 1 the smallest and
-    clamps low. Ion 2's charge, then the charge of its first partner, are
-    searched so that its c lies between 2^23 - 64 and 2^23 - 33, which only
+    clamps low. For each of ions 2 to 5, one in each bank of the chain
+    factor, the ion's charge and then the charge of its first partner are
+    searched so that its c lies between 2^23 - 64 and 2^23 - 48, which only
     an exact comparison against 2^23 - 1 keeps unclamped.
     """
     atoms, pairs = clamp_groups(rng)
-    probe = 2 * (CLAMP_PARTNERS + 1)
+    group = CLAMP_PARTNERS + 1
     atoms[0].q = CHARGE_MAX
-    atoms[CLAMP_PARTNERS + 1].q = CHARGE_MIN
+    atoms[group].q = CHARGE_MIN
     lanes = [pairs, [], [], []]
     descreen, _ = tables.descreen_table()
     kernel, _ = tables.kernel_table()
     radius = tables.radius_table()
 
-    def probe_factor(charge, partner_charge):
+    def factor(probe, charge, partner_charge):
         atoms[probe].q = charge
         atoms[probe + 1].q = partner_charge
         return gb_model.evaluate(atoms, lanes, descreen, kernel, radius).chain[probe]
 
-    # find the lowest ion charge that reaches the window, then lower c by the partner
-    low, high = 0, CHARGE_MAX
-    while high - low > 1:
-        middle = (low + high) // 2
-        if probe_factor(middle, CHARGE_MIN) >= FACTOR_MAX - 63:
-            high = middle
-        else:
-            low = middle
-    for partner_charge in range(CHARGE_MIN, 0):
-        if probe_factor(high, partner_charge) <= FACTOR_MAX - 33:
-            break
-    factor = probe_factor(high, partner_charge)
-    assert FACTOR_MAX - 63 <= factor <= FACTOR_MAX - 33, f"clamp: ion 2 reaches c = {factor}"
+    for number in range(2, CLAMP_IONS):
+        probe = number * group
+
+        # find the lowest ion charge that reaches the window, then lower c by the partner
+        low, high = 0, CHARGE_MAX
+        while high - low > 1:
+            middle = (low + high) // 2
+            if factor(probe, middle, CHARGE_MIN) >= FACTOR_MAX - 63:
+                high = middle
+            else:
+                low = middle
+        value = None
+        for charge in range(high, CHARGE_MAX + 1):
+            for partner_charge in range(CHARGE_MIN, 0):
+                value = factor(probe, charge, partner_charge)
+                if value <= FACTOR_MAX - 48:
+                    break
+            if value >= FACTOR_MAX - 63:
+                high = charge
+                break
+        assert FACTOR_MAX - 63 <= value <= FACTOR_MAX - 48, f"clamp: ion {number} reaches c = {value}"
+        print(f"clamp: ion {number} (bank {probe % 4}) charge {high}, partner {partner_charge}, c {value}")
     chain = gb_model.evaluate(atoms, lanes, descreen, kernel, radius).chain
-    assert chain[0] == FACTOR_MAX and chain[CLAMP_PARTNERS + 1] == -FACTOR_MAX - 1, "clamp: ions 0 and 1 not clamped"
-    print(f"clamp: ion 2 charge {high}, partner {partner_charge}, c {factor}")
+    assert chain[0] == FACTOR_MAX and chain[group] == -FACTOR_MAX - 1, "clamp: ions 0 and 1 not clamped"
     return systems.place_regions([atoms], len(atoms)), lanes
 
 
