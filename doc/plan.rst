@@ -75,7 +75,9 @@ the ready threshold keeps in reserve (four in revision B).
 
 The cycle model of the four coupled lanes (``runs/cycle_model.rst``) gives
 these figures on the benchmark at ``COMBINE_DEPTH`` = 16, the largest depth
-that the requirements accept:
+that the requirements accept. They come from its runs at depth 16 after the
+drain rule of the combining buffer was settled (an entry hit in a cycle of
+the drain stays live), which moved each count by 5 to 27 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -87,14 +89,14 @@ that the requirements accept:
      - Cycles (B)
    * - Second atom's entry ages like any other, random order
      - 0.845
-     - 32,666
+     - 32,659
      - 0.674
-     - 40,010
+     - 39,985
    * - Second atom's entry committed at once, ascending order
      - 0.844
-     - 32,715
+     - 32,688
      - 0.811
-     - 33,860
+     - 33,865
 
 The second policy, with the ascending order, is the design. It meets both
 targets in both revisions at depth 16, with a margin of 1.4% on the rate in
@@ -435,7 +437,8 @@ Each entry holds a slot, four 32-bit sums, a live or committed state and an
 idle count. Every cycle the buffer can take the two updates of one pair.
 
 1. An update whose slot matches a live entry is added into that entry (a
-   hit). A hit on the entry updated in the previous cycle never stalls. The
+   hit), whichever entry holds the slot and also in the first cycle after a
+   stall. A hit on the entry updated in the previous cycle never stalls. The
    add loop (entry select, 32-bit add, write enable) closes in one cycle.
 2. An update that misses takes a free entry, which becomes live with the
    update's sums. The entry of a second atom ``j`` starts one cycle short of
@@ -443,8 +446,11 @@ idle count. Every cycle the buffer can take the two updates of one pair.
    the next cycle brings no hit on it, it may be evicted in that cycle, and it
    is committed at the end of it; a hit keeps it live like any other entry.
 3. A live entry that has had no hit for ``IDLE_LIMIT`` (2) consecutive
-   cycles is committed. On a drain request every live entry is committed.
-   A committed entry leaves the match set and never changes again.
+   cycles is committed. While the drain request is held, every live entry
+   that has no hit in a cycle is committed at the end of that cycle, also
+   while updates of the pass are still leaving the lane. The request takes
+   effect in the cycle after ``ctrl_drain`` is first sampled at the tile's
+   pin. A committed entry leaves the match set and never changes again.
 4. Each cycle the tile evicts one entry whose slot is for the bank of the
    cycle (``slot[1:0]``), lowest entry index first, from the committed
    entries and the second-atom entries of the previous cycle that this cycle

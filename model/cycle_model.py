@@ -86,11 +86,13 @@ class Buffer:
             del live[slot[victim]]
             state[victim] = COMMITTED
 
-        # age and commit the live entries
+        # age and commit the live entries; a drain commits those without a hit,
+        # and an entry taken in this cycle is live only from the next
         for target, index in list(live.items()):
             if index not in touched and index not in young and (running or not self.policy.hold_idle):
                 idle[index] += 1
-            if drain or idle[index] >= self.policy.idle_limit:
+            drained = drain and index not in touched and index not in allocated
+            if drained or idle[index] >= self.policy.idle_limit:
                 state[index] = COMMITTED
                 del live[target]
 
