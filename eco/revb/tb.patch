@@ -1,22 +1,22 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -422,8 +422,9 @@
- 62,477, far inside the clamp at 8,388,607. Reaching it would take a radius
- derivative sum some 70 times larger than in any case, which no realistic
- charge and neighbor count gives, so the only way to test it would be a
--contrived atom. A W1C write that meets a new error in the same cycle,
--revision B's acceptance rule and its overflow bit are not tested.
-+contrived atom. A W1C write that meets a new error in the same cycle is not
-+tested. Revision B's acceptance rule and overflow bit are tested by the runs
-+of the section on revision B.
+@@ -573,8 +573,9 @@
+ The saturation of the chain factor ``c`` is reached only by the contrived
+ atoms of ``clamp``: ions of up to eight times the elementary charge with
+ twelve partners of -8 e each. In the other cases ``c`` stays far inside the clamp.
+-A W1C write that meets a new error in the same cycle, revision B's
+-acceptance rule and its overflow bit are not tested.
++A W1C write that meets a new error in the same cycle is not tested.
++Revision B's acceptance rule and overflow bit are tested by the runs of the
++section on revision B.
  
  No reset edge falls within 3 ps of a rising clock edge, so a reset edge in
  the same time step as a clock edge is never simulated. The synchronizers'
-@@ -468,3 +469,327 @@
-   when at most two other entries are free, so the lane stalls in the next
-   cycle. The extra entries change no result, and under stalls the count
-   depends on the lane's stage count, which is not part of the interface.
+@@ -688,3 +689,327 @@
+ With ``STALL_FREE`` set to 1 in a copy of the RTL outside the repository the
+ induction fails on ``free_count`` (``DONE (UNKNOWN, rc=4)``), and the script
+ exits 1.
 +
 +Revision B
 +----------
@@ -344,7 +344,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
 --- a/tb/gb_cluster_tb.sv
 +++ b/tb/gb_cluster_tb.sv
-@@ -115,6 +115,16 @@
+@@ -119,6 +119,16 @@
      .scan_out          (scan_out)
    );
  
@@ -361,7 +361,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
    gb_port_checks checks (
      .clk               (clk),
      .rst_n             (rst_n),
-@@ -352,12 +362,14 @@
+@@ -356,12 +366,14 @@
    longint      lane_last[4][4];
    longint      eop_cycle[4];
    int          inject_lane[4];
@@ -377,7 +377,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
    task automatic builder_load();
      int b = 0;
      stream_data.delete();
-@@ -374,11 +386,13 @@
+@@ -378,11 +390,13 @@
          stream_fill.push_back(1'b0);
          b++;
        end
@@ -396,7 +396,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
      end
      for (int k = 0; k < 4; k++) begin
        last_cycles[k].delete();
-@@ -403,11 +417,18 @@
+@@ -407,11 +421,18 @@
      return value;
    endfunction
  
@@ -416,7 +416,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
        value[24 * inject_lane[p] +: 24] = {1'b1, 1'b0, 1'b0, 8'd1, 8'd0, 5'd16};
      return value;
    endfunction
-@@ -420,10 +441,12 @@
+@@ -424,10 +445,12 @@
      int unsigned draw;
      logic [95:0] junk;
      cycle <= cycle + 1;
@@ -430,7 +430,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
        if (stream_idx >= stream_data.size()) begin
          fail("pair beat transferred with no beat presented");
        end else begin
-@@ -434,7 +457,8 @@
+@@ -438,7 +461,8 @@
              fail($sformatf("pass %0d began %0d cycles after pass %0d ended, before its barrier (%0d)",
                             p, cycle - eop_cycle[p - 1], p - 1, gap));
          end
@@ -440,7 +440,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
            injected[p]++;
          for (int k = 0; k < 4; k++) begin
            if (pair_data[24 * k + 23] && !stream_fill[stream_idx]) begin
-@@ -457,7 +481,10 @@
+@@ -461,7 +485,10 @@
      // Draw every cycle, whatever the conditions, to keep the stream of numbers fixed
      draw = rnd_from(builder_rng);
      junk = junk_beat();
@@ -452,7 +452,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
        show = builder_on && next_idx < stream_data.size();
      end else if (pair_valid && !pair_ready) begin
        show = builder_on;
-@@ -467,11 +494,17 @@
+@@ -471,11 +498,17 @@
      end
  
      // Replace an injected filler that missed its cycle, so it cannot reach the next pass
@@ -471,7 +471,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
    end
  
    // Result stream
-@@ -849,8 +882,8 @@
+@@ -853,8 +886,8 @@
      // Leave time for a stray beat after the energy beat
      repeat (20) @(posedge clk);
      checks_done++;
@@ -482,7 +482,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
        fail($sformatf("builder sent %0d of %0d pair beats", stream_idx, stream_data.size()));
      for (int p = 1; p <= 3; p++)
        for (int k = 0; k < 4; k++)
-@@ -874,10 +907,14 @@
+@@ -878,10 +911,14 @@
      logic [31:0] value;
      logic [31:0] pairs;
      for (int t = 0; t < 4; t++) begin
@@ -499,7 +499,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
        reg_read(8'h10 + 4 * t + TILE_EVICTS, value);
        checks_done++;
        if (pairs != 0 && (value == 0 || value > 2 * pairs))
-@@ -1519,6 +1556,7 @@
+@@ -1577,6 +1614,7 @@
      ring_reset_ns = 4.0 * ring_period_ns + 0.01;
      for (int p = 0; p < 4; p++) begin
        inject_lane[p] = -1;
@@ -507,7 +507,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
        for (int k = 0; k < 4; k++) extra_words[p][k] = 0;
      end
      note($sformatf("test %s seed %0d clk %0.3f ns ring_clk %0.1f ns phase %0.3f ns builder %0d ready %0d%%",
-@@ -1545,7 +1583,11 @@
+@@ -1607,7 +1645,11 @@
        "loader":   test_loader();
        "reset":    test_reset();
        "sweep":    test_sweep();
