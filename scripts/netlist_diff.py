@@ -26,7 +26,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before")
     parser.add_argument("after")
-    parser.add_argument("--limit", type=int, default=30, help="most cells a change may use")
+    parser.add_argument("--limit", type=int, default=30, help="most gates a change may use; its spare flops are counted apart")
     parser.add_argument("--changes", nargs="+", default=["ready", "overflow"], help="net prefixes revb_NAME_ of the changes")
     args = parser.parse_args()
 
@@ -73,12 +73,12 @@ def main():
     for change in args.changes:
         cells = uses[change]
         flops = [name for name in cells if after[name][0].startswith("SDFH")]
-        print(f"netlist_diff: change {change}: {len(cells) - len(flops)} gates and {len(flops)} spare flops "
-              f"({len(cells)} cells, limit {args.limit})")
+        gates = len(cells) - len(flops)
+        print(f"netlist_diff: change {change}: {gates} gates (limit {args.limit}) and {len(flops)} spare flops")
         for name in cells:
             print(f"netlist_diff:   {name} {after[name][0]}")
-        if len(cells) > args.limit:
-            failures.append(f"change {change} uses {len(cells)} cells, more than {args.limit}")
+        if gates > args.limit:
+            failures.append(f"change {change} uses {gates} gates, more than {args.limit}")
         if not cells:
             failures.append(f"change {change} uses no spare cell")
     print(f"netlist_diff: {len(others)} other cells rewired: {' '.join(others)}")

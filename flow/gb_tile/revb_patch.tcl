@@ -92,16 +92,19 @@ foreach adder $adders {
   lappend plan overflow_x$adder overflow XOR2x1 [list A augend_$adder B carry_$adder]
   lappend plan overflow_n$adder overflow XNOR2x1 [list A addend_n_$adder B carry_$adder]
 }
-lappend plan overflow_g0 overflow AOI222xp33 {A1 overflow_xi0 A2 overflow_ni0 B1 overflow_xi1 B2 overflow_ni1 C1 overflow_xi2 C2 overflow_ni2}
-lappend plan overflow_g1 overflow AOI222xp33 {A1 overflow_xi3 A2 overflow_ni3 B1 overflow_xj0 B2 overflow_nj0 C1 overflow_xj1 C2 overflow_nj1}
-lappend plan overflow_g2 overflow AOI22x1 {A1 overflow_xj2 A2 overflow_nj2 B1 overflow_xj3 B2 overflow_nj3}
-lappend plan overflow_f3 overflow SDFHx1 {D wdata1}
+# One AND-OR-invert per field, beside its two adders, and the merge of the four fields at their centre
+foreach field {0 1 2 3} {
+  lappend plan overflow_g$field overflow AOI22x1 [list A1 overflow_xi$field A2 overflow_ni$field B1 overflow_xj$field B2 overflow_nj$field]
+}
+lappend plan overflow_a4 overflow AND4x1 {A overflow_g0 B overflow_g1 C overflow_g2 D overflow_g3}
+lappend plan overflow_b1 overflow BUFx2 {A wdata1}
+lappend plan overflow_f3 overflow SDFHx1 {D overflow_b1}
 lappend plan overflow_a0 overflow AND2x2 {A address1_n B address0_n}
 lappend plan overflow_f2 overflow SDFHx1 {D overflow_s1}
 lappend plan overflow_w1 overflow NOR3x1 {A request_n B write_n C overflow_f3}
 lappend plan overflow_h1 overflow AO21x1 {A1 overflow_w1 A2 overflow_a0 B overflow_f2}
-lappend plan overflow_a4 overflow AND4x1 {A overflow_g0 B overflow_g1 C overflow_g2 D overflow_h1}
-lappend plan overflow_s1 overflow NOR2x1 {A reset B overflow_a4}
+lappend plan overflow_a2 overflow AND2x2 {A overflow_a4 B overflow_h1}
+lappend plan overflow_s1 overflow NOR2x1 {A reset B overflow_a2}
 lappend plan overflow_r1 overflow NOR3x1 {A request_n B overflow_f2 C reset}
 lappend plan overflow_r2 overflow AO21x1 {A1 overflow_r1 A2 overflow_a0 B rdata1_d}
 
@@ -260,6 +263,42 @@ foreach iterm [[dict get $signal pin_ready_n] getITerms] {
 puts "revb: $moved readers of pin_ready moved to pin_ready_last"
 lappend touched [dict get $signal pin_ready_n]
 
+# Copies of the active-high reset: the nets of its tree of buffers, so that each gate takes the nearest
+set reset_copies {}
+set frontier [list [dict get $signal reset]]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    lappend reset_copies $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set copy [[$inst findITerm Y] getNet]
+        if {$copy ne "NULL"} {
+          lappend next $copy
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+puts "revb: [llength $reset_copies] nets carry the reset"
+proc nearest_copy {inst copies} {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach net $copies {
+    set place [signal_place $net]
+    if {$place eq ""} {
+      continue
+    }
+    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  return [lindex $best 0]
+}
+
 # Wire each gate's inputs from its tie to its signals
 dict set counts ready 0
 dict set counts overflow 0
@@ -271,7 +310,11 @@ foreach {gate change cell pins} $plan {
     }
   }
   foreach {pin source} $pins {
-    set net [expr {[dict exists $output $source] ? [dict get $output $source] : [dict get $signal $source]}]
+    if {$source eq "reset"} {
+      set net [nearest_copy $inst $reset_copies]
+    } else {
+      set net [expr {[dict exists $output $source] ? [dict get $output $source] : [dict get $signal $source]}]
+    }
     set iterm [$inst findITerm $pin]
     $iterm disconnect
     $iterm connect $net
