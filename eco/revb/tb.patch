@@ -344,7 +344,21 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
 --- a/tb/gb_cluster_tb.sv
 +++ b/tb/gb_cluster_tb.sv
-@@ -119,6 +119,16 @@
+@@ -21,8 +21,13 @@
+   localparam logic [7:0]  RING_JUNK    = {PKT_DONE, 6'd7};
+   localparam int          IDLE_LIMIT   = 2;
+   localparam int          DRAIN_OFFSET = -15;
++`ifdef GB_REVB
++  localparam int          BENCH_CYCLES = 33911;
++  localparam int          BENCH_CYCLES_BUILDER = 32878;
++`else
+   localparam int          BENCH_CYCLES = 31549;
+   localparam int          BENCH_CYCLES_BUILDER = 32124;
++`endif
+ 
+   // Run options
+   string   test_name;
+@@ -119,6 +124,16 @@
      .scan_out          (scan_out)
    );
  
@@ -361,7 +375,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
    gb_port_checks checks (
      .clk               (clk),
      .rst_n             (rst_n),
-@@ -356,12 +366,14 @@
+@@ -356,12 +371,14 @@
    longint      lane_last[4][4];
    longint      eop_cycle[4];
    int          inject_lane[4];
@@ -377,7 +391,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
    task automatic builder_load();
      int b = 0;
      stream_data.delete();
-@@ -378,11 +390,13 @@
+@@ -378,11 +395,13 @@
          stream_fill.push_back(1'b0);
          b++;
        end
@@ -396,7 +410,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
      end
      for (int k = 0; k < 4; k++) begin
        last_cycles[k].delete();
-@@ -407,11 +421,18 @@
+@@ -407,11 +426,18 @@
      return value;
    endfunction
  
@@ -416,7 +430,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
        value[24 * inject_lane[p] +: 24] = {1'b1, 1'b0, 1'b0, 8'd1, 8'd0, 5'd16};
      return value;
    endfunction
-@@ -424,10 +445,12 @@
+@@ -424,10 +450,12 @@
      int unsigned draw;
      logic [95:0] junk;
      cycle <= cycle + 1;
@@ -430,7 +444,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
        if (stream_idx >= stream_data.size()) begin
          fail("pair beat transferred with no beat presented");
        end else begin
-@@ -438,7 +461,8 @@
+@@ -438,7 +466,8 @@
              fail($sformatf("pass %0d began %0d cycles after pass %0d ended, before its barrier (%0d)",
                             p, cycle - eop_cycle[p - 1], p - 1, gap));
          end
@@ -440,7 +454,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
            injected[p]++;
          for (int k = 0; k < 4; k++) begin
            if (pair_data[24 * k + 23] && !stream_fill[stream_idx]) begin
-@@ -461,7 +485,10 @@
+@@ -461,7 +490,10 @@
      // Draw every cycle, whatever the conditions, to keep the stream of numbers fixed
      draw = rnd_from(builder_rng);
      junk = junk_beat();
@@ -452,7 +466,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
        show = builder_on && next_idx < stream_data.size();
      end else if (pair_valid && !pair_ready) begin
        show = builder_on;
-@@ -471,11 +498,17 @@
+@@ -471,11 +503,17 @@
      end
  
      // Replace an injected filler that missed its cycle, so it cannot reach the next pass
@@ -471,7 +485,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
    end
  
    // Result stream
-@@ -853,8 +886,8 @@
+@@ -853,8 +891,8 @@
      // Leave time for a stray beat after the energy beat
      repeat (20) @(posedge clk);
      checks_done++;
@@ -482,7 +496,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
        fail($sformatf("builder sent %0d of %0d pair beats", stream_idx, stream_data.size()));
      for (int p = 1; p <= 3; p++)
        for (int k = 0; k < 4; k++)
-@@ -878,10 +911,14 @@
+@@ -878,10 +916,14 @@
      logic [31:0] value;
      logic [31:0] pairs;
      for (int t = 0; t < 4; t++) begin
@@ -499,7 +513,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
        reg_read(8'h10 + 4 * t + TILE_EVICTS, value);
        checks_done++;
        if (pairs != 0 && (value == 0 || value > 2 * pairs))
-@@ -1577,6 +1614,7 @@
+@@ -1577,6 +1619,7 @@
      ring_reset_ns = 4.0 * ring_period_ns + 0.01;
      for (int p = 0; p < 4; p++) begin
        inject_lane[p] = -1;
@@ -507,7 +521,7 @@ diff -ruN a/tb/gb_cluster_tb.sv b/tb/gb_cluster_tb.sv
        for (int k = 0; k < 4; k++) extra_words[p][k] = 0;
      end
      note($sformatf("test %s seed %0d clk %0.3f ns ring_clk %0.1f ns phase %0.3f ns builder %0d ready %0d%%",
-@@ -1607,7 +1645,11 @@
+@@ -1607,7 +1650,11 @@
        "loader":   test_loader();
        "reset":    test_reset();
        "sweep":    test_sweep();
