@@ -156,52 +156,56 @@ take it as it is.
      - ``XNOR2x1``
      - ``QN(addend sign)``, carry ``c`` of each adder
      - ``b ^ c``
-   * - O17, O18
-     - ``AOI222xp33``
-     - the pairs of adders 0 to 2 and 3 to 5
-     - no overflow in these adders
-   * - O19
+   * - O17 to O20
      - ``AOI22x1``
-     - the pairs of adders 6 and 7
-     - no overflow in these adders
-   * - O20
+     - the pair of adders ``i`` and ``j`` of each field, beside them
+     - no overflow in this field
+   * - O21
+     - ``AND4x1``
+     - O17 to O20, at the fields' centre
+     - no overflow in any adder
+   * - O22
      - ``AND2x2``
      - ``QN(request_addr[1])``, ``QN(request_addr[0])``
      - ``request_addr == 0``
-   * - O21
+   * - O23
      - ``NOR3x1``
      - ``QN(request)``, ``QN(request_write)``, ``QN(clear_bit)``
      - write of 1 to bit 1
-   * - O22
-     - ``AO21x1``
-     - O21, O20; ``QN(overflow)``
-     - ``clear_overflow | ~overflow``
-   * - O23
-     - ``AND4x1``
-     - O17, O18, O19, O22
-     - neither set nor held
    * - O24
-     - ``NOR2x1``
-     - ``QN(tile_rst_n)``, O23
-     - D of the spare flop ``overflow``
-   * - O25
-     - ``NOR3x1``
-     - ``QN(request)``, ``QN(overflow)``, ``QN(tile_rst_n)``
-     - ``request & overflow``, out of reset
-   * - O26
      - ``AO21x1``
-     - O25, O20; D net of ``reg_rdata[1]``
+     - O23, O22; ``QN(overflow)``
+     - ``clear_overflow | ~overflow``
+   * - O25
+     - ``AND2x2``
+     - O21, O24
+     - neither set nor held
+   * - O26
+     - ``NOR2x1``
+     - a buffered copy of ``QN(tile_rst_n)``, O25
+     - D of the spare flop ``overflow``
+   * - O27
+     - ``NOR3x1``
+     - ``QN(request)``, ``QN(overflow)``, a copy of ``QN(tile_rst_n)``
+     - ``request & overflow``, out of reset
+   * - O28
+     - ``AO21x1``
+     - O27, O22; D net of ``reg_rdata[1]``
      - new D of ``reg_rdata[1]``
+   * - O29
+     - ``BUFx2``
+     - the port ``reg_wdata[1]``
+     - D of the clear bit, buffered at the port
    * - F2
      - ``SDFHx1``
-     - spare flop of a general group, D from O24
+     - spare flop of a general group, D from O26
      - ``overflow``
    * - F3
      - ``SDFHx1``
-     - spare flop of a general group, D from the port ``reg_wdata[1]``
+     - spare flop of a general group, D from O29
      - ``clear_bit``
 
-Change 2 takes 26 gates and 2 spare flops. Set wins over clear because O24
+Change 2 takes 29 gates and 2 spare flops. Set wins over clear because O26
 gives ``overflow_set | (overflow & ~clear_overflow)``, and the flag resets
 with the tile's other registers. A status read in the cycle of a set or a
 clear returns the value before it, as for the error bit.
@@ -227,16 +231,21 @@ Gate count
      - 1
      - 30
    * - Sticky overflow flag
-     - 26
+     - 29
      - 2
      - 30
 
-Both changes stay within 30 cells with the spare flops counted as well (6
-and 28). A count of 32 to 34 gates for the flag assumed two-input gates and
+The limit counts gates; the spare flops are the changes' new registers and
+are listed apart. A count of 32 to 34 gates for the flag assumed two-input gates and
 an inverter on every register output. The plan comes under 30 because it
 reads the registers' complements directly, takes the sum sign from the
-carry, merges the eight overflow terms in AND-OR-invert gates, and leaves
-the written clear bit without a reset.
+carry, merges each field's two overflow terms in one AND-OR-invert gate, and
+leaves the written clear bit without a reset. A first layout of 26 gates
+merged three adders of different fields in each ``AOI222xp33``; the fields
+lie up to 90 um apart, and those weak gates missed setup by 360 ps
+(*Closure pass of revision A and the revision-B patch*). The buffer O29 is
+there because the port needs a buffer ahead of logic, and the clear bit needs
+its delay for hold.
 
 Routing layers
 --------------
