@@ -69,7 +69,8 @@ gb_cluster-revb: gb_cluster-final gb_tile-revb
 
 $(REVB_CLUSTER)/stamp.%:
 	@echo "revision B: gb_cluster"
-	rm -rf $(REVB_CLUSTER) && mkdir -p $(REVB_CLUSTER_RESULTS)
+	rm -rf $(REVB_CLUSTER) && mkdir -p $(REVB_CLUSTER_RESULTS) $(REVB_CLUSTER)/orfs/logs/asap7/gb_cluster/revb \
+	  $(REVB_CLUSTER)/orfs/reports/asap7/gb_cluster/revb
 	cp $(addprefix $(gb_cluster_ROUTE_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 6_final.odb 6_final.def 6_final.v 6_final.sdc) $(REVB_CLUSTER_RESULTS)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/gb_cluster/closing.mk WORK_HOME=$(REVB_CLUSTER)/orfs FLOW_VARIANT=revb \
 	  ADDITIONAL_GDS=$(REVB_TILE)/gb_tile.gds do-gds > $(REVB_CLUSTER)/gds.log 2>&1 || (tail -30 $(REVB_CLUSTER)/gds.log; exit 1)
