@@ -1,4 +1,19 @@
 name,figure,value
+gb_cluster,bench_evaluation_cycles,31549
+gb_cluster,bench_pairs_per_cycle,0.8793
+gb_cluster,cell_area_um2,10223.2
+gb_cluster,core_area_um2,124727
+gb_cluster,die_area_um2,124727
+gb_cluster,excepted_endpoints,372
+gb_cluster,exceptions,19
+gb_cluster,hold_slack_ns,0.009391
+gb_cluster,max_delays_ns,22.548
+gb_cluster,period_ns,0.937
+gb_cluster,power_mw,370.604
+gb_cluster,setup_slack_ns,0.025854
+gb_cluster,synth_cells,38822
+gb_cluster,timed_endpoints,50392
+gb_cluster,wire_length_um,1.01864e+06
 gb_tile,bench_evaluation_cycles,31549
 gb_tile,bench_pairs_per_cycle,0.8793
 gb_tile,cell_area_um2,9703.89
