@@ -157,3 +157,67 @@ placed standard-cell area, taps and spares included.
      -
      -
      - 10,262 (synthesis)
+   * - Tile rebuilt with scan-type spares, first route (``closure_pass.rst``)
+     - signoff slack
+     - -2.5
+     - -0.003
+     - +4.9 FF
+     -
+     -
+     - 9,704
+   * - Tile with threshold swaps, recorded whole run (``closure_pass.rst``)
+     - sign-off
+     - +3.6
+     - 0
+     - +4.9 FF
+     -
+     - 0
+     - 9,704
+   * - Revision-B patch, first layout, whole run (``closure_pass.rst``)
+     - sign-off
+     - -360.4
+     - -0.36
+     - -55.2
+     -
+     - 0
+     - 9,704
+   * - Revision-B patch, second layout (``closure_pass.rst``)
+     - signoff slack
+     - -227.3
+     - -0.23
+     - -28.5
+     -
+     -
+     - 9,704
+   * - Cluster grids A to D, drop check (``cluster_grid.rst``)
+     - route
+     -
+     -
+     -
+     - 230 to 250
+     -
+     -
+   * - Clock balance on the routed cluster (``cluster_clock_balance.rst``)
+     - route
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Cluster rebuilt, whole run (``closure_pass.rst``)
+     - sign-off
+     - +25.9
+     - 0
+     - +9.4 FF
+     - 493
+     - 0
+     - 10,223
+   * - Flat timing of both levels, both modes (``closure_pass.rst``)
+     - flat
+     - +16.3
+     - 0
+     - +9.4 FF
+     -
+     -
+     -

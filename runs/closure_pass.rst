@@ -127,3 +127,83 @@ registers, whose spare flops keep their spare names, and left 320 registers
 unpaired. The same checker proves revision A's final tile equal to its RTL
 (exit 0). The sign-off command's ``rtl`` check of revision B passed, with
 1,188 of 29,011 points resting on random runs.
+
+The second layout's revision-B run (``--only slack,electrical,frozen``)
+passed the freeze and the electrical checks and still missed setup by
+227 ps: the carry arrives at 1.01 ns against a required 1.20 ns, and the
+field's ``AOI22x1`` into a 14 fF wire, the ``AND4x1`` and the last two gates
+take 0.42 ns. Hold on the clear bit improved from -55 to -28.5 ps. Four gate
+stages across fields 90 um apart cannot fit the cycle after the carry, so a
+third layout would register each field's term beside it and set the flag one
+cycle later, as the plan's fallback says. That changes revision B's
+specification and RTL, and with the present kit it needs an inverter per
+field (34 gates), so it also needs an ``AO22`` in revision A's adder groups.
+It was not built in this pass.
+
+Cluster, revision A
+-------------------
+
+The cluster was rebuilt with the new spares, the tile's new views, a wider
+grid (M7 straps every 5.4 um, M5 every 2.7 um in the top's region, six M5
+straps of each net over every register file; *Cluster power grid*) and the
+clock balance on the routed layout (*Clock balance on the routed cluster*).
+The balance stage left the largest tile miss at 3.3 ps at SS and 1.2 ps at
+FF. Global route ended with 493 tracks of overflow over the reserve, against
+182 before the wider grid; detailed route ended with no violation.
+
+The whole run (74 min 13 s at 8 threads) passed every check, and failed
+only on the three rows of ``signoff/pending`` that no longer covered a
+failure (the drop, the levels check and the record). The rows are removed;
+the run wrote its figures into ``runs/signoff.csv``. Its rerun under the
+emptied pending list was stopped unfinished, so the cluster has no SIGNOFF
+PASS yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First full pass
+     - This pass
+   * - Static drop VDD, VSS (tiles' recorded power counted)
+     - 3.61%, 3.73% (tiles at 0 mW)
+     - 1.71%, 1.74%
+   * - Setup SS, TT, FF (function mode)
+     - +2.6, +153.5, +222.9 ps
+     - +25.9, +160.0, +229.9 ps
+   * - Hold SS, TT, FF
+     - +21.2, +14.3, +6.8 ps
+     - +29.1, +18.7, +9.4 ps
+   * - Port skew at SS (limit 46.9 ps)
+     - 60.1 ps (own level's skew)
+     - 44.5 ps
+   * - Power on the workload
+     - 175.2 mW
+     - 370.6 mW
+   * - Mutants, all and control
+     - 93.3%, 90.0%
+     - 96.7%, 100%
+   * - Coverage, lines and branches
+     - 98.8%, 97.2%
+     - 99.2%, 97.8%
+
+Flat timing
+-----------
+
+``make flat-timing`` on both levels' sign-off netlists and extractions timed
+every register in both modes (11,305 at the top and 9,585 in each tile),
+since the shift mode now holds ``scan_en`` at the flops' scan enables and
+not at the clock gates (*Flat timing in shift mode*). Function mode: setup
++16.3, +157.0, +227.8 ps and hold +29.1, +18.7, +9.4 ps at SS, TT and FF;
+shift mode: setup +280.7, +465.4, +570.4 ps, hold the same. The thin margins
+of the first pass (flat setup +0.9 ps at SS, tile hold +0.5 ps at FF) are
+now +16.3 ps and +4.9 ps. Mean clock arrival at SS: top 540.1 ps, tiles
+544.0, 542.9, 544.1 and 545.5 ps; at FF: top 324.0 ps, tiles 329.1, 326.6,
+325.8 and 328.5 ps.
+
+Not run
+-------
+
+``make signoff`` as one command; the cluster's recorded rerun; whole runs of
+revision B at either level after the second layout; the cluster with
+revision-B tiles beyond its GDS merge; flat timing with revision-B tiles;
+the base-layer XOR of the cluster's merged revision-B GDS.

@@ -10,86 +10,72 @@ ASAP7 at 1.067 GHz with 33 SRAM macros.
 
 ![Routed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_routed.png)
 
-The cluster is **not signed off**; the tile is. Both levels are routed to
-GDS. The tile's whole sign-off run ends SIGNOFF PASS and has recorded its
-figures in `runs/signoff.csv`. The cluster's whole run passes timing in
-both modes at every corner, DRC, LVS, the electrical, clock, routing,
-crossing, equivalence, gate-simulation, coverage and mutant checks and its
-throughput goals, and fails the static IR drop: 3.73% against its 2% share. The RTL is frozen (see below).
+Neither level is signed off as the release needs it. The tile's recorded
+whole run ends SIGNOFF PASS. The cluster's whole run passes every check,
+the static drop (1.71% VDD, 1.74% VSS with the tiles' recorded power),
+timing, DRC, LVS, mutants and its levels check included, and failed only on
+three stale rows of `signoff/pending`, which are removed; its recorded rerun
+has not been made. Revision B of the tile is built from revision A's spares
+in metal only, but misses setup by 227 ps on its overflow flag. `make
+signoff` has not been run as one command. Open items and their figures are
+in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the layouts built from the files of commit `164a8c2` and
-from the runs named; the run records in `runs/` give the details.
+Layouts are built from the files of commit `2da7b3a` (layout scripts) and
+later commits that change only documents, configurations and the revision-B
+patch. Run records: `runs/closure_pass.rst` (this pass),
+`runs/first_pass.rst` (the first), `runs/cluster_grid.rst`,
+`runs/cluster_clock_balance.rst`, `runs/flat_timing_shift.rst`,
+`runs/base_xor.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Evaluation, 32,768 pairs over 1,024 atoms | at most 36,000 cycles | 31,549 | `+test=workload`, sign-off bench check |
-| Pair rate per tile, lowest over tiles and passes | at least 0.8 | 0.8793 | `+test=workload`, sign-off bench check |
-| Same, revision B's ready threshold (cycle model) | at least 0.8 and 36,000 | 0.811 and 33,860 | `runs/cycle_model.rst` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, figures in `runs/signoff.csv` | tile whole run with `--record` |
-| Tile setup at SS, TT, FF (sign-off command, extracted) | at least 0 | +9.6, +74.4, +105.7 ps | tile whole run, `runs/first_pass.rst` |
-| Tile hold at SS, TT, FF | at least 0 | +16.8, +6.5, +0.5 ps | the same run |
-| Cluster setup at SS, TT, FF, function mode (sign-off command, extracted) | at least 0 | +2.6, +153.5, +222.9 ps | cluster whole run, `runs/first_pass.rst` |
-| Cluster hold at SS, TT, FF, both modes | at least 0 | +21.2, +14.3, +6.8 ps | the same run |
-| Flat timing, cluster with its tiles, function mode, SS | at least 0 | setup +0.9 ps, hold +21.2 ps | `make flat-timing`, `runs/first_pass.rst` |
-| Flat timing, function mode, FF | at least 0 | setup +209.9 ps, hold +6.8 ps | the same |
-| Flat timing, shift mode, SS and FF | at least 0 | setup +299.5 and +578.9 ps, hold +21.2 and +6.8 ps | the same |
-| Static IR drop, tile (its share of 3%) | at most 1% | 0.48% | tile whole run |
-| Static IR drop, cluster (its share of 3%) | at most 2% | 3.61% VDD, 3.73% VSS | cluster whole run |
-| Router violations, DRC (no class beyond a stock block's) | 0 | 0 and 0 at both levels | whole runs |
-| Clock skew, latency and clock-pin slew (the command's, own level) | within the command's limits | tile 37.4, 315.9, 27.0 ps; top 60.1, 471.4, 29.4 ps | whole runs |
-| Power on the workload | reported | tile 47.6 mW, cluster 175.2 mW | whole runs |
-| SLVT share | at most 25% of cells | tile 13.7%, top 5.9% | `scripts/vt_share.py` on the final DEFs |
-| Tile utilization (plan's definition) | 53% | 55.2% | `scripts/check_floorplan.py` on the final DEF |
-| Spare cells | about 2% of the cell area | tile 1.96%, top 1.94% | the same |
-| Strip outline | 6:1 | 865.08 x 144.18 um | floorplan check |
-| Channels between tiles | at most 10 um | 5.4 um | floorplan check |
-| Cells, tile (planned 26,000; limit 1.5 x 52,000) | at most 78,000 | 52,811 | sign-off size check |
-| Cells, top's own logic (planned 16,000; limit 1.5 x 32,000) | at most 48,000 | 39,250 | sign-off size check |
-| RTL line and branch coverage | at least 90% | cluster 98.8% and 97.2%; tile 100% and 100% | sign-off coverage check |
-| Mutants caught, all modules and control (tile draw) | 85% and 70% | 93.3% and 85.0% | tile whole run |
-| Mutants caught (cluster draw) | 85% and 70% | 93.3% and 90.0% | cluster whole run |
-
-The cell counts are twice the planned sizes: the lane's multipliers and the
-combining buffer dominate the tile, and the top's relay registers for the
-outer tiles add to the top. The plan's sizes are corrected, not met by
-cutting function.
+| Evaluation, 32,768 pairs over 1,024 atoms (revision A) | at most 36,000 cycles | 31,549 | bench, cluster whole run |
+| Pair rate per tile (revision A) | at least 0.8 | 0.8793 | the same |
+| Evaluation and pair rate, revision B | 36,000 and 0.8 | 33,911 and 0.8097 | revision-B bench (`--only design,bench`) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, recorded in `runs/signoff.csv` | tile whole run |
+| Tile setup SS, TT, FF | at least 0 | +3.6, +66.4, +96.0 ps | tile whole run |
+| Tile hold SS, TT, FF | at least 0 | +35.4, +17.4, +4.9 ps | tile whole run |
+| Cluster setup SS, TT, FF (function mode) | at least 0 | +25.9, +160.0, +229.9 ps | cluster whole run |
+| Cluster hold SS, TT, FF (both modes) | at least 0 | +29.1, +18.7, +9.4 ps | cluster whole run |
+| Flat timing, function mode, SS, TT, FF | at least 0 | setup +16.3, +157.0, +227.8 ps; hold +29.1, +18.7, +9.4 ps | `make flat-timing` |
+| Flat timing, shift mode, SS, TT, FF | at least 0, every register timed | setup +280.7, +465.4, +570.4 ps; all 49,645 registers timed | `make flat-timing` |
+| Static drop, tile | at most 1% | 0.49% VDD, 0.60% VSS | tile whole run |
+| Static drop, cluster | at most 2% | 1.71% VDD, 1.74% VSS | cluster whole run |
+| Tile plus top, per rail | at most 3% | 2.20% VDD, 2.34% VSS (worst points added) | the two whole runs |
+| Router violations, DRC | 0 | 0 at both levels | whole runs |
+| Clock balance across levels (largest tile miss) | within 5 ps | 3.3 ps SS, 1.2 ps FF | cluster balance stage |
+| Power on the workload | reported | tile 48.7 mW, cluster 370.6 mW with its tiles | whole runs |
+| SLVT share | at most 25% | tile 14.3% | `scripts/vt_share.py` |
+| Spare cells, flops on the tree and in a chain | about 2%; all | tile 1.82%, 116 of 116; cluster 129 of 129 | `scripts/check_floorplan.py` |
+| Cells, tile and top's own logic (size check) | 78,000 and 48,000 | 52,153 and 38,822 | whole runs |
+| Coverage, lines and branches | at least 90% | cluster 99.2%, 97.8%; tile 100%, 100% | whole runs |
+| Mutants, all and control | 85% and 70% | tile 93.3%, 85.0%; cluster 96.7%, 100% | whole runs |
+| Revision B, gates per change | at most 30 | 5 and 29 (1 and 2 spare flops) | `scripts/netlist_diff.py` |
+| Revision B, layers through M1 | 0 differences | 0 on 18 layers | `make revb-xor` (tile) |
+| Revision B tile setup and hold | at least 0 | setup -227 ps, hold -28.5 ps | revision-B `--only slack` |
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`), the interface
-(`doc/interface.rst`), the review table (`doc/design_review.rst`), the
-bit-exact reference model and cycle model (`model/`), the RTL of both levels
-(`rtl/`, frozen), the self-checking testbench (`tb/`), the constraints of
-both modes (`constraints/`), the flow of both levels from synthesis to GDS
-with scan, spares, power grid, the cluster's clock trunk and a slew repair by
-ECO (`flow/`), the project's own scan shift simulation, four-state reset
-check, flat timing and layout figure scripts (`doc/test_scripts.rst`), which
-pass on the final layouts.
+Closed in this pass: spare flops of the scan type on the ungated tree and in
+the chains, with a spare kit and a gate-level patch plan for revision B
+(`doc/revision_b_patch.rst`, reviewed, rows B1 to B12 in
+`doc/design_review.rst`); the cluster's static drop; the clock balance
+across levels on the routed layout at SS and FF; flat timing of every
+register in both modes; better tests for the surviving mutants
+(`tb/README.rst`); revision B's RTL and testbench as patches in `eco/`, its
+patch stage, netlist difference and base-layer XOR; integration notes
+(`doc/integration.rst`).
 
-The tile has no open item. Open, with their reasons in `signoff/pending`:
-the cluster's static IR drop
-(the top's grid in its region is to be widened), the cluster's levels check
-(its run came before the tile's recorded run) and its record. The
-cluster's own LEF and Liberty views for chip integration are not written
-yet. `make signoff` has not yet been run as one command from a clean
-checkout; for this pass its steps were run one by one on the same build.
-Revision B's RTL is a patch on a copy of the sources (`make revb-src`, see
-the specification, section Revision B, and the run record of revision B's
-RTL); its testbench, layout and ECO are not built yet.
+Open (`signoff/pending`): revision B's overflow flag does not meet setup
+(its set term needs a register per field, one cycle later, which changes
+revision B's specification and needs cells that revision A's spare kit
+lacks); the equivalence checker leaves revision B undecided; the records of
+the cluster and of revision B; `make signoff` as one command; the cluster's
+own LEF and Liberty for chip integration; the release.
 
-### RTL freeze
-
-The RTL is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed
-since. At freeze the tile synthesizes to 52,811 cells (9,466 registers) and
-the top's own logic to 39,250 cells, as the sign-off command counts them. The outlines that the tile's 53%
-utilization gives, proposed for the limits:
-
-| Level | Die (um) | Core (um) |
-|---|---|---|
-| `gb_tile` | 147.366 x 138.78 | 145.206 x 136.62, at (1.08, 1.08) |
-| `gb_cluster` | 865.08 x 144.18 | 865.08 x 144.18, at (0, 0) |
+The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed since. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits.
 
 ## Running
 
@@ -97,8 +83,7 @@ utilization gives, proposed for the limits:
 model's tests, the sign-off command's lock, design, bench, coverage and
 mutant checks, the tile's flow through placement with its equivalence proof,
 floorplan check and scan shift simulation, the four-state reset check, and
-the early sign-off check of both levels' constraints. On commit `d26a6aa` it
-passed its eleven steps in 19 minutes 8 seconds from a clean clone.
+the early sign-off check of both levels' constraints. It was last seen passing on commit `d26a6aa`, in 19 minutes 8 seconds from a clean clone.
 
 | Command | Does |
 |---|---|
@@ -108,6 +93,8 @@ passed its eleven steps in 19 minutes 8 seconds from a clean clone.
 | `make flat-timing` | Flat timing of the cluster with its tiles, from both sign-off runs |
 | `make handoff` | GDS, netlist, parasitics and constraints of both levels, and the tile's views |
 | `make signoff` | Everything above from a clean build, the sign-off command on both levels and the project's own checks |
+| `make revb-src gb_tile-revb gb_tile-revb-diff` | Revision B's sources, the metal-only patch of the tile and its netlist difference |
+| `make gb_cluster-revb revb-xor` | The cluster's GDS with revision-B tiles, and the base-layer XOR of both levels |
 | `make ci-flow` | The tile's flow as CI runs it |
 
 Make `build/` a link to a folder outside the checkout before you build.
