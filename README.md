@@ -83,7 +83,7 @@ The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have n
 model's tests, the sign-off command's lock, design, bench, coverage and
 mutant checks, the tile's flow through placement with its equivalence proof,
 floorplan check and scan shift simulation, the four-state reset check, and
-the early sign-off check of both levels' constraints. It was last seen passing on commit `d26a6aa`, in 19 minutes 8 seconds from a clean clone.
+the early sign-off check of both levels' constraints. On commit `7677523` it passed its twelve steps in about 20 minutes from a clean clone.
 
 | Command | Does |
 |---|---|
