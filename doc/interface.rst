@@ -319,8 +319,10 @@ Tile registers
      - ``STATUS``
      - R, W1C
      - Bit 0 error, set by a protocol error on the lane and cleared by
-       writing 1; bit 1 reserved, reads 0 (revision B: overflow, W1C); bits
-       3:2 current pass; bit 4 pass open. Bits 0 and 1 reset to 0.
+       writing 1; bit 1 reserved, reads 0 (revision B: overflow, set two
+       cycles after an overflowing buffer add and cleared through
+       ``EVICTIONS``); bits 3:2 current pass; bit 4 pass open. Bits 0 and 1
+       reset to 0.
    * - 1
      - ``PAIRS``
      - R
@@ -332,11 +334,14 @@ Tile registers
      - Cycles with ``lane_run`` low in the current or last pass
    * - 3
      - ``EVICTIONS``
-     - R
-     - Evictions in the current or last pass
+     - R (revision B: R, W)
+     - Evictions in the current or last pass. In revision B, a write with
+       bit 0 set clears the overflow bit of ``STATUS``; the counter is not
+       written.
 
 The counters are 32 bits, cleared when a pass opens. Writes to them are
-ignored.
+ignored, but for the overflow clear of revision B. Revision B's register map
+awaits the customer's approval.
 
 Where requests meet
 -------------------
@@ -374,7 +379,11 @@ Where requests meet
    * - A W1C write and a new error in one cycle
      - The bit stays set.
    * - Overflow set and cleared in one cycle (revision B)
-     - The bit stays set.
+     - The bit stays set. The set comes one cycle after the overflowing add,
+       so a clear in the cycle right after the add is overridden.
+   * - An overflowing add in the last cycle before the tile's registers
+       enter the core reset, or during it (revision B)
+     - Lost: the bit reads 0 after the reset.
    * - A STATUS read in the cycle of a set or a clear
      - Returns the value before it; the next read shows the change.
    * - A beat offered in the cycle in which the core reset is asserted,

@@ -840,9 +840,28 @@ Revision B changes the tile master in metal only, from placed spare cells:
 * ``READY_FREE`` goes from 2 to 4 and the acceptance rule becomes revision
   B's, as given above.
 * Bit 1 of the tile status register becomes a sticky overflow flag. It is
-  set in any cycle in which a combining-buffer add overflows (the operands
-  have one sign and the sum the other), and cleared by writing 1 to it. Set
-  and clear in one cycle leave it set.
+  set when a combining-buffer add overflows (the operands have one sign and
+  the sum the other), and cleared by writing 1 to bit 0 of ``EVICTIONS``.
+  A set and a clear in one cycle leave it set.
+
+The flag's set takes two cycles. Each of the buffer's four fields registers
+at the end of the cycle of the add whether either of its two entry adders
+overflowed, and the flag is set at the end of the next cycle from the OR of
+these four registers. For an add in cycle ``t`` the flag therefore reads 1 to
+a ``STATUS`` read performed in cycle ``t + 2`` or later, and a read
+performed in cycle ``t + 1``, the cycle of the set, returns the value before
+it. This is done because the carry into bit 31 arrives late in the cycle and
+the four fields lie up to 90 um apart, so an OR of the eight terms in the
+add's own cycle does not meet the clock in spare gates (*Closure pass of
+revision A and the revision-B patch*).
+
+The clear takes bit 0 of the write data, which revision A already registers
+for the error bit's clear, at the address of ``EVICTIONS``, whose writes
+revision A ignores. No new register or port path is needed for it. A core
+reset clears the flag. An overflowing add in the last cycle before the
+tile's registers enter the reset, or during it, is lost: the flag's reset
+wins in the cycle of the set, and from the reset's second cycle the adders
+add to zero, so the field registers hold no overflow when it ends. The register map awaits the customer's approval.
 
 Whether two updates to one atom overflow depends on whether they meet in one
 entry, which the eviction timing decides. The flag therefore depends on the
@@ -905,12 +924,13 @@ The patch changes the tile alone:
        reset) and ``pin_taken`` is ``pin_valid & pin_ready_last``. The
        assertions check revision B's rule.
    * - ``gb_combine_buffer``
-     - Output ``overflow``, the OR over the eight entry adders of
+     - ``field_in_range[3:0]``, one register per field without reset, loads
+       the complement of the OR of the field's two overflow terms, each
        (augend sign XOR carry into bit 31) AND (addend sign XOR the same
-       carry)
+       carry). Output ``overflow`` is 1 where any of the four is 0.
    * - ``gb_tile_regs``
      - ``overflow`` is a register, reset to 0, set by the buffer's output and
-       cleared by a status write with bit 1 set. A set wins.
+       cleared by a write to address 3 with bit 0 set. A set wins.
 
 The adders run in every cycle, also without an update, but their augend is
 then 0, and a sum with 0 never overflows. Four-state RTL simulation is more

@@ -23,16 +23,17 @@ diff -ruN a/rtl/tile/gb_combine_buffer.sv b/rtl/tile/gb_combine_buffer.sv
  );
  
    // The assertions judge nothing until a reset has acted, since flip-flops start at random
-@@ -78,6 +79,8 @@
+@@ -78,6 +79,9 @@
    logic [127:0]     result_j;
    logic [3:0]       carry_sign_i;
    logic [3:0]       carry_sign_j;
 +  logic [3:0]       overflow_i;
 +  logic [3:0]       overflow_j;
++  logic [3:0]       field_in_range;
  
    // Eviction
    logic [1:0]       schedule;
-@@ -212,8 +215,14 @@
+@@ -212,8 +216,23 @@
        .sum        (result_j[32*f +: 32]),
        .carry_sign (carry_sign_j[f])
      );
@@ -40,9 +41,18 @@ diff -ruN a/rtl/tile/gb_combine_buffer.sv b/rtl/tile/gb_combine_buffer.sv
 +    // Operands of one sign and a sum of the other
 +    assign overflow_i[f] = (operand_i[32*f+31] ^ carry_sign_i[f]) & (addend_i[32*f+31] ^ carry_sign_i[f]);
 +    assign overflow_j[f] = (operand_j[32*f+31] ^ carry_sign_j[f]) & (addend_j[32*f+31] ^ carry_sign_j[f]);
++  end
++
++  // Register each field's two terms beside its adders. The register holds the complement, as the
++  // spare flop that takes it gives the overflow on its inverted output. It needs no reset: the adders
++  // add to zero while the buffer is in reset.
++  always_ff @(posedge clk) begin
++    for (int f = 0; f < 4; f++) begin
++      field_in_range[f] <= ~(overflow_i[f] | overflow_j[f]);
++    end
    end
  
-+  assign overflow = |{overflow_i, overflow_j};
++  assign overflow = ~&field_in_range;
 +
    always_ff @(posedge clk) begin
      for (int e = 0; e < DEPTH; e++) begin
@@ -159,28 +169,22 @@ diff -ruN a/rtl/tile/gb_tile_regs.sv b/rtl/tile/gb_tile_regs.sv
    input  logic [1:0]  pass,
    input  logic        pass_open,
    input  logic        pair_taken,
-@@ -31,6 +32,8 @@
+@@ -31,6 +32,7 @@
    logic [31:0] evictions;
    logic [31:0] read_value;
    logic        clear_error;
 +  logic        clear_overflow;
-+  logic        clear_bit;
  
    // Register the access at the pins
    always_ff @(posedge clk) begin
-@@ -58,8 +61,21 @@
+@@ -58,8 +60,16 @@
      end
    end
  
 -  // Keep the read path of status bit 1, which has no function in this revision
 -  assign overflow = 1'b0;
-+  // Written bit 1 for the overflow clear; it is read only with request, which resets, so it has no reset
-+  always_ff @(posedge clk) begin
-+    clear_bit <= reg_wdata[1];
-+  end
-+
-+  // Overflow bit; an overflow wins over a clear in the same cycle
-+  assign clear_overflow = request & request_write & (request_addr == 2'd0) & clear_bit;
++  // Overflow bit, cleared by a write of bit 0 to EVICTIONS; an overflow wins over a clear in the same cycle
++  assign clear_overflow = request & request_write & (request_addr == 2'd3) & request_data[0];
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
