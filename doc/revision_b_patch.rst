@@ -53,8 +53,10 @@ patch taps):
 The addend signs are registers (``u_buffer.addend_i[32f+31]``,
 ``u_buffer.addend_j[32f+31]``), and so are ``u_input.run``,
 ``u_input.pin_ready``, ``u_buffer.tile_ready``, ``tile_rst_n`` and the
-register block's ``request``, ``request_write``, ``request_addr`` and
-``reg_rdata[1]``.
+register block's ``request``, ``request_write``, ``request_addr``,
+``request_data[0]`` and ``reg_rdata[1]``. The list also holds the port
+``reg_wdata[1]``, which the first plan tapped and the present one leaves
+alone; the list stays as revision A was built with it.
 Registers keep their names through synthesis and layout.
 
 Change 1: ready at four free entries and the new acceptance rule
@@ -116,25 +118,32 @@ Change 1 takes 5 gates and 1 spare flop. C3's output replaces the net on
 Change 2: sticky overflow flag
 ------------------------------
 
-The flag is set in a cycle in which an entry add overflows, that is, when
-both operands have one sign and the sum the other. With ``a`` the augend
-sign, ``b`` the addend sign and ``c`` the carry into bit 31, the sum sign is
-``a ^ b ^ c``, and the add overflows exactly when ``(a ^ c) & (b ^ c)``.
+An entry add overflows when both operands have one sign and the sum the
+other. With ``a`` the augend sign, ``b`` the addend sign and ``c`` the carry
+into bit 31, the sum sign is ``a ^ b ^ c``, and the add overflows exactly
+when ``(a ^ c) & (b ^ c)``.
 
 The term needs no valid qualifier. The entry registers that select the
 augends (``read_i``, ``read_j``) are loaded every cycle with the lookup's
 hits, and with zero in a cycle in which the buffer takes no update, a stall
 included. An add is therefore performed exactly once, in the cycle after its
 lookup, and an adder whose entry was not hit adds to zero, which never
-overflows. A stall that follows an overflowing hit sets the flag once, in
-the cycle of that add.
+overflows.
 
-The clear is a ring write of 1 to status bit 1. The register block drops
-``request_data[1]`` in revision A, since nothing reads it, so a second spare
-flop takes the written bit. It has no reset, because only an access that
-``request`` marks reads it and ``request`` resets. The status read goes
-through ``reg_rdata[1]``, whose data input in revision A reads 0 for the
-status register; the patch ORs the flag into it for an access at address 0.
+The carry arrives late in the cycle, and the four fields lie up to 90 um
+apart, so the flag is set in two steps. Each field's AND-OR-invert gate sits
+beside its two adders and loads a spare flop next to it at the end of the
+add's cycle. The flop stores the gate's output, so its ``QN`` is the field's
+overflow with no inverter. In the next cycle an ``OR3`` and a ``NOR2`` join
+the four ``QN`` outputs, which are registers, so the flag's path starts at a
+clock edge and has the whole cycle to cross the buffer.
+
+The clear is a ring write to ``EVICTIONS`` (address 3) with bit 0 set. The
+register block already registers bit 0 of the written data for the error
+bit's clear, so the change needs no flop and no new path from a port. The
+status read goes through ``reg_rdata[1]``, whose data input in revision A
+reads 0 for the status register; the patch ORs the flag into it for an
+access at address 0.
 
 The tile's own reset ``tile_rst_n`` is a register, so the patch taps its
 complement ``QN(tile_rst_n)``, the active-high reset, and uses gates that
@@ -159,62 +168,60 @@ take it as it is.
    * - O17 to O20
      - ``AOI22x1``
      - the pair of adders ``i`` and ``j`` of each field, beside them
-     - no overflow in this field
+     - no overflow in this field, D of the field's spare flop
    * - O21
-     - ``AND4x1``
-     - O17 to O20, at the fields' centre
-     - no overflow in any adder
+     - ``OR3x1``
+     - ``QN`` of the flops of fields 0, 1 and 2
+     - overflow in field 0, 1 or 2
    * - O22
+     - ``NOR2x1``
+     - O21, ``QN`` of the flop of field 3
+     - no overflow registered
+   * - O23
+     - ``NOR3x1``
+     - ``QN(request)``, ``QN(request_write)``, ``QN(request_data[0])``
+     - write with bit 0 set
+   * - O24
+     - ``NOR2x1``
+     - ``QN(request_addr[1])``, ``QN(request_addr[0])``
+     - ``request_addr == 3``
+   * - O25
+     - ``AO21x1``
+     - O23, O24; ``QN(overflow)``
+     - ``clear_overflow | ~overflow``
+   * - O26
+     - ``AOI22x1``
+     - O22, O25; a copy of ``QN(tile_rst_n)`` on both ``B`` pins
+     - D of the spare flop ``overflow``
+   * - O27
      - ``AND2x2``
      - ``QN(request_addr[1])``, ``QN(request_addr[0])``
      - ``request_addr == 0``
-   * - O23
-     - ``NOR3x1``
-     - ``QN(request)``, ``QN(request_write)``, ``QN(clear_bit)``
-     - write of 1 to bit 1
-   * - O24
-     - ``AO21x1``
-     - O23, O22; ``QN(overflow)``
-     - ``clear_overflow | ~overflow``
-   * - O25
-     - ``AND2x2``
-     - O21, O24
-     - neither set nor held
-   * - O26
-     - ``NOR2x1``
-     - a buffered copy of ``QN(tile_rst_n)``, O25
-     - D of the spare flop ``overflow``
-   * - O27
+   * - O28
      - ``NOR3x1``
      - ``QN(request)``, ``QN(overflow)``, a copy of ``QN(tile_rst_n)``
      - ``request & overflow``, out of reset
-   * - O28
-     - ``AO21x1``
-     - O27, O22; D net of ``reg_rdata[1]``
-     - new D of ``reg_rdata[1]``
    * - O29
-     - ``BUFx2``
-     - the port ``reg_wdata[1]``
-     - D of the clear bit, buffered at the port
-   * - F2
+     - ``AO21x1``
+     - O28, O27; D net of ``reg_rdata[1]``
+     - new D of ``reg_rdata[1]``
+   * - F2 to F5
+     - ``SDFHx1``
+     - spare flop of a general group beside each field, D from O17 to O20
+     - ``field_in_range[3:0]``
+   * - F6
      - ``SDFHx1``
      - spare flop of a general group, D from O26
      - ``overflow``
-   * - F3
-     - ``SDFHx1``
-     - spare flop of a general group, D from O29
-     - ``clear_bit``
 
-Change 2 takes 29 gates and 2 spare flops. Set wins over clear because O26
-gives ``overflow_set | (overflow & ~clear_overflow)``, and the flag resets
-with the tile's other registers. A status read in the cycle of a set or a
+Change 2 takes 29 gates and 5 spare flops. O26 gives
+``~((no_set & (clear_overflow | ~overflow)) | reset)``, which is
+``overflow_set | (overflow & ~clear_overflow)`` out of reset, so a set wins
+over a clear and the flag resets with the tile's other registers. The field
+flops have no reset, as in revision B's RTL. From the reset's second cycle
+the adders add to zero, so they hold 0 long before the specification's
+minimum reset of 32 cycles ends. A status read in the cycle of a set or a
 clear returns the value before it, as for the error bit.
-
-The overflow term runs from the end of the adders' carry chains through two
-gates and a wire to the flag's data input, beside the sum bits' own path on
-the add loop. Its slack is read in the patch's timing run; if it misses, the
-flag takes its set term from a register one cycle later, which changes the
-specification and the RTL of revision B.
 
 Gate count
 ----------
@@ -232,20 +239,21 @@ Gate count
      - 30
    * - Sticky overflow flag
      - 29
-     - 2
+     - 5
      - 30
 
 The limit counts gates; the spare flops are the changes' new registers and
-are listed apart. A count of 32 to 34 gates for the flag assumed two-input gates and
-an inverter on every register output. The plan comes under 30 because it
-reads the registers' complements directly, takes the sum sign from the
-carry, merges each field's two overflow terms in one AND-OR-invert gate, and
-leaves the written clear bit without a reset. A first layout of 26 gates
-merged three adders of different fields in each ``AOI222xp33``; the fields
-lie up to 90 um apart, and those weak gates missed setup by 360 ps
-(*Closure pass of revision A and the revision-B patch*). The buffer O29 is
-there because the port needs a buffer ahead of logic, and the clear bit needs
-its delay for hold.
+are listed apart. The first plan set the flag in the add's own cycle, from an
+``AND4`` over the four fields' gates, and took the clear from a new flop on
+``reg_wdata[1]``. Its layout missed setup at SS by 227 ps, because four gate
+stages and the wires between fields ran after a carry that arrives at
+1.01 ns, and hold by 28.5 ps on the new flop's port path (*Closure pass of
+revision A and the revision-B patch*). The plan above registers each field
+beside its adders, which takes the gates and wires across the buffer out of
+the add's cycle, and clears through a written bit that revision A already
+registers, which removes the clear flop, its port buffer and the port's hold
+path. It needs four more spare flops and no cell that revision A's kit
+lacks, so revision A's layout stays as it is.
 
 Routing layers
 --------------

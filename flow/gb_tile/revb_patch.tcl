@@ -76,7 +76,14 @@ dict set signal write_n [tap "pin u_regs.request_write\$_DFF_P_ QN"]
 dict set signal address0_n [tap "pin u_regs.request_addr\[0\]\$_DFF_P_ QN"]
 dict set signal address1_n [tap "pin u_regs.request_addr\[1\]\$_DFF_P_ QN"]
 dict set signal rdata1_d [tap "pin u_regs.reg_rdata\[1\]\$_DFF_P_ D"]
-dict set signal wdata1 [tap "port reg_wdata\[1\]"]
+
+# Bit 0 of the written data, which revision A registers for the error clear
+set data0 [find_inst "u_regs.request_data\[0\]\$_DFF_P_"]
+if {$data0 eq "NULL"} {
+  puts "revb: register u_regs.request_data\[0\] is not in the layout"
+  exit 1
+}
+dict set signal data0_n [[$data0 findITerm QN] getNet]
 dict set signal reset [tap "pin tile_rst_n\$_DFF_P_ QN"]
 
 # Gates of the plan: name, change, cell, pins and their signals. A signal named after a gate is its output.
@@ -92,19 +99,23 @@ foreach adder $adders {
   lappend plan overflow_x$adder overflow XOR2x1 [list A augend_$adder B carry_$adder]
   lappend plan overflow_n$adder overflow XNOR2x1 [list A addend_n_$adder B carry_$adder]
 }
-# One AND-OR-invert per field, beside its two adders, and the merge of the four fields at their centre
+# One AND-OR-invert per field beside its two adders, registered in a spare flop beside it
 foreach field {0 1 2 3} {
   lappend plan overflow_g$field overflow AOI22x1 [list A1 overflow_xi$field A2 overflow_ni$field B1 overflow_xj$field B2 overflow_nj$field]
+  lappend plan overflow_q$field overflow SDFHx1 [list D overflow_g$field]
 }
-lappend plan overflow_a4 overflow AND4x1 {A overflow_g0 B overflow_g1 C overflow_g2 D overflow_g3}
-lappend plan overflow_b1 overflow BUFx2 {A wdata1}
-lappend plan overflow_f3 overflow SDFHx1 {D overflow_b1}
-lappend plan overflow_a0 overflow AND2x2 {A address1_n B address0_n}
+
+# Flag: set from the four field registers, held unless cleared by a write of bit 0 to address 3, reset
+lappend plan overflow_o3 overflow OR3x1 {A overflow_q0 B overflow_q1 C overflow_q2}
+lappend plan overflow_n2 overflow NOR2x1 {A overflow_o3 B overflow_q3}
+lappend plan overflow_w1 overflow NOR3x1 {A request_n B write_n C data0_n}
+lappend plan overflow_a3 overflow NOR2x1 {A address1_n B address0_n}
 lappend plan overflow_f2 overflow SDFHx1 {D overflow_s1}
-lappend plan overflow_w1 overflow NOR3x1 {A request_n B write_n C overflow_f3}
-lappend plan overflow_h1 overflow AO21x1 {A1 overflow_w1 A2 overflow_a0 B overflow_f2}
-lappend plan overflow_a2 overflow AND2x2 {A overflow_a4 B overflow_h1}
-lappend plan overflow_s1 overflow NOR2x1 {A reset B overflow_a2}
+lappend plan overflow_h1 overflow AO21x1 {A1 overflow_w1 A2 overflow_a3 B overflow_f2}
+lappend plan overflow_s1 overflow AOI22x1 {A1 overflow_n2 A2 overflow_h1 B1 reset B2 reset}
+
+# Status read at address 0
+lappend plan overflow_a0 overflow AND2x2 {A address1_n B address0_n}
 lappend plan overflow_r1 overflow NOR3x1 {A request_n B overflow_f2 C reset}
 lappend plan overflow_r2 overflow AO21x1 {A1 overflow_r1 A2 overflow_a0 B rdata1_d}
 
@@ -191,6 +202,17 @@ if {[llength $remaining] > 0} {
   puts "revb: gates without a place: $remaining"
   exit 1
 }
+
+# Write which spare flop holds each new register of revision B's RTL
+set registers [dict create ready_f1 u_input.pin_ready_last overflow_f2 u_regs.overflow]
+foreach field {0 1 2 3} {
+  dict set registers overflow_q$field "u_buffer.field_in_range\[$field\]"
+}
+set file [open $::env(GB_REPORTS)/registers.txt w]
+dict for {gate register} $registers {
+  puts $file "$register [[dict get $taken $gate] getName]"
+}
+close $file
 
 # Free the taken spares and the tapped nets for editing
 foreach inst [dict values $taken] {
