@@ -246,6 +246,78 @@ twice, no buffer overflow, the four tiles consistent).
      - The figure is traced to its cycle-model run or taken out.
      - Cycle model record
 
+The first layout of the flag missed setup by 227 ps, so the flag's set moved
+one cycle later, from a register beside each field, and its clear moved to a
+write to ``EVICTIONS``. This changes revision B's architecture, and the
+changed sections and the patch plan were reviewed again in the same way. The
+reviewer traced adds, clears and reads at each cycle offset, resets with an
+add in flight, stalls after an overflowing hit, every gate of the changed
+plan and the paths it creates. The function held in every traced case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B13
+     - The note on four-state simulation still cleared the flag by writing 1
+       to ``STATUS`` bit 1, which no longer clears it, so the flag stays X.
+     - medium
+     - The note now clears through ``EVICTIONS``, two cycles after the
+       lane's first pair, once the field registers are known.
+     - Revision-B bench, ``overflow_clear`` in the four-state simulator
+   * - B14
+     - The interface said the set comes two cycles after the add in one row
+       and one cycle in another, and tied neither to the tile's pins.
+     - low
+     - One statement: field register in ``t + 1``, flag from ``t + 2``, an
+       access acting in the cycle after ``reg_valid``.
+     - Flag probe against the model, cycle by cycle (``make revb-flag``)
+   * - B15
+     - The 30-gate limit is met only if spare flops are not counted: the
+       flag takes 29 gates and 5 flops, 34 cells.
+     - medium
+     - The count follows the requirements, which take new flops from the
+       spares apart from the gate limit; both counts are written in the
+       patch plan, and the rule is to be confirmed with the register map.
+     - Netlist difference of the patch (gates and flops by change)
+   * - B16
+     - The new paths had no slack figures: the carry to the field flops at
+       SS, the addend sign to an ungated field flop at FF, and the add loop
+       with two more loads on each carry.
+     - medium
+     - The patch's own timing run reports them before a whole run.
+     - Revision-B sign-off of the tile (slack); run record of the patch
+   * - B17
+     - The clear reads ``request_data[0]``, which is correct only if it is
+       loaded on every access.
+     - medium
+     - It is loaded in every cycle out of reset; the patch plan states it.
+     - Flag probe with ``STATUS`` and ``EVICTIONS`` writes in both orders;
+       equivalence of the patched tile
+   * - B18
+     - "From the reset's second cycle the adders add to zero" holds only if
+       the augend selects reset; ``pin_ready_last`` takes three cycles when
+       the reset starts in a stall.
+     - low
+     - Both stated (the selects reset).
+     - Revision-B bench, ``reset_traffic``; four-state reset check
+   * - B19
+     - The field gates' pin use and the reset copies were not specified.
+     - low
+     - Pins listed; the reset copies are found through buffers only.
+     - Equivalence of the patched tile with revision B's RTL
+   * - B20
+     - Access was given per register, so ``STATUS`` bit 1 read as W1C and
+       ``EVICTIONS`` as writable.
+     - low
+     - Access given per bit and per effect.
+     - Specification
+
 Cases that were suspected and checked by the first full pass of both levels
 (run *First full pass of both levels*): the tile's static drop is 0.48% of
 its 1% share; every pin of the tile's macro columns routed with no router

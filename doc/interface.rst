@@ -319,10 +319,9 @@ Tile registers
      - ``STATUS``
      - R, W1C
      - Bit 0 error, set by a protocol error on the lane and cleared by
-       writing 1; bit 1 reserved, reads 0 (revision B: overflow, set two
-       cycles after an overflowing buffer add and cleared through
-       ``EVICTIONS``); bits 3:2 current pass; bit 4 pass open. Bits 0 and 1
-       reset to 0.
+       writing 1 (W1C); bit 1 reserved, reads 0 (revision B: overflow, read
+       only, set as given below and cleared through ``EVICTIONS``); bits 3:2
+       current pass; bit 4 pass open. Bits 0 and 1 reset to 0.
    * - 1
      - ``PAIRS``
      - R
@@ -334,14 +333,21 @@ Tile registers
      - Cycles with ``lane_run`` low in the current or last pass
    * - 3
      - ``EVICTIONS``
-     - R (revision B: R, W)
+     - R
      - Evictions in the current or last pass. In revision B, a write with
-       bit 0 set clears the overflow bit of ``STATUS``; the counter is not
-       written.
+       bit 0 set clears the overflow bit of ``STATUS``. The write does not
+       change the counter, and its response carries the counter's value.
 
 The counters are 32 bits, cleared when a pass opens. Writes to them are
 ignored, but for the overflow clear of revision B. Revision B's register map
 awaits the customer's approval.
+
+A register access acts in the cycle after ``reg_valid`` at the tile's pins:
+it reads the value at the start of that cycle, and a clear takes effect at
+its end. In revision B the overflow bit is set two cycles after an
+overflowing add of the combining buffer: for an add in cycle ``t``, each
+field's register holds the term in ``t + 1`` and the bit is 1 from ``t + 2``.
+A read acting in ``t + 1`` returns the value before the set.
 
 Where requests meet
 -------------------
@@ -379,8 +385,9 @@ Where requests meet
    * - A W1C write and a new error in one cycle
      - The bit stays set.
    * - Overflow set and cleared in one cycle (revision B)
-     - The bit stays set. The set comes one cycle after the overflowing add,
-       so a clear in the cycle right after the add is overridden.
+     - The bit stays set. The flag loads at the end of the cycle after the
+       overflowing add, so a clear acting in that cycle is overridden, and a
+       clear acting in the add's own cycle is followed by the set.
    * - An overflowing add in the last cycle before the tile's registers
        enter the core reset, or during it (revision B)
      - Lost: the bit reads 0 after the reset.

@@ -846,11 +846,14 @@ Revision B changes the tile master in metal only, from placed spare cells:
 
 The flag's set takes two cycles. Each of the buffer's four fields registers
 at the end of the cycle of the add whether either of its two entry adders
-overflowed, and the flag is set at the end of the next cycle from the OR of
-these four registers. For an add in cycle ``t`` the flag therefore reads 1 to
-a ``STATUS`` read performed in cycle ``t + 2`` or later, and a read
-performed in cycle ``t + 1``, the cycle of the set, returns the value before
-it. This is done because the carry into bit 31 arrives late in the cycle and
+overflowed, and the flag register loads the OR of these four registers at the
+end of the next cycle. For an add in cycle ``t`` the field register holds the
+term in cycle ``t + 1`` and the flag holds 1 from cycle ``t + 2``. A
+register access acts in the cycle after ``reg_valid`` at the tile's pins and
+reads the value at the start of that cycle, so a ``STATUS`` read acting in
+cycle ``t + 2`` or later returns 1, and one acting in cycle ``t + 1``, the
+cycle of the set, returns the value before it. The add's cycle is internal to
+the combining buffer, so the directed tests observe it inside the tile. This is done because the carry into bit 31 arrives late in the cycle and
 the four fields lie up to 90 um apart, so an OR of the eight terms in the
 add's own cycle does not meet the clock in spare gates (*Closure pass of
 revision A and the revision-B patch*).
@@ -860,8 +863,9 @@ for the error bit's clear, at the address of ``EVICTIONS``, whose writes
 revision A ignores. No new register or port path is needed for it. A core
 reset clears the flag. An overflowing add in the last cycle before the
 tile's registers enter the reset, or during it, is lost: the flag's reset
-wins in the cycle of the set, and from the reset's second cycle the adders
-add to zero, so the field registers hold no overflow when it ends. The register map awaits the customer's approval.
+wins in the cycle of the set, and the augend selects (``read_i``,
+``read_j``) reset, so from the reset's second cycle the adders add to zero
+and the field registers hold no overflow when it ends. The register map awaits the customer's approval.
 
 Whether two updates to one atom overflow depends on whether they meet in one
 entry, which the eviction timing decides. The flag therefore depends on the
@@ -940,5 +944,7 @@ it. In a workload run of the four-state simulator, with a builder that
 follows revision B's rule, every tile's STATUS read at the end gave X in
 bit 1. This does not happen in the hardware or in
 Verilator, which read 0. A testbench that checks bit 1 in a four-state
-simulator must therefore write 1 to it once the lane has carried a pair, so
-that the addend is known. That clear has not been run yet.
+simulator must therefore clear it, by a write to ``EVICTIONS`` with bit 0
+set, once the lane has carried a pair and two more cycles have passed, so
+that the addend and the field registers are known. A clear while the field
+registers hold X leaves the flag at X.

@@ -109,8 +109,10 @@ next scan flop moves to ``QN(pin_ready_last)``.
      - ``QN(pin_ready_last)`` to the acceptance logic
 
 ``pin_ready_last`` has no reset, as in revision B's RTL. ``run`` resets to 1
-and ``pin_ready`` to 0, so after two clocks of reset it holds 0, well inside
-the specification's minimum reset length.
+and ``pin_ready`` to 0, so within three clocks of the reset's start (one more
+when the reset starts during a stall, since ``pin_ready`` sits behind the
+section's clock gate) it holds 0, well inside the specification's minimum
+reset length.
 
 Change 1 takes 5 gates and 1 spare flop. C3's output replaces the net on
 ``tile_ready``'s data pin; the old net keeps its other readers.
@@ -145,9 +147,15 @@ status read goes through ``reg_rdata[1]``, whose data input in revision A
 reads 0 for the status register; the patch ORs the flag into it for an
 access at address 0.
 
+The register block loads ``request_data`` from ``reg_wdata`` in every cycle
+out of reset, whatever the access and its address, so bit 0 is the write
+data of the access that ``request`` marks.
+
 The tile's own reset ``tile_rst_n`` is a register, so the patch taps its
 complement ``QN(tile_rst_n)``, the active-high reset, and uses gates that
-take it as it is.
+take it as it is. Synthesis and layout drive it through a tree of buffers; the
+patch stage follows that tree from the register's ``QN`` through buffers only,
+so every copy has the same polarity, and gives each gate the nearest copy.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +175,8 @@ take it as it is.
      - ``b ^ c``
    * - O17 to O20
      - ``AOI22x1``
-     - the pair of adders ``i`` and ``j`` of each field, beside them
+     - ``A1`` and ``A2`` from adder ``i``'s XOR2 and XNOR2, ``B1`` and ``B2``
+       from adder ``j``'s, beside the field's two adders
      - no overflow in this field, D of the field's spare flop
    * - O21
      - ``OR3x1``
@@ -243,7 +252,10 @@ Gate count
      - 30
 
 The limit counts gates; the spare flops are the changes' new registers and
-are listed apart. The first plan set the flag in the add's own cycle, from an
+are listed apart, because the requirements take new flops from the spares on
+clock leaves and in scan chains, apart from the gate limit. Counted
+as cells with their flops, the changes take 6 and 34. The counting rule is
+to be confirmed with the register map, which awaits the customer's approval. The first plan set the flag in the add's own cycle, from an
 ``AND4`` over the four fields' gates, and took the clear from a new flop on
 ``reg_wdata[1]``. Its layout missed setup at SS by 227 ps, because four gate
 stages and the wires between fields ran after a carry that arrives at
