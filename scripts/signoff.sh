@@ -1,31 +1,44 @@
 #!/usr/bin/env bash
-# Full build and sign-off of both levels
+# Full build and sign-off of both levels and revisions
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/signoff_steps
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
 jobs=${SIGNOFF_JOBS:-8}
+started=$SECONDS
 
-# Run one step, keep its log, and count it
+# Run one step, keep its log and its verdict
 step() {
   local name=$1
   shift
-  echo "signoff: $name"
+  echo "signoff: $name started at $((SECONDS - started)) s"
   local start=$SECONDS
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "passed $((SECONDS - start))" > "$out/$name.status"
     echo "signoff: $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAILED $((SECONDS - start))" > "$out/$name.status"
     echo "signoff: $name FAILED in $((SECONDS - start)) s; last lines of $out/$name.log:"
     tail -15 "$out/$name.log"
   fi
+}
+
+# Run a step only if every step it needs passed
+after() {
+  local name=$1
+  local needs=$2
+  shift 2
+  local need
+  for need in $needs; do
+    if ! grep -q '^passed' "$out/$need.status" 2>/dev/null; then
+      echo "FAILED 0 (not run: $need did not pass)" > "$out/$name.status"
+      echo "signoff: $name not run, since $need did not pass"
+      return
+    fi
+  done
+  step "$name" "$@"
 }
 
 lefs() {
@@ -35,43 +48,78 @@ lefs() {
   done
 }
 
-# Build the tile to its GDS and views, then the cluster, then revision B from revision A's final layouts
+# Build the tile to its GDS; everything else starts from it
 step tile-layout make --no-print-directory gb_tile-place gb_tile-final NUM_CORES="$jobs"
-step tile-views make --no-print-directory gb_tile-abstract NUM_CORES="$jobs"
-step cluster-layout make --no-print-directory gb_cluster-place gb_cluster-final NUM_CORES="$jobs"
-step pictures make --no-print-directory gb_tile-route-picture gb_cluster-route-picture
-step revb-source make --no-print-directory revb-src revb-synth NUM_CORES="$jobs"
-step revb-tile make --no-print-directory gb_tile-revb gb_tile-revb-diff gb_tile-revb-abstract NUM_CORES="$jobs"
-step revb-cluster make --no-print-directory gb_cluster-revb NUM_CORES="$jobs"
 
-# Sign-off command on both levels and revisions, each tile first
-step tile-signoff signoff run signoff/gb_tile.toml -j "$jobs" --record --out build/signoff/gb_tile
-step cluster-signoff signoff run signoff/gb_cluster.toml -j "$jobs" --record --out build/signoff/gb_cluster
-step revb-tile-signoff signoff run signoff/gb_tile_revb.toml -j "$jobs" --out build/signoff/gb_tile_revb
-step revb-cluster-signoff signoff run signoff/gb_cluster_revb.toml -j "$jobs" --out build/signoff/gb_cluster_revb
+# The cluster's layout, the tile's sign-off and revision B's tile go side by side, since the layouts take little
+# memory and a whole sign-off run of the tile takes about a third of the machine's
+(
+  after tile-views tile-layout make --no-print-directory gb_tile-abstract NUM_CORES="$jobs"
+  after cluster-layout tile-views make --no-print-directory gb_cluster-place gb_cluster-final NUM_CORES="$jobs"
+  after pictures cluster-layout make --no-print-directory gb_tile-route-picture gb_cluster-route-picture
+) &
+(
+  after tile-signoff tile-layout signoff run signoff/gb_tile.toml -j "$jobs" --record --out build/signoff/gb_tile
+) &
+(
+  step revb-source make --no-print-directory revb-src revb-synth NUM_CORES=4
+  after revb-tile "tile-layout revb-source" make --no-print-directory gb_tile-revb gb_tile-revb-diff gb_tile-revb-abstract NUM_CORES=4
+) &
+wait
 
-# Own checks of what the command does not measure
-step flat-timing make --no-print-directory -j 3 flat-timing
-step revb-flat-timing make --no-print-directory -j 3 flat-timing FLAT_TILE_RUN="$PWD/build/signoff/gb_tile_revb" \
-  FLAT_TOP_RUN="$PWD/build/signoff/gb_cluster_revb" FLAT="$PWD/build/flat_timing_revb"
-step revb-equivalence make --no-print-directory gb_tile-revb-equivalence NUM_CORES="$jobs"
-step revb-xor make --no-print-directory revb-xor
-step tile-floorplan python3 scripts/check_floorplan.py build/gb_tile/final/gb_tile.def \
-  build/gb_tile/floorplan/floorplan.json $(lefs fakeram_256x128 fakeram_256x64) --chains 8 --spare-clock clk \
-  --routed --taps flow/gb_tile/revb_taps.txt
-step revb-tile-floorplan python3 scripts/check_floorplan.py build/revb/gb_tile/patch/gb_tile.def \
-  build/gb_tile/floorplan/floorplan.json $(lefs fakeram_256x128 fakeram_256x64) --chains 8 --spare-clock clk --routed
-step cluster-floorplan python3 scripts/check_floorplan.py build/gb_cluster/final/gb_cluster.def \
-  build/gb_cluster/floorplan/floorplan.json $(lefs fakeram_256x128 fakeregfile_128x64 fakeram7_256x34) \
-  --lef build/gb_tile/abstract/gb_tile.lef --chains 10 --spare-clock clk --routed
-step tile-slvt python3 scripts/vt_share.py build/gb_tile/final/gb_tile.def
-step cluster-slvt python3 scripts/vt_share.py build/gb_cluster/final/gb_cluster.def
-step tile-scan make --no-print-directory gb_tile-scan SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile/layout/final.v"
-step cluster-scan make --no-print-directory gb_cluster-scan SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile/layout/final.v" \
-  SCAN_NETLIST_gb_cluster="$PWD/build/signoff/gb_cluster/layout/final.v"
-step revb-tile-scan make --no-print-directory gb_tile-scan SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile_revb/layout/final.v"
-step four-state make --no-print-directory four-state FOUR_STATE_TILE_NETLIST="$PWD/build/signoff/gb_tile/layout/final.v"
+# The cluster's sign-off reads the tile's record; revision B's tile goes beside it
+after revb-cluster "cluster-layout revb-tile" make --no-print-directory gb_cluster-revb NUM_CORES="$jobs"
+(
+  after cluster-signoff "cluster-layout tile-signoff" signoff run signoff/gb_cluster.toml -j "$jobs" --record \
+    --out build/signoff/gb_cluster
+) &
+(
+  after revb-tile-signoff revb-tile signoff run signoff/gb_tile_revb.toml -j 4 --record --out build/signoff/gb_tile_revb
+) &
+wait
 
-echo "signoff: failed steps: ${failures[*]:-none}"
+# Revision B's cluster, with revision A's flat timing and the own checks beside it
+(
+  after revb-cluster-signoff "revb-cluster revb-tile-signoff" signoff run signoff/gb_cluster_revb.toml -j "$jobs" --record \
+    --out build/signoff/gb_cluster_revb
+) &
+(
+  after flat-timing "tile-signoff cluster-signoff" make --no-print-directory -j 3 flat-timing
+  after revb-equivalence revb-tile make --no-print-directory gb_tile-revb-equivalence NUM_CORES=4
+  after revb-xor revb-cluster make --no-print-directory revb-xor
+  after tile-floorplan tile-layout python3 scripts/check_floorplan.py build/gb_tile/final/gb_tile.def \
+    build/gb_tile/floorplan/floorplan.json $(lefs fakeram_256x128 fakeram_256x64) --chains 8 --spare-clock clk \
+    --routed --taps flow/gb_tile/revb_taps.txt
+  after revb-tile-floorplan revb-tile python3 scripts/check_floorplan.py build/revb/gb_tile/patch/gb_tile.def \
+    build/gb_tile/floorplan/floorplan.json $(lefs fakeram_256x128 fakeram_256x64) --chains 8 --spare-clock clk --routed
+  after cluster-floorplan cluster-layout python3 scripts/check_floorplan.py build/gb_cluster/final/gb_cluster.def \
+    build/gb_cluster/floorplan/floorplan.json $(lefs fakeram_256x128 fakeregfile_128x64 fakeram7_256x34) \
+    --lef build/gb_tile/abstract/gb_tile.lef --chains 10 --spare-clock clk --routed
+  after tile-slvt tile-layout python3 scripts/vt_share.py build/gb_tile/final/gb_tile.def
+  after cluster-slvt cluster-layout python3 scripts/vt_share.py build/gb_cluster/final/gb_cluster.def
+  after tile-scan tile-signoff make --no-print-directory gb_tile-scan \
+    SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile/layout/final.v"
+  after cluster-scan "tile-signoff cluster-signoff" make --no-print-directory gb_cluster-scan \
+    SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile/layout/final.v" \
+    SCAN_NETLIST_gb_cluster="$PWD/build/signoff/gb_cluster/layout/final.v"
+  after revb-tile-scan revb-tile-signoff make --no-print-directory gb_tile-scan \
+    SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile_revb/layout/final.v"
+  after four-state tile-signoff make --no-print-directory four-state \
+    FOUR_STATE_TILE_NETLIST="$PWD/build/signoff/gb_tile/layout/final.v"
+) &
+wait
+
+# Flat timing with revision B's tiles
+after revb-flat-timing "revb-tile-signoff revb-cluster-signoff" make --no-print-directory -j 3 flat-timing \
+  FLAT_TILE_RUN="$PWD/build/signoff/gb_tile_revb" FLAT_TOP_RUN="$PWD/build/signoff/gb_cluster_revb" \
+  FLAT="$PWD/build/flat_timing_revb"
+
+# Tally the steps
+passed=$(grep -l '^passed' "$out"/*.status | wc -l)
+failed=$(grep -L '^passed' "$out"/*.status | wc -l)
+failures=$(grep -L '^passed' "$out"/*.status | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
+echo "signoff: wall time $((SECONDS - started)) s"
+echo "signoff: failed steps: ${failures:-none}"
 echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+# Every one of the 24 steps must have run and passed
+[ "$failed" -eq 0 ] && [ "$passed" -eq 24 ]
