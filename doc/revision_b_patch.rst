@@ -275,3 +275,10 @@ the tapped nets, lies on M2 and above. The router's lowest layer is M2, and
 the routed tile is checked for M1 wires and patches on these nets
 (``scripts/check_floorplan.py --routed``), so that the patch can be routed
 without a change below M2.
+
+The patch reroutes each net that it touches in full, the tapped nets of
+revision A included. Those wires take twice the usual spacing on M3 to M5,
+so that a rerouted net does not run on the track next to one of revision A's
+wires and slow it: without the rule, one tapped net ran 11.5 um beside an
+input port's net and took 2 ps from its path (*Revision B's overflow flag,
+set a cycle later*).

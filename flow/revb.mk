@@ -84,3 +84,19 @@ revb-xor: gb_tile-revb gb_cluster-revb
 	@mkdir -p $(BASE_XOR)
 	$(call base_xor,gb_tile,$(BUILD)/gb_tile/final/gb_tile.gds,$(REVB_TILE)/gb_tile.gds,$(BASE_XOR)/revb_gb_tile.txt)
 	$(call base_xor,gb_cluster,$(BUILD)/gb_cluster/final/gb_cluster.gds,$(REVB_CLUSTER)/gb_cluster.gds,$(BASE_XOR)/revb_gb_cluster.txt)
+
+# Slack into and out of each new register of revision B, on the sign-off extraction of a run of the patched tile
+REVB_PATHS_RUN ?= $(BUILD)/signoff/gb_tile_revb
+REVB_PATHS = $(REVB)/gb_tile/paths
+
+.PHONY: gb_tile-revb-paths
+gb_tile-revb-paths: gb_tile-revb
+	@rm -rf $(REVB_PATHS) && mkdir -p $(REVB_PATHS)
+	@echo "revision B: slack of the new registers, parasitics of $(REVB_PATHS_RUN)"
+	$(foreach corner,SS FF,GB_CORNER=$(corner) GB_CORNER_LIBS="$(call corner_libs,$(corner),$(TILE_MACROS))" \
+	  GB_ODB=$(REVB_TILE_RESULTS)/6_final.odb GB_SPEF=$(REVB_PATHS_RUN)/parasitics/$(corner).spef \
+	  GB_SDC=$(PROJECT_DIR)/constraints/gb_tile.func.sdc GB_REGISTERS=$(REVB_TILE)/registers.txt \
+	  GB_REPORT=$(REVB_PATHS)/paths_$(corner).tsv $(call run_script,$(REVB_PATHS)/paths_$(corner).log,flow/gb_tile/revb_paths.tcl) &&) true
+	@cat $(REVB_PATHS)/paths_SS.tsv $(REVB_PATHS)/paths_FF.tsv | awk -F'\t' 'NR == 1 || $$1 != "register"' | column -t -s "$$(printf '\t')"
+	@awk -F'\t' '$$1 != "register" && $$5 < 0 {bad = 1; print "revision B: negative slack: " $$0} END {exit bad}' \
+	  $(REVB_PATHS)/paths_SS.tsv $(REVB_PATHS)/paths_FF.tsv

@@ -348,8 +348,13 @@ dict for {change count} $counts {
   puts "revb: change $change uses $count spare cells"
 }
 
-# Route the touched nets again, in metal from M2 up as the router's layers allow
+# Route the touched nets again, in metal from M2 up as the router's layers allow. Their wires take twice the
+# spacing from M3 up, since a rerouted tapped net run beside a port net of revision A slowed it by 2 ps.
 set names [lsort -unique [lmap net $touched {$net getName}]]
+create_ndr -name revb_spacing -spacing {M3:M5 *2}
+foreach name $names {
+  assign_ndr -ndr revb_spacing -net $name
+}
 global_route -start_incremental
 foreach name $names {
   set net [$block findNet $name]
