@@ -229,20 +229,8 @@ $(FLAT)/%/summary.txt: $(FLAT_TILE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/fi
 signoff:
 	bash scripts/signoff.sh
 
-# Hand-off views: GDS, netlist, parasitics and constraints of both levels, and the tile's LEF and Liberty for each
-# corner (each written in a session with that corner alone)
-HANDOFF = $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: gb_tile-abstract gb_cluster-final
-	@echo "hand-off views: gb_tile and gb_cluster"
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gb_tile $(HANDOFF)/gb_cluster
-	cp $(TILE_ABSTRACT)/gb_tile.lef $(TILE_ABSTRACT)/gb_tile_*.lib $(HANDOFF)/gb_tile
-	$(foreach level,gb_tile gb_cluster,cp $(BUILD)/$(level)/final/$(level).gds $(HANDOFF)/$(level) && \
-	  cp $(BUILD)/$(level)/route/orfs/results/asap7/$(level)/base/6_final.v $(HANDOFF)/$(level)/$(level).v && \
-	  cp $(BUILD)/$(level)/route/orfs/results/asap7/$(level)/base/6_final.spef $(HANDOFF)/$(level)/$(level).spef && \
-	  cp constraints/$(level).func.sdc constraints/$(level).shift.sdc $(HANDOFF)/$(level) &&) true
-	@ls -l $(HANDOFF)/gb_tile $(HANDOFF)/gb_cluster
+# Hand-off views of both levels and both revisions (flow/handoff.mk), and their checks against the layouts
+include flow/handoff.mk
 
 # Revision B: the patched copy of the sources, its lint and the tile's synthesis
 include eco/revb.mk
