@@ -59,17 +59,20 @@ define handoff_copy
 	    --equal-note "$(1)_SS.spef $(1)_TT.spef $(1)_FF.spef: the kit has one set of extraction rules, so the three corners' files are equal"
 endef
 
-# One session a corner: the Liberty view, and the LEF at SS. The views.tcl work files stay in build/handoff/work.
+# One session a corner: the Liberty view, and the LEF at SS, with the tool's timing settings for views from tools/.
+# The work files stay in build/handoff/work.
+HANDOFF_VIEW_HOOK = $(PROJECT_DIR)/tools/views.tcl
+
 define handoff_view_rules
-$$(HANDOFF)/$(1)/$(2)/$(1)_%.lib: flow/handoff/views.tcl constraints/$(1).func.sdc $(subst @CORNER@,%,$(HANDOFF_BLOCKS_$(1)_$(2))) | handoff-layouts
+$$(HANDOFF)/$(1)/$(2)/$(1)_%.lib: flow/handoff/views.tcl $$(HANDOFF_VIEW_HOOK) constraints/$(1).func.sdc $(subst @CORNER@,%,$(HANDOFF_BLOCKS_$(1)_$(2))) | handoff-layouts
 	@mkdir -p $$(@D) $$(HANDOFF_WORK)/$(1)/$(2)
 	@echo "hand-off views: $(1) $(2) at $$*"
-	GB_LEVEL=$(1) GB_CORNER=$$* GB_CORNER_LIBS="$$(call corner_libs,$$*,$(HANDOFF_MACROS_$(1))) $$(subst @CORNER@,$$*,$(HANDOFF_BLOCKS_$(1)_$(2)))" \
+	@GB_LEVEL=$(1) GB_CORNER=$$* GB_CORNER_LIBS="$$(call corner_libs,$$*,$(HANDOFF_MACROS_$(1))) $$(subst @CORNER@,$$*,$(HANDOFF_BLOCKS_$(1)_$(2)))" \
 	  GB_ODB=$(HANDOFF_RESULTS_$(1)_$(2))/6_final.odb GB_SPEF=$(HANDOFF_RESULTS_$(1)_$(2))/6_final.spef \
-	  GB_SDC=$$(PROJECT_DIR)/constraints/$(1).func.sdc GB_OUT=$$(HANDOFF_WORK)/$(1)/$(2) \
+	  GB_SDC=$$(PROJECT_DIR)/constraints/$(1).func.sdc GB_OUT=$$(HANDOFF_WORK)/$(1)/$(2) GB_VIEW_HOOK=$$(HANDOFF_VIEW_HOOK) \
 	  $$(if $$(filter SS,$$*),GB_LEF=$$(HANDOFF)/$(1)/$(2)/$(1).lef) \
 	  $$(call run_script,$$(HANDOFF_WORK)/$(1)/$(2)/views_$$*.log,flow/handoff/views.tcl)
-	cp $$(HANDOFF_WORK)/$(1)/$(2)/$(1)_$$*.lib $$@
+	@cp $$(HANDOFF_WORK)/$(1)/$(2)/$(1)_$$*.lib $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_view_rules,$(word 1,$(subst /, ,$(level))),$(word 2,$(subst /, ,$(level))))))
 
@@ -80,7 +83,7 @@ define handoff_timing_rules
 $$(HANDOFF_WORK)/$(1)/$(2)/layout_%.txt: flow/handoff/port_timing.tcl constraints/$(1).func.sdc $(subst @CORNER@,%,$(HANDOFF_BLOCKS_$(1)_$(2))) | handoff-layouts
 	@mkdir -p $$(@D)
 	@echo "port timing: $(1) $(2) layout at $$*"
-	GB_CONTEXT=layout GB_TOP=$(1) GB_TABLE=$$@ GB_SDC=$$(PROJECT_DIR)/constraints/$(1).func.sdc \
+	@GB_CONTEXT=layout GB_TOP=$(1) GB_TABLE=$$@ GB_SDC=$$(PROJECT_DIR)/constraints/$(1).func.sdc \
 	  GB_CORNER_LIBS="$$(call corner_libs,$$*,$(HANDOFF_MACROS_$(1))) $$(subst @CORNER@,$$*,$(HANDOFF_BLOCKS_$(1)_$(2)))" \
 	  GB_NETLIST=$(HANDOFF_RESULTS_$(1)_$(2))/6_final.v GB_SPEF=$(HANDOFF_RESULTS_$(1)_$(2))/6_final.spef \
 	  sta -no_init -exit flow/handoff/port_timing.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
@@ -88,9 +91,9 @@ $$(HANDOFF_WORK)/$(1)/$(2)/layout_%.txt: flow/handoff/port_timing.tcl constraint
 $$(HANDOFF_WORK)/$(1)/$(2)/view_%.txt: $$(HANDOFF)/$(1)/$(2)/$(1)_%.lib flow/handoff/port_timing.tcl scripts/compare_views.py
 	@mkdir -p $$(@D)
 	@echo "port timing: $(1) $(2) view at $$*"
-	python3 scripts/compare_views.py wrapper $$< --top $(1)_view -o $$(@D)/view_$$*.v
-	echo "$$(call corner_libs,$$*,$(HANDOFF_MACROS_$(1)))" > $$(@D)/view_$$*.libs
-	GB_CONTEXT=view GB_TOP=$(1)_view GB_TABLE=$$@ GB_SDC=$$(PROJECT_DIR)/constraints/$(1).func.sdc \
+	@python3 scripts/compare_views.py wrapper $$< --top $(1)_view -o $$(@D)/view_$$*.v
+	@echo "$$(call corner_libs,$$*,$(HANDOFF_MACROS_$(1)))" > $$(@D)/view_$$*.libs
+	@GB_CONTEXT=view GB_TOP=$(1)_view GB_TABLE=$$@ GB_SDC=$$(PROJECT_DIR)/constraints/$(1).func.sdc \
 	  GB_CORNER_LIBS="$$$$(cat $$(@D)/view_$$*.libs)" GB_VIEW_LIB=$$< GB_WRAPPER=$$(@D)/view_$$*.v \
 	  sta -no_init -exit flow/handoff/port_timing.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
 endef

@@ -18,16 +18,16 @@ link_design $::env(GB_TOP)
 
 # Read a copy of the mode's constraints, filtered at run time
 # Port delays count from the clock pin here, not from the registers' mean arrival, which a view can't see, so both
-# sides time the same arcs. Drivers are left out as the views are written without them. The derates stay on both
-# sides: a view's timing checks hold the level's derates, and its delay arcs take the top's, as they do in the
-# cluster.
+# sides time the same arcs. Drivers are left out and the reset bounds include the clock latency, as the views are
+# written. The derates stay on both sides: a view's timing checks hold the level's derates, and its delay arcs take
+# the top's, as they do in the cluster.
 set source [open $::env(GB_SDC)]
 set lines [split [read $source] "\n"]
 close $source
 set kept {}
 foreach line $lines {
   if {[regexp {^\s*(source\s+\S*sdc\.tcl|set_driving_cell)\M} $line]} continue
-  lappend kept $line
+  lappend kept [regsub -all {\s-ignore_clock_latency\M} $line {}]
 }
 set copy [open $table.sdc w]
 puts $copy [join $kept "\n"]

@@ -11,14 +11,23 @@ foreach file $::env(GB_CORNER_LIBS) {
 }
 read_db $::env(GB_ODB)
 
-# Copy the constraints without set_driving_cell and read the copy
+# Apply the tool's own timing settings for the views, where the make include names them
+if {[info exists ::env(GB_VIEW_HOOK)]} {
+  source $::env(GB_VIEW_HOOK)
+}
+
+# Copy the constraints without set_driving_cell and without -ignore_clock_latency, and read the copy
 # The cluster's SDC sets its driving cell with no guard, and a driver would count into every arc of the view. The
-# file itself stays as it is, because the layout's stages hash it.
+# file itself stays as it is, because the layout's stages hash it. A view's arcs count from its clock pin, so the
+# reset bounds are read as bounds that include the clock latency, which is how the top will time them.
 set source [open $::env(GB_SDC)]
 set lines [split [read $source] "\n"]
 close $source
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
 puts "Dropped [expr {[llength $lines] - [llength $kept]}] set_driving_cell line(s) from $::env(GB_SDC)"
+set bounds [llength [lsearch -all -regexp $kept {-ignore_clock_latency}]]
+set kept [lmap line $kept { regsub -all {\s-ignore_clock_latency\M} $line {} }]
+puts "Read $bounds set_max_delay line(s) of $::env(GB_SDC) without -ignore_clock_latency"
 set copy [open $out/${name}_$corner.views.sdc w]
 puts $copy [join $kept "\n"]
 close $copy
