@@ -16,9 +16,12 @@ sign-off run are still open.
 Deliverables
 ------------
 
-``make handoff`` copies the views of both levels into ``build/handoff/``.
-Revision A is the default build. Revision B's tile is made from revision
-A's routed tile in metal only, and its own targets are listed below.
+``make handoff`` writes the views of both levels and both revisions into
+``build/handoff/LEVEL/REVISION/`` (``revA`` and ``revB``) from their final
+routed layouts, and it never rebuilds a layout. Revision B's tile is made
+from revision A's routed tile in metal only (``make gb_tile-revb``), and
+revision B's cluster is revision A's layout with the patched tile merged
+into its GDS (``make gb_cluster-revb``). Build both before the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -28,27 +31,63 @@ A's routed tile in metal only, and its own targets are listed below.
      - ``gb_cluster``
    * - GDS
      - ``gb_tile.gds``
-     - ``gb_cluster.gds``, with the tiles' GDS merged in
+     - ``gb_cluster.gds``, with the tiles' GDS of the same revision merged in
    * - LEF
      - ``gb_tile.lef``
-     - To be filled: not written yet
+     - ``gb_cluster.lef``
    * - Liberty, SS, TT and FF
      - ``gb_tile_SS.lib``, ``gb_tile_TT.lib``, ``gb_tile_FF.lib``
-     - To be filled: not written yet
+     - ``gb_cluster_SS.lib``, ``gb_cluster_TT.lib``, ``gb_cluster_FF.lib``
    * - Netlist
      - ``gb_tile.v``
      - ``gb_cluster.v``, with the tiles as blocks
-   * - SPEF
-     - ``gb_tile.spef``, one file from the router's final extraction
-     - ``gb_cluster.spef``, the same
+   * - SPEF, SS, TT and FF
+     - ``gb_tile_SS.spef``, ``gb_tile_TT.spef``, ``gb_tile_FF.spef``
+     - ``gb_cluster_SS.spef``, ``gb_cluster_TT.spef``, ``gb_cluster_FF.spef``
    * - SDC, function and scan shift modes
      - ``gb_tile.func.sdc``, ``gb_tile.shift.sdc``
      - ``gb_cluster.func.sdc``, ``gb_cluster.shift.sdc``
+   * - Manifest
+     - ``manifest.txt``
+     - ``manifest.txt``
 
-The kit has one set of extraction rules, so the SPEF of every corner is the
-same. The cluster's whole sign-off run extracted 159.4 pF of wire
-capacitance at each of SS, TT and FF. ``make handoff`` copies one SPEF for
-each level. A copy for each corner, named by corner, is still open.
+Each manifest lists every file of its folder with its SHA-256 checksum, the
+commit and the make target that wrote it. The SPEF files come from the
+router's final extraction. The kit has one set of extraction rules, so the
+three corners' SPEF files of a level are equal, and the manifest says so.
+The cluster's netlist, SPEF and SDC are the same in both revisions, since
+its own layout is frozen. The SDC files source the sign-off command's helper
+for the registers' mean clock arrival, so read them where that helper is
+installed.
+
+Each Liberty view is written in a session with its corner alone, from the
+final layout with the router's extraction, with every clock propagated and
+``scan_en`` left free, so that one view holds the arcs of both modes. The
+constraints are read from a copy without ``set_driving_cell``, because a
+driver would count into every arc. The cluster's views read the tile's views
+of the same revision, so revision B's cluster views carry the patched
+tile's timing. The LEF is written at SS, with every routing layer that the
+level uses obstructed over the whole die, M1 to M5 for the tile and M1 to
+M7 for the cluster.
+
+Read the views as follows, because this is how they match their layouts:
+
+* Apply your derates to the views as to your own cells. A view's setup and
+  hold constraints already hold the level's derates (5% early and late, and
+  10% on the macros), and its clock-to-output arcs take the derates of the
+  design that reads it.
+* Time the inputs from a driver of your own. A view's arcs are indexed by
+  the input transition, and the comparisons below were made at an ideal
+  one.
+* The asynchronous resets have bounds instead of budgets (see *Clocks and
+  port budgets* below). In a view they appear as setup and hold arcs against
+  their clock, with the clock latency counted. A bound that ignores the
+  clock latency can't be carried by a view, so it stays a property of the
+  level's own sign-off.
+
+``make handoff-check`` compares every Liberty view with the port timing of
+its own layout and every LEF with its DEF. The figures are in the run record
+*Hand-off views of both levels and revisions*.
 
 .. list-table::
    :header-rows: 1
@@ -58,13 +97,17 @@ each level. A copy for each corner, named by corner, is still open.
      - State
    * - Tile GDS and DEF, patched from spares
      - ``make gb_tile-revb``
-     - Built by the target, not yet copied by ``make handoff``
+     - Copied by ``make handoff``
    * - Tile LEF and Liberty, SS, TT and FF
-     - ``make gb_tile-revb-abstract``
-     - The same
+     - ``make handoff``
+     - Written from the patched tile; ``make gb_tile-revb-abstract`` writes
+       the copy that the cluster's revision-B sign-off reads
    * - Cluster GDS with revision B's tiles
      - ``make gb_cluster-revb``
-     - The same
+     - Copied by ``make handoff``
+   * - Cluster LEF and Liberty, SS, TT and FF
+     - ``make handoff``
+     - Written from revision A's layout with revision B's tile views
    * - Cluster netlist, SPEF and SDC
      - none
      - Revision A's, unchanged, since the cluster's own layout is frozen

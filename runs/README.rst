@@ -221,3 +221,11 @@ placed standard-cell area, taps and spares included.
      -
      -
      -
+   * - Hand-off views of both levels and revisions, largest difference of a view from its layout 1.60 ps
+     - views
+     -
+     -
+     -
+     -
+     -
+     -

@@ -91,7 +91,8 @@ the early sign-off check of both levels' constraints. On commit `7677523` it pas
 | `make gb_tile-abstract` | The tile's LEF and one Liberty view per corner, from its routed layout |
 | `make gb_cluster-place gb_cluster-final` | The cluster from synthesis to its GDS, with the tile's views |
 | `make flat-timing` | Flat timing of the cluster with its tiles, from both sign-off runs |
-| `make handoff` | GDS, netlist, parasitics and constraints of both levels, and the tile's views |
+| `make handoff` | GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and both modes' SDC of both levels and both revisions, each folder with its manifest |
+| `make handoff-check` | Each Liberty view against its layout's port timing, and each LEF against its DEF; `make handoff-check-bad` sees both fail on edited copies |
 | `make signoff` | Everything above from a clean build, the sign-off command on both levels and the project's own checks |
 | `make revb-src gb_tile-revb gb_tile-revb-diff` | Revision B's sources, the metal-only patch of the tile and its netlist difference |
 | `make gb_cluster-revb revb-xor` | The cluster's GDS with revision-B tiles, and the base-layer XOR of both levels |
@@ -106,7 +107,8 @@ The sign-off command `signoff` is required: only SIGNOFF PASS is signed off.
 Synthesis, place and route, simulation and equivalence use the tools and
 versions listed in `tools/README.rst`, and the layout steps are
 OpenROAD-flow-scripts with the ASAP7 platform. Python 3.11 runs the model and
-the scripts; pytest runs the model's tests; OpenSTA runs the flat timing.
+the scripts; pytest runs the model's tests; OpenSTA runs the flat timing and
+the hand-off views' port timing.
 
 ## Layout
 
