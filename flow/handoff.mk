@@ -129,7 +129,7 @@ handoff-check-lef: | handoff-layouts
 # The checks on edited copies of the tile's views: a pin moved by one track and a setup arc 20 ps late must fail
 .PHONY: handoff-check-bad handoff-test
 handoff-check-bad: $(HANDOFF_WORK)/gb_tile/revA/layout_SS.txt $(HANDOFF_WORK)/gb_tile/revA/view_SS.txt
-	GB_HANDOFF=$(HANDOFF) python3 -m pytest -q -s scripts/test_handoff_bad.py
+	GB_HANDOFF=$(HANDOFF) python3 -m pytest -q -s scripts/handoff_bad_views.py
 
 handoff-test:
 	python3 -m pytest -q scripts/test_compare_views.py scripts/test_compare_lef.py

@@ -1,5 +1,8 @@
 # Hand-off checks on edited copies of the built views: one pin moved, one arc wrong
 
+# These tests need the built views, so make handoff-check-bad runs them by name, and the file name keeps them out of
+# the unit tests that CI collects from scripts/.
+
 import os
 import re
 import subprocess
