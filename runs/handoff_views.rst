@@ -149,6 +149,11 @@ What was not checked
 * The LEF check covers the pins exactly and the wires by their points, not
   their widths. Each used layer is obstructed over the whole die, over the
   pins too.
+* The cluster's M7 supply straps reach 9 nm past the die's south and north
+  edges in the layout, and its LEF's pins show them so. Its obstructions
+  reach 23 nm past both edges. The check notes these 341 shapes
+  (``note: 341 LEF shapes reach past the outline, by up to 0.023 um``) but
+  does not fail on them. The tile's LEF stays inside its outline.
 * The views that the cluster's layout and revision B's cluster sign-off
   read (``build/gb_tile/abstract``, ``build/revb/gb_tile/abstract``) are still
   written by the tile's own views script, without the hook. The tile shows no

@@ -235,6 +235,16 @@ def main():
             faults.append(f"layer {layer}: {len(outside)} of {len(points[layer])} wire points outside the "
                           f"obstructions and pins, first at {outside[0]}")
 
+    # Note the shapes that reach past the outline, which the layout may hold too
+    outside = []
+    for layer_rects in [[rect for _, rect in pin[2]] for pin in lef_pins.values()] + list(obstructions.values()):
+        for rect in layer_rects:
+            reach = max(-rect[0], -rect[1], rect[2] - size[0], rect[3] - size[1])
+            if reach > 0:
+                outside.append(reach)
+    if outside:
+        print(f"compare lef: note: {len(outside)} LEF shapes reach past the outline, by up to {max(outside) / units:.3f} um")
+
     print(f"compare lef: {args.label}, macro {macro}, {len(lef_pins)} pins with {shapes} shapes, "
           f"{total} wire and cell points on {len(points)} layers, obstructions on {len(obstructions)} layers")
     for fault in faults[:args.show]:

@@ -113,3 +113,9 @@ def test_other_outline_fails(tmp_path):
     result = run(tmp_path, lef=LEF.replace("SIZE 20 BY 10", "SIZE 20 BY 12"))
     assert result.returncode == 1
     assert "outline" in result.stdout
+
+
+def test_shape_past_outline_is_noted(tmp_path):
+    result = run(tmp_path, lef=LEF.replace("RECT  0 0 20 10 ;\n    LAYER M2", "RECT  0 -0.023 20 10 ;\n    LAYER M2"))
+    assert result.returncode == 0, result.stdout
+    assert "1 LEF shapes reach past the outline, by up to 0.023 um" in result.stdout
