@@ -68,7 +68,9 @@ driver would count into every arc. The cluster's views read the tile's views
 of the same revision, so revision B's cluster views carry the patched
 tile's timing. The LEF is written at SS, with every routing layer that the
 level uses obstructed over the whole die, M1 to M5 for the tile and M1 to
-M7 for the cluster.
+M7 for the cluster. The cluster's M7 supply pins reach 9 nm, and its
+obstructions 23 nm, past its south and north edges, as its straps do in the
+layout, so allow for that where you abut clusters.
 
 Read the views as follows, because this is how they match their layouts:
 
