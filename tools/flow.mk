@@ -47,10 +47,18 @@ define run_reference
 	  --findings $(5).findings -o $(5) $(2) > $(5).log 2>&1 || (tail -20 $(5).log; exit 1)
 endef
 
-# $(call run_equivalence,TOP,LIBS,FOLDER): the folder holds in/ with the reference, netlist and stages; only exit 0 passes
+# $(call run_hints,STAGES,REGISTERS,NETLIST,OUT): the synthesis stages, with the ladder's rows for the registers that a
+# patch added pointed at the spare flops that hold them (REGISTERS lists each register and its flop)
+define run_hints
+	python3 $(PROJECT_DIR)/tools/eqcheck_hints.py $(1) $(2) $(3) -o $(4)
+endef
+
+# $(call run_equivalence,TOP,LIBS,FOLDER[,EXIT]): the folder holds in/ with the reference, netlist and stages. The
+# recipe passes on exit EXIT, 0 (equivalent) by default; 1 is a difference and 2 no answer.
 define run_equivalence
 	sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|$(foreach lib,$(2),'$(lib)',)|; s|,]|]|" -e 's|@THREADS@|$(NUM_CORES)|' \
 	  -e 's|@BUDGET@|$(EQCHECK_BUDGET)|' $(EQCHECK_JOB) > $(3)/job.yaml
-	cd $(3) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
-	  echo "equivalence: exit $$status"; exit $$status
+	cd $(3) && start=$$(date +%s); $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E '\] (Found difference|No difference|diagnosis|Verdict)' run.log | cut -c 1-400 | tail -8; \
+	  echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s, expected $(or $(4),0)"; test $$status -eq $(or $(4),0)
 endef
