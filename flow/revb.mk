@@ -30,19 +30,38 @@ $(REVB_TILE)/stamp.%:
 gb_tile-revb-diff: gb_tile-revb
 	python3 scripts/netlist_diff.py $(gb_tile_ROUTE_RESULTS)/6_final.v $(REVB_TILE_RESULTS)/6_final.v | tee $(REVB_TILE)/netlist_diff.txt
 
-# Equivalence of the patched tile with revision B's RTL, scan held off and the scan outputs taken away
+# Equivalence of the patched tile with revision B's RTL, scan held off and the scan outputs taken away. The hints are
+# the stages of revision B's synthesis, whose ladder names revision B's registers; the stage points each new register
+# at the spare flop that holds it (registers.txt of the patch).
 REVB_EQUIVALENCE = $(realpath $(BUILD))/revb/gb_tile/equivalence
+REVB_TILE_LIBS = $(call corner_libs,SS,$(TILE_MACROS))
 
-.PHONY: gb_tile-revb-equivalence
-gb_tile-revb-equivalence: gb_tile-revb revb-src
+.PHONY: gb_tile-revb-equivalence gb_tile-revb-equivalence-bad
+gb_tile-revb-equivalence: gb_tile-revb revb-src revb-synth
 	@echo "equivalence: gb_tile, revision B"
 	rm -rf $(REVB_EQUIVALENCE) && mkdir -p $(REVB_EQUIVALENCE)/in
 	GB_ODB=$(REVB_TILE_RESULTS)/6_final.odb GB_NETLIST=$(REVB_EQUIVALENCE)/patched.v \
 	  $(call run_script,$(REVB_EQUIVALENCE)/netlist.log,flow/common/write_netlist.tcl)
 	python3 scripts/drop_ports.py $(REVB_EQUIVALENCE)/patched.v --top gb_tile --port scan_out -o $(REVB_EQUIVALENCE)/in/netlist.v
-	$(call run_reference,gb_tile,$(REVB_TILE_RTL),$(call corner_libs,SS,$(TILE_MACROS)),scan_out,$(REVB_EQUIVALENCE)/in/reference.v)
-	cp -r $(BUILD)/gb_tile/synth/stages $(REVB_EQUIVALENCE)/in/stages
-	$(call run_equivalence,gb_tile,$(call corner_libs,SS,$(TILE_MACROS)),$(REVB_EQUIVALENCE))
+	$(call run_reference,gb_tile,$(REVB_TILE_RTL),$(REVB_TILE_LIBS),scan_out,$(REVB_EQUIVALENCE)/in/reference.v)
+	$(call run_hints,$(REVB_SYNTH)/stages,$(REVB_TILE)/registers.txt,$(REVB_EQUIVALENCE)/in/netlist.v,$(REVB_EQUIVALENCE)/in/stages)
+	$(call run_equivalence,gb_tile,$(REVB_TILE_LIBS),$(REVB_EQUIVALENCE))
+
+# The same proof on a copy of the patched netlist in which field 0's first overflow gate takes the carry of the field's
+# j adder instead of its i adder. It passes only if the check finds the difference (exit 1).
+REVB_EQUIVALENCE_BAD = $(realpath $(BUILD))/revb/gb_tile/equivalence_bad
+
+gb_tile-revb-equivalence-bad: gb_tile-revb revb-src revb-synth
+	@echo "equivalence: gb_tile, revision B, one overflow gate on the wrong carry"
+	rm -rf $(REVB_EQUIVALENCE_BAD) && mkdir -p $(REVB_EQUIVALENCE_BAD)/in
+	GB_ODB=$(REVB_TILE_RESULTS)/6_final.odb GB_NETLIST=$(REVB_EQUIVALENCE_BAD)/patched.v \
+	  $(call run_script,$(REVB_EQUIVALENCE_BAD)/netlist.log,flow/common/write_netlist.tcl)
+	python3 scripts/drop_ports.py $(REVB_EQUIVALENCE_BAD)/patched.v --top gb_tile --port scan_out -o $(REVB_EQUIVALENCE_BAD)/scan_free.v
+	python3 scripts/rewire_netlist.py $(REVB_EQUIVALENCE_BAD)/scan_free.v --gate-output revb_overflow_xi0 \
+	  --old 'u_buffer.g_field[0].u_add_i.carry_sign' --new 'u_buffer.g_field[0].u_add_j.carry_sign' -o $(REVB_EQUIVALENCE_BAD)/in/netlist.v
+	$(call run_reference,gb_tile,$(REVB_TILE_RTL),$(REVB_TILE_LIBS),scan_out,$(REVB_EQUIVALENCE_BAD)/in/reference.v)
+	$(call run_hints,$(REVB_SYNTH)/stages,$(REVB_TILE)/registers.txt,$(REVB_EQUIVALENCE_BAD)/in/netlist.v,$(REVB_EQUIVALENCE_BAD)/in/stages)
+	$(call run_equivalence,gb_tile,$(REVB_TILE_LIBS),$(REVB_EQUIVALENCE_BAD),1)
 
 # Views of revision B's tile, one corner a session, from its final layout and extracted parasitics
 REVB_TILE_ABSTRACT = $(REVB)/gb_tile/abstract
