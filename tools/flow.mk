@@ -40,8 +40,6 @@ endef
 EQCHECK = eqcheck
 EQCHECK_BUDGET ?= 900
 EQCHECK_JOB = $(PROJECT_DIR)/tools/eqcheck_job.yaml.in
-# A patched netlist against the synthesized netlist that holds the same RTL, cells on both sides and no hints
-EQCHECK_NETLIST_JOB = $(PROJECT_DIR)/tools/eqcheck_netlist_job.yaml.in
 
 # $(call run_reference,TOP,RTL,LIBS,REMOVED_PORTS,OUT): cells and macros from their Liberty
 define run_reference
@@ -49,19 +47,10 @@ define run_reference
 	  --findings $(5).findings -o $(5) $(2) > $(5).log 2>&1 || (tail -20 $(5).log; exit 1)
 endef
 
-# $(call run_register_names,NETLIST,REGISTERS,LADDER,OUT): a copy of a patched netlist in which each spare flop that
-# holds a new register (REGISTERS pairs them) takes the name that synthesis gave the register (LADDER, of its stages)
-define run_register_names
-	python3 $(PROJECT_DIR)/tools/eqcheck_names.py $(1) $(2) $(3) -o $(4)
-endef
-
-# $(call run_equivalence,TOP,LIBS,FOLDER[,EXIT[,JOB]]): the folder holds in/ with the inputs that the job names, by
-# default the reference, netlist and stages. The recipe passes on exit EXIT, 0 (equivalent) by default; 1 is a
-# difference and 2 no answer.
+# $(call run_equivalence,TOP,LIBS,FOLDER): the folder holds in/ with the reference, netlist and stages; only exit 0 passes
 define run_equivalence
 	sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|$(foreach lib,$(2),'$(lib)',)|; s|,]|]|" -e 's|@THREADS@|$(NUM_CORES)|' \
-	  -e 's|@BUDGET@|$(EQCHECK_BUDGET)|' $(or $(5),$(EQCHECK_JOB)) > $(3)/job.yaml
-	cd $(3) && start=$$(date +%s); $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
-	  grep -E '\] (Found difference|No difference|diagnosis|Verdict)' run.log | cut -c 1-400 | tail -8; \
-	  echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s, expected $(or $(4),0)"; test $$status -eq $(or $(4),0)
+	  -e 's|@BUDGET@|$(EQCHECK_BUDGET)|' $(EQCHECK_JOB) > $(3)/job.yaml
+	cd $(3) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	  echo "equivalence: exit $$status"; exit $$status
 endef
