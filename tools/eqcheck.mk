@@ -18,3 +18,9 @@ define run_equivalence_step
 	  grep -E '\] (Found difference|No difference|diagnosis|Verdict)' run.log | cut -c 1-400 | tail -8; \
 	  echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s, expected $(4)"; test $$status -eq $(4)
 endef
+
+# $(call run_rtl_step,TOP,LIBS,FOLDER,EXIT): the reference against a netlist, with the synthesis stages as hints
+run_rtl_step = $(call run_equivalence_step,$(1),$(2),$(3),$(4),$(EQCHECK_JOB))
+
+# $(call run_netlist_step,TOP,LIBS,FOLDER,EXIT): a synthesized netlist against a patched one
+run_netlist_step = $(call run_equivalence_step,$(1),$(2),$(3),$(4),$(EQCHECK_NETLIST_JOB))
