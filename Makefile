@@ -3,6 +3,7 @@
 export PROJECT_DIR := $(abspath .)
 BUILD := $(PROJECT_DIR)/build
 include tools/flow.mk
+include tools/eqcheck.mk
 include tools/sim.mk
 include flow/closing.mk
 

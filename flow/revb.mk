@@ -30,38 +30,52 @@ $(REVB_TILE)/stamp.%:
 gb_tile-revb-diff: gb_tile-revb
 	python3 scripts/netlist_diff.py $(gb_tile_ROUTE_RESULTS)/6_final.v $(REVB_TILE_RESULTS)/6_final.v | tee $(REVB_TILE)/netlist_diff.txt
 
-# Equivalence of the patched tile with revision B's RTL, scan held off and the scan outputs taken away. The hints are
-# the stages of revision B's synthesis, whose ladder names revision B's registers; the stage points each new register
-# at the spare flop that holds it (registers.txt of the patch).
+# Equivalence of the patched tile with revision B's RTL, scan held off and the scan outputs taken away, in two steps:
+# the RTL against revision B's synthesized netlist (rtl/, with the synthesis stages as hints), then that netlist against
+# the patched tile (patch/). In the second step each spare flop that holds a new register takes the name that synthesis
+# gave the register (registers.txt of the patch and the synthesis ladder), so that the registers pair by name.
 REVB_EQUIVALENCE = $(realpath $(BUILD))/revb/gb_tile/equivalence
 REVB_TILE_LIBS = $(call corner_libs,SS,$(TILE_MACROS))
 
 .PHONY: gb_tile-revb-equivalence gb_tile-revb-equivalence-bad
 gb_tile-revb-equivalence: gb_tile-revb revb-src revb-synth
-	@echo "equivalence: gb_tile, revision B"
-	rm -rf $(REVB_EQUIVALENCE) && mkdir -p $(REVB_EQUIVALENCE)/in
+	@echo "equivalence: gb_tile, revision B, RTL against its synthesized netlist"
+	rm -rf $(REVB_EQUIVALENCE) && mkdir -p $(REVB_EQUIVALENCE)/rtl/in $(REVB_EQUIVALENCE)/patch/in
+	python3 scripts/drop_ports.py $(REVB_SYNTH)/gb_tile.v --top gb_tile --port scan_out -o $(REVB_EQUIVALENCE)/synth.v
+	$(call run_reference,gb_tile,$(REVB_TILE_RTL),$(REVB_TILE_LIBS),scan_out,$(REVB_EQUIVALENCE)/rtl/in/reference.v)
+	cp $(REVB_EQUIVALENCE)/synth.v $(REVB_EQUIVALENCE)/rtl/in/netlist.v
+	cp -r $(REVB_SYNTH)/stages $(REVB_EQUIVALENCE)/rtl/in/stages
+	$(call run_rtl_step,gb_tile,$(REVB_TILE_LIBS),$(REVB_EQUIVALENCE)/rtl,0)
+	@echo "equivalence: gb_tile, revision B, synthesized netlist against the patched tile"
 	GB_ODB=$(REVB_TILE_RESULTS)/6_final.odb GB_NETLIST=$(REVB_EQUIVALENCE)/patched.v \
 	  $(call run_script,$(REVB_EQUIVALENCE)/netlist.log,flow/common/write_netlist.tcl)
-	python3 scripts/drop_ports.py $(REVB_EQUIVALENCE)/patched.v --top gb_tile --port scan_out -o $(REVB_EQUIVALENCE)/in/netlist.v
-	$(call run_reference,gb_tile,$(REVB_TILE_RTL),$(REVB_TILE_LIBS),scan_out,$(REVB_EQUIVALENCE)/in/reference.v)
-	$(call run_hints,$(REVB_SYNTH)/stages,$(REVB_TILE)/registers.txt,$(REVB_EQUIVALENCE)/in/netlist.v,$(REVB_EQUIVALENCE)/in/stages)
-	$(call run_equivalence,gb_tile,$(REVB_TILE_LIBS),$(REVB_EQUIVALENCE))
+	python3 scripts/drop_ports.py $(REVB_EQUIVALENCE)/patched.v --top gb_tile --port scan_out -o $(REVB_EQUIVALENCE)/patched_scan_free.v
+	$(call run_register_names,$(REVB_EQUIVALENCE)/patched_scan_free.v,$(REVB_TILE)/registers.txt,$(REVB_SYNTH)/stages/ladder.txt,$(REVB_EQUIVALENCE)/patch/in/netlist.v)
+	cp $(REVB_EQUIVALENCE)/synth.v $(REVB_EQUIVALENCE)/rtl/in/reference.v.boxes $(REVB_EQUIVALENCE)/patch/in
+	$(call run_netlist_step,gb_tile,$(REVB_TILE_LIBS),$(REVB_EQUIVALENCE)/patch,0)
 
-# The same proof on a copy of the patched netlist in which field 0's first overflow gate takes the carry of the field's
-# j adder instead of its i adder. It passes only if the check finds the difference (exit 1).
-REVB_EQUIVALENCE_BAD = $(realpath $(BUILD))/revb/gb_tile/equivalence_bad
+# The patch step on copies of the patched tile with one wrong connection, each of which must end in a difference (exit
+# 1): in the first, one of the two acceptance gates still reads pin_ready (revision A's rule) instead of
+# pin_ready_last; in the second, field 0's first overflow gate takes the carry of the field's j adder instead of its i
+# adder.
+REVB_EQUIVALENCE_BAD = $(REVB_EQUIVALENCE)/bad
 
-gb_tile-revb-equivalence-bad: gb_tile-revb revb-src revb-synth
+.PHONY: gb_tile-revb-equivalence-bad-carry
+gb_tile-revb-equivalence-bad: gb_tile-revb-equivalence
+	@echo "equivalence: gb_tile, revision B, an acceptance gate on pin_ready"
+	rm -rf $(REVB_EQUIVALENCE_BAD)/ready && mkdir -p $(REVB_EQUIVALENCE_BAD)/ready/in
+	python3 scripts/rewire_netlist.py $(REVB_EQUIVALENCE)/patch/in/netlist.v --gate-output _015921_ \
+	  --old spare_88_SDFHx1_scan --new _009390_ -o $(REVB_EQUIVALENCE_BAD)/ready/in/netlist.v
+	cp $(REVB_EQUIVALENCE)/patch/in/synth.v $(REVB_EQUIVALENCE)/patch/in/reference.v.boxes $(REVB_EQUIVALENCE_BAD)/ready/in
+	$(call run_netlist_step,gb_tile,$(REVB_TILE_LIBS),$(REVB_EQUIVALENCE_BAD)/ready,1)
+
+gb_tile-revb-equivalence-bad-carry: gb_tile-revb-equivalence
 	@echo "equivalence: gb_tile, revision B, one overflow gate on the wrong carry"
-	rm -rf $(REVB_EQUIVALENCE_BAD) && mkdir -p $(REVB_EQUIVALENCE_BAD)/in
-	GB_ODB=$(REVB_TILE_RESULTS)/6_final.odb GB_NETLIST=$(REVB_EQUIVALENCE_BAD)/patched.v \
-	  $(call run_script,$(REVB_EQUIVALENCE_BAD)/netlist.log,flow/common/write_netlist.tcl)
-	python3 scripts/drop_ports.py $(REVB_EQUIVALENCE_BAD)/patched.v --top gb_tile --port scan_out -o $(REVB_EQUIVALENCE_BAD)/scan_free.v
-	python3 scripts/rewire_netlist.py $(REVB_EQUIVALENCE_BAD)/scan_free.v --gate-output revb_overflow_xi0 \
-	  --old 'u_buffer.g_field[0].u_add_i.carry_sign' --new 'u_buffer.g_field[0].u_add_j.carry_sign' -o $(REVB_EQUIVALENCE_BAD)/in/netlist.v
-	$(call run_reference,gb_tile,$(REVB_TILE_RTL),$(REVB_TILE_LIBS),scan_out,$(REVB_EQUIVALENCE_BAD)/in/reference.v)
-	$(call run_hints,$(REVB_SYNTH)/stages,$(REVB_TILE)/registers.txt,$(REVB_EQUIVALENCE_BAD)/in/netlist.v,$(REVB_EQUIVALENCE_BAD)/in/stages)
-	$(call run_equivalence,gb_tile,$(REVB_TILE_LIBS),$(REVB_EQUIVALENCE_BAD),1)
+	rm -rf $(REVB_EQUIVALENCE_BAD)/carry && mkdir -p $(REVB_EQUIVALENCE_BAD)/carry/in
+	python3 scripts/rewire_netlist.py $(REVB_EQUIVALENCE)/patch/in/netlist.v --gate-output revb_overflow_xi0 \
+	  --old 'u_buffer.g_field[0].u_add_i.carry_sign' --new 'u_buffer.g_field[0].u_add_j.carry_sign' -o $(REVB_EQUIVALENCE_BAD)/carry/in/netlist.v
+	cp $(REVB_EQUIVALENCE)/patch/in/synth.v $(REVB_EQUIVALENCE)/patch/in/reference.v.boxes $(REVB_EQUIVALENCE_BAD)/carry/in
+	$(call run_netlist_step,gb_tile,$(REVB_TILE_LIBS),$(REVB_EQUIVALENCE_BAD)/carry,1)
 
 # Views of revision B's tile, one corner a session, from its final layout and extracted parasitics
 REVB_TILE_ABSTRACT = $(REVB)/gb_tile/abstract
