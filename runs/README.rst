@@ -229,3 +229,11 @@ placed standard-cell area, taps and spares included.
      -
      -
      -
+   * - Revision B's tile against its RTL, two steps (``revb_equivalence.rst``)
+     - equivalence
+     -
+     -
+     -
+     -
+     -
+     -

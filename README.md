@@ -71,7 +71,8 @@ patch stage, netlist difference and base-layer XOR; integration notes
 Open (`signoff/pending`): revision B's overflow flag does not meet setup
 (its set term needs a register per field, one cycle later, which changes
 revision B's specification and needs cells that revision A's spare kit
-lacks); the equivalence checker leaves revision B undecided; the records of
+lacks); the equivalence proof of revision B, which passes, ends with no answer
+instead of a difference on one of its two bad inputs; the records of
 the cluster and of revision B; `make signoff` as one command; the cluster's
 own LEF and Liberty for chip integration; the release.
 
@@ -95,6 +96,7 @@ the early sign-off check of both levels' constraints. On commit `7677523` it pas
 | `make handoff-check` | Each Liberty view against its layout's port timing, and each LEF against its DEF; `make handoff-check-bad` sees both fail on edited copies |
 | `make signoff` | Everything above from a clean build, the sign-off command on both levels and the project's own checks |
 | `make revb-src gb_tile-revb gb_tile-revb-diff` | Revision B's sources, the metal-only patch of the tile and its netlist difference |
+| `make gb_tile-revb-equivalence gb_tile-revb-equivalence-bad` | Revision B's patched tile proved equal to its RTL in two steps, and the proof seen to fail on a bad copy (`tools/README.rst`) |
 | `make gb_cluster-revb revb-xor` | The cluster's GDS with revision-B tiles, and the base-layer XOR of both levels |
 | `make ci-flow` | The tile's flow as CI runs it |
 
