@@ -162,7 +162,9 @@ patch, proved all it compares in 114 s:
      - passed
 
 The check failed only on its pending item, because the row
-``gb_tile_revb:equiv`` covered nothing that fails; the row is removed. The 27
+``gb_tile_revb:equiv`` covered nothing that fails. With the row removed, the
+same command passed equiv, 6 of 6 items in 96 s (SIGNOFF PARTIAL, since
+``--only`` leaves the other checks out). The 27
 undecided bits were ``u_lane.u_pair_math.radius_term_i[26:0]``, the top bits
 of the product of ``root_j`` and ``gradient``, which neither patch touches.
 The check compares the synthesized netlist with the layout's netlist, whose
