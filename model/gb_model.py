@@ -23,6 +23,13 @@ READY_FREE = {"A": 2, "B": 4}
 IDLE_LIMIT = 2
 STATUS_ERROR = 1 << 0
 STATUS_OVERFLOW = 1 << 1
+EVICTIONS_CLEAR = 1 << 0
+
+# Tile registers
+REG_STATUS = 0
+REG_PAIRS = 1
+REG_STALLS = 2
+REG_EVICTIONS = 3
 
 
 @dataclass
@@ -124,26 +131,43 @@ def beat_taken(revision, pin_valid, pin_ready, pin_ready_last):
 
 
 class TileStatus:
-    """Status register of one tile: the error bit, and in revision B the overflow bit."""
+    """Status register of one tile: the error bit, and in revision B the overflow bit.
+
+    In revision B each of the buffer's four fields registers at the end of an
+    add's cycle whether one of its adders overflowed, and the flag is set at
+    the end of the next cycle from those registers. The field registers have
+    no reset, so the flag's reset wins only in the cycle of the set.
+    """
 
     def __init__(self, revision):
         assert revision in REVISIONS
         self.revision = revision
         self.error = False
         self.overflow = False
+        self.field_overflow = False
 
-    def step(self, error_set=False, overflow_set=False, write=None):
-        """One cycle; write is the data of a status write in this cycle, or None.
+    def step(self, error_set=False, add_overflow=False, write=None, reset=False):
+        """One cycle of the tile's registers.
 
-        A bit written 1 is cleared, and a set in the same cycle wins.
+        add_overflow is an overflowing entry add in this cycle, write the
+        (register, data) of a write that the registers take in this cycle, or
+        None, and reset the tile's registered core reset in this cycle.
         """
-        clear = 0 if write is None else write
-        self.error = bool(error_set) or (self.error and not clear & STATUS_ERROR)
+        register, data = write if write is not None else (None, 0)
+        set_overflow = self.field_overflow
+        self.field_overflow = bool(add_overflow)
+        if reset:
+            self.error = False
+            self.overflow = False
+            return
+        clear_error = register == REG_STATUS and data & STATUS_ERROR
+        self.error = bool(error_set) or (self.error and not clear_error)
         if self.revision == "B":
-            self.overflow = bool(overflow_set) or (self.overflow and not clear & STATUS_OVERFLOW)
+            clear_overflow = register == REG_EVICTIONS and data & EVICTIONS_CLEAR
+            self.overflow = set_overflow or (self.overflow and not clear_overflow)
 
     def read(self, pass_number=0, pass_open=False):
-        """Value of the status register."""
+        """Value of the status register, as a read in the next cycle returns it."""
         value = int(self.error) | int(self.overflow) << 1
         return value | (pass_number & 3) << 2 | int(pass_open) << 4
 
@@ -174,40 +198,92 @@ def lane_timeline(pairs, updates):
     return timeline
 
 
-def buffer_overflow(timeline, idle_limit=IDLE_LIMIT):
-    """Whether any entry add of the combining buffer overflows on a timeline.
+class BufferAdds:
+    """Entry matching of one combining buffer, cycle by cycle, for its overflow terms.
 
     Entries follow the match and commit rules of the buffer: a hit adds into the
     live entry of its slot, a miss starts a new entry (a second atom's one step
     short of its idle limit), and a live entry without a hit for idle_limit
     cycles is committed and leaves the match set. Evictions only take entries
-    that have already left it, so they do not enter. The timeline must be one
-    without stalls or drains: an update that the hardware receives after a
-    stall, a builder gap or a drain may meet a different entry.
+    that have already left it, so they do not enter. An update is looked up in
+    the cycle in which it reaches the buffer and added in the next, so step()
+    returns whether the add of the update of the previous cycle overflowed. A
+    reset cycle keeps the add of the update before it and drops its own update
+    and every entry.
     """
-    live = {}
-    overflow = False
-    for cycle in timeline:
+
+    def __init__(self, idle_limit=IDLE_LIMIT):
+        self.idle_limit = idle_limit
+        self.live = {}
+        self.pending = []
+        self.terms = []
+
+    def step(self, update=None, reset=False):
+        """One cycle; update is None or (slot_i, slot_j, update_i, update_j).
+
+        terms then lists the adders of the returned add that overflowed, as
+        (field, side) with side "i" or "j".
+        """
+        self.terms = self.pending
+        add_overflow = bool(self.pending)
+        self.pending = []
+        if reset:
+            self.live = {}
+            return add_overflow
         touched = set()
-        if cycle is not None:
-            slot_i, slot_j, update_i, update_j = cycle
-            for position, (slot, update) in enumerate(((slot_i, update_i), (slot_j, update_j))):
-                entry = live.get(slot)
+        if update is not None:
+            slot_i, slot_j, update_i, update_j = update
+            for position, (slot, values) in enumerate(((slot_i, update_i), (slot_j, update_j))):
+                entry = self.live.get(slot)
                 if entry is None:
-                    idle = idle_limit - 1 if position == 1 else 0
-                    live[slot] = {"sums": list(update), "idle": idle}
+                    idle = self.idle_limit - 1 if position == 1 else 0
+                    self.live[slot] = {"sums": list(values), "idle": idle}
                 else:
                     for field_index in range(4):
-                        overflow |= add_overflows(entry["sums"][field_index], update[field_index])
-                        entry["sums"][field_index] = ga.add32(entry["sums"][field_index], update[field_index])
+                        if add_overflows(entry["sums"][field_index], values[field_index]):
+                            self.pending.append((field_index, "ij"[position]))
+                        entry["sums"][field_index] = ga.add32(entry["sums"][field_index], values[field_index])
                     entry["idle"] = 0
                 touched.add(slot)
-        for slot in [slot for slot in live if slot not in touched]:
-            if live[slot]["idle"] >= idle_limit - 1:
-                del live[slot]
+        for slot in [slot for slot in self.live if slot not in touched]:
+            if self.live[slot]["idle"] >= self.idle_limit - 1:
+                del self.live[slot]
             else:
-                live[slot]["idle"] += 1
-    return overflow
+                self.live[slot]["idle"] += 1
+        return add_overflow
+
+
+def add_cycles(timeline, idle_limit=IDLE_LIMIT):
+    """Cycles of a timeline, counted from its first entry, whose buffer add overflows.
+
+    The timeline must be one without stalls or drains: an update that the
+    hardware receives after a stall, a builder gap or a drain may meet a
+    different entry.
+    """
+    adds = BufferAdds(idle_limit)
+    found = [cycle for cycle, update in enumerate(timeline) if adds.step(update)]
+    if adds.step():
+        found.append(len(timeline))
+    return found
+
+
+def buffer_overflow(timeline, idle_limit=IDLE_LIMIT):
+    """Whether any entry add of the combining buffer overflows on a timeline."""
+    return bool(add_cycles(timeline, idle_limit))
+
+
+def flag_cycles(timeline, idle_limit=IDLE_LIMIT):
+    """Overflow flag after each cycle of a timeline, from a clear flag, with no access or reset.
+
+    Entry k is the flag that a STATUS read performed in cycle k + 1 returns.
+    """
+    adds = BufferAdds(idle_limit)
+    status = TileStatus("B")
+    flags = []
+    for update in list(timeline) + [None, None]:
+        status.step(add_overflow=adds.step(update))
+        flags.append(status.overflow)
+    return flags
 
 
 # Evaluation

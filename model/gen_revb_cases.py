@@ -188,40 +188,40 @@ def flag_beats(lanes, gap):
 
 
 # Combining buffer of one lane, for cases in which it never stalls
-# Plays the rules of the specification over the pass's beats and returns the
-# adders that overflow, as (field, side) with side "i" or "j". A new-i word
-# enters one cycle after its beat; with new_i_delay 0 it is taken at once, and
-# a case is used only when both give the same answer.
+# Plays the buffer's rules over the pass's beats and returns the adders that
+# overflow, as (cycle, field, side) with side "i" or "j" and the cycle counted
+# from the beat at which the update reaches the buffer. A new-i word enters one
+# cycle after its beat; with new_i_delay 0 it is taken at once, and a case is
+# used only when both give the same answer.
 def overflows(beats, lane, updates, new_i_delay):
-    arrivals = []
+    arrivals = {}
     number = 0
     for cycle, beat in enumerate(beats):
         word = beat >> (24 * lane) & 0xFFFFFF
         if word & gb_model.WORD_VALID:
             delay = new_i_delay if word & gb_model.WORD_NEW_I else 0
-            arrivals.append((cycle + delay, word >> 13 & 0xFF, word >> 5 & 0xFF, updates[number]))
+            assert cycle + delay not in arrivals, f"lane {lane}: two updates in cycle {cycle + delay}"
+            upd_i, upd_j = updates[number]
+            arrivals[cycle + delay] = (word >> 13 & 0xFF, word >> 5 & 0xFF, upd_i, upd_j)
             number += 1
-    live = {}
+    adds = gb_model.BufferAdds(IDLE_LIMIT)
     found = []
-    for now, slot_i, slot_j, (upd_i, upd_j) in arrivals:
-        for slot in list(live):
-            sums, idle, last = live[slot]
-            age = idle + (now - last - 1)
-            if age >= IDLE_LIMIT:
-                del live[slot]
-        for side, slot, update in (("i", slot_i, upd_i), ("j", slot_j, upd_j)):
-            if slot in live:
-                sums = live[slot][0]
-                for field in range(4):
-                    a, b = ga.signed32(sums[field]), ga.signed32(update[field])
-                    total = ga.signed32(ga.add32(sums[field], update[field]))
-                    if (a < 0) == (b < 0) and (total < 0) != (a < 0):
-                        found.append((now, FIELDS[field], side))
-                    sums[field] = ga.add32(sums[field], update[field])
-                live[slot] = (sums, 0, now)
-            else:
-                live[slot] = (list(update), 0 if side == "i" else IDLE_LIMIT - 1, now)
+    for now in range(max(arrivals, default=0) + 2):
+        if adds.step(arrivals.get(now)):
+            found += [(now - 1, FIELDS[field], side) for field, side in adds.terms]
     return found
+
+
+def flag_timing(beats, lanes, evaluation, atoms):
+    """Lines on when each lane's flag is set, in cycles after the beat that reaches the buffer."""
+    lines = []
+    for lane in range(4):
+        updates = lane_updates(atoms, lanes, evaluation, lane)
+        for cycle, field, side in overflows(beats, lane, updates, 1):
+            lines.append(f"lane {lane}: {field} through the {'first' if side == 'i' else 'second'} atom's "
+                         f"adder, taken by the buffer {cycle} cycles after the pass's first beat reaches it; "
+                         f"added in cycle {cycle + 1}, flag set at the end of cycle {cycle + 2}")
+    return lines
 
 
 def lane_updates(atoms, lanes, evaluation, lane):
@@ -269,7 +269,7 @@ EXPECTED = {
 }
 
 
-def write_case(name, out_dir):
+def write_case(name, out_dir, timing=False):
     atoms, lanes = build_lanes(name)
     if name == "bank_stall":
         descreen, kernel, radius = tables.descreen_table()[0], tables.kernel_table()[0], tables.radius_table()
@@ -295,16 +295,20 @@ def write_case(name, out_dir):
     write_hex(folder / "meta.hex", meta, 8)
     print(f"{name}: {len(atoms)} atoms, pairs per lane {[len(p) for p in lanes]}, "
           f"{len(beats)} beats per pass, overflows by lane {found}")
+    if name != "bank_stall" and timing:
+        for line in flag_timing(beats, lanes, evaluation, atoms):
+            print("  " + line)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the revision B test cases of the solvation cluster.")
     parser.add_argument("names", nargs="*", default=list(EXPECTED), help="cases to write (default all)")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--timing", action="store_true", help="print the cycle of each overflowing add")
     args = parser.parse_args()
     for name in args.names:
         print(f"writing {name}", flush=True)
-        write_case(name, args.out)
+        write_case(name, args.out, args.timing)
 
 
 if __name__ == "__main__":

@@ -27,38 +27,119 @@ def test_acceptance_rule():
                 assert gm.beat_taken("B", valid, ready, ready_last) == bool(valid and ready_last)
 
 
-def test_status_overflow_is_sticky_and_cleared_by_one():
-    status = gm.TileStatus("B")
-    status.step(overflow_set=True)
+def run_status(revision, cycles):
+    """Step a status register through cycles of keyword arguments; return its flag after each."""
+    status = gm.TileStatus(revision)
+    flags = []
+    for cycle in cycles:
+        status.step(**cycle)
+        flags.append(status.overflow)
+    return status, flags
+
+
+def clear_write(data=gm.EVICTIONS_CLEAR):
+    return (gm.REG_EVICTIONS, data)
+
+
+def test_flag_set_one_cycle_after_the_add():
+    # add in cycle 0, set at the end of cycle 1, seen by a read in cycle 2
+    status, flags = run_status("B", [{"add_overflow": True}, {}, {}, {}])
+    assert flags == [False, True, True, True]
     assert status.read() == gm.STATUS_OVERFLOW
-    status.step()
-    assert status.overflow
-
-    # write 1 to bit 0 only: the overflow bit stays
-    status.step(write=gm.STATUS_ERROR)
-    assert status.overflow
-
-    # write 1 to bit 1 clears it
-    status.step(write=gm.STATUS_OVERFLOW)
-    assert not status.overflow and status.read() == 0
 
 
-def test_status_set_wins_over_clear():
+def test_read_returns_the_value_before_the_set():
+    # read() after step k is what a read performed in cycle k + 1 returns
     status = gm.TileStatus("B")
-    status.step(overflow_set=True)
-    status.step(overflow_set=True, write=gm.STATUS_OVERFLOW)
-    assert status.overflow
-    status.step(error_set=True, write=gm.STATUS_ERROR | gm.STATUS_OVERFLOW)
-    assert status.error and not status.overflow
-    assert status.read(pass_number=2, pass_open=True) == 0b11001
+    status.step(add_overflow=True)
+    assert status.read() == 0
+    status.step()
+    assert status.read() == gm.STATUS_OVERFLOW
+
+
+def test_flag_cleared_by_evictions_write():
+    status, _ = run_status("B", [{"add_overflow": True}, {}])
+    status.step(write=clear_write())
+    assert not status.overflow
+    status.step(write=clear_write(0xFFFFFFFF), add_overflow=True)
+    status.step()
+    status.step(write=clear_write(0xFFFFFFFF))
+    assert not status.overflow
+
+
+def test_writes_that_keep_the_flag():
+    status, _ = run_status("B", [{"add_overflow": True}, {}])
+    for write in [(gm.REG_STATUS, gm.STATUS_OVERFLOW), (gm.REG_STATUS, 0xFFFFFFFF), (gm.REG_STATUS, 0),
+                  (gm.REG_EVICTIONS, 0xFFFFFFFE), (gm.REG_EVICTIONS, 0), (gm.REG_PAIRS, 1), (gm.REG_STALLS, 1)]:
+        status.step(write=write)
+        assert status.overflow, write
+
+
+def test_status_write_clears_the_error_alone():
+    status, _ = run_status("B", [{"add_overflow": True, "error_set": True}, {}])
+    status.step(write=(gm.REG_STATUS, 0xFFFFFFFF))
+    assert status.overflow and not status.error
+    status.step(error_set=True, write=(gm.REG_STATUS, gm.STATUS_ERROR))
+    assert status.error
+
+
+def test_set_wins_over_a_clear_in_its_cycle():
+    # the set comes in the cycle after the add, so a clear there is overridden
+    _, flags = run_status("B", [{"add_overflow": True}, {"write": clear_write()}, {}])
+    assert flags == [False, True, True]
+
+
+def test_clear_in_the_add_cycle_is_overridden_by_the_later_set():
+    _, flags = run_status("B", [{"add_overflow": True}, {}, {"add_overflow": True, "write": clear_write()},
+                                {"write": clear_write()}, {}])
+    assert flags == [False, True, False, True, True]
+
+
+def test_clear_after_the_set_wins():
+    _, flags = run_status("B", [{"add_overflow": True}, {}, {"write": clear_write()}, {}])
+    assert flags == [False, True, False, False]
+
+
+def test_reset_clears_the_flag():
+    _, flags = run_status("B", [{"add_overflow": True}, {}, {"reset": True}, {"reset": True}, {}])
+    assert flags == [False, True, False, False, False]
+
+
+def test_add_before_the_reset_is_lost():
+    # add in the last cycle before the registers enter the reset: the reset wins in the set's cycle
+    _, flags = run_status("B", [{"add_overflow": True}, {"reset": True}, {"reset": True}, {}, {}])
+    assert flags == [False] * 5
+
+
+def test_add_during_the_reset_is_lost():
+    # the buffer's add of the update before the reset lands in the reset's first cycle, and
+    # from the second cycle the adders add to zero
+    adds = gm.BufferAdds()
+    status = gm.TileStatus("B")
+    timeline = [((5, 8, fields(BIG), fields(0)), False), ((5, 9, fields(BIG), fields(0)), False),
+                (None, True), ((5, 10, fields(BIG), fields(0)), True), ((5, 11, fields(BIG), fields(0)), False),
+                (None, False), (None, False)]
+    found = []
+    for update, reset in timeline:
+        add = adds.step(update, reset)
+        found.append(add)
+        status.step(add_overflow=add, reset=reset)
+    assert found == [False, False, True, False, False, False, False]
+    assert not status.overflow
+
+
+def test_add_after_the_reset_sets_the_flag():
+    _, flags = run_status("B", [{"reset": True}, {"reset": True}, {"add_overflow": True}, {}])
+    assert flags == [False, False, False, True]
 
 
 def test_status_revision_a_reads_zero_in_bit_1():
-    status = gm.TileStatus("A")
-    status.step(overflow_set=True)
-    assert status.read() == 0
+    status, flags = run_status("A", [{"add_overflow": True}, {}, {}])
+    assert flags == [False] * 3 and status.read() == 0
     status.step(error_set=True)
     assert status.read() == gm.STATUS_ERROR
+    status.step(write=(gm.REG_STATUS, gm.STATUS_ERROR))
+    assert status.read() == 0
 
 
 def test_add_overflow_by_hand():
@@ -156,6 +237,15 @@ def test_directed_overflow_in_one_lane():
     # 120 pairs stay in range
     lanes[1] = group[:120]
     assert gm.evaluate(atoms, lanes, flat, kernel, radius, revision="B").overflow == [False] * 4
+
+
+def test_flag_timing_of_a_group():
+    # the third pair's add, one cycle after it reaches the buffer, overflows
+    timeline = [None, (5, 8, fields(BIG), fields(1)), (5, 9, fields(BIG - 1), fields(1)),
+                (5, 10, fields(1), fields(1))]
+    assert gm.add_cycles(timeline) == [4]
+    flags = gm.flag_cycles(timeline)
+    assert flags.index(True) == 5 and all(flags[5:])
 
 
 if __name__ == "__main__":
