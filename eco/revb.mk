@@ -58,7 +58,7 @@ revb-flag: revb-src
 	python3 tests/revb_flag/flag_check.py stimulus $(REVB_FLAG) --seed $(REVB_FLAG_SEED)
 	@echo "revision B: building the flag probes"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --Mdir $(REVB_FLAG)/buffer_obj \
-	  --top-module buffer_flag_tb $(addprefix $(REVB_SRC)/rtl/,gb_pkg.sv lib/gb_clock_gate.sv tile/gb_add31.sv tile/gb_combine_buffer.sv) \
+	  --top-module buffer_flag_tb $(addprefix $(REVB_SRC)/rtl/,gb_pkg.sv lib/gb_clock_gate.sv tile/gb_add31.sv tile/gb_combine_buffer.sv tile/gb_tile_regs.sv) \
 	  $(REVB_SRC)/tests/revb_flag/buffer_flag_tb.sv -v $(REVB_LINT_CELLS) -o buffer_flag > $(REVB_FLAG)/build.log 2>&1 \
 	  || (tail -20 $(REVB_FLAG)/build.log; exit 1)
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --Mdir $(REVB_FLAG)/regs_obj \
