@@ -861,8 +861,9 @@ revision A and the revision-B patch*).
 The clear takes bit 0 of the write data, which revision A already registers
 for the error bit's clear, at the address of ``EVICTIONS``, whose writes
 revision A ignores. No new register or port path is needed for it. A core
-reset clears the flag. An overflowing add in the last cycle before the
-tile's registers enter the reset, or during it, is lost: the flag's reset
+reset clears the flag. With a reset of the specified minimum length, an
+overflowing add in the last cycle before the tile's registers enter the
+reset, or during it, is lost: the flag's reset
 wins in the cycle of the set, and the augend selects (``read_i``,
 ``read_j``) reset, so from the reset's second cycle the adders add to zero
 and the field registers hold no overflow when it ends. The register map awaits the customer's approval.
