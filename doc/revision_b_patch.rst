@@ -267,6 +267,23 @@ registers, which removes the clear flop, its port buffer and the port's hold
 path. It needs four more spare flops and no cell that revision A's kit
 lacks, so revision A's layout stays as it is.
 
+Decision on the kit
+-------------------
+
+The flag's set moved a cycle later before revision A was released, so the
+kit could still have changed. It did not need to. Counted on paper, the
+registered set needs per field one ``AOI22x1`` and one spare flop near it,
+and for the merge an ``OR3x1`` and a ``NOR2x1``, all of which the general
+groups hold; the clear at ``EVICTIONS`` needs a ``NOR3x1``, a ``NOR2x1`` and
+an ``AO21x1``, and no flop. The change takes 29 gates, within the limit
+with one gate to spare. Every spare of a general group that the patch stage
+chose lies within 10.7 um of the signals it reads, and every gate of an adder
+group within 18.3 um. On the patched layout the field flops
+meet setup at SS by 60.6 ps or more and hold at FF by 32.1 ps or more, and
+the whole tile meets setup by 1.9 ps at SS and hold by 5.0 ps at FF
+(*Revision B's overflow flag, set a cycle later*). Revision A's layout, its
+spares and its sign-off therefore stand as they are.
+
 Routing layers
 --------------
 
