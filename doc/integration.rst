@@ -8,17 +8,55 @@ four copies of the hardened pair-pipeline tile ``gb_tile`` and runs at
 1.067 GHz in ASAP7.
 
 Formats, registers and protocols are in the specification and the
-interface description. The figures below come from the runs of the run
-record *First full pass of both levels* unless the text names another run.
-That pass is not final for the cluster, whose static drop and whole
-sign-off run are still open.
+interface description. Unless the text names another run, the figures below
+come from the recorded whole sign-off runs of revision A on the present
+layouts of both levels, the tile's and the cluster's. Both end SIGNOFF PASS,
+and their main figures are in ``runs/signoff.csv``. The layouts are those of
+the run record *Closure pass of revision A and the revision-B patch*: the
+tile rebuilt with revision B's spare kit and its threshold swap on setup
+paths, and the cluster rebuilt on its wider grid with the clock balanced on
+the routed layout. That record says that the cluster had no SIGNOFF PASS
+yet, because its rerun had been stopped. The cluster's whole run since then
+passed on the same layout with the same figures, and that run is the one
+used here. Revision B has no whole sign-off run yet at either level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gb_tile``
+     - ``gb_cluster``
+   * - Setup, function mode, SS, TT, FF
+     - +3.6, +66.4, +96.0 ps
+     - +25.9, +160.0, +229.9 ps
+   * - Hold, SS, TT, FF
+     - +35.4, +17.4, +4.9 ps
+     - +29.1, +18.7, +9.4 ps
+   * - Static drop, VDD and VSS
+     - 0.49%, 0.60%
+     - 1.71%, 1.74%
+   * - Power on the workload at TT
+     - 48.7 mW
+     - 370.6 mW, the four tiles included
+   * - Placed cells, cell area
+     - 67,007, 9,703.9 um2
+     - 74,882, 10,223.2 um2
+   * - Mutants caught, all and control
+     - 93.3%, 85.0%
+     - 96.7%, 100%
+
+On the benchmark workload the cluster's testbench gives 31,549 cycles for an
+evaluation and 0.8793 pairs per cycle in both runs, against the limits of
+36,000 cycles and 0.8 pairs per cycle.
 
 Deliverables
 ------------
 
 ``make handoff`` writes the views of both levels and both revisions into
 ``build/handoff/LEVEL/REVISION/`` (``revA`` and ``revB``) from their final
-routed layouts, and it never rebuilds a layout. Revision B's tile is made
+routed layouts, and it never rebuilds a layout. Revision A's views of the
+run record *Hand-off views of both levels and revisions* were written from
+the same GDS files that the recorded sign-off runs read. Revision B's tile is made
 from revision A's routed tile in metal only (``make gb_tile-revb``), and
 revision B's cluster is revision A's layout with the patched tile merged
 into its GDS (``make gb_cluster-revb``). Build both before the hand-off.
@@ -114,8 +152,13 @@ its own layout and every LEF with its DEF. The figures are in the run record
      - none
      - Revision A's, unchanged, since the cluster's own layout is frozen
    * - Timing of the patched tile
-     - the tile's revision-B sign-off run
-     - To be filled: not run yet
+     - the tile's revision-B whole sign-off run
+     - Not run yet. The sign-off command's slack check alone gives setup
+       +1.9 ps at SS and hold +5.0 ps at FF (*Revision B's overflow flag,
+       set a cycle later*, second layout).
+   * - Sign-off of the cluster with revision-B tiles
+     - the cluster's revision-B whole sign-off run
+     - Not run yet
 
 Outline and layers
 ------------------
@@ -129,19 +172,30 @@ Outline and layers
      - Supply pins
    * - ``gb_cluster``
      - 865.08 x 144.18, core the whole die
-     - M2 to M7, and only M6 and M7 over the tiles
-     - M7 straps of 0.544 um at a 10.8 um pitch (VDD at x = 3.404 um
-       plus multiples of 10.8 um, VSS at x = 2.700 um plus the same)
+     - M1 rails, M2 to M7 signals, and only M6 and M7 over the tiles
+     - 160 M7 straps of each net, 0.544 um wide at a 5.4 um pitch (VDD at
+       x = 3.404 um plus multiples of 5.4 um, VSS at x = 2.700 um plus the
+       same)
    * - ``gb_tile``
      - 147.366 x 138.78, core 145.206 x 136.62 at (1.08, 1.08)
      - M1 rails, M2 to M5 signals
-     - M5 straps of 0.12 um at a 5.4 um pitch
+     - 27 M5 straps of each net, 0.12 um wide at a 5.4 um pitch (VDD at
+       x = 1.572 um, VSS at x = 1.380 um, plus multiples of 5.4 um)
 
-Nothing of the cluster lies above M7, so you can route and place your
-straps over it from M8 up. The tiles stand west to east at x = 1.08,
-153.85, 563.87 and 716.63 um. Tiles 2 and 3 are mirrored about the vertical
-axis, so that the interface edge of every tile faces the top's region in
-the middle (306.61 to 558.47 um).
+The layers and straps are those of the hand-off LEF of revision A. Its
+obstructions cover every layer that the level uses over the whole die, and
+the routing check of each recorded run found no net above the level's top
+layer (M5 in the tile, M7 in the cluster). Nothing of the cluster lies above
+M7, so you can route and place your straps over it from M8 up. The cluster's
+LEF also has short VDD and VSS pin shapes on M1, M2 and M6 at its west and
+east edges, where its rails and M6 straps end.
+
+The tiles stand west to east with their lower left corners at x = 1.104,
+153.888, 563.874 and 716.658 um and y = 2.736 um in the cluster's final DEF.
+The floorplan guide plans them at 1.08, 153.85, 563.87 and 716.63 um and
+2.7 um from the south edge, and the figures here are the DEF's. Tiles 2 and
+3 are mirrored about the vertical axis, so that the interface edge of every
+tile faces the top's region in the middle (306.61 to 558.47 um).
 
 Pins
 ----
@@ -149,9 +203,10 @@ Pins
 The pins are placed by the layout inside the regions that the floorplan
 generator gives each interface. A rebuild of a level can move a pin within
 its region, so take the positions from the views of the build that you
-integrate. The
-spans below come from the final layouts of the first full pass. x is
-measured from the die's west edge and y from its south edge.
+integrate. The spans below are read from revision A's hand-off LEF of each
+level, whose pins equal those of the final DEF that the recorded sign-off
+run read. Revision B keeps every pin. x is measured from the die's west edge
+and y from its south edge.
 
 .. list-table:: ``gb_cluster``
    :header-rows: 1
@@ -165,37 +220,37 @@ measured from the die's west edge and y from its south edge.
      - ``pair_data[24k+23:24k]``
      - north
      - M7
-     - x 58.4 to 136.3, 211.1 to 289.2, 576.3 to 654.0, 728.7 to 806.7
+     - x 58.4 to 136.4, 211.1 to 288.5, 576.3 to 654.0, 728.7 to 806.7
    * - Pair handshake
      - ``pair_valid``, ``pair_ready``
      - north
      - M7
-     - x 430.0 to 430.1
+     - x 431.5 to 431.6
    * - Atom stream
      - ``atom_in_*``
      - south
      - M7
-     - x 393.4 to 428.4
+     - x 394.2 to 428.4
    * - Core clock and reset
      - ``clk``, ``rst_n``
      - south
      - M7
-     - x 429.6 to 429.7
+     - x 430.5 to 432.3
    * - Result stream
      - ``result_out_*``
      - south
      - M7
-     - x 436.6 to 475.8
+     - x 436.6 to 474.1
    * - Scan inputs of the tile chains
      - ``scan_in[7:0]``
      - south
      - M7
-     - x 58.4 to 134.2, under ``u_tile0``
+     - x 58.4 to 136.6, under ``u_tile0``
    * - Scan outputs of the tile chains
      - ``scan_out[7:0]``
      - south
      - M7
-     - x 721.2 to 806.7, under ``u_tile3``
+     - x 723.8 to 806.7, under ``u_tile3``
    * - Scan enable and the top's chains
      - ``scan_en``, ``scan_in[9:8]``, ``scan_out[9:8]``
      - south
@@ -217,8 +272,7 @@ measured from the die's west edge and y from its south edge.
      - M6
      - y 81.0 to 82.1
 
-For reference, the tile as drawn (R0), from the tile's LEF of the same
-pass:
+For reference, the tile as drawn (R0), from its hand-off LEF of revision A:
 
 .. list-table:: ``gb_tile``
    :header-rows: 1
@@ -232,17 +286,17 @@ pass:
      - ``pair_word[23:0]``
      - north
      - M5
-     - x 57.2 to 133.0
+     - x 57.2 to 126.5
    * - Pair handshake
      - ``pair_valid``, ``pair_ready``, ``pair_tile_ready``
      - north
      - M5
-     - x 135.4 to 136.0
+     - x 135.4 to 135.6
    * - Clock and reset
      - ``clk``, ``rst_n``
      - east
      - M4
-     - y 66.4 to 71.2
+     - y 72.2 to 72.3
    * - Fill, eviction, sequencer and register ports, tile number
      - ``fill_*``, ``evict_*``, ``ctrl_*``, ``reg_*``, ``tile_id``
      - east
@@ -252,7 +306,7 @@ pass:
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - M5
-     - x 57.2 to 142.9
+     - x 57.2 to 140.2
 
 Clocks and port budgets
 -----------------------
