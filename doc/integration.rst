@@ -379,7 +379,34 @@ The resets are asynchronous and have bounds instead of budgets: 937 ps from
 ``rst_n`` and ``ring_rst_n`` to any register, 1,317 ps from ``rst_n`` to
 ``pair_ready``, 1,357 ps from ``rst_n`` to ``atom_in_tready`` and
 ``result_out_tvalid``, and 5,000 ps from ``ring_rst_n`` to
-``ring_out_valid``. Hold is not checked on either reset.
+``ring_out_valid``. In scan shift mode the bounds to the outputs are
+3,937 ps from ``rst_n`` and 10,000 ps from ``ring_rst_n``. Hold is not
+checked on either reset.
+
+A budget counts from the mean arrival, so a port register that is clocked
+earlier or later than the mean takes the difference from the cluster's side
+of the cycle. The sign-off limit on that spread is 46.85 ps for ``clk``
+(5% of its period) and 250 ps for ``ring_clk``. The recorded runs give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers, largest distance from the mean
+     - SS
+     - TT
+     - FF
+   * - ``gb_cluster``, 772 registers on ``clk``
+     - 44.5 ps
+     - 41.1 ps
+     - 38.9 ps
+   * - ``gb_cluster``, 58 registers on ``ring_clk``
+     - 5.6 ps
+     - 3.7 ps
+     - 2.6 ps
+   * - ``gb_tile``, 401 registers on ``clk``
+     - 14.7 ps
+     - 12.2 ps
+     - 10.8 ps
 
 Clock latency at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -388,9 +415,12 @@ Because the budgets count from the cluster's registers, your clock must
 reach the cluster's clock pin earlier than your own registers by the
 cluster's insertion delay below, or your timing must give the pin that
 latency. These are the mean arrivals from the pin at the flip-flops, in
-flat timing of the extracted layouts (``make flat-timing`` of the first
-full pass, its summaries kept with the run record) and, for ``ring_clk``,
-in the cluster's whole sign-off run of the same pass.
+flat timing of both levels' sign-off netlists and extractions
+(``make flat-timing``, summaries in ``runs/flat_timing/``, run record
+*Closure pass of revision A and the revision-B patch*) and, for
+``ring_clk``, in the cluster's recorded run. The cluster's recorded run
+gives the same mean for the top's ``clk`` registers (540.1, 401.6 and
+324.0 ps).
 
 .. list-table::
    :header-rows: 1
@@ -400,29 +430,53 @@ in the cluster's whole sign-off run of the same pass.
      - TT
      - FF
    * - Top, ``clk``, mean (spread)
-     - 471.4 ps (59.8)
-     - 346.6 ps (59.3)
-     - 276.6 ps (60.1)
+     - 540.1 ps (55.9)
+     - 401.6 ps (54.4)
+     - 324.0 ps (53.4)
    * - Tiles 0 to 3, ``clk``, mean
-     - 472.6, 487.2, 488.7, 473.3 ps
-     - 355.0, 362.1, 363.6, 355.7 ps
-     - 288.3, 291.8, 293.2, 289.0 ps
+     - 544.0, 542.9, 544.1, 545.5 ps
+     - 407.8, 404.4, 404.6, 407.3 ps
+     - 329.1, 326.6, 325.8, 328.5 ps
    * - All registers, ``clk``, earliest and latest
-     - 459.1 and 519.6 ps
-     - 338.2 and 397.4 ps
-     - 268.8 and 328.9 ps
+     - 524.9 and 585.2 ps
+     - 391.3 and 445.7 ps
+     - 313.6 and 367.0 ps
    * - Top, ``ring_clk``, mean
-     - 304.6 ps
-     - 236.3 ps
-     - 197.4 ps
-   * - ``gb_tile`` alone, from its own clock pin (the sign-off command's
-       latency in the tile's recorded run)
-     - 315.9 ps
-     -
-     -
+     - 285.0 ps
+     - 221.2 ps
+     - 184.9 ps
+   * - ``gb_tile`` alone, from its own clock pin (the tile's recorded run)
+     - 312.0 ps
+     - 234.2 ps
+     - 190.1 ps
 
-In the same flat timing, function mode met setup by 0.9 ps at SS and hold by
-6.8 ps at FF. These figures are from the first full pass and are not final.
+The clock balance aims each tile's registers at the mean of the top's at SS
+and FF within 5 ps, measured with the tile views' latency. On the routed
+layout it left the largest miss at 3.3 ps at SS and 1.2 ps at FF (*Closure
+pass of revision A and the revision-B patch*). Flat timing puts the tiles
+1.8 to 5.4 ps after the top's registers, which is above 5 ps for
+``u_tile3`` at SS (5.4 ps) and ``u_tile0`` at FF (5.1 ps), because the
+views' latency is a few picoseconds shorter than flat timing finds (*Cluster
+clock balance on the routed layout*). TT is not balanced, and there the
+tiles come 2.8 to 6.2 ps late.
+
+The same flat timing, with 11,305 registers of the top and 9,585 of each
+tile timed in both modes and TNS 0 everywhere, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS, SS, TT, FF
+     - Hold WNS, SS, TT, FF
+   * - Function
+     - +16.3, +157.0, +227.8 ps
+     - +29.1, +18.7, +9.4 ps
+   * - Scan shift
+     - +280.7, +465.4, +570.4 ps
+     - +29.1, +18.7, +9.4 ps
+
+Flat timing with revision B's tiles has not been run.
 
 Power feed and static drop
 --------------------------
@@ -431,7 +485,10 @@ The static drop of the cluster was computed with the supplies fed from the
 chip's grid above it. That grid is taken as horizontal straps of both rails
 every 50 um, in three rows centred on the strip at y = 22.09, 72.09 and
 122.09 um. Each of these straps is joined by vias to every M7 strap of its
-net that it crosses, which gives 240 feed points for each rail.
+net that it crosses. With 160 M7 straps of each net this gives 480 feed
+points for each rail, and the cluster's recorded run reads them all.
+The specification counts 240, which was the figure for the earlier M7
+pitch of 10.8 um (*Cluster power grid for the static drop*).
 ``scripts/power_sources.py`` writes these points into the cluster's sign-off
 configuration from the final DEF. Each feed point is taken at the nominal
 supply, so the drop of your grid down to these points is not part of the
@@ -439,37 +496,49 @@ cluster's share.
 
 You must therefore provide, over the whole strip, straps of VDD and VSS
 above M7 at these three rows or more densely, each with vias down to every
-M7 strap of its own net that it crosses. Fewer feed points raise the drop:
-fed at 34 single points for each rail, the cluster's region dropped 12.2%
-in the first full pass.
+M7 strap of its own net that it crosses. Fewer feed points raise the drop.
+In the first full pass, on the earlier grid, the cluster's region dropped
+12.2% when fed at 34 single points for each rail.
+
+The limits are shares of the 0.7 V supply at which the drop check runs.
+The tile's drop is computed with ideal supplies on its 27 M5 straps of each
+net, and the cluster's with each tile drawing the 48.72 mW of the tile's
+recorded run. A tile's current flows through the cluster's grid first, so
+the two levels' drops add on every rail.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Limit at SS (0.63 V)
-     - Result
+     - Limit
+     - VDD
+     - VSS
      - Run
    * - ``gb_tile``
-     - 1% (6.3 mV)
-     - 0.48%
-     - The tile's recorded whole sign-off run
+     - 1% (7.0 mV)
+     - 0.49% (3.41 mV)
+     - 0.60% (4.21 mV)
+     - The tile's recorded run
    * - ``gb_cluster``, its own grid
-     - 2% (12.6 mV)
-     - 3.61% on VDD, 3.73% on VSS (26.1 mV), open
-     - The cluster's whole sign-off run, first full pass. The tiles counted
-       no power in it.
-   * - Sum on each rail
-     - 3% (18.9 mV)
-     - To be filled after the cluster's next whole run
-     -
+     - 2% (14.0 mV)
+     - 1.71% (11.9 mV), at a register file of ``g_bank[1]``
+     - 1.74% (12.1 mV), at a register file of ``g_bank[2]``
+     - The cluster's recorded run
+   * - Sum of the two worst points
+     - 3% (21.0 mV)
+     - 2.19% (15.3 mV)
+     - 2.34% (16.4 mV)
+     - Both runs
 
-On the workload, the cluster's whole sign-off run gives 175.2 mW, with its
-tiles counted at no power, since no recorded run of the tile existed then.
-The tile's recorded run gives 47.6 mW for one tile on the same workload,
-which puts the whole cluster at about 366 mW (175.2 + 4 x 47.6 mW) by
-estimate. The figure that counts both levels in one run is to be filled by
-the cluster's next whole run.
+The sum adds the worst points of the two levels, which lie in different
+places, so it is an upper bound. At the tiles' own pins the cluster's drop
+is at most 6.78 mV on VDD and 11.99 mV on VSS (the drop check's voltage
+tables of the cluster's recorded run), which with the tile's own drop gives
+1.46% on VDD and 2.31% on VSS.
+
+On the workload, the cluster's recorded run gives 370.6 mW at TT, of which
+194.9 mW are the four tiles at the 48.72 mW of the tile's recorded run.
+Revision B's power and drop wait for its whole runs.
 
 Resets
 ------
