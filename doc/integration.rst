@@ -568,7 +568,10 @@ While ``rst_n`` is low, ``pair_ready``, ``atom_in_tready`` and
 lost and every ring access gets an error response. The contents of the
 memories, and so the tables, are kept. While ``ring_rst_n`` is low,
 ``ring_out_valid`` is low and bytes on ``ring_in`` are dropped, and the core
-runs on. Hold both resets inactive during scan shift.
+runs on. Hold both resets inactive during scan shift. In revision B a core
+reset also clears every tile's overflow flag, and an overflowing add in the
+last cycle before the tile's registers enter the reset, or during it, is
+lost.
 
 Register ring
 -------------
@@ -609,7 +612,11 @@ errors where they can.
      - the same
 
 The end-of-pass flag ``eop`` is set in all four lanes of the last beat of a
-pass. A cycle in which the builder sends nothing, because ``pair_ready``
+pass. In revision B the builder may leave ``pair_valid`` high on a beat
+that is not taken, but such a beat must not carry ``eop``. A beat offered
+in the cycle in which the core reset is asserted, with ``pair_ready`` high
+in the cycle before, counts as sent in revision B and is lost with the pass.
+A cycle in which the builder sends nothing, because ``pair_ready``
 was low, serves as the empty slot after a new-``i`` word. The first valid
 word of each pass must have ``new_i`` set, and a word must never carry
 equal ``slot_i`` and ``slot_j``. Lane ``k`` carries only pairs of atoms in
@@ -618,9 +625,10 @@ region ``k``, and no pair may join two regions.
 Within a group of one atom ``i``, the builder must send the second atoms in
 ascending slot order, as a cell-list builder produces them. The results do
 not depend on the order, but the throughput does. In the cycle model (run
-record *Cycle model*) the benchmark runs at 0.844 pairs per cycle in
+record *Cycle model of the pair passes*) the benchmark runs at 0.844 pairs per cycle in
 revision A and 0.811 in revision B in ascending order, and at 0.726 in
-revision B in random order, below the requirement of 0.8.
+revision B in random order, below the requirement of 0.8. The cluster's
+testbench measures 0.8793 on revision A's RTL in the recorded runs.
 
 Scan
 ----
@@ -661,16 +669,20 @@ Scan
      - ``ring_clk``
      - 66
 
-The lengths are those that the scan shift check traced in the final
-netlists of the first full pass. Every scan flop has only an inverted
-output, and chain 8 returns the pattern inverted. Chain 8 sets the
-shift length, about 111 us at 10 ns. The chains are stitched in the layout,
-so the RTL drives ``scan_out`` with 0 and only the netlists of the
-hand-off shift. The four reset synchronizer stages of the top and the spare
-flip-flops are on no chain. The tile rebuilt with revision B's spare kit
-stitches its spare flip-flops into the nearest chains, so the next pass
-gives longer tile chains. Capture has not been simulated and the hand-off
-holds no test patterns.
+The lengths are those that the scan shift simulation traced in the final
+netlists of the first full pass (*First full pass of both levels*). The
+present layouts splice every spare flip-flop into the chain of its clock
+after the nearest stitched flop, 116 in each tile and 129 in the top
+(*Closure pass of revision A and the revision-B patch*), so their chains
+are longer than the table shows. Their lengths have not been traced yet,
+and the scan shift simulation on the present final netlists will give them.
+Every scan flop has only an inverted output, and chain 8 returns the
+pattern inverted. Chain 8 sets the shift length, about 111 us at 10 ns in
+the first full pass and at most 1.3 us more with the top's spare flops. The
+chains are stitched in the layout, so the RTL drives ``scan_out`` with 0
+and only the netlists of the hand-off shift. The four reset synchronizer
+stages of the top are on no chain. Capture has not been simulated and the
+hand-off holds no test patterns.
 
 Revision B
 ----------
@@ -678,8 +690,9 @@ Revision B
 Revision B changes the tile in metal only, from spare cells placed in
 revision A. No cell is added, moved or resized, nothing changes on M1, and
 the tile keeps its outline, pins, placement and clock tree. The cluster
-keeps its whole layout and takes the patched tile's GDS. At the pins you
-see these changes:
+keeps its whole layout and takes the patched tile's GDS. At the pins and
+registers you see these changes. Revision B's register map awaits the
+customer's approval, so the two register rows below may still change.
 
 .. list-table::
    :header-rows: 1
@@ -693,18 +706,72 @@ see these changes:
    * - Acceptance rule and empty beats after an end of pass
      - as in the builder's table
      - as in the builder's table
-   * - Tile ``STATUS`` bit 1
-     - reads 0
-     - sticky overflow flag of the combining buffer's adders, cleared by
-       writing 1, set wins over clear
+   * - Tile ``STATUS`` bit 1 (tile register 0, ring address
+       0x10 + 4t)
+     - reserved, reads 0
+     - sticky overflow flag of the combining buffer's adders, read only.
+       For an add in cycle ``t`` it reads 1 from cycle ``t + 2``. A core
+       reset clears it, and a set wins over a clear in the same cycle.
+       Awaiting the customer's approval.
+   * - Tile ``EVICTIONS`` write (tile register 3, ring address
+       0x13 + 4t)
+     - ignored
+     - a write with bit 0 set clears the overflow flag. The counter keeps
+       its value, and the response carries it. Awaiting the customer's
+       approval.
 
 A builder that follows revision A's rule fails on revision B's tiles, so
 the builder must match the revision of the tiles. In a probe of the
 cluster's RTL with a revision-B builder, the benchmark ran at 0.8097 pairs
 per cycle in 33,911 cycles (run record *Revision B RTL: lint, simulation
-and synthesis*). In four-state RTL simulation, ``STATUS`` bit 1 reads X after a
-reset until it is written with 1, which the specification explains in
-section Revision B's RTL. The patch plan is in *Revision B patch plan*.
+and synthesis*). In four-state RTL simulation, ``STATUS`` bit 1 reads X
+after a reset until it is cleared by a write to ``EVICTIONS`` with bit 0
+set, made once the lane has carried a pair and two more cycles have passed,
+as the specification explains in section Revision B's RTL.
+
+The patch follows *Revision B patch plan* and is recorded in *Revision B's
+overflow flag, set a cycle later*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Gates and spare flops, ready rule and acceptance
+     - 5 and 1 (limit 30 gates)
+     - Netlist difference of the patched tile
+   * - Gates and spare flops, overflow flag
+     - 29 and 5 (limit 30 gates)
+     - Netlist difference of the patched tile
+   * - Cells added, removed, resized
+     - 0, 0, 0 of 67,010 cells, 101 nets rerouted with 0 violations
+     - Netlist difference and patch stage
+   * - Setup, function mode, SS, TT, FF
+     - +1.9, +66.3, +96.1 ps
+     - The sign-off command's slack check on the second layout
+   * - Hold, SS, TT, FF
+     - +35.4, +17.4, +5.0 ps
+     - The same
+   * - Setup of the new field flops at SS, hold at FF
+     - +60.6 ps and +32.1 ps or more
+     - ``make gb_tile-revb-paths`` on the same extraction
+   * - Equivalence with revision B's RTL
+     - proved in two steps (exit 0, 33 s and 36 s). The sign-off command's
+       equiv check proves 9,576 of 9,576 next states
+     - *Equivalence of revision B's tile*
+   * - Base-layer XOR through M1 and V0 against revision A
+     - no difference on 18 layers of the tile
+     - *Closure pass of revision A and the revision-B patch*, on an earlier
+       layout of the patch
+
+Not yet run for revision B: the whole sign-off runs of the tile and of the
+cluster with revision-B tiles, flat timing with revision-B tiles, a
+recorded base-layer XOR of the present patch and of the cluster's merged
+GDS, and the release. Until these are made, revision B's figures are those
+of the slack check above. One bad input of the equivalence proof (an
+overflow gate on the wrong carry) ends with no answer instead of a
+difference, which stays a listed miss.
 
 Size by unit
 ------------
