@@ -12,10 +12,10 @@ interface description. Unless the text names another run, the figures below
 come from the recorded whole sign-off runs of revision A on the present
 layouts of both levels, the tile's and the cluster's. Both end SIGNOFF PASS,
 and their main figures are in ``runs/signoff.csv``. The layouts are those of
-the run record *Closure pass of revision A and the revision-B patch*: the
-tile rebuilt with revision B's spare kit and its threshold swap on setup
-paths, and the cluster rebuilt on its wider grid with the clock balanced on
-the routed layout. That record says that the cluster had no SIGNOFF PASS
+the run record *Closure pass of revision A and the revision-B patch*, in
+which the tile was rebuilt with revision B's spare kit and its threshold
+swap on setup paths, and the cluster on its wider grid with the clock
+balanced on the routed layout. That record says that the cluster had no SIGNOFF PASS
 yet, because its rerun had been stopped. The cluster's whole run since then
 passed on the same layout with the same figures, and that run is the one
 used here. Revision B has no whole sign-off run yet at either level.
@@ -41,9 +41,6 @@ used here. Revision B has no whole sign-off run yet at either level.
    * - Placed cells, cell area
      - 67,007, 9,703.9 um2
      - 74,882, 10,223.2 um2
-   * - Mutants caught, all and control
-     - 93.3%, 85.0%
-     - 96.7%, 100%
 
 On the benchmark workload the cluster's testbench gives 31,549 cycles for an
 evaluation and 0.8793 pairs per cycle in both runs, against the limits of
@@ -126,8 +123,10 @@ Read the views as follows, because this is how they match their layouts:
   level's own sign-off.
 
 ``make handoff-check`` compares every Liberty view with the port timing of
-its own layout and every LEF with its DEF. The figures are in the run record
-*Hand-off views of both levels and revisions*.
+its own layout and every LEF with its DEF. In the run record *Hand-off views
+of both levels and revisions* every view of both revisions came within
+1.60 ps of its layout at SS, 0.89 ps at TT and 0.70 ps at FF, and every LEF
+matched its DEF pin for pin.
 
 .. list-table::
    :header-rows: 1
@@ -616,19 +615,20 @@ pass. In revision B the builder may leave ``pair_valid`` high on a beat
 that is not taken, but such a beat must not carry ``eop``. A beat offered
 in the cycle in which the core reset is asserted, with ``pair_ready`` high
 in the cycle before, counts as sent in revision B and is lost with the pass.
-A cycle in which the builder sends nothing, because ``pair_ready``
-was low, serves as the empty slot after a new-``i`` word. The first valid
-word of each pass must have ``new_i`` set, and a word must never carry
+A cycle in which the builder sends nothing, because ``pair_ready`` was low,
+serves as the empty slot after a new-``i`` word. The first valid word of
+each pass must have ``new_i`` set, and a word must never carry
 equal ``slot_i`` and ``slot_j``. Lane ``k`` carries only pairs of atoms in
 region ``k``, and no pair may join two regions.
 
 Within a group of one atom ``i``, the builder must send the second atoms in
 ascending slot order, as a cell-list builder produces them. The results do
 not depend on the order, but the throughput does. In the cycle model (run
-record *Cycle model of the pair passes*) the benchmark runs at 0.844 pairs per cycle in
-revision A and 0.811 in revision B in ascending order, and at 0.726 in
-revision B in random order, below the requirement of 0.8. The cluster's
-testbench measures 0.8793 on revision A's RTL in the recorded runs.
+record *Cycle model of the pair passes*) the benchmark runs at 0.844 pairs
+per cycle in revision A and 0.811 in revision B in ascending order, and at
+0.726 in revision B in random order, below the requirement of 0.8. The
+cluster's testbench measures 0.8793 on revision A's RTL in the recorded
+runs.
 
 Scan
 ----
@@ -678,7 +678,7 @@ are longer than the table shows. Their lengths have not been traced yet,
 and the scan shift simulation on the present final netlists will give them.
 Every scan flop has only an inverted output, and chain 8 returns the
 pattern inverted. Chain 8 sets the shift length, about 111 us at 10 ns in
-the first full pass and at most 1.3 us more with the top's spare flops. The
+the first full pass, and each spare flop that it takes adds 10 ns. The
 chains are stitched in the layout, so the RTL drives ``scan_out`` with 0
 and only the netlists of the hand-off shift. The four reset synchronizer
 stages of the top are on no chain. Capture has not been simulated and the
@@ -768,8 +768,8 @@ overflow flag, set a cycle later*:
 Not yet run for revision B: the whole sign-off runs of the tile and of the
 cluster with revision-B tiles, flat timing with revision-B tiles, a
 recorded base-layer XOR of the present patch and of the cluster's merged
-GDS, and the release. Until these are made, revision B's figures are those
-of the slack check above. One bad input of the equivalence proof (an
+GDS, and the release. Until these are made, revision B's timing rests on
+the slack check above. One bad input of the equivalence proof (an
 overflow gate on the wrong carry) ends with no answer instead of a
 difference, which stays a listed miss.
 
@@ -782,10 +782,15 @@ from a synthesis of the RTL with every module kept, with the libraries,
 constraints and settings of the build, optimized across module borders as
 the flat build is. Logic at a border can then count in the unit on either
 side, and the inverters between modules count at the top level. This
-synthesis gives 52,100 tile cells and 38,822 top cells, against the 52,811
-and 39,250 that the sign-off command counted in the flat syntheses of the
-first full pass. The totals come from the final layouts, and every unit has
-the same flip-flops there as in this synthesis.
+synthesis gives 52,100 tile cells and 38,822 top cells. The sign-off
+command's size check counts 52,295 and 38,822 cells in the flat syntheses
+of the present layouts (``synth_cells`` in ``runs/signoff.csv``), or 52,153
+and 38,810 with buffers and ties aside. The run record *Closure pass of
+revision A and the revision-B patch* gives the tile's 52,153, which is the
+second count. The totals and the split by origin below come from the
+present final layouts, the DEF files that the recorded sign-off runs read,
+and every unit has the same flip-flops there as in this synthesis. Only the
+spare flip-flops are added.
 
 ::
 
@@ -876,14 +881,8 @@ are counted apart.
      - 9,466
      - 7,537.2
      - 3, 2,751.9 um2
-   * - Total, final layout of the first full pass (the tile's recorded
-       sign-off run)
-     - 65,858
-     - 9,670
-     - 9,638.4
-     - 3
-   * - Total, final layout rebuilt with revision B's spare kit
-       (``build/gb_tile/final/gb_tile.def``)
+   * - Total, final layout of the tile's recorded sign-off run, rebuilt
+       with revision B's spare kit (``build/gb_tile/final/gb_tile.def``)
      - 67,007
      - 9,582
      - 9,703.9
@@ -982,18 +981,18 @@ are counted apart.
      - 11,155
      - 5,917.4
      - 21, 10,272.3 um2
-   * - Total, final layout of the first full pass
+   * - Total, final layout of the cluster's recorded sign-off run
        (``build/gb_cluster/final/gb_cluster.def``)
-     - 72,999
-     - 11,373
-     - 10,009.9
+     - 74,882
+     - 11,284
+     - 10,223.2
      - 21
 
 The tile's pair math alone exceeds the tile's planned size, because it holds
 about twenty multipliers. The top's radius map, banks and chain factor give
-more than half of its logic. The final layouts of the first full pass add
-these cells to what synthesis gave, counted by the names that the layout
-gives them:
+more than half of its logic. The present final layouts add these cells to
+what synthesis gave, counted by the names that the layout gives them
+(``scripts/area_by_unit.py --by-origin`` on the DEF files above):
 
 .. list-table::
    :header-rows: 1
@@ -1002,32 +1001,58 @@ gives them:
      - ``gb_tile``
      - ``gb_cluster``
    * - Logic from synthesis
-     - 51,527
-     - 39,537
+     - 50,994
+     - 39,307
    * - Timing repair buffers and restructured gates
-     - 3,722
-     - 22,713
+     - 3,788
+     - 24,029
    * - Hold buffers
-     - 7,477
-     - 7,440
-   * - Spare cells
-     - 1,632
-     - 1,744
+     - 9,011
+     - 8,366
+   * - Spare cells, with their flip-flops
+     - 1,556 (116 flip-flops)
+     - 1,677 (129 flip-flops)
    * - Clock tree
-     - 590
-     - 528
+     - 672
+     - 466
    * - Scan enable tree
      - 585
      - 665
    * - Port buffers
-     - 325
+     - 401
      - 365
    * - Tie cells of the tiles' numbers
      -
      - 7
    * - Total
-     - 65,858
-     - 72,999
+     - 67,007
+     - 74,882
 
 Most of what the layout adds is timing repair at the top and hold buffers
 in the tile.
+
+Figures still to come
+---------------------
+
+These rows wait for runs that have not been made. Each is marked where the
+notes above use it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run that will give it
+   * - Revision B's tile timing, drop, power and sign-off verdict
+     - The tile's revision-B whole sign-off run, not yet run
+   * - Revision B's cluster timing, drop, power and sign-off verdict, with
+       the patched tiles' views
+     - The cluster's revision-B whole sign-off run, not yet run
+   * - Flat timing and clock latency with revision-B tiles
+     - ``make flat-timing`` on both revision-B sign-off runs, not yet run
+   * - Base-layer XOR of the present tile patch and of the cluster's merged
+       revision-B GDS
+     - ``make revb-xor`` with its run record, not yet recorded
+   * - Scan chain lengths of the present layouts
+     - The scan shift simulation on the present final netlists, not yet run
+   * - Released views of both revisions
+     - The sign-off command's release run of both levels, not yet run
