@@ -28,3 +28,17 @@ gb_tile,setup_slack_ns,0.003614
 gb_tile,synth_cells,52295
 gb_tile,timed_endpoints,39166
 gb_tile,wire_length_um,341140
+gb_tile_revb,bench_evaluation_cycles,33911
+gb_tile_revb,bench_pairs_per_cycle,0.8097
+gb_tile_revb,cell_area_um2,9703.89
+gb_tile_revb,core_area_um2,19838
+gb_tile_revb,die_area_um2,20451.5
+gb_tile_revb,excepted_endpoints,0
+gb_tile_revb,exceptions,2
+gb_tile_revb,hold_slack_ns,0.004992
+gb_tile_revb,period_ns,0.937
+gb_tile_revb,power_mw,48.024
+gb_tile_revb,setup_slack_ns,0.001895
+gb_tile_revb,synth_cells,52084
+gb_tile_revb,timed_endpoints,39178
+gb_tile_revb,wire_length_um,341906
