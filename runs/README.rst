@@ -237,3 +237,43 @@ placed standard-cell area, taps and spares included.
      -
      -
      -
+   * - Revision B's flag a cycle later, patch slack (``revb_flag.rst``)
+     - patch
+     - +1.9
+     - 0
+     - +5.0 FF
+     -
+     - 0
+     - 9,704
+   * - Cluster of revision A, recorded whole run (``both_revisions.rst``)
+     - sign-off
+     - +25.9
+     - 0
+     - +9.4 FF
+     -
+     - 0
+     - 10,223
+   * - Revision B tile, recorded whole run (``both_revisions.rst``)
+     - sign-off
+     - +1.9
+     - 0
+     - +5.0 FF
+     -
+     - 0
+     - 9,704
+   * - Cluster with revision-B tiles, first whole run, failed levels and frozen (``both_revisions.rst``)
+     - sign-off
+     - +25.9
+     - 0
+     - +9.4 FF
+     -
+     - 0
+     - 10,223
+   * - Flat timing with revision-B tiles, both modes (``both_revisions.rst``)
+     - flat
+     - +16.3
+     - 0
+     - +9.4 FF
+     -
+     -
+     -

@@ -108,8 +108,56 @@ which it found stale:
      - 100%, 100%
      - 100%, 100%
 
-The row was removed and the run repeated; the cluster's revision-B run
-follows it. Their verdicts are added below when they end.
+The row was removed and the run repeated (50 min 52 s): ``SIGNOFF PASS
+gb_tile_revb: 29 passed``, with the same figures, recorded in
+``signoff.csv``.
+
+Cluster, revision B
+-------------------
+
+The first whole run (``-j 8 --record``) started while the tile's run was
+being repeated. It passed 28 checks, slack (the same figures as revision A's
+cluster: setup +25.9 / +160.0 / +229.9 ps, hold +29.1 / +18.7 / +9.4 ps),
+DRC, LVS, bench (33,911 cycles, 0.8097 pairs per cycle), equivalence and
+mutants among them, and failed two:
+
+.. code-block:: text
+
+    ERROR frozen       0 of 1 items passed, 24 s
+            error run: frozen.start is the final layout itself
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail gb_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL gb_cluster_revb (not signed off): 28 passed; failed: frozen, levels
+
+The top of revision B is revision A's final DEF, byte for byte, so the
+freeze had nothing to compare; the configuration no longer asks for it, and
+the tiles' freeze is judged in the tile's run and by ``make revb-xor``. The
+levels check found no finished tile run, since the tile's run was being
+repeated. That run also counted the tiles without their power (174.8 mW for
+the top alone). A second run, started once the tile's run had passed, counted
+each tile with the 48.02 mW of its own run, and was stopped after its drop
+analysis, since it carried the same freeze setting: 1.70% on VDD (11.9 mV)
+and 1.73% on VSS (12.1 mV), from the drop analysis's own log. With the tile's
+0.49% and 0.60%, the two levels sum to 2.19% and 2.33% against 3%.
+
+A third run, with the corrected configuration, was running when this record
+was written.
+
+Flat timing with revision-B tiles
+---------------------------------
+
+``make -j 3 flat-timing`` with ``FLAT_TILE_RUN`` and ``FLAT_TOP_RUN`` set to
+the revision-B runs (summaries in ``flat_timing_revb/``): ``flat timing:
+PASS``. Function mode setup +16.3 / +157.0 / +227.8 ps and hold +29.1 /
++18.7 / +9.4 ps at SS, TT and FF; shift mode setup +280.7 / +465.4 /
++570.4 ps; every register of both levels timed in both modes (11,305 top,
+9,585 a tile). These equal revision A's figures to 0.1 ps.
+
+CI
+--
+
+``.ci/run`` from a clean clone of commit ``847b5d6``, with an empty HOME:
+12 of 12 steps passed in 23 min 49 s, beside the sign-off runs.
 
 Base layers and floorplan checks
 --------------------------------
@@ -124,5 +172,5 @@ spare and tapped nets) and on the cluster (1.86%, 129 of 129, 0 M1 wires on
 placement and 57.4% on the final layout; ``scripts/vt_share.py`` gives
 14.3% SLVT for the tile and 8.2% for the top.
 
-Not run in this pass: ``make signoff`` to its end, flat timing with
-revision-B tiles where its row below is empty, and the release.
+Not run in this pass: ``make signoff`` to its end, a finished whole run of
+the cluster with revision-B tiles, and the release.

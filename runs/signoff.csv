@@ -14,6 +14,21 @@ gb_cluster,setup_slack_ns,0.025854
 gb_cluster,synth_cells,38822
 gb_cluster,timed_endpoints,50392
 gb_cluster,wire_length_um,1.01864e+06
+gb_cluster_revb,bench_evaluation_cycles,33911
+gb_cluster_revb,bench_pairs_per_cycle,0.8097
+gb_cluster_revb,cell_area_um2,10223.2
+gb_cluster_revb,core_area_um2,124727
+gb_cluster_revb,die_area_um2,124727
+gb_cluster_revb,excepted_endpoints,372
+gb_cluster_revb,exceptions,19
+gb_cluster_revb,hold_slack_ns,0.009391
+gb_cluster_revb,max_delays_ns,22.548
+gb_cluster_revb,period_ns,0.937
+gb_cluster_revb,power_mw,174.825
+gb_cluster_revb,setup_slack_ns,0.025854
+gb_cluster_revb,synth_cells,38822
+gb_cluster_revb,timed_endpoints,50392
+gb_cluster_revb,wire_length_um,1.01864e+06
 gb_tile,bench_evaluation_cycles,31549
 gb_tile,bench_pairs_per_cycle,0.8793
 gb_tile,cell_area_um2,9703.89

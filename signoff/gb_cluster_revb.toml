@@ -8,10 +8,9 @@ synth = "build/gb_cluster/synth/gb_cluster.v"
 def = "build/revb/gb_cluster/gb_cluster.def"
 gds = "build/revb/gb_cluster/gb_cluster.gds"
 
-# The top is not patched: only its tiles are revision B's
-[frozen]
-start = "build/gb_cluster/final/gb_cluster.def"
-keep = ["ports", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+# The top is not patched: its DEF is revision A's final DEF, unchanged, so the freeze has nothing of its own to
+# compare and the command refuses a start equal to the final layout. The tiles' freeze is judged in the tile's
+# revision-B run, and make revb-xor compares the merged GDS's layers through M1 with revision A's.
 
 [[macro]]
 name = "gb_tile"

@@ -10,73 +10,70 @@ ASAP7 at 1.067 GHz with 33 SRAM macros.
 
 ![Routed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_routed.png)
 
-Neither level is signed off as the release needs it. The tile's recorded
-whole run ends SIGNOFF PASS. The cluster's whole run passes every check,
-the static drop (1.71% VDD, 1.74% VSS with the tiles' recorded power),
-timing, DRC, LVS, mutants and its levels check included, and failed only on
-three stale rows of `signoff/pending`, which are removed; its recorded rerun
-has not been made. Revision B of the tile is built from revision A's spares
-in metal only, but misses setup by 227 ps on its overflow flag. `make
-signoff` has not been run as one command. Open items and their figures are
-in `signoff/pending`.
+Revision A is signed off at both levels: the tile's and the cluster's
+recorded whole runs end SIGNOFF PASS. Revision B of the tile is made from
+revision A's placed spares in metal only (no cell added, moved or resized,
+0 differences on the layers through M1), and its overflow flag now meets
+timing; its recorded whole run ends SIGNOFF PASS. The cluster with
+revision-B tiles is not yet signed off (Status below). `make signoff` has
+not yet run to its end as one command. Open items and their figures are in
+`signoff/pending`. Nothing here is released yet.
 
 ## Targets and results
 
-Layouts are built from the files of commit `2da7b3a` (layout scripts) and
-later commits that change only documents, configurations and the revision-B
-patch. Run records: `runs/closure_pass.rst` (this pass),
-`runs/first_pass.rst` (the first), `runs/cluster_grid.rst`,
-`runs/cluster_clock_balance.rst`, `runs/flat_timing_shift.rst`,
-`runs/base_xor.rst`.
+Revision A's layouts are built from the layout scripts of commit `2da7b3a`,
+and a clean checkout of `022ec3b` rebuilt both final DEFs bit for bit.
+Revision B's patch is built by the scripts of commit `7e1951b` (the present patch stage) on that layout; CI's twelve steps passed from a clean clone of `847b5d6` in 24 min.
+Run records: `runs/closure_pass.rst`, `runs/both_revisions.rst` (this pass),
+`runs/revb_flag.rst`, `runs/revb_equivalence.rst`, `runs/handoff_views.rst`,
+`runs/flat_timing_shift.rst`, `runs/base_xor.rst`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Evaluation, 32,768 pairs over 1,024 atoms (revision A) | at most 36,000 cycles | 31,549 | bench, cluster whole run |
-| Pair rate per tile (revision A) | at least 0.8 | 0.8793 | the same |
-| Evaluation and pair rate, revision B | 36,000 and 0.8 | 33,911 and 0.8097 | revision-B bench (`--only design,bench`) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, recorded in `runs/signoff.csv` | tile whole run |
-| Tile setup SS, TT, FF | at least 0 | +3.6, +66.4, +96.0 ps | tile whole run |
-| Tile hold SS, TT, FF | at least 0 | +35.4, +17.4, +4.9 ps | tile whole run |
-| Cluster setup SS, TT, FF (function mode) | at least 0 | +25.9, +160.0, +229.9 ps | cluster whole run |
-| Cluster hold SS, TT, FF (both modes) | at least 0 | +29.1, +18.7, +9.4 ps | cluster whole run |
-| Flat timing, function mode, SS, TT, FF | at least 0 | setup +16.3, +157.0, +227.8 ps; hold +29.1, +18.7, +9.4 ps | `make flat-timing` |
-| Flat timing, shift mode, SS, TT, FF | at least 0, every register timed | setup +280.7, +465.4, +570.4 ps; all 49,645 registers timed | `make flat-timing` |
-| Static drop, tile | at most 1% | 0.49% VDD, 0.60% VSS | tile whole run |
-| Static drop, cluster | at most 2% | 1.71% VDD, 1.74% VSS | cluster whole run |
-| Tile plus top, per rail | at most 3% | 2.20% VDD, 2.34% VSS (worst points added) | the two whole runs |
-| Router violations, DRC | 0 | 0 at both levels | whole runs |
-| Clock balance across levels (largest tile miss) | within 5 ps | 3.3 ps SS, 1.2 ps FF | cluster balance stage |
-| Power on the workload | reported | tile 48.7 mW, cluster 370.6 mW with its tiles | whole runs |
-| SLVT share | at most 25% | tile 14.3% | `scripts/vt_share.py` |
-| Spare cells, flops on the tree and in a chain | about 2%; all | tile 1.82%, 116 of 116; cluster 129 of 129 | `scripts/check_floorplan.py` |
-| Cells, tile and top's own logic (size check) | 78,000 and 48,000 | 52,153 and 38,822 | whole runs |
-| Coverage, lines and branches | at least 90% | cluster 99.2%, 97.8%; tile 100%, 100% | whole runs |
-| Mutants, all and control | 85% and 70% | tile 93.3%, 85.0%; cluster 96.7%, 100% | whole runs |
-| Revision B, gates per change | at most 30 | 5 and 29 (1 and 2 spare flops) | `scripts/netlist_diff.py` |
-| Revision B, layers through M1 | 0 differences | 0 on 18 layers | `make revb-xor` (tile) |
-| Revision B tile setup and hold | at least 0 | setup -227 ps, hold -28.5 ps | revision-B `--only slack` |
+| Target | Limit | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Tile sign-off | SIGNOFF PASS | PASS, 28 passed, recorded | PASS, 29 passed, recorded | whole runs |
+| Cluster sign-off | SIGNOFF PASS | PASS, 29 passed, recorded | not yet: a whole run passed 28 checks and failed levels and frozen (see Status); its repeat runs | whole runs |
+| Evaluation of 32,768 pairs | at most 36,000 cycles | 31,549 | 33,911 | bench in the whole runs |
+| Pair rate per tile | at least 0.8 | 0.8793 | 0.8097 | the same |
+| Tile setup SS, TT, FF (function mode) | at least 0 | +3.6, +66.4, +96.0 ps | +1.9, +66.3, +96.1 ps | whole runs |
+| Tile hold SS, TT, FF | at least 0 | +35.4, +17.4, +4.9 ps | +35.4, +17.4, +5.0 ps | whole runs |
+| Cluster setup SS, TT, FF (function mode) | at least 0 | +25.9, +160.0, +229.9 ps | +25.9, +160.0, +229.9 ps | whole runs |
+| Cluster setup SS, TT, FF (shift mode) | at least 0 | +367.5, +556.2, +660.0 ps | +367.5, +556.2, +660.0 ps | whole runs |
+| Cluster hold SS, TT, FF (both modes) | at least 0 | +29.1, +18.7, +9.4 ps | +29.1, +18.7, +9.4 ps | whole runs |
+| TNS, every level, mode and corner | 0 | 0 | 0 where run | whole runs |
+| Flat timing, function mode, SS, TT, FF | at least 0 | setup +16.3, +157.0, +227.8 ps; hold +29.1, +18.7, +9.4 ps | setup +16.3, +157.0, +227.8 ps; hold +29.1, +18.7, +9.4 ps | `make flat-timing` |
+| Flat timing, shift mode, SS, TT, FF | at least 0, every register timed | setup +280.7, +465.4, +570.4 ps; all 49,645 registers timed | setup +280.7, +465.4, +570.4 ps; all 49,645 registers timed | `make flat-timing` |
+| Static drop, tile | at most 1% | 0.49% VDD, 0.60% VSS | 0.49% VDD, 0.60% VSS | whole runs |
+| Static drop, cluster | at most 2% | 1.71% VDD, 1.74% VSS | 1.70% VDD, 1.73% VSS | whole runs |
+| Tile plus top, per rail | at most 3% | 2.20% VDD, 2.34% VSS (worst points added) | 2.19% VDD, 2.33% VSS | whole runs |
+| Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass at both levels | tile 0, 0, pass; cluster 0, 0, pass | whole runs |
+| Clock balance across levels (largest tile miss) | within 5 ps | 3.3 ps SS, 1.2 ps FF at the balance; flat timing reads up to 5.4 ps | unchanged (tile latency within 0.02 ps) | balance stage, `make flat-timing` |
+| Power on the workload | reported | tile 48.7 mW, cluster 370.6 mW with its tiles | tile 48.0 mW; cluster top 174.8 mW plus four tiles at 48.0 mW | whole runs |
+| SLVT share | at most 25% | tile 14.3%, top 8.2% | the same cells | `scripts/vt_share.py` on the final DEFs |
+| Tile utilization (placed cell area over core less macros) | 53% | 51.8% at placement, 57.4% on the final layout | 57.4% | `scripts/check_floorplan.py` |
+| Spare cells, flops on the ungated tree and in a chain, M1 on spare and tapped nets | about 2%; all; none | tile 1.82%, 116 of 116, 0; cluster 1.86%, 129 of 129, 0 | tile 1.82% (6 now used), 116 of 116, 0 | `scripts/check_floorplan.py` |
+| Cells, tile and top's own logic (size check) | 78,000 and 48,000 | 52,153 and 38,810 | the tile's placed cells unchanged | whole runs |
+| Coverage, lines and branches | at least 90% | cluster 99.2%, 97.8%; tile 100%, 100% | tile 100%, 100% | whole runs |
+| Mutants, all and control | 85% and 70% | tile 93.3%, 85.0%; cluster 96.7%, 100% | tile 93.3%, 90.0% | whole runs |
+| Gates per change | at most 30 | | ready 5 (and 1 spare flop); flag 29 (and 5 spare flops) | `make gb_tile-revb-diff` |
+| Layers through M1 against revision A | 0 differences | | 0 on 18 layers (tile), 0 on 19 (cluster) | `make revb-xor` |
+| Equivalence with revision B's RTL | proved | | proved in two steps (exit 0, 33 s and 36 s) | `make gb_tile-revb-equivalence` |
+| Hand-off views against their layouts | a few ps | 0.63 ps tile, 1.60 ps cluster | the same | `make handoff-check` |
 
 ## Status
 
-Closed in this pass: spare flops of the scan type on the ungated tree and in
-the chains, with a spare kit and a gate-level patch plan for revision B
-(`doc/revision_b_patch.rst`, reviewed, rows B1 to B12 in
-`doc/design_review.rst`); the cluster's static drop; the clock balance
-across levels on the routed layout at SS and FF; flat timing of every
-register in both modes; better tests for the surviving mutants
-(`tb/README.rst`); revision B's RTL and testbench as patches in `eco/`, its
-patch stage, netlist difference and base-layer XOR; integration notes
-(`doc/integration.rst`).
+Closed in this pass: revision B's overflow flag, whose set now takes a
+register beside each field of the combining buffer and a cycle more, and
+whose clear takes bit 0 of a write to `EVICTIONS` (specification, model, RTL
+patch, bench and review rows B13 to B20 in `doc/design_review.rst`); the
+patch meets timing in revision A's spares, so revision A stays as it is; the
+equivalence proof of the patched tile; the cluster's recorded SIGNOFF PASS;
+hand-off views of both levels and revisions, with the cluster's own LEF and
+Liberty and their comparisons with the layouts (`make handoff`,
+`make handoff-check`); integration notes on the present layouts.
 
-Open (`signoff/pending`): revision B's overflow flag does not meet setup
-(its set term needs a register per field, one cycle later, which changes
-revision B's specification and needs cells that revision A's spare kit
-lacks); the equivalence proof of revision B, which passes, ends with no answer
-instead of a difference on one of its two bad inputs; the records of
-the cluster and of revision B; `make signoff` as one command; the cluster's
-own LEF and Liberty for chip integration; the release.
+Open (`signoff/pending`): the cluster with revision-B tiles is not yet signed off. Its first whole run passed 28 checks (timing, DRC, LVS, bench, equivalence, mutants) and failed two: `levels`, because it started while the tile's revision-B run was being repeated, so no tile run had judged the GDS, and `frozen`, which refuses a start equal to the final layout (the top is revision A's DEF, byte for byte, so its freeze moved to the tile's run and `make revb-xor`). That run also counted the tiles without their power; a second run, stopped once its drop was read, counted them (1.70% VDD, 1.73% VSS). The repeat with the corrected configuration was running when this landed. Also open: `make signoff` to its end as one command from a clean checkout (its build steps rebuilt both final DEFs bit for bit; the parallel version has not yet run to its end); one bad-input copy of the equivalence proof ends undecided instead of in a difference (`revb_equivalence_carry`); the release.
 
-The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed since. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits.
+The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed since. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits. Revision B's register map (`STATUS` bit 1, the clear through `EVICTIONS`) awaits the customer's approval.
 
 ## Running
 
@@ -84,7 +81,7 @@ The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have n
 model's tests, the sign-off command's lock, design, bench, coverage and
 mutant checks, the tile's flow through placement with its equivalence proof,
 floorplan check and scan shift simulation, the four-state reset check, and
-the early sign-off check of both levels' constraints. On commit `7677523` it passed its twelve steps in about 20 minutes from a clean clone.
+the early sign-off check of both levels' constraints. On commit `847b5d6` it passed its twelve steps in 24 minutes from a clean clone, beside other runs.
 
 | Command | Does |
 |---|---|
