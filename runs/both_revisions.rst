@@ -140,8 +140,9 @@ analysis, since it carried the same freeze setting: 1.70% on VDD (11.9 mV)
 and 1.73% on VSS (12.1 mV), from the drop analysis's own log. With the tile's
 0.49% and 0.60%, the two levels sum to 2.19% and 2.33% against 3%.
 
-A third run, with the corrected configuration, was running when this record
-was written.
+The first run wrote its figures to ``signoff.csv`` (rows ``gb_cluster_revb``,
+power 174.8 mW without the tiles); a passing run replaces them. A third run,
+with the corrected configuration, was running when this record was written.
 
 Flat timing with revision-B tiles
 ---------------------------------
