@@ -269,6 +269,14 @@ placed standard-cell area, taps and spares included.
      -
      - 0
      - 10,223
+   * - Cluster with revision-B tiles, recorded whole run, SIGNOFF PASS (``both_revisions.rst``)
+     - sign-off
+     - +25.9
+     - 0
+     - +9.4 FF
+     -
+     - 0
+     - 10,223
    * - Flat timing with revision-B tiles, both modes (``both_revisions.rst``)
      - flat
      - +16.3

@@ -141,8 +141,19 @@ and 1.73% on VSS (12.1 mV), from the drop analysis's own log. With the tile's
 0.49% and 0.60%, the two levels sum to 2.19% and 2.33% against 3%.
 
 The first run wrote its figures to ``signoff.csv`` (rows ``gb_cluster_revb``,
-power 174.8 mW without the tiles); a passing run replaces them. A third run,
-with the corrected configuration, was running when this record was written.
+power 174.8 mW without the tiles). The third run, with the corrected
+configuration (``-j 8 --record``, 1 h 22 min), replaced them:
+
+.. code-block:: text
+
+    PASS  ir           2 of 2 items passed, 2485 s
+    PASS  drc          3 of 3 items passed, 4911 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=366.92 period_ns=0.937 setup_slack_ns=0.025854 hold_slack_ns=0.009391 ...
+    SIGNOFF PASS gb_cluster_revb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its drop is 1.70% on VDD and 1.73% on VSS, each tile counted with the
+48.02 mW of its own run.
 
 Flat timing with revision-B tiles
 ---------------------------------
@@ -173,5 +184,4 @@ spare and tapped nets) and on the cluster (1.86%, 129 of 129, 0 M1 wires on
 placement and 57.4% on the final layout; ``scripts/vt_share.py`` gives
 14.3% SLVT for the tile and 8.2% for the top.
 
-Not run in this pass: ``make signoff`` to its end, a finished whole run of
-the cluster with revision-B tiles, and the release.
+Not run in this pass: ``make signoff`` to its end, and the release.

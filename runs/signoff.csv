@@ -24,7 +24,7 @@ gb_cluster_revb,exceptions,19
 gb_cluster_revb,hold_slack_ns,0.009391
 gb_cluster_revb,max_delays_ns,22.548
 gb_cluster_revb,period_ns,0.937
-gb_cluster_revb,power_mw,174.825
+gb_cluster_revb,power_mw,366.921
 gb_cluster_revb,setup_slack_ns,0.025854
 gb_cluster_revb,synth_cells,38822
 gb_cluster_revb,timed_endpoints,50392

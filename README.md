@@ -10,12 +10,12 @@ ASAP7 at 1.067 GHz with 33 SRAM macros.
 
 ![Routed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_routed.png)
 
-Revision A is signed off at both levels: the tile's and the cluster's
+Revision A and revision B are signed off at both levels, each by its recorded whole run. Revision A: the tile's and the cluster's
 recorded whole runs end SIGNOFF PASS. Revision B of the tile is made from
 revision A's placed spares in metal only (no cell added, moved or resized,
 0 differences on the layers through M1), and its overflow flag now meets
-timing; its recorded whole run ends SIGNOFF PASS. The cluster with
-revision-B tiles is not yet signed off (Status below). `make signoff` has
+timing; its recorded whole run ends SIGNOFF PASS, and so does the
+cluster's with revision-B tiles. `make signoff` has
 not yet run to its end as one command. Open items and their figures are in
 `signoff/pending`. Nothing here is released yet.
 
@@ -31,7 +31,7 @@ Run records: `runs/closure_pass.rst`, `runs/both_revisions.rst` (this pass),
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | PASS, 28 passed, recorded | PASS, 29 passed, recorded | whole runs |
-| Cluster sign-off | SIGNOFF PASS | PASS, 29 passed, recorded | not yet: a whole run passed 28 checks and failed levels and frozen (see Status); its repeat runs | whole runs |
+| Cluster sign-off | SIGNOFF PASS | PASS, 29 passed, recorded | PASS, 29 passed, recorded | whole runs |
 | Evaluation of 32,768 pairs | at most 36,000 cycles | 31,549 | 33,911 | bench in the whole runs |
 | Pair rate per tile | at least 0.8 | 0.8793 | 0.8097 | the same |
 | Tile setup SS, TT, FF (function mode) | at least 0 | +3.6, +66.4, +96.0 ps | +1.9, +66.3, +96.1 ps | whole runs |
@@ -47,7 +47,7 @@ Run records: `runs/closure_pass.rst`, `runs/both_revisions.rst` (this pass),
 | Tile plus top, per rail | at most 3% | 2.20% VDD, 2.34% VSS (worst points added) | 2.19% VDD, 2.33% VSS | whole runs |
 | Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass at both levels | tile 0, 0, pass; cluster 0, 0, pass | whole runs |
 | Clock balance across levels (largest tile miss) | within 5 ps | 3.3 ps SS, 1.2 ps FF at the balance; flat timing reads up to 5.4 ps | unchanged (tile latency within 0.02 ps) | balance stage, `make flat-timing` |
-| Power on the workload | reported | tile 48.7 mW, cluster 370.6 mW with its tiles | tile 48.0 mW; cluster top 174.8 mW plus four tiles at 48.0 mW | whole runs |
+| Power on the workload | reported | tile 48.7 mW, cluster 370.6 mW with its tiles | tile 48.0 mW, cluster 366.9 mW with its tiles | whole runs |
 | SLVT share | at most 25% | tile 14.3%, top 8.2% | the same cells | `scripts/vt_share.py` on the final DEFs |
 | Tile utilization (placed cell area over core less macros) | 53% | 51.8% at placement, 57.4% on the final layout | 57.4% | `scripts/check_floorplan.py` |
 | Spare cells, flops on the ungated tree and in a chain, M1 on spare and tapped nets | about 2%; all; none | tile 1.82%, 116 of 116, 0; cluster 1.86%, 129 of 129, 0 | tile 1.82% (6 now used), 116 of 116, 0 | `scripts/check_floorplan.py` |
@@ -71,7 +71,9 @@ hand-off views of both levels and revisions, with the cluster's own LEF and
 Liberty and their comparisons with the layouts (`make handoff`,
 `make handoff-check`); integration notes on the present layouts.
 
-Open (`signoff/pending`): the cluster with revision-B tiles is not yet signed off. Its first whole run passed 28 checks (timing, DRC, LVS, bench, equivalence, mutants) and failed two: `levels`, because it started while the tile's revision-B run was being repeated, so no tile run had judged the GDS, and `frozen`, which refuses a start equal to the final layout (the top is revision A's DEF, byte for byte, so its freeze moved to the tile's run and `make revb-xor`). That run also counted the tiles without their power; a second run, stopped once its drop was read, counted them (1.70% VDD, 1.73% VSS). The repeat with the corrected configuration was running when this landed. Also open: `make signoff` to its end as one command from a clean checkout (its build steps rebuilt both final DEFs bit for bit; the parallel version has not yet run to its end); one bad-input copy of the equivalence proof ends undecided instead of in a difference (`revb_equivalence_carry`); the release.
+Closed after the first landing of this pass: the cluster with revision-B tiles, SIGNOFF PASS, 29 passed, recorded. Its first whole run had failed `levels`, because it started while the tile's revision-B run was being repeated, and `frozen`, which refuses a start equal to the final layout (the top is revision A's DEF, byte for byte, so its freeze is judged in the tile's run and by `make revb-xor`).
+
+Open (`signoff/pending`): `make signoff` to its end as one command from a clean checkout (its build steps rebuilt both final DEFs bit for bit; the parallel version has not yet run to its end); one bad-input copy of the equivalence proof ends undecided instead of in a difference (`revb_equivalence_carry`); the release.
 
 The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed since. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits. Revision B's register map (`STATUS` bit 1, the clear through `EVICTIONS`) awaits the customer's approval.
 
