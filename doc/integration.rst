@@ -152,12 +152,14 @@ matched its DEF pin for pin.
      - Revision A's, unchanged, since the cluster's own layout is frozen
    * - Timing of the patched tile
      - the tile's revision-B whole sign-off run
-     - Not run yet. The sign-off command's slack check alone gives setup
-       +1.9 ps at SS and hold +5.0 ps at FF (*Revision B's overflow flag,
-       set a cycle later*, second layout).
+     - SIGNOFF PASS, recorded: setup +1.9 / +66.3 / +96.1 ps and hold
+       +35.4 / +17.4 / +5.0 ps at SS / TT / FF, drop 0.49% VDD and 0.60%
+       VSS, 48.0 mW (*Sign-off of both revisions*)
    * - Sign-off of the cluster with revision-B tiles
      - the cluster's revision-B whole sign-off run
-     - Not run yet
+     - SIGNOFF PASS, recorded: the same slack as revision A's cluster,
+       drop 1.70% VDD and 1.73% VSS with each tile at its run's 48.02 mW,
+       366.9 mW (*Sign-off of both revisions*)
 
 Outline and layers
 ------------------
@@ -765,11 +767,11 @@ overflow flag, set a cycle later*:
      - *Closure pass of revision A and the revision-B patch*, on an earlier
        layout of the patch
 
-Not yet run for revision B: the whole sign-off runs of the tile and of the
-cluster with revision-B tiles, flat timing with revision-B tiles, a
-recorded base-layer XOR of the present patch and of the cluster's merged
-GDS, and the release. Until these are made, revision B's timing rests on
-the slack check above. One bad input of the equivalence proof (an
+Revision B's whole sign-off runs of the tile and of the cluster, flat
+timing with revision-B tiles (the same figures as revision A's to 0.1 ps)
+and the base-layer XOR of the present patch (0 differences on 18 layers of
+the tile and 19 of the cluster) are recorded in *Sign-off of both
+revisions*. The release is not yet run. One bad input of the equivalence proof (an
 overflow gate on the wrong carry) ends with no answer instead of a
 difference, which stays a listed miss.
 
@@ -1042,16 +1044,6 @@ notes above use it.
 
    * - Figure
      - Run that will give it
-   * - Revision B's tile timing, drop, power and sign-off verdict
-     - The tile's revision-B whole sign-off run, not yet run
-   * - Revision B's cluster timing, drop, power and sign-off verdict, with
-       the patched tiles' views
-     - The cluster's revision-B whole sign-off run, not yet run
-   * - Flat timing and clock latency with revision-B tiles
-     - ``make flat-timing`` on both revision-B sign-off runs, not yet run
-   * - Base-layer XOR of the present tile patch and of the cluster's merged
-       revision-B GDS
-     - ``make revb-xor`` with its run record, not yet recorded
    * - Scan chain lengths of the present layouts
      - The scan shift simulation on the present final netlists, not yet run
    * - Released views of both revisions
