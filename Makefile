@@ -226,9 +226,13 @@ $(FLAT)/%/summary.txt: $(FLAT_TILE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/fi
 	  sta -no_init -exit flow/common/flat_timing.tcl > $(@D)/flat.log 2>&1 || (tail -20 $(@D)/flat.log; exit 1)
 
 # Both levels from their sources to GDS, the sign-off command on each, and the project's own checks of the rest
-.PHONY: signoff
+.PHONY: signoff release
 signoff:
 	bash scripts/signoff.sh
+
+# The same, with the sign-off command's release bars in place of recording its figures
+release:
+	SIGNOFF_MODE=release bash scripts/signoff.sh
 
 # Hand-off views of both levels and both revisions (flow/handoff.mk), and their checks against the layouts
 include flow/handoff.mk

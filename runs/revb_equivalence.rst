@@ -76,8 +76,8 @@ The checker's summary lines of these runs are kept as a log excerpt in
 The bad copies are made by ``scripts/rewire_netlist.py`` from the renamed
 patched netlist. The acceptance case is revision A's rule left on one of the
 two gates that form ``pin_taken``, and the checker shows the difference on a
-port. The carry case is a listed miss: it does not pass, but it ends with no
-answer instead of a difference. Its wrong term reaches a port only through
+port. The carry case is a listed weakness: it does not pass, so the check
+rejects the copy, but it ends with no answer instead of a difference. Its wrong term reaches a port only through
 the field flop, the overflow flag and a status read, and the golden may power
 up in whatever state serves, so the checker finds no trace.
 

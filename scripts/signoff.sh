@@ -8,6 +8,14 @@ rm -rf "$out"
 mkdir -p "$out"
 jobs=${SIGNOFF_JOBS:-8}
 started=$SECONDS
+# A recording run renews runs/signoff.csv; a release run (SIGNOFF_MODE=release) compares with it and takes the
+# release bars, under which nothing may be open
+case ${SIGNOFF_MODE:-record} in
+  record) verdict=--record ;;
+  release) verdict=--release ;;
+  *) echo "signoff: SIGNOFF_MODE is record or release, not '$SIGNOFF_MODE'"; exit 2 ;;
+esac
+echo "signoff: mode ${SIGNOFF_MODE:-record}, $jobs threads, commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 
 # Run one step, keep its log and its verdict
 step() {
@@ -59,7 +67,7 @@ step tile-layout make --no-print-directory gb_tile-place gb_tile-final NUM_CORES
   after pictures cluster-layout make --no-print-directory gb_tile-route-picture gb_cluster-route-picture
 ) &
 (
-  after tile-signoff tile-layout signoff run signoff/gb_tile.toml -j "$jobs" --record --out build/signoff/gb_tile
+  after tile-signoff tile-layout signoff run signoff/gb_tile.toml -j "$jobs" "$verdict" --out build/signoff/gb_tile
 ) &
 (
   step revb-source make --no-print-directory revb-src revb-synth NUM_CORES=4
@@ -67,20 +75,20 @@ step tile-layout make --no-print-directory gb_tile-place gb_tile-final NUM_CORES
 ) &
 wait
 
-# The cluster's sign-off reads the tile's record; revision B's tile goes beside it
+# The cluster's sign-off reads the tile's run; revision B's tile goes beside it
 after revb-cluster "cluster-layout revb-tile" make --no-print-directory gb_cluster-revb NUM_CORES="$jobs"
 (
-  after cluster-signoff "cluster-layout tile-signoff" signoff run signoff/gb_cluster.toml -j "$jobs" --record \
+  after cluster-signoff "cluster-layout tile-signoff" signoff run signoff/gb_cluster.toml -j "$jobs" "$verdict" \
     --out build/signoff/gb_cluster
 ) &
 (
-  after revb-tile-signoff revb-tile signoff run signoff/gb_tile_revb.toml -j 4 --record --out build/signoff/gb_tile_revb
+  after revb-tile-signoff revb-tile signoff run signoff/gb_tile_revb.toml -j 4 "$verdict" --out build/signoff/gb_tile_revb
 ) &
 wait
 
 # Revision B's cluster, with revision A's flat timing and the own checks beside it
 (
-  after revb-cluster-signoff "revb-cluster revb-tile-signoff" signoff run signoff/gb_cluster_revb.toml -j "$jobs" --record \
+  after revb-cluster-signoff "revb-cluster revb-tile-signoff" signoff run signoff/gb_cluster_revb.toml -j "$jobs" "$verdict" \
     --out build/signoff/gb_cluster_revb
 ) &
 (

@@ -73,7 +73,9 @@ Liberty and their comparisons with the layouts (`make handoff`,
 
 Closed after the first landing of this pass: the cluster with revision-B tiles, SIGNOFF PASS, 29 passed, recorded. Its first whole run had failed `levels`, because it started while the tile's revision-B run was being repeated, and `frozen`, which refuses a start equal to the final layout (the top is revision A's DEF, byte for byte, so its freeze is judged in the tile's run and by `make revb-xor`).
 
-Open (`signoff/pending`): `make signoff` to its end as one command from a clean checkout (its build steps rebuilt both final DEFs bit for bit; the parallel version has not yet run to its end); one bad-input copy of the equivalence proof ends undecided instead of in a difference (`revb_equivalence_carry`); the release.
+Open: `make signoff` (and `make release`, the same steps under the sign-off command's release bars) to its end as one command from a clean checkout (its build steps rebuilt both final DEFs bit for bit; the parallel version has not yet run to its end); the release. `signoff/pending` holds no row.
+
+Listed weakness: one bad-input copy of the equivalence proof (field 0's overflow gate on the wrong carry) ends with no answer (exit 2) instead of in a difference. The copy does not pass, so the check rejects it, but the checker shows no trace (`runs/revb_equivalence.rst`).
 
 The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed since. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits. Revision B's register map (`STATUS` bit 1, the clear through `EVICTIONS`) awaits the customer's approval.
 
@@ -94,6 +96,7 @@ the early sign-off check of both levels' constraints. On commit `847b5d6` it pas
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and both modes' SDC of both levels and both revisions, each folder with its manifest |
 | `make handoff-check` | Each Liberty view against its layout's port timing, and each LEF against its DEF; `make handoff-check-bad` sees both fail on edited copies |
 | `make signoff` | Everything above from a clean build, the sign-off command on both levels and the project's own checks |
+| `make release` | The same steps, with the sign-off command's release bars (nothing open; figures compared with `runs/signoff.csv`) in place of recording |
 | `make revb-src gb_tile-revb gb_tile-revb-diff` | Revision B's sources, the metal-only patch of the tile and its netlist difference |
 | `make gb_tile-revb-equivalence gb_tile-revb-equivalence-bad` | Revision B's patched tile proved equal to its RTL in two steps, and the proof seen to fail on a bad copy (`tools/README.rst`) |
 | `make gb_cluster-revb revb-xor` | The cluster's GDS with revision-B tiles, and the base-layer XOR of both levels |
