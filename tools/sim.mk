@@ -61,3 +61,30 @@ four-state: $(FOUR_STATE_TILE_NETLIST)
 	$(POPPY) sim $(SIM_FLAGS) -nospecify --top tile_reset_tb -f $(FOUR_STATE_OUT)/tile_netlist/files.f tests/four_state/tile_reset_tb.sv \
 	  > $(FOUR_STATE_OUT)/tile_netlist.log 2> $(FOUR_STATE_OUT)/tile_netlist.err; \
 	$(call sim_verdict,$(FOUR_STATE_OUT)/tile_netlist.log,four-state: PASS)
+
+# Revision B's cluster testbench with every tile as one gate netlist, four-state, with the platform's cell models
+GATE_BENCH_TOP_RTL = $(filter-out $(REVB_SRC)/rtl/tile/%,$(REVB_CLUSTER_RTL))
+GATE_BENCH_MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_256x34
+GATE_BENCH_PERIOD = 0.937
+
+# $(call run_gate_bench,NETLIST,OUT,TESTS,EXPECT): build the bench once on NETLIST and run each of TESTS. With EXPECT
+# pass every test must end with BENCH PASS; with EXPECT fail at least one must fail.
+define run_gate_bench
+	rm -rf $(2) && mkdir -p $(2)
+	python3 scripts/scan_shift.py --top gb_tile --netlist $(1) --clock clk --cells $(CELL_MODELS) \
+	  $(foreach macro,$(GATE_BENCH_MACROS),--model $(REVB_SRC)/macros/$(macro).sv) --out $(2) --files-only > $(2)/files.log \
+	  || (cat $(2)/files.log; exit 1)
+	printf '%s\n' $(abspath $(GATE_BENCH_TOP_RTL)) $(sort $(wildcard $(REVB_SRC)/tb/*.sv)) >> $(2)/files.f
+	@failed=0; for test in $(3); do \
+	  echo "gate bench: +test=$$test on $(notdir $(1))"; start=$$(date +%s); \
+	  $(POPPY) sim -f $(2)/files.f --top gb_cluster_tb -nospecify $(SIM_FLAGS) +define+GB_REVB --cache $(2)/cache \
+	    +test=$$test +cases=$(REVB_SRC)/tests/cases +period_ns=$(GATE_BENCH_PERIOD) > $(2)/$$test.log 2> $(2)/$$test.err; \
+	  status=$$?; last=$$(tail -n 1 $(2)/$$test.log); grep -m 4 -E 'expected|FAIL' $(2)/$$test.log | cut -c 1-300; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then verdict=passed; else verdict=failed; failed=$$((failed + 1)); fi; \
+	  echo "gate bench: $$test $$verdict (exit $$status, last line '$$last') after $$(( $$(date +%s) - start )) s"; \
+	  echo "$$test $$verdict" >> $(2)/verdicts.txt; \
+	done; \
+	if [ "$(4)" = pass ] && [ $$failed -ne 0 ]; then echo "gate bench: $$failed of the runs failed, all must pass"; exit 1; fi; \
+	if [ "$(4)" = fail ] && [ $$failed -eq 0 ]; then echo "gate bench: every run passed, one must fail"; exit 1; fi; \
+	echo "gate bench: $$failed failed, as expected ($(4))"
+endef
