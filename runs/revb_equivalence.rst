@@ -77,9 +77,110 @@ The bad copies are made by ``scripts/rewire_netlist.py`` from the renamed
 patched netlist. The acceptance case is revision A's rule left on one of the
 two gates that form ``pin_taken``, and the checker shows the difference on a
 port. The carry case is a listed weakness: it does not pass, so the check
-rejects the copy, but it ends with no answer instead of a difference. Its wrong term reaches a port only through
-the field flop, the overflow flag and a status read, and the golden may power
-up in whatever state serves, so the checker finds no trace.
+rejects the copy, but it ends with no answer instead of a difference. Its
+wrong term reaches a port only through the field flop, the overflow flag and
+a status read. The next section gives the attempts to reach a verdict on it
+and the simulation that shows the copy wrong.
+
+The carry copy
+--------------
+
+The carry copy was rerun in its own build folder on a copy of the present
+patch and revision B's synthesis (``make gb_tile-revb-equivalence``, then
+``make -o gb_tile-revb-equivalence gb_tile-revb-equivalence-bad-carry``). The
+real steps gave exit 0 after 32 s and 39 s, and the
+carry copy exit 2 after 240 s, with no answer, no trace and 140 registers of
+the golden unknown, as before.
+
+Each attempt below adds keys to the patch step's job and was run twice, on
+the carry copy and on the real patched tile, with the same inputs as the
+patch step, on 4 threads. The jobs and logs are in
+``build/revb/gb_tile/equivalence/try/`` (``a1`` to ``a3`` for the copy,
+``real_a1`` to ``real_a3`` for the patched tile), and ``tools/`` lists the
+keys. The unchanged patch step still proves the full claim, so each attempt
+is an extra proof of the real tile and its job never replaces the
+patch step's job.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Why
+     - Carry copy: exit, time
+     - Patched tile: exit, time
+     - What the checker reported on the copy
+   * - 1. Both sides from a reset of ``rst_n = 0`` for 4 cycles, the golden
+       still free to power up as it likes
+     - The checker's own verdict asks for the reset, since without it the
+       candidate may start in a state that the golden lacks
+     - 2, 582 s
+     - 0, 56 s
+     - The rewired gate, the AOI gate and the field 0 flop among the
+       suspects. The search
+       for a register relation used up its share of the budget at 579 s,
+       no trace
+   * - 2. The same reset, with both sides compared after it and every
+       register that the reset leaves unset powering up alike in both
+       (paired by name)
+     - The golden can then no longer pick a power-up that masks the wrong
+       term
+     - 2, 596 s
+     - 0, 55 s
+     - The same suspects. The relation search used up its share at 593 s,
+       no trace
+   * - 3. As attempt 2, with the reset held for 1 cycle
+     - After the full reset the buffer's read targets are clear, so an
+       overflow needs two updates of one entry through the lane. A short
+       reset leaves the shared power-up state to the adders, and the flag
+       can reach a status read within a few cycles
+     - 2, 594 s
+     - 0, 53 s
+     - The same suspects and ``pin_ready_last``'s clock. The relation search
+       used up its share at 591 s, no trace
+
+No attempt gave a difference. The diagnosis improved once a reset was given,
+from 5,199 points that differ under pairing by name to three, and its
+suspects held the rewired gate, its AOI gate and the field 0 flop, but the checker's bounded search found no trace to a port in
+any of them, and 140 registers of the golden stayed unknown each time. A
+larger budget was not tried, because the budget that ran out was the
+relation search's share, and no relation exists for a wrong copy. The
+checker's verdict on the carry copy therefore stays open, and
+``make gb_tile-revb-equivalence-bad-carry`` still fails as a listed miss.
+
+The simulator shows the copy wrong. ``make gb_tile-revb-gate-overflow``
+writes the patched tile's netlist from its final layout, makes the same
+carry copy of it, and runs revision B's cluster testbench with every tile
+as that netlist, in four states with the platform's cell models. The run
+(``make -o gb_tile-revb gb_tile-revb-gate-overflow``, out folders
+``build/revb/gb_tile/gate_bench/patch`` and ``carry``) gave the results
+below. The patch stage's stamp takes the make file's content, so the new
+target renames it, and ``-o gb_tile-revb`` kept the copied patch, whose other
+inputs are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - ``+test=overflow_i``
+     - ``+test=overflow_j``
+   * - Patched tile
+     - BENCH PASS, 814 checks, 0 errors, 6 s
+     - BENCH PASS, 814 checks, 0 errors, 7 s
+   * - Carry copy
+     - BENCH FAIL, 814 checks, 1 error, 9 s
+     - BENCH PASS, 814 checks, 0 errors, 5 s
+
+The copy's failure is the flag check of tile 0, whose lane overflows
+``fx`` through the first atom's adder::
+
+    [4057.277 ns] ERROR tile 0 STATUS after an overflow of fx through the first atom's adder (register 10): expected e, seen c
+
+Bit 1 of ``STATUS`` stays clear, because the first overflow gate of field 0
+compares the first atom's operand sign with the second atom's carry. ``overflow_j``
+passes on the copy, as it overflows the second atom's adder, whose gates are
+untouched. The target passes only when both runs pass on the patched tile
+and at least one fails on the copy. Its check that every run must pass was
+seen to fail once, on the copy with ``overflow_i``.
 
 Cause and fix
 -------------
@@ -184,3 +285,8 @@ Not checked
 The whole sign-off run of revision B, which waits for the overflow flag's
 timing, was not run. The bad-input targets test the patch step alone; the
 synthesis step reads no patched netlist.
+
+The gate-level testbench ran only ``overflow_i`` and ``overflow_j``, in the
+four-state simulator alone. In four states the bench does not read a
+tile's ``STATUS`` before a pair has made its flag known, so the flag is not
+checked clear before the evaluation there.
