@@ -75,7 +75,7 @@ Closed after the first landing of this pass: the cluster with revision-B tiles, 
 
 Open: `make signoff` (and `make release`, the same steps under the sign-off command's release bars) to its end as one command from a clean checkout (its build steps rebuilt both final DEFs bit for bit; the parallel version has not yet run to its end); the release. `signoff/pending` holds no row.
 
-Listed weakness: one bad-input copy of the equivalence proof (field 0's overflow gate on the wrong carry) ends with no answer (exit 2) instead of in a difference. The copy does not pass, so the check rejects it, but the checker shows no trace (`runs/revb_equivalence.rst`).
+Listed weakness: one bad-input copy of the equivalence proof (field 0's overflow gate on the wrong carry) ends with no answer (exit 2) instead of in a difference, so `make gb_tile-revb-equivalence-bad-carry` fails. The copy does not pass, so the check rejects it, but the checker shows no trace, also after three further jobs that each still prove the patched tile. The simulator shows the copy wrong: `make gb_tile-revb-gate-overflow` runs revision B's overflow tests on the gate netlists, and the copy fails `overflow_i` where the patched tile passes both (`runs/revb_equivalence.rst`).
 
 The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed since. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits. Revision B's register map (`STATUS` bit 1, the clear through `EVICTIONS`) awaits the customer's approval.
 
@@ -99,6 +99,7 @@ the early sign-off check of both levels' constraints. On commit `847b5d6` it pas
 | `make release` | The same steps, with the sign-off command's release bars (nothing open; figures compared with `runs/signoff.csv`) in place of recording |
 | `make revb-src gb_tile-revb gb_tile-revb-diff` | Revision B's sources, the metal-only patch of the tile and its netlist difference |
 | `make gb_tile-revb-equivalence gb_tile-revb-equivalence-bad` | Revision B's patched tile proved equal to its RTL in two steps, and the proof seen to fail on a bad copy (`tools/README.rst`) |
+| `make gb_tile-revb-gate-overflow` | Revision B's overflow tests of the cluster testbench on the patched tile's gate netlist, and seen to fail on the carry copy (`tools/README.rst`) |
 | `make gb_cluster-revb revb-xor` | The cluster's GDS with revision-B tiles, and the base-layer XOR of both levels |
 | `make ci-flow` | The tile's flow as CI runs it |
 
