@@ -94,10 +94,11 @@ the golden unknown, as before.
 
 Each attempt below adds keys to the patch step's job and was run twice, on
 the carry copy and on the real patched tile, with the same inputs as the
-patch step, on 4 threads. The jobs and logs are in
+patch step, on 4 threads, each by hand in a folder of its own under
 ``build/revb/gb_tile/equivalence/try/`` (``a1`` to ``a3`` for the copy,
-``real_a1`` to ``real_a3`` for the patched tile), and ``tools/`` lists the
-keys. The unchanged patch step still proves the full claim, so each attempt
+``real_a1`` to ``real_a3`` for the patched tile). The next run of
+``make gb_tile-revb-equivalence`` clears that folder, so the keys and the
+checker's summary lines are kept in ``tools/``. The unchanged patch step still proves the full claim, so each attempt
 is an extra proof of the real tile and its job never replaces the
 patch step's job.
 
