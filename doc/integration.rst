@@ -9,16 +9,12 @@ four copies of the hardened pair-pipeline tile ``gb_tile`` and runs at
 
 Formats, registers and protocols are in the specification and the
 interface description. Unless the text names another run, the figures below
-come from the recorded whole sign-off runs of revision A on the present
-layouts of both levels, the tile's and the cluster's. Both end SIGNOFF PASS,
-and their main figures are in ``runs/signoff.csv``. The layouts are those of
-the run record *Closure pass of revision A and the revision-B patch*, in
-which the tile was rebuilt with revision B's spare kit and its threshold
-swap on setup paths, and the cluster on its wider grid with the clock
-balanced on the routed layout. That record says that the cluster had no SIGNOFF PASS
-yet, because its rerun had been stopped. The cluster's whole run since then
-passed on the same layout with the same figures, and that run is the one
-used here. Revision B has no whole sign-off run yet at either level.
+come from the release run (run record *Release 1.0*): ``make release`` from
+a clean checkout of commit ``d696d88``, in which the sign-off command's
+whole runs of ``gb_tile`` and ``gb_cluster`` in both revisions ended SIGNOFF
+PASS under the release bars. Their main figures lie within the record check's
+bounds of ``runs/signoff.csv``, and the timing, drop and power figures below
+are equal to the recorded ones.
 
 .. list-table::
    :header-rows: 1
@@ -152,14 +148,14 @@ matched its DEF pin for pin.
      - Revision A's, unchanged, since the cluster's own layout is frozen
    * - Timing of the patched tile
      - the tile's revision-B whole sign-off run
-     - SIGNOFF PASS, recorded: setup +1.9 / +66.3 / +96.1 ps and hold
-       +35.4 / +17.4 / +5.0 ps at SS / TT / FF, drop 0.49% VDD and 0.60%
-       VSS, 48.0 mW (*Sign-off of both revisions*)
+     - SIGNOFF PASS in the release run: setup +1.9 / +66.3 / +96.1 ps and
+       hold +35.4 / +17.4 / +5.0 ps at SS / TT / FF, drop 0.49% VDD and
+       0.60% VSS, 48.0 mW (*Release 1.0*)
    * - Sign-off of the cluster with revision-B tiles
      - the cluster's revision-B whole sign-off run
-     - SIGNOFF PASS, recorded: the same slack as revision A's cluster,
-       drop 1.70% VDD and 1.73% VSS with each tile at its run's 48.02 mW,
-       366.9 mW (*Sign-off of both revisions*)
+     - SIGNOFF PASS in the release run: the same slack as revision A's
+       cluster, drop 1.70% VDD and 1.73% VSS with each tile at its run's
+       48.02 mW, 366.9 mW (*Release 1.0*)
 
 Outline and layers
 ------------------
@@ -185,7 +181,7 @@ Outline and layers
 
 The layers and straps are those of the hand-off LEF of revision A. Its
 obstructions cover every layer that the level uses over the whole die, and
-the routing check of each recorded run found no net above the level's top
+the routing check of each release run found no net above the level's top
 layer (M5 in the tile, M7 in the cluster). Nothing of the cluster lies above
 M7, so you can route and place your straps over it from M8 up. The cluster's
 LEF also has short VDD and VSS pin shapes on M1, M2 and M6 at its west and
@@ -387,7 +383,7 @@ checked on either reset.
 A budget counts from the mean arrival, so a port register that is clocked
 earlier or later than the mean takes the difference from the cluster's side
 of the cycle. The sign-off limit on that spread is 46.85 ps for ``clk``
-(5% of its period) and 250 ps for ``ring_clk``. The recorded runs give:
+(5% of its period) and 250 ps for ``ring_clk``. The release runs give:
 
 .. list-table::
    :header-rows: 1
@@ -418,8 +414,9 @@ cluster's insertion delay below, or your timing must give the pin that
 latency. These are the mean arrivals from the pin at the flip-flops, in
 flat timing of both levels' sign-off netlists and extractions
 (``make flat-timing``, summaries in ``runs/flat_timing/``, run record
-*Closure pass of revision A and the revision-B patch*) and, for
-``ring_clk``, in the cluster's recorded run. The cluster's recorded run
+*Closure pass of revision A and the revision-B patch*, repeated with equal
+figures in the release run) and, for
+``ring_clk``, in the cluster's release run. The cluster's release run
 gives the same mean for the top's ``clk`` registers (540.1, 401.6 and
 324.0 ps).
 
@@ -446,7 +443,7 @@ gives the same mean for the top's ``clk`` registers (540.1, 401.6 and
      - 285.0 ps
      - 221.2 ps
      - 184.9 ps
-   * - ``gb_tile`` alone, from its own clock pin (the tile's recorded run)
+   * - ``gb_tile`` alone, from its own clock pin (the tile's release run)
      - 312.0 ps
      - 234.2 ps
      - 190.1 ps
@@ -487,7 +484,7 @@ chip's grid above it. That grid is taken as horizontal straps of both rails
 every 50 um, in three rows centred on the strip at y = 22.09, 72.09 and
 122.09 um. Each of these straps is joined by vias to every M7 strap of its
 net that it crosses. With 160 M7 straps of each net this gives 480 feed
-points for each rail, and the cluster's recorded run reads them all.
+points for each rail, and the cluster's release run reads them all.
 The specification counts 240, which was the figure for the earlier M7
 pitch of 10.8 um (*Cluster power grid for the static drop*).
 ``scripts/power_sources.py`` writes these points into the cluster's sign-off
@@ -504,7 +501,7 @@ In the first full pass, on the earlier grid, the cluster's region dropped
 The limits are shares of the 0.7 V supply at which the drop check runs.
 The tile's drop is computed with ideal supplies on its 27 M5 straps of each
 net, and the cluster's with each tile drawing the 48.72 mW of the tile's
-recorded run. A tile's current flows through the cluster's grid first, so
+release run. A tile's current flows through the cluster's grid first, so
 the two levels' drops add on every rail.
 
 .. list-table::
@@ -519,12 +516,12 @@ the two levels' drops add on every rail.
      - 1% (7.0 mV)
      - 0.49% (3.41 mV)
      - 0.60% (4.21 mV)
-     - The tile's recorded run
+     - The tile's release run
    * - ``gb_cluster``, its own grid
      - 2% (14.0 mV)
      - 1.71% (11.9 mV), at a register file of ``g_bank[1]``
      - 1.74% (12.1 mV), at a register file of ``g_bank[2]``
-     - The cluster's recorded run
+     - The cluster's release run
    * - Sum of the two worst points
      - 3% (21.0 mV)
      - 2.19% (15.3 mV)
@@ -534,12 +531,15 @@ the two levels' drops add on every rail.
 The sum adds the worst points of the two levels, which lie in different
 places, so it is an upper bound. At the tiles' own pins the cluster's drop
 is at most 6.78 mV on VDD and 11.99 mV on VSS (the drop check's voltage
-tables of the cluster's recorded run), which with the tile's own drop gives
+tables of the cluster's release run), which with the tile's own drop gives
 1.46% on VDD and 2.31% on VSS.
 
-On the workload, the cluster's recorded run gives 370.6 mW at TT, of which
-194.9 mW are the four tiles at the 48.72 mW of the tile's recorded run.
-Revision B's power and drop wait for its whole runs.
+On the workload, the cluster's release run gives 370.6 mW at TT, of which
+194.9 mW are the four tiles at the 48.72 mW of the tile's release run.
+In revision B the tile's release run gives 48.0 mW and a drop of 0.49% on
+VDD and 0.60% on VSS, and the cluster's, with each tile at 48.02 mW,
+366.9 mW and 1.70% and 1.73%. The sums of the worst points are 2.19% and
+2.33%.
 
 Resets
 ------
@@ -661,28 +661,26 @@ Scan
    * - 0 to 7, through ``u_tile0`` to ``u_tile3`` in turn
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk``
-     - 4,736 each, 4,712 in chain 7
+     - 4,812, 4,780, 4,784, 4,784, 4,772, 4,780, 4,836 and 4,780
    * - 8, the top's ``clk`` registers
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk``
-     - 11,085, inverting
+     - 11,214
    * - 9, the top's ``ring_clk`` registers
      - ``scan_in[9]``, ``scan_out[9]``
      - ``ring_clk``
      - 66
 
 The lengths are those that the scan shift simulation traced in the final
-netlists of the first full pass (*First full pass of both levels*). The
-present layouts splice every spare flip-flop into the chain of its clock
-after the nearest stitched flop, 116 in each tile and 129 in the top
-(*Closure pass of revision A and the revision-B patch*), so their chains
-are longer than the table shows. Their lengths have not been traced yet,
-and the scan shift simulation on the present final netlists will give them.
-Every scan flop has only an inverted output, and chain 8 returns the
-pattern inverted. Chain 8 sets the shift length, about 111 us at 10 ns in
-the first full pass, and each spare flop that it takes adds 10 ns. The
-chains are stitched in the layout, so the RTL drives ``scan_out`` with 0
-and only the netlists of the hand-off shift. The four reset synchronizer
+netlists of the release run, spare flip-flops included (116 in each tile and
+129 in the top). Each tile's eight chains hold 1,203, 1,195, 1,196, 1,196,
+1,193, 1,195, 1,209 and 1,195 flip-flops, and revision B's tile has the same
+chains. The simulation shifted two patterns through every chain of both
+levels with 0 bits wrong. Every scan flop has only an inverted output, and
+at the cluster's ports every chain returns the pattern as it went in.
+Chain 8 sets the shift length, 112.1 us at 10 ns. The chains are stitched
+in the layout, so the RTL drives ``scan_out`` with 0 and only the netlists
+of the hand-off shift. The four reset synchronizer
 stages of the top are on no chain. Capture has not been simulated and the
 hand-off holds no test patterns.
 
@@ -767,13 +765,13 @@ overflow flag, set a cycle later*:
      - *Closure pass of revision A and the revision-B patch*, on an earlier
        layout of the patch
 
-Revision B's whole sign-off runs of the tile and of the cluster, flat
-timing with revision-B tiles (the same figures as revision A's to 0.1 ps)
-and the base-layer XOR of the present patch (0 differences on 18 layers of
-the tile and 19 of the cluster) are recorded in *Sign-off of both
-revisions*. The release is not yet run. One bad input of the equivalence proof (an
+Revision B's whole sign-off runs of the tile and of the cluster ended
+SIGNOFF PASS in the release run, and so did flat timing with revision-B
+tiles and the base-layer XOR of the patch (0 differences on 18 layers of the
+tile and 19 of the cluster). One bad input of the equivalence proof (an
 overflow gate on the wrong carry) ends with no answer instead of a
-difference, which stays a listed miss.
+difference, which stays a listed miss. Revision B's gate-level testbench
+runs show that copy wrong (run record *Equivalence of revision B's tile*).
 
 Size by unit
 ------------
@@ -1032,19 +1030,3 @@ what synthesis gave, counted by the names that the layout gives them
 
 Most of what the layout adds is timing repair at the top and hold buffers
 in the tile.
-
-Figures still to come
----------------------
-
-These rows wait for runs that have not been made. Each is marked where the
-notes above use it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Run that will give it
-   * - Scan chain lengths of the present layouts
-     - The scan shift simulation on the present final netlists, not yet run
-   * - Released views of both revisions
-     - The sign-off command's release run of both levels, not yet run

@@ -285,3 +285,43 @@ placed standard-cell area, taps and spares included.
      -
      -
      -
+   * - Release run, ``make release`` from a clean clone of ``d696d88``, tile, SIGNOFF PASS (``release.rst``)
+     - release
+     - +3.6
+     - 0
+     - +4.9 FF
+     -
+     - 0
+     - 9,704
+   * - Release run, revision-B tile, SIGNOFF PASS (``release.rst``)
+     - release
+     - +1.9
+     - 0
+     - +5.0 FF
+     -
+     - 0
+     - 9,704
+   * - Release run, cluster, SIGNOFF PASS (``release.rst``)
+     - release
+     - +25.9
+     - 0
+     - +9.4 FF
+     -
+     - 0
+     - 10,223
+   * - Release run, cluster with revision-B tiles, SIGNOFF PASS (``release.rst``)
+     - release
+     - +25.9
+     - 0
+     - +9.4 FF
+     -
+     - 0
+     - 10,223
+   * - Release run, flat timing of both revisions, both modes (``release.rst``)
+     - flat
+     - +16.3
+     - 0
+     - +9.4 FF
+     -
+     -
+     -

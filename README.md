@@ -10,74 +10,70 @@ ASAP7 at 1.067 GHz with 33 SRAM macros.
 
 ![Routed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_routed.png)
 
-Revision A and revision B are signed off at both levels, each by its recorded whole run. Revision A: the tile's and the cluster's
-recorded whole runs end SIGNOFF PASS. Revision B of the tile is made from
-revision A's placed spares in metal only (no cell added, moved or resized,
-0 differences on the layers through M1), and its overflow flag now meets
-timing; its recorded whole run ends SIGNOFF PASS, and so does the
-cluster's with revision-B tiles. `make signoff` has
-not yet run to its end as one command. Open items and their figures are in
-`signoff/pending`. Nothing here is released yet.
+Release 1.0 is signed off. From a clean checkout of commit `d696d88`,
+`make release` built both levels and both revisions to GDS and ran the
+sign-off command with its release bars on the four configurations (`gb_tile`,
+`gb_cluster`, and both again with revision B's tile), and each ended SIGNOFF
+PASS; flat timing of both revisions and every check of the project's own
+passed (24 of 24 steps, run record `runs/release.rst`). Revision B is made
+from revision A's placed spare cells in metal only (no cell added, moved or
+resized, 0 differences on the layers through M1). The release note is
+`doc/release.rst`, and the integration notes are `doc/integration.rst`.
 
 ## Targets and results
 
-Revision A's layouts are built from the layout scripts of commit `2da7b3a`,
-and a clean checkout of `022ec3b` rebuilt both final DEFs bit for bit.
-Revision B's patch is built by the scripts of commit `7e1951b` (the present patch stage) on that layout; CI's twelve steps passed from a clean clone of `847b5d6` in 24 min.
-Run records: `runs/closure_pass.rst`, `runs/both_revisions.rst` (this pass),
-`runs/revb_flag.rst`, `runs/revb_equivalence.rst`, `runs/handoff_views.rst`,
-`runs/flat_timing_shift.rst`, `runs/base_xor.rst`.
+Every figure in the table comes from the release run of commit `d696d88`
+(`make release`, wall time 4 h 10 min, 24 of 24 steps passed), unless its row names another run.
+Both final DEFs of that run are bit for bit those of the build from which
+`runs/signoff.csv` was recorded.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 28 passed, recorded | PASS, 29 passed, recorded | whole runs |
-| Cluster sign-off | SIGNOFF PASS | PASS, 29 passed, recorded | PASS, 29 passed, recorded | whole runs |
-| Evaluation of 32,768 pairs | at most 36,000 cycles | 31,549 | 33,911 | bench in the whole runs |
+| Sign-off, tile | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | release run |
+| Sign-off, cluster | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | release run |
+| Evaluation of 32,768 pairs | at most 36,000 cycles | 31,549 | 33,911 | release run |
 | Pair rate per tile | at least 0.8 | 0.8793 | 0.8097 | the same |
-| Tile setup SS, TT, FF (function mode) | at least 0 | +3.6, +66.4, +96.0 ps | +1.9, +66.3, +96.1 ps | whole runs |
-| Tile hold SS, TT, FF | at least 0 | +35.4, +17.4, +4.9 ps | +35.4, +17.4, +5.0 ps | whole runs |
-| Cluster setup SS, TT, FF (function mode) | at least 0 | +25.9, +160.0, +229.9 ps | +25.9, +160.0, +229.9 ps | whole runs |
-| Cluster setup SS, TT, FF (shift mode) | at least 0 | +367.5, +556.2, +660.0 ps | +367.5, +556.2, +660.0 ps | whole runs |
-| Cluster hold SS, TT, FF (both modes) | at least 0 | +29.1, +18.7, +9.4 ps | +29.1, +18.7, +9.4 ps | whole runs |
-| TNS, every level, mode and corner | 0 | 0 | 0 where run | whole runs |
-| Flat timing, function mode, SS, TT, FF | at least 0 | setup +16.3, +157.0, +227.8 ps; hold +29.1, +18.7, +9.4 ps | setup +16.3, +157.0, +227.8 ps; hold +29.1, +18.7, +9.4 ps | `make flat-timing` |
-| Flat timing, shift mode, SS, TT, FF | at least 0, every register timed | setup +280.7, +465.4, +570.4 ps; all 49,645 registers timed | setup +280.7, +465.4, +570.4 ps; all 49,645 registers timed | `make flat-timing` |
-| Static drop, tile | at most 1% | 0.49% VDD, 0.60% VSS | 0.49% VDD, 0.60% VSS | whole runs |
-| Static drop, cluster | at most 2% | 1.71% VDD, 1.74% VSS | 1.70% VDD, 1.73% VSS | whole runs |
-| Tile plus top, per rail | at most 3% | 2.20% VDD, 2.34% VSS (worst points added) | 2.19% VDD, 2.33% VSS | whole runs |
-| Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass at both levels | tile 0, 0, pass; cluster 0, 0, pass | whole runs |
-| Clock balance across levels (largest tile miss) | within 5 ps | 3.3 ps SS, 1.2 ps FF at the balance; flat timing reads up to 5.4 ps | unchanged (tile latency within 0.02 ps) | balance stage, `make flat-timing` |
-| Power on the workload | reported | tile 48.7 mW, cluster 370.6 mW with its tiles | tile 48.0 mW, cluster 366.9 mW with its tiles | whole runs |
-| SLVT share | at most 25% | tile 14.3%, top 8.2% | the same cells | `scripts/vt_share.py` on the final DEFs |
-| Tile utilization (placed cell area over core less macros) | 53% | 51.8% at placement, 57.4% on the final layout | 57.4% | `scripts/check_floorplan.py` |
-| Spare cells, flops on the ungated tree and in a chain, M1 on spare and tapped nets | about 2%; all; none | tile 1.82%, 116 of 116, 0; cluster 1.86%, 129 of 129, 0 | tile 1.82% (6 now used), 116 of 116, 0 | `scripts/check_floorplan.py` |
-| Cells, tile and top's own logic (size check) | 78,000 and 48,000 | 52,153 and 38,810 | the tile's placed cells unchanged | whole runs |
-| Coverage, lines and branches | at least 90% | cluster 99.2%, 97.8%; tile 100%, 100% | tile 100%, 100% | whole runs |
-| Mutants, all and control | 85% and 70% | tile 93.3%, 85.0%; cluster 96.7%, 100% | tile 93.3%, 90.0% | whole runs |
-| Gates per change | at most 30 | | ready 5 (and 1 spare flop); flag 29 (and 5 spare flops) | `make gb_tile-revb-diff` |
-| Layers through M1 against revision A | 0 differences | | 0 on 18 layers (tile), 0 on 19 (cluster) | `make revb-xor` |
-| Equivalence with revision B's RTL | proved | | proved in two steps (exit 0, 33 s and 36 s) | `make gb_tile-revb-equivalence` |
-| Hand-off views against their layouts | a few ps | 0.63 ps tile, 1.60 ps cluster | the same | `make handoff-check` |
+| Tile setup SS, TT, FF (function mode) | at least 0 | +3.6, +66.4, +96.0 ps | +1.9, +66.3, +96.1 ps | release run |
+| Tile setup SS, TT, FF (shift mode, 10 ns) | at least 0 | +6,733, +6,814, +6,854 ps | +6,732, +6,814, +6,854 ps | release run |
+| Tile hold SS, TT, FF (both modes) | at least 0 | +35.4, +17.4, +4.9 ps | +35.4, +17.4, +5.0 ps | release run |
+| Cluster setup SS, TT, FF (function mode) | at least 0 | +25.9, +160.0, +229.9 ps | +25.9, +160.0, +229.9 ps | release run |
+| Cluster setup SS, TT, FF (shift mode, 10 ns) | at least 0 | +513.7, +649.2, +720.1 ps | +513.7, +649.2, +720.1 ps | release run |
+| Cluster hold SS, TT, FF (both modes) | at least 0 | +29.1, +18.7, +9.4 ps | +29.1, +18.7, +9.4 ps | release run |
+| TNS, every level, mode and corner | 0 | 0 | 0 | release run |
+| Flat timing, function mode, SS, TT, FF | at least 0 | setup +16.3, +157.0, +227.8 ps; hold +29.1, +18.7, +9.4 ps | setup +16.3, +157.0, +227.8 ps; hold +29.1, +18.7, +9.4 ps | release run's flat timing |
+| Flat timing, shift mode, SS, TT, FF | at least 0, every register timed | setup +280.7, +465.4, +570.4 ps; all 49,645 registers timed | setup +280.7, +465.4, +570.4 ps; all 49,645 registers timed | the same |
+| Static drop, tile | at most 1% | 0.49% VDD, 0.60% VSS | 0.49% VDD, 0.60% VSS | release run |
+| Static drop, cluster, each tile at its own run's power | at most 2% | 1.71% VDD, 1.74% VSS | 1.70% VDD, 1.73% VSS | release run |
+| Tile plus top, worst points added, per rail | at most 3% | 2.19% VDD, 2.34% VSS | 2.19% VDD, 2.33% VSS | release run |
+| Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass at both levels | 0, 0, pass at both levels | release run |
+| Cluster clock skew at the ports, SS | at most 46.85 ps | 44.5 ps | 44.5 ps | release run |
+| Power on the workload at TT | reported | tile 48.7 mW, cluster 370.6 mW with its tiles | tile 48.0 mW, cluster 366.9 mW with its tiles | release run |
+| SLVT share | at most 25% | tile 14.3%, top 8.2% | the same cells | release run's own checks |
+| Tile utilization (placed cell area over core less macros) | 53% | 51.8% at placement (closure pass), 57.4% on the final layout | 57.4% | release run's own checks, placement figure from `runs/closure_pass.rst` |
+| Spare cells, flops on the ungated tree and in a chain, M1 on spare and tapped nets | about 2%; all; none | tile 1.82%, 116 of 116, 0; cluster 1.86%, 129 of 129, 0 | tile 1.82% (6 now used), 116 of 116, 0 | release run's own checks |
+| Cells, tile and top's own logic (size check) | 78,000 and 48,000 | 52,153 and 38,810 | 51,936 (revision B's synthesis) and 38,810 | release run |
+| Coverage, lines and branches | at least 90% | tile 100%, 100%; cluster 99.2%, 97.8% | tile 100%, 100%; cluster 99.2%, 97.9% | release run |
+| Mutants, all and control | 85% and 70% | tile 93.3%, 90.0%; cluster 96.7%, 100% | tile 93.3%, 90.0%; cluster 96.7%, 100% | release run |
+| Gates per change | at most 30 | | ready 5 (and 1 spare flop); flag 29 (and 5 spare flops); 0 cells added, removed or resized | release run's patch stage |
+| Layers through M1 against revision A | 0 differences | | 0 on 18 layers (tile), 0 on 19 (cluster) | release run's own checks |
+| Equivalence with revision B's RTL | proved | | proved in two steps (exit 0) | release run's own checks |
+| Scan shift simulation on the final netlists | every bit shifts through | tile 8 chains of 1,193 to 1,209 flops; cluster 10 chains, the longest 11,214 flops; 0 bits wrong | tile 8 chains, the same lengths; 0 bits wrong | release run's own checks |
+| Hand-off views against their layouts | a few ps | 0.63 ps tile, 1.60 ps cluster, LEF equal to DEF | the same | `make handoff-check` on the release run's build |
 
 ## Status
 
-Closed in this pass: revision B's overflow flag, whose set now takes a
-register beside each field of the combining buffer and a cycle more, and
-whose clear takes bit 0 of a write to `EVICTIONS` (specification, model, RTL
-patch, bench and review rows B13 to B20 in `doc/design_review.rst`); the
-patch meets timing in revision A's spares, so revision A stays as it is; the
-equivalence proof of the patched tile; the cluster's recorded SIGNOFF PASS;
-hand-off views of both levels and revisions, with the cluster's own LEF and
-Liberty and their comparisons with the layouts (`make handoff`,
-`make handoff-check`); integration notes on the present layouts.
-
-Closed after the first landing of this pass: the cluster with revision-B tiles, SIGNOFF PASS, 29 passed, recorded. Its first whole run had failed `levels`, because it started while the tile's revision-B run was being repeated, and `frozen`, which refuses a start equal to the final layout (the top is revision A's DEF, byte for byte, so its freeze is judged in the tile's run and by `make revb-xor`).
-
-Open: `make signoff` (and `make release`, the same steps under the sign-off command's release bars) to its end as one command from a clean checkout (its build steps rebuilt both final DEFs bit for bit; the parallel version has not yet run to its end); the release. `signoff/pending` holds no row.
+Signed off: release 1.0 of both levels in both revisions, as in the table.
+The sign-off command's lock check is not applicable in a clean clone that
+stands apart from the locked limits; `signoff lock` in the working tree
+printed LOCK PASS for the limits files of `d696d88`.
 
 Listed weakness: one bad-input copy of the equivalence proof (field 0's overflow gate on the wrong carry) ends with no answer (exit 2) instead of in a difference, so `make gb_tile-revb-equivalence-bad-carry` fails. The copy does not pass, so the check rejects it, but the checker shows no trace, also after three further jobs that each still prove the patched tile. The simulator shows the copy wrong: `make gb_tile-revb-gate-overflow` runs revision B's overflow tests on the gate netlists, and the copy fails `overflow_i` where the patched tile passes both (`runs/revb_equivalence.rst`).
 
-The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed since. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits. Revision B's register map (`STATUS` bit 1, the clear through `EVICTIONS`) awaits the customer's approval.
+Not done: scan capture has not been simulated and no test patterns are
+delivered. Revision B's register map (`STATUS` bit 1, the clear through
+`EVICTIONS`) awaits the customer's approval.
+
+The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed since. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits.
 
 ## Running
 
@@ -85,7 +81,7 @@ The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have n
 model's tests, the sign-off command's lock, design, bench, coverage and
 mutant checks, the tile's flow through placement with its equivalence proof,
 floorplan check and scan shift simulation, the four-state reset check, and
-the early sign-off check of both levels' constraints. On commit `847b5d6` it passed its twelve steps in 24 minutes from a clean clone, beside other runs.
+the early sign-off check of both levels' constraints. On commit `1252cf9` it passed its twelve steps in 19 minutes from a clean clone, beside the release run.
 
 | Command | Does |
 |---|---|
@@ -95,7 +91,7 @@ the early sign-off check of both levels' constraints. On commit `847b5d6` it pas
 | `make flat-timing` | Flat timing of the cluster with its tiles, from both sign-off runs |
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and both modes' SDC of both levels and both revisions, each folder with its manifest |
 | `make handoff-check` | Each Liberty view against its layout's port timing, and each LEF against its DEF; `make handoff-check-bad` sees both fail on edited copies |
-| `make signoff` | Everything above from a clean build, the sign-off command on both levels and the project's own checks |
+| `make signoff` | Everything above from a clean build, the sign-off command on both levels and both revisions, flat timing and the project's own checks, recording the figures in `runs/signoff.csv` |
 | `make release` | The same steps, with the sign-off command's release bars (nothing open; figures compared with `runs/signoff.csv`) in place of recording |
 | `make revb-src gb_tile-revb gb_tile-revb-diff` | Revision B's sources, the metal-only patch of the tile and its netlist difference |
 | `make gb_tile-revb-equivalence gb_tile-revb-equivalence-bad` | Revision B's patched tile proved equal to its RTL in two steps, and the proof seen to fail on a bad copy (`tools/README.rst`) |
