@@ -199,3 +199,8 @@ gate-level overflow runs (``make gb_tile-revb-gate-overflow``) are not steps
 of the release. They and the listed weakness of the carry copy are in the
 run record *Equivalence of revision B's tile*. Scan capture was not
 simulated.
+
+``make signoff`` in its recording mode was not run to its end. It runs the
+same 24 steps with ``--record`` in place of ``--release``, and the release
+run's record check found every main figure equal to those in
+``runs/signoff.csv``.
