@@ -47,9 +47,9 @@ Deliverables
 
 ``make handoff`` writes the views of both levels and both revisions into
 ``build/handoff/LEVEL/REVISION/`` (``revA`` and ``revB``) from their final
-routed layouts, and it never rebuilds a layout. Revision A's views of the
-run record *Hand-off views of both levels and revisions* were written from
-the same GDS files that the recorded sign-off runs read. Revision B's tile is made
+routed layouts, and it never rebuilds a layout. The views of both revisions in the
+release were written in the release run's build, from the same layouts that
+its sign-off runs read, and every manifest names commit ``d696d88``. Revision B's tile is made
 from revision A's routed tile in metal only (``make gb_tile-revb``), and
 revision B's cluster is revision A's layout with the patched tile merged
 into its GDS (``make gb_cluster-revb``). Build both before the hand-off.
@@ -119,10 +119,11 @@ Read the views as follows, because this is how they match their layouts:
   level's own sign-off.
 
 ``make handoff-check`` compares every Liberty view with the port timing of
-its own layout and every LEF with its DEF. In the run record *Hand-off views
-of both levels and revisions* every view of both revisions came within
-1.60 ps of its layout at SS, 0.89 ps at TT and 0.70 ps at FF, and every LEF
-matched its DEF pin for pin.
+its own layout and every LEF with its DEF. In the release run's build (run
+record *Release 1.0*), as in the run record *Hand-off views of both levels
+and revisions*, every view of both revisions came within 1.60 ps of its
+layout at SS, 0.89 ps at TT and 0.70 ps at FF, the tile's within 0.63 ps,
+and every LEF matched its DEF pin for pin.
 
 .. list-table::
    :header-rows: 1
@@ -788,7 +789,8 @@ of the present layouts (``synth_cells`` in ``runs/signoff.csv``), or 52,153
 and 38,810 with buffers and ties aside. The run record *Closure pass of
 revision A and the revision-B patch* gives the tile's 52,153, which is the
 second count. The totals and the split by origin below come from the
-present final layouts, the DEF files that the recorded sign-off runs read,
+present final layouts, the DEF files that the release run read (bit for bit
+those of the recorded runs),
 and every unit has the same flip-flops there as in this synthesis. Only the
 spare flip-flops are added.
 
@@ -881,8 +883,8 @@ are counted apart.
      - 9,466
      - 7,537.2
      - 3, 2,751.9 um2
-   * - Total, final layout of the tile's recorded sign-off run, rebuilt
-       with revision B's spare kit (``build/gb_tile/final/gb_tile.def``)
+   * - Total, final layout of the tile in the release run
+       (``build/gb_tile/final/gb_tile.def``)
      - 67,007
      - 9,582
      - 9,703.9
