@@ -25,7 +25,10 @@ resized, 0 differences on the layers through M1). The release note is
 Every figure in the table comes from the release run of commit `d696d88`
 (`make release`, wall time 4 h 10 min, 24 of 24 steps passed), unless its row names another run.
 Both final DEFs of that run are bit for bit those of the build from which
-`runs/signoff.csv` was recorded.
+`runs/signoff.csv` was recorded. The release commit is tagged `v1.0`. Later commits add
+the records, the release note and the gate-level overflow runs
+(`make gb_tile-revb-gate-overflow`); none changes an input of a layout stage
+or of a sign-off configuration.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
