@@ -949,3 +949,86 @@ simulator must therefore clear it, by a write to ``EVICTIONS`` with bit 0
 set, once the lane has carried a pair and two more cycles have passed, so
 that the addend and the field registers are known. A clear while the field
 registers hold X leaves the flag at X.
+
+Revision C
+----------
+
+Revision C changes the cluster's test access in metal only, from the top's
+placed spare cells. It takes revision B's tile unchanged and restitches the
+top's scan chains, so that the nine chains of ``clk`` have about equal
+length. The function, the ports, the pins, the placement, the clock tree
+and every layer through M1 stay those of revision A's cluster, and so do
+the scan ports ``scan_in[9:0]`` and ``scan_out[9:0]``.
+
+In revisions A and B the top's ``clk`` registers form chain 8 alone
+(11,214 flip-flops), and chains 0 to 7 pass only the tiles (4,772 to 4,836).
+Chain 8 therefore sets the shift length. Revision C cuts a stretch out of
+chain 8, in chain 8's own order, into eight segments, and splices segment
+``k`` into chain ``k`` in the top's region, between ``u_tile1`` and
+``u_tile2``. Chain 8 keeps its head, from ``scan_in[8]``, and its tail, to
+``scan_out[8]``, joined where the stretch was taken out. Chain 9
+(``ring_clk``) is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Path in revision C
+     - Flip-flops, A and B
+     - Flip-flops, C
+   * - ``k`` = 0 to 7
+     - ``scan_in[k]``, ``u_tile0``, ``u_tile1``, segment ``k`` of the top,
+       ``u_tile2``, ``u_tile3``, ``scan_out[k]``
+     - 4,812, 4,780, 4,784, 4,784, 4,772, 4,780, 4,836, 4,780
+     - 5,479, 5,525, 5,553, 5,457, 5,462, 5,516, 5,459, 5,555
+   * - 8
+     - ``scan_in[8]``, the head of the top's chain, its tail, ``scan_out[8]``
+     - 11,214
+     - 5,536
+   * - 9
+     - ``scan_in[9]``, the top's ``ring_clk`` registers, ``scan_out[9]``
+     - 66
+     - 66
+
+The nine ``clk`` chains hold 49,542 flip-flops, 5,504.7 on average. Each
+chain of revision C must lie within 1% of that mean (5,450 to 5,559), inside
+the 5% that the balance allows (at most 5,780). The longest chain sets the
+shift length at 5,555 cycles, 55.6 us at 10 ns, against 11,214 cycles and
+112.1 us in revisions A and B.
+
+The cuts follow three rules, so that the change stays in metal and leaves
+the function alone:
+
+* The top's chain is cut only where the link between two of its
+  flip-flops already holds a buffer. The flip-flop ahead of the cut keeps
+  its output net and its functional loads exactly as they are, and the
+  new wire starts at the buffer.
+* A tile chain is cut between two of its buffers in the top's region, at
+  the net whose driver lies nearest to the first flip-flop of its segment
+  and whose load lies nearest to the last.
+* A join longer than 70 um takes spare buffers (``BUFx2``) of the top's
+  spare groups at even steps. No cell is added, moved or resized, and every
+  net that a cut or a join touches carries no M1.
+
+Within those rules the segment boundaries are chosen for the shortest total
+length of the joins. The revision C patch plan lists every
+cut, join and spare.
+
+Every join is timed in both modes. In function mode ``scan_en`` is 0, but
+the scan flip-flops' setup and hold checks on ``SI`` stay, and so do the
+tile's arcs on ``scan_in`` and ``scan_out``, so the joins meet the core
+clock like every other chain link.
+
+Capture
+~~~~~~~
+
+A test pattern is loaded by shift, captured by one rising edge of ``clk``
+and of ``ring_clk`` with ``scan_en`` low, and unloaded by shift. In the
+capture cycle every flip-flop loads its functional input, and every clock
+gate passes the edge only where its enable is 1, exactly as in function
+mode. Both resets are held inactive throughout. The top's reset
+synchronizer stages are on no chain, and after shifting with the resets
+inactive they hold the released value. The SRAM macros keep their contents
+through capture, but a shift can write to them, because their enables come
+from registers that shift changes. A test must therefore set the contents
+it relies on after the load and before the capture.
