@@ -24,3 +24,10 @@ run_rtl_step = $(call run_equivalence_step,$(1),$(2),$(3),$(4),$(EQCHECK_JOB))
 
 # $(call run_netlist_step,TOP,LIBS,FOLDER,EXIT): a synthesized netlist against a patched one
 run_netlist_step = $(call run_equivalence_step,$(1),$(2),$(3),$(4),$(EQCHECK_NETLIST_JOB))
+
+# A top's netlist against another revision's, register by register, with its blocks and macros at their pins, both
+# clocks and no control rule
+EQCHECK_TOP_JOB = $(PROJECT_DIR)/tools/eqcheck_top_job.yaml.in
+
+# $(call run_top_step,TOP,LIBS,FOLDER,EXIT): in/golden.v against in/netlist.v, cells and blocks from LIBS
+run_top_step = $(call run_equivalence_step,$(1),$(2),$(3),$(4),$(EQCHECK_TOP_JOB))
