@@ -205,6 +205,9 @@ include flow/revb.mk
 # Revision B's overflow runs on the patched tile's gate netlist, kept apart because flow/revb.mk enters the patch's hash
 include flow/revb_gate.mk
 
+# Revision C of the cluster, restitched in metal on the final layout of revision A with revision B's tiles
+include flow/revc.mk
+
 # Flat timing of the cluster with its tiles, from both levels' sign-off runs (their final netlists and extracted
 # parasitics), each mode and corner in a session of its own; make -j3 runs three at once
 FLAT_TILE_RUN ?= $(BUILD)/signoff/gb_tile
