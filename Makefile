@@ -207,6 +207,7 @@ include flow/revb_gate.mk
 
 # Revision C of the cluster, restitched in metal on the final layout of revision A with revision B's tiles
 include flow/revc.mk
+include flow/revc_checks.mk
 
 # Flat timing of the cluster with its tiles, from both levels' sign-off runs (their final netlists and extracted
 # parasitics), each mode and corner in a session of its own; make -j3 runs three at once
