@@ -318,6 +318,155 @@ plan and the paths it creates. The function held in every traced case.
      - Access given per bit and per effect.
      - Specification
 
+Revision C
+----------
+
+Revision C restitches the cluster's scan chains in metal, so its
+specification sections and the patch plan (*Revision C patch plan*) were
+reviewed by a reviewer who had only the requirements, the specification and
+the plan. The reviewer worked a shift through every chain first, then the
+limits and mode changes (first and last segment, the resume join, shift to
+capture and back, hold at the joins, function mode), then the budgets. The
+counts, the 1% window, the shift length, each chain's path, the join lengths
+and the spare count held in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Six chains of revision C hold an odd number of flip-flops (5,479, 5,525,
+       5,553, 5,457, 5,459, 5,555), so they return the complement of what
+       entered, while the patch plan said no inversion changes.
+     - medium
+     - The specification's chain table gives each chain's output polarity; the
+       patch plan states the rule.
+     - Scan shift simulation of revision C's final netlists (chains 0 to 3, 6
+       and 7 traced as inverted, 0 bits wrong); chain order check ``make
+       gb_cluster-revc-chains``
+   * - C2
+     - The chip's builder is told nothing of the new chains, lengths, order and
+       polarity, and a segment spliced in the wrong place would still pass a
+       shift of the right length.
+     - medium
+     - The interface's scan rows and the integration notes give revision C's
+       chains and the builder's obligations; the chain order check traces every
+       chain of the layout link by link against the plan.
+     - ``make gb_cluster-revc-chains`` (and its bad run with two segments
+       swapped); hand-off views of revision C
+   * - C3
+     - With the tiles compared at their pins, ``u_tile2``'s scan inputs differ
+       between revisions A and C, so the equivalence could not pass as written.
+     - medium
+     - Both netlists tie the tiles' scan inputs low; the tile's own proof with
+       ``scan_en`` at 0 shows that its function reads no scan input.
+     - ``make gb_cluster-revc-equivalence`` (exit 0) and ``gb_cluster-revc-
+       equivalence-bad`` (exit 1)
+   * - C4
+     - Flat timing was planned in shift mode only, while function mode at 0.937
+       ns binds at a join, with the tile's own clock latency.
+     - medium
+     - Flat timing runs both modes at every corner.
+     - Flat timing with revision C's top
+   * - C5
+     - The 70 um rule had no derivation and the table gave only pin-to-pin
+       distances.
+     - medium
+     - The rule is the spacing of the layout's own chain buffers; every routed
+       stretch is listed (up to 90.0 um), and the sign-off judges slew,
+       capacitance and timing on each.
+     - Sign-off of ``gb_cluster_revc`` (electrical and timing checks)
+   * - C6
+     - The capture text said the SRAMs keep their contents and that a test sets
+       them before capture, which a tester cannot do.
+     - medium
+     - The specification states that shift and capture can write the macros and
+       that a pattern generator must treat their outputs as unknown or model
+       the shift.
+     - Scan capture simulation (loads the same contents into both simulations)
+   * - C7
+     - Simultaneous capture edges of ``clk`` and ``ring_clk`` race at the
+       register bridge's synchronizers.
+     - medium
+     - A tester captures the two clocks in separate cycles; a simulation
+       without delays may pulse both.
+     - Scan capture simulation
+   * - C8
+     - The change of ``scan_en`` between shift and capture is timed by no mode,
+       and the capture period was not stated.
+     - medium
+     - Capture comes one shift period after the last shift edge (stuck-at
+       faults only); a tester changes ``scan_en`` with the clocks low, 10 ns
+       ahead of the next edge. Not timed by the sign-off, since both modes hold
+       ``scan_en`` constant.
+     - Specification only (an obligation on the tester); no run times it
+   * - C9
+     - An antenna repair would insert diodes and break the metal-only rule.
+     - medium
+     - No antenna repair runs; the kit has no antenna rules.
+     - Netlist difference (0 cells added); sign-off antenna check (not
+       applicable for the kit)
+   * - C10
+     - New vias on M1 pins add M1 enclosures.
+     - medium
+     - Vias land with their M1 enclosure inside the pin, so M1 keeps its
+       shapes.
+     - Base-layer XOR of the merged GDS; sign-off freeze of the base layers
+   * - C11
+     - The specification said the cluster keeps revision A's function, but its
+       tiles are revision B's.
+     - medium
+     - The top keeps revision A's function and the cluster has revision B's.
+     - Equivalence of the top; sign-off of ``gb_cluster_revc`` (rtl and equiv
+       against revision B's design)
+   * - C12
+     - The 5% bound is 5,779.9 flip-flops, so at most 5,779, not 5,780.
+     - low
+     - Corrected.
+     - Scan shift simulation (longest chain 5,555)
+   * - C13
+     - The segments (623 to 775) are not within 1% of an equal share; the chain
+       totals are.
+     - low
+     - Reworded.
+     - Specification
+   * - C14
+     - The tile-chain cut rule gave two criteria without a tie-break.
+     - low
+     - The net with the shortest sum of both joins is taken, as the planner
+       does.
+     - ``make revc-plan`` (the patch stage plans again and compares)
+   * - C15
+     - With two buffers in a link, the rule did not say which drives the join.
+     - low
+     - The last buffer drives it; any buffer ahead of it stays.
+     - Netlist difference; chain order check
+   * - C16
+     - The tile's register of the synchronized reset is a scan flip-flop, so a
+       pattern can reset a tile in capture.
+     - low
+     - Stated; the reset is synchronous and acts as in function mode.
+     - Scan capture simulation
+   * - C17
+     - The capture reference was unnamed, and the flip-flop names lacked the
+       suffix that the text mentioned.
+     - low
+     - The reference is the synthesized netlists of revision A's top and
+       revision B's tile; the table states that it leaves out the suffix.
+     - Scan capture simulation
+   * - C18
+     - The plan names cells that revision A's flow generated, so any change of
+       revision A would make it stale.
+     - low
+     - The plan holds for revision A's released layout alone; the patch stage
+       plans again and stops on any difference.
+     - Patch stage of revision C (plan compared with the committed one)
+
 Cases that were suspected and checked by the first full pass of both levels
 (run *First full pass of both levels*): the tile's static drop is 0.48% of
 its 1% share; every pin of the tile's macro columns routed with no router

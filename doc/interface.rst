@@ -101,7 +101,9 @@ Cluster ports
      - in
      -
      - Scan chain inputs: 0 to 7 through the tiles' chains, 8 for the top's
-       ``clk`` flip-flops, 9 for its ``ring_clk`` flip-flops
+       ``clk`` flip-flops, 9 for its ``ring_clk`` flip-flops. In revision C
+       chains 0 to 7 also pass a segment of the top's ``clk`` flip-flops
+       and chain 8 holds the rest (*Revision C*, in the specification).
    * - ``scan_out[9:0]``
      - out
      -

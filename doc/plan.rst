@@ -956,9 +956,10 @@ Revision C
 Revision C changes the cluster's test access in metal only, from the top's
 placed spare cells. It takes revision B's tile unchanged and restitches the
 top's scan chains, so that the nine chains of ``clk`` have about equal
-length. The function, the ports, the pins, the placement, the clock tree
-and every layer through M1 stay those of revision A's cluster, and so do
-the scan ports ``scan_in[9:0]`` and ``scan_out[9:0]``.
+length. The top keeps revision A's function, so the cluster has revision
+B's function. The ports, the pins, the placement, the clock tree and every
+layer through M1 stay those of revision A's cluster, and so do the scan
+ports ``scan_in[9:0]`` and ``scan_out[9:0]``.
 
 In revisions A and B the top's ``clk`` registers form chain 8 alone
 (11,214 flip-flops), and chains 0 to 7 pass only the tiles (4,772 to 4,836).
@@ -969,6 +970,11 @@ chain 8, in chain 8's own order, into eight segments, and splices segment
 ``scan_out[8]``, joined where the stretch was taken out. Chain 9
 (``ring_clk``) is unchanged.
 
+Every scan flip-flop has only an inverted output, so a chain with an odd
+number of flip-flops returns at its scan output the complement of what
+entered at its scan input. In revisions A and B every chain is even. In
+revision C six chains are odd.
+
 .. list-table::
    :header-rows: 1
 
@@ -976,23 +982,37 @@ chain 8, in chain 8's own order, into eight segments, and splices segment
      - Path in revision C
      - Flip-flops, A and B
      - Flip-flops, C
-   * - ``k`` = 0 to 7
+     - Output in C
+   * - 0, 1, 2, 3
      - ``scan_in[k]``, ``u_tile0``, ``u_tile1``, segment ``k`` of the top,
        ``u_tile2``, ``u_tile3``, ``scan_out[k]``
-     - 4,812, 4,780, 4,784, 4,784, 4,772, 4,780, 4,836, 4,780
-     - 5,479, 5,525, 5,553, 5,457, 5,462, 5,516, 5,459, 5,555
+     - 4,812, 4,780, 4,784, 4,784
+     - 5,479, 5,525, 5,553, 5,457
+     - inverted
+   * - 4, 5
+     - as chain 0
+     - 4,772, 4,780
+     - 5,462, 5,516
+     - as it entered
+   * - 6, 7
+     - as chain 0
+     - 4,836, 4,780
+     - 5,459, 5,555
+     - inverted
    * - 8
      - ``scan_in[8]``, the head of the top's chain, its tail, ``scan_out[8]``
      - 11,214
      - 5,536
+     - as it entered
    * - 9
      - ``scan_in[9]``, the top's ``ring_clk`` registers, ``scan_out[9]``
      - 66
      - 66
+     - as it entered
 
 The nine ``clk`` chains hold 49,542 flip-flops, 5,504.7 on average. Each
 chain of revision C must lie within 1% of that mean (5,450 to 5,559), inside
-the 5% that the balance allows (at most 5,780). The longest chain sets the
+the 5% that the balance allows (at most 5,779). The longest chain sets the
 shift length at 5,555 cycles, 55.6 us at 10 ns, against 11,214 cycles and
 112.1 us in revisions A and B.
 
@@ -1001,20 +1021,28 @@ the function alone:
 
 * The top's chain is cut only where the link between two of its
   flip-flops already holds a buffer. The flip-flop ahead of the cut keeps
-  its output net and its functional loads exactly as they are, and the
-  new wire starts at the buffer.
+  its output net and its functional loads exactly as they are. The last
+  buffer of the link drives the new wire, and any buffer ahead of it stays
+  as it is.
 * A tile chain is cut between two of its buffers in the top's region, at
-  the net whose driver lies nearest to the first flip-flop of its segment
-  and whose load lies nearest to the last.
-* A join longer than 70 um takes spare buffers (``BUFx2``) of the top's
-  spare groups at even steps. No cell is added, moved or resized, and every
-  net that a cut or a join touches carries no M1.
+  the net for which the join from its driver to the segment's first
+  flip-flop and the join from the segment's last buffer to its load are
+  shortest together.
+* A join longer than 70 um between pins, by Manhattan distance, takes
+  spare buffers (``BUFx2``) of the top's spare groups at even steps. This
+  is the spacing of the buffers that the layout already has on the tile
+  chains between the tiles (about 40 to 60 um). No cell is added, moved or
+  resized, no antenna diode is inserted, and every net that a cut or a join
+  touches carries no M1.
 
 Within those rules the segment boundaries are chosen for the shortest total
-length of the joins. The revision C patch plan lists every
-cut, join and spare.
+length of the joins, with every chain within 1% of the mean. The revision C
+patch plan lists every cut, join and spare. The plan is derived from
+revision A's released layout, and its cells are named by that layout, so
+it holds for that layout alone.
 
-Every join is timed in both modes. In function mode ``scan_en`` is 0, but
+Every join is timed in both modes, and the sign-off's slew, capacitance
+and timing checks judge each one. In function mode ``scan_en`` is 0, but
 the scan flip-flops' setup and hold checks on ``SI`` stay, and so do the
 tile's arcs on ``scan_in`` and ``scan_out``, so the joins meet the core
 clock like every other chain link.
@@ -1022,13 +1050,32 @@ clock like every other chain link.
 Capture
 ~~~~~~~
 
-A test pattern is loaded by shift, captured by one rising edge of ``clk``
-and of ``ring_clk`` with ``scan_en`` low, and unloaded by shift. In the
-capture cycle every flip-flop loads its functional input, and every clock
-gate passes the edge only where its enable is 1, exactly as in function
-mode. Both resets are held inactive throughout. The top's reset
-synchronizer stages are on no chain, and after shifting with the resets
-inactive they hold the released value. The SRAM macros keep their contents
-through capture, but a shift can write to them, because their enables come
-from registers that shift changes. A test must therefore set the contents
-it relies on after the load and before the capture.
+A test pattern is loaded by shift, captured by one rising clock edge with
+``scan_en`` low, and unloaded by shift. The capture edge comes one shift
+period (10 ns) after the last shift edge, so the test covers stuck-at
+faults and no delay faults. In the capture cycle every flip-flop loads its
+functional input, and every clock gate passes the edge only where its
+enable is 1, exactly as in function mode.
+
+``scan_en`` is held constant in both timing modes, so its own tree is not
+timed. A tester must change it with both clocks low and at least one shift
+period (10 ns) before the next rising edge. ``clk`` and ``ring_clk`` capture
+in separate cycles on a tester, because the register bridge's
+synchronizers sample across the two clocks. A simulation without delays
+may pulse both at one instant, since every register then samples the
+values from before the edge.
+
+Both resets are held inactive throughout. The top's reset synchronizer
+stages are on no chain, and after shifting with the resets inactive they
+hold the released value. Each tile's register of the synchronized reset is
+a scan flip-flop on a tile chain, so a pattern that loads it with the
+asserted value resets the tile's registers synchronously in the capture
+cycle, as in function mode.
+
+The SRAM macros are not on a chain. Their enables come from registers, so a
+shift can write to them, and the capture edge writes to a macro whose
+loaded enables ask for a write. What a macro's outputs show at the capture
+edge is what the last shift cycle left. A pattern generator must treat the
+macros' outputs as unknown, or model the shift. The capture simulation
+(*Scan capture simulation*) loads the same contents and outputs into the
+netlist and the reference before the capture edge.

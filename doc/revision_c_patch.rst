@@ -8,10 +8,11 @@ tile. This plan gives the cuts and joins that the specification's
 "Revision C" section calls for, the spares that they take, and how each is
 checked.
 
-Every scan flip-flop has only the inverted output ``QN``, so a chain
-inverts at every flip-flop. A cut or a join changes no inversion, because
-it moves a link from one place in the chains to another and adds only
-non-inverting buffers.
+A join adds only non-inverting buffers, so every flip-flop keeps the
+polarity of its own output. A chain's end-to-end inversion follows its
+number of flip-flops, because every scan flip-flop has only the inverted
+output ``QN``, and six chains of revision C are odd (specification,
+"Revision C").
 
 Inputs and steps
 ----------------
@@ -45,9 +46,12 @@ Segments
 
 Chain 8's flip-flops are numbered in its own order from ``scan_in[8]``.
 A stretch of 5,678 of them, from the first flip-flop of segment 0 to the
-last of segment 7, is cut into the eight segments below. The segment
-boundaries lie within 1% of an equal share, at links that hold a buffer,
-and minimize the total length of the joins.
+last of segment 7, is cut into the eight segments below. The boundaries lie
+at links that hold a buffer, keep every chain within 1% of the mean, and
+minimize the total length of the joins. The segments themselves hold 623
+to 775 flip-flops, since each makes up its own chain's shortfall. The names
+leave out the suffix ``$_DFF_P_`` or ``$_DFFE_PP_`` that synthesis gives a
+register.
 
 .. list-table::
    :header-rows: 1
@@ -129,106 +133,133 @@ flip-flop after it. That makes 17 pins cut and 17 joins.
    * - Join
      - From
      - To
-     - Manhattan length (um)
+     - Pin to pin (um, Manhattan)
      - Spare buffers
+     - Routed stretches (um)
    * - Chain 0 in
      - ``rebuffer7754``
      - ``u_radius.record4[65]``
      - 86.4
      - ``spare_20_BUFx2``
+     - 48.9, 45.7
    * - Chain 0 out
      - ``rebuffer4061``
      - ``rebuffer7759``
      - 17.2
      -
+     - 41.3
    * - Chain 1 in
      - ``rebuffer7765``
      - ``u_crossbar.repeat_data[189]``
      - 48.3
      -
+     - 51.4
    * - Chain 1 out
      - ``hold55499``
      - ``rebuffer7767``
      - 88.2
      - ``spare_37_BUFx2``
+     - 47.1, 43.4
    * - Chain 2 in
      - ``rebuffer28993``
      - ``u_chain.factor5[11]``
      - 100.6
      - ``spare_38_BUFx2``
+     - 55.4, 48.5
    * - Chain 2 out
      - ``hold37085``
      - ``rebuffer28996``
      - 97.3
      - ``spare_39_BUFx2``
+     - 40.0, 59.1
    * - Chain 3 in
      - ``rebuffer7782``
      - ``u_radius.scaled4[20]``
      - 101.4
      - ``spare_32_BUFx2``
+     - 44.2, 61.9
    * - Chain 3 out
      - ``rebuffer2726``
      - ``rebuffer21484``
      - 57.9
      -
+     - 64.0
    * - Chain 4 in
      - ``rebuffer7789``
      - ``u_radius.record13[7]``
      - 7.0
      -
+     - 6.9
    * - Chain 4 out
      - ``rebuffer7345``
      - ``rebuffer7790``
      - 66.2
      -
+     - 75.6
    * - Chain 5 in
      - ``rebuffer7794``
      - ``u_radius.scaled4[11]``
      - 82.6
      - ``spare_33_BUFx2``
+     - 39.2, 43.6
    * - Chain 5 out
      - ``rebuffer3371``
      - ``rebuffer7796``
      - 48.2
      -
+     - 90.0
    * - Chain 6 in
      - ``rebuffer7801``
      - ``g_bank[2].u_bank.add_data[80]``
      - 54.2
      -
+     - 54.5
    * - Chain 6 out
      - ``rebuffer2371``
      - ``rebuffer21490``
      - 21.8
      -
+     - 36.8
    * - Chain 7 in
      - ``rebuffer7806``
      - ``g_bank[3].u_bank.add_data[34]``
      - 33.2
      -
+     - 34.6
    * - Chain 7 out
      - ``rebuffer3397``
      - ``rebuffer21492``
      - 12.4
      -
+     - 26.8
    * - Chain 8 resume
      - ``rebuffer22219``
      - ``g_bank[3].u_bank.read_data[5]``
      - 96.0
      - ``spare_23_BUFx2``
+     - 69.5, 42.9
 
 The joins take 7 of the top's 129 spare buffers and 1,019 um by Manhattan
-distance. A spare buffer's input leaves its group's tie-low net, and its
-output, unconnected in revision A, drives the next stretch of the join.
+distance between pins. A spare buffer's input leaves its group's tie-low
+net, and its output, unconnected in revision A, drives the next stretch of
+the join. The routed stretches, from the patched layout, run up to 90.0 um
+(chain 5 out, against 48.2 um between its pins), so two of them are longer
+than the 70 um of the planning rule. The sign-off's slew, capacitance and
+timing checks judge every one of them.
+
 The patch touches 24 nets of revision A: the 17 nets that lose a pin, and
 the tie-low nets of the 7 spare groups. None of them carries M1 in
-revision A's layout, so routing them again from M2 up removes and adds no
-M1. Their new routes take twice the spacing on M3 to M7, as revision B's
+revision A's layout. The router takes them again from M2 up, and reaches a
+cell's M1 pin through a via whose M1 enclosure lies inside the pin, so M1
+keeps its shapes. The base-layer XOR and the sign-off's freeze of the base
+layers check this. No antenna repair runs, since the kit has no antenna
+rules. The new routes take twice the spacing on M3 to M7, as revision B's
 patch nets do, to keep their coupling off neighbouring nets.
 
-Register names do not change. The instance names of the flip-flops above
-are those of the final netlist, whose registers keep the names that
-synthesis gave them, with the suffix ``$_DFF_P_`` or ``$_DFFE_PP_``.
+Register names do not change. The buffers' names are those of revision A's
+released layout, so the plan holds for that layout alone. The patch stage
+plans again from the layout that it patches and stops if the result
+differs from the committed plan.
 
 Checks
 ------
@@ -241,22 +272,30 @@ Checks
    * - Netlist difference against revision A
      - No cell is added, removed or resized. The changed connections are
        exactly the plan's 17 cut pins and the 7 spare buffers' inputs and
-       outputs.
+       outputs, each on the net that the plan gives it.
+   * - Chain order of the patched layout
+     - Every chain, traced link by link in the layout, equals revision A's
+       chains cut and spliced as the plan says. A plan copy with two
+       segments swapped must fail.
    * - Base-layer XOR of the merged GDS
      - 0 differences on every layer through M1 (19 layers)
    * - Scan shift simulation of the final netlists
-     - Every chain is traced at its length of revision C and shifts with
-       0 bits wrong.
+     - Every chain shifts at its length of revision C with 0 bits wrong,
+       and returns its pattern inverted where it is odd.
    * - Scan capture simulation
-     - Every flip-flop that capture loads equals the synthesized
-       netlist's next state.
+     - Every flip-flop that capture loads equals its next state in the
+       synthesized netlists (revision A's top with revision B's tile).
    * - Equivalence of the top
      - Revision C's top with ``scan_en`` at 0 is proved equal to revision
-       A's, and the proof fails on a copy with one functional connection
-       wrong.
-   * - Flat timing in shift mode
-     - Every register is timed at SS, TT and FF with no exception added,
-       and setup and hold pass at every join.
+       A's, register by register, with the tiles and SRAMs compared at their
+       pins. The scan outputs are taken away and the tiles' scan inputs are
+       tied low in both, since the tile's own proof shows that with
+       ``scan_en`` at 0 its function reads no scan input. The proof must
+       find the difference in a copy with one functional connection wrong.
+   * - Flat timing
+     - Every register is timed at SS, TT and FF in function and shift
+       mode with no exception added, and setup and hold pass at every join
+       with the tiles' own clock latency.
    * - Sign-off of ``gb_cluster_revc``
      - SIGNOFF PASS, with the freeze of ports, placement, base layers,
        clock tree, pins, pin order and outline against revision A's
