@@ -1,28 +1,33 @@
-# Hand-off views of both levels and both revisions, from the final routed layouts
+# Hand-off views of both levels and every revision, from the final routed layouts
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_LEVELS = gb_tile/revA gb_tile/revB gb_cluster/revA gb_cluster/revB
+HANDOFF_LEVELS = gb_tile/revA gb_tile/revB gb_cluster/revA gb_cluster/revB gb_cluster/revC
 
 # Final layouts of each level and revision: GDS, database, netlist, router extraction and DEF. Revision B of the
-# cluster is revision A's layout with the patched tile merged into its GDS.
+# cluster is revision A's layout with the patched tile merged into its GDS; revision C is the restitched layout with
+# the same tile.
 TILE_FINAL_A = $(BUILD)/gb_tile/route/orfs/results/asap7/gb_tile/base
 TILE_FINAL_B = $(BUILD)/revb/gb_tile/patch/orfs/results/asap7/gb_tile/revb
 CLUSTER_FINAL = $(BUILD)/gb_cluster/route/orfs/results/asap7/gb_cluster/base
+CLUSTER_FINAL_C = $(BUILD)/revc/gb_cluster/orfs/results/asap7/gb_cluster/revc
 
 HANDOFF_GDS_gb_tile_revA = $(BUILD)/gb_tile/final/gb_tile.gds
 HANDOFF_GDS_gb_tile_revB = $(BUILD)/revb/gb_tile/patch/gb_tile.gds
 HANDOFF_GDS_gb_cluster_revA = $(BUILD)/gb_cluster/final/gb_cluster.gds
 HANDOFF_GDS_gb_cluster_revB = $(BUILD)/revb/gb_cluster/gb_cluster.gds
+HANDOFF_GDS_gb_cluster_revC = $(BUILD)/revc/gb_cluster/gb_cluster.gds
 HANDOFF_DEF_gb_tile_revA = $(BUILD)/gb_tile/final/gb_tile.def
 HANDOFF_DEF_gb_tile_revB = $(BUILD)/revb/gb_tile/patch/gb_tile.def
 HANDOFF_DEF_gb_cluster_revA = $(BUILD)/gb_cluster/final/gb_cluster.def
 HANDOFF_DEF_gb_cluster_revB = $(BUILD)/gb_cluster/final/gb_cluster.def
+HANDOFF_DEF_gb_cluster_revC = $(BUILD)/revc/gb_cluster/gb_cluster.def
 HANDOFF_RESULTS_gb_tile_revA = $(TILE_FINAL_A)
 HANDOFF_RESULTS_gb_tile_revB = $(TILE_FINAL_B)
 HANDOFF_RESULTS_gb_cluster_revA = $(CLUSTER_FINAL)
 HANDOFF_RESULTS_gb_cluster_revB = $(CLUSTER_FINAL)
+HANDOFF_RESULTS_gb_cluster_revC = $(CLUSTER_FINAL_C)
 
 # Macros and blocks below each level, with @CORNER@ for the corner; the cluster reads the tile's views of its own
 # revision
@@ -32,8 +37,9 @@ HANDOFF_BLOCKS_gb_tile_revA =
 HANDOFF_BLOCKS_gb_tile_revB =
 HANDOFF_BLOCKS_gb_cluster_revA = $(HANDOFF)/gb_tile/revA/gb_tile_@CORNER@.lib
 HANDOFF_BLOCKS_gb_cluster_revB = $(HANDOFF)/gb_tile/revB/gb_tile_@CORNER@.lib
+HANDOFF_BLOCKS_gb_cluster_revC = $(HANDOFF)/gb_tile/revB/gb_tile_@CORNER@.lib
 
-# The revision-A layouts are never rebuilt here: a missing one stops the hand-off
+# The layouts are never rebuilt here: a missing one stops the hand-off
 HANDOFF_LAYOUTS = $(foreach case,$(subst /,_,$(HANDOFF_LEVELS)),$(HANDOFF_GDS_$(case)) $(HANDOFF_DEF_$(case)) \
   $(addprefix $(HANDOFF_RESULTS_$(case))/6_final.,odb v spef))
 

@@ -14,6 +14,15 @@ gds = "build/revc/gb_cluster/gb_cluster.gds"
 start = "build/gb_cluster/final/gb_cluster.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 
+# The segments feed u_tile2's scan inputs, which revision A drives from u_tile1's scan outputs. With scan_en at 0 the
+# tile's function reads no scan input, as the tile's own sign-off and equivalence show, so these pins are held here
+# the way scan_en is.
+[[inserted]]
+hold = { "u_tile2/scan_in[0]" = 0, "u_tile2/scan_in[1]" = 0, "u_tile2/scan_in[2]" = 0, "u_tile2/scan_in[3]" = 0, "u_tile2/scan_in[4]" = 0, "u_tile2/scan_in[5]" = 0, "u_tile2/scan_in[6]" = 0, "u_tile2/scan_in[7]" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "revision C splices the top's scan segments ahead of u_tile2, so its scan inputs are rewired in the layout"
+
 [[macro]]
 name = "gb_tile"
 lef = "build/revb/gb_tile/abstract/gb_tile.lef"
