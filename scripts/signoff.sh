@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full build and sign-off of both levels and revisions
+# Full build and sign-off of both levels and every revision
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -77,6 +77,8 @@ wait
 
 # The cluster's sign-off reads the tile's run; revision B's tile goes beside it
 after revb-cluster "cluster-layout revb-tile" make --no-print-directory gb_cluster-revb NUM_CORES="$jobs"
+after revc-cluster "cluster-layout revb-tile" make --no-print-directory gb_cluster-revc gb_cluster-revc-diff gb_cluster-revc-chains \
+  NUM_CORES="$jobs"
 (
   after cluster-signoff "cluster-layout tile-signoff" signoff run signoff/gb_cluster.toml -j "$jobs" "$verdict" \
     --out build/signoff/gb_cluster
@@ -114,13 +116,34 @@ wait
     SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile_revb/layout/final.v"
   after four-state tile-signoff make --no-print-directory four-state \
     FOUR_STATE_TILE_NETLIST="$PWD/build/signoff/gb_tile/layout/final.v"
+  after revc-equivalence revc-cluster make --no-print-directory gb_cluster-revc-equivalence gb_cluster-revc-equivalence-bad \
+    NUM_CORES=4
+  after revc-xor revc-cluster make --no-print-directory revc-xor
+  after revc-cluster-floorplan revc-cluster python3 scripts/check_floorplan.py build/revc/gb_cluster/gb_cluster.def \
+    build/gb_cluster/floorplan/floorplan.json $(lefs fakeram_256x128 fakeregfile_128x64 fakeram7_256x34) \
+    --lef build/gb_tile/abstract/gb_tile.lef --chains 10 --spare-clock clk --routed
 ) &
 wait
 
-# Flat timing with revision B's tiles
-after revb-flat-timing "revb-tile-signoff revb-cluster-signoff" make --no-print-directory -j 3 flat-timing \
-  FLAT_TILE_RUN="$PWD/build/signoff/gb_tile_revb" FLAT_TOP_RUN="$PWD/build/signoff/gb_cluster_revb" \
-  FLAT="$PWD/build/flat_timing_revb"
+# Revision C's cluster, with flat timing of revision B beside it
+(
+  after revc-cluster-signoff "revc-cluster revb-tile-signoff" signoff run signoff/gb_cluster_revc.toml -j "$jobs" "$verdict" \
+    --out build/signoff/gb_cluster_revc
+) &
+(
+  after revb-flat-timing "revb-tile-signoff revb-cluster-signoff" make --no-print-directory -j 3 flat-timing \
+    FLAT_TILE_RUN="$PWD/build/signoff/gb_tile_revb" FLAT_TOP_RUN="$PWD/build/signoff/gb_cluster_revb" \
+    FLAT="$PWD/build/flat_timing_revb"
+) &
+wait
+
+# Revision C's final netlists: shift through its new chains, and flat timing
+after revc-cluster-scan "revb-tile-signoff revc-cluster-signoff" make --no-print-directory gb_cluster-scan \
+  SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile_revb/layout/final.v" \
+  SCAN_NETLIST_gb_cluster="$PWD/build/signoff/gb_cluster_revc/layout/final.v" SCAN_OUT_gb_cluster="$PWD/build/revc/gb_cluster/scan"
+after revc-flat-timing "revb-tile-signoff revc-cluster-signoff" make --no-print-directory -j 3 flat-timing \
+  FLAT_TILE_RUN="$PWD/build/signoff/gb_tile_revb" FLAT_TOP_RUN="$PWD/build/signoff/gb_cluster_revc" \
+  FLAT="$PWD/build/flat_timing_revc"
 
 # Tally the steps
 passed=$(grep -l '^passed' "$out"/*.status | wc -l)
@@ -129,5 +152,5 @@ failures=$(grep -L '^passed' "$out"/*.status | xargs -r -n1 basename | sed 's/\.
 echo "signoff: wall time $((SECONDS - started)) s"
 echo "signoff: failed steps: ${failures:-none}"
 echo "signoff: $passed passed, $failed failed"
-# Every one of the 24 steps must have run and passed
-[ "$failed" -eq 0 ] && [ "$passed" -eq 24 ]
+# Every one of the 31 steps must have run and passed
+[ "$failed" -eq 0 ] && [ "$passed" -eq 31 ]
