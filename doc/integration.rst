@@ -45,14 +45,17 @@ evaluation and 0.8793 pairs per cycle in both runs, against the limits of
 Deliverables
 ------------
 
-``make handoff`` writes the views of both levels and both revisions into
-``build/handoff/LEVEL/REVISION/`` (``revA`` and ``revB``) from their final
-routed layouts, and it never rebuilds a layout. The views of both revisions in the
+``make handoff`` writes the views of both levels and every revision into
+``build/handoff/LEVEL/REVISION/`` (``revA`` and ``revB`` of both levels, and
+``revC`` of the cluster) from their final routed layouts, and it never
+rebuilds a layout. The views of both revisions in the
 release were written in the release run's build, from the same layouts that
 its sign-off runs read, and every manifest names commit ``d696d88``. Revision B's tile is made
 from revision A's routed tile in metal only (``make gb_tile-revb``), and
 revision B's cluster is revision A's layout with the patched tile merged
-into its GDS (``make gb_cluster-revb``). Build both before the hand-off.
+into its GDS (``make gb_cluster-revb``). Revision C's cluster is revision
+A's layout with its scan chains restitched in metal and revision B's tile
+merged in (``make gb_cluster-revc``). Build all three before the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -678,7 +681,8 @@ netlists of the release run, spare flip-flops included (116 in each tile and
 1,193, 1,195, 1,209 and 1,195 flip-flops, and revision B's tile has the same
 chains. The simulation shifted two patterns through every chain of both
 levels with 0 bits wrong. Every scan flop has only an inverted output, and
-at the cluster's ports every chain returns the pattern as it went in.
+at the cluster's ports every chain of revisions A and B returns the pattern as it
+went in (revision C below inverts six chains).
 Chain 8 sets the shift length, 112.1 us at 10 ns. The chains are stitched
 in the layout, so the RTL drives ``scan_out`` with 0 and only the netlists
 of the hand-off shift. The four reset synchronizer
@@ -773,6 +777,76 @@ tile and 19 of the cluster). One bad input of the equivalence proof (an
 overflow gate on the wrong carry) ends with no answer instead of a
 difference, which stays a listed miss. Revision B's gate-level testbench
 runs show that copy wrong (run record *Equivalence of revision B's tile*).
+
+Revision C
+----------
+
+Revision C changes the cluster's scan chains in metal only, from the top's
+placed spare buffers, and takes revision B's tiles unchanged. The cluster
+keeps revision B's function, its ports and pins, its outline, placement and
+clock tree, and every layer through M1 of revision A. What changes for you
+is the test access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Revisions A and B
+     - Revision C
+     - Output in revision C
+   * - 0 to 3
+     - 4,812, 4,780, 4,784, 4,784
+     - 5,479, 5,525, 5,553, 5,457
+     - inverted
+   * - 4, 5
+     - 4,772, 4,780
+     - 5,462, 5,516
+     - as it entered
+   * - 6, 7
+     - 4,836, 4,780
+     - 5,459, 5,555
+     - inverted
+   * - 8
+     - 11,214
+     - 5,536
+     - as it entered
+   * - 9 (``ring_clk``)
+     - 66
+     - 66
+     - as it entered
+   * - Shift length at 10 ns
+     - 11,214 cycles, 112.1 us
+     - 5,555 cycles, 55.6 us
+     -
+
+In revision C each chain ``k`` from 0 to 7 passes, after ``u_tile1`` and
+ahead of ``u_tile2``, a segment of the top's ``clk`` flip-flops, and chain 8
+holds the rest of them. The lengths are those that the scan shift
+simulation traced in revision C's final netlists, 0 bits wrong. Six chains
+hold an odd number of flip-flops, and since every scan flip-flop has only an
+inverted output, they return the complement of what entered. The patch
+plan's file ``flow/gb_cluster/revc_plan.txt`` names every segment's first and
+last flip-flop, and the traced order of every chain is checked link by link
+against it (``make gb_cluster-revc-chains``).
+
+When you integrate revision C:
+
+* Generate the tester program from revision C's netlist and chains, not
+  from revision A's or B's. The chains' order, lengths and polarity differ,
+  and a pattern of revision A loads the wrong flip-flops.
+* Take revision C's cluster views (``build/handoff/gb_cluster/revC/``),
+  whose netlist and SPEF carry the new scan links. Its tile views are
+  revision B's.
+* Change ``scan_en`` with both clocks low, at least one shift period ahead
+  of the next rising edge, and capture ``clk`` and ``ring_clk`` in separate
+  cycles (specification, *Capture*). No timing mode of the cluster times
+  ``scan_en``'s own tree.
+* Treat the SRAM macros' outputs as unknown at the capture edge, unless
+  your pattern generator models the shift, because shift can write to
+  them.
+
+No pattern generator for the chip's tester is on the machine, so the
+hand-off holds no test patterns in any revision.
 
 Size by unit
 ------------
