@@ -214,6 +214,8 @@ include flow/revc_checks.mk
 FLAT_TILE_RUN ?= $(BUILD)/signoff/gb_tile
 FLAT_TOP_RUN ?= $(BUILD)/signoff/gb_cluster
 FLAT ?= $(BUILD)/flat_timing
+# A file of INSTANCE PIN lines, whose worst setup and hold paths each case also reports
+FLAT_THROUGH_PINS ?=
 FLAT_CASES = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)/$(corner)))
 
 .PHONY: flat-timing
@@ -221,7 +223,7 @@ flat-timing: $(addprefix $(FLAT)/,$(addsuffix /summary.txt,$(FLAT_CASES)))
 	python3 scripts/flat_summary.py $^
 
 $(FLAT)/%/summary.txt: $(FLAT_TILE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v flow/common/flat_timing.tcl \
-                       constraints/gb_cluster.func.sdc constraints/gb_cluster.shift.sdc
+                       constraints/gb_cluster.func.sdc constraints/gb_cluster.shift.sdc $(FLAT_THROUGH_PINS)
 	@mkdir -p $(@D)
 	GB_MODE=$(word 1,$(subst /, ,$*)) GB_CORNER=$(word 2,$(subst /, ,$*)) GB_REPORTS=$(@D) GB_TOP=gb_cluster \
 	  GB_TILES="u_tile0 u_tile1 u_tile2 u_tile3" \
@@ -229,7 +231,7 @@ $(FLAT)/%/summary.txt: $(FLAT_TILE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/fi
 	  GB_TILE_NETLIST=$(FLAT_TILE_RUN)/layout/final.v GB_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
 	  GB_TILE_SPEF=$(FLAT_TILE_RUN)/parasitics/$(word 2,$(subst /, ,$*)).spef \
 	  GB_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(word 2,$(subst /, ,$*)).spef \
-	  GB_SDC=$(PROJECT_DIR)/constraints/gb_cluster.$(word 1,$(subst /, ,$*)).sdc \
+	  GB_SDC=$(PROJECT_DIR)/constraints/gb_cluster.$(word 1,$(subst /, ,$*)).sdc GB_THROUGH_PINS=$(FLAT_THROUGH_PINS) \
 	  sta -no_init -exit flow/common/flat_timing.tcl > $(@D)/flat.log 2>&1 || (tail -20 $(@D)/flat.log; exit 1)
 
 # Both levels from their sources to GDS, the sign-off command on each, and the project's own checks of the rest

@@ -57,3 +57,10 @@ gb_cluster-revc-chains-bad: gb_cluster-revc-chains
 	sed -e 's/^segment 0 /segment X /; s/^segment 1 /segment 0 /; s/^segment X /segment 1 /' $(REVC_PLAN) > $(REVC_CLUSTER)/chains/swapped_plan.txt
 	python3 scripts/revc_chains.py $(REVC_TRACE)/chains.tsv $(REVC_CLUSTER)/chains/chains.tsv $(REVC_CLUSTER)/chains/swapped_plan.txt; \
 	  test $$? -eq 1 && echo "revc_chains: the swapped plan failed, as it must"
+
+# Pins that end the joins, for the flat timing's report of the worst path through each
+REVC_THROUGH_PINS = $(REVC_CLUSTER)/through_pins.txt
+
+$(REVC_THROUGH_PINS): $(REVC_PLAN)
+	@mkdir -p $(@D)
+	awk '$$1 == "cut" {print $$2, $$3}' $< > $@

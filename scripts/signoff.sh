@@ -143,7 +143,7 @@ after revc-cluster-scan "revb-tile-signoff revc-cluster-signoff" make --no-print
   SCAN_NETLIST_gb_cluster="$PWD/build/signoff/gb_cluster_revc/layout/final.v" SCAN_OUT_gb_cluster="$PWD/build/revc/gb_cluster/scan"
 after revc-flat-timing "revb-tile-signoff revc-cluster-signoff" make --no-print-directory -j 3 flat-timing \
   FLAT_TILE_RUN="$PWD/build/signoff/gb_tile_revb" FLAT_TOP_RUN="$PWD/build/signoff/gb_cluster_revc" \
-  FLAT="$PWD/build/flat_timing_revc"
+  FLAT="$PWD/build/flat_timing_revc" FLAT_THROUGH_PINS="$PWD/build/revc/gb_cluster/through_pins.txt"
 
 # Tally the steps
 passed=$(grep -l '^passed' "$out"/*.status | wc -l)

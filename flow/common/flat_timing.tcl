@@ -88,6 +88,34 @@ report_checks -path_delay max -through [get_pins -quiet [lmap tile $tiles {strin
 report_checks -path_delay min -through [get_pins -quiet [lmap tile $tiles {string cat $tile/*}]] -group_path_count 5 \
   -format full_clock_expanded -digits 1 > $reports/hold_across.rpt
 
+# Report the worst setup and hold path through each listed pin, such as the joins of a restitched chain
+if {[info exists ::env(GB_THROUGH_PINS)] && $::env(GB_THROUGH_PINS) ne ""} {
+  set through [open $reports/through.tsv w]
+  puts $through "pin\tcheck\tslack_ps\tstartpoint\tendpoint"
+  set file [open $::env(GB_THROUGH_PINS)]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    set pin [get_pins -quiet [join $line /]]
+    if {$pin eq ""} {
+      puts "flat timing: FAIL, no pin [join $line /]"
+      exit 1
+    }
+    foreach {check kind} {setup max hold min} {
+      set path [lindex [find_timing_paths -through $pin -path_delay $kind] 0]
+      if {$path eq ""} {
+        puts "flat timing: FAIL, no $check path through [get_full_name $pin]"
+        exit 1
+      }
+      puts $through [join [list [get_full_name $pin] $check [format %.1f [expr {[get_property $path slack] * 1e12}]] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+    }
+  }
+  close $file
+  close $through
+}
+
 # Collect the arrivals of each clock's rising edge as a rising edge at a pin, one {clock early late} each
 proc rise_arrivals {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
