@@ -29,6 +29,21 @@ gb_cluster_revb,setup_slack_ns,0.025854
 gb_cluster_revb,synth_cells,38822
 gb_cluster_revb,timed_endpoints,50392
 gb_cluster_revb,wire_length_um,1.01864e+06
+gb_cluster_revc,bench_evaluation_cycles,33911
+gb_cluster_revc,bench_pairs_per_cycle,0.8097
+gb_cluster_revc,cell_area_um2,10223.2
+gb_cluster_revc,core_area_um2,124727
+gb_cluster_revc,die_area_um2,124727
+gb_cluster_revc,excepted_endpoints,372
+gb_cluster_revc,exceptions,19
+gb_cluster_revc,hold_slack_ns,0.009391
+gb_cluster_revc,max_delays_ns,22.548
+gb_cluster_revc,period_ns,0.937
+gb_cluster_revc,power_mw,366.932
+gb_cluster_revc,setup_slack_ns,0.025963
+gb_cluster_revc,synth_cells,38822
+gb_cluster_revc,timed_endpoints,50392
+gb_cluster_revc,wire_length_um,1.01926e+06
 gb_tile,bench_evaluation_cycles,31549
 gb_tile,bench_pairs_per_cycle,0.8793
 gb_tile,cell_area_um2,9703.89

@@ -108,7 +108,7 @@ if {[info exists ::env(GB_THROUGH_PINS)] && $::env(GB_THROUGH_PINS) ne ""} {
         puts "flat timing: FAIL, no $check path through [get_full_name $pin]"
         exit 1
       }
-      puts $through [join [list [get_full_name $pin] $check [format %.1f [expr {[get_property $path slack] * 1e12}]] \
+      puts $through [join [list [get_full_name $pin] $check [format %.1f [get_property $path slack]] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
     }
   }
