@@ -325,3 +325,27 @@ placed standard-cell area, taps and spares included.
      -
      -
      -
+   * - Revision C: cluster restitched in metal, first whole run, equiv failed on 8 rewired tile scan inputs (``revc.rst``)
+     - sign-off
+     - +26.0
+     - 0
+     - +9.4 FF
+     -
+     -
+     - 10,223
+   * - Revision C: recorded whole run, SIGNOFF PASS (``revc.rst``)
+     - sign-off
+     - +26.0
+     - 0
+     - +9.4 FF
+     -
+     - 0
+     - 10,223
+   * - Revision C: flat timing with revision-B tiles, both modes (``revc.rst``)
+     - flat
+     - +15.9
+     - 0
+     - +9.4 FF
+     -
+     -
+     -
