@@ -109,6 +109,7 @@ class Level:
         self.loads = {}
         self.sub_chains = sub_chains
         self.scan_flops = 0
+        self.positions = {}
         for cell, name, pins in self.module.instances:
             if cell in modules:
                 child = modules[cell]
@@ -169,6 +170,8 @@ class Level:
             if name in visited or output is None:
                 raise SystemExit(f"scan: chain {chain} loops or has no output at {name}")
             visited.add(name)
+            # A block's parity here is the one at its output, a flop's the one at its SI
+            self.positions[name] = (chain, length, parity)
             if kind == "flop":
                 length += 1
                 parity = not parity
@@ -194,6 +197,29 @@ def trace_level(modules, top, sub_chains):
     if segments != sum(count for _, count in blocks):
         raise SystemExit(f"scan: the chains of {top} pass {segments} of its blocks' {sum(c for _, c in blocks)} chains")
     return level, chains
+
+
+def read_levels(blocks, netlist, top, label="scan"):
+    # Trace the blocks' chains first, then the top's through them
+    modules, traced, sub_chains, netlists = {}, {}, {}, []
+    for block in blocks:
+        name, block_netlist = block.split("=", 1)
+        print(f"{label}: reading {block_netlist}")
+        block_modules = {}
+        parse_netlist(block_netlist, block_modules)
+        traced[name] = trace_level(block_modules, name, {})
+        sub_chains[name] = [(length, parity) for length, parity, _ in traced[name][1]]
+        print(f"{label}: {name} has {traced[name][0].scan_flops} scan flops")
+        modules.update(block_modules)
+        netlists.append(block_netlist)
+    print(f"{label}: reading {netlist}")
+    top_modules = {}
+    parse_netlist(netlist, top_modules)
+    modules.update({name: module for name, module in top_modules.items() if name not in sub_chains})
+    level, chains = trace_level(modules, top, sub_chains)
+    netlists.append(netlist)
+    print(f"{label}: {top} has {level.scan_flops} scan flops of its own")
+    return modules, traced, level, chains, netlists
 
 
 def write_testbench(module, chains, clocks, path):
@@ -331,33 +357,11 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    modules = {}
-    sub_chains = {}
-    netlists = []
+    modules, blocks, level, chains, netlists = read_levels(args.block, args.netlist, args.top)
     report = []
-
-    # Trace the blocks' chains first
-    for block in args.block:
-        name, netlist = block.split("=", 1)
-        print(f"scan: reading {netlist}")
-        block_modules = {}
-        parse_netlist(netlist, block_modules)
-        level, chains = trace_level(block_modules, name, {})
-        sub_chains[name] = [(length, parity) for length, parity, _ in chains]
-        for chain, (length, parity, _) in enumerate(chains):
+    for name, (_, block_chains) in blocks.items():
+        for chain, (length, parity, _) in enumerate(block_chains):
             report.append(f"{name} chain {chain}: {length} flops, {'inverted' if parity else 'not inverted'}")
-        print(f"scan: {name} has {level.scan_flops} scan flops")
-        modules.update(block_modules)
-        netlists.append(netlist)
-
-    # Trace the top's chains
-    print(f"scan: reading {args.netlist}")
-    top_modules = {}
-    parse_netlist(args.netlist, top_modules)
-    modules.update({name: module for name, module in top_modules.items() if name not in sub_chains})
-    level, chains = trace_level(modules, args.top, sub_chains)
-    netlists.append(args.netlist)
-    print(f"scan: {args.top} has {level.scan_flops} scan flops of its own")
     for chain, (length, parity, stages) in enumerate(chains):
         through = [stage for stage in stages if "/" in stage]
         line = f"{args.top} chain {chain}: {length} flops, {'inverted' if parity else 'not inverted'}"
