@@ -88,3 +88,95 @@ define run_gate_bench
 	if [ "$(4)" = fail ] && [ $$failed -eq 0 ]; then echo "gate bench: every run passed, one must fail"; exit 1; fi; \
 	echo "gate bench: $$failed failed, as expected ($(4))"
 endef
+
+# Scan capture on the final netlists against the synthesized netlists. CAPTURE_FROM is the build that holds the
+# layouts and syntheses, so that a released build can be read while the results go to this build.
+CAPTURE_FROM ?= $(SIM_BUILD)
+CAPTURE_OUT ?= $(SIM_BUILD)/capture
+CAPTURE_SEED ?= 1
+CAPTURE_PATTERNS_TILE ?= 64
+CAPTURE_PATTERNS_CLUSTER ?= 16
+CAPTURE_PATTERNS_BAD ?= 8
+CAPTURE_UNKNOWN ?=
+CAPTURE_TILE_MACROS = fakeram_256x128 fakeram_256x64
+CAPTURE_CLUSTER_MACROS = $(CAPTURE_TILE_MACROS) fakeregfile_128x64 fakeram7_256x34
+CAPTURE_MODELS ?= macros
+CAPTURE_REVB_MODELS ?= $(REVB_SRC)/macros
+
+CAPTURE_TILE_ODB ?= $(CAPTURE_FROM)/gb_tile/route/orfs/results/asap7/gb_tile/base/6_final.odb
+CAPTURE_TILE ?= $(CAPTURE_OUT)/netlists/gb_tile.v
+CAPTURE_TILE_REFERENCE ?= $(CAPTURE_FROM)/gb_tile/synth/gb_tile.v
+CAPTURE_TILE_REVB ?= $(CAPTURE_FROM)/signoff/gb_tile_revb/layout/final.v
+CAPTURE_TILE_REVB_REFERENCE ?= $(CAPTURE_FROM)/revb/gb_tile/synth/gb_tile.v
+CAPTURE_TILE_REVB_REGISTERS ?= $(CAPTURE_FROM)/revb/gb_tile/patch/registers.txt
+CAPTURE_TILE_REVB_LADDER ?= $(CAPTURE_FROM)/revb/gb_tile/synth/stages/ladder.txt
+CAPTURE_CLUSTER ?= $(CAPTURE_FROM)/signoff/gb_cluster/layout/final.v
+CAPTURE_CLUSTER_REFERENCE ?= $(CAPTURE_FROM)/gb_cluster/synth/gb_cluster.v
+CAPTURE_CLUSTER_REVB ?= $(or $(wildcard $(CAPTURE_FROM)/signoff/gb_cluster_revb/layout/final.v),$(CAPTURE_CLUSTER))
+
+# Bad copies of the tile: one flop's scan select on rst_n, which is high in capture, and one clock gate's enable on
+# another gate's enable net
+CAPTURE_BAD_FLOP ?= drain$$_SDFF_PP0_
+CAPTURE_BAD_GATE ?= u_lane.u_back_section.u_gate.u_icg
+CAPTURE_BAD_GATE_NET ?= u_lane.u_front_section.u_gate.u_icg:ENA
+
+CAPTURE_TILE_ARGS = --top gb_tile --clock clk --hold rst_n=1
+CAPTURE_CLUSTER_ARGS = --top gb_cluster --clock clk --clock ring_clk --hold rst_n=1 --hold ring_rst_n=1
+CAPTURE_REVB_REGISTERS = --registers gb_tile=$(CAPTURE_TILE_REVB_REGISTERS):$(CAPTURE_TILE_REVB_LADDER)
+
+# $(call run_capture,NAME,PATTERNS,MODEL_DIR,MACROS,ARGUMENTS,EXPECT): with EXPECT pass the last line must be
+# capture: PASS; with EXPECT fail the run must fail and name a flop that differs
+define run_capture
+	@echo "scan capture: $(1), $(2) patterns"
+	@out=$(CAPTURE_OUT)/$(1); start=$$(date +%s); rm -rf $$out && mkdir -p $$out; \
+	python3 scripts/scan_capture.py $(5) --patterns $(2) --cells $(CELL_MODELS) $(foreach macro,$(4),--model $(3)/$(macro).sv) \
+	  $(addprefix --accept-unknown ,$(CAPTURE_UNKNOWN)) --out $$out | tee $$out/generate.log; \
+	[ -f $$out/files.f ] || { echo "scan capture: $(1): no testbench"; exit 1; }; \
+	{ (cd $$out && $(POPPY) sim -f files.f --top capture_tb -nospecify $(SIM_FLAGS) +seed=$(CAPTURE_SEED) 2> sim.err; \
+	   echo $$? > status) | tee $$out/sim.log; }; \
+	status=$$(cat $$out/status); last=$$(tail -n 1 $$out/sim.log); took=$$(( $$(date +%s) - start )); \
+	echo "scan capture: $(1) took $$took s (exit $$status, last line '$$last')"; \
+	if [ "$(6)" = pass ]; then \
+	  if [ "$$status" = 0 ] && [ "$$last" = "capture: PASS" ]; then echo "scan capture: $(1) passed"; \
+	  else echo "scan capture: $(1) failed"; exit 1; fi; \
+	else \
+	  named=$$(grep -m 1 -E ': got [01x], expected' $$out/sim.log); \
+	  if [ "$$status" != 0 ] && [ "$$last" = "capture: FAIL" ] && [ -n "$$named" ]; then \
+	    echo "scan capture: $(1) failed as it must, first flop: $${named#capture: }"; \
+	  else echo "scan capture: $(1) did not fail on a named flop, and it must"; exit 1; fi; \
+	fi
+endef
+
+# Write the tile's netlist from its final database
+$(CAPTURE_OUT)/netlists/gb_tile.v: $(CAPTURE_TILE_ODB)
+	@mkdir -p $(@D)
+	GB_ODB=$< GB_NETLIST=$@ $(call run_script,$(@D)/gb_tile.log,flow/common/write_netlist.tcl)
+
+.PHONY: gb_tile-capture gb_cluster-capture gb_tile-revb-capture gb_cluster-revb-capture capture-bad
+gb_tile-capture: $(CAPTURE_TILE)
+	$(call run_capture,gb_tile,$(CAPTURE_PATTERNS_TILE),$(CAPTURE_MODELS),$(CAPTURE_TILE_MACROS),\
+	  $(CAPTURE_TILE_ARGS) --netlist $(CAPTURE_TILE) --reference $(CAPTURE_TILE_REFERENCE),pass)
+
+gb_cluster-capture: $(CAPTURE_TILE)
+	$(call run_capture,gb_cluster,$(CAPTURE_PATTERNS_CLUSTER),$(CAPTURE_MODELS),$(CAPTURE_CLUSTER_MACROS),\
+	  $(CAPTURE_CLUSTER_ARGS) --netlist $(CAPTURE_CLUSTER) --block gb_tile=$(CAPTURE_TILE) \
+	  --reference $(CAPTURE_CLUSTER_REFERENCE) --reference $(CAPTURE_TILE_REFERENCE),pass)
+
+gb_tile-revb-capture: revb-src
+	$(call run_capture,gb_tile_revb,$(CAPTURE_PATTERNS_TILE),$(CAPTURE_REVB_MODELS),$(CAPTURE_TILE_MACROS),\
+	  $(CAPTURE_TILE_ARGS) --netlist $(CAPTURE_TILE_REVB) --reference $(CAPTURE_TILE_REVB_REFERENCE) $(CAPTURE_REVB_REGISTERS),pass)
+
+gb_cluster-revb-capture: revb-src
+	$(call run_capture,gb_cluster_revb,$(CAPTURE_PATTERNS_CLUSTER),$(CAPTURE_REVB_MODELS),$(CAPTURE_CLUSTER_MACROS),\
+	  $(CAPTURE_CLUSTER_ARGS) --netlist $(CAPTURE_CLUSTER_REVB) --block gb_tile=$(CAPTURE_TILE_REVB) \
+	  --reference $(CAPTURE_CLUSTER_REFERENCE) --reference $(CAPTURE_TILE_REVB_REFERENCE) $(CAPTURE_REVB_REGISTERS),pass)
+
+capture-bad: $(CAPTURE_TILE)
+	@mkdir -p $(CAPTURE_OUT)/bad
+	python3 scripts/move_pin.py $(CAPTURE_TILE) --instance '$(CAPTURE_BAD_FLOP)' --pin SE --net rst_n -o $(CAPTURE_OUT)/bad/scan_select.v
+	python3 scripts/move_pin.py $(CAPTURE_TILE) --instance '$(CAPTURE_BAD_GATE)' --pin ENA --net-of '$(CAPTURE_BAD_GATE_NET)' \
+	  -o $(CAPTURE_OUT)/bad/clock_gate.v
+	$(call run_capture,bad_scan_select,$(CAPTURE_PATTERNS_BAD),$(CAPTURE_MODELS),$(CAPTURE_TILE_MACROS),\
+	  $(CAPTURE_TILE_ARGS) --netlist $(CAPTURE_OUT)/bad/scan_select.v --reference $(CAPTURE_TILE_REFERENCE),fail)
+	$(call run_capture,bad_clock_gate,$(CAPTURE_PATTERNS_BAD),$(CAPTURE_MODELS),$(CAPTURE_TILE_MACROS),\
+	  $(CAPTURE_TILE_ARGS) --netlist $(CAPTURE_OUT)/bad/clock_gate.v --reference $(CAPTURE_TILE_REFERENCE),fail)
