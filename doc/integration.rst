@@ -686,7 +686,9 @@ went in (revision C below inverts six chains).
 Chain 8 sets the shift length, 112.1 us at 10 ns. The chains are stitched
 in the layout, so the RTL drives ``scan_out`` with 0 and only the netlists
 of the hand-off shift. The four reset synchronizer
-stages of the top are on no chain. Capture has not been simulated and the
+stages of the top are on no chain. A capture simulation on the final
+netlists of both revisions compares every flip-flop with the synthesized
+netlist (Scan and reset test scripts, section Scan capture check). The
 hand-off holds no test patterns.
 
 Revision B

@@ -6,7 +6,7 @@ to ``scan_out[7:0]``. At the cluster, chains 0 to 7 run through the four
 tiles in turn, chain 8 through the top's ``clk`` flip-flops and chain 9
 through its ``ring_clk`` flip-flops. The chains are stitched by location in
 the layout, after the first global placement. Every scan flop has only an
-inverted output, so a chain inverts once at every stage. The two checks on
+inverted output, so a chain inverts once at every stage. The checks on
 this page are the project's own and are not part of the sign-off command.
 Which tool runs each step is listed in Tools, section Simulation checks.
 
@@ -147,7 +147,247 @@ Not covered
 * The check reads the placed netlist. The routed layout is not yet checked.
 * A swap between flops of two different chains was not run. The trace would
   then end at the other chain's ``scan_out`` and fail.
-* Capture (``scan_en`` at 0 for one cycle between shifts) is not simulated.
+* Capture (``scan_en`` at 0 for one cycle between shifts) is checked by the
+  scan capture check below.
+
+Scan capture check
+------------------
+
+The scan capture check shows that the final netlists capture what the
+design computes, through the scan multiplexers and the clock gates. For every
+pattern the testbench shifts a random state into all chains, applies one
+capture edge with ``scan_en`` low, and shifts the captured state out while
+the next pattern goes in. Every flip-flop is then compared with a reference
+that the layout did not make: the synthesized netlist before scan, given the
+same state, the same macro contents and the same inputs, and clocked once.
+
+``scripts/scan_capture.py`` writes the testbench. It traces the chains of
+the final netlist as the scan shift check does, the tiles' chains first at
+the cluster, and pairs each flip-flop on a chain with one of the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flip-flops of the final netlist
+     - Reference
+   * - Functional scan flops
+     - The flip-flop of the same instance path. Synthesis and layout keep the
+       names.
+   * - Spare flops (``spare_*``)
+     - None. Their ``D`` must be on the net of a tie-low cell, which the
+       script checks, so they capture 0.
+   * - Spare flops that hold a register of revision B (six in each tile)
+     - The name that synthesis kept for the register. The patch's
+       ``registers.txt`` names the register of each spare and the synthesis
+       ladder (``stages/ladder.txt``) the instance that was kept for it.
+   * - Flip-flops off the chains (the top's four reset synchronizer stages)
+     - The flip-flop of the same name, compared where it stands after
+       capture
+
+The script fails when a chain flop has no reference flip-flop, when a
+reference flip-flop pairs with none or with two, when a spare's ``D`` is not
+tied low, and when the clock gates, the macros or the ports of the two
+netlists differ.
+
+Every scan flop has only ``QN``, and so has every flip-flop of the
+reference. The testbench works with the register value, the inverse of
+``QN``. A value inverts at each flop of a chain and at each inverter between
+flops, so the script records for each flop the inversions ahead of its
+``SI`` and the chain's inversions from ``scan_in`` to ``scan_out``, and the
+testbench drives and reads each bit with them.
+
+Sequence
+~~~~~~~~
+
+Both resets are held at 1 through shift and capture, as Integration,
+section Scan requires. All other inputs take new random values for each
+pattern, the same in both netlists. ``clk`` and ``ring_clk`` shift together
+at 10 ns, so chain 9 shifts with the others. A pattern goes through these
+steps:
+
+#. Shift for the length of the longest chain. Each chain's bits enter so that
+   every flop ends with the pattern's state, and the previous pattern's
+   captured state leaves at ``scan_out``.
+#. Lower ``scan_en``. Clock the reference three times with its ``scan_en``
+   high, so that its reset synchronizers settle as the netlist's do during
+   shift, and lower it.
+#. Set the state of every reference flip-flop. Write every macro's array and
+   output register in both netlists with the same random words, because the
+   random state reads and writes the macros during shift.
+#. Compare the outputs (all but ``scan_out``) and every clock gate's ``ENA``
+   between the two netlists.
+#. Apply one rising edge of ``clk`` and ``ring_clk`` at the same instant to
+   both netlists.
+#. Compare the flip-flops off the chains, every macro's array and output
+   register, and take each reference flip-flop's state as the expected value
+   for the unload.
+
+After the last pattern one more shift unloads it. The simulation has no
+delays, so the tiles' clock pins, which the cluster's netlist feeds from its
+clock tree and the reference straight from ``clk``, take the edge at the same
+instant. At capture ``scan_en`` is low, so every clock gate follows its
+``ENA`` in both netlists. The top has no clock gate.
+
+The reference is a copy of the synthesized netlists with the modules renamed
+and each ``DFFHQN`` cell replaced by a behavioural flip-flop of the same
+function (``QN`` takes the inverse of ``D`` at the rising edge of ``CLK``)
+whose state the testbench can set. The other cells, the clock gates and the
+reset synchronizers included, keep the kit's models. Forcing the kit cells'
+internal data nets instead made the tile's run about 20 times slower.
+
+A run passes only when all of these hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compared
+     - Rule
+   * - Every chain flop at unload, in every pattern
+     - equal to the reference, and known
+   * - Every reference flip-flop after capture
+     - known
+   * - Outputs and clock gate enables before capture
+     - equal (four-state)
+   * - Flip-flops off the chains, macro arrays and output registers after
+       capture
+     - equal (four-state)
+   * - Flip-flops that change at capture
+     - at least one over the run
+   * - Bits compared
+     - the number of chain flops times the number of patterns
+
+An unknown at unload fails unless the flop is listed in ``CAPTURE_UNKNOWN``
+(``--accept-unknown``), which takes a flop that the specification gives a
+cause for. No run has shown an unknown, so the list is empty.
+
+You run the check with::
+
+    make gb_tile-capture gb_cluster-capture
+    make gb_tile-revb-capture gb_cluster-revb-capture
+    make capture-bad
+
+Each run writes ``build/capture/NAME/``: the testbench ``capture_tb.sv``,
+the reference copy ``reference.v``, the flop table ``flops.txt``,
+``generate.log`` and the simulation log ``sim.log``. The tile of revision A
+is written from its final database into ``build/capture/netlists/``. The
+other netlists are read from the build that ``CAPTURE_FROM`` names
+(``build/`` by default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``CAPTURE_TILE``, ``CAPTURE_TILE_REVB``
+     - the tile written from ``6_final.odb``, and
+       ``signoff/gb_tile_revb/layout/final.v``
+   * - ``CAPTURE_CLUSTER``, ``CAPTURE_CLUSTER_REVB``
+     - ``signoff/gb_cluster/layout/final.v``, and
+       ``signoff/gb_cluster_revb/layout/final.v`` where it exists
+   * - ``CAPTURE_TILE_REFERENCE``, ``CAPTURE_TILE_REVB_REFERENCE``,
+       ``CAPTURE_CLUSTER_REFERENCE``
+     - ``gb_tile/synth/gb_tile.v``, ``revb/gb_tile/synth/gb_tile.v``,
+       ``gb_cluster/synth/gb_cluster.v``
+   * - ``CAPTURE_PATTERNS_TILE``, ``CAPTURE_PATTERNS_CLUSTER``,
+       ``CAPTURE_PATTERNS_BAD``
+     - 64, 16, 8
+   * - ``CAPTURE_SEED``
+     - 1
+
+A later revision of the cluster runs unchanged with
+``make gb_cluster-capture CAPTURE_CLUSTER=NETLIST``, since the chains are
+traced from the netlist given.
+
+Latest results
+~~~~~~~~~~~~~~
+
+These figures come from the runs of 2026-12-25 from 07:01 UTC at commit
+``9b3b1c7``, seed 1, with ``CAPTURE_FROM`` set to the release run's build
+folder. The cluster with revision B's tiles ran with
+``CAPTURE_PATTERNS_CLUSTER=4`` from 08:01 UTC, at commit ``002e6aa``. The
+run record is Scan capture on the final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Patterns
+     - Flops compared a pattern
+     - Bits wrong
+     - Unknowns
+     - Run time
+   * - ``gb_tile``, revision A
+     - 64
+     - 9,582
+     - 0
+     - 0
+     - 28 s
+   * - ``gb_tile``, revision B
+     - 64
+     - 9,582
+     - 0
+     - 0
+     - 1,669 s
+   * - ``gb_cluster``, revision A tiles
+     - 16
+     - 49,608
+     - 0
+     - 0
+     - 503 s
+   * - ``gb_cluster``, revision B tiles
+     - 4
+     - 49,608
+     - 0
+     - 0
+     - 2,661 s
+
+The outputs, the clock gate enables, the reset synchronizer stages and the
+macros agreed in every pattern. About half of the clock gates were open at
+each capture (1,162 of 2,304 gate captures in each tile run, 1,157 in the
+cluster's), and capture changed about 30% of the flops. The sign-off
+netlists of a tile run far slower in the simulator than the netlist
+written from the database, as Tools, section Simulation checks explains,
+so the cluster with revision B's tiles ran 4 patterns.
+
+Faulty inputs
+~~~~~~~~~~~~~
+
+``make capture-bad`` writes two copies of revision A's tile with
+``scripts/move_pin.py`` and runs 8 patterns on each. It passes only when
+both runs fail and name a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Result
+   * - ``SE`` of ``drain$_SDFF_PP0_`` on ``rst_n``, which is high in capture
+     - Failed: ``drain$_SDFF_PP0_`` (chain 7, position 695) wrong in 6 of
+       the 8 patterns, the other flops right
+   * - ``ENA`` of ``u_lane.u_back_section.u_gate.u_icg`` on the enable net
+       of ``u_lane.u_front_section.u_gate.u_icg``
+     - Failed: the gate's enable wrong in patterns 4, 5 and 7, and 83, 80
+       and 89 flops behind it wrong, first
+       ``u_lane.stage_valid[17]$_DFF_P_``
+
+Not covered
+~~~~~~~~~~~
+
+* The netlists run with zero delay, so the check shows the capture function
+  only. Launch and capture at the functional period are left to timing.
+* Both clocks capture at the same instant. The order of ``clk`` and
+  ``ring_clk`` edges at the register bridge's synchronizers is not varied.
+* The macros' output registers are loaded with known words, so a capture
+  from a macro that was not read in the cycle before (undefined by the
+  macro's model) is not simulated.
+* The resets stay inactive, so a capture with ``rst_n`` or ``ring_rst_n``
+  low, and the reset synchronizers' release, are not simulated. The tiles'
+  registered copy of the core reset is on the chains and takes random values.
+* The states are random and include many that the design never reaches.
+  No pattern was aimed at a particular register or clock gate.
+* The clock gate fault was seen in 3 of the 8 patterns only, because the two
+  enables agreed in the other five. A fault between two enables that seldom
+  differ can need many more patterns.
 
 Four-state reset check
 ----------------------

@@ -349,3 +349,13 @@ placed standard-cell area, taps and spares included.
      -
      -
      -
+   * - Scan capture on the final netlists of both revisions against the
+       synthesized netlists, and two bad tile copies seen to fail
+       (``scan_capture.rst``)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -

@@ -99,6 +99,7 @@ the early sign-off check of both levels' constraints. On commit `1252cf9` it pas
 | `make revb-src gb_tile-revb gb_tile-revb-diff` | Revision B's sources, the metal-only patch of the tile and its netlist difference |
 | `make gb_tile-revb-equivalence gb_tile-revb-equivalence-bad` | Revision B's patched tile proved equal to its RTL in two steps, and the proof seen to fail on a bad copy (`tools/README.rst`) |
 | `make gb_tile-revb-gate-overflow` | Revision B's overflow tests of the cluster testbench on the patched tile's gate netlist, and seen to fail on the carry copy (`tools/README.rst`) |
+| `make gb_tile-capture gb_cluster-capture gb_tile-revb-capture gb_cluster-revb-capture` | Scan capture on the final netlists of both revisions against the synthesized netlists; `make capture-bad` sees it fail on two bad copies of the tile (`tools/README.rst`) |
 | `make gb_cluster-revb revb-xor` | The cluster's GDS with revision-B tiles, and the base-layer XOR of both levels |
 | `make ci-flow` | The tile's flow as CI runs it |
 
