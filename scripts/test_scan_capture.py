@@ -101,27 +101,24 @@ def test_capture_matches_the_reference(tmp_path):
     assert log.splitlines()[-1] == "capture: PASS"
 
 
-def test_wrong_scan_select_fails(tmp_path):
+def simulate_bad_copy(tmp_path, *move):
     (tmp_path / "good.v").write_text(FINAL)
-    moved = subprocess.run([sys.executable, str(MOVE_PIN), str(tmp_path / "good.v"), "--instance", "second",
-                            "--pin", "SE", "--net", "rst_n", "-o", str(tmp_path / "bad.v")],
-                           capture_output=True, text=True)
+    command = [sys.executable, str(MOVE_PIN), str(tmp_path / "good.v"), *move, "-o", str(tmp_path / "bad.v")]
+    moved = subprocess.run(command, capture_output=True, text=True)
     assert moved.returncode == 0, moved.stdout
     assert generate(tmp_path, final=(tmp_path / "bad.v").read_text()).returncode == 0
-    status, log = simulate(tmp_path)
+    return simulate(tmp_path)
+
+
+def test_wrong_scan_select_fails(tmp_path):
+    status, log = simulate_bad_copy(tmp_path, "--instance", "second", "--pin", "SE", "--net", "rst_n")
     assert status != 0
     assert " second: got " in log
     assert log.splitlines()[-1] == "capture: FAIL"
 
 
 def test_wrong_clock_gate_enable_fails(tmp_path):
-    (tmp_path / "good.v").write_text(FINAL)
-    moved = subprocess.run([sys.executable, str(MOVE_PIN), str(tmp_path / "good.v"), "--instance", "u_icg",
-                            "--pin", "ENA", "--net-of", "u_y:A", "-o", str(tmp_path / "bad.v")],
-                           capture_output=True, text=True)
-    assert moved.returncode == 0, moved.stdout
-    assert generate(tmp_path, final=(tmp_path / "bad.v").read_text()).returncode == 0
-    status, log = simulate(tmp_path)
+    status, log = simulate_bad_copy(tmp_path, "--instance", "u_icg", "--pin", "ENA", "--net-of", "u_y:A")
     assert status != 0
     assert "clock gate u_icg: ENA" in log
     assert " third: got " in log
