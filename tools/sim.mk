@@ -106,13 +106,15 @@ CAPTURE_REVB_MODELS ?= $(REVB_SRC)/macros
 CAPTURE_TILE_ODB ?= $(CAPTURE_FROM)/gb_tile/route/orfs/results/asap7/gb_tile/base/6_final.odb
 CAPTURE_TILE ?= $(CAPTURE_OUT)/netlists/gb_tile.v
 CAPTURE_TILE_REFERENCE ?= $(CAPTURE_FROM)/gb_tile/synth/gb_tile.v
-CAPTURE_TILE_REVB ?= $(CAPTURE_FROM)/signoff/gb_tile_revb/layout/final.v
+CAPTURE_TILE_REVB_ODB ?= $(CAPTURE_FROM)/revb/gb_tile/patch/orfs/results/asap7/gb_tile/revb/6_final.odb
+CAPTURE_TILE_REVB ?= $(CAPTURE_OUT)/netlists/gb_tile_revb.v
 CAPTURE_TILE_REVB_REFERENCE ?= $(CAPTURE_FROM)/revb/gb_tile/synth/gb_tile.v
 CAPTURE_TILE_REVB_REGISTERS ?= $(CAPTURE_FROM)/revb/gb_tile/patch/registers.txt
 CAPTURE_TILE_REVB_LADDER ?= $(CAPTURE_FROM)/revb/gb_tile/synth/stages/ladder.txt
 CAPTURE_CLUSTER ?= $(CAPTURE_FROM)/signoff/gb_cluster/layout/final.v
 CAPTURE_CLUSTER_REFERENCE ?= $(CAPTURE_FROM)/gb_cluster/synth/gb_cluster.v
 CAPTURE_CLUSTER_REVB ?= $(or $(wildcard $(CAPTURE_FROM)/signoff/gb_cluster_revb/layout/final.v),$(CAPTURE_CLUSTER))
+CAPTURE_CLUSTER_REVC ?= $(CAPTURE_FROM)/signoff/gb_cluster_revc/layout/final.v
 
 # Bad copies of the tile: one flop's scan select on rst_n, which is high in capture, and one clock gate's enable on
 # another gate's enable net
@@ -147,12 +149,17 @@ define run_capture
 	fi
 endef
 
-# Write the tile's netlist from its final database
+# Write the tiles' netlists from their final databases. The sign-off command's netlist leaves out the filler, decap
+# and tap cells, and the simulator runs it about twenty times slower.
 $(CAPTURE_OUT)/netlists/gb_tile.v: $(CAPTURE_TILE_ODB)
 	@mkdir -p $(@D)
 	GB_ODB=$< GB_NETLIST=$@ $(call run_script,$(@D)/gb_tile.log,flow/common/write_netlist.tcl)
 
-.PHONY: gb_tile-capture gb_cluster-capture gb_tile-revb-capture gb_cluster-revb-capture capture-bad
+$(CAPTURE_OUT)/netlists/gb_tile_revb.v: $(CAPTURE_TILE_REVB_ODB)
+	@mkdir -p $(@D)
+	GB_ODB=$< GB_NETLIST=$@ $(call run_script,$(@D)/gb_tile_revb.log,flow/common/write_netlist.tcl)
+
+.PHONY: gb_tile-capture gb_cluster-capture gb_tile-revb-capture gb_cluster-revb-capture gb_cluster-revc-capture capture-bad
 gb_tile-capture: $(CAPTURE_TILE)
 	$(call run_capture,gb_tile,$(CAPTURE_PATTERNS_TILE),$(CAPTURE_MODELS),$(CAPTURE_TILE_MACROS),\
 	  $(CAPTURE_TILE_ARGS) --netlist $(CAPTURE_TILE) --reference $(CAPTURE_TILE_REFERENCE),pass)
@@ -162,13 +169,18 @@ gb_cluster-capture: $(CAPTURE_TILE)
 	  $(CAPTURE_CLUSTER_ARGS) --netlist $(CAPTURE_CLUSTER) --block gb_tile=$(CAPTURE_TILE) \
 	  --reference $(CAPTURE_CLUSTER_REFERENCE) --reference $(CAPTURE_TILE_REFERENCE),pass)
 
-gb_tile-revb-capture: revb-src
+gb_tile-revb-capture: revb-src $(CAPTURE_TILE_REVB)
 	$(call run_capture,gb_tile_revb,$(CAPTURE_PATTERNS_TILE),$(CAPTURE_REVB_MODELS),$(CAPTURE_TILE_MACROS),\
 	  $(CAPTURE_TILE_ARGS) --netlist $(CAPTURE_TILE_REVB) --reference $(CAPTURE_TILE_REVB_REFERENCE) $(CAPTURE_REVB_REGISTERS),pass)
 
-gb_cluster-revb-capture: revb-src
+gb_cluster-revb-capture: revb-src $(CAPTURE_TILE_REVB)
 	$(call run_capture,gb_cluster_revb,$(CAPTURE_PATTERNS_CLUSTER),$(CAPTURE_REVB_MODELS),$(CAPTURE_CLUSTER_MACROS),\
 	  $(CAPTURE_CLUSTER_ARGS) --netlist $(CAPTURE_CLUSTER_REVB) --block gb_tile=$(CAPTURE_TILE_REVB) \
+	  --reference $(CAPTURE_CLUSTER_REFERENCE) --reference $(CAPTURE_TILE_REVB_REFERENCE) $(CAPTURE_REVB_REGISTERS),pass)
+
+gb_cluster-revc-capture: revb-src $(CAPTURE_TILE_REVB)
+	$(call run_capture,gb_cluster_revc,$(CAPTURE_PATTERNS_CLUSTER),$(CAPTURE_REVB_MODELS),$(CAPTURE_CLUSTER_MACROS),\
+	  $(CAPTURE_CLUSTER_ARGS) --netlist $(CAPTURE_CLUSTER_REVC) --block gb_tile=$(CAPTURE_TILE_REVB) \
 	  --reference $(CAPTURE_CLUSTER_REFERENCE) --reference $(CAPTURE_TILE_REVB_REFERENCE) $(CAPTURE_REVB_REGISTERS),pass)
 
 capture-bad: $(CAPTURE_TILE)
