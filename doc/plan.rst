@@ -1076,6 +1076,7 @@ The SRAM macros are not on a chain. Their enables come from registers, so a
 shift can write to them, and the capture edge writes to a macro whose
 loaded enables ask for a write. What a macro's outputs show at the capture
 edge is what the last shift cycle left. A pattern generator must treat the
-macros' outputs as unknown, or model the shift. The capture simulation
-(*Scan capture simulation*) loads the same contents and outputs into the
-netlist and the reference before the capture edge.
+macros' outputs as unknown, or model the shift. The scan capture check
+(Scan and reset test scripts, section Scan capture check) loads the same
+contents and output words into the netlist and the reference before the
+capture edge.

@@ -122,6 +122,9 @@ wait
   after revc-cluster-floorplan revc-cluster python3 scripts/check_floorplan.py build/revc/gb_cluster/gb_cluster.def \
     build/gb_cluster/floorplan/floorplan.json $(lefs fakeram_256x128 fakeregfile_128x64 fakeram7_256x34) \
     --lef build/gb_tile/abstract/gb_tile.lef --chains 10 --spare-clock clk --routed
+  after tile-capture tile-layout make --no-print-directory gb_tile-capture capture-bad NUM_CORES=4
+  after revb-tile-capture revb-tile make --no-print-directory gb_tile-revb-capture NUM_CORES=4
+  after cluster-capture "tile-layout cluster-signoff" make --no-print-directory gb_cluster-capture NUM_CORES=4
 ) &
 wait
 
@@ -134,16 +137,23 @@ wait
   after revb-flat-timing "revb-tile-signoff revb-cluster-signoff" make --no-print-directory -j 3 flat-timing \
     FLAT_TILE_RUN="$PWD/build/signoff/gb_tile_revb" FLAT_TOP_RUN="$PWD/build/signoff/gb_cluster_revb" \
     FLAT="$PWD/build/flat_timing_revb"
+  after revb-cluster-capture "revb-tile revb-cluster-signoff" make --no-print-directory gb_cluster-revb-capture NUM_CORES=4
 ) &
 wait
 
-# Revision C's final netlists: shift through its new chains, and flat timing
-after revc-cluster-scan "revb-tile-signoff revc-cluster-signoff" make --no-print-directory gb_cluster-scan \
-  SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile_revb/layout/final.v" \
-  SCAN_NETLIST_gb_cluster="$PWD/build/signoff/gb_cluster_revc/layout/final.v" SCAN_OUT_gb_cluster="$PWD/build/revc/gb_cluster/scan"
-after revc-flat-timing "revb-tile-signoff revc-cluster-signoff" make --no-print-directory -j 3 flat-timing \
-  FLAT_TILE_RUN="$PWD/build/signoff/gb_tile_revb" FLAT_TOP_RUN="$PWD/build/signoff/gb_cluster_revc" \
-  FLAT="$PWD/build/flat_timing_revc" FLAT_THROUGH_PINS="$PWD/build/revc/gb_cluster/through_pins.txt"
+# Revision C's final netlists: shift and capture through its new chains, and flat timing
+(
+  after revc-cluster-scan "revb-tile-signoff revc-cluster-signoff" make --no-print-directory gb_cluster-scan \
+    SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile_revb/layout/final.v" \
+    SCAN_NETLIST_gb_cluster="$PWD/build/signoff/gb_cluster_revc/layout/final.v" SCAN_OUT_gb_cluster="$PWD/build/revc/gb_cluster/scan"
+  after revc-cluster-capture "revb-tile revc-cluster-signoff" make --no-print-directory gb_cluster-revc-capture NUM_CORES=4
+) &
+(
+  after revc-flat-timing "revb-tile-signoff revc-cluster-signoff" make --no-print-directory -j 3 flat-timing \
+    FLAT_TILE_RUN="$PWD/build/signoff/gb_tile_revb" FLAT_TOP_RUN="$PWD/build/signoff/gb_cluster_revc" \
+    FLAT="$PWD/build/flat_timing_revc" FLAT_THROUGH_PINS="$PWD/build/revc/gb_cluster/through_pins.txt"
+) &
+wait
 
 # Tally the steps
 passed=$(grep -l '^passed' "$out"/*.status | wc -l)
@@ -152,5 +162,5 @@ failures=$(grep -L '^passed' "$out"/*.status | xargs -r -n1 basename | sed 's/\.
 echo "signoff: wall time $((SECONDS - started)) s"
 echo "signoff: failed steps: ${failures:-none}"
 echo "signoff: $passed passed, $failed failed"
-# Every one of the 31 steps must have run and passed
-[ "$failed" -eq 0 ] && [ "$passed" -eq 31 ]
+# Every one of the 36 steps must have run and passed
+[ "$failed" -eq 0 ] && [ "$passed" -eq 36 ]
