@@ -292,3 +292,60 @@ Not checked
   cluster's top was run.
 * The simulator warns that the macro arrays and output registers have a
   second writer. That writer is the testbench, which loads them.
+
+Revision B's tile from its database, and revision C
+---------------------------------------------------
+
+Since revision B's tile ran twenty times slower as the sign-off netlist,
+the rules now write it from its final database, as revision A's
+(``build/capture/netlists/gb_tile_revb.v``, ``b7d36d5721d3e4c9``). With that
+netlist the cluster with revision B's tiles ran the full 16 patterns, and
+revision C's cluster (``signoff/gb_cluster_revc/layout/final.v``,
+``587bc06cac1cd87a``, with the same tile) ran for the first time. These runs
+were made at commit ``74d45b8`` from 08:57 UTC, two at a time on four
+simulator threads each::
+
+    make gb_cluster-revc-capture NUM_CORES=4 SIM_THREADS=4
+    make gb_cluster-revb-capture gb_tile-revb-capture NUM_CORES=4 SIM_THREADS=4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Patterns
+     - Shifts a pattern
+     - Bits compared
+     - Bits wrong
+     - Unknowns
+     - Flops changed by capture
+     - Run time
+   * - ``gb_tile``, revision B, written from the database
+     - 64
+     - 1,209
+     - 613,248
+     - 0
+     - 0
+     - 176,172
+     - 48 s
+   * - ``gb_cluster``, revision B tiles
+     - 16
+     - 11,214
+     - 793,728
+     - 0
+     - 0
+     - 257,664
+     - 919 s
+   * - ``gb_cluster``, revision C
+     - 16
+     - 5,555
+     - 793,728
+     - 0
+     - 0
+     - 256,018
+     - 694 s
+
+In every run the outputs, the clock gates' enables (1,157 and 1,134 of 2,304
+gate captures open at the clusters), the off-chain flip-flops and the macro
+words matched. Revision C's run traced its own chains from its netlist, the
+tiles' chains and the top's segments, and the unload of every chain at its
+new length and polarity returned the reference's next state.

@@ -20,6 +20,13 @@ from revision A's placed spare cells in metal only (no cell added, moved or
 resized, 0 differences on the layers through M1). The release note is
 `doc/release.rst`, and the integration notes are `doc/integration.rst`.
 
+Revision C restitches the cluster's scan chains in metal only, with
+revision B's tiles, so that the nine `clk` chains hold 5,457 to 5,555
+flip-flops instead of up to 11,214 (shift 55.6 us instead of 112.1 us at
+10 ns). `gb_cluster_revc` is signed off in a recorded whole run (SIGNOFF
+PASS, 30 passed); it is not yet part of a release. Its figures are in the
+second table below and in `runs/revc.rst`.
+
 ## Targets and results
 
 Every figure in the table comes from the release run of commit `d696d88`
@@ -63,6 +70,25 @@ or of a sign-off configuration.
 | Scan shift simulation on the final netlists | every bit shifts through | tile 8 chains of 1,193 to 1,209 flops; cluster 10 chains, the longest 11,214 flops; 0 bits wrong | tile 8 chains, the same lengths; 0 bits wrong | release run's own checks |
 | Hand-off views against their layouts | a few ps | 0.63 ps tile, 1.60 ps cluster, LEF equal to DEF | the same | `make handoff-check` on the release run's build |
 
+Revision C of the cluster, from the recorded sign-off run and the checks of
+`runs/revc.rst` (scripts of commit `7f3dff3`, revision A's and B's layouts
+of release 1.0), and the capture runs of `runs/scan_capture.rst`:
+
+| Target | Limit | Revision C | Run |
+|---|---|---|---|
+| Sign-off, `gb_cluster_revc` | SIGNOFF PASS | PASS, 30 passed | recorded whole run |
+| Chain balance, nine `clk` chains | within 5% of the mean (at most 5,779) | 5,457 to 5,555 (mean 5,504.7), chain 9 66 | scan shift simulation, 0 bits wrong |
+| Metal only | no cell added, moved or resized; 0 differences through M1 | 0, 0, 0 of 74,907 cells; 31 connections on 24 cells, 7 spare buffers; 0 on 19 layers | netlist difference, base-layer XOR |
+| Cluster setup SS, TT, FF (function mode) | at least 0 | +26.0, +159.8, +229.8 ps | recorded whole run |
+| Cluster setup SS, TT, FF (shift mode) | at least 0 | +513.7, +649.1, +720.1 ps | the same |
+| Cluster hold SS, TT, FF (both modes) | at least 0 | +29.1, +18.7, +9.4 ps | the same |
+| Flat timing, function mode | at least 0 | setup +15.9, +156.8, +227.6 ps; hold +29.1, +18.7, +9.4 ps | flat timing with revision-B tiles |
+| Flat timing, shift mode | at least 0, every register timed | setup +280.6, +465.3, +570.4 ps; all 49,645 registers timed | the same |
+| Worst join, setup and hold | at least 0 | +168.9 ps (function mode, SS), +70.3 ps (FF) | the same, through the 17 joins |
+| Static drop, cluster | at most 2% | 1.70% VDD, 1.73% VSS | recorded whole run |
+| Equivalence of the top with revision A's | proved | exit 0 register by register; exit 1 on a bad copy | `make gb_cluster-revc-equivalence gb_cluster-revc-equivalence-bad` |
+| Hand-off views against their layouts | a few ps | 1.60, 0.89, 0.70 ps; LEF equal to DEF | revision C's views alone |
+
 ## Status
 
 Signed off: release 1.0 of both levels in both revisions, as in the table.
@@ -72,9 +98,16 @@ printed LOCK PASS for the limits files of `d696d88`.
 
 Listed weakness: one bad-input copy of the equivalence proof (field 0's overflow gate on the wrong carry) ends with no answer (exit 2) instead of in a difference, so `make gb_tile-revb-equivalence-bad-carry` fails. The copy does not pass, so the check rejects it, but the checker shows no trace, also after three further jobs that each still prove the patched tile. The simulator shows the copy wrong: `make gb_tile-revb-gate-overflow` runs revision B's overflow tests on the gate netlists, and the copy fails `overflow_i` where the patched tile passes both (`runs/revb_equivalence.rst`).
 
-Not done: scan capture has not been simulated and no test patterns are
-delivered. Revision B's register map (`STATUS` bit 1, the clear through
-`EVICTIONS`) awaits the customer's approval.
+Signed off outside a release: revision C's cluster, `gb_cluster_revc`, in
+a recorded whole run (`runs/revc.rst`). Scan capture is simulated on the
+final netlists of every revision with 0 bits wrong (`runs/scan_capture.rst`).
+
+Open: release 1.1, which is `make release` (36 steps, revision C's
+included) from a clean clone, and its hand-off views and README table of
+all three revisions. No test patterns are delivered, since no pattern
+generator for the chip's tester is on the machine. Revision B's register
+map (`STATUS` bit 1, the clear through `EVICTIONS`) awaits the customer's
+approval.
 
 The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed since. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits.
 
@@ -94,13 +127,15 @@ the early sign-off check of both levels' constraints. On commit `1252cf9` it pas
 | `make flat-timing` | Flat timing of the cluster with its tiles, from both sign-off runs |
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and both modes' SDC of both levels and both revisions, each folder with its manifest |
 | `make handoff-check` | Each Liberty view against its layout's port timing, and each LEF against its DEF; `make handoff-check-bad` sees both fail on edited copies |
-| `make signoff` | Everything above from a clean build, the sign-off command on both levels and both revisions, flat timing and the project's own checks, recording the figures in `runs/signoff.csv` |
+| `make signoff` | Everything above from a clean build, the sign-off command on both levels and every revision, flat timing and the project's own checks, recording the figures in `runs/signoff.csv` |
 | `make release` | The same steps, with the sign-off command's release bars (nothing open; figures compared with `runs/signoff.csv`) in place of recording |
 | `make revb-src gb_tile-revb gb_tile-revb-diff` | Revision B's sources, the metal-only patch of the tile and its netlist difference |
 | `make gb_tile-revb-equivalence gb_tile-revb-equivalence-bad` | Revision B's patched tile proved equal to its RTL in two steps, and the proof seen to fail on a bad copy (`tools/README.rst`) |
 | `make gb_tile-revb-gate-overflow` | Revision B's overflow tests of the cluster testbench on the patched tile's gate netlist, and seen to fail on the carry copy (`tools/README.rst`) |
 | `make gb_tile-capture gb_cluster-capture gb_tile-revb-capture gb_cluster-revb-capture` | Scan capture on the final netlists of both revisions against the synthesized netlists; `make capture-bad` sees it fail on two bad copies of the tile (`tools/README.rst`) |
 | `make gb_cluster-revb revb-xor` | The cluster's GDS with revision-B tiles, and the base-layer XOR of both levels |
+| `make gb_cluster-revc gb_cluster-revc-diff gb_cluster-revc-chains` | Revision C: the cluster's chains restitched in metal from `flow/gb_cluster/revc_plan.txt`, its netlist difference and the order of every chain |
+| `make gb_cluster-revc-equivalence gb_cluster-revc-equivalence-bad revc-xor` | Revision C's top proved equal to revision A's and seen to fail on a bad copy (`tools/README.rst`), and its base-layer XOR |
 | `make ci-flow` | The tile's flow as CI runs it |
 
 Make `build/` a link to a folder outside the checkout before you build.
