@@ -687,7 +687,7 @@ Chain 8 sets the shift length, 112.1 us at 10 ns. The chains are stitched
 in the layout, so the RTL drives ``scan_out`` with 0 and only the netlists
 of the hand-off shift. The four reset synchronizer
 stages of the top are on no chain. A capture simulation on the final
-netlists of both revisions compares every flip-flop with the synthesized
+netlists of every revision compares every flip-flop with the synthesized
 netlist (Scan and reset test scripts, section Scan capture check). The
 hand-off holds no test patterns.
 
@@ -847,8 +847,10 @@ When you integrate revision C:
   your pattern generator models the shift, because shift can write to
   them.
 
-No pattern generator for the chip's tester is on the machine, so the
-hand-off holds no test patterns in any revision.
+The scan capture check ran 16 patterns on revision C's final netlists with
+0 of 793,728 bits wrong and no unknown (run record *Scan capture on the
+final netlists*). No pattern generator for the chip's tester is on the
+machine, so the hand-off holds no test patterns in any revision.
 
 Size by unit
 ------------
