@@ -831,6 +831,46 @@ plan's file ``flow/gb_cluster/revc_plan.txt`` names every segment's first and
 last flip-flop, and the traced order of every chain is checked link by link
 against it (``make gb_cluster-revc-chains``).
 
+The restitch follows *Revision C patch plan* and is recorded in *Revision C:
+the cluster's scan chains restitched in metal*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Cells added, removed, resized
+     - 0, 0, 0 of 74,907 cells; 31 connections changed on 24 cells, 7 of
+       129 spare buffers used, 31 nets routed again with 0 violations
+     - Netlist difference and patch stage
+   * - Layers through M1 against revision A
+     - 0 differences on 19 layers
+     - Base-layer XOR of the merged GDS
+   * - Setup, function mode, SS, TT, FF
+     - +26.0, +159.8, +229.8 ps
+     - Recorded sign-off run of ``gb_cluster_revc``
+   * - Hold, both modes, SS, TT, FF
+     - +29.1, +18.7, +9.4 ps
+     - The same
+   * - Static drop, power
+     - 1.70% VDD, 1.73% VSS; 366.9 mW
+     - The same
+   * - Worst join, setup and hold
+     - +168.9 ps (function mode, SS), +70.3 ps (FF)
+     - Flat timing with revision-B tiles
+   * - Flat timing, function and shift mode
+     - setup +15.9 and +280.6 ps at SS, hold +9.4 ps at FF, every
+       register timed
+     - The same
+   * - Equivalence of the top with revision A's
+     - proved register by register (exit 0); a copy with one input moved
+       fails (exit 1)
+     - ``make gb_cluster-revc-equivalence``
+   * - Views against the layout
+     - 1.60, 0.89 and 0.70 ps at SS, TT and FF; LEF equal to DEF
+     - Revision C's views alone
+
 When you integrate revision C:
 
 * Generate the tester program from revision C's netlist and chains, not
