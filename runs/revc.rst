@@ -215,10 +215,20 @@ Chain 1's out join runs from ``u_chain.factor5[49]`` through a spare buffer
 to ``u_tile2``'s first flip-flop of chain 1, and binds in function mode at
 0.937 ns. No join needs a delay buffer for hold.
 
+Hand-off views
+--------------
+
+``make -j2 NUM_CORES=2 handoff`` and ``make -j 2 -k handoff-check`` ran in
+the release build with revision C's cluster added, in 12.5 min together,
+and every manifest names commit ``c71d2b7``. Revision C's Liberty views
+came within 1.60 ps (SS), 0.89 ps (TT) and 0.70 ps (FF) of its layout's
+port timing, as revision A's and B's do, and its LEF equals its DEF (405
+pins, 883 shapes). The views of the other four levels and revisions came out
+as in release 1.0.
+
 Not run here
 ------------
 
-Revision C's hand-off views were written and compared alone: every Liberty
-view within 1.60 ps (SS), 0.89 ps (TT) and 0.70 ps (FF) of its layout's port
-timing, and the LEF equal to the DEF (405 pins, 883 shapes). The release
-run with revision C's steps (``make release``) has not been run.
+The release run with revision C's steps (``make release``, 36 steps) has
+not been run, so revision C is signed off in a recorded run and not yet
+under the release bars.
