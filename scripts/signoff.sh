@@ -116,19 +116,13 @@ wait
     SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile_revb/layout/final.v"
   after four-state tile-signoff make --no-print-directory four-state \
     FOUR_STATE_TILE_NETLIST="$PWD/build/signoff/gb_tile/layout/final.v"
-  after revc-equivalence revc-cluster make --no-print-directory gb_cluster-revc-equivalence gb_cluster-revc-equivalence-bad \
-    NUM_CORES=4
-  after revc-xor revc-cluster make --no-print-directory revc-xor
-  after revc-cluster-floorplan revc-cluster python3 scripts/check_floorplan.py build/revc/gb_cluster/gb_cluster.def \
-    build/gb_cluster/floorplan/floorplan.json $(lefs fakeram_256x128 fakeregfile_128x64 fakeram7_256x34) \
-    --lef build/gb_tile/abstract/gb_tile.lef --chains 10 --spare-clock clk --routed
   after tile-capture tile-layout make --no-print-directory gb_tile-capture capture-bad NUM_CORES=4
   after revb-tile-capture revb-tile make --no-print-directory gb_tile-revb-capture NUM_CORES=4
   after cluster-capture "tile-layout cluster-signoff" make --no-print-directory gb_cluster-capture NUM_CORES=4
 ) &
 wait
 
-# Revision C's cluster, with flat timing of revision B beside it
+# Revision C's cluster, with flat timing and capture of revision B and revision C's own checks beside it
 (
   after revc-cluster-signoff "revc-cluster revb-tile-signoff" signoff run signoff/gb_cluster_revc.toml -j "$jobs" "$verdict" \
     --out build/signoff/gb_cluster_revc
@@ -138,6 +132,12 @@ wait
     FLAT_TILE_RUN="$PWD/build/signoff/gb_tile_revb" FLAT_TOP_RUN="$PWD/build/signoff/gb_cluster_revb" \
     FLAT="$PWD/build/flat_timing_revb"
   after revb-cluster-capture "revb-tile revb-cluster-signoff" make --no-print-directory gb_cluster-revb-capture NUM_CORES=4
+  after revc-equivalence revc-cluster make --no-print-directory gb_cluster-revc-equivalence gb_cluster-revc-equivalence-bad \
+    NUM_CORES=4
+  after revc-xor revc-cluster make --no-print-directory revc-xor
+  after revc-cluster-floorplan revc-cluster python3 scripts/check_floorplan.py build/revc/gb_cluster/gb_cluster.def \
+    build/gb_cluster/floorplan/floorplan.json $(lefs fakeram_256x128 fakeregfile_128x64 fakeram7_256x34) \
+    --lef build/gb_tile/abstract/gb_tile.lef --chains 10 --spare-clock clk --routed
 ) &
 wait
 
