@@ -359,3 +359,51 @@ placed standard-cell area, taps and spares included.
      -
      -
      -
+   * - Release 1.1, ``make release`` from a clean clone of ``7db5583``, tile, SIGNOFF PASS (``release_1_1.rst``)
+     - release
+     - +3.6
+     - 0
+     - +4.9 FF
+     -
+     - 0
+     - 9,704
+   * - Release 1.1, revision-B tile, SIGNOFF PASS (``release_1_1.rst``)
+     - release
+     - +1.9
+     - 0
+     - +5.0 FF
+     -
+     - 0
+     - 9,704
+   * - Release 1.1, cluster, SIGNOFF PASS (``release_1_1.rst``)
+     - release
+     - +25.9
+     - 0
+     - +9.4 FF
+     -
+     - 0
+     - 10,223
+   * - Release 1.1, cluster with revision-B tiles, SIGNOFF PASS (``release_1_1.rst``)
+     - release
+     - +25.9
+     - 0
+     - +9.4 FF
+     -
+     - 0
+     - 10,223
+   * - Release 1.1, revision C's cluster, SIGNOFF PASS (``release_1_1.rst``)
+     - release
+     - +26.0
+     - 0
+     - +9.4 FF
+     -
+     - 0
+     - 10,223
+   * - Release 1.1, flat timing of all three revisions, both modes (``release_1_1.rst``)
+     - flat
+     - +15.9
+     - 0
+     - +9.4 FF
+     -
+     -
+     -
