@@ -9,10 +9,11 @@ four copies of the hardened pair-pipeline tile ``gb_tile`` and runs at
 
 Formats, registers and protocols are in the specification and the
 interface description. Unless the text names another run, the figures below
-come from the release run (run record *Release 1.0*): ``make release`` from
-a clean checkout of commit ``d696d88``, in which the sign-off command's
-whole runs of ``gb_tile`` and ``gb_cluster`` in both revisions ended SIGNOFF
-PASS under the release bars. Their main figures lie within the record check's
+come from the release run (run record *Release 1.1*): ``make release`` from
+a clean checkout of commit ``7db5583``, in which the sign-off command's
+whole runs of ``gb_tile`` and ``gb_cluster`` in revisions A and B, and of
+``gb_cluster`` in revision C, ended SIGNOFF PASS under the release bars.
+Revisions A and B are release 1.0's layouts, rebuilt bit for bit. Their main figures lie within the record check's
 bounds of ``runs/signoff.csv``, and the timing, drop and power figures below
 are equal to the recorded ones.
 
@@ -48,9 +49,9 @@ Deliverables
 ``make handoff`` writes the views of both levels and every revision into
 ``build/handoff/LEVEL/REVISION/`` (``revA`` and ``revB`` of both levels, and
 ``revC`` of the cluster) from their final routed layouts, and it never
-rebuilds a layout. The views of both revisions in the
+rebuilds a layout. The views of every revision in the
 release were written in the release run's build, from the same layouts that
-its sign-off runs read, and every manifest names commit ``d696d88``. Revision B's tile is made
+its sign-off runs read, and every manifest names commit ``7db5583``. Revision B's tile is made
 from revision A's routed tile in metal only (``make gb_tile-revb``), and
 revision B's cluster is revision A's layout with the patched tile merged
 into its GDS (``make gb_cluster-revb``). Revision C's cluster is revision
@@ -123,8 +124,8 @@ Read the views as follows, because this is how they match their layouts:
 
 ``make handoff-check`` compares every Liberty view with the port timing of
 its own layout and every LEF with its DEF. In the release run's build (run
-record *Release 1.0*), as in the run record *Hand-off views of both levels
-and revisions*, every view of both revisions came within 1.60 ps of its
+record *Release 1.1*), as in the run record *Hand-off views of both levels
+and revisions*, every view of every revision came within 1.60 ps of its
 layout at SS, 0.89 ps at TT and 0.70 ps at FF, the tile's within 0.63 ps,
 and every LEF matched its DEF pin for pin.
 
@@ -154,12 +155,12 @@ and every LEF matched its DEF pin for pin.
      - the tile's revision-B whole sign-off run
      - SIGNOFF PASS in the release run: setup +1.9 / +66.3 / +96.1 ps and
        hold +35.4 / +17.4 / +5.0 ps at SS / TT / FF, drop 0.49% VDD and
-       0.60% VSS, 48.0 mW (*Release 1.0*)
+       0.60% VSS, 48.0 mW (*Release 1.1*)
    * - Sign-off of the cluster with revision-B tiles
      - the cluster's revision-B whole sign-off run
      - SIGNOFF PASS in the release run: the same slack as revision A's
        cluster, drop 1.70% VDD and 1.73% VSS with each tile at its run's
-       48.02 mW, 366.9 mW (*Release 1.0*)
+       48.02 mW, 366.9 mW (*Release 1.1*)
 
 Outline and layers
 ------------------
@@ -832,7 +833,8 @@ last flip-flop, and the traced order of every chain is checked link by link
 against it (``make gb_cluster-revc-chains``).
 
 The restitch follows *Revision C patch plan* and is recorded in *Revision C:
-the cluster's scan chains restitched in metal*:
+the cluster's scan chains restitched in metal*. The figures below are those
+of the release run (*Release 1.1*), equal to that record's:
 
 .. list-table::
    :header-rows: 1
@@ -843,13 +845,13 @@ the cluster's scan chains restitched in metal*:
    * - Cells added, removed, resized
      - 0, 0, 0 of 74,907 cells; 31 connections changed on 24 cells, 7 of
        129 spare buffers used, 31 nets routed again with 0 violations
-     - Netlist difference and patch stage
+     - Netlist difference and patch stage of the release run
    * - Layers through M1 against revision A
      - 0 differences on 19 layers
-     - Base-layer XOR of the merged GDS
+     - Base-layer XOR of the merged GDS in the release run
    * - Setup, function mode, SS, TT, FF
      - +26.0, +159.8, +229.8 ps
-     - Recorded sign-off run of ``gb_cluster_revc``
+     - Sign-off run of ``gb_cluster_revc`` in the release run, SIGNOFF PASS
    * - Hold, both modes, SS, TT, FF
      - +29.1, +18.7, +9.4 ps
      - The same
@@ -858,7 +860,7 @@ the cluster's scan chains restitched in metal*:
      - The same
    * - Worst join, setup and hold
      - +168.9 ps (function mode, SS), +70.3 ps (FF)
-     - Flat timing with revision-B tiles
+     - Flat timing of revision C in the release run
    * - Flat timing, function and shift mode
      - setup +15.9 and +280.6 ps at SS, hold +9.4 ps at FF, every
        register timed
@@ -866,10 +868,11 @@ the cluster's scan chains restitched in metal*:
    * - Equivalence of the top with revision A's
      - proved register by register (exit 0); a copy with one input moved
        fails (exit 1)
-     - ``make gb_cluster-revc-equivalence``
+     - ``make gb_cluster-revc-equivalence gb_cluster-revc-equivalence-bad``
+       in the release run
    * - Views against the layout
      - 1.60, 0.89 and 0.70 ps at SS, TT and FF; LEF equal to DEF
-     - Revision C's views alone
+     - ``make handoff-check`` in the release run's build
 
 When you integrate revision C:
 
@@ -888,8 +891,8 @@ When you integrate revision C:
   them.
 
 The scan capture check ran 16 patterns on revision C's final netlists with
-0 of 793,728 bits wrong and no unknown (run record *Scan capture on the
-final netlists*). No pattern generator for the chip's tester is on the
+0 of 793,728 bits wrong and no unknown, in the release run as in the run
+record *Scan capture on the final netlists*. No pattern generator for the chip's tester is on the
 machine, so the hand-off holds no test patterns in any revision.
 
 Size by unit

@@ -10,104 +10,84 @@ ASAP7 at 1.067 GHz with 33 SRAM macros.
 
 ![Routed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_routed.png)
 
-Release 1.0 is signed off. From a clean checkout of commit `d696d88`,
-`make release` built both levels and both revisions to GDS and ran the
-sign-off command with its release bars on the four configurations (`gb_tile`,
-`gb_cluster`, and both again with revision B's tile), and each ended SIGNOFF
-PASS; flat timing of both revisions and every check of the project's own
-passed (24 of 24 steps, run record `runs/release.rst`). Revision B is made
-from revision A's placed spare cells in metal only (no cell added, moved or
-resized, 0 differences on the layers through M1). The release note is
+Release 1.1 is signed off. From a clean checkout of commit `7db5583`,
+`make release` built both levels in all three revisions to GDS and ran the
+sign-off command with its release bars on the five configurations
+(`gb_tile`, `gb_cluster`, both again with revision B's tile, and
+`gb_cluster_revc`); each ended SIGNOFF PASS, and flat timing of every
+revision and every check of the project's own passed (36 of 36 steps, run
+record `runs/release_1_1.rst`). Revision B is made from revision A's placed
+spare cells in metal only, and revision C restitches the cluster's scan
+chains in metal only, with revision B's tiles, so that the nine `clk`
+chains hold 5,457 to 5,555 flip-flops instead of up to 11,214 (shift
+55.6 us instead of 112.1 us at 10 ns). No cell is added, moved or resized
+in either, and the layers through M1 are revision A's. The release note is
 `doc/release.rst`, and the integration notes are `doc/integration.rst`.
-
-Revision C restitches the cluster's scan chains in metal only, with
-revision B's tiles, so that the nine `clk` chains hold 5,457 to 5,555
-flip-flops instead of up to 11,214 (shift 55.6 us instead of 112.1 us at
-10 ns). `gb_cluster_revc` is signed off in a recorded whole run (SIGNOFF
-PASS, 30 passed); it is not yet part of a release. Its figures are in the
-second table below and in `runs/revc.rst`.
 
 ## Targets and results
 
-Every figure in the table comes from the release run of commit `d696d88`
-(`make release`, wall time 4 h 10 min, 24 of 24 steps passed), unless its row names another run.
-Both final DEFs of that run are bit for bit those of the build from which
-`runs/signoff.csv` was recorded. The release commit is tagged `v1.0`. Later commits add
-the records, the release note and the gate-level overflow runs
-(`make gb_tile-revb-gate-overflow`); none changes an input of a layout stage
-or of a sign-off configuration.
+Every figure in the table comes from the release run of commit `7db5583`
+(`make release`, wall time 5 h 14 min, 36 of 36 steps passed), unless its row
+names another run. The final DEFs of revisions A and B are bit for bit those
+of release 1.0 (commit `d696d88`, tag `v1.0`, run record
+`runs/release.rst`), and so is revision C's of the recorded run of
+`runs/revc.rst`. The release commit is tagged `v1.1`. Later commits add the
+records and the release note; none changes an input of a layout stage or of
+a sign-off configuration. Revision C changes only the cluster: its tile is
+revision B's, and its tile rows are revision B's.
 
-| Target | Limit | Revision A | Revision B | Run |
-|---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | release run |
-| Sign-off, cluster | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | release run |
-| Evaluation of 32,768 pairs | at most 36,000 cycles | 31,549 | 33,911 | release run |
-| Pair rate per tile | at least 0.8 | 0.8793 | 0.8097 | the same |
-| Tile setup SS, TT, FF (function mode) | at least 0 | +3.6, +66.4, +96.0 ps | +1.9, +66.3, +96.1 ps | release run |
-| Tile setup SS, TT, FF (shift mode, 10 ns) | at least 0 | +6,733, +6,814, +6,854 ps | +6,732, +6,814, +6,854 ps | release run |
-| Tile hold SS, TT, FF (both modes) | at least 0 | +35.4, +17.4, +4.9 ps | +35.4, +17.4, +5.0 ps | release run |
-| Cluster setup SS, TT, FF (function mode) | at least 0 | +25.9, +160.0, +229.9 ps | +25.9, +160.0, +229.9 ps | release run |
-| Cluster setup SS, TT, FF (shift mode, 10 ns) | at least 0 | +513.7, +649.2, +720.1 ps | +513.7, +649.2, +720.1 ps | release run |
-| Cluster hold SS, TT, FF (both modes) | at least 0 | +29.1, +18.7, +9.4 ps | +29.1, +18.7, +9.4 ps | release run |
-| TNS, every level, mode and corner | 0 | 0 | 0 | release run |
-| Flat timing, function mode, SS, TT, FF | at least 0 | setup +16.3, +157.0, +227.8 ps; hold +29.1, +18.7, +9.4 ps | setup +16.3, +157.0, +227.8 ps; hold +29.1, +18.7, +9.4 ps | release run's flat timing |
-| Flat timing, shift mode, SS, TT, FF | at least 0, every register timed | setup +280.7, +465.4, +570.4 ps; all 49,645 registers timed | setup +280.7, +465.4, +570.4 ps; all 49,645 registers timed | the same |
-| Static drop, tile | at most 1% | 0.49% VDD, 0.60% VSS | 0.49% VDD, 0.60% VSS | release run |
-| Static drop, cluster, each tile at its own run's power | at most 2% | 1.71% VDD, 1.74% VSS | 1.70% VDD, 1.73% VSS | release run |
-| Tile plus top, worst points added, per rail | at most 3% | 2.19% VDD, 2.34% VSS | 2.19% VDD, 2.33% VSS | release run |
-| Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass at both levels | 0, 0, pass at both levels | release run |
-| Cluster clock skew at the ports, SS | at most 46.85 ps | 44.5 ps | 44.5 ps | release run |
-| Power on the workload at TT | reported | tile 48.7 mW, cluster 370.6 mW with its tiles | tile 48.0 mW, cluster 366.9 mW with its tiles | release run |
-| SLVT share | at most 25% | tile 14.3%, top 8.2% | the same cells | release run's own checks |
-| Tile utilization (placed cell area over core less macros) | 53% | 51.8% at placement (closure pass), 57.4% on the final layout | 57.4% | release run's own checks, placement figure from `runs/closure_pass.rst` |
-| Spare cells, flops on the ungated tree and in a chain, M1 on spare and tapped nets | about 2%; all; none | tile 1.82%, 116 of 116, 0; cluster 1.86%, 129 of 129, 0 | tile 1.82% (6 now used), 116 of 116, 0 | release run's own checks |
-| Cells, tile and top's own logic (size check) | 78,000 and 48,000 | 52,153 and 38,810 | 51,936 (revision B's synthesis) and 38,810 | release run |
-| Coverage, lines and branches | at least 90% | tile 100%, 100%; cluster 99.2%, 97.8% | tile 100%, 100%; cluster 99.2%, 97.9% | release run |
-| Mutants, all and control | 85% and 70% | tile 93.3%, 90.0%; cluster 96.7%, 100% | tile 93.3%, 90.0%; cluster 96.7%, 100% | release run |
-| Gates per change | at most 30 | | ready 5 (and 1 spare flop); flag 29 (and 5 spare flops); 0 cells added, removed or resized | release run's patch stage |
-| Layers through M1 against revision A | 0 differences | | 0 on 18 layers (tile), 0 on 19 (cluster) | release run's own checks |
-| Equivalence with revision B's RTL | proved | | proved in two steps (exit 0) | release run's own checks |
-| Scan shift simulation on the final netlists | every bit shifts through | tile 8 chains of 1,193 to 1,209 flops; cluster 10 chains, the longest 11,214 flops; 0 bits wrong | tile 8 chains, the same lengths; 0 bits wrong | release run's own checks |
-| Hand-off views against their layouts | a few ps | 0.63 ps tile, 1.60 ps cluster, LEF equal to DEF | the same | `make handoff-check` on the release run's build |
-
-Revision C of the cluster, from the recorded sign-off run and the checks of
-`runs/revc.rst` (scripts of commit `7f3dff3`, revision A's and B's layouts
-of release 1.0), and the capture runs of `runs/scan_capture.rst`:
-
-| Target | Limit | Revision C | Run |
-|---|---|---|---|
-| Sign-off, `gb_cluster_revc` | SIGNOFF PASS | PASS, 30 passed | recorded whole run |
-| Chain balance, nine `clk` chains | within 5% of the mean (at most 5,779) | 5,457 to 5,555 (mean 5,504.7), chain 9 66 | scan shift simulation, 0 bits wrong |
-| Metal only | no cell added, moved or resized; 0 differences through M1 | 0, 0, 0 of 74,907 cells; 31 connections on 24 cells, 7 spare buffers; 0 on 19 layers | netlist difference, base-layer XOR |
-| Cluster setup SS, TT, FF (function mode) | at least 0 | +26.0, +159.8, +229.8 ps | recorded whole run |
-| Cluster setup SS, TT, FF (shift mode) | at least 0 | +513.7, +649.1, +720.1 ps | the same |
-| Cluster hold SS, TT, FF (both modes) | at least 0 | +29.1, +18.7, +9.4 ps | the same |
-| Flat timing, function mode | at least 0 | setup +15.9, +156.8, +227.6 ps; hold +29.1, +18.7, +9.4 ps | flat timing with revision-B tiles |
-| Flat timing, shift mode | at least 0, every register timed | setup +280.6, +465.3, +570.4 ps; all 49,645 registers timed | the same |
-| Worst join, setup and hold | at least 0 | +168.9 ps (function mode, SS), +70.3 ps (FF) | the same, through the 17 joins |
-| Static drop, cluster | at most 2% | 1.70% VDD, 1.73% VSS | recorded whole run |
-| Equivalence of the top with revision A's | proved | exit 0 register by register; exit 1 on a bad copy | `make gb_cluster-revc-equivalence gb_cluster-revc-equivalence-bad` |
-| Hand-off views against their layouts | a few ps | 1.60, 0.89, 0.70 ps; LEF equal to DEF | revision C's views alone |
+| Target | Limit | Revision A | Revision B | Revision C | Run |
+|---|---|---|---|---|---|
+| Sign-off, tile | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | revision B's tile | release run |
+| Sign-off, cluster | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | PASS, 30 passed | release run |
+| Evaluation of 32,768 pairs | at most 36,000 cycles | 31,549 | 33,911 | 33,911 | release run |
+| Pair rate per tile | at least 0.8 | 0.8793 | 0.8097 | 0.8097 | the same |
+| Tile setup SS, TT, FF (function mode) | at least 0 | +3.6, +66.4, +96.0 ps | +1.9, +66.3, +96.1 ps | as revision B | release run |
+| Tile setup SS, TT, FF (shift mode, 10 ns) | at least 0 | +6,733, +6,814, +6,854 ps | +6,732, +6,814, +6,854 ps | as revision B | release run |
+| Tile hold SS, TT, FF (both modes) | at least 0 | +35.4, +17.4, +4.9 ps | +35.4, +17.4, +5.0 ps | as revision B | release run |
+| Cluster setup SS, TT, FF (function mode) | at least 0 | +25.9, +160.0, +229.9 ps | +25.9, +160.0, +229.9 ps | +26.0, +159.8, +229.8 ps | release run |
+| Cluster setup SS, TT, FF (shift mode, 10 ns) | at least 0 | +513.7, +649.2, +720.1 ps | +513.7, +649.2, +720.1 ps | +513.7, +649.1, +720.1 ps | release run |
+| Cluster hold SS, TT, FF (both modes) | at least 0 | +29.1, +18.7, +9.4 ps | +29.1, +18.7, +9.4 ps | +29.1, +18.7, +9.4 ps | release run |
+| TNS, every level, mode and corner | 0 | 0 | 0 | 0 | release run |
+| Flat timing, function mode, SS, TT, FF | at least 0 | setup +16.3, +157.0, +227.8 ps; hold +29.1, +18.7, +9.4 ps | setup +16.3, +157.0, +227.8 ps; hold +29.1, +18.7, +9.4 ps | setup +15.9, +156.8, +227.6 ps; hold +29.1, +18.7, +9.4 ps | release run's flat timing |
+| Flat timing, shift mode, SS, TT, FF | at least 0, every register timed | setup +280.7, +465.4, +570.4 ps; all 49,645 registers timed | setup +280.7, +465.4, +570.4 ps; all 49,645 registers timed | setup +280.6, +465.3, +570.4 ps; all 49,645 registers timed | the same |
+| Worst scan join of revision C, setup and hold | at least 0 | | | setup +168.9 ps (function mode, SS), hold +70.3 ps (FF); shift setup +9,240 ps or more | the same, through the 17 joins |
+| Static drop, tile | at most 1% | 0.49% VDD, 0.60% VSS | 0.49% VDD, 0.60% VSS | as revision B | release run |
+| Static drop, cluster, each tile at its own run's power | at most 2% | 1.71% VDD, 1.74% VSS | 1.70% VDD, 1.73% VSS | 1.70% VDD, 1.73% VSS | release run |
+| Tile plus top, worst points added, per rail | at most 3% | 2.19% VDD, 2.34% VSS | 2.19% VDD, 2.33% VSS | 2.19% VDD, 2.33% VSS | release run |
+| Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass at both levels | 0, 0, pass at both levels | 0, 0, pass | release run |
+| Cluster clock skew at the ports, SS | at most 46.85 ps | 44.5 ps | 44.5 ps | 44.5 ps | release run |
+| Power on the workload at TT | reported | tile 48.7 mW, cluster 370.6 mW with its tiles | tile 48.0 mW, cluster 366.9 mW with its tiles | cluster 366.9 mW with its tiles | release run |
+| SLVT share | at most 25% | tile 14.3%, top 8.2% | the same cells | the same cells | release run's own checks |
+| Tile utilization (placed cell area over core less macros) | 53% | 51.8% at placement (closure pass), 57.4% on the final layout | 57.4% | 57.4% | release run's own checks, placement figure from `runs/closure_pass.rst` |
+| Spare cells, flops on the ungated tree and in a chain, M1 on spare and tapped nets | about 2%; all; none | tile 1.82%, 116 of 116, 0; cluster 1.86%, 129 of 129, 0 | tile 1.82% (6 now used), 116 of 116, 0 | cluster 1.86% (7 spare buffers now used), 129 of 129, 0 on 578 nets | release run's own checks |
+| Cells, tile and top's own logic (size check) | 78,000 and 48,000 | 52,153 and 38,810 | 51,936 (revision B's synthesis) and 38,810 | 51,936 and 38,810 | release run |
+| Coverage, lines and branches | at least 90% | tile 100%, 100%; cluster 99.2%, 97.8% | tile 100%, 100%; cluster 99.2%, 97.9% | cluster 99.2%, 97.9% | release run |
+| Mutants, all and control | 85% and 70% | tile 93.3%, 90.0%; cluster 96.7%, 100% | tile 93.3%, 90.0%; cluster 96.7%, 100% | cluster 96.7%, 100% | release run |
+| Gates per change | at most 30 | | ready 5 (and 1 spare flop); flag 29 (and 5 spare flops); 0 cells added, removed or resized | 7 spare buffers, 31 connections on 24 cells; 0 cells added, removed or resized of 74,907 | release run's patch stages |
+| Layers through M1 against revision A | 0 differences | | 0 on 18 layers (tile), 0 on 19 (cluster) | 0 on 19 layers | release run's own checks |
+| Equivalence | proved | | with revision B's RTL, in two steps (exit 0) | top with revision A's top (exit 0); a bad copy fails (exit 1) | release run's own checks |
+| Scan chains of the cluster, `clk` chains | within 5% of their mean (at most 5,779) | 4,772 to 4,836 and 11,214 | the same | 5,457 to 5,555 (mean 5,504.7) | scan shift simulation |
+| Scan shift simulation on the final netlists | every bit shifts through | tile 8 chains of 1,193 to 1,209 flops; cluster 10 chains, the longest 11,214 flops; 0 bits wrong | tile 8 chains, the same lengths; 0 bits wrong | cluster 10 chains, the longest 5,555 flops, chain 9 66; 0 bits wrong | release run's own checks |
+| Shift length at 10 ns | reported | 11,214 cycles, 112.1 us | the same | 5,555 cycles, 55.6 us | the same |
+| Scan capture on the final netlists | 0 bits wrong, no unknown | tile 64 patterns, 613,248 bits; cluster 16 patterns, 793,728 bits; 0 wrong | the same counts, 0 wrong | 16 patterns, 793,728 bits, 0 wrong | release run's own checks |
+| Hand-off views against their layouts | a few ps | 0.63 ps tile, 1.60 ps cluster, LEF equal to DEF | the same | 1.60, 0.89, 0.70 ps at SS, TT, FF; LEF equal to DEF | `make handoff-check` on the release run's build |
 
 ## Status
 
-Signed off: release 1.0 of both levels in both revisions, as in the table.
-The sign-off command's lock check is not applicable in a clean clone that
-stands apart from the locked limits; `signoff lock` in the working tree
-printed LOCK PASS for the limits files of `d696d88`.
+Signed off: release 1.1, both levels in revisions A and B and the cluster in
+revision C, as in the table. The sign-off command's lock check is not
+applicable in a clean clone that stands apart from the locked limits;
+`signoff lock` in the working tree printed LOCK PASS for the limits files of
+`7db5583`.
 
 Listed weakness: one bad-input copy of the equivalence proof (field 0's overflow gate on the wrong carry) ends with no answer (exit 2) instead of in a difference, so `make gb_tile-revb-equivalence-bad-carry` fails. The copy does not pass, so the check rejects it, but the checker shows no trace, also after three further jobs that each still prove the patched tile. The simulator shows the copy wrong: `make gb_tile-revb-gate-overflow` runs revision B's overflow tests on the gate netlists, and the copy fails `overflow_i` where the patched tile passes both (`runs/revb_equivalence.rst`).
 
-Signed off outside a release: revision C's cluster, `gb_cluster_revc`, in
-a recorded whole run (`runs/revc.rst`). Scan capture is simulated on the
-final netlists of every revision with 0 bits wrong (`runs/scan_capture.rst`).
-
-Open: release 1.1, which is `make release` (36 steps, revision C's
-included) from a clean clone, and its hand-off views and README table of
-all three revisions. No test patterns are delivered, since no pattern
-generator for the chip's tester is on the machine. Revision B's register
-map (`STATUS` bit 1, the clear through `EVICTIONS`) awaits the customer's
-approval.
+Open: no test patterns are delivered, since no pattern generator for the
+chip's tester is on the machine; shift and capture are simulated on the
+final netlists of every revision. Revision B's register map (`STATUS` bit 1,
+the clear through `EVICTIONS`), which revision C keeps, awaits the
+customer's approval.
 
 The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed since. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits.
 
