@@ -479,7 +479,10 @@ tile timed in both modes and TNS 0 everywhere, gives:
      - +280.7, +465.4, +570.4 ps
      - +29.1, +18.7, +9.4 ps
 
-Flat timing with revision B's tiles has not been run.
+Flat timing with revision B's tiles gives the same figures, and with
+revision C's top setup +15.9, +156.8 and +227.6 ps in the function mode and
++280.6, +465.3 and +570.4 ps in the scan shift mode, with the same hold, in
+the release run (*Release 1.1*).
 
 Power feed and static drop
 --------------------------

@@ -230,5 +230,7 @@ Not run here
 ------------
 
 The release run with revision C's steps (``make release``, 36 steps) has
-not been run, so revision C is signed off in a recorded run and not yet
-under the release bars.
+not been run in this record, so revision C is signed off here in a recorded
+run and not under the release bars. The release run of commit ``7db5583``
+ran it later, 36 of 36 steps passed with revision C SIGNOFF PASS under the
+release bars (run record *Release 1.1*).
