@@ -97,7 +97,7 @@ The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have n
 model's tests, the sign-off command's lock, design, bench, coverage and
 mutant checks, the tile's flow through placement with its equivalence proof,
 floorplan check and scan shift simulation, the four-state reset check, and
-the early sign-off check of both levels' constraints. On commit `59e56c1` it passed its twelve steps in 17 minutes from a clean clone with an empty home folder.
+the early sign-off check of both levels' constraints. On commit `f35f5ee` it passed its twelve steps in 14 minutes (811 s) from a clean clone with an empty home folder.
 
 | Command | Does |
 |---|---|
