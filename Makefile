@@ -292,3 +292,6 @@ base-xor-bad:
 
 base-xor-test:
 	python3 -m pytest -q tests/test_base_xor.py
+
+# Power analysis of the released layouts (flow/power.mk)
+include flow/power.mk

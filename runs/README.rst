@@ -407,3 +407,11 @@ placed standard-cell area, taps and spares included.
      -
      -
      -
+   * - Power analysis of revision B's tile and revision C's cluster on the release build of ``7db5583`` (``power_analysis.rst``)
+     - analysis
+     -
+     -
+     -
+     -
+     -
+     -
