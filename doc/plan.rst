@@ -1080,3 +1080,187 @@ macros' outputs as unknown, or model the shift. The scan capture check
 (Scan and reset test scripts, section Scan capture check) loads the same
 contents and output words into the netlist and the reference before the
 capture edge.
+
+Revision D
+----------
+
+Revision D is a full-layer respin of the whole cluster for power. It has
+revision B's function and revision C's scan balance, and it drops into
+revision A's slot: the tile keeps revision A's outline, pins and LEF
+obstructions, and the cluster keeps revision A's outline, ports, pin order
+and macro placement. Its sources are revision B's with the revision D
+patches applied to a copy, so revisions A, B and C keep their sources and
+stay buildable. Every bench case gives revision B's outputs and cycle
+counts (33,911 cycles at 0.8097 pairs a cycle on the evaluation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target on the workload at TT
+     - Revision B or C
+     - Revision D
+   * - Tile power
+     - 48.0 mW (revision B)
+     - at most 43.2 mW
+   * - Cluster power with its tiles
+     - 366.9 mW (revision C)
+     - at most 330.2 mW
+
+Every other target of the requirements holds as in revision A, with the
+same uncertainty, derates and budgets: timing in both modes at every
+corner, flat timing with every register timed and no exception added,
+static drop, SLVT share, tile utilization of about 53% at placement,
+channels, layers, spare cells of about 2% of each level's cell area on the
+ungated tree and in a chain (fresh in revision D), and clean DRC, LVS and
+routing.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The power analysis of the released layouts (*Power analysis of the
+released layouts*) gives the starting point. Two facts decide the plan.
+
+* Every SRAM's Liberty gives its clock pin 1.345 pJ an edge with no
+  condition on its enables, so an SRAM draws its clock power in every cycle.
+  In cycles with the enable low the tile's three SRAMs draw 4.59 mW and the
+  top's 21 draw 72.97 mW. The banks' sixteen register files alone draw
+  94.4 mW and are read and written in only 35% to 37% of cycles each.
+* Registers draw most of their power from the clock, whether or not they
+  load new data. The lane's stage registers load in every running cycle,
+  also in the 32.7% of the workload in which their stage holds no valid
+  pair. The combining buffer's 2,048 sum bits draw 2.59 mW while their
+  outputs toggle in 2% of cycles.
+
+The fixed power that the limits give each SRAM for the static drop (tile
+6.1 mW, top 30.2 mW) is counted in both targets and cannot be recovered.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 18
+
+   * - Change
+     - What it does
+     - Report line
+     - Expected saving
+   * - D1. SRAM clock gates
+     - Each SRAM wrapper clocks its macro through a clock gate enabled by
+       the macro's enable: ``clk`` by ``ce_in``, and the register file's
+       ``rclk`` by ``ren_in`` and ``wclk`` by ``wen_in``. ``scan_en`` opens
+       every gate, as it opens the others. 3 gates in the tile, 37 in the
+       top.
+     - SRAM clock pins: 4.590 mW (tile) and 72.968 mW (top) in cycles
+       with the enable low
+     - 4.5 mW a tile, 72.5 mW in the top
+   * - D2. Combining-buffer entry gates
+     - Each entry's sums and mask registers move onto a clock gate enabled
+       by the entry's write (``write_i`` or ``write_j``), so they load the
+       same values in the same cycles as today. 16 gates.
+     - ``u_buffer.sums``: 2,048 bits, 2.589 mW, 2.0% toggles; buffer clock
+       network 1.952 mW
+     - 3.0 mW a tile
+   * - D3. Lane stages gated on valid
+     - Each stage's existing clock gate is enabled by the lane's run and
+       the valid bit of the beat that enters the stage. The valid bits, and
+       registers that must change without a valid beat, stay on the
+       run-only gates. The multipliers' operand registers then hold between
+       pairs, which isolates the multipliers.
+     - Multiplier pipeline: registers 7.320 mW, clock 4.554 mW; lane
+       geometry, interpolation and operands 4.871 mW; ``stage_valid`` low in
+       32.7% of cycles
+     - 4.4 mW a tile, and the logic behind held registers stops toggling
+       (not counted)
+   * - D4. Scan balance from synthesis
+     - The top's ``clk`` registers are stitched into chain 8 and eight
+       segments spliced into chains 0 to 7 in the top's region between
+       ``u_tile1`` and ``u_tile2``, as revision C does in metal. Ports
+       ``scan_in[9:0]`` and ``scan_out[9:0]`` are unchanged.
+     - (test time, not power)
+     - none
+   * - D5. Fresh spares
+     - Spare cells are placed as in revision A, about 2% of each level's
+       cell area, with their flops on the ungated tree and in a chain.
+     - (metal-only fixes)
+     - none
+
+The expected figures are about 36 mW for the tile (48.0 less 4.5, 3.0 and
+4.4) and about 246 mW for the cluster (four such tiles and the top's
+174.8 mW less 72.5). The tile reaches its target with D1 and D2 alone, if
+D3's registers cannot be gated. The cluster reaches its target with D1 in
+the top alone, even with revision B's tiles.
+
+The savings are those of the kit's models. An SRAM that gates its own
+clock from its chip enable inside the macro would draw less in idle cycles
+than its Liberty says, so on silicon part of D1's saving may already be in
+the macro.
+
+Judged and not planned
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Candidate
+     - Why not
+   * - Threshold recovery (higher-threshold cells where slack allows,
+       after closure)
+     - Leakage at TT is 0.51 mW of the tile's 48.0 mW and 0.11 mW of the
+       top's own cells. Every SLVT and LVT cell of a tile leaks 0.12 mW at
+       TT, so recovery can give at most that.
+   * - Sizing recovery
+     - The tile's combinational logic draws 9.4 mW and the top's 11.4 mW,
+       mostly switching of cells sized for the slow corner. Smaller cells
+       on paths with slack would save a fraction of that, against the
+       tile's 1.9 ps of setup slack. Kept as a later attempt if a target is
+       missed.
+   * - Bank and crossbar data registers gated on valid, holding the
+       crossbar's long wires still
+     - Seven groups of 512 bits draw 0.82 to 0.87 mW each, and the
+       crossbar's logic 4.39 mW, with a valid beat in about 70% of cycles:
+       about 2 mW in all. The cluster's target is met without it. Kept as
+       the top's second attempt.
+   * - Clock gates inferred by synthesis on every register with an enable
+     - Kept as the tile's fallback attempt, since it gates registers
+       whose loads D2 and D3 already cover and adds gates that the plan
+       cannot name.
+
+Function and proof
+~~~~~~~~~~~~~~~~~~
+
+D2 loads every register in the same cycles with the same values, and the
+equivalence tool decides it. D1 and D3 make a register or a macro hold in
+cycles where revision B loaded a value that no consumer uses: after a cycle
+without access, an SRAM's output now holds instead of being undefined (a
+read's data is valid only in the cycle after the read, section Tile), and a
+stage register holds its last pair instead of taking its predecessor's
+content while its valid bit is low. The equivalence tool cannot decide
+that, so revision D is proved in two parts.
+
+1. Revision D's synthesized netlist is proved equal to revision B's RTL
+   with every clock gate held open (``scan_en`` at 1, before scan
+   insertion, where ``scan_en`` reaches only the gates' test enables). The
+   logic between registers is then revision B's.
+2. A lock-step simulation runs revision B and revision D on the same
+   stimulus and asserts in every cycle that every port of every tile and of
+   the cluster is equal, that every SRAM's contents are equal, and that a
+   register of revision D differs from revision B's register of the same
+   name only while its stage's valid bit is low. It must fail on a bad copy
+   with one stage gated on the wrong valid bit and on one with an SRAM gate
+   on the wrong enable.
+
+The sign-off command's equivalence check proves each level's netlists equal
+to revision D's RTL as for every revision.
+
+Timing
+~~~~~~
+
+An SRAM's enable now meets the setup of its gate, whose clock pin lies
+ahead of the macro's by the gate's delay, and the macro's clock arrives
+through the gate. The tree builder balances the SRAMs' clock pins below
+their gates with the registers. A stage gate's enable is an AND of two
+register outputs. Both levels are closed again from synthesis with
+revision A's constraints and settings, and flat timing is run in both
+modes.
