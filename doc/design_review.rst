@@ -474,3 +474,110 @@ violation; on-chip variation on the unshared trunk to the outer tiles leaves
 setup at +0.9 ps and hold at +6.8 ps or more in flat timing of both levels
 at every corner; and the radius slope's 12 bits pass every bench run. The
 top's static drop of 3.6% against its 2% share is open.
+
+Revision D
+----------
+
+Revision D is a full-layer respin for power, so its section of the
+specification was reviewed by a reviewer who had only the requirements, the
+specification and the power analysis (*Power analysis of the released
+layouts*). The reviewer recomputed every expected saving, worked reads,
+writes and idle cycles through the SRAM gates, stalls, bubbles, new-``i``
+slots, drains and resets through the stage gates, and checked the proof,
+the scan rules and every target. The savings, the totals, the scan shift
+and capture through the SRAM gates, the entry gates' loads and the unchanged
+targets held in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Nothing showed that the power check credits a gate, while revision B's
+       lane already has stage gates that save nothing.
+     - medium
+     - Stated: the check takes every clock pin's activity from the workload
+       on the final netlist; revision B's gates are enabled by the lane's
+       run, high in 99.97% of the workload.
+     - Sign-off power check of both revision D configurations
+   * - D2
+     - The entry gates' enable was taken to sit on the one-cycle add loop,
+       with 1.9 ps of setup slack in the tile.
+     - medium
+     - Stated: ``write_i`` and ``write_j`` are registered a cycle ahead of
+       the add, so the enable is an OR of two register outputs; the write
+       condition stays inside the gated clock.
+     - Sign-off timing of ``gb_tile_revd``
+   * - D3
+     - The SRAM gates' timing argument did not say which side loses the
+       gate's delay; the cache's chip enable is not a register output.
+     - medium
+     - The margins of the released layouts were measured at every SRAM pin
+       (enables 138.7 ps or more at SS, read data 216.4 ps, input hold at FF
+       14.0 ps) and the plan states which side loses the delay.
+     - SRAM margins in *Power analysis of the released layouts*; sign-off
+       timing of both configurations
+   * - D4
+     - The registers that must change without a valid beat were not named:
+       an end-of-pass beat without a pair, the flag of the slot after a
+       new-``i`` word, atom ``i``'s register, the energy sum's clear, the
+       tables' capture for a stalled stage, the buffer's lookup.
+     - medium
+     - Listed in the plan; they stay on run-only or ungated clocks, and
+       stage 0 stays run-only.
+     - Lock-step check of revision D against revision B; bench's directed
+       tests
+   * - D5
+     - A consumer that reads a stage's data without its valid bit (a range
+       flag that carries validity, the buffer's lookup a cycle ahead of the
+       add) would repeat an energy term or hold two entries forever.
+     - medium
+     - Rule stated: every consumer qualifies by its stage's valid bit and no
+       data carries validity; a register read without it stays run-only.
+     - Lock-step check; bench's workload and drain tests
+   * - D6
+     - The proof with gates held open does not see the gates' enables, and
+       the lock-step rule was undefined for registers outside a stage.
+     - medium
+     - Stated: the enables are judged by simulation only; every register
+       outside a lane stage must be equal in every cycle.
+     - Lock-step check, seen to fail on two bad copies
+   * - D7
+     - A mutant that opens a gate more often gives revision B's function and
+       survives every functional test.
+     - medium
+     - Listed as a weakness with its reason; the power check shows a
+       missing gate.
+     - Sign-off mutants and power checks of revision D
+   * - D8
+     - The power targets stood in no limits file, and the plan named no
+       configuration, review entry or interface statement for revision D.
+     - medium
+     - The targets are goals of the two revision D configurations; the
+       interface is revision B's, as the plan states; this table holds the
+       review.
+     - Sign-off goals check of ``gb_tile_revd`` and ``gb_cluster_revd``
+   * - D9
+     - Scan capture against revision B's netlist would differ where a stage
+       holds; the chain balance had no window.
+     - low
+     - The capture reference is revision D's synthesized netlist; every
+       chain within 5% of the mean (aim 1%), parity recorded.
+     - Scan shift and capture simulations of revision D
+   * - D10
+     - The 32.7% counted stall cycles, and stage 0's valid bit is not a
+       register output.
+     - low
+     - Stalls are 0.03% of the workload; stage 0 stays run-only.
+     - Power check of ``gb_tile_revd``
+   * - D11
+     - The evaluation figure of revision B differed from the cycle model's
+       (33,865 cycles at 0.811).
+     - low
+     - Both figures are given with their sources.
+     - Bench's workload run of revision D

@@ -1091,7 +1091,9 @@ obstructions, and the cluster keeps revision A's outline, ports, pin order
 and macro placement. Its sources are revision B's with the revision D
 patches applied to a copy, so revisions A, B and C keep their sources and
 stay buildable. Every bench case gives revision B's outputs and cycle
-counts (33,911 cycles at 0.8097 pairs a cycle on the evaluation).
+counts: the evaluation took 33,911 cycles at 0.8097 pairs a cycle in the
+bench's run of release 1.1 (the cycle model gives 33,865 and 0.811). The
+ports and registers are revision B's, as the interface gives them.
 
 .. list-table::
    :header-rows: 1
@@ -1131,6 +1133,12 @@ released layouts*) gives the starting point. Two facts decide the plan.
   pair. The combining buffer's 2,048 sum bits draw 2.59 mW while their
   outputs toggle in 2% of cycles.
 
+The power check takes the activity of every pin, clock pins included, from
+the workload's simulation of the final netlist, so a clock that a gate
+stops draws no power there. Revision B's lane already has a clock gate for
+each stage, but its enable is the lane's run, which is high in 99.97% of
+the workload, so these gates save almost nothing today.
+
 The fixed power that the limits give each SRAM for the static drop (tile
 6.1 mW, top 30.2 mW) is counted in both targets and cannot be recovered.
 
@@ -1156,17 +1164,20 @@ Changes
      - 4.5 mW a tile, 72.5 mW in the top
    * - D2. Combining-buffer entry gates
      - Each entry's sums and mask registers move onto a clock gate enabled
-       by the entry's write (``write_i`` or ``write_j``), so they load the
-       same values in the same cycles as today. 16 gates.
+       by the entry's write (``write_i`` or ``write_j``). Both are
+       registered a cycle ahead of the add, so the enable is an OR of two
+       register outputs and stays off the add loop. The entry keeps its
+       write condition inside the gated clock, so it loads the same values
+       in the same cycles as today. 16 gates.
      - ``u_buffer.sums``: 2,048 bits, 2.589 mW, 2.0% toggles; buffer clock
        network 1.952 mW
      - 3.0 mW a tile
    * - D3. Lane stages gated on valid
      - Each stage's existing clock gate is enabled by the lane's run and
-       the valid bit of the beat that enters the stage. The valid bits, and
-       registers that must change without a valid beat, stay on the
-       run-only gates. The multipliers' operand registers then hold between
-       pairs, which isolates the multipliers.
+       the valid bit of the beat that enters the stage, from stage 1 on.
+       The registers listed below stay on the run-only gates. The
+       multipliers' operand registers then hold between pairs, which
+       isolates the multipliers.
      - Multiplier pipeline: registers 7.320 mW, clock 4.554 mW; lane
        geometry, interpolation and operands 4.871 mW; ``stage_valid`` low in
        32.7% of cycles
@@ -1175,21 +1186,47 @@ Changes
    * - D4. Scan balance from synthesis
      - The top's ``clk`` registers are stitched into chain 8 and eight
        segments spliced into chains 0 to 7 in the top's region between
-       ``u_tile1`` and ``u_tile2``, as revision C does in metal. Ports
-       ``scan_in[9:0]`` and ``scan_out[9:0]`` are unchanged.
+       ``u_tile1`` and ``u_tile2``, as revision C does in metal, with every
+       ``clk`` chain within 5% of their mean (aim 1%, as revision C).
+       Ports ``scan_in[9:0]`` and ``scan_out[9:0]`` are unchanged; each
+       chain's parity is recorded for the shift simulation.
      - (test time, not power)
      - none
    * - D5. Fresh spares
      - Spare cells are placed as in revision A, about 2% of each level's
        cell area, with their flops on the ungated tree and in a chain.
+       Revision B's list of tapped nets is not carried over.
      - (metal-only fixes)
      - none
+
+The stall cycles, in which the run-only gates already stop the lane, are
+0.03% of the workload, so the share of cycles that D3 gates is the 32.7% in
+which a stage runs without a valid beat.
+
+These registers must change without a valid beat, or are read without one,
+and stay on run-only or ungated clocks:
+
+* the pin registers and the rest of the pair input: the acceptance rule,
+  the flag of the slot after a new-``i`` word, the end-of-pass beat and
+  atom ``i``'s register, which loads in the empty slot's cycle;
+* the lane's input register (stage 0) and every valid bit;
+* the tables' read tracking and held word, which capture a read for a
+  stalled stage;
+* the energy sum, which is cleared when a pass opens;
+* the combining buffer's lookup, schedule and state registers (D2 gates
+  only the entries' sums and masks).
+
+Every consumer of a stage's data must qualify it by that stage's valid bit,
+and validity must never be carried in the data, for example in the range
+flag. A register of a gated stage that some consumer reads without its
+valid bit stays on the run-only gate.
 
 The expected figures are about 36 mW for the tile (48.0 less 4.5, 3.0 and
 4.4) and about 246 mW for the cluster (four such tiles and the top's
 174.8 mW less 72.5). The tile reaches its target with D1 and D2 alone, if
 D3's registers cannot be gated. The cluster reaches its target with D1 in
-the top alone, even with revision B's tiles.
+the top alone, even with revision B's tiles. D2 is therefore needed at the
+tile: D1 alone gives about 43.5 mW.
 
 The savings are those of the kit's models. An SRAM that gates its own
 clock from its chip enable inside the macro would draw less in idle cycles
@@ -1230,8 +1267,8 @@ Judged and not planned
 Function and proof
 ~~~~~~~~~~~~~~~~~~
 
-D2 loads every register in the same cycles with the same values, and the
-equivalence tool decides it. D1 and D3 make a register or a macro hold in
+D2 loads every register in the same cycles with the same values. D1 and D3
+make a register or a macro hold in
 cycles where revision B loaded a value that no consumer uses: after a cycle
 without access, an SRAM's output now holds instead of being undefined (a
 read's data is valid only in the cycle after the read, section Tile), and a
@@ -1242,14 +1279,24 @@ that, so revision D is proved in two parts.
 1. Revision D's synthesized netlist is proved equal to revision B's RTL
    with every clock gate held open (``scan_en`` at 1, before scan
    insertion, where ``scan_en`` reaches only the gates' test enables). The
-   logic between registers is then revision B's.
+   logic between registers is then revision B's, D2's write conditions
+   included. This part does not see the gates' enables.
 2. A lock-step simulation runs revision B and revision D on the same
    stimulus and asserts in every cycle that every port of every tile and of
    the cluster is equal, that every SRAM's contents are equal, and that a
    register of revision D differs from revision B's register of the same
-   name only while its stage's valid bit is low. It must fail on a bad copy
+   name only while its stage's valid bit is low. Every register outside a
+   lane stage must be equal in every cycle. It must fail on a bad copy
    with one stage gated on the wrong valid bit and on one with an SRAM gate
    on the wrong enable.
+
+The enables are judged by simulation only, on the workload and the bench's
+directed tests. A mutant that opens a gate more often than it should gives
+revision B's function, so no functional test can kill it, and a stage left
+ungated by mistake passes both parts in the same way. Such mutants are
+listed as survivors with this reason, and the power check is what shows a
+missing gate. Scan capture takes revision D's synthesized netlist as its
+reference, since revision B's stage registers load where revision D's hold.
 
 The sign-off command's equivalence check proves each level's netlists equal
 to revision D's RTL as for every revision.
@@ -1259,8 +1306,14 @@ Timing
 
 An SRAM's enable now meets the setup of its gate, whose clock pin lies
 ahead of the macro's by the gate's delay, and the macro's clock arrives
-through the gate. The tree builder balances the SRAMs' clock pins below
-their gates with the registers. A stage gate's enable is an AND of two
+through the gate. If the tree balances the gate's clock pin with the
+registers, the macro's clock is late by the gate's delay, which the read
+data's setup and the macro inputs' hold then lose. The released layouts
+leave room for that at every SRAM (*Power analysis of the released
+layouts*, section SRAM margins): at SS the enables have 138.7 ps of setup
+slack or more, the addresses 119.2 ps and the read data 216.4 ps, and at
+FF the inputs' hold is 14.0 ps or more, which hold repair keeps. A stage
+gate's enable is an AND of the stage's run copy and a valid bit, both
 register outputs. Both levels are closed again from synthesis with
 revision A's constraints and settings, and flat timing is run in both
 modes.

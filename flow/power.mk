@@ -35,3 +35,21 @@ $(POWER)/$(1)/breakdown.txt: $(BUILD)/signoff/$(1)/report.json $(BUILD)/signoff/
 	@cat $$@
 endef
 $(foreach run,$(POWER_TILE_RUN) $(POWER_TOP_RUN),$(eval $(call power_rules,$(run))))
+
+# Timing margins at the SRAMs' pins of the released layouts, at the slow and fast corners, ahead of their clock gates
+.PHONY: power-sram-margins
+power-sram-margins: $(foreach run,$(POWER_TILE_RUN) $(POWER_TOP_RUN),$(foreach corner,SS FF,$(POWER)/$(run)/sram_margins_$(corner).tsv))
+
+define margin_rules
+$(POWER)/$(1)/sram_margins_%.tsv: $(BUILD)/signoff/$(1)/layout/final.v flow/common/sram_margins.tcl
+	@mkdir -p $$(@D)
+	@echo "power: SRAM margins of $(1) at $$*"
+	@GB_CORNER_LIBS="$$(call power_libs,$(1),$$*)" GB_NETLIST=$(BUILD)/signoff/$(1)/layout/final.v \
+	  GB_TOP=$(if $(findstring cluster,$(1)),gb_cluster,gb_tile) GB_SDC=$(PROJECT_DIR)/constraints/gb_$(call power_level,$(1)).func.sdc \
+	  GB_SPEF=$(BUILD)/signoff/$(1)/parasitics/$$*.spef GB_OUT=$$@.part \
+	  sta -no_init -exit flow/common/sram_margins.tcl > $$(@D)/sram_margins_$$*.log 2>&1 \
+	  || (tail -20 $$(@D)/sram_margins_$$*.log; exit 1)
+	@mv $$@.part $$@
+	@cat $$@
+endef
+$(foreach run,$(POWER_TILE_RUN) $(POWER_TOP_RUN),$(eval $(call margin_rules,$(run))))

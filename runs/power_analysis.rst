@@ -328,6 +328,51 @@ Five largest consumers of the top that the design can change:
 
 The four tiles (192.1 mW) are changed in the tile.
 
+SRAM margins
+------------
+
+``make power-sram-margins`` (``flow/common/sram_margins.tcl``, OpenSTA, one
+corner a session, 116 s for the four) reports the worst setup and hold
+slack at each SRAM's enable, address and data pins and the worst setup slack
+from its outputs, on the same final netlists with their extracted
+parasitics and the function-mode constraints. The tables are in
+``power_analysis/`` (``*_sram_margins_*.tsv``). Worst over the level's SRAMs,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and corner
+     - Enable setup
+     - Address setup
+     - Data setup
+     - Read data setup
+     - Input hold
+   * - Tile, SS
+     - 232.5
+     - 206.7
+     - 417.4
+     - 401.8
+     - 61.9
+   * - Tile, FF
+     - 506.5
+     - 522.4
+     - 632.8
+     - 518.4
+     - 14.5
+   * - Cluster, SS
+     - 138.7
+     - 119.2
+     - 128.8
+     - 216.4
+     - 87.6
+   * - Cluster, FF
+     - 480.8
+     - 443.4
+     - 453.6
+     - 436.3
+     - 14.0
+
 What was not analysed
 ---------------------
 
