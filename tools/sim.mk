@@ -192,3 +192,13 @@ capture-bad: $(CAPTURE_TILE)
 	  $(CAPTURE_TILE_ARGS) --netlist $(CAPTURE_OUT)/bad/scan_select.v --reference $(CAPTURE_TILE_REFERENCE),fail)
 	$(call run_capture,bad_clock_gate,$(CAPTURE_PATTERNS_BAD),$(CAPTURE_MODELS),$(CAPTURE_TILE_MACROS),\
 	  $(CAPTURE_TILE_ARGS) --netlist $(CAPTURE_OUT)/bad/clock_gate.v --reference $(CAPTURE_TILE_REFERENCE),fail)
+
+# $(call run_cluster_bench,FILES,OUT,NAME,PLUSARGS): the cluster testbench of file list FILES, four-state, built once
+# into OUT/cache. The log is OUT/NAME.log, the simulator's warnings OUT/NAME.err and its exit status OUT/NAME.status;
+# the caller judges the run.
+define run_cluster_bench
+	@mkdir -p $(2); start=$$(date +%s); \
+	$(POPPY) sim -f $(1) -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v --top gb_cluster_tb $(SIM_FLAGS) +define+GB_REVB \
+	  --cache $(2)/cache $(4) +period_ns=$(GATE_BENCH_PERIOD) > $(2)/$(3).log 2> $(2)/$(3).err; echo $$? > $(2)/$(3).status; \
+	echo "simulation: $(3) in $(notdir $(2)) took $$(( $$(date +%s) - start )) s, exit $$(cat $(2)/$(3).status)"
+endef
