@@ -12,13 +12,26 @@ REVD_TILE_VT_RESULTS = $(REVD_TILE_VT)/orfs/results/asap7/gb_tile/revd
 REVD_TILE_ROUTE_RESULTS = $(REVD)/gb_tile/route/orfs/results/asap7/gb_tile/base
 REVD_TILE_CHAINS = $(REVD)/gb_tile/chains
 
-# Settings of both levels. The tile's threshold swaps on the sign-off extraction run as a stage of their own
-# (gb_tile-revd-vt), because the final stage's swaps read revision A's sign-off configuration, and the tile's views
-# come from that stage's layout.
-REVD_SETTINGS = BUILD=$(REVD) TILE_RTL="$(REVD_TILE_RTL)" CLUSTER_RTL="$(REVD_CLUSTER_RTL)" \
-  gb_tile_ECO_VT= \
-  TILE_VIEWS_FROM=final TILE_VIEW_STAMP=$(REVD_TILE_VT)/stamp TILE_VIEW_ODB=$(REVD_TILE_VT_RESULTS)/6_final.odb \
-  TILE_VIEW_SPEF=$(REVD_TILE_VT_RESULTS)/6_final.spef \
+# The tile's threshold swaps on the sign-off extraction run as a stage of their own (gb_tile-revd-vt), because the
+# final stage's swaps read revision A's sign-off configuration. The tile's views and chain lengths come from that
+# stage's layout, or from the placed tile with REVD_TILE_VIEWS_FROM=place, for an early cluster without routing the tile.
+REVD_TILE_VIEWS_FROM ?= final
+ifeq ($(REVD_TILE_VIEWS_FROM),final)
+REVD_TILE_VIEW_TARGET = gb_tile-revd-vt
+REVD_TILE_VIEW_STAMP = $(REVD_TILE_VT)/stamp
+REVD_TILE_VIEW_ODB = $(REVD_TILE_VT_RESULTS)/6_final.odb
+REVD_TILE_VIEW_SPEF = $(REVD_TILE_VT_RESULTS)/6_final.spef
+else
+REVD_TILE_VIEW_TARGET = gb_tile-revd-place
+REVD_TILE_VIEW_STAMP = $(REVD)/gb_tile/place/stamp
+REVD_TILE_VIEW_ODB = $(REVD)/gb_tile/orfs/results/asap7/gb_tile/base/3_place.odb
+REVD_TILE_VIEW_SPEF =
+endif
+
+# Settings of both levels
+REVD_SETTINGS = BUILD=$(REVD) TILE_RTL="$(REVD_TILE_RTL)" CLUSTER_RTL="$(REVD_CLUSTER_RTL)" gb_tile_ECO_VT= \
+  TILE_VIEWS_FROM=$(REVD_TILE_VIEWS_FROM) TILE_VIEW_STAMP=$(REVD_TILE_VIEW_STAMP) TILE_VIEW_ODB=$(REVD_TILE_VIEW_ODB) \
+  TILE_VIEW_SPEF=$(REVD_TILE_VIEW_SPEF) \
   PRE_IO_PLACEMENT_TCL=$(PROJECT_DIR)/flow/revd/pins.tcl PRE_CTS_TCL=$(PROJECT_DIR)/flow/revd/macro_clocks.tcl \
   GB_PATCH_TAPS=/dev/null
 
@@ -83,20 +96,20 @@ $(REVD_TILE_VT)/stamp.%:
 	cp $(REVD_TILE_VT_RESULTS)/6_final.gds $(REVD_TILE_VT)/gb_tile.gds
 	@echo $* > $(REVD_TILE_VT)/stamp && touch $@
 
-# Views of the tile from that layout, one corner a session
-gb_tile-revd-abstract: gb_tile-revd-vt
+# Views of the tile, one corner a session
+gb_tile-revd-abstract: $(REVD_TILE_VIEW_TARGET)
 	@echo "revision D: gb_tile-abstract"
 	@$(REVD_TILE_MAKE) gb_tile-abstract
 
-# Length of each tile chain, from the tile's final layout, for the cluster's chain balance
-gb_tile-revd-chains: gb_tile-revd-vt
-	@$(MAKE) --no-print-directory $(REVD_TILE_CHAINS)/stamp.$(call hash,$(REVD_TILE_VT)/stamp flow/gb_cluster/revc_trace.tcl \
-	  flow/common/scan_procs.tcl)
+# Length of each tile chain, from the layout of the tile's views, for the cluster's chain balance
+gb_tile-revd-chains: $(REVD_TILE_VIEW_TARGET)
+	@$(MAKE) --no-print-directory $(REVD_TILE_CHAINS)/stamp.$(call hash,$(REVD_TILE_VIEW_STAMP) flow/gb_cluster/revc_trace.tcl \
+	  flow/common/scan_procs.tcl,$(REVD_TILE_VIEWS_FROM))
 
 $(REVD_TILE_CHAINS)/stamp.%:
 	@echo "revision D: chains of gb_tile"
 	rm -rf $(REVD_TILE_CHAINS) && mkdir -p $(REVD_TILE_CHAINS)
-	GB_ODB=$(REVD_TILE_VT_RESULTS)/6_final.odb GB_TRACE_DIR=$(REVD_TILE_CHAINS) GB_TRACE_CHAINS="0 1 2 3 4 5 6 7" \
+	GB_ODB=$(REVD_TILE_VIEW_ODB) GB_TRACE_DIR=$(REVD_TILE_CHAINS) GB_TRACE_CHAINS="0 1 2 3 4 5 6 7" \
 	  $(call run_script,$(REVD_TILE_CHAINS)/trace.log,flow/gb_cluster/revc_trace.tcl)
 	@grep '^Trace' $(REVD_TILE_CHAINS)/trace.log
 	@echo $* > $(REVD_TILE_CHAINS)/stamp && touch $@
