@@ -61,9 +61,12 @@ foreach chain $spliced {
 }
 set own_size [expr {[llength $flops] - $taken}]
 
-# Registers outside the region between the inner tiles go on the top's own chain
-set west_x [[[$block findInst $west_tile] getBBox] xMax]
-set east_x [[[$block findInst $east_tile] getBBox] xMin]
+# Registers outside the region between the inner tiles go on the top's own chain. The region is taken from the middle
+# of one inner tile to the middle of the other, because global placement still leaves cells over the tiles' edges.
+set box [[$block findInst $west_tile] getBBox]
+set west_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set box [[$block findInst $east_tile] getBBox]
+set east_x [expr {([$box xMin] + [$box xMax]) / 2}]
 set inside {}
 set outside {}
 foreach inst $flops {
@@ -99,10 +102,10 @@ proc snake {items width} {
 }
 set width [expr {round($::env(GB_SCAN_COLUMN) * $dbu)}]
 
-# Cut the region into bands from south to north: the top's own chain first, as its ports are on the south edge
+# Cut the region into bands from south to north, the top's own chain first, as its ports are on the south edge
 set inside [lsort -integer -index 2 $inside]
 set start [expr {$own_size - [llength $outside]}]
-set bands [dict create $own_chain [concat $outside [lrange $inside 0 [expr {$start - 1}]]]]
+set bands [dict create $own_chain [lrange $inside 0 [expr {$start - 1}]]]
 foreach chain $spliced {
   set size [dict get $sizes $chain]
   dict set bands $chain [lrange $inside $start [expr {$start + $size - 1}]]
@@ -123,9 +126,39 @@ proc link_band {order input} {
   return $previous
 }
 
-# The top's own chain from its scan input to its scan output, kept off a synchronizer's first stage at its end
+# Order a list of {inst x y} up by every other member and back down by the rest, to end where it started
+proc up_and_back {items} {
+  set sorted [lmap item [lsort -integer -index 2 $items] {lindex $item 0}]
+  set up {}
+  set down {}
+  foreach {first second} $sorted {
+    lappend up $first
+    if {$second ne ""} {
+      lappend down $second
+    }
+  }
+  return [concat $up [lreverse $down]]
+}
+
+# The top's own chain runs from its scan input up the west channel and back, east through the lower half of its
+# band, up the east channel and back, and west through the upper half, so that it ends near its scan output. Run up
+# a channel only, the chain's longest links crossed 270 to 450 um through 13 to 16 buffers.
+set own_band [lsort -integer -index 2 [dict get $bands $own_chain]]
+set half [expr {[llength $own_band] / 2}]
+set west {}
+set east {}
+foreach item $outside {
+  if {[lindex $item 1] < $west_x} {
+    lappend west $item
+  } else {
+    lappend east $item
+  }
+}
+set order [concat [up_and_back $west] [snake [lrange $own_band 0 [expr {$half - 1}]] $width] [up_and_back $east] \
+  [lreverse [snake [lrange $own_band $half end] $width]]]
+
+# Keep a synchronizer's first stage off the chain's end
 set sync_first [expr {[info exists ::env(GB_SYNC_FIRST)] ? $::env(GB_SYNC_FIRST) : "*stage1*"}]
-set order [snake [dict get $bands $own_chain] $width]
 if {[string match $sync_first [[lindex $order end] getName]] && [llength $order] > 1} {
   set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
 }
