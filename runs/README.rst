@@ -415,3 +415,19 @@ placed standard-cell area, taps and spares included.
      -
      -
      -
+   * - Revision D's tile through placement, revision B's RTL (``revd_first_place.rst``)
+     - placement
+     - +40.3
+     - 0
+     - +0.7 FF
+     -
+     -
+     - 8,817
+   * - Revision D's cluster through placement, on the placed tile's views (``revd_first_place.rst``)
+     - placement
+     - -359.3
+     - -3.10
+     - +4.8 FF
+     -
+     -
+     - 9,856

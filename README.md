@@ -83,6 +83,10 @@ applicable in a clean clone that stands apart from the locked limits;
 
 Listed weakness: one bad-input copy of the equivalence proof (field 0's overflow gate on the wrong carry) ends with no answer (exit 2) instead of in a difference, so `make gb_tile-revb-equivalence-bad-carry` fails. The copy does not pass, so the check rejects it, but the checker shows no trace, also after three further jobs that each still prove the patched tile. The simulator shows the copy wrong: `make gb_tile-revb-gate-overflow` runs revision B's overflow tests on the gate netlists, and the copy fails `overflow_i` where the patched tile passes both (`runs/revb_equivalence.rst`).
 
+Open: revision D is laid out through placement only (`runs/revd_first_place.rst`). Its clock tree, routes, final
+layouts and sign-off runs (`signoff/gb_tile_revd.toml`, `signoff/gb_cluster_revd.toml`) have not been run. Their
+freeze compares the pins with revision A's final DEF in the same build folder, so revision A must be built first.
+
 Open: no test patterns are delivered, since no pattern generator for the
 chip's tester is on the machine; shift and capture are simulated on the
 final netlists of every revision. Revision B's register map (`STATUS` bit 1,
@@ -116,6 +120,8 @@ the early sign-off check of both levels' constraints. On commit `f35f5ee` it pas
 | `make gb_cluster-revb revb-xor` | The cluster's GDS with revision-B tiles, and the base-layer XOR of both levels |
 | `make gb_cluster-revc gb_cluster-revc-diff gb_cluster-revc-chains` | Revision C: the cluster's chains restitched in metal from `flow/gb_cluster/revc_plan.txt`, its netlist difference and the order of every chain |
 | `make gb_cluster-revc-equivalence gb_cluster-revc-equivalence-bad revc-xor` | Revision C's top proved equal to revision A's and seen to fail on a bad copy (`tools/README.rst`), and its base-layer XOR |
+| `make gb_tile-revd-place gb_tile-revd-final gb_cluster-revd-place gb_cluster-revd-final` | Revision D: both levels laid out again from the sources of `make revd-src` in `build/revd`, with revision A's pins and macro placement (`flow/revd.mk`); `REVD_TILE_VIEWS_FROM=place` takes the cluster through placement on the placed tile's views |
+| `make gb_tile-revd-macros gb_cluster-revd-macros gb_cluster-revd-chains` | Revision D's macro placement against revision A's, and the cluster's nine core-clock chains within 5% of their mean |
 | `make ci-flow` | The tile's flow as CI runs it |
 
 Make `build/` a link to a folder outside the checkout before you build.
