@@ -108,6 +108,17 @@ check found 53 spare flops in no chain, since it follows at most 12 buffers.
 The chain now runs up and back each channel and ends near its scan output.
 Its longest link is 175 um (``ca6d3e1``).
 
+Spares and patch nets
+---------------------
+
+The spare cells are revision A's, with the same settings: 124 groups in the
+tile, 8 of them of the logic kit beside the addend registers, and 116 spare
+flops. Revision B's tap list is not held in revision D's layout
+(``GB_PATCH_TAPS=/dev/null``, 0 nets held), because revision D carries the
+overflow flag in its RTL. Synthesis still keeps the list's 22 nets
+(``Kept 22 nets for the patch``), because the synthesis rule names the list
+for every tile and a change there would change revision A's synthesis hash.
+
 Not run
 -------
 
