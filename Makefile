@@ -255,6 +255,9 @@ include eco/revd.mk
 # Lock-step check of revision D against revision B (tests/revd_lockstep)
 include tests/revd_lockstep/lockstep.mk
 
+# Revision D's layout of both levels in its own build root
+include flow/revd.mk
+
 # Base-layer XOR of revision B against revision A, each level flat on its top cell (scripts/base_xor.py). The base
 # layers are those of the kit's layer map up to M1 and V0 that the layouts hold; the cluster's top also labels its M1
 # rails. Set BASE_XOR_A and BASE_XOR_B to the two revisions' build folders.
