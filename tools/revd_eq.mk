@@ -1,0 +1,71 @@
+# Equivalence jobs of revision D
+
+# Revision D's tile is synthesized from a copy of its sources (REVD_EQ_SRC, revision D's copy by default) with
+# revision A's constraints and settings, and proved twice: against revision D's RTL with scan_en at 0 (rtl/), and
+# against revision B's RTL with scan_en at 1 in both, which holds every clock gate open (open/). Before scan insertion
+# scan_en reaches only the gates' test enables, so the second job shows that the logic between registers is
+# revision B's.
+REVD_EQ_SRC ?= $(REVD_SRC)
+REVD_EQ ?= $(realpath $(BUILD))/revd/equivalence
+REVD_EQ_TILE_RTL = $(patsubst $(REVD_SRC)/%,$(REVD_EQ_SRC)/%,$(REVD_TILE_RTL))
+REVD_EQ_LIBS = $(call corner_libs,SS,$(TILE_MACROS))
+REVD_EQ_SYNTH = $(REVD_EQ)/synth
+REVD_EQ_OPEN_JOB = $(PROJECT_DIR)/tools/revd_eq_open_job.yaml.in
+
+.PHONY: gb_tile-revd-synth gb_tile-revd-equivalence gb_tile-revd-equivalence-open gb_tile-revd-equivalence-bad
+
+# Synthesis of revision D's tile, redone whenever it is asked for
+gb_tile-revd-synth: revd-src
+	@rm -rf $(REVD_EQ_SYNTH) && mkdir -p $(REVD_EQ_SYNTH)
+	@echo "revision D: synthesis of gb_tile from $(REVD_EQ_SRC)"
+	@start=$$(date +%s); \
+	$(call run_synthesis,gb_tile,$(REVD_EQ_TILE_RTL),$(PROJECT_DIR)/constraints/gb_tile.func.sdc,$(REVD_EQ_SYNTH)/gb_tile.v,$(REVD_EQ_SYNTH),$(TILE_MACROS),$(SYNTH_VT),,); \
+	  echo "revision D: synthesis done after $$(( $$(date +%s) - start )) s"
+	python3 scripts/drop_ports.py $(REVD_EQ_SYNTH)/gb_tile.v --top gb_tile --port scan_out -o $(REVD_EQ_SYNTH)/scan_free.v
+
+# Revision D's RTL against its synthesized netlist, scan_en at 0, as the sign-off command's equiv compares them
+gb_tile-revd-equivalence:
+	@echo "equivalence: gb_tile, revision D's RTL against its synthesized netlist, scan_en at 0"
+	rm -rf $(REVD_EQ)/rtl && mkdir -p $(REVD_EQ)/rtl/in
+	$(call run_reference,gb_tile,$(REVD_EQ_TILE_RTL),$(REVD_EQ_LIBS),scan_out,$(REVD_EQ)/rtl/in/reference.v)
+	cp $(REVD_EQ_SYNTH)/scan_free.v $(REVD_EQ)/rtl/in/netlist.v
+	cp -r $(REVD_EQ_SYNTH)/stages $(REVD_EQ)/rtl/in/stages
+	$(call run_rtl_step,gb_tile,$(REVD_EQ_LIBS),$(REVD_EQ)/rtl,0)
+
+# Revision B's RTL against revision D's synthesized netlist, every clock gate held open by scan_en at 1
+gb_tile-revd-equivalence-open: revb-src
+	@echo "equivalence: gb_tile, revision B's RTL against revision D's synthesized netlist, scan_en at 1"
+	rm -rf $(REVD_EQ)/open && mkdir -p $(REVD_EQ)/open/in
+	$(call run_reference,gb_tile,$(REVB_TILE_RTL),$(REVD_EQ_LIBS),scan_out,$(REVD_EQ)/open/in/reference.v)
+	cp $(REVD_EQ_SYNTH)/scan_free.v $(REVD_EQ)/open/in/netlist.v
+	cp -r $(REVD_EQ_SYNTH)/stages $(REVD_EQ)/open/in/stages
+	$(call run_equivalence_step,gb_tile,$(REVD_EQ_LIBS),$(REVD_EQ)/open,0,$(REVD_EQ_OPEN_JOB))
+
+# Bad copies, each of which must end in a difference (exit 1). For the first job, the atom cache's SRAM gate is
+# enabled by the macro's write enable instead of its chip enable. For the second, the energy sum's adder takes bit 1
+# of its term in place of bit 0; this copy is made in the RTL and synthesized, since the adder's gates carry no
+# names that survive a new synthesis.
+REVD_EQ_BAD = $(REVD_EQ)/bad
+
+gb_tile-revd-equivalence-bad: gb_tile-revd-equivalence-bad-gate gb_tile-revd-equivalence-bad-adder
+
+.PHONY: gb_tile-revd-equivalence-bad-gate gb_tile-revd-equivalence-bad-adder
+gb_tile-revd-equivalence-bad-gate:
+	@echo "equivalence: gb_tile, revision D, the atom cache's SRAM gate on the write enable"
+	rm -rf $(REVD_EQ_BAD)/gate && mkdir -p $(REVD_EQ_BAD)/gate/in
+	python3 scripts/move_pin.py $(REVD_EQ)/rtl/in/netlist.v --instance u_cache.u_sram.u_gate.u_icg --pin ENA \
+	  --net-of u_cache.u_sram.u_macro:we_in -o $(REVD_EQ_BAD)/gate/in/netlist.v
+	cp -r $(REVD_EQ)/rtl/in/reference.v $(REVD_EQ)/rtl/in/reference.v.boxes $(REVD_EQ)/rtl/in/stages $(REVD_EQ_BAD)/gate/in
+	$(call run_rtl_step,gb_tile,$(REVD_EQ_LIBS),$(REVD_EQ_BAD)/gate,1)
+
+gb_tile-revd-equivalence-bad-adder:
+	@echo "equivalence: gb_tile, revision D, the energy sum's adder on the wrong term bit"
+	rm -rf $(REVD_EQ_BAD)/adder && mkdir -p $(REVD_EQ_BAD)/adder/in $(REVD_EQ_BAD)/adder/synth
+	cp -r $(REVD_EQ_SRC) $(REVD_EQ_BAD)/adder/src
+	sed -i 's/energy <= energy + term;/energy <= energy + {term[31:1], term[1]};/' $(REVD_EQ_BAD)/adder/src/rtl/tile/gb_energy_sum.sv
+	@grep -q 'energy + {term\[31:1\], term\[1\]}' $(REVD_EQ_BAD)/adder/src/rtl/tile/gb_energy_sum.sv \
+	  || (echo "equivalence: the adder's line was not found"; exit 1)
+	$(call run_synthesis,gb_tile,$(patsubst $(REVD_EQ_SRC)/%,$(REVD_EQ_BAD)/adder/src/%,$(REVD_EQ_TILE_RTL)),$(PROJECT_DIR)/constraints/gb_tile.func.sdc,$(REVD_EQ_BAD)/adder/synth/gb_tile.v,$(REVD_EQ_BAD)/adder/synth,$(TILE_MACROS),$(SYNTH_VT),,)
+	python3 scripts/drop_ports.py $(REVD_EQ_BAD)/adder/synth/gb_tile.v --top gb_tile --port scan_out -o $(REVD_EQ_BAD)/adder/in/netlist.v
+	cp -r $(REVD_EQ)/open/in/reference.v $(REVD_EQ)/open/in/reference.v.boxes $(REVD_EQ_BAD)/adder/synth/stages $(REVD_EQ_BAD)/adder/in
+	$(call run_equivalence_step,gb_tile,$(REVD_EQ_LIBS),$(REVD_EQ_BAD)/adder,1,$(REVD_EQ_OPEN_JOB))
