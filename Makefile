@@ -252,6 +252,9 @@ include eco/revb.mk
 # Revision D: revision B's sources with the patches in eco/revd
 include eco/revd.mk
 
+# Equivalence jobs of revision D's tile (tools/revd_eq.mk)
+include tools/revd_eq.mk
+
 # Base-layer XOR of revision B against revision A, each level flat on its top cell (scripts/base_xor.py). The base
 # layers are those of the kit's layer map up to M1 and V0 that the layouts hold; the cluster's top also labels its M1
 # rails. Set BASE_XOR_A and BASE_XOR_B to the two revisions' build folders.
