@@ -32,18 +32,37 @@ gb_tile-revd-equivalence:
 	cp -r $(REVD_EQ_SYNTH)/stages $(REVD_EQ)/rtl/in/stages
 	$(call run_rtl_step,gb_tile,$(REVD_EQ_LIBS),$(REVD_EQ)/rtl,0)
 
-# Revision B's RTL against revision D's synthesized netlist, every clock gate held open by scan_en at 1
-gb_tile-revd-equivalence-open: revb-src
-	@echo "equivalence: gb_tile, revision B's RTL against revision D's synthesized netlist, scan_en at 1"
-	rm -rf $(REVD_EQ)/open && mkdir -p $(REVD_EQ)/open/in
-	$(call run_reference,gb_tile,$(REVB_TILE_RTL),$(REVD_EQ_LIBS),scan_out,$(REVD_EQ)/open/in/reference.v)
-	cp $(REVD_EQ_SYNTH)/scan_free.v $(REVD_EQ)/open/in/netlist.v
-	cp -r $(REVD_EQ_SYNTH)/stages $(REVD_EQ)/open/in/stages
-	$(call run_equivalence_step,gb_tile,$(REVD_EQ_LIBS),$(REVD_EQ)/open,0,$(REVD_EQ_OPEN_JOB))
+# Revision B's RTL against revision D's synthesized netlist with every clock gate held open, in two steps: revision B's
+# RTL against revision B's synthesized netlist (open/rtl/, with its stages as hints), then that netlist against
+# revision D's, register by register (open/netlist/). In the second step each SRAM's clock pin is put back on its
+# gate's clock input. The checker compares a macro's clock pin in every frame and takes the new gate's latch as a
+# register without partner, free in the first frame, so the open gate cannot be matched with the plain clock.
+REVD_EQ_PAIRED_JOB = $(PROJECT_DIR)/tools/revd_eq_paired_job.yaml.in
+REVD_EQ_TILE_SRAMS = u_cache.u_sram u_lane.u_tables.u_descreen u_lane.u_tables.u_kernel
+
+# $(call revd_eq_bypass,NETLIST,OUT): a copy with every SRAM's clock pin on its gate's clock input
+define revd_eq_bypass
+	cp $(1) $(2).tmp
+	$(foreach sram,$(REVD_EQ_TILE_SRAMS),python3 scripts/move_pin.py $(2).tmp --instance $(sram).u_macro --pin clk \
+	  --net-of $(sram).u_gate.u_icg:CLK -o $(2).tmp &&) mv $(2).tmp $(2)
+endef
+
+gb_tile-revd-equivalence-open: revb-src revb-synth
+	@echo "equivalence: gb_tile, revision B's RTL against its synthesized netlist, scan_en at 1"
+	rm -rf $(REVD_EQ)/open && mkdir -p $(REVD_EQ)/open/rtl/in $(REVD_EQ)/open/netlist/in
+	$(call run_reference,gb_tile,$(REVB_TILE_RTL),$(REVD_EQ_LIBS),scan_out,$(REVD_EQ)/open/rtl/in/reference.v)
+	python3 scripts/drop_ports.py $(REVB_SYNTH)/gb_tile.v --top gb_tile --port scan_out -o $(REVD_EQ)/open/rtl/in/netlist.v
+	cp -r $(REVB_SYNTH)/stages $(REVD_EQ)/open/rtl/in/stages
+	$(call run_equivalence_step,gb_tile,$(REVD_EQ_LIBS),$(REVD_EQ)/open/rtl,0,$(REVD_EQ_OPEN_JOB))
+	@echo "equivalence: gb_tile, revision B's synthesized netlist against revision D's, scan_en at 1, registers paired"
+	cp $(REVD_EQ)/open/rtl/in/netlist.v $(REVD_EQ)/open/netlist/in/golden.v
+	cp $(REVD_EQ)/open/rtl/in/reference.v.boxes $(REVD_EQ)/open/netlist/in
+	$(call revd_eq_bypass,$(REVD_EQ_SYNTH)/scan_free.v,$(REVD_EQ)/open/netlist/in/netlist.v)
+	$(call run_equivalence_step,gb_tile,$(REVD_EQ_LIBS),$(REVD_EQ)/open/netlist,0,$(REVD_EQ_PAIRED_JOB))
 
 # Bad copies, each of which must end in a difference (exit 1). For the first job, the atom cache's SRAM gate is
-# enabled by the macro's write enable instead of its chip enable. For the second, the energy sum's adder takes bit 1
-# of its term in place of bit 0; this copy is made in the RTL and synthesized, since the adder's gates carry no
+# enabled by the macro's write enable instead of its chip enable. For the second, the energy sum's adder takes bit 0
+# of its term inverted; this copy is made in the RTL and synthesized, since the adder's gates carry no
 # names that survive a new synthesis.
 REVD_EQ_BAD = $(REVD_EQ)/bad
 
@@ -59,13 +78,14 @@ gb_tile-revd-equivalence-bad-gate:
 	$(call run_rtl_step,gb_tile,$(REVD_EQ_LIBS),$(REVD_EQ_BAD)/gate,1)
 
 gb_tile-revd-equivalence-bad-adder:
-	@echo "equivalence: gb_tile, revision D, the energy sum's adder on the wrong term bit"
+	@echo "equivalence: gb_tile, revision D, the energy sum's adder on an inverted term bit"
 	rm -rf $(REVD_EQ_BAD)/adder && mkdir -p $(REVD_EQ_BAD)/adder/in $(REVD_EQ_BAD)/adder/synth
 	cp -r $(REVD_EQ_SRC) $(REVD_EQ_BAD)/adder/src
-	sed -i 's/energy <= energy + term;/energy <= energy + {term[31:1], term[1]};/' $(REVD_EQ_BAD)/adder/src/rtl/tile/gb_energy_sum.sv
-	@grep -q 'energy + {term\[31:1\], term\[1\]}' $(REVD_EQ_BAD)/adder/src/rtl/tile/gb_energy_sum.sv \
+	sed -i 's/energy <= energy + term;/energy <= energy + {term[31:1], ~term[0]};/' $(REVD_EQ_BAD)/adder/src/rtl/tile/gb_energy_sum.sv
+	@grep -q 'energy + {term\[31:1\], ~term\[0\]}' $(REVD_EQ_BAD)/adder/src/rtl/tile/gb_energy_sum.sv \
 	  || (echo "equivalence: the adder's line was not found"; exit 1)
 	$(call run_synthesis,gb_tile,$(patsubst $(REVD_EQ_SRC)/%,$(REVD_EQ_BAD)/adder/src/%,$(REVD_EQ_TILE_RTL)),$(PROJECT_DIR)/constraints/gb_tile.func.sdc,$(REVD_EQ_BAD)/adder/synth/gb_tile.v,$(REVD_EQ_BAD)/adder/synth,$(TILE_MACROS),$(SYNTH_VT),,)
-	python3 scripts/drop_ports.py $(REVD_EQ_BAD)/adder/synth/gb_tile.v --top gb_tile --port scan_out -o $(REVD_EQ_BAD)/adder/in/netlist.v
-	cp -r $(REVD_EQ)/open/in/reference.v $(REVD_EQ)/open/in/reference.v.boxes $(REVD_EQ_BAD)/adder/synth/stages $(REVD_EQ_BAD)/adder/in
-	$(call run_equivalence_step,gb_tile,$(REVD_EQ_LIBS),$(REVD_EQ_BAD)/adder,1,$(REVD_EQ_OPEN_JOB))
+	python3 scripts/drop_ports.py $(REVD_EQ_BAD)/adder/synth/gb_tile.v --top gb_tile --port scan_out -o $(REVD_EQ_BAD)/adder/synth/scan_free.v
+	$(call revd_eq_bypass,$(REVD_EQ_BAD)/adder/synth/scan_free.v,$(REVD_EQ_BAD)/adder/in/netlist.v)
+	cp $(REVD_EQ)/open/netlist/in/golden.v $(REVD_EQ)/open/netlist/in/reference.v.boxes $(REVD_EQ_BAD)/adder/in
+	$(call run_equivalence_step,gb_tile,$(REVD_EQ_LIBS),$(REVD_EQ_BAD)/adder,1,$(REVD_EQ_PAIRED_JOB))
