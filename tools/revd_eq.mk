@@ -12,10 +12,10 @@ REVD_EQ_LIBS = $(call corner_libs,SS,$(TILE_MACROS))
 REVD_EQ_SYNTH = $(REVD_EQ)/synth
 REVD_EQ_OPEN_JOB = $(PROJECT_DIR)/tools/revd_eq_open_job.yaml.in
 
-.PHONY: gb_tile-revd-synth gb_tile-revd-equivalence gb_tile-revd-equivalence-open gb_tile-revd-equivalence-bad
+.PHONY: gb_tile-revd-eq-synth gb_tile-revd-rtl-equivalence gb_tile-revd-equivalence-open gb_tile-revd-equivalence-bad
 
 # Synthesis of revision D's tile, redone whenever it is asked for
-gb_tile-revd-synth: revd-src
+gb_tile-revd-eq-synth: revd-src
 	@rm -rf $(REVD_EQ_SYNTH) && mkdir -p $(REVD_EQ_SYNTH)
 	@echo "revision D: synthesis of gb_tile from $(REVD_EQ_SRC)"
 	@start=$$(date +%s); \
@@ -24,7 +24,7 @@ gb_tile-revd-synth: revd-src
 	python3 scripts/drop_ports.py $(REVD_EQ_SYNTH)/gb_tile.v --top gb_tile --port scan_out -o $(REVD_EQ_SYNTH)/scan_free.v
 
 # Revision D's RTL against its synthesized netlist, scan_en at 0, as the sign-off command's equiv compares them
-gb_tile-revd-equivalence:
+gb_tile-revd-rtl-equivalence:
 	@echo "equivalence: gb_tile, revision D's RTL against its synthesized netlist, scan_en at 0"
 	rm -rf $(REVD_EQ)/rtl && mkdir -p $(REVD_EQ)/rtl/in
 	$(call run_reference,gb_tile,$(REVD_EQ_TILE_RTL),$(REVD_EQ_LIBS),scan_out,$(REVD_EQ)/rtl/in/reference.v)
@@ -98,8 +98,8 @@ REVD_EQ_CLUSTER_RTL = $(patsubst $(REVD_SRC)/%,$(REVD_EQ_SRC)/%,$(REVD_CLUSTER_R
 REVD_EQ_TILE_VIEW ?= $(TILE_ABSTRACT)/gb_tile_SS.lib
 REVD_EQ_TOP = $(REVD_EQ)/gb_cluster
 
-.PHONY: gb_cluster-revd-synth
-gb_cluster-revd-synth: revd-src
+.PHONY: gb_cluster-revd-eq-synth
+gb_cluster-revd-eq-synth: revd-src
 	@test -f $(REVD_EQ_TILE_VIEW) || (echo "revision D: no tile view $(REVD_EQ_TILE_VIEW); make gb_tile-abstract or set REVD_EQ_TILE_VIEW"; exit 1)
 	@rm -rf $(REVD_EQ_TOP)/synth && mkdir -p $(REVD_EQ_TOP)/synth
 	@echo "revision D: synthesis of gb_cluster from $(REVD_EQ_SRC)"
@@ -123,8 +123,8 @@ define revd_eq_top_step
 	$(call run_equivalence_step,gb_cluster,$(REVD_EQ_TOP_LIBS),$(1),$(3),$(1)/job.yaml.in)
 endef
 
-.PHONY: gb_cluster-revd-equivalence gb_cluster-revd-equivalence-open gb_cluster-revd-equivalence-bad
-gb_cluster-revd-equivalence:
+.PHONY: gb_cluster-revd-rtl-equivalence gb_cluster-revd-equivalence-open gb_cluster-revd-equivalence-bad
+gb_cluster-revd-rtl-equivalence:
 	@echo "equivalence: gb_cluster, revision D's RTL against its synthesized netlist, scan_en at 0"
 	rm -rf $(REVD_EQ_TOP)/rtl && mkdir -p $(REVD_EQ_TOP)/rtl/in
 	$(call run_reference,gb_cluster,$(REVD_EQ_CLUSTER_RTL),$(REVD_EQ_TOP_LIBS),scan_out,$(REVD_EQ_TOP)/rtl/in/reference.v)
