@@ -4,7 +4,8 @@ LOCKSTEP = $(BUILD)/revd/lockstep
 LOCKSTEP_SCRIPT = tests/revd_lockstep/lockstep.py
 LOCKSTEP_STAGES = tests/revd_lockstep/stages.txt
 LOCKSTEP_CELL = tb/tile_ports/gb_clock_cell.sv
-LOCKSTEP_TESTS ?= workload workload,builder=1 stall cases reset ring
+LOCKSTEP_TESTS ?= workload workload,builder=1 stall barrier cases ring loader reset sweep,reset=core sweep,reset=ring \
+  sweep,reset=both ready_fall barrier_b overflow_i overflow_j overflow_clear set_clear reset_traffic
 LOCKSTEP_BAD_TESTS ?= workload
 LOCKSTEP_SOURCES = rtl/gb_pkg.sv rtl/lib/*.sv macros/*.sv rtl/tile/*.sv rtl/top/*.sv
 
@@ -13,18 +14,25 @@ lockstep_plusargs = +test=$(subst $(comma), +,$(1)) +cases=$(REVD_SRC)/tests/cas
 # Shell globs, since a copy is made in the same recipe
 lockstep_files = $(foreach pattern,$(LOCKSTEP_SOURCES),$(abspath $(1))/$(pattern))
 
-# $(call lockstep_build,DESIGN,REFERENCE,OUT): the reference's registers, its renamed copy and the checker, and the
-# file list of the design with both
+# $(call lockstep_flat,SOURCES,JSON): a design's registers, memories and clock gates, flattened as synthesis reads them
+define lockstep_flat
+	@yosys -q -l $(2:.json=.log) -p "read_slang --ignore-assertions --top gb_cluster $(call lockstep_files,$(1)) \
+	  $(LOCKSTEP_CELL); proc; flatten; opt_clean; write_json $(2)" > /dev/null \
+	  || (tail -20 $(2:.json=.log); exit 1)
+endef
+
+# $(call lockstep_build,DESIGN,REFERENCE,OUT[,gates]): the reference's registers, its renamed copy and the checker, and
+# the file list of the design with both; with "gates" the checker also counts the design's clock gates
 define lockstep_build
 	@echo "lock-step: $(1) against $(2) in $(3)"
 	@rm -rf $(3) && mkdir -p $(3)
 	python3 $(LOCKSTEP_SCRIPT) shadow $(2) $(3)/shadow
 	@echo "lock-step: registers of $(2)"
-	@yosys -q -l $(3)/registers.log -p "read_slang --ignore-assertions --top gb_cluster $(call lockstep_files,$(2)) \
-	  $(LOCKSTEP_CELL); proc; flatten; opt_clean; write_json $(3)/registers.json" > /dev/null \
-	  || (tail -20 $(3)/registers.log; exit 1)
+	$(call lockstep_flat,$(2),$(3)/registers.json)
+	$(if $(4),@echo "lock-step: clock gates of $(1)")
+	$(if $(4),$(call lockstep_flat,$(1),$(3)/design.json))
 	python3 $(LOCKSTEP_SCRIPT) checker --flat $(3)/registers.json --tile-source $(2)/rtl/tile/gb_tile.sv \
-	  --stages $(LOCKSTEP_STAGES) $(3)/revd_lockstep.sv
+	  --stages $(LOCKSTEP_STAGES) $(if $(4),--gates $(3)/design.json) $(3)/revd_lockstep.sv
 	@ls -1 $(call lockstep_files,$(1)) $(abspath $(1))/tb/*.sv > $(3)/files.f
 	@cat $(3)/shadow/files.f >> $(3)/files.f
 	@echo $(abspath $(3)/revd_lockstep.sv) >> $(3)/files.f
@@ -55,31 +63,34 @@ revd-lockstep-reference: revd-base
 
 # Revision D against revision B
 revd-lockstep: revd-src revd-lockstep-reference
-	$(call lockstep_build,$(REVD_SRC),$(REVD)/base,$(LOCKSTEP)/revd)
+	$(call lockstep_build,$(REVD_SRC),$(REVD)/base,$(LOCKSTEP)/revd,gates)
 	$(call lockstep_runs,$(LOCKSTEP)/revd,$(LOCKSTEP_TESTS),pass,$(LOCKSTEP)/reference)
 	@echo "lock-step: revision D matches revision B in $(words $(LOCKSTEP_TESTS)) tests"
 
-# The check itself: revision B against itself and copies that gate as revision D may must pass, and copies with a
-# wrong gate must fail naming a register or port
+# The check itself: revision B against itself and copies that gate as revision D may must pass, copies with a wrong
+# gate must fail naming a register or port, and a copy of revision D with a gate left open must fail on its gate
+# count alone. Revision B's own stage gates run with the lane, so the gate count is made only on revision D's copies.
 LOCKSTEP_GOOD_COPIES = stage_hold sram_gate
 LOCKSTEP_BAD_COPIES = stage_wrong_valid sram_wrong_enable
+LOCKSTEP_GATE_COPIES = stage_gate_open
 
-# $(call lockstep_copy_rule,COPY,EXPECT): a copy of revision B's sources with the fault's patch, against revision B
+# $(call lockstep_copy_rule,COPY,EXPECT,SOURCES[,gates]): a copy of SOURCES with the fault's patch, against revision B
 define lockstep_copy_rule
 .PHONY: revd-lockstep-copy-$(1)
-revd-lockstep-copy-$(1): revd-base
-	@rm -rf $$(LOCKSTEP)/copies/$(1) && mkdir -p $$(LOCKSTEP)/copies/$(1) && cp -r $$(REVD)/base/. $$(LOCKSTEP)/copies/$(1)/
+revd-lockstep-copy-$(1): revd-base revd-src
+	@rm -rf $$(LOCKSTEP)/copies/$(1) && mkdir -p $$(LOCKSTEP)/copies/$(1) && cp -r $(3)/. $$(LOCKSTEP)/copies/$(1)/
 	cd $$(LOCKSTEP)/copies/$(1) && patch -p1 --batch --fuzz=0 < $$(PROJECT_DIR)/tests/revd_lockstep/faults/$(1).patch
-	$$(call lockstep_build,$$(LOCKSTEP)/copies/$(1),$$(REVD)/base,$$(LOCKSTEP)/$(1))
+	$$(call lockstep_build,$$(LOCKSTEP)/copies/$(1),$$(REVD)/base,$$(LOCKSTEP)/$(1),$(4))
 	$$(call lockstep_runs,$$(LOCKSTEP)/$(1),$$(LOCKSTEP_BAD_TESTS),$(2),)
 endef
-$(foreach copy,$(LOCKSTEP_GOOD_COPIES),$(eval $(call lockstep_copy_rule,$(copy),pass)))
-$(foreach copy,$(LOCKSTEP_BAD_COPIES),$(eval $(call lockstep_copy_rule,$(copy),fail)))
+$(foreach copy,$(LOCKSTEP_GOOD_COPIES),$(eval $(call lockstep_copy_rule,$(copy),pass,$(REVD)/base)))
+$(foreach copy,$(LOCKSTEP_BAD_COPIES),$(eval $(call lockstep_copy_rule,$(copy),fail,$(REVD)/base)))
+$(foreach copy,$(LOCKSTEP_GATE_COPIES),$(eval $(call lockstep_copy_rule,$(copy),gate-fail,$(REVD_SRC),gates)))
 
 revd-lockstep-bad: revd-base
 	$(call lockstep_build,$(REVD)/base,$(REVD)/base,$(LOCKSTEP)/self)
 	$(call lockstep_runs,$(LOCKSTEP)/self,$(LOCKSTEP_BAD_TESTS),pass,)
-	@for copy in $(LOCKSTEP_GOOD_COPIES) $(LOCKSTEP_BAD_COPIES); do \
+	@for copy in $(LOCKSTEP_GOOD_COPIES) $(LOCKSTEP_BAD_COPIES) $(LOCKSTEP_GATE_COPIES); do \
 	  $(MAKE) --no-print-directory revd-lockstep-copy-$$copy || exit 1; \
 	done
 	@echo "lock-step: revision B against itself and the good copies passed, the bad copies failed"
