@@ -72,7 +72,12 @@ revd-lockstep: revd-src revd-lockstep-reference
 # count alone. Revision B's own stage gates run with the lane, so the gate count is made only on revision D's copies.
 LOCKSTEP_GOOD_COPIES = stage_hold sram_gate
 LOCKSTEP_BAD_COPIES = stage_wrong_valid sram_wrong_enable
+LOCKSTEP_REVD_BAD_COPIES = addend_wrong_valid field_first_adder
 LOCKSTEP_GATE_COPIES = stage_gate_open
+LOCKSTEP_ALL_COPIES = $(LOCKSTEP_GOOD_COPIES) $(LOCKSTEP_BAD_COPIES) $(LOCKSTEP_REVD_BAD_COPIES) $(LOCKSTEP_GATE_COPIES)
+
+# The first adder's overflow shows only in a test that overflows it
+LOCKSTEP_BAD_TESTS_field_first_adder = overflow_i
 
 # $(call lockstep_copy_rule,COPY,EXPECT,SOURCES[,gates]): a copy of SOURCES with the fault's patch, against revision B
 define lockstep_copy_rule
@@ -81,16 +86,17 @@ revd-lockstep-copy-$(1): revd-base revd-src
 	@rm -rf $$(LOCKSTEP)/copies/$(1) && mkdir -p $$(LOCKSTEP)/copies/$(1) && cp -r $(3)/. $$(LOCKSTEP)/copies/$(1)/
 	cd $$(LOCKSTEP)/copies/$(1) && patch -p1 --batch --fuzz=0 < $$(PROJECT_DIR)/tests/revd_lockstep/faults/$(1).patch
 	$$(call lockstep_build,$$(LOCKSTEP)/copies/$(1),$$(REVD)/base,$$(LOCKSTEP)/$(1),$(4))
-	$$(call lockstep_runs,$$(LOCKSTEP)/$(1),$$(LOCKSTEP_BAD_TESTS),$(2),)
+	$$(call lockstep_runs,$$(LOCKSTEP)/$(1),$$(or $$(LOCKSTEP_BAD_TESTS_$(1)),$$(LOCKSTEP_BAD_TESTS)),$(2),)
 endef
 $(foreach copy,$(LOCKSTEP_GOOD_COPIES),$(eval $(call lockstep_copy_rule,$(copy),pass,$(REVD)/base)))
 $(foreach copy,$(LOCKSTEP_BAD_COPIES),$(eval $(call lockstep_copy_rule,$(copy),fail,$(REVD)/base)))
+$(foreach copy,$(LOCKSTEP_REVD_BAD_COPIES),$(eval $(call lockstep_copy_rule,$(copy),fail,$(REVD_SRC),gates)))
 $(foreach copy,$(LOCKSTEP_GATE_COPIES),$(eval $(call lockstep_copy_rule,$(copy),gate-fail,$(REVD_SRC),gates)))
 
 revd-lockstep-bad: revd-base
 	$(call lockstep_build,$(REVD)/base,$(REVD)/base,$(LOCKSTEP)/self)
 	$(call lockstep_runs,$(LOCKSTEP)/self,$(LOCKSTEP_BAD_TESTS),pass,)
-	@for copy in $(LOCKSTEP_GOOD_COPIES) $(LOCKSTEP_BAD_COPIES) $(LOCKSTEP_GATE_COPIES); do \
+	@for copy in $(LOCKSTEP_ALL_COPIES); do \
 	  $(MAKE) --no-print-directory revd-lockstep-copy-$$copy || exit 1; \
 	done
 	@echo "lock-step: revision B against itself and the good copies passed, the bad copies failed"
