@@ -528,8 +528,9 @@ targets held in every case.
        new-``i`` word, atom ``i``'s register, the energy sum's clear, the
        tables' capture for a stalled stage, the buffer's lookup.
      - medium
-     - Listed in the plan; they stay on run-only or ungated clocks, and
-       stage 0 stays run-only.
+     - Listed in the plan; they stay on run-only or ungated clocks. The
+       pair input stays run-only, and stage 0's gate takes its valid beat
+       from two registers of the pair input.
      - Lock-step check of revision D against revision B; bench's directed
        tests
    * - D5
@@ -573,7 +574,8 @@ targets held in every case.
      - The 32.7% counted stall cycles, and stage 0's valid bit is not a
        register output.
      - low
-     - Stalls are 0.03% of the workload; stage 0 stays run-only.
+     - Stalls are 0.03% of the workload; stage 0's gate takes its valid
+       beat from two registers of the pair input.
      - Power check of ``gb_tile_revd``
    * - D11
      - The evaluation figure of revision B differed from the cycle model's

@@ -1174,10 +1174,13 @@ Changes
      - 3.0 mW a tile
    * - D3. Lane stages gated on valid
      - Each stage's existing clock gate is enabled by the lane's run and
-       the valid bit of the beat that enters the stage, from stage 1 on.
-       The registers listed below stay on the run-only gates. The
-       multipliers' operand registers then hold between pairs, which
-       isolates the multipliers.
+       the valid bit of the beat that enters the stage. The lane's input
+       register (stage 0) takes the pair input's valid beat, an AND of two
+       of its registers. Where one section serves several stages, its run
+       copy drives a gate for each. The registers listed below stay on the
+       run-only gates. The multipliers' operand registers then hold between
+       pairs, which isolates the multipliers. 28 gates added; the pair
+       math's 26 sections take the new enable.
      - Multiplier pipeline: registers 7.320 mW, clock 4.554 mW; lane
        geometry, interpolation and operands 4.871 mW; ``stage_valid`` low in
        32.7% of cycles
@@ -1209,7 +1212,8 @@ and stay on run-only or ungated clocks:
 * the pin registers and the rest of the pair input: the acceptance rule,
   the flag of the slot after a new-``i`` word, the end-of-pass beat and
   atom ``i``'s register, which loads in the empty slot's cycle;
-* the lane's input register (stage 0) and every valid bit;
+* every valid bit (``stage_valid``), which ``busy``, the lane's output and
+  the drain read in every running cycle;
 * the tables' read tracking and held word, which capture a read for a
   stalled stage;
 * the energy sum, which is cleared when a pass opens;
