@@ -49,7 +49,7 @@ REVD_CLUSTER_MAKE = $(MAKE) --no-print-directory $(REVD_SETTINGS) FLOW_SHARED="$
   TILE_VIEWS=$(REVD)/gb_tile/abstract ADDITIONAL_GDS=$(REVD_TILE_VT)/gb_tile.gds \
   GB_FIXED_PINS=$(PROJECT_DIR)/flow/revd/gb_cluster_pins.txt GB_PRE_IO_TCL= \
   GB_LEVEL_PRE_CTS_TCL=$(PROJECT_DIR)/flow/gb_cluster/cts_trunk.tcl \
-  POST_GLOBAL_PLACE_SKIP_IO_TCL=$(PROJECT_DIR)/flow/revd/gb_cluster_scan.tcl GB_SCAN_CHAINS='ring_clk {9}' \
+  POST_GLOBAL_PLACE_SKIP_IO_TCL=$(PROJECT_DIR)/flow/revd/gb_cluster_scan.tcl \
   GB_SCAN_SPLICE='clk 8 u_tile1 u_tile2 {0 1 2 3 4 5 6 7}' GB_SCAN_SPREAD=5 \
   GB_TILE_CHAINS=$(REVD_TILE_CHAINS)/chains.tsv
 
