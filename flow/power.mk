@@ -1,5 +1,5 @@
 # Power analysis of the released layouts, from their sign-off runs' power checks (scripts/power_breakdown.py), with
-# each level's leakage also at the slow corner (flow/common/leakage.tcl, one corner a session)
+# each level's leakage also at the slow corner (flow/power/leakage.tcl, one corner a session)
 
 POWER = $(BUILD)/power
 POWER_TILE_RUN ?= gb_tile_revb
@@ -15,12 +15,12 @@ power_libs = $(call corner_libs,$(2),$(if $(findstring cluster,$(1)),$(CLUSTER_M
 power-analysis: $(foreach run,$(POWER_TILE_RUN) $(POWER_TOP_RUN),$(POWER)/$(run)/breakdown.txt)
 
 define power_rules
-$(POWER)/$(1)/leakage_%.tsv: $(BUILD)/signoff/$(1)/layout/final.v $(BUILD)/signoff/$(1)/activity/activity.tcl flow/common/leakage.tcl
+$(POWER)/$(1)/leakage_%.tsv: $(BUILD)/signoff/$(1)/layout/final.v $(BUILD)/signoff/$(1)/activity/activity.tcl flow/power/leakage.tcl
 	@mkdir -p $$(@D)
 	@echo "power: leakage of $(1) at $$*"
 	@GB_CORNER_LIBS="$$(call power_libs,$(1),$$*)" GB_NETLIST=$(BUILD)/signoff/$(1)/layout/final.v \
 	  GB_TOP=$(if $(findstring cluster,$(1)),gb_cluster,gb_tile) GB_ACTIVITY=$(BUILD)/signoff/$(1)/activity/activity.tcl \
-	  GB_OUT=$$@.part sta -no_init -exit flow/common/leakage.tcl > $$(@D)/leakage_$$*.log 2>&1 \
+	  GB_OUT=$$@.part sta -no_init -exit flow/power/leakage.tcl > $$(@D)/leakage_$$*.log 2>&1 \
 	  || (tail -20 $$(@D)/leakage_$$*.log; exit 1)
 	@mv $$@.part $$@
 
@@ -41,13 +41,13 @@ $(foreach run,$(POWER_TILE_RUN) $(POWER_TOP_RUN),$(eval $(call power_rules,$(run
 power-sram-margins: $(foreach run,$(POWER_TILE_RUN) $(POWER_TOP_RUN),$(foreach corner,SS FF,$(POWER)/$(run)/sram_margins_$(corner).tsv))
 
 define margin_rules
-$(POWER)/$(1)/sram_margins_%.tsv: $(BUILD)/signoff/$(1)/layout/final.v flow/common/sram_margins.tcl
+$(POWER)/$(1)/sram_margins_%.tsv: $(BUILD)/signoff/$(1)/layout/final.v flow/power/sram_margins.tcl
 	@mkdir -p $$(@D)
 	@echo "power: SRAM margins of $(1) at $$*"
 	@GB_CORNER_LIBS="$$(call power_libs,$(1),$$*)" GB_NETLIST=$(BUILD)/signoff/$(1)/layout/final.v \
 	  GB_TOP=$(if $(findstring cluster,$(1)),gb_cluster,gb_tile) GB_SDC=$(PROJECT_DIR)/constraints/gb_$(call power_level,$(1)).func.sdc \
 	  GB_SPEF=$(BUILD)/signoff/$(1)/parasitics/$$*.spef GB_OUT=$$@.part \
-	  sta -no_init -exit flow/common/sram_margins.tcl > $$(@D)/sram_margins_$$*.log 2>&1 \
+	  sta -no_init -exit flow/power/sram_margins.tcl > $$(@D)/sram_margins_$$*.log 2>&1 \
 	  || (tail -20 $$(@D)/sram_margins_$$*.log; exit 1)
 	@mv $$@.part $$@
 	@cat $$@

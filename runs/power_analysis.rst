@@ -10,7 +10,7 @@ sign-off command's power check of two configurations: ``gb_tile_revb``
 (revision B's tile) and ``gb_cluster_revc`` (revision C's cluster with four
 revision-B tiles). Its steps:
 
-- ``flow/common/leakage.tcl`` (OpenSTA 3.1.0, one corner a session): each
+- ``flow/power/leakage.tcl`` (OpenSTA 3.1.0, one corner a session): each
   instance's leakage on the run's final netlist with the workload's duties,
   at TT (0.7 V, 25 C) and at SS (0.63 V, 100 C). Tile 67,010 instances,
   cluster 74,907, none without Liberty; 55 s for the four sessions side by
@@ -331,7 +331,7 @@ The four tiles (192.1 mW) are changed in the tile.
 SRAM margins
 ------------
 
-``make power-sram-margins`` (``flow/common/sram_margins.tcl``, OpenSTA, one
+``make power-sram-margins`` (``flow/power/sram_margins.tcl``, OpenSTA, one
 corner a session, 116 s for the four) reports the worst setup and hold
 slack at each SRAM's enable, address and data pins and the worst setup slack
 from its outputs, on the same final netlists with their extracted

@@ -7,7 +7,7 @@ the level's limits (the fixed power added to each SRAM for the static drop). Pri
 
 - the groups of the power check (clock network, registers, combinational logic, macros, I/O), rebuilt from the
   instances and compared with the run's figures, which they must match within 0.2%;
-- leakage by threshold class at each corner given with --leakage (TSV files of flow/common/leakage.tcl);
+- leakage by threshold class at each corner given with --leakage (TSV files of flow/power/leakage.tcl);
 - each unit's share, split into the same groups;
 - each SRAM's clock-pin power and the share of cycles in which its enables are high;
 - the register groups with the most power, with their output toggles per cycle;
@@ -266,7 +266,7 @@ def main():
     parser.add_argument("--level", choices=sorted(UNITS), required=True)
     parser.add_argument("--run", type=Path, required=True, help="the sign-off run's folder (build/signoff/NAME)")
     parser.add_argument("--limits", type=Path, required=True, help="the level's limits, for power.macro_mw")
-    parser.add_argument("--leakage", action="append", default=[], help="CORNER=TSV of flow/common/leakage.tcl")
+    parser.add_argument("--leakage", action="append", default=[], help="CORNER=TSV of flow/power/leakage.tcl")
     parser.add_argument("--netlist", type=Path, help="the run's final netlist, to give each cell a unit by its cone")
     parser.add_argument("--liberty", nargs="*", default=[], help="Liberty files, for the cells' output pins")
     parser.add_argument("--block-leakage", action="append", default=[],
