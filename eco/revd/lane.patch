@@ -1,19 +1,24 @@
 diff -ruN a/rtl/tile/gb_combine_buffer.sv b/rtl/tile/gb_combine_buffer.sv
 --- a/rtl/tile/gb_combine_buffer.sv
 +++ b/rtl/tile/gb_combine_buffer.sv
-@@ -233,21 +233,22 @@
+@@ -45,9 +45,9 @@
+   logic [DEPTH-1:0]      committed;
+   logic [DEPTH-1:0]      free;
+   logic [7:0]            slot [DEPTH];
+-  logic [3:0]            mask [DEPTH];
++  logic [DEPTH-1:0][3:0] mask;
+   logic [IDLE_WIDTH-1:0] idle [DEPTH];
+-  logic [127:0]          sums [DEPTH];
++  logic [DEPTH-1:0][127:0] sums;
+ 
+   // Lookup, one cycle ahead of the add
+   logic [DEPTH-1:0] match_i;
+@@ -233,18 +233,26 @@
  
    assign overflow = ~&field_in_range;
  
 -  always_ff @(posedge clk) begin
 -    for (int e = 0; e < DEPTH; e++) begin
--      if (write_i[e]) begin
--        sums[e] <= result_i;
--      end else if (write_j[e]) begin
--        sums[e] <= result_j;
--      end
--    end
--  end
 +  // Give each entry's sums and mask a clock gate of their own, enabled in exactly the cycles in which
 +  // they load. The sums drew 2.589 mW while toggling in 2.0% of cycles (Power analysis of the released
 +  // layouts, tile).
@@ -26,18 +31,22 @@ diff -ruN a/rtl/tile/gb_combine_buffer.sv b/rtl/tile/gb_combine_buffer.sv
 +      .test_enable (scan_en),
 +      .gated_clk   (entry_clk)
 +    );
- 
++
++    // Keep the write condition under the gate, so that with every gate open the entry loads as in revision B
++    always_ff @(posedge entry_clk) begin
+       if (write_i[e]) begin
+         sums[e] <= result_i;
+       end else if (write_j[e]) begin
+         sums[e] <= result_j;
+       end
+-    end
+-  end
+-
 -  always_ff @(posedge clk) begin
 -    for (int e = 0; e < DEPTH; e++) begin
--      if (write_i[e] | write_j[e]) begin
--        mask[e] <= (fresh[e] ? 4'b0000 : mask[e]) | addend_mask;
--      end
-+    always_ff @(posedge entry_clk) begin
-+      sums[e] <= write_i[e] ? result_i : result_j;
-+      mask[e] <= (fresh[e] ? 4'b0000 : mask[e]) | addend_mask;
-     end
-   end
- 
+       if (write_i[e] | write_j[e]) begin
+         mask[e] <= (fresh[e] ? 4'b0000 : mask[e]) | addend_mask;
+       end
 diff -ruN a/rtl/tile/gb_geometry.sv b/rtl/tile/gb_geometry.sv
 --- a/rtl/tile/gb_geometry.sv
 +++ b/rtl/tile/gb_geometry.sv
