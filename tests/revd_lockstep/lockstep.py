@@ -215,11 +215,12 @@ def gate_rules(design, reference, stages):
                 pin = "ce_in"
             rule = ("sram", f"u_revb.{scope}.u_macro.{pin} === 1'b1", f"{scope}.u_macro.{pin}")
 
-        # Combining-buffer entries: the entry's write
-        buffer = {re.match(r"^(u_tile\d)\.u_buffer\.(sums|mask)$", name) for name in names}
-        if rule is None and kinds == {"write"} and None not in buffer:
+        # Combining-buffer entries: the entry's write, whether the entries are a memory or packed registers
+        buffer = {re.match(r"^(u_tile\d)\.u_buffer\.(sums|mask)(?:\[(\d+)\])?$", name) for name in names}
+        if rule is None and kinds <= {"write", "register"} and None not in buffer:
             tile = {match.group(1) for match in buffer}
-            entry = {address for _, _, address in items}
+            entry = {address if kind == "write" else (int(match.group(3)) if match.group(3) else None)
+                     for (kind, _, address), match in zip(items, [re.match(r"^(u_tile\d)\.u_buffer\.(sums|mask)(?:\[(\d+)\])?$", name) for name in names])}
             if len(tile) != 1 or len(entry) != 1 or None in entry:
                 sys.exit(f"lockstep: clock gate {gate} writes more than one buffer entry")
             tile, entry = tile.pop(), entry.pop()
