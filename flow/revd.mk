@@ -68,9 +68,12 @@ $(foreach stage,$(REVD_STAGES) balance eco,gb_cluster-revd-$(stage)): gb_cluster
 
 # Threshold swaps of the routed tile on its sign-off extraction, as revision A's final stage makes them, into a layout
 # of their own in $(REVD_TILE_VT)
+# Setup margin of the hold-buffer swaps on the port paths that the threshold swaps leave below it, in ps
+REVD_ECO_PORT_MARGIN = 3
+
 gb_tile-revd-vt: gb_tile-revd-final
 	@$(MAKE) --no-print-directory $(REVD_TILE_VT)/stamp.$(call hash,$(REVD)/gb_tile/final/stamp $(REVD_TILE_FLOW_FILES) \
-	  flow/common/eco_vt.tcl signoff/gb_tile_revd.toml,$(gb_tile_ECO_VT))
+	  flow/common/eco_vt.tcl signoff/gb_tile_revd.toml,$(gb_tile_ECO_VT) $(REVD_ECO_PORT_MARGIN))
 
 $(REVD_TILE_VT)/stamp.%:
 	@echo "revision D: threshold swaps of gb_tile"
@@ -81,6 +84,11 @@ $(REVD_TILE_VT)/stamp.%:
 	  GB_ODB_OUT=$(REVD_TILE_VT_RESULTS)/6_1_fill.odb GB_SPEF=$(REVD_TILE_VT)/signoff/parasitics/SS.spef \
 	  GB_SDC=$(PROJECT_DIR)/constraints/gb_tile.func.sdc GB_ECO_MARGIN=$(gb_tile_ECO_VT) GB_SWAPS=$(REVD_TILE_VT)/swaps.txt \
 	  $(call run_script,$(REVD_TILE_VT)/eco_setup.log,flow/common/eco_vt.tcl)
+	GB_CORNER_LIBS="$(call corner_libs,SS,$(TILE_MACROS))" GB_ODB_IN=$(REVD_TILE_VT_RESULTS)/6_1_fill.odb \
+	  GB_ODB_OUT=$(REVD_TILE_VT_RESULTS)/6_1_ports.odb GB_SPEF=$(REVD_TILE_VT)/signoff/parasitics/SS.spef \
+	  GB_SDC=$(PROJECT_DIR)/constraints/gb_tile.func.sdc GB_ECO_PORT_MARGIN=$(REVD_ECO_PORT_MARGIN) GB_SWAPS=$(REVD_TILE_VT)/swaps.txt \
+	  $(call run_script,$(REVD_TILE_VT)/eco_ports.log,flow/revd/eco_ports.tcl)
+	mv $(REVD_TILE_VT_RESULTS)/6_1_ports.odb $(REVD_TILE_VT_RESULTS)/6_1_fill.odb
 	GB_ECO_STEP=hold GB_CORNER_LIBS="$(call corner_libs,FF,$(TILE_MACROS))" GB_ODB_IN=$(REVD_TILE_VT_RESULTS)/6_1_fill.odb \
 	  GB_SPEF=$(REVD_TILE_VT)/signoff/parasitics/FF.spef GB_SDC=$(PROJECT_DIR)/constraints/gb_tile.func.sdc \
 	  GB_ECO_MARGIN=$(gb_tile_ECO_VT) $(call run_script,$(REVD_TILE_VT)/eco_hold.log,flow/common/eco_vt.tcl)
