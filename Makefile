@@ -307,3 +307,6 @@ base-xor-test:
 
 # Power analysis of the released layouts (flow/power.mk)
 include flow/power.mk
+
+# The project's own checks of revision D's final layouts (flow/revd_checks.mk)
+include flow/revd_checks.mk

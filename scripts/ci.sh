@@ -46,6 +46,9 @@ step scripts python3 -m pytest -q scripts tests/test_base_xor.py
 step tile-bench signoff_step signoff/gb_tile.toml tile_bench --only lock,design,bench
 step cluster-bench signoff_step signoff/gb_cluster.toml cluster_bench --only lock,design,bench,coverage,mutants
 
+# Revision D's sources and their lock-step check against revision B on the workload
+step revd-lockstep make --no-print-directory revd-lint revd-lockstep LOCKSTEP_TESTS=workload
+
 # Tile through global placement, its equivalence and its floorplan targets
 step tile-flow make --no-print-directory ci-flow
 

@@ -83,9 +83,35 @@ applicable in a clean clone that stands apart from the locked limits;
 
 Listed weakness: one bad-input copy of the equivalence proof (field 0's overflow gate on the wrong carry) ends with no answer (exit 2) instead of in a difference, so `make gb_tile-revb-equivalence-bad-carry` fails. The copy does not pass, so the check rejects it, but the checker shows no trace, also after three further jobs that each still prove the patched tile. The simulator shows the copy wrong: `make gb_tile-revb-gate-overflow` runs revision B's overflow tests on the gate netlists, and the copy fails `overflow_i` where the patched tile passes both (`runs/revb_equivalence.rst`).
 
-Open: revision D is laid out through placement only (`runs/revd_first_place.rst`). Its clock tree, routes, final
-layouts and sign-off runs (`signoff/gb_tile_revd.toml`, `signoff/gb_cluster_revd.toml`) have not been run. Their
-freeze compares the pins with revision A's final DEF in the same build folder, so revision A must be built first.
+In progress: revision D, a full-layer respin for power with revision B's
+function, revision C's scan balance from synthesis and revision A's outline,
+pins and macro placement (specification, section Revision D). It starts
+from the power analysis of the released layouts (`runs/power_analysis.rst`),
+and its plan was reviewed (rows D1 to D11 of the review table). Its RTL is
+revision B's with the patches in `eco/revd/`: SRAM clock gates, a clock
+gate for each combining-buffer entry, and lane stages gated on valid (83
+clock gates in the tile, 37 more in the top). The equivalence jobs prove the
+logic between registers equal to revision B's with every gate held open
+(`tools/README.rst`), and the lock-step check (`make revd-lockstep`,
+`tests/revd_lockstep/`) runs revision B and revision D side by side on all
+18 directed tests of the bench and finds no difference that the gating
+does not allow; `make revd-lockstep-bad` sees it fail on five bad copies.
+
+| Revision D figure | Target | Result | Run |
+|---|---|---|---|
+| Tile power on the workload at TT | at most 43.2 mW (revision B 48.0) | 35.46 mW | `runs/revd_tile.rst` |
+| Tile setup SS, TT, FF; hold SS, TT, FF | at least 0 | +10.7, +71.0, +99.1 ps; +27.3, +12.7, +1.9 ps | the same |
+| Tile sign-off | SIGNOFF PASS | 29 checks passed; `record` failed until the figures are recorded | the same |
+| Tile utilization at placement | about 53% | 52.2% | the same |
+| Evaluation, pair rate | revision B's 33,911 cycles, 0.8097 | 33,911, 0.8097 | the same |
+
+Open for revision D: the tile's recorded sign-off run, the cluster's layout
+and sign-off with the new tile (`signoff/gb_cluster_revd.toml`, power goal
+at most 330.2 mW), flat timing, the project's own checks of both final
+layouts (floorplan, SLVT, spares, scan shift and capture, four-state reset),
+hand-off views and release 2.0. Three tile mutants and one control mutant
+survive the locked bench (listed in `runs/revd_tile.rst`). The revision D
+figures come from commit `6addf55`.
 
 Open: no test patterns are delivered, since no pattern generator for the
 chip's tester is on the machine; shift and capture are simulated on the
