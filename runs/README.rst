@@ -431,3 +431,11 @@ placed standard-cell area, taps and spares included.
      -
      -
      - 9,856
+   * - Revision D tile, from its RTL with the clock gates, sign-off run, 35.46 mW (``revd_tile.rst``)
+     - sign-off
+     - +10.7
+     - 0
+     - +1.9 FF
+     -
+     - 0
+     - 9,715

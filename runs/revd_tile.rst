@@ -59,9 +59,14 @@ hold at FF +3.5 ps in its own timing, worst setup +3.5 ps.
 Sign-off
 --------
 
-``signoff run signoff/gb_tile_revd.toml`` (into a folder of its own, 34 min):
-29 checks passed, and only ``record`` failed, since ``runs/signoff.csv`` had
-no row for the new configuration yet. Excerpt::
+``signoff run signoff/gb_tile_revd.toml --record`` (38 min at the default
+threads, beside a cluster run): **SIGNOFF PASS, 29 passed** (not applicable:
+antenna, rebuilt, levels, faults, record), and its figures are in
+``runs/signoff.csv``; the summary lines are in
+``revd/gb_tile_revd_signoff.txt``. A first run of the same layout into a
+folder of its own had passed the same 29 checks, with only ``record``
+failing, since ``runs/signoff.csv`` had no row for the new configuration
+yet. Excerpt of that first run::
 
     PASS  slack        36 of 36 items passed
     PASS  equiv        6 of 6 items passed

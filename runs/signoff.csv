@@ -72,3 +72,17 @@ gb_tile_revb,setup_slack_ns,0.001895
 gb_tile_revb,synth_cells,52084
 gb_tile_revb,timed_endpoints,39178
 gb_tile_revb,wire_length_um,341906
+gb_tile_revd,bench_evaluation_cycles,33911
+gb_tile_revd,bench_pairs_per_cycle,0.8097
+gb_tile_revd,cell_area_um2,9715.14
+gb_tile_revd,core_area_um2,19838
+gb_tile_revd,die_area_um2,20451.5
+gb_tile_revd,excepted_endpoints,0
+gb_tile_revd,exceptions,2
+gb_tile_revd,hold_slack_ns,0.001897
+gb_tile_revd,period_ns,0.937
+gb_tile_revd,power_mw,35.4566
+gb_tile_revd,setup_slack_ns,0.010714
+gb_tile_revd,synth_cells,52627
+gb_tile_revd,timed_endpoints,39286
+gb_tile_revd,wire_length_um,348903

@@ -101,11 +101,11 @@ does not allow; `make revd-lockstep-bad` sees it fail on five bad copies.
 |---|---|---|---|
 | Tile power on the workload at TT | at most 43.2 mW (revision B 48.0) | 35.46 mW | `runs/revd_tile.rst` |
 | Tile setup SS, TT, FF; hold SS, TT, FF | at least 0 | +10.7, +71.0, +99.1 ps; +27.3, +12.7, +1.9 ps | the same |
-| Tile sign-off | SIGNOFF PASS | 29 checks passed; `record` failed until the figures are recorded | the same |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded in `runs/signoff.csv` | the same |
 | Tile utilization at placement | about 53% | 52.2% | the same |
 | Evaluation, pair rate | revision B's 33,911 cycles, 0.8097 | 33,911, 0.8097 | the same |
 
-Open for revision D: the tile's recorded sign-off run, the cluster's layout
+Open for revision D: the cluster's layout
 and sign-off with the new tile (`signoff/gb_cluster_revd.toml`, power goal
 at most 330.2 mW), flat timing, the project's own checks of both final
 layouts (floorplan, SLVT, spares, scan shift and capture, four-state reset),
