@@ -439,3 +439,11 @@ placed standard-cell area, taps and spares included.
      -
      - 0
      - 9,715
+   * - Revision D cluster on the signed-off tile, sign-off groups timing, layout, decks and logic, 243.32 mW (``revd_cluster.rst``)
+     - sign-off (partial)
+     - +29.7
+     - 0
+     - +10.6 FF
+     -
+     - 0
+     - 10,531

@@ -104,11 +104,16 @@ does not allow; `make revd-lockstep-bad` sees it fail on five bad copies.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded in `runs/signoff.csv` | the same |
 | Tile utilization at placement | about 53% | 52.2% | the same |
 | Evaluation, pair rate | revision B's 33,911 cycles, 0.8097 | 33,911, 0.8097 | the same |
+| Cluster power on the workload at TT, with its tiles | at most 330.2 mW (revision C 366.9) | 243.32 mW | `runs/revd_cluster.rst`, a run of the timing, layout, deck and logic groups |
+| Cluster setup SS, TT, FF; hold SS, TT, FF | at least 0 | +29.7, +168.5, +240.3 ps; +28.6, +18.7, +10.6 ps | the same |
+| Cluster clock skew at the ports, SS | at most 46.85 ps | 48.6 ps, missed on one of 772 port registers | the same |
+| Cluster static drop, each tile at its own run's power | at most 2% | 0.87% VDD, 1.25% VSS | the same |
+| Cluster `clk` scan chains | within 5% of their mean | 5,491 to 5,493 flops at stitching | the same |
 
-Open for revision D: the cluster's layout
-and sign-off with the new tile (`signoff/gb_cluster_revd.toml`, power goal
-at most 330.2 mW), flat timing, the project's own checks of both final
-layouts (floorplan, SLVT, spares, scan shift and capture, four-state reset),
+Open for revision D: the cluster's port skew
+at SS, its whole and recorded sign-off run (`signoff/gb_cluster_revd.toml`;
+the run so far left out the function and project groups), flat timing, the project's own checks of the final
+cluster (the tile's passed: `runs/revd_tile.rst`),
 hand-off views and release 2.0. Three tile mutants and one control mutant
 survive the locked bench (listed in `runs/revd_tile.rst`). The revision D
 figures come from commit `6addf55`.
