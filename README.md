@@ -90,9 +90,11 @@ from the power analysis of the released layouts (`runs/power_analysis.rst`),
 and its plan was reviewed (rows D1 to D11 of the review table). Its RTL is
 revision B's with the patches in `eco/revd/`: SRAM clock gates, a clock
 gate for each combining-buffer entry, and lane stages gated on valid (83
-clock gates in the tile, 37 more in the top). The equivalence jobs prove the
-logic between registers equal to revision B's with every gate held open
-(`tools/README.rst`), and the lock-step check (`make revd-lockstep`,
+clock gates in the tile, 37 more in the top). The equivalence tool proves
+revision D's tile netlist equal to its RTL, but the proof against revision
+B's RTL with every gate held open is decided only for the SRAM gates: with
+the lane and buffer gates it ends with no answer (exit 2, `tools/README.rst`),
+an open item. The lock-step check (`make revd-lockstep`,
 `tests/revd_lockstep/`) runs revision B and revision D side by side on all
 18 directed tests of the bench and finds no difference that the gating
 does not allow; `make revd-lockstep-bad` sees it fail on five bad copies.
