@@ -134,7 +134,7 @@ The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have n
 model's tests, the sign-off command's lock, design, bench, coverage and
 mutant checks, the tile's flow through placement with its equivalence proof,
 floorplan check and scan shift simulation, the four-state reset check, and
-the early sign-off check of both levels' constraints. On commit `f35f5ee` it passed its twelve steps in 14 minutes (811 s) from a clean clone with an empty home folder.
+the early sign-off check of both levels' constraints. On commit `c48b78f` it passed its thirteen steps in 21 minutes (1,249 s) from a clean clone with an empty home folder; the step added for revision D runs its lint and the lock-step check on the workload (105 s).
 
 | Command | Does |
 |---|---|
