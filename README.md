@@ -155,6 +155,9 @@ the early sign-off check of both levels' constraints. On commit `c48b78f` it pas
 | `make gb_cluster-revc-equivalence gb_cluster-revc-equivalence-bad revc-xor` | Revision C's top proved equal to revision A's and seen to fail on a bad copy (`tools/README.rst`), and its base-layer XOR |
 | `make gb_tile-revd-place gb_tile-revd-final gb_cluster-revd-place gb_cluster-revd-final` | Revision D: both levels laid out again from the sources of `make revd-src` in `build/revd`, with revision A's pins and macro placement (`flow/revd.mk`); `REVD_TILE_VIEWS_FROM=place` takes the cluster through placement on the placed tile's views |
 | `make gb_tile-revd-macros gb_cluster-revd-macros gb_cluster-revd-chains` | Revision D's macro placement against revision A's, and the cluster's nine core-clock chains within 5% of their mean |
+| `make power-analysis power-sram-margins` | Power of the released layouts by group, threshold, unit and SRAM enable, and the SRAMs' pin margins (`runs/power_analysis.rst`) |
+| `make revd-src revd-lint revd-lockstep revd-lockstep-bad` | Revision D's sources, their lint, and the lock-step check against revision B, seen to fail on five bad copies |
+| `make gb_tile-revd-vt gb_tile-revd-checks` | Revision D's tile to its final layout with the threshold and hold-buffer swaps, and the project's own checks of it |
 | `make ci-flow` | The tile's flow as CI runs it |
 
 Make `build/` a link to a folder outside the checkout before you build.
