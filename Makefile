@@ -258,6 +258,9 @@ include tests/revd_lockstep/lockstep.mk
 # Revision D's layout of both levels in its own build root
 include flow/revd.mk
 
+# Revision D's clock-buffer swaps on the routed cluster (flow/revd_eco.mk)
+include flow/revd_eco.mk
+
 # Equivalence jobs of revision D's tile (tools/revd_eq.mk)
 include tools/revd_eq.mk
 

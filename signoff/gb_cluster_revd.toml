@@ -3,10 +3,11 @@
 include = ["signoff/gb_cluster.limits.toml", "signoff/gb_cluster.common.toml"]
 design = "design_revd.json"
 
+# The layout after the clock-buffer swaps on the routed cluster (make gb_cluster-revd-skew, flow/revd_eco.mk)
 [files]
 synth = "build/revd/gb_cluster/synth/gb_cluster.v"
-def = "build/revd/gb_cluster/final/gb_cluster.def"
-gds = "build/revd/gb_cluster/final/gb_cluster.gds"
+def = "build/revd/gb_cluster/skew/gb_cluster.def"
+gds = "build/revd/gb_cluster/skew/gb_cluster.gds"
 
 # A new layout with revision A's outline, ports and pin order. Revision A's macro placement is compared by the
 # project's own check (make gb_cluster-revd-macros), because the freeze of placement would take every cell.
