@@ -234,12 +234,15 @@ $(FLAT)/%/summary.txt: $(FLAT_TILE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/fi
 	  GB_SDC=$(PROJECT_DIR)/constraints/gb_cluster.$(word 1,$(subst /, ,$*)).sdc GB_THROUGH_PINS=$(FLAT_THROUGH_PINS) \
 	  sta -no_init -exit flow/common/flat_timing.tcl > $(@D)/flat.log 2>&1 || (tail -20 $(@D)/flat.log; exit 1)
 
-# Both levels from their sources to GDS, the sign-off command on each, and the project's own checks of the rest
+# Both levels in every revision from their sources to GDS, the sign-off command on all seven configurations with
+# their figures recorded, and the project's own checks of the rest
 .PHONY: signoff release
 signoff:
 	bash scripts/signoff.sh
 
-# The same, with the sign-off command's release bars in place of recording its figures
+# Release 2.0: every revision built again, revision D's two configurations signed off under the release bars with
+# their own checks, and release 1.1's five configurations shown equal to that release's layouts
+# (runs/release_1_1/layouts.tsv). SIGNOFF_SCOPE=all signs off all seven under the release bars instead.
 release:
 	SIGNOFF_MODE=release bash scripts/signoff.sh
 

@@ -1,33 +1,42 @@
-# Hand-off views of both levels and every revision, from the final routed layouts
+# Hand-off views of both levels and every revision, A to D, from the final routed layouts
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_LEVELS = gb_tile/revA gb_tile/revB gb_cluster/revA gb_cluster/revB gb_cluster/revC
+HANDOFF_LEVELS = gb_tile/revA gb_tile/revB gb_cluster/revA gb_cluster/revB gb_cluster/revC gb_tile/revD gb_cluster/revD
 
 # Final layouts of each level and revision: GDS, database, netlist, router extraction and DEF. Revision B of the
 # cluster is revision A's layout with the patched tile merged into its GDS; revision C is the restitched layout with
-# the same tile.
+# the same tile. Revision D's tile is the layout after its threshold swaps on the sign-off extraction
+# (make gb_tile-revd-vt), and its cluster the layout after the clock-buffer swaps (make gb_cluster-revd-skew).
 TILE_FINAL_A = $(BUILD)/gb_tile/route/orfs/results/asap7/gb_tile/base
 TILE_FINAL_B = $(BUILD)/revb/gb_tile/patch/orfs/results/asap7/gb_tile/revb
 CLUSTER_FINAL = $(BUILD)/gb_cluster/route/orfs/results/asap7/gb_cluster/base
 CLUSTER_FINAL_C = $(BUILD)/revc/gb_cluster/orfs/results/asap7/gb_cluster/revc
+TILE_FINAL_D = $(BUILD)/revd/gb_tile/vt/orfs/results/asap7/gb_tile/revd
+CLUSTER_FINAL_D = $(BUILD)/revd/gb_cluster/skew/orfs/results/asap7/gb_cluster/revd
 
 HANDOFF_GDS_gb_tile_revA = $(BUILD)/gb_tile/final/gb_tile.gds
 HANDOFF_GDS_gb_tile_revB = $(BUILD)/revb/gb_tile/patch/gb_tile.gds
 HANDOFF_GDS_gb_cluster_revA = $(BUILD)/gb_cluster/final/gb_cluster.gds
 HANDOFF_GDS_gb_cluster_revB = $(BUILD)/revb/gb_cluster/gb_cluster.gds
 HANDOFF_GDS_gb_cluster_revC = $(BUILD)/revc/gb_cluster/gb_cluster.gds
+HANDOFF_GDS_gb_tile_revD = $(BUILD)/revd/gb_tile/vt/gb_tile.gds
+HANDOFF_GDS_gb_cluster_revD = $(BUILD)/revd/gb_cluster/skew/gb_cluster.gds
 HANDOFF_DEF_gb_tile_revA = $(BUILD)/gb_tile/final/gb_tile.def
 HANDOFF_DEF_gb_tile_revB = $(BUILD)/revb/gb_tile/patch/gb_tile.def
 HANDOFF_DEF_gb_cluster_revA = $(BUILD)/gb_cluster/final/gb_cluster.def
 HANDOFF_DEF_gb_cluster_revB = $(BUILD)/gb_cluster/final/gb_cluster.def
 HANDOFF_DEF_gb_cluster_revC = $(BUILD)/revc/gb_cluster/gb_cluster.def
+HANDOFF_DEF_gb_tile_revD = $(BUILD)/revd/gb_tile/vt/gb_tile.def
+HANDOFF_DEF_gb_cluster_revD = $(BUILD)/revd/gb_cluster/skew/gb_cluster.def
 HANDOFF_RESULTS_gb_tile_revA = $(TILE_FINAL_A)
 HANDOFF_RESULTS_gb_tile_revB = $(TILE_FINAL_B)
 HANDOFF_RESULTS_gb_cluster_revA = $(CLUSTER_FINAL)
 HANDOFF_RESULTS_gb_cluster_revB = $(CLUSTER_FINAL)
 HANDOFF_RESULTS_gb_cluster_revC = $(CLUSTER_FINAL_C)
+HANDOFF_RESULTS_gb_tile_revD = $(TILE_FINAL_D)
+HANDOFF_RESULTS_gb_cluster_revD = $(CLUSTER_FINAL_D)
 
 # Macros and blocks below each level, with @CORNER@ for the corner; the cluster reads the tile's views of its own
 # revision
@@ -38,6 +47,8 @@ HANDOFF_BLOCKS_gb_tile_revB =
 HANDOFF_BLOCKS_gb_cluster_revA = $(HANDOFF)/gb_tile/revA/gb_tile_@CORNER@.lib
 HANDOFF_BLOCKS_gb_cluster_revB = $(HANDOFF)/gb_tile/revB/gb_tile_@CORNER@.lib
 HANDOFF_BLOCKS_gb_cluster_revC = $(HANDOFF)/gb_tile/revB/gb_tile_@CORNER@.lib
+HANDOFF_BLOCKS_gb_tile_revD =
+HANDOFF_BLOCKS_gb_cluster_revD = $(HANDOFF)/gb_tile/revD/gb_tile_@CORNER@.lib
 
 # The layouts are never rebuilt here: a missing one stops the hand-off
 HANDOFF_LAYOUTS = $(foreach case,$(subst /,_,$(HANDOFF_LEVELS)),$(HANDOFF_GDS_$(case)) $(HANDOFF_DEF_$(case)) \

@@ -11,11 +11,23 @@ started=$SECONDS
 # A recording run renews runs/signoff.csv; a release run (SIGNOFF_MODE=release) compares with it and takes the
 # release bars, under which nothing may be open
 case ${SIGNOFF_MODE:-record} in
-  record) verdict=--record ;;
-  release) verdict=--release ;;
+  record) verdict=--record; default_scope=all ;;
+  release) verdict=--release; default_scope=revd ;;
   *) echo "signoff: SIGNOFF_MODE is record or release, not '$SIGNOFF_MODE'"; exit 2 ;;
 esac
-echo "signoff: mode ${SIGNOFF_MODE:-record}, $jobs threads, commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+# The scope 'all' builds every revision and signs off all seven configurations. The scope 'revd', release 2.0's,
+# builds every revision too, but signs off revision D's two configurations only, and shows instead that the five
+# configurations of release 1.1 came out as that release signed them off (runs/release_1_1/layouts.tsv: every final
+# DEF bit for bit, every GDS but for the dates that the stream writer stamps into its headers).
+scope=${SIGNOFF_SCOPE:-$default_scope}
+case $scope in
+  all) expected=58 ;;
+  revd) expected=30 ;;
+  *) echo "signoff: SIGNOFF_SCOPE is all or revd, not '$scope'"; exit 2 ;;
+esac
+# Revision D's cluster was laid out at six threads, and each level's layout is repeatable at a fixed thread count
+revd_cluster_jobs=6
+echo "signoff: mode ${SIGNOFF_MODE:-record}, scope $scope, $jobs threads, commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 
 # Run one step, keep its log and its verdict
 step() {
@@ -33,13 +45,18 @@ step() {
   fi
 }
 
-# Run a step only if every step it needs passed
+# Run a step only if every step it needs passed; a step that runs beside this one is waited for, up to six hours
 after() {
   local name=$1
   local needs=$2
   shift 2
-  local need
+  local need waited
   for need in $needs; do
+    waited=0
+    while [ ! -f "$out/$need.status" ] && [ $waited -lt 21600 ]; do
+      sleep 10
+      waited=$((waited + 10))
+    done
     if ! grep -q '^passed' "$out/$need.status" 2>/dev/null; then
       echo "FAILED 0 (not run: $need did not pass)" > "$out/$name.status"
       echo "signoff: $name not run, since $need did not pass"
@@ -56,6 +73,65 @@ lefs() {
   done
 }
 
+
+# Revision D: both levels from its sources, the sign-off of its two configurations, and its own checks. The tile's
+# sign-off shares the machine with the cluster's layout, so it takes four threads; the checks that need no sign-off
+# run wait for the cluster's layout, and run beside the cluster's sign-off.
+revision_d() {
+  after revd-source revb-source make --no-print-directory revd-src revd-lint
+  after revd-tile revd-source make --no-print-directory gb_tile-revd-place gb_tile-revd-final gb_tile-revd-vt \
+    gb_tile-revd-abstract gb_tile-revd-chains NUM_CORES="$jobs"
+  (
+    after revd-tile-signoff "revd-tile tile-layout" signoff run signoff/gb_tile_revd.toml -j 4 "$verdict" \
+      --out build/signoff/gb_tile_revd
+  ) &
+  (
+    after revd-cluster revd-tile make --no-print-directory gb_cluster-revd-place gb_cluster-revd-final gb_cluster-revd-skew \
+      NUM_CORES="$revd_cluster_jobs"
+    after revd-pictures revd-cluster make --no-print-directory gb_tile-revd-route-picture gb_cluster-revd-route-picture
+  ) &
+  wait
+  (
+    after revd-cluster-signoff "revd-cluster revd-tile-signoff cluster-layout" signoff run signoff/gb_cluster_revd.toml \
+      -j "$jobs" "$verdict" --out build/signoff/gb_cluster_revd
+  ) &
+  (
+    after revd-macros revd-cluster make --no-print-directory gb_tile-revd-macros gb_cluster-revd-macros
+    after revd-tile-floorplan revd-tile make --no-print-directory gb_tile-revd-floorplan-check
+    after revd-tile-slvt revd-tile make --no-print-directory gb_tile-revd-slvt
+    after revd-cluster-floorplan revd-cluster make --no-print-directory gb_cluster-revd-floorplan-check
+    after revd-cluster-slvt revd-cluster make --no-print-directory gb_cluster-revd-slvt
+    after revd-cluster-chains revd-cluster make --no-print-directory gb_cluster-revd-final-chains NUM_CORES=4
+    after revd-tile-scan revd-tile-signoff make --no-print-directory gb_tile-revd-scan
+    after revd-four-state revd-tile-signoff make --no-print-directory revd-four-state
+    after revd-tile-capture revd-tile make --no-print-directory gb_tile-revd-capture NUM_CORES=4
+    after revd-lockstep revd-source make --no-print-directory revd-lockstep revd-lockstep-bad
+    after revd-tile-equivalence revd-source make --no-print-directory gb_tile-revd-eq-synth gb_tile-revd-rtl-equivalence \
+      gb_tile-revd-equivalence-bad-gate NUM_CORES=4
+    after revd-cluster-equivalence revd-tile make --no-print-directory gb_cluster-revd-eq-synth gb_cluster-revd-rtl-equivalence \
+      REVD_EQ_TILE_VIEW="$PWD/build/revd/gb_tile/abstract/gb_tile_SS.lib" NUM_CORES=4
+  ) &
+  wait
+  (
+    after revd-flat-timing "revd-tile-signoff revd-cluster-signoff" make --no-print-directory -j 3 flat-timing \
+      FLAT_TILE_RUN="$PWD/build/signoff/gb_tile_revd" FLAT_TOP_RUN="$PWD/build/signoff/gb_cluster_revd" \
+      FLAT="$PWD/build/flat_timing_revd"
+  ) &
+  (
+    after revd-cluster-scan "revd-tile-signoff revd-cluster-signoff" make --no-print-directory gb_cluster-revd-scan
+    after revd-cluster-capture revd-cluster-signoff make --no-print-directory gb_cluster-revd-capture NUM_CORES=4
+  ) &
+  wait
+}
+
+# Release 1.1's five configurations, built again, against the digests of that release's layouts
+released_layouts() {
+  after released-layouts "tile-layout revb-tile cluster-layout revb-cluster revc-cluster" \
+    python3 scripts/layout_digest.py compare runs/release_1_1/layouts.tsv
+}
+
+if [ "$scope" = all ]; then
+  # Every revision's layout and all seven sign-off runs: revisions A, B and C first, then revision D
 # Build the tile to its GDS; everything else starts from it
 step tile-layout make --no-print-directory gb_tile-place gb_tile-final NUM_CORES="$jobs"
 
@@ -154,6 +230,28 @@ wait
     FLAT="$PWD/build/flat_timing_revc" FLAT_THROUGH_PINS="$PWD/build/revc/gb_cluster/through_pins.txt"
 ) &
 wait
+  released_layouts
+  revision_d
+else
+  # Release 2.0: the layouts of revisions A, B and C beside revision D's, which signs off
+  (
+    step tile-layout make --no-print-directory gb_tile-place gb_tile-final NUM_CORES="$jobs"
+    after tile-views tile-layout make --no-print-directory gb_tile-abstract NUM_CORES="$jobs"
+    after cluster-layout tile-views make --no-print-directory gb_cluster-place gb_cluster-final NUM_CORES="$jobs"
+    after pictures cluster-layout make --no-print-directory gb_tile-route-picture gb_cluster-route-picture
+  ) &
+  (
+    step revb-source make --no-print-directory revb-src revb-synth NUM_CORES=4
+    after revb-tile "tile-layout revb-source" make --no-print-directory gb_tile-revb gb_tile-revb-diff gb_tile-revb-abstract \
+      NUM_CORES=4
+    after revb-cluster "cluster-layout revb-tile" make --no-print-directory gb_cluster-revb NUM_CORES="$jobs"
+    after revc-cluster "cluster-layout revb-tile" make --no-print-directory gb_cluster-revc gb_cluster-revc-diff \
+      gb_cluster-revc-chains NUM_CORES="$jobs"
+    released_layouts
+  ) &
+  revision_d &
+  wait
+fi
 
 # Tally the steps
 passed=$(grep -l '^passed' "$out"/*.status | wc -l)
@@ -162,5 +260,5 @@ failures=$(grep -L '^passed' "$out"/*.status | xargs -r -n1 basename | sed 's/\.
 echo "signoff: wall time $((SECONDS - started)) s"
 echo "signoff: failed steps: ${failures:-none}"
 echo "signoff: $passed passed, $failed failed"
-# Every one of the 36 steps must have run and passed
-[ "$failed" -eq 0 ] && [ "$passed" -eq 36 ]
+# Every step of the scope must have run and passed
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
