@@ -44,6 +44,21 @@ gb_cluster_revc,setup_slack_ns,0.025963
 gb_cluster_revc,synth_cells,38822
 gb_cluster_revc,timed_endpoints,50392
 gb_cluster_revc,wire_length_um,1.01926e+06
+gb_cluster_revd,bench_evaluation_cycles,33911
+gb_cluster_revd,bench_pairs_per_cycle,0.8097
+gb_cluster_revd,cell_area_um2,10531.4
+gb_cluster_revd,core_area_um2,124727
+gb_cluster_revd,die_area_um2,124727
+gb_cluster_revd,excepted_endpoints,372
+gb_cluster_revd,exceptions,19
+gb_cluster_revd,hold_slack_ns,0.01064
+gb_cluster_revd,max_delays_ns,22.548
+gb_cluster_revd,period_ns,0.937
+gb_cluster_revd,power_mw,243.319
+gb_cluster_revd,setup_slack_ns,0.029707
+gb_cluster_revd,synth_cells,39315
+gb_cluster_revd,timed_endpoints,50466
+gb_cluster_revd,wire_length_um,1.02449e+06
 gb_tile,bench_evaluation_cycles,31549
 gb_tile,bench_pairs_per_cycle,0.8793
 gb_tile,cell_area_um2,9703.89
