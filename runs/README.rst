@@ -447,3 +447,19 @@ placed standard-cell area, taps and spares included.
      -
      - 0
      - 10,531
+   * - Revision D cluster after the clock-buffer swap for port skew, whole sign-off run, SIGNOFF PASS, 243.32 mW (``revd_cluster.rst``)
+     - sign-off
+     - +29.7
+     - 0
+     - +10.6 FF
+     -
+     - 0
+     - 10,531
+   * - Revision D, flat timing of the cluster with its tiles, both modes (``revd_cluster.rst``, ``flat_timing_revd/``)
+     - flat
+     - +22.7
+     - 0
+     - +5.1 FF
+     -
+     -
+     -
