@@ -9,6 +9,7 @@ sys.path.insert(0, str(Path(__file__).parent))
 import scan_capture  # noqa: E402
 
 SCRIPT = Path(__file__).with_name("scan_capture.py")
+SIMULATE = Path(__file__).resolve().parent.parent / "tools" / "simulate.sh"
 MOVE_PIN = Path(__file__).with_name("move_pin.py")
 PLATFORM = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
 CELLS = PLATFORM / "verilog" / "stdcell"
@@ -74,8 +75,7 @@ def generate(tmp_path, final=FINAL, reference=REFERENCE, extra=()):
 
 def simulate(tmp_path):
     out = tmp_path / "out"
-    result = subprocess.run(["poppy", "sim", "-f", "files.f", "--top", "capture_tb", "-nospecify",
-                             "--timescale", "1ns/1ps", "--threads", "1", "+seed=3"],
+    result = subprocess.run(["bash", str(SIMULATE), "files.f", "capture_tb", "+seed=3"],
                             cwd=out, capture_output=True, text=True)
     return result.returncode, result.stdout
 
