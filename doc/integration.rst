@@ -9,13 +9,16 @@ four copies of the hardened pair-pipeline tile ``gb_tile`` and runs at
 
 Formats, registers and protocols are in the specification and the
 interface description. Unless the text names another run, the figures below
-come from the release run (run record *Release 1.1*): ``make release`` from
-a clean checkout of commit ``7db5583``, in which the sign-off command's
+come from release 1.1's run (run record *Release 1.1*): ``make release``
+from a clean checkout of commit ``7db5583``, in which the sign-off command's
 whole runs of ``gb_tile`` and ``gb_cluster`` in revisions A and B, and of
 ``gb_cluster`` in revision C, ended SIGNOFF PASS under the release bars.
-Revisions A and B are release 1.0's layouts, rebuilt bit for bit. Their main figures lie within the record check's
-bounds of ``runs/signoff.csv``, and the timing, drop and power figures below
-are equal to the recorded ones.
+Revisions A and B are release 1.0's layouts, rebuilt bit for bit. Their main
+figures lie within the record check's bounds of ``runs/signoff.csv``, and
+the timing, drop and power figures below are equal to the recorded ones.
+Release 2.0's run (run record *Release 2.0*, commit ``d15945d``) rebuilt
+those layouts equal to release 1.1's and signed off revision D, whose
+figures are in the section Revision D below.
 
 .. list-table::
    :header-rows: 1
@@ -47,16 +50,19 @@ Deliverables
 ------------
 
 ``make handoff`` writes the views of both levels and every revision into
-``build/handoff/LEVEL/REVISION/`` (``revA`` and ``revB`` of both levels, and
-``revC`` of the cluster) from their final routed layouts, and it never
-rebuilds a layout. The views of every revision in the
-release were written in the release run's build, from the same layouts that
-its sign-off runs read, and every manifest names commit ``7db5583``. Revision B's tile is made
+``build/handoff/LEVEL/REVISION/`` (``revA``, ``revB`` and ``revD`` of both
+levels, and ``revC`` of the cluster) from their final routed layouts, and it
+never rebuilds a layout. The views of every revision in release 2.0 were
+written in its release run's build, from the same layouts that its sign-off
+runs read, and every manifest names commit ``d15945d``; those of revisions
+A, B and C came out as in release 1.1. Revision B's tile is made
 from revision A's routed tile in metal only (``make gb_tile-revb``), and
 revision B's cluster is revision A's layout with the patched tile merged
 into its GDS (``make gb_cluster-revb``). Revision C's cluster is revision
 A's layout with its scan chains restitched in metal and revision B's tile
-merged in (``make gb_cluster-revc``). Build all three before the hand-off.
+merged in (``make gb_cluster-revc``). Revision D's layouts come from
+``make gb_tile-revd-vt`` and ``make gb_cluster-revd-skew``. Build all four
+before the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -897,6 +903,102 @@ The scan capture check ran 16 patterns on revision C's final netlists with
 0 of 793,728 bits wrong and no unknown, in the release run as in the run
 record *Scan capture on the final netlists*. No pattern generator for the chip's tester is on the
 machine, so the hand-off holds no test patterns in any revision.
+
+Revision D
+----------
+
+Revision D is a full-layer respin of both levels for power (specification,
+section Revision D). It has revision B's function and register map, the
+scan balance of revision C made at stitching, and revision A's outline,
+pins, pin order and macro placement, so it drops into revision A's slot:
+the frozen checks of both sign-off runs found 0 changes of ports, pins, pin
+order and outline against revision A, and both hand-off LEFs are byte for
+byte revision A's. Every cell, wire and threshold is new. The RTL adds
+clock gates: on every SRAM clock (3 in the tile, 37 in the top), on each of
+the combining buffer's 16 entries, and on the lane stages that load only on
+a valid beat (83 gates in the tile). The figures below are those of the
+recorded sign-off runs (run records *Revision D tile* and *Revision D
+cluster*), and release 2.0's run (*Release 2.0*) gave the same from the
+same layouts, rebuilt bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gb_tile`` revision D
+     - ``gb_cluster`` revision D
+   * - Sign-off
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - Power on the workload at TT
+     - 35.46 mW (revision B 48.0)
+     - 243.32 mW with its tiles (revision C 366.9)
+   * - Setup, function mode, SS, TT, FF
+     - +10.7, +71.0, +99.1 ps
+     - +29.7, +168.5, +240.3 ps
+   * - Hold, both modes, SS, TT, FF
+     - +27.3, +12.7, +1.9 ps
+     - +28.6, +18.7, +10.6 ps
+   * - Static drop, VDD and VSS
+     - 0.25% (1.73 mV), 0.22% (1.52 mV)
+     - 0.87% (6.08 mV), 1.25% (8.72 mV), from the same 480 feed points a
+       rail; with the tile's worst points added, 1.12% and 1.46% (at most
+       3%)
+   * - Port registers, largest distance from the mean, SS, TT, FF
+     - 14.8, 8.7, 8.2 ps (400 registers)
+     - 43.97, 42.09, 39.89 ps (772 registers on ``clk``); 1.7, 1.0, 0.7
+       ps (59 on ``ring_clk``)
+   * - Mean clock arrival at the registers, SS, TT, FF
+     - 336.3, 249.4, 200.2 ps from the tile's clock pin
+     - top ``clk`` 492.2, 365.4, 294.3 ps; ``ring_clk`` 310.6, 241.4,
+       202.0 ps
+   * - Evaluation, pair rate
+     - 33,911 cycles, 0.8097, as revision B
+     - the same
+
+Flat timing of revision D's two sign-off netlists and extractions gives
+setup +22.7, +173.7 and +238.0 ps and hold +28.6, +18.7 and +5.1 ps in the
+function mode, and setup +255.0, +478.4 and +579.1 ps with the same hold in
+scan shift, with all 49,673 registers and memories timed (11,305 in the top,
+9,592 in each tile) and no exception added. The tiles' registers lie 1.6 to
+3.7 ps after the top's at SS, 2.1 to 6.3 ps at TT and 1.6 to 7.7 ps at FF.
+
+What changes for you:
+
+* The cluster's insertion delay is shorter: the top's ``clk`` registers see
+  the clock 492.2 ps after the pin at SS, against 540.1 ps in revision A, so
+  the latency that your timing gives the clock pin changes with the
+  revision. The tile's mean arrival is 336.3 ps at SS, against 304.7 ps in
+  revision A, since most of its registers now sit behind a clock gate; the
+  port budgets count from that mean, as before.
+* The scan chains are new. The nine ``clk`` chains hold 5,503, 5,503,
+  5,499, 5,496, 5,509, 5,505, 5,496, 5,498 and 5,561 flip-flops, and chain 9
+  (``ring_clk``) 66; chains 0, 1, 2, 4, 5 and 8 return their pattern
+  inverted. Shift takes 5,561 cycles, 55.6 us at 10 ns. Each chain 0 to 7
+  passes the tiles 0 and 1, a stretch of the top's flip-flops between the
+  inner tiles, and then tiles 2 and 3. The tile's eight chains hold 1,190 to
+  1,214 flip-flops. Generate the tester program from revision D's netlists.
+* Every clock gate's test enable is ``scan_en``, so every gate is open
+  while the chains shift; in the capture cycle, with ``scan_en`` low, each
+  gate follows its functional enable, and a pattern generator must model
+  the gates. The capture rules of revision C (``scan_en`` changed with both
+  clocks low, SRAM outputs unknown at the capture edge) apply unchanged.
+  The scan capture check ran 16 patterns on revision D's final netlists with
+  0 of 794,176 bits wrong and no unknown, the gates simulated as cells.
+* Take revision D's views (``build/handoff/gb_tile/revD/`` and
+  ``build/handoff/gb_cluster/revD/``); the cluster's views read revision D's
+  tile views. They lie within 0.62 ps (tile) and 1.52, 1.09 and 0.81 ps
+  (cluster, SS, TT, FF) of their layouts.
+* The cluster's layout ends with one clock buffer swapped to its SLVT twin
+  of the same footprint after routing, for the port skew at SS (run record
+  *Revision D cluster*); the DEF, GDS and views include it.
+
+Revision D's RTL is proved equal to its own netlists by the equivalence
+tool. The proof against revision B's RTL with every clock gate held open is
+decided for the SRAM gates only; for the lane and buffer gates it ends with
+no answer, an open item, and the lock-step simulation of revisions B and D
+on all 18 directed tests stands in for it (``make revd-lockstep``, seen to
+fail on five bad copies).
 
 Size by unit
 ------------

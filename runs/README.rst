@@ -463,3 +463,11 @@ placed standard-cell area, taps and spares included.
      -
      -
      -
+   * - Release 2.0: every revision rebuilt, revision D's two configurations signed off under the release bars, release 1.1's five layouts equal to that release's (``release_2_0.rst``)
+     - release
+     - +10.7
+     - 0
+     - +1.9 FF
+     -
+     - 0
+     -

@@ -10,31 +10,43 @@ ASAP7 at 1.067 GHz with 33 SRAM macros.
 
 ![Routed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_routed.png)
 
-Release 1.1 is signed off. From a clean checkout of commit `7db5583`,
-`make release` built both levels in all three revisions to GDS and ran the
-sign-off command with its release bars on the five configurations
-(`gb_tile`, `gb_cluster`, both again with revision B's tile, and
-`gb_cluster_revc`); each ended SIGNOFF PASS, and flat timing of every
-revision and every check of the project's own passed (36 of 36 steps, run
-record `runs/release_1_1.rst`). Revision B is made from revision A's placed
-spare cells in metal only, and revision C restitches the cluster's scan
-chains in metal only, with revision B's tiles, so that the nine `clk`
-chains hold 5,457 to 5,555 flip-flops instead of up to 11,214 (shift
-55.6 us instead of 112.1 us at 10 ns). No cell is added, moved or resized
-in either, and the layers through M1 are revision A's. The release note is
-`doc/release.rst`, and the integration notes are `doc/integration.rst`.
+Release 2.0 is signed off. From a clean checkout of commit `d15945d`,
+`make release` built both levels in all four revisions to GDS, ran the
+sign-off command with its release bars on revision D's two configurations
+(`gb_tile_revd` and `gb_cluster_revd`), each ending SIGNOFF PASS, ran
+revision D's flat timing, equivalence, lock-step check and every check of
+the project's own, and found the final layouts of release 1.1's five
+configurations equal to those that release 1.1 signed off: every DEF bit
+for bit, every GDS but for the dates that the stream writer stamps into its
+headers (30 of 30 steps in 2 h 35 min, run record `runs/release_2_0.rst`; the
+release commit is tagged `v2.0`). Release 1.1 signed
+off those five configurations (`gb_tile`, `gb_cluster`, both with revision
+B's tile, and `gb_cluster_revc`; run record `runs/release_1_1.rst`).
+
+Revision B is made from revision A's placed spare cells in metal only, and
+revision C restitches the cluster's scan chains in metal only, with revision
+B's tiles, so that the nine `clk` chains hold 5,457 to 5,555 flip-flops
+instead of up to 11,214. Revision D is a full-layer respin of both levels
+for power with revision B's function, revision C's scan balance made at
+stitching and revision A's outline, pins and macro placement: clock gates on
+the SRAMs, the combining buffer's entries and the lane's stages take the
+tile from 48.0 to 35.46 mW and the cluster with its tiles from 366.9 to
+243.32 mW on the workload. The release note is `doc/release.rst`, and the
+integration notes are `doc/integration.rst`.
+
+![Revision D, routed cluster](doc/images/gb_cluster_revd_routed.png)
 
 ## Targets and results
 
-Every figure in the table comes from the release run of commit `7db5583`
-(`make release`, wall time 5 h 14 min, 36 of 36 steps passed), unless its row
-names another run. The final DEFs of revisions A and B are bit for bit those
-of release 1.0 (commit `d696d88`, tag `v1.0`, run record
-`runs/release.rst`), and so is revision C's of the recorded run of
-`runs/revc.rst`. The release commit is tagged `v1.1`. Later commits add the
-records and the release note; none changes an input of a layout stage or of
-a sign-off configuration. Revision C changes only the cluster: its tile is
-revision B's, and its tile rows are revision B's.
+Every figure in the first table comes from release 1.1's run of commit
+`7db5583` (`make release`, wall time 5 h 14 min, 36 of 36 steps passed,
+`runs/release_1_1.rst`), unless its row names another run. The final DEFs of
+revisions A and B are bit for bit those of release 1.0 (commit `d696d88`,
+tag `v1.0`, run record `runs/release.rst`), and release 2.0's run rebuilt
+all five of release 1.1's layouts equal to that release's
+(`runs/release_1_1/layouts.tsv`), so these figures stand for release 2.0
+too. Release 1.1's commit is tagged `v1.1`. Revision C changes only the
+cluster: its tile is revision B's.
 
 | Target | Limit | Revision A | Revision B | Revision C | Run |
 |---|---|---|---|---|---|
@@ -73,60 +85,74 @@ revision B's, and its tile rows are revision B's.
 | Scan capture on the final netlists | 0 bits wrong, no unknown | tile 64 patterns, 613,248 bits; cluster 16 patterns, 793,728 bits; 0 wrong | the same counts, 0 wrong | 16 patterns, 793,728 bits, 0 wrong | release run's own checks |
 | Hand-off views against their layouts | a few ps | 0.63 ps tile, 1.60 ps cluster, LEF equal to DEF | the same | 1.60, 0.89, 0.70 ps at SS, TT, FF; LEF equal to DEF | `make handoff-check` on the release run's build |
 
+### Revision D
+
+Every figure of this table comes from release 2.0's run of commit `d15945d`
+(`make release`, run record `runs/release_2_0.rst`), unless its row names
+another run; each is equal to that of the recorded runs of revision D
+(`runs/revd_tile.rst`, `runs/revd_cluster.rst`), whose final DEFs the
+release rebuilt bit for bit.
+
+| Target | Limit | Tile | Cluster | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | release run |
+| Power on the workload at TT | tile at most 43.2 mW, cluster at most 330.2 mW (10% below revisions B and C) | 35.46 mW (revision B 48.0) | 243.32 mW with its tiles (revision C 366.9) | release run |
+| Evaluation of 32,768 pairs, pair rate | revision B's 33,911 cycles, 0.8097 | 33,911, 0.8097 | 33,911, 0.8097 | release run |
+| Setup SS, TT, FF (function mode) | at least 0 | +10.7, +71.0, +99.1 ps | +29.7, +168.5, +240.3 ps | release run |
+| Setup SS, TT, FF (shift mode, 10 ns) | at least 0 | +6,742, +6,815, +6,853 ps | +529.2, +657.0, +725.5 ps | release run |
+| Hold SS, TT, FF (both modes) | at least 0 | +27.3, +12.7, +1.9 ps | +28.6, +18.7, +10.6 ps | release run |
+| Flat timing, function mode, SS, TT, FF | at least 0, every register timed | | setup +22.7, +173.7, +238.0 ps; hold +28.6, +18.7, +5.1 ps; all 49,673 registers timed | release run's flat timing |
+| Flat timing, shift mode, SS, TT, FF | the same | | setup +255.0, +478.4, +579.1 ps; hold as above | the same |
+| Static drop | tile at most 1%, cluster 2%, sum 3% | 0.25% VDD, 0.22% VSS | 0.87% VDD, 1.25% VSS; with the tile's worst points 1.12%, 1.46% | release run |
+| Clock skew at the ports, SS | at most 46.85 ps | 14.8 ps | 43.97 ps, after one leaf buffer's swap to its SLVT twin on the routed layout | release run |
+| Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass | 0, 0, pass | release run |
+| Outline, ports, pins, pin order against revision A | unchanged | 0 changes; LEF byte for byte revision A's | 0 changes; LEF byte for byte revision A's; macro placement revision A's | release run; `make handoff` |
+| SLVT share | at most 25% | 14.3% | top 6.3% | release run's own checks |
+| Tile utilization at placement | about 53% (revision A 51.8%) | 52.2%, 57.5% on the final layout | | `runs/revd_tile.rst` |
+| Spare cells, flops on the ungated tree and in a chain, M1 on spare and tapped nets | about 2%; all; none | 2.02% at placement, 1.83% final, 117 of 117, 0 on 499 nets | 1.80%, 129 of 129, 0 on 567 nets | release run's own checks |
+| Scan chains, `clk` | within 5% of their mean | 8 chains of 1,190 to 1,214 | 5,496 to 5,561 (mean 5,507.8); chain 9 66 | release run's own checks |
+| Scan shift and capture on the final netlists | 0 bits wrong, no unknown | 64 patterns, 613,696 bits, 0 wrong | 16 patterns, 794,176 bits, 0 wrong; shift 5,561 cycles, 55.6 us at 10 ns | release run's own checks |
+| Coverage, lines and branches | at least 90% | 100%, 98.7% | 99.2%, 97.2% | release run |
+| Mutants, all and control | 85% and 70% | 90.0%, 95.0% | 96.7%, 95.0% | release run |
+| Equivalence of the RTL with its netlists | proved | exit 0; a bad copy exit 1 | exit 0 | release run's own checks |
+| Function against revision B | the same outputs and cycles | lock-step check, all 18 directed tests; five bad copies fail | | release run's own checks |
+| Hand-off views against their layouts | a few ps | 0.62, 0.40, 0.28 ps; LEF equal to DEF | 1.52, 1.09, 0.81 ps; LEF equal to DEF | `make handoff-check` on the release run's build |
+
 ## Status
 
-Signed off: release 1.1, both levels in revisions A and B and the cluster in
-revision C, as in the table. The sign-off command's lock check is not
-applicable in a clean clone that stands apart from the locked limits;
-`signoff lock` in the working tree printed LOCK PASS for the limits files of
-`7db5583`.
+Signed off: release 2.0, that is revision D of both levels under the release
+bars in release 2.0's run, and revisions A, B and C as release 1.1 signed
+them off, whose layouts release 2.0 rebuilt equal. The sign-off command's
+lock check is not applicable in a clean clone that stands apart from the
+locked limits; `signoff lock` in the working tree printed LOCK PASS for the
+limits files of `d15945d`. Release 2.0's commit is tagged `v2.0`.
 
-Listed weakness: one bad-input copy of the equivalence proof (field 0's overflow gate on the wrong carry) ends with no answer (exit 2) instead of in a difference, so `make gb_tile-revb-equivalence-bad-carry` fails. The copy does not pass, so the check rejects it, but the checker shows no trace, also after three further jobs that each still prove the patched tile. The simulator shows the copy wrong: `make gb_tile-revb-gate-overflow` runs revision B's overflow tests on the gate netlists, and the copy fails `overflow_i` where the patched tile passes both (`runs/revb_equivalence.rst`).
+Open for revision D:
 
-In progress: revision D, a full-layer respin for power with revision B's
-function, revision C's scan balance from synthesis and revision A's outline,
-pins and macro placement (specification, section Revision D). It starts
-from the power analysis of the released layouts (`runs/power_analysis.rst`),
-and its plan was reviewed (rows D1 to D11 of the review table). Its RTL is
-revision B's with the patches in `eco/revd/`: SRAM clock gates, a clock
-gate for each combining-buffer entry, and lane stages gated on valid (83
-clock gates in the tile, 37 more in the top). The equivalence tool proves
-revision D's tile netlist equal to its RTL, but the proof against revision
-B's RTL with every gate held open is decided only for the SRAM gates: with
-the lane and buffer gates it ends with no answer (exit 2, `tools/README.rst`),
-an open item. The lock-step check (`make revd-lockstep`,
-`tests/revd_lockstep/`) runs revision B and revision D side by side on all
-18 directed tests of the bench and finds no difference that the gating
-does not allow; `make revd-lockstep-bad` sees it fail on five bad copies.
+- The equivalence proof of revision B's RTL against revision D's netlist
+  with every clock gate held open is decided for the SRAM gates only; with
+  the lane patch's 44 new gates the paired step ends with no answer (exit 2,
+  `tools/README.rst`). The lock-step check (`make revd-lockstep`,
+  `tests/revd_lockstep/`) stands in: revision B and D side by side, bit by
+  bit, on all 18 directed tests of the bench, and seen to fail on five bad
+  copies.
+- Mutants that survive the locked bench, listed with their reasons: in the
+  tile, the tables' `read_pending` stuck at 1, the reset value of stage
+  20's run copy inverted, an entry's write condition for its mask inverted,
+  and entry 14's match stuck at 0 (control) (`runs/revd_tile.rst`); in the cluster, a bank register file's
+  read-gate enable stuck at 1 and the descreening table's SRAM-gate enable
+  stuck at 1 (control), changes that only power sees
+  (`runs/revd_cluster.rst`).
 
-| Revision D figure | Target | Result | Run |
-|---|---|---|---|
-| Tile power on the workload at TT | at most 43.2 mW (revision B 48.0) | 35.46 mW | `runs/revd_tile.rst` |
-| Tile setup SS, TT, FF; hold SS, TT, FF | at least 0 | +10.7, +71.0, +99.1 ps; +27.3, +12.7, +1.9 ps | the same |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded in `runs/signoff.csv` | the same |
-| Tile utilization at placement | about 53% | 52.2% | the same |
-| Evaluation, pair rate | revision B's 33,911 cycles, 0.8097 | 33,911, 0.8097 | the same |
-| Cluster power on the workload at TT, with its tiles | at most 330.2 mW (revision C 366.9) | 243.32 mW | `runs/revd_cluster.rst`, a run of the timing, layout, deck and logic groups |
-| Cluster setup SS, TT, FF; hold SS, TT, FF | at least 0 | +29.7, +168.5, +240.3 ps; +28.6, +18.7, +10.6 ps | the same |
-| Cluster clock skew at the ports, SS | at most 46.85 ps | 48.6 ps, missed on one of 772 port registers | the same |
-| Cluster static drop, each tile at its own run's power | at most 2% | 0.87% VDD, 1.25% VSS | the same |
-| Cluster `clk` scan chains | within 5% of their mean | 5,491 to 5,493 flops at stitching | the same |
-
-Open for revision D: the cluster's port skew
-at SS, its whole and recorded sign-off run (`signoff/gb_cluster_revd.toml`;
-the run so far left out the function and project groups), flat timing, the project's own checks of the final
-cluster (the tile's passed: `runs/revd_tile.rst`),
-hand-off views and release 2.0. Three tile mutants and one control mutant
-survive the locked bench (listed in `runs/revd_tile.rst`). The revision D
-figures come from commit `6addf55`.
+Listed weakness: one bad-input copy of revision B's equivalence proof (field 0's overflow gate on the wrong carry) ends with no answer (exit 2) instead of in a difference, so `make gb_tile-revb-equivalence-bad-carry` fails. The copy does not pass, so the check rejects it, but the checker shows no trace, also after three further jobs that each still prove the patched tile. The simulator shows the copy wrong: `make gb_tile-revb-gate-overflow` runs revision B's overflow tests on the gate netlists, and the copy fails `overflow_i` where the patched tile passes both (`runs/revb_equivalence.rst`).
 
 Open: no test patterns are delivered, since no pattern generator for the
 chip's tester is on the machine; shift and capture are simulated on the
 final netlists of every revision. Revision B's register map (`STATUS` bit 1,
-the clear through `EVICTIONS`), which revision C keeps, awaits the
+the clear through `EVICTIONS`), which revisions C and D keep, awaits the
 customer's approval.
 
-The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed since. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits.
+The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed since. Revision D's sources are made from revision B's by the patches in `eco/revd/`. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits.
 
 ## Running
 
@@ -134,7 +160,11 @@ The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have n
 model's tests, the sign-off command's lock, design, bench, coverage and
 mutant checks, the tile's flow through placement with its equivalence proof,
 floorplan check and scan shift simulation, the four-state reset check, and
-the early sign-off check of both levels' constraints. On commit `c48b78f` it passed its thirteen steps in 21 minutes (1,249 s) from a clean clone with an empty home folder; the step added for revision D runs its lint and the lock-step check on the workload (105 s).
+the early sign-off check of both levels' constraints. On commit `0e66c2e`
+it passed its thirteen steps in 12.5 minutes (750 s) from a clean clone
+with an empty home folder; one step runs revision D's lint and the
+lock-step check on the workload. Later commits change documents, run
+records, the tools notes and the scan capture tests' call of the simulator.
 
 | Command | Does |
 |---|---|
@@ -142,10 +172,10 @@ the early sign-off check of both levels' constraints. On commit `c48b78f` it pas
 | `make gb_tile-abstract` | The tile's LEF and one Liberty view per corner, from its routed layout |
 | `make gb_cluster-place gb_cluster-final` | The cluster from synthesis to its GDS, with the tile's views |
 | `make flat-timing` | Flat timing of the cluster with its tiles, from both sign-off runs |
-| `make handoff` | GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and both modes' SDC of both levels and both revisions, each folder with its manifest |
+| `make handoff` | GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and both modes' SDC of both levels in every revision (A, B and D of both, C of the cluster), each folder with its manifest |
 | `make handoff-check` | Each Liberty view against its layout's port timing, and each LEF against its DEF; `make handoff-check-bad` sees both fail on edited copies |
-| `make signoff` | Everything above from a clean build, the sign-off command on both levels and every revision, flat timing and the project's own checks, recording the figures in `runs/signoff.csv` |
-| `make release` | The same steps, with the sign-off command's release bars (nothing open; figures compared with `runs/signoff.csv`) in place of recording |
+| `make signoff` | Everything above from a clean build, the sign-off command on all seven configurations, flat timing and the project's own checks of every revision, recording the figures in `runs/signoff.csv` (58 steps; not run whole with revision D) |
+| `make release` | Release 2.0's run (30 steps): every revision's layout, revision D's two configurations under the sign-off command's release bars (nothing open; figures compared with `runs/signoff.csv`) with its flat timing, equivalence, lock-step and own checks, and release 1.1's five layouts against `runs/release_1_1/layouts.tsv` (`scripts/layout_digest.py`); `SIGNOFF_SCOPE=all` signs off all seven |
 | `make revb-src gb_tile-revb gb_tile-revb-diff` | Revision B's sources, the metal-only patch of the tile and its netlist difference |
 | `make gb_tile-revb-equivalence gb_tile-revb-equivalence-bad` | Revision B's patched tile proved equal to its RTL in two steps, and the proof seen to fail on a bad copy (`tools/README.rst`) |
 | `make gb_tile-revb-gate-overflow` | Revision B's overflow tests of the cluster testbench on the patched tile's gate netlist, and seen to fail on the carry copy (`tools/README.rst`) |
@@ -158,6 +188,8 @@ the early sign-off check of both levels' constraints. On commit `c48b78f` it pas
 | `make power-analysis power-sram-margins` | Power of the released layouts by group, threshold, unit and SRAM enable, and the SRAMs' pin margins (`runs/power_analysis.rst`) |
 | `make revd-src revd-lint revd-lockstep revd-lockstep-bad` | Revision D's sources, their lint, and the lock-step check against revision B, seen to fail on five bad copies |
 | `make gb_tile-revd-vt gb_tile-revd-checks` | Revision D's tile to its final layout with the threshold and hold-buffer swaps, and the project's own checks of it |
+| `make gb_cluster-revd-skew gb_cluster-revd-checks` | Revision D's cluster after its clock-buffer swap on the routed layout (`flow/revd_eco.mk`), and the project's own checks of it (floorplan, SLVT, final chains, scan shift, capture) |
+| `make gb_tile-revd-rtl-equivalence gb_cluster-revd-rtl-equivalence` | Revision D's RTL proved equal to its synthesized netlists (after `make gb_tile-revd-eq-synth gb_cluster-revd-eq-synth`; `tools/README.rst`) |
 | `make ci-flow` | The tile's flow as CI runs it |
 
 Make `build/` a link to a folder outside the checkout before you build.
