@@ -8,7 +8,7 @@ top `gb_cluster` holds the atom records, the accumulator banks, the radius
 table, a 4x4 tile-to-bank crossbar and the pass sequencer. It is built in
 ASAP7 at 1.067 GHz with 33 SRAM macros.
 
-![Routed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_routed.png)
+![Revision A, routed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_routed.png)
 
 Release 2.0 is signed off. From a clean checkout of commit `d15945d`,
 `make release` built both levels in all four revisions to GDS, ran the
@@ -160,11 +160,10 @@ The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have n
 model's tests, the sign-off command's lock, design, bench, coverage and
 mutant checks, the tile's flow through placement with its equivalence proof,
 floorplan check and scan shift simulation, the four-state reset check, and
-the early sign-off check of both levels' constraints. On commit `0e66c2e`
-it passed its thirteen steps in 12.5 minutes (750 s) from a clean clone
+the early sign-off check of both levels' constraints. On commit `e62a4b4`
+it passed its thirteen steps in 12.5 minutes (755 s) from a clean clone
 with an empty home folder; one step runs revision D's lint and the
-lock-step check on the workload. Later commits change documents, run
-records, the tools notes and the scan capture tests' call of the simulator.
+lock-step check on the workload. Later commits change the README only.
 
 | Command | Does |
 |---|---|
