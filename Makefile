@@ -7,14 +7,39 @@ include tools/eqcheck.mk
 include tools/sim.mk
 include flow/closing.mk
 
-TILE_RTL ?= rtl/gb_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/tile/*.sv)
-CLUSTER_RTL ?= rtl/gb_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/tile/*.sv)
+REVA_TILE_RTL = rtl/gb_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/tile/*.sv)
+REVA_CLUSTER_RTL = rtl/gb_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/tile/*.sv)
+
+# Revision A's layouts are built from its sources before the mend of the ready rule, a copy of rtl/ with
+# eco/reva/base.patch applied; the mend is a metal change on the routed tile (flow/reva.mk)
+REVA = $(BUILD)/reva
+REVA_BASE = $(REVA)/base
+REVA_BASE_PATCH = eco/reva/base.patch
+TILE_RTL ?= $(addprefix $(REVA_BASE)/,$(REVA_TILE_RTL))
+CLUSTER_RTL ?= $(addprefix $(REVA_BASE)/,$(REVA_CLUSTER_RTL))
 LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
        fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef fakeram7_256x34.lef)
 FLOW_SHARED = $(filter-out flow/common/cts_% flow/common/route_% flow/common/finish_%,$(wildcard flow/common/*.tcl)) flow/floorplan.py tools/flow.mk
 
 # A stage is redone when the content of its inputs changes: each stamp is named by their hash
 hash = $(shell (cat $(1) 2>/dev/null; echo '$(2)') | sha256sum | cut -c1-16)
+
+# Sources of a synthesis for its hash: those of the copy before the mend are rtl/ and the patch
+rtl_sources = $(patsubst $(REVA_BASE)/%,%,$(1)) $(if $(filter $(REVA_BASE)/%,$(1)),$(REVA_BASE_PATCH))
+
+# Copy rtl/ and apply the patch; a hunk that needs an offset or fuzz fails the copy
+.PHONY: reva-base
+reva-base: $(REVA_BASE)/stamp.$(call hash,$(REVA_CLUSTER_RTL) $(REVA_BASE_PATCH))
+
+$(REVA_BASE)/stamp.%:
+	@echo "revision A: sources before the mend in $(REVA_BASE)"
+	rm -rf $(REVA_BASE) && mkdir -p $(REVA_BASE)
+	@tar -cf - rtl | tar -xf - -C $(REVA_BASE)
+	@(cd $(REVA_BASE) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(PROJECT_DIR)/$(REVA_BASE_PATCH)) \
+	  > $(REVA)/base.log 2>&1; status=$$?; cat $(REVA)/base.log; \
+	  if [ $$status -ne 0 ] || grep -Eq 'offset|fuzz|FAILED|Reversed|ignored' $(REVA)/base.log; then \
+	    echo "revision A: $(REVA_BASE_PATCH) does not apply cleanly"; exit 1; fi
+	@echo $* > $(@D)/stamp && touch $@
 
 .PHONY: all gb_tile gb_cluster
 all: gb_tile gb_cluster
@@ -24,7 +49,7 @@ gb_cluster: gb_cluster-place
 define level_rules
 $(1)_ORFS = $(BUILD)/$(1)/orfs
 $(1)_RESULTS = $$($(1)_ORFS)/results/asap7/$(1)/base
-$(1)_SYNTH_HASH := $$(call hash,$(2) $(6) constraints/$(1).func.sdc tools/synth.tcl tools/flow.mk $(wildcard flow/$(1)/revb_taps.txt),$$(SYNTH_VT))
+$(1)_SYNTH_HASH := $$(call hash,$$(call rtl_sources,$(2)) $(6) constraints/$(1).func.sdc tools/synth.tcl tools/flow.mk $(wildcard flow/$(1)/revb_taps.txt),$$(SYNTH_VT))
 $(1)_FLOOR_HASH := $$(call hash,$$(BUILD)/$(1)/synth/stamp flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $$(FLOW_SHARED) constraints/$(1).func.sdc $(4))
 $(1)_PLACE_HASH := $$(call hash,$$(BUILD)/$(1)/floorplan/stamp flow/$(1)/config.mk $$(FLOW_SHARED))
 
@@ -37,6 +62,7 @@ $(1)-place: $(1)-floorplan
 
 $$(BUILD)/$(1)/synth/stamp.%:
 	@mkdir -p $$(@D)
+	$$(if $$(filter $$(REVA_BASE)/%,$(2)),@$$(MAKE) --no-print-directory reva-base)
 	@echo "synthesis: $(1)"
 	$$(call run_synthesis,$(1),$(2),$$(PROJECT_DIR)/constraints/$(1).func.sdc,$$(@D)/$(1).v,$$(@D),$(3),$$(SYNTH_VT),$(5),$(6))
 	@echo $$* > $$(@D)/stamp && touch $$@
@@ -130,6 +156,7 @@ TILE_EQUIVALENCE = $(realpath $(BUILD))/gb_tile/equivalence
 gb_tile-equivalence: gb_tile-place
 	@echo "equivalence: gb_tile"
 	rm -rf $(TILE_EQUIVALENCE) && mkdir -p $(TILE_EQUIVALENCE)/in
+	$(if $(filter $(REVA_BASE)/%,$(TILE_RTL)),@$(MAKE) --no-print-directory reva-base)
 	GB_ODB=$(gb_tile_RESULTS)/3_place.odb GB_NETLIST=$(TILE_EQUIVALENCE)/placed.v \
 	  $(call run_script,$(TILE_EQUIVALENCE)/netlist.log,flow/common/write_netlist.tcl)
 	python3 scripts/drop_ports.py $(TILE_EQUIVALENCE)/placed.v --top gb_tile --port scan_out -o $(TILE_EQUIVALENCE)/in/netlist.v

@@ -74,8 +74,8 @@ set_input_delay {*}$outside -max 420 [get_ports result_out_tready]
 set_input_delay {*}$outside -min 0 [get_ports result_out_tready]
 
 # Scan ports of the core clock
-# scan_en is steady for many cycles around every capture and its tree is timed in shift mode, so it is given the
-# whole cycle here.
+# scan_en is steady for many cycles around every capture, and case analysis leaves its tree untimed in both
+# modes, so it is given the whole cycle here.
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 300 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]

@@ -68,8 +68,8 @@ set_input_delay {*}$outside -max 700 [get_ports {tile_id[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {tile_id[*]}]
 
 # Scan ports
-# scan_en is steady for many cycles around every capture and its tree is timed in shift mode, so it is given the
-# whole cycle here.
+# scan_en is steady for many cycles around every capture, and case analysis leaves its tree untimed in both
+# modes, so it is given the whole cycle here.
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 700 [get_ports {scan_in[*]}]

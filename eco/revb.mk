@@ -5,7 +5,8 @@ REVB = $(BUILD)/revb
 REVB_SRC = $(REVB)/src
 REVB_TREES = rtl tb macros model tests
 REVB_SOURCES := $(shell find $(REVB_TREES) -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | LC_ALL=C sort)
-REVB_PATCHES = eco/revb/rtl.patch $(wildcard eco/revb/tb.patch)
+# Revision B is made on revision A's layout before the mend of its ready rule, so its copy starts from those sources
+REVB_PATCHES = eco/reva/base.patch eco/revb/rtl.patch $(wildcard eco/revb/tb.patch)
 REVB_SRC_HASH := $(call hash,$(REVB_SOURCES) $(REVB_PATCHES) eco/revb.mk,$(REVB_SOURCES) $(REVB_PATCHES))
 
 REVB_TILE_RTL = $(addprefix $(REVB_SRC)/,rtl/gb_pkg.sv rtl/lib/gb_clock_gate.sv rtl/lib/gb_sram_256x128.sv rtl/lib/gb_sram_256x64.sv \
@@ -82,6 +83,7 @@ $(REVB_SYNTH)/stamp.%:
 # Rewrite the RTL patch from an edited copy: edit build/revb/src/rtl, then run this before the copy is redone
 revb-diff:
 	@test -d $(REVB_SRC)/rtl || (echo "revision B: no copy in $(REVB_SRC); run make revb-src first"; exit 1)
-	rm -rf $(REVB)/diff && mkdir -p $(REVB)/diff && ln -s $(PROJECT_DIR) $(REVB)/diff/a && ln -s $(REVB_SRC) $(REVB)/diff/b
+	@$(MAKE) --no-print-directory reva-base
+	rm -rf $(REVB)/diff && mkdir -p $(REVB)/diff && ln -s $(REVA_BASE) $(REVB)/diff/a && ln -s $(REVB_SRC) $(REVB)/diff/b
 	cd $(REVB)/diff && (diff -ruN a/rtl b/rtl; test $$? -le 1) | sed -E 's/^((---|\+\+\+) [^\t]*)\t.*/\1/' > $(PROJECT_DIR)/eco/revb/rtl.patch
 	@echo "revision B: eco/revb/rtl.patch rewritten, $$(grep -c '^@@' eco/revb/rtl.patch) hunks"

@@ -53,7 +53,7 @@ module gb_bridge_core (
     .sync_out(request_sync)
   );
 
-  // Arm only after seeing the request low, so that a request left over from a reset is dropped
+  // Armed at the first edge after reset, as the synchronizer resets low; the ring node ends a request pending at reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
