@@ -227,8 +227,9 @@ between its pin and its register.
 Static drop
 -----------
 
-Each rail may drop 3% of 0.63 V (18.9 mV) at the slow corner. The tile takes
-1% (6.3 mV) and the top 2% (12.6 mV). The tile's grid is its M1 and M2 rails
-with M5 straps at a 5.4 um pitch, which are its supply pins. The top adds M6
-straps at 5.4 um and M7 straps at 10.8 um over the whole strip, and joins the
-tiles' M5 straps from M6. The memories join the M5 straps from their M4 pins.
+Each rail may drop 3% of the 0.7 V supply at which the drop check runs. The
+tile takes 1% (7.0 mV) and the top 2% (14.0 mV). The tile's grid is its M1
+and M2 rails with M5 straps at a 5.4 um pitch, which are its supply pins. The
+top adds M6 and M7 straps, each at a 5.4 um pitch, over the whole strip
+(run *Cluster power grid for the static drop*), and joins the tiles' M5
+straps from M6. The memories join the M5 straps from their M4 pins.

@@ -734,8 +734,7 @@ customer's approval, so the two register rows below may still change.
        0x13 + 4t)
      - ignored
      - a write with bit 0 set clears the overflow flag. The counter keeps
-       its value, and the response carries it. Awaiting the customer's
-       approval.
+       its value. Awaiting the customer's approval.
 
 A builder that follows revision A's rule fails on revision B's tiles, so
 the builder must match the revision of the tiles. In a probe of the

@@ -338,7 +338,7 @@ Tile registers
      - R
      - Evictions in the current or last pass. In revision B, a write with
        bit 0 set clears the overflow bit of ``STATUS``. The write does not
-       change the counter, and its response carries the counter's value.
+       change the counter.
 
 The counters are 32 bits, cleared when a pass opens. Writes to them are
 ignored, but for the overflow clear of revision B. Revision B's register map

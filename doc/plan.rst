@@ -758,11 +758,11 @@ handshake. The ring side holds address, write flag and data stable and
 raises ``req``. The core side synchronizes ``req``, performs the access once
 on its rising edge, holds the read data and raises ``ack``. The ring side
 synchronizes ``ack``, takes the read data, and lowers ``req``; the core side
-then lowers ``ack``. After a core reset the core side starts only once it has
-seen ``req`` low, so a request that was pending when the core was reset is
-never performed late. After a ring reset the ring side starts a new request
-only once it has seen ``ack`` low. The crossing is bounded in timing by
-``set_max_delay`` with no hold check.
+then lowers ``ack``. A request that is pending when the core is reset is
+never performed late, because the ring side sees the core reset within three
+``ring_clk`` edges, lowers ``req`` and answers with an error. After a ring
+reset the ring side starts a new request only once it has seen ``ack`` low.
+The crossing is bounded in timing by ``set_max_delay`` with no hold check.
 
 Floorplan
 ---------
