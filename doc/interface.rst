@@ -115,6 +115,12 @@ is transferred when ``pair_valid`` is high and ``pair_ready`` was high in the
 previous cycle. No port accepts a transfer while the logic behind it is in
 reset.
 
+In revision A, a beat with ``eop`` stays on the pins, unchanged, until it is
+taken. ``pair_data`` while ``pair_valid`` is low, the fields other than
+``eop`` of a word with ``valid`` at 0, the bits above a table entry, header
+bits other than type and count, and the data bytes of a read request are
+ignored.
+
 Tile ports
 ----------
 
@@ -264,8 +270,9 @@ by one, and forwards responses unchanged, each byte one ``ring_clk`` cycle
 after it arrives. A request with hop count 0 is for this cluster. The node
 takes all six bytes, performs the access, and sends a response with hop
 count 0, the same address, and the read data (read) or the written data
-(write). The ring controller must have at most one packet on the ring, so it
-sends the next packet only after the last one's response has come back.
+(write). An error response carries the request's data bytes. The ring
+controller must have at most one packet on the ring, so it sends the next
+packet only after the last one's response has come back.
 
 Cluster registers
 -----------------
@@ -286,13 +293,13 @@ Cluster registers
      - ``STATUS``
      - R, W1C
      - Bits 2:0 phase (0 idle, 1 load, 2 pass 1, 3 radius map, 4 pass 2,
-       5 chain factor, 6 pass 3, 7 unload); bit 8 loader error, written 1 to
-       clear
+       5 chain factor, 6 pass 3, 7 unload); a table frame loads in phase 0.
+       Bit 8 loader error, written 1 to clear. Other bits read 0.
    * - 0x02
      - ``EVAL_CYCLES``
      - R
-     - Cycles of the last evaluation, from its first atom beat to its last
-       result beat
+     - Cycles of the last evaluation, from the header beat of its atom frame
+       to its last result beat, both counted; 0 after a core reset
    * - 0x03
      - ``EVAL_COUNT``
      - R
@@ -323,7 +330,8 @@ Tile registers
      - Bit 0 error, set by a protocol error on the lane and cleared by
        writing 1 (W1C); bit 1 reserved, reads 0 (revision B: overflow, read
        only, set as given below and cleared through ``EVICTIONS``); bits 3:2
-       current pass; bit 4 pass open. Bits 0 and 1 reset to 0.
+       the current pass, or the last one while none is open (0 after a core
+       reset); bit 4 pass open. Bits 0 and 1 reset to 0. Other bits read 0.
    * - 1
      - ``PAIRS``
      - R
@@ -340,9 +348,9 @@ Tile registers
        bit 0 set clears the overflow bit of ``STATUS``. The write does not
        change the counter.
 
-The counters are 32 bits, cleared when a pass opens. Writes to them are
-ignored, but for the overflow clear of revision B. Revision B's register map
-awaits the customer's approval.
+The counters are 32 bits, cleared when a pass opens and by a core reset.
+Writes to them are ignored, but for the overflow clear of revision B.
+Revision B's register map awaits the customer's approval.
 
 A register access acts in the cycle after ``reg_valid`` at the tile's pins:
 it reads the value at the start of that cycle, and a clear takes effect at
@@ -383,7 +391,9 @@ Where requests meet
      - Error response; nothing is written.
    * - A ring reset during an access
      - The access, if already crossing, completes in the core; the
-       response is lost.
+       response is lost. A ring reset ends the packet on the ring, so the
+       controller sends its next packet after the release without waiting
+       for a response.
    * - A W1C write and a new error in one cycle
      - The bit stays set.
    * - Overflow set and cleared in one cycle (revision B)

@@ -56,10 +56,10 @@ only when the previous one has drained, so each barrier is exact.
        the six phases that write
      - about 50 each
 
-The evaluation figure counts the cycles from the first beat of the atom
-frame to the last result beat, with the pair list always valid and the
-result stream always ready. It must not exceed 36,000 cycles. The cycle
-model in ``model/`` gives the expected figure for both revisions' ready
+The evaluation figure counts the cycles from the header beat of the atom
+frame to the last result beat, both counted, with the pair list always valid
+and the result stream always ready. It must not exceed 36,000 cycles. The
+cycle model in ``model/`` gives the expected figure for both revisions' ready
 thresholds; its results are in the section on sizing below.
 
 Sizing
@@ -115,7 +115,9 @@ Lane ``k`` of the pair list carries only pairs whose two atoms lie in region
 cached twice, and a pair across two regions cannot be evaluated. The
 neighbor-list builder must split the system into four regions with no pair
 between them. The benchmark workload has four regions of 256 atoms and 8,192
-pairs in each.
+pairs in each. Each region is a water cluster of 84 molecules and four ions,
+and its pairs are the 8,192 nearest with ``i`` < ``j``, with scale code 8
+within a molecule and 16 otherwise (the case generator's seed 11).
 
 Pairs come grouped by their first atom ``i``. The tile holds atom ``i`` in a
 register and reads atom ``j`` from its single-port cache each cycle, so a
@@ -667,12 +669,16 @@ the frame type.
      - 256 beats, entry in bits 33:0
 
 A frame whose ``tlast`` comes early or late, or a header of another type or
-count, sets the loader error bit of the cluster status register. The loader
-then skips beats up to and including the next ``tlast``. Tables stay loaded
-across evaluations and resets of the ring; a core reset leaves the macros'
-contents as they were. ``atom_in_tready`` is high while the cluster is idle
-and during the load phase, and low from the last atom beat until the last
-result beat. Pairs of an evaluation reference only atoms below its count.
+count, sets the loader error bit of the cluster status register. An early
+``tlast`` ends the frame at that beat. After a late one, or a bad header, the
+loader skips beats up to and including the next ``tlast``. An atoms frame
+with a loader error goes no further than the load phase: no pass opens and
+no result beat is sent. Tables stay loaded across evaluations and resets of
+the ring; a core reset leaves the macros' contents as they were.
+``atom_in_tready`` is high while the cluster is idle and during the load
+phase, and low from the last atom beat until the last result beat. It rises
+two cycles after the last result beat. Pairs of an evaluation reference only
+atoms below its count.
 
 Crossbar schedule
 ~~~~~~~~~~~~~~~~~
@@ -707,7 +713,8 @@ Clocks, resets and modes
      - 5.0 ns, asynchronous to ``clk``
      - 10 ns
 
-``scan_en`` selects shift and enables every clock gate.
+Both clocks run without stopping in function mode. ``scan_en`` selects shift
+and enables every clock gate.
 
 The resets ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low,
 asserted asynchronously and released through two-stage synchronizers in the
