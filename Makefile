@@ -223,10 +223,15 @@ ci:
 # Clock tree, routes and final layout of each level (flow/closing.mk). The tile's last setup misses on the sign-off
 # extraction are mended by threshold swaps on its final layout, to this margin in ps.
 gb_tile_ECO_VT = 12
+# The tile's final layout is the one before revision A's ready mend, whose configuration is signoff/gb_tile_base.toml
+gb_tile_LAYOUT_CONFIG = signoff/gb_tile_base.toml
 $(eval $(call closing_rules,gb_tile,$(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(TILE_MACROS))),$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(TILE_MACROS))),))
 $(eval $(call closing_rules,gb_cluster,$(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(CLUSTER_MACROS))) $(TILE_ABSTRACT)/gb_tile_@CORNER@.lib,$(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(CLUSTER_MACROS))) $(TILE_ABSTRACT)/gb_tile.lef,$(BUILD)/gb_tile/final/stamp,eco))
 
-# Revision B, patched on the final layout of revision A
+# Revision A's ready mend, patched on its final layout
+include flow/reva.mk
+
+# Revision B, patched on the final layout of revision A before the mend
 include flow/revb.mk
 
 # Revision B's overflow runs on the patched tile's gate netlist, kept apart because flow/revb.mk enters the patch's hash

@@ -133,7 +133,7 @@ endef
 # threshold twins of their gates, which keep every footprint and wire; hold is checked at the fast corner, and the
 # final report and GDS are written again
 define eco_vt
-	signoff run signoff/$(1).toml --only parasitics --out $($(1)_FINAL)/signoff > $($(1)_FINAL)/parasitics.log 2>&1 || (tail -20 $($(1)_FINAL)/parasitics.log; exit 1)
+	signoff run $(or $($(1)_LAYOUT_CONFIG),signoff/$(1).toml) --only parasitics --out $($(1)_FINAL)/signoff > $($(1)_FINAL)/parasitics.log 2>&1 || (tail -20 $($(1)_FINAL)/parasitics.log; exit 1)
 	GB_ECO_STEP=setup GB_CORNER_LIBS="$(call corner_libs,SS,) $(subst @CORNER@,SS,$(2))" GB_ODB_IN=$($(1)_ROUTE_RESULTS)/6_final.odb \
 	  GB_ODB_OUT=$($(1)_FINAL)/6_1_fill.odb GB_SPEF=$($(1)_FINAL)/signoff/parasitics/SS.spef GB_SDC=$(PROJECT_DIR)/constraints/$(1).func.sdc \
 	  GB_ECO_MARGIN=$($(1)_ECO_VT) GB_SWAPS=$($(1)_FINAL)/swaps.txt $(call run_script,$($(1)_FINAL)/eco_setup.log,flow/common/eco_vt.tcl)

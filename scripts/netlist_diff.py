@@ -27,7 +27,8 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--limit", type=int, default=30, help="most gates a change may use; its spare flops are counted apart")
-    parser.add_argument("--changes", nargs="+", default=["ready", "overflow"], help="net prefixes revb_NAME_ of the changes")
+    parser.add_argument("--changes", nargs="+", default=["ready", "overflow"], help="net prefixes REVISION_NAME_ of the changes")
+    parser.add_argument("--revision", default="revb", help="first word of the changes' net names")
     args = parser.parse_args()
 
     before = read_netlist(args.before)
@@ -49,7 +50,7 @@ def main():
     change_of = {}
     for name in rewired:
         nets = after[name][1]
-        change = next((c for c in args.changes if any(f"revb_{c}_" in net for net in nets.values())), None)
+        change = next((c for c in args.changes if any(f"{args.revision}_{c}_" in net for net in nets.values())), None)
         if change:
             change_of[name] = change
     # A spare flop that drives a change's gate from its own net belongs to that change

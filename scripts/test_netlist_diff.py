@@ -19,11 +19,11 @@ endmodule
 """
 
 
-def run(tmp_path, after):
+def run(tmp_path, after, *options):
     (tmp_path / "before.v").write_text(BEFORE)
     (tmp_path / "after.v").write_text(after)
     return subprocess.run([sys.executable, str(SCRIPT), str(tmp_path / "before.v"), str(tmp_path / "after.v"),
-                           "--changes", "ready"], capture_output=True, text=True)
+                           "--changes", "ready", *options], capture_output=True, text=True)
 
 
 def test_spare_patch_passes(tmp_path):
@@ -47,3 +47,17 @@ def test_added_cell_fails(tmp_path):
     result = run(tmp_path, after)
     assert result.returncode == 1
     assert "1 cells added" in result.stdout
+
+
+def test_other_revision_passes(tmp_path):
+    after = BEFORE.replace(".A(spare_low_0), .B(spare_low_0), .Y()", ".A(a), .B(n1), .Y(reva_ready_data)")
+    result = run(tmp_path, after, "--revision", "reva")
+    assert result.returncode == 0, result.stdout
+    assert "change ready: 1 gates" in result.stdout
+
+
+def test_other_revision_needs_its_name(tmp_path):
+    after = BEFORE.replace(".A(spare_low_0), .B(spare_low_0), .Y()", ".A(a), .B(n1), .Y(reva_ready_data)")
+    result = run(tmp_path, after)
+    assert result.returncode == 1
+    assert "belongs to no change" in result.stdout
