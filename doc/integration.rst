@@ -499,8 +499,6 @@ every 50 um, in three rows centred on the strip at y = 22.09, 72.09 and
 122.09 um. Each of these straps is joined by vias to every M7 strap of its
 net that it crosses. With 160 M7 straps of each net this gives 480 feed
 points for each rail, and the cluster's release run reads them all.
-The specification counts 240, which was the figure for the earlier M7
-pitch of 10.8 um (*Cluster power grid for the static drop*).
 ``scripts/power_sources.py`` writes these points into the cluster's sign-off
 configuration from the final DEF. Each feed point is taken at the nominal
 supply, so the drop of your grid down to these points is not part of the

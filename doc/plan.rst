@@ -579,7 +579,8 @@ longer.
      - 1, 1
      - 1, none (the builder offers B3 in cycle k+1)
      - empty
- No beat is lost or
+
+No beat is lost or
 taken twice in either revision, and a stalled tile does not hold back the
 lanes of the other tiles, which take their words of the same beat.
 
@@ -829,7 +830,7 @@ supply pins. The top adds M6 and M7 straps over the whole strip, joins the
 tiles' M5 straps from M6, and is fed at points on its M7 straps at the pitch
 of the chip's grid above. That grid is taken as horizontal straps every
 50 um, three rows centred on the strip (22.09, 72.09 and 122.09 um), each
-joined by vias to every M7 strap of its net that it crosses: 240 feed points
+joined by vias to every M7 strap of its net that it crosses: 480 feed points
 for each rail. A tile's current flows through the top's grid
 first, so the two levels' drops add on every rail. The requirements allow
 3% per rail. The tile takes 1%, because its current is spread evenly over
