@@ -36,8 +36,8 @@ $(eval $(call scan_rules,gb_tile,clk,fakeram_256x128 fakeram_256x64,))
 $(eval $(call scan_rules,gb_cluster,clk ring_clk,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_256x34,gb_tile))
 
 # Four-state reset of the cluster RTL, the tile RTL and the placed tile netlist
-FOUR_STATE_RTL ?= $(CLUSTER_RTL)
-FOUR_STATE_TILE_RTL ?= $(TILE_RTL)
+FOUR_STATE_RTL ?= $(REVA_CLUSTER_RTL)
+FOUR_STATE_TILE_RTL ?= $(REVA_TILE_RTL)
 FOUR_STATE_TILE_NETLIST ?= $(SIM_BUILD)/gb_tile/scan/placed.v
 FOUR_STATE_OUT ?= $(SIM_BUILD)/four_state
 TILE_MODELS = macros/fakeram_256x128.sv macros/fakeram_256x64.sv
@@ -103,9 +103,9 @@ CAPTURE_CLUSTER_MACROS = $(CAPTURE_TILE_MACROS) fakeregfile_128x64 fakeram7_256x
 CAPTURE_MODELS ?= macros
 CAPTURE_REVB_MODELS ?= $(REVB_SRC)/macros
 
-CAPTURE_TILE_ODB ?= $(CAPTURE_FROM)/gb_tile/route/orfs/results/asap7/gb_tile/base/6_final.odb
+CAPTURE_TILE_ODB ?= $(CAPTURE_FROM)/reva/gb_tile/mend/orfs/results/asap7/gb_tile/reva/6_final.odb
 CAPTURE_TILE ?= $(CAPTURE_OUT)/netlists/gb_tile.v
-CAPTURE_TILE_REFERENCE ?= $(CAPTURE_FROM)/gb_tile/synth/gb_tile.v
+CAPTURE_TILE_REFERENCE ?= $(CAPTURE_FROM)/reva/gb_tile/synth/gb_tile.v
 CAPTURE_TILE_REVB_ODB ?= $(CAPTURE_FROM)/revb/gb_tile/patch/orfs/results/asap7/gb_tile/revb/6_final.odb
 CAPTURE_TILE_REVB ?= $(CAPTURE_OUT)/netlists/gb_tile_revb.v
 CAPTURE_TILE_REVB_REFERENCE ?= $(CAPTURE_FROM)/revb/gb_tile/synth/gb_tile.v
