@@ -485,7 +485,11 @@ every cycle:
   pipeline section, no copy driving more than about 300 flip-flops, and each
   section is clock-gated by its copy. The copies reset to 1.
 * ``tile_ready`` is high when the pass is open and ``next_free`` is above
-  ``READY_FREE``: 2 in revision A and 4 in revision B.
+  ``READY_FREE``: 2 in revision A and 4 in revision B. In revision A it also
+  needs ``lane_run`` high in the cycle before, so it rises one cycle after
+  ``lane_run`` and the pin registers load one cycle with ``pair_ready`` low
+  after every stall. That cycle is the empty slot of a new-``i`` word taken
+  just before the stall.
 
 The cluster's ``pair_ready`` is the AND of the four ``tile_ready`` outputs,
 gated by the core reset. Each tile registers ``pair_valid``, its lane word
@@ -524,9 +528,14 @@ cycle in which ``next_free`` first falls to 2 or below.
      - hold P
    * - k
      - 3 or more in cycle k-1
+     - 1, 0
+     - 0: no transfer
+     - P enters the lane, load an empty slot
+   * - k+1
+     - 3 or more in cycle k
      - 1, 1
      - 1: beat P+1 may be transferred
-     - P enters the lane, load P+1
+     - the empty slot follows P into the lane, load P+1
 
 In revision B ``tile_ready`` falls at four free entries, at least one cycle
 before ``lane_run``, because at most two entries are allocated in a cycle.
