@@ -41,6 +41,7 @@ module gb_cluster_tb;
   real     watchdog_us;
   string   workload_case;
   int      drain_offset;
+  int      ready_slot;
 
   // Ports
   logic         clk = 1'b0;
@@ -416,6 +417,35 @@ module gb_cluster_tb;
     return value;
   endfunction
 
+  // Empty slots served by a low pair_ready
+  // With slot_skip set, a cycle without a transfer because pair_ready was
+  // low serves as the empty slot after a new-i word, and the builder skips
+  // that slot's empty beat. Revision B takes a beat on the pair_ready of the
+  // cycle before, so there the ready sampled with the new-i word decides.
+`ifdef GB_REVB
+  localparam bit SLOT_READY_BEFORE = 1'b1;
+`else
+  localparam bit SLOT_READY_BEFORE = 1'b0;
+`endif
+  localparam int SLOT_FLOOR = 20;
+  bit slot_skip = 1'b0;
+  bit slot_open = 1'b0;
+  bit slot_ready = 1'b0;
+  int slots_served = 0;
+
+  function automatic bit has_new_i(logic [95:0] beat);
+    for (int k = 0; k < 4; k++)
+      if (beat[24 * k + 23] && beat[24 * k + 22]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit empty_slot(int index);
+    if (stream_fill[index] || stream_eop[index]) return 1'b0;
+    for (int k = 0; k < 4; k++)
+      if (stream_data[index][24 * k + 23]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   always @(posedge clk) begin
     int  next_idx;
     int  p;
@@ -455,6 +485,21 @@ module gb_cluster_tb;
       end
       next_idx = stream_idx + 1;
     end
+
+    // Skip the empty beat of a slot that a low pair_ready has served
+    if (slot_skip) begin
+      if (next_idx != stream_idx) begin
+        slot_open <= has_new_i(pair_data);
+        slot_ready <= pair_ready;
+      end else begin
+        slot_open <= 1'b0;
+        if (slot_open && !(SLOT_READY_BEFORE ? slot_ready : pair_ready) &&
+            next_idx < stream_data.size() && empty_slot(next_idx)) begin
+          next_idx++;
+          slots_served++;
+        end
+      end
+    end
     stream_idx <= next_idx;
 
     // Present the next beat
@@ -490,8 +535,13 @@ module gb_cluster_tb;
   int     tready_edges = 0;
   string  tready_what = "power-on";
 
+  // Wrong result beats, and how many of them are reported one by one
+  int     results_wrong = 0;
+  int     results_shown = 1 << 30;
+
   always @(posedge clk) begin
     bit last;
+    bit wrong;
     int unsigned draw;
     if (result_out_tvalid && result_out_tready) begin
       if (!result_on || result_idx >= expected.size()) begin
@@ -499,7 +549,9 @@ module gb_cluster_tb;
       end else begin
         last = (result_idx == expected.size() - 1);
         checks_done++;
-        if (result_out_tdata !== expected[result_idx] || result_out_tlast !== last) begin
+        wrong = result_out_tdata !== expected[result_idx] || result_out_tlast !== last;
+        if (wrong) results_wrong++;
+        if (wrong && results_wrong <= results_shown) begin
           if (last)
             fail($sformatf("energy beat %0d: expected %032h tlast 1, seen %032h tlast %b",
                            result_idx, expected[result_idx], result_out_tdata, result_out_tlast));
@@ -991,6 +1043,44 @@ module gb_cluster_tb;
     end
     checks_done++;
     if (total == 0) fail("the stall case never stalled a lane, so the ready loop was not exercised");
+  endtask
+
+  // Let a low pair_ready serve as the empty slot after a new-i word
+  // Every word of slot_stall has new_i and every second atom lies in bank 0,
+  // which takes one eviction in four cycles, so tile 0 stalls again and again,
+  // at times right after it has taken a new-i word. Only the first wrong result
+  // beats are reported one by one, so that PAIRS and STATUS are still read.
+  task automatic test_slot_stall();
+    bit          ok;
+    bit          no_errors[4] = '{0, 0, 0, 0};
+    logic [31:0] stalls;
+    if (!load_case("slot_stall")) return;
+    slot_skip = (ready_slot != 0);
+    slot_open = 1'b0;
+    slots_served = 0;
+    results_wrong = 0;
+    results_shown = 4;
+    run_eval(ok);
+    slot_skip = 1'b0;
+    results_shown = 1 << 30;
+    if (!result_done) begin
+      fail("slot_stall evaluation did not finish");
+      return;
+    end
+    note($sformatf("slot_stall: %0d empty slots served by a low pair_ready, %0d of %0d result beats wrong",
+                   slots_served, results_wrong, expected.size()));
+    checks_done++;
+    if (results_wrong > 0) fail($sformatf("%0d of %0d result beats wrong", results_wrong, expected.size()));
+    check_tile_registers(no_errors);
+
+    // Check that the case did what it is for
+    reg_read(8'h10 + TILE_STALLS, stalls);
+    note($sformatf("tile 0 STALLS %0d", stalls));
+    checks_done++;
+    if (stalls == 0) fail("tile 0 never stalled in the slot_stall case");
+    checks_done++;
+    if (ready_slot != 0 && slots_served < SLOT_FLOOR)
+      fail($sformatf("a low pair_ready served %0d empty slots, expected at least %0d", slots_served, SLOT_FLOOR));
   endtask
 
   task automatic test_case(string name);
@@ -1560,6 +1650,7 @@ module gb_cluster_tb;
     if (!$value$plusargs("reset=%s", sweep_kind)) sweep_kind = "core";
     if (!$value$plusargs("case=%s", workload_case)) workload_case = "bench";
     if (!$value$plusargs("drain_offset=%d", drain_offset)) drain_offset = DRAIN_OFFSET;
+    if (!$value$plusargs("ready_slot=%d", ready_slot)) ready_slot = 1;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
       watchdog_us = (test_name == "sweep") ? 3000.0 : (test_name == "workload") ? 200.0 : 600.0;
     if (test_name == "stall" && !$test$plusargs("ready_pct=")) ready_pct = 70;
@@ -1586,6 +1677,7 @@ module gb_cluster_tb;
     case (test_name)
       "workload": test_workload(workload_case);
       "stall":    test_stall();
+      "slot_stall": test_slot_stall();
       "barrier":  test_barrier();
       "ion":      test_case("ion");
       "types":    test_case("types");
@@ -1602,6 +1694,7 @@ module gb_cluster_tb;
         test_case("clamp");
         test_combine();
         test_drain();
+        test_slot_stall();
       end
       "ring":     test_ring();
       "loader":   test_loader();
