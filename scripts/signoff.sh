@@ -18,12 +18,14 @@ esac
 # The scope 'all' builds every revision and signs off all seven configurations. The scope 'revd', release 2.0's,
 # builds every revision too, but signs off revision D's two configurations only, and shows instead that the five
 # configurations of release 1.1 came out as that release signed them off (runs/release_1_1/layouts.tsv: every final
-# DEF bit for bit, every GDS but for the dates that the stream writer stamps into its headers).
+# DEF bit for bit, every GDS but for the dates that the stream writer stamps into its headers). The scope 'reva'
+# builds revision A's layouts and its ready mend, and signs off gb_tile and gb_cluster with revision A's own checks.
 scope=${SIGNOFF_SCOPE:-$default_scope}
 case $scope in
-  all) expected=58 ;;
+  all) expected=62 ;;
   revd) expected=30 ;;
-  *) echo "signoff: SIGNOFF_SCOPE is all or revd, not '$scope'"; exit 2 ;;
+  reva) expected=19 ;;
+  *) echo "signoff: SIGNOFF_SCOPE is all, revd or reva, not '$scope'"; exit 2 ;;
 esac
 # Revision D's cluster was laid out at six threads, and each level's layout is repeatable at a fixed thread count
 revd_cluster_jobs=6
@@ -124,13 +126,62 @@ revision_d() {
   wait
 }
 
+# Revision A with its ready mend: both levels' layouts, the mend, the sign-off of gb_tile and gb_cluster, and revision
+# A's own checks
+revision_a() {
+  step tile-layout make --no-print-directory gb_tile-place gb_tile-final NUM_CORES="$jobs"
+  (
+    after tile-views tile-layout make --no-print-directory gb_tile-abstract NUM_CORES="$jobs"
+    after cluster-layout tile-views make --no-print-directory gb_cluster-place gb_cluster-final NUM_CORES="$jobs"
+  ) &
+  (
+    after tile-mend tile-layout make --no-print-directory gb_tile-reva gb_tile-reva-diff gb_tile-reva-abstract reva-synth \
+      NUM_CORES=4
+    after tile-signoff tile-mend signoff run signoff/gb_tile.toml -j "$jobs" "$verdict" --out build/signoff/gb_tile
+  ) &
+  (
+    after reva-equivalence tile-mend make --no-print-directory gb_tile-reva-equivalence gb_tile-reva-equivalence-bad \
+      NUM_CORES=4
+    after reva-xor tile-mend make --no-print-directory reva-xor
+    after tile-floorplan tile-mend python3 scripts/check_floorplan.py build/reva/gb_tile/mend/gb_tile.def \
+      build/gb_tile/floorplan/floorplan.json $(lefs fakeram_256x128 fakeram_256x64) --chains 8 --spare-clock clk \
+      --routed --taps flow/gb_tile/revb_taps.txt
+    after tile-slvt tile-mend python3 scripts/vt_share.py build/reva/gb_tile/mend/gb_tile.def
+    after tile-capture tile-mend make --no-print-directory gb_tile-capture capture-bad NUM_CORES=4
+  ) &
+  wait
+  after cluster-mend "cluster-layout tile-mend" make --no-print-directory gb_cluster-reva NUM_CORES="$jobs"
+  after cluster-signoff "cluster-mend tile-signoff" signoff run signoff/gb_cluster.toml -j "$jobs" "$verdict" \
+    --out build/signoff/gb_cluster
+  (
+    after flat-timing "tile-signoff cluster-signoff" make --no-print-directory -j 3 flat-timing
+  ) &
+  (
+    after cluster-floorplan cluster-layout python3 scripts/check_floorplan.py build/gb_cluster/final/gb_cluster.def \
+      build/gb_cluster/floorplan/floorplan.json $(lefs fakeram_256x128 fakeregfile_128x64 fakeram7_256x34) \
+      --lef build/gb_tile/abstract/gb_tile.lef --chains 10 --spare-clock clk --routed
+    after cluster-slvt cluster-layout python3 scripts/vt_share.py build/gb_cluster/final/gb_cluster.def
+    after tile-scan tile-signoff make --no-print-directory gb_tile-scan \
+      SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile/layout/final.v"
+    after cluster-scan "tile-signoff cluster-signoff" make --no-print-directory gb_cluster-scan \
+      SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile/layout/final.v" \
+      SCAN_NETLIST_gb_cluster="$PWD/build/signoff/gb_cluster/layout/final.v"
+    after four-state tile-signoff make --no-print-directory four-state \
+      FOUR_STATE_TILE_NETLIST="$PWD/build/signoff/gb_tile/layout/final.v"
+    after cluster-capture "tile-mend cluster-signoff" make --no-print-directory gb_cluster-capture NUM_CORES=4
+  ) &
+  wait
+}
+
 # Release 1.1's five configurations, built again, against the digests of that release's layouts
 released_layouts() {
   after released-layouts "tile-layout revb-tile cluster-layout revb-cluster revc-cluster" \
     python3 scripts/layout_digest.py compare runs/release_1_1/layouts.tsv
 }
 
-if [ "$scope" = all ]; then
+if [ "$scope" = reva ]; then
+  revision_a
+elif [ "$scope" = all ]; then
   # Every revision's layout and all seven sign-off runs: revisions A, B and C first, then revision D
 # Build the tile to its GDS; everything else starts from it
 step tile-layout make --no-print-directory gb_tile-place gb_tile-final NUM_CORES="$jobs"
@@ -143,7 +194,8 @@ step tile-layout make --no-print-directory gb_tile-place gb_tile-final NUM_CORES
   after pictures cluster-layout make --no-print-directory gb_tile-route-picture gb_cluster-route-picture
 ) &
 (
-  after tile-signoff tile-layout signoff run signoff/gb_tile.toml -j "$jobs" "$verdict" --out build/signoff/gb_tile
+  after tile-mend tile-layout make --no-print-directory gb_tile-reva gb_tile-reva-diff gb_tile-reva-abstract reva-synth NUM_CORES=4
+  after tile-signoff tile-mend signoff run signoff/gb_tile.toml -j "$jobs" "$verdict" --out build/signoff/gb_tile
 ) &
 (
   step revb-source make --no-print-directory revb-src revb-synth NUM_CORES=4
@@ -152,11 +204,12 @@ step tile-layout make --no-print-directory gb_tile-place gb_tile-final NUM_CORES
 wait
 
 # The cluster's sign-off reads the tile's run; revision B's tile goes beside it
+after cluster-mend "cluster-layout tile-mend" make --no-print-directory gb_cluster-reva NUM_CORES="$jobs"
 after revb-cluster "cluster-layout revb-tile" make --no-print-directory gb_cluster-revb NUM_CORES="$jobs"
 after revc-cluster "cluster-layout revb-tile" make --no-print-directory gb_cluster-revc gb_cluster-revc-diff gb_cluster-revc-chains \
   NUM_CORES="$jobs"
 (
-  after cluster-signoff "cluster-layout tile-signoff" signoff run signoff/gb_cluster.toml -j "$jobs" "$verdict" \
+  after cluster-signoff "cluster-mend tile-signoff" signoff run signoff/gb_cluster.toml -j "$jobs" "$verdict" \
     --out build/signoff/gb_cluster
 ) &
 (
@@ -171,9 +224,11 @@ wait
 ) &
 (
   after flat-timing "tile-signoff cluster-signoff" make --no-print-directory -j 3 flat-timing
+  after reva-equivalence tile-mend make --no-print-directory gb_tile-reva-equivalence gb_tile-reva-equivalence-bad NUM_CORES=4
+  after reva-xor tile-mend make --no-print-directory reva-xor
   after revb-equivalence revb-tile make --no-print-directory gb_tile-revb-equivalence NUM_CORES=4
   after revb-xor revb-cluster make --no-print-directory revb-xor
-  after tile-floorplan tile-layout python3 scripts/check_floorplan.py build/gb_tile/final/gb_tile.def \
+  after tile-floorplan tile-mend python3 scripts/check_floorplan.py build/reva/gb_tile/mend/gb_tile.def \
     build/gb_tile/floorplan/floorplan.json $(lefs fakeram_256x128 fakeram_256x64) --chains 8 --spare-clock clk \
     --routed --taps flow/gb_tile/revb_taps.txt
   after revb-tile-floorplan revb-tile python3 scripts/check_floorplan.py build/revb/gb_tile/patch/gb_tile.def \
@@ -181,7 +236,7 @@ wait
   after cluster-floorplan cluster-layout python3 scripts/check_floorplan.py build/gb_cluster/final/gb_cluster.def \
     build/gb_cluster/floorplan/floorplan.json $(lefs fakeram_256x128 fakeregfile_128x64 fakeram7_256x34) \
     --lef build/gb_tile/abstract/gb_tile.lef --chains 10 --spare-clock clk --routed
-  after tile-slvt tile-layout python3 scripts/vt_share.py build/gb_tile/final/gb_tile.def
+  after tile-slvt tile-mend python3 scripts/vt_share.py build/reva/gb_tile/mend/gb_tile.def
   after cluster-slvt cluster-layout python3 scripts/vt_share.py build/gb_cluster/final/gb_cluster.def
   after tile-scan tile-signoff make --no-print-directory gb_tile-scan \
     SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile/layout/final.v"
@@ -192,9 +247,9 @@ wait
     SCAN_NETLIST_gb_tile="$PWD/build/signoff/gb_tile_revb/layout/final.v"
   after four-state tile-signoff make --no-print-directory four-state \
     FOUR_STATE_TILE_NETLIST="$PWD/build/signoff/gb_tile/layout/final.v"
-  after tile-capture tile-layout make --no-print-directory gb_tile-capture capture-bad NUM_CORES=4
+  after tile-capture tile-mend make --no-print-directory gb_tile-capture capture-bad NUM_CORES=4
   after revb-tile-capture revb-tile make --no-print-directory gb_tile-revb-capture NUM_CORES=4
-  after cluster-capture "tile-layout cluster-signoff" make --no-print-directory gb_cluster-capture NUM_CORES=4
+  after cluster-capture "tile-mend cluster-signoff" make --no-print-directory gb_cluster-capture NUM_CORES=4
 ) &
 wait
 
