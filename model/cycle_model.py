@@ -17,20 +17,31 @@ STALL_FREE = 2
 READY_FREE = gb_model.READY_FREE
 IDLE_LIMIT = gb_model.IDLE_LIMIT
 BANK_PIPELINE = 6
-LOAD_TAIL = 2
-RADIUS_DEPTH = 12
-CHAIN_DEPTH = 8
-UNLOAD_LATENCY = 3
+LANE_DEPTH = 23
+LOAD_TAIL = 8
+RADIUS_DEPTH = 24
+CHAIN_DEPTH = 15
+UNLOAD_LATENCY = 10
 EMPTY_AFTER_EOP = {"A": 1, "B": 2}
+
+# The eviction schedule counts from the core reset, so its phase at the atom
+# frame follows from the testbench's timing, in which each tile's bank leads
+# the model's cycle by two. The phase is not part of the interface.
+SCHEDULE_PHASE = 2
 
 
 @dataclass
 class Policy:
     depth: int = 16
-    lane_depth: int = 24
+    lane_depth: int = LANE_DEPTH
     idle_limit: int = IDLE_LIMIT
     commit_second: bool = True
     hold_idle: bool = False
+    stall_free: int = STALL_FREE
+    ready_free: int | None = None
+    ready_behind_run: bool = True
+    ready_lookahead: str = ""
+    evict_at_allocation: bool = False
 
 
 class Buffer:
@@ -81,6 +92,14 @@ class Buffer:
             if state[index] == COMMITTED or (index in self.young and index not in touched):
                 victim = index
                 break
+
+        # variant: a second atom's new entry leaves at once if its bank has nothing else
+        if victim < 0 and self.policy.evict_at_allocation:
+            for index in sorted(young):
+                if slot[index] & 3 == bank:
+                    victim = index
+                    young.discard(index)
+                    break
         self.young = young
         if victim >= 0 and state[victim] == LIVE:
             del live[slot[victim]]
@@ -104,6 +123,10 @@ class Buffer:
         self.peak_used = max(self.peak_used, depth - self.free)
         return self.free
 
+    def waiting(self, bank):
+        """Whether a committed entry waits for the bank."""
+        return int(any(state == COMMITTED and slot & 3 == bank for state, slot in zip(self.state, self.slot)))
+
 
 class Tile:
     """Pin registers, lane pipeline and buffer of one tile."""
@@ -122,6 +145,7 @@ class Tile:
         self.tile_ready = 0
         self.pass_open = False
         self.drain = False
+        self.following = None
         self.taken = []
         self.taken_cycles = []
         self.stalls = 0
@@ -136,16 +160,21 @@ class Tile:
         pass_open = self.pass_open or start
         updates = ()
         if self.lane_run:
-            arriving = None
+            # a new-i word's pair enters the lane in the slot after it, where a valid word is an error
+            arriving, self.following = self.following, None
             if self.accepted():
                 pin = self.pin_word
                 if pin & gb_model.WORD_VALID:
-                    if not self.pass_open:
+                    if not self.pass_open or arriving is not None:
                         self.errors += 1
                     else:
-                        arriving = ((pin >> 13) & 0xFF, (pin >> 5) & 0xFF)
-                        self.taken.append(arriving)
+                        pair = ((pin >> 13) & 0xFF, (pin >> 5) & 0xFF)
+                        self.taken.append(pair)
                         self.taken_cycles.append(cycle)
+                        if pin & gb_model.WORD_NEW_I:
+                            self.following = pair
+                        else:
+                            arriving = pair
                 if pin & gb_model.WORD_EOP:
                     pass_open = False
             leaving = self.pipe[-1]
@@ -162,11 +191,38 @@ class Tile:
         free_before = self.buffer.free
         assert len(updates) <= free_before or all(u in self.buffer.live for u in updates), \
             f"tile {self.number}: allocation without a free entry"
-        bank = (self.number + cycle) % 4
+        bank = (self.number + cycle + SCHEDULE_PHASE) % 4
         next_free = self.buffer.step(updates, bank, self.drain, bool(self.lane_run))
         self.pass_open = pass_open
-        self.lane_run = int(next_free > STALL_FREE)
-        self.tile_ready = int(pass_open and next_free > READY_FREE[self.revision])
+        ran = self.lane_run
+        self.lane_run = int(next_free > self.policy.stall_free)
+        self.tile_ready = int(pass_open and self.room(next_free, updates, (bank + 1) % 4))
+
+        # revision A's ready rises one cycle after lane_run
+        if self.revision == "A" and self.policy.ready_behind_run:
+            self.tile_ready &= ran
+
+    def room(self, next_free, updates, next_bank):
+        """Whether the pins can load in the next cycle and the one after, by the threshold or the next update."""
+        policy = self.policy
+        if not policy.ready_lookahead:
+            threshold = READY_FREE[self.revision] if policy.ready_free is None else policy.ready_free
+            return next_free > threshold
+
+        # count the entries that the update reaching the buffer next will take
+        coming = self.pipe[-1] if self.lane_run else None
+        if coming is None:
+            allocations = 0
+        elif policy.ready_lookahead != "valid" and updates and updates[0] == coming[0]:
+            allocations = 1
+        else:
+            allocations = 2
+
+        # variant: count the eviction that an entry waiting for the next bank makes certain
+        waiting = 0
+        if policy.ready_lookahead == "group-eviction":
+            waiting = self.buffer.waiting(next_bank)
+        return next_free > policy.stall_free and next_free + waiting - allocations > policy.stall_free
 
     def empty(self):
         lane_empty = all(item is None for item in self.pipe)
@@ -283,8 +339,17 @@ def main():
     parser.add_argument("--case", default="bench", choices=list(CASES))
     parser.add_argument("--depths", default="8-16")
     parser.add_argument("--revisions", default="A,B")
-    parser.add_argument("--lane-depth", type=int, default=24)
+    parser.add_argument("--seed", type=int, help="draw of the case's generator instead of its own")
+    parser.add_argument("--lane-depth", type=int, default=LANE_DEPTH)
     parser.add_argument("--idle-limit", type=int, default=IDLE_LIMIT)
+    parser.add_argument("--stall-free", type=int, default=STALL_FREE)
+    parser.add_argument("--ready-free", type=int, help="ready threshold instead of the revision's")
+    parser.add_argument("--ready-with-run", action="store_true",
+                        help="variant: revision A's ready loaded with lane_run, as before its mend")
+    parser.add_argument("--ready-lookahead", choices=["valid", "group", "group-eviction"],
+                        help="variant: ready from the entries that the next update can take")
+    parser.add_argument("--evict-at-allocation", action="store_true",
+                        help="variant: a second atom's new entry may leave in its own cycle")
     parser.add_argument("--idle-second", action="store_true",
                         help="variant: the second atom's new entry ages like any other")
     parser.add_argument("--hold-idle", action="store_true",
@@ -294,7 +359,7 @@ def main():
     args = parser.parse_args()
 
     builder, seed = CASES[args.case]
-    rng = random.Random(seed)
+    rng = random.Random(seed if args.seed is None else args.seed)
     if args.shuffled:
         original = systems.nearest_pairs
         systems.nearest_pairs = lambda *a, **k: original(*a, **{**k, "shuffle": True})
@@ -306,7 +371,11 @@ def main():
     for revision in args.revisions.split(","):
         for depth in depths:
             policy = Policy(depth=depth, lane_depth=args.lane_depth, idle_limit=args.idle_limit,
-                            commit_second=not args.idle_second, hold_idle=args.hold_idle)
+                            commit_second=not args.idle_second, hold_idle=args.hold_idle,
+                            stall_free=args.stall_free, ready_free=args.ready_free,
+                            ready_behind_run=not args.ready_with_run,
+                            ready_lookahead=args.ready_lookahead or "",
+                            evict_at_allocation=args.evict_at_allocation)
             result = simulate(len(atoms), lanes, policy, revision)
             pass_cycles = "/".join(str(entry["cycles"]) for entry in result["passes"])
             stalls = "/".join(str(max(entry["stalls"])) for entry in result["passes"])

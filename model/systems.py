@@ -119,3 +119,28 @@ def place_regions(regions, count):
         members = regions[lane] if lane < len(regions) else []
         atoms.append(members[slot] if slot < len(members) else filler((100.0 + lane, 100.0, 0.1 * slot)))
     return atoms
+
+
+CELL_BOX_NM = 3.0
+CELL_GRID = 4
+CELL_KINDS = ["H", "O", "NA", "CL"]
+CELL_WEIGHTS = [4, 3, 1, 1]
+
+
+def cell_number(position, corner):
+    """Cell of a point in the grid of the cube at corner, x slowest and z fastest."""
+    side = CELL_BOX_NM / CELL_GRID
+    cx, cy, cz = (min(CELL_GRID - 1, int((p - c) / side)) for p, c in zip(position, corner))
+    return (cx * CELL_GRID + cy) * CELL_GRID + cz
+
+
+def cell_region(rng, corner, count=SLOTS, pairs=8192):
+    """Random atoms of a cube with their slots in cell order, and the region's closest pairs.
+
+    Each atom is its own molecule, so every pair has scale code 16.
+    """
+    points = [[c + rng.uniform(0.0, CELL_BOX_NM) for c in corner] for _ in range(count)]
+    kinds = rng.choices(CELL_KINDS, weights=CELL_WEIGHTS, k=count)
+    order = sorted(range(count), key=lambda n: cell_number(points[n], corner))
+    atoms = [make_atom(kinds[n], points[n]) for n in order]
+    return atoms, nearest_pairs(atoms, list(range(count)), pairs, rng)

@@ -1,0 +1,547 @@
+Pair rate over workload draws
+=============================
+
+The requirement asks each tile to sustain 0.8 pairs per cycle after bank
+conflicts, and names no workload. The project measures it on one draw, the
+benchmark generator at seed 11, where revisions B and D run at 0.8097. This
+run measures the rate of revisions A, B and D in the cycle model over two
+families of legal workloads, traces the loss to its cause, and measures three
+changes that could restore the target. Five draws were also simulated on the
+RTL.
+
+You reproduce every table below with one command, which takes about 9
+minutes with four processes::
+
+    python3 model/pair_rate.py
+
+``--detail`` adds the rate of every draw. ``--write-cases DIR --case
+bench:16 --case cells:14`` writes the case folders of chosen draws for the
+testbench's workload test (``+test=workload +case=cells14 +cases=DIR``).
+
+Workloads and figures
+---------------------
+
+Both families follow every rule of the builder: four regions of 256 atoms,
+8,192 pairs in each lane, each pair once, grouped by the first atom with the
+second atoms in ascending slot order, and the empty slot after every new-``i``
+word. The pair list is always valid and the result stream always ready.
+
+* The benchmark generator (``gen_cases.bench``) at seeds 1 to 40. Seed 11 is
+  the benchmark.
+* A cell-list builder (``cells`` in ``model/pair_rate.py``, regions from
+  ``systems.cell_region``) at draws 1 to 20. Each region has 256 atoms at
+  uniformly random points of a 3 nm cube. The slots follow the cells of a
+  4x4x4 grid (x slowest, z fastest, random order within a cell), and the
+  region's 8,192 closest pairs are kept with the lower slot first. The atoms
+  are H, O, NA and CL in the ratio 4:3:1:1, each its own molecule, so every
+  pair has scale code 16.
+
+A wider check adds benchmark seeds 41 to 140 and cell-list draws 21 to 220.
+
+The rate is the model's: the lowest, over the four tiles and the three
+passes, of a tile's pairs divided by the cycles from its first to its last
+accepted pair, both counted. This is how the testbench forms
+``pairs_per_cycle``, and the two agree to the fourth decimal on every draw
+that was simulated (see *RTL confirmation*). The evaluation figure counts
+from the atom frame's header beat to the last result beat.
+
+Model corrections
+-----------------
+
+Before these runs, the model was compared cycle by cycle with the RTL. A
+probe in the simulator logged tile 0's ``pair_ready``, ``lane_run``, free
+count, misses and evictions during pass 1 of the benchmark, and the model
+wrote the same log. They differed from the first update on, and four
+changes make them agree in every cycle of the pass:
+
+* A pair reaches the buffer 24 cycles after its beat crosses the pins, so
+  the lane is 23 stages after the pin registers (``LANE_DEPTH``), not 24.
+* A new-``i`` word's pair enters the lane in the slot after it, as the pair
+  input holds it for its second cache read. The model took it at its own
+  beat and left the gap after it, so the group's second update came two
+  cycles after its first.
+* The fixed costs are the RTL's: the first pass opens 1,033 cycles after the
+  header beat, the radius map and the chain factor take 12 and 7 cycles more
+  than the estimates, and unload 7 more.
+* The eviction schedule counts from the core reset, so its phase at the
+  atom frame follows from the testbench's timing. There each tile's bank
+  leads the model's cycle by two (``SCHEDULE_PHASE``). The phase is not part
+  of the interface, but with another phase pass 3 of revision A took 21
+  cycles more.
+
+Revision A's ready now rises one cycle after ``lane_run``, as its mended rule
+gives. ``--ready-with-run`` gives the rule before the mend.
+
+.. list-table:: Benchmark (seed 11), evaluation cycles and pairs per cycle
+   :header-rows: 1
+
+   * - Rule
+     - Model before
+     - Model now
+     - RTL
+   * - Revision A, mended
+     - not modelled
+     - 32,453, 0.8485
+     - 32,453, 0.8485
+   * - Revision A before the mend
+     - 32,688, 0.8440
+     - 31,549, 0.8793
+     - 31,549, 0.8793
+   * - Revision B and D
+     - 33,865, 0.8106
+     - 33,911, 0.8097
+     - 33,911, 0.8097
+
+The column before is the model of commit ``812429c``, and the RTL's are the
+testbench's figures. ``model/test_cycle_model.py`` holds these three
+figures, the new-``i`` slot and the mended ready. The tests were seen to
+fail on broken copies of the model: without the mend (2 of 33 tests), with
+the pair taken at its own beat (4), with the schedule phase at 0 (4), with
+the check of lost pairs turned off (2), and with the cells numbered z
+slowest (1).
+
+Before the corrections the model gave revision B 0.7876 to 0.8174 over
+benchmark seeds 1 to 40, below 0.8 on 15, with seed 16 at 0.7876 in 34,683
+cycles. The corrected model gives 0.7932 to 0.8164, below 0.8 on 8, and the
+RTL gives seed 16 the corrected figure.
+
+The documents quote the model's earlier figures of the benchmark at depth
+16. The corrected ones are below. ``python3 model/cycle_model.py --depths
+16`` gives them too, with the options shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Policy and order
+     - Options
+     - Revision A
+     - Revision B
+   * - Second atom's entry ages like any other, random order
+     - ``--idle-second --shuffled``
+     - 0.8015, 34,240
+     - 0.6748, 39,959
+   * - Second atom's entry committed at once, random order
+     - ``--shuffled``
+     - 0.8299, 33,190
+     - 0.7282, 37,246
+   * - Committed at once, ascending order (the design)
+     -
+     - 0.8485, 32,453
+     - 0.8097, 33,911
+
+Ranges over draws
+-----------------
+
+Revision D has revision B's function and runs as revision B (lock-step with
+it in the recorded runs). Every evaluation stays within 36,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Family (draws)
+     - Rate, worst to best
+     - Median
+     - Below 0.8
+     - Evaluation cycles
+     - Benchmark
+   * - A (mended)
+     - Benchmark (1-40)
+     - 0.8142 to 0.8705
+     - 0.8527
+     - 0
+     - 31,676 to 33,714
+     - 0.8485
+   * - A (mended)
+     - Cell list (1-20)
+     - 0.8100 to 0.8601
+     - 0.8377
+     - 0
+     - 32,124 to 33,888
+     -
+   * - A before the mend
+     - Benchmark (1-40)
+     - 0.8351 to 0.9016
+     - 0.8742
+     - 0
+     - 30,909 to 33,070
+     - 0.8793
+   * - A before the mend
+     - Cell list (1-20)
+     - 0.8357 to 0.8906
+     - 0.8628
+     - 0
+     - 31,200 to 33,094
+     -
+   * - B and D
+     - Benchmark (1-40)
+     - 0.7932 to 0.8164
+     - 0.8037
+     - 8
+     - 33,667 to 34,515
+     - 0.8097
+   * - B and D
+     - Cell list (1-20)
+     - 0.7835 to 0.8082
+     - 0.7976
+     - 14
+     - 33,988 to 34,856
+     -
+   * - A (mended)
+     - Benchmark (41-140)
+     - 0.8131 to 0.8793
+     - 0.8511
+     - 0
+     - 31,535 to 33,833
+     -
+   * - A (mended)
+     - Cell list (21-220)
+     - 0.7746 to 0.8624
+     - 0.8319
+     - 7
+     - 32,062 to 35,184
+     -
+   * - B and D
+     - Benchmark (41-140)
+     - 0.7917 to 0.8195
+     - 0.8037
+     - 32
+     - 33,546 to 34,643
+     -
+   * - B and D
+     - Cell list (21-220)
+     - 0.7761 to 0.8141
+     - 0.7959
+     - 148
+     - 33,736 to 35,248
+     -
+
+The benchmark's 0.8097 lies above the median of its own generator.
+Revisions B and D miss 0.8 on 8 of 40 and 32 of 100 benchmark draws and on
+14 of 20 and 148 of 200 cell lists. The mend costs revision A 0.02 to 0.03
+pairs per cycle, and the mended revision A, too, misses 0.8 on 7 of the 200
+further cell lists (draw 130 at 0.7747 in the RTL).
+
+Cause
+-----
+
+The combining buffer evicts one entry a cycle, and only an entry whose bank
+is the bank of the cycle. Every pair brings a new entry for its second atom,
+so at 0.8 pairs per cycle the eviction port is busy in about 83% of cycles,
+and committed entries wait for their bank's turn. How long they wait depends
+on how the banks of consecutive second atoms follow the schedule. In the
+benchmark's water clusters consecutive second atoms are often consecutive
+slots, whose banks come in the schedule's order. In a cell list they skip.
+
+The loss is the cycles in which ``pair_ready`` is low, and each costs a beat
+in all four lanes. ``pair_ready`` is the AND of four tiles, and a tile's
+ready falls whenever its ``next_free`` is 4 or less. The probe of the RTL
+on the benchmark gave these lines for tile 0 in pass 1 of revision B:
+10,121 cycles with the pass open, ``pair_ready`` low in 1,672, the lane held
+in 3, 8,490 evictions, and 6.8 entries in use on average. The lane has
+8,447 beats a pass, so the low cycles of ``pair_ready`` make up nearly all
+of the 1,674 cycles that the pass takes beyond them. Without them the rate
+would be 0.970.
+
+The reserve is one entry larger than revision B's acceptance rule needs.
+Ready that is high in a cycle promises that the pin registers load in that
+cycle, which captures the returned ready for the acceptance rule, and in the
+next, when the builder's beat arrives. With at most two allocations a cycle
+that takes ``READY_FREE`` = ``STALL_FREE`` + 2. ``STALL_FREE`` = 2 is itself
+one more than the lane needs: ``lane_run`` is loaded from ``next_free``, so
+a running cycle starts with at least ``STALL_FREE`` + 1 free entries and two
+cover its allocations. The buffer's proof of its entry invariants shows the
+effect: entry 15 is never allocated and entry 14 only in a cycle in which
+the lane holds. Almost every cycle allocates one entry, not two, and many
+evict one. The backlog can therefore use only 11 of the 16 entries before
+every lane loses a beat.
+
+The idle limit is not the cause. With ``IDLE_LIMIT`` 1 a one-cycle gap in a
+group commits the first atom's entry and the next pair takes a new one, and
+with 3 the first atom's entry waits one cycle longer after its group. Both
+are worse than 2.
+
+.. list-table:: Idle limit in revision B (draws 1-40 and 1-20)
+   :header-rows: 1
+
+   * - Idle limit
+     - Benchmark worst, median
+     - Below 0.8
+     - Cell list worst, median
+     - Below 0.8
+   * - 1
+     - 0.7587, 0.7814
+     - 38 of 40
+     - 0.7490, 0.7776
+     - 20 of 20
+   * - 2 (revision B)
+     - 0.7932, 0.8037
+     - 8 of 40
+     - 0.7835, 0.7976
+     - 14 of 20
+   * - 3
+     - 0.7894, 0.8016
+     - 14 of 40
+     - 0.7857, 0.7959
+     - 14 of 20
+
+Attempt 1: thresholds
+---------------------
+
+``STALL_FREE`` goes to 1 and ``READY_FREE`` to 3, the smallest values that
+revision B's acceptance rule allows. Ready then falls at 13 entries in use
+instead of 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family (draws)
+     - Worst (draw)
+     - Median
+     - Below 0.8
+     - Benchmark
+   * - Benchmark (1-40)
+     - 0.8057 (19)
+     - 0.8206
+     - 0
+     - 0.8242
+   * - Cell list (1-20)
+     - 0.8011 (15)
+     - 0.8132
+     - 0
+     -
+   * - Benchmark (41-140)
+     - 0.8031 (95)
+     - 0.8194
+     - 0
+     -
+   * - Cell list (21-220)
+     - 0.7888 (130)
+     - 0.8115
+     - 10
+     -
+
+It meets 0.8 on every draw of the first 60, with 0.1% to spare, and misses
+on 10 of the 200 further cell lists. The RTL changes two constants of
+``gb_pkg``. In revision B's layout these are two comparisons of
+``next_free`` with a constant, the same kind of change as revision B's own
+step of ``READY_FREE`` from 2 to 4. The equivalence of the patched netlist,
+revision B's sign-off and the testbench's two exact cycle counts must then
+be redone. The proof of the buffer's invariants must be restated, because
+entry 15 comes into use, and the reasons given for the surviving mutants
+tile 91 and 97, which rest on it, no longer hold. Revision D takes the same
+constants.
+
+Lower values fail in the model. With ``READY_FREE`` 3 and ``STALL_FREE`` 2
+the ``combine`` case loses a pair of tile 0, and with 2 and 1 it loses two of
+tile 1: a beat arrives while the lane holds.
+
+Attempt 2: ready from the next update
+-------------------------------------
+
+The update that reaches the buffer in the next cycle is already in the
+lane's last stage, so the tile knows how many entries it can take. Ready is
+loaded with ``next_free`` > ``STALL_FREE`` + n, where n is the update's
+allocations, and ``STALL_FREE`` is 1.
+
+* Revision B (``next-valid``): n is 2 when an update comes and 0 when none
+  does. The update comes when ``run_next`` is high and the lane's next
+  stage holds a valid pair (the lane's ``stage_valid[19]`` while it runs,
+  ``out_valid`` while it holds). In metal this is the two constants of
+  attempt 1, a multiplexer between the comparisons with 3 and 1, a
+  multiplexer and an AND for the valid, and one net from the lane's last
+  stage to the ready register.
+* Revision D (``next-group``): n is 1 when the next pair has the first atom
+  of the update that the buffer takes in this cycle, whose entry is then
+  live, and 2 otherwise. This adds an 8-bit comparison of the two first-atom
+  slots, about 20 gates in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family (draws)
+     - ``next-valid`` (B): worst (draw), median, below 0.8
+     - ``next-group`` (D): worst (draw), median, below 0.8
+   * - Benchmark (1-40)
+     - 0.8151 (16), 0.8276, 0
+     - 0.8217 (16), 0.8368, 0
+   * - Cell list (1-20)
+     - 0.8073 (3), 0.8205, 0
+     - 0.8169 (1), 0.8302, 0
+   * - Benchmark (41-140)
+     - 0.8134 (73), 0.8285, 0
+     - 0.8191 (95), 0.8362, 0
+   * - Cell list (21-220)
+     - 0.7990 (130), 0.8193, 1
+     - 0.8050 (130), 0.8263, 0
+   * - Benchmark (seed 11)
+     - 0.8325
+     - 0.8399
+
+``next-valid`` meets 0.8 on the first 60 draws and misses on cell-list draw
+130. ``next-group`` meets it on all 360 draws, by 0.6% on the worst. With
+``STALL_FREE`` 0 instead of 1 the model allocates into a full buffer on the
+``combine`` case.
+
+A further cut of the reserve was tried with ``next-group``: ready also
+counts the eviction that a committed entry of the next cycle's bank makes
+certain (``next-group-eviction``). It raises the median (0.8557 and 0.8387
+on the first draws) but lowers the worst of the further cell lists to
+0.7888, with 4 of 200 below 0.8, because the buffer then runs near
+``STALL_FREE`` and the lanes hold more often. It is not proposed.
+
+Attempt 3: eviction at allocation
+---------------------------------
+
+A second atom's new entry can leave no earlier than the cycle after its
+allocation. If its bank is the bank of the eviction that is picked in its
+allocation cycle and no entry is a candidate for that bank, the update goes
+to the eviction port at once and takes no entry. The bank adds it as it adds
+any entry, so results do not change. The RTL picks the update when
+``miss_j`` is high, its slot's bank equals ``next_bank`` and no entry is a
+candidate. The eviction register then loads ``update_j``, ``update_mask``
+and ``update_slot_j``, a 132-bit path into its input multiplexer, which
+spare cells cannot make in metal, so this is for revision D only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family (draws)
+     - Alone: worst (draw), median, below 0.8
+     - With attempt 1: worst, median, below 0.8
+     - With ``next-group``: worst, median, below 0.8
+   * - Benchmark (1-40)
+     - 0.8042 (19), 0.8166, 0
+     - 0.8142 (16), 0.8311, 0
+     - 0.8341 (35), 0.8466, 0
+   * - Cell list (1-20)
+     - 0.7997 (3), 0.8114, 1
+     - 0.8121 (3), 0.8237, 0
+     - 0.8246 (3), 0.8365, 0
+   * - Benchmark (41-140)
+     - not run
+     - not run
+     - 0.8320 (73), 0.8453, 0
+   * - Cell list (21-220)
+     - not run
+     - not run
+     - 0.8055 (130), 0.8355, 0
+
+Alone it misses on one of the first 60 draws. With ``next-group`` it raises
+the median by about 0.01, but the worst draw (cell list 130) only from 0.8050
+to 0.8055.
+
+RTL confirmation
+----------------
+
+Revisions A (mended, the sources of commit ``812429c``), B and D (the copies
+that their patches make from them, with the testbench of that commit) and
+four changed copies of revision B were run in the simulator with the
+testbench's workload test on the benchmark and on the case folders that
+``--write-cases`` wrote. The changed copies were made for this run outside
+the repository and are not committed: attempt 1 (the two constants),
+``next-valid``, ``next-group``, and ``next-group`` with eviction at
+allocation. Each run took a few seconds, and every result beat was exact.
+The lines of the log have this form::
+
+    FIGURE evaluation_cycles 34849
+    FIGURE pairs_per_cycle 0.7835
+
+.. list-table:: Pairs per cycle and evaluation cycles, model / RTL
+   :header-rows: 1
+
+   * - Draw
+     - A (mended)
+     - B
+     - D
+     - Attempt 1
+     - ``next-valid``
+     - ``next-group``
+     - ``next-group`` and eviction
+   * - Benchmark 16
+     - 0.8326 / 0.8326, 33,055 / 33,043
+     - 0.7932 / 0.7932, 34,515 / 34,515
+     - RTL 0.7932, 34,515
+     - 0.8089 / 0.8089, 33,919 / 33,919
+     - 0.8151 / 0.8151, 33,707 / 33,707
+     - 0.8217 / 0.8217, 33,515 / 33,515
+     - 0.8363 / 0.8363, 32,999 / 32,999
+   * - Cell list 14
+     - 0.8257 / 0.8257, 33,288 / 33,288
+     - 0.7835 / 0.7835, 34,856 / 34,849
+     - RTL 0.7835, 34,849
+     - 0.8042 / 0.8042, 34,112 / 34,112
+     - 0.8142 / 0.8142, 33,772 / 33,772
+     - 0.8217 / 0.8217, 33,508 / 33,508
+     - 0.8319 / 0.8319, 33,144 / 33,144
+   * - Cell list 15
+     - 0.8145 / 0.8146, 33,430 / 33,418
+     - 0.7872 / 0.7872, 34,787 / 34,787
+     - RTL 0.7872, 34,787
+     - 0.8011 / 0.8011, 34,150 / 34,150
+     - 0.8121 / 0.8121, 33,862 / 33,862
+     - 0.8219 / 0.8219, 33,502 / 33,502
+     - 0.8263 / 0.8263, 33,330 / 33,330
+   * - Cell list 130
+     - 0.7746 / 0.7747, 35,184 / 35,176
+     - 0.7761 / 0.7761, 35,248 / 35,248
+     - RTL 0.7761, 35,248
+     - 0.7888 / 0.7888, 34,716 / 34,716
+     - 0.7990 / 0.7990, 34,356 / 34,356
+     - 0.8050 / 0.8050, 34,148 / 34,148
+     - 0.8055 / 0.8055, 34,048 / 34,048
+
+Revision A before the mend gave 0.8013 in 34,364 cycles on cell list 130
+(model 0.8011, 34,364). The evaluation figure differs by up to 12 cycles
+where a drain ends in another cycle than the model's fixed costs give. On
+the benchmark, revision B's copies with a changed rule fail only the
+testbench's exact count of 33,911 cycles, as they must.
+
+The directed tests of revision B were run on the four changed copies
+(``+test=ready_fall``, ``stall``, ``cases`` and ``revb``). All passed on
+attempt 1, ``next-valid`` and ``next-group``. With eviction at allocation
+``+test=stall`` fails with "the stall case never stalled a lane, so the ready
+loop was not exercised": the rule works, but the case no longer reaches its
+own condition, and it would need a case that still stalls.
+
+Conclusion
+----------
+
+None of the metal changes of revision B meets 0.8 on every draw. Attempts 1
+and 2 meet it on the 60 draws of the two families (worst 0.8011 and 0.8073),
+but on 200 further cell lists they miss 10 times and once. Revision B's rate
+target is therefore met on the benchmark's draw but not over draws, and it
+is a miss to be listed with the ranges above. The ``next-valid`` change
+would lift its worst figure from 0.7761 to 0.7990.
+
+In revision D, ``next-group`` with ``STALL_FREE`` 1 meets 0.8 on every one
+of the 360 draws (worst 0.8050, median 0.8263 to 0.8368) for about 20 gates,
+too few to move the area or power of a tile of about 52,000 cells against
+their goals. Eviction at allocation adds little to the worst draw for a
+132-bit path. With ``next-group`` revision D no longer has revision B's
+cycle counts, so its lock-step check against revision B no longer applies:
+it would compare revision D against a copy of revision B with the same ready
+rule. The ready rule at the pins, the ports and the results stay revision
+B's.
+
+Not run or not checked
+----------------------
+
+* No synthesis, layout, timing, power or equivalence run was made for any
+  attempt, so the gate counts above are estimates, and whether revision B's
+  spare cells near the ready register can make attempts 1 and 2 was not
+  checked.
+* The changed RTL copies were run on five draws and the directed tests of
+  revision B only, in the simulator, not in Verilator, with no sign-off run,
+  no tile port checks and no proof of the buffer's invariants.
+* The rate of the RTL was read from the testbench's ``pairs_per_cycle``. The
+  other measure, 8,192 pairs over the cycles from a pass's first
+  transferred beat to its end-of-pass beat, was not formed.
+* The cell-list draws here are this generator's. Draws of another cell-list
+  builder, with other cell sizes or atom orders within a cell, were not
+  run.
+* The cell-list cases clamp ``u`` on 1,308 (draw 14), 1,856 (15) and 1,909
+  (130) long pairs, as the ``stall`` and ``cutoff`` cases do. The results
+  are exact with the clamp.
+* The model's fixed costs and schedule phase were fitted to the RTL on the
+  benchmark alone.
