@@ -637,12 +637,16 @@ region ``k``, and no pair may join two regions.
 
 Within a group of one atom ``i``, the builder must send the second atoms in
 ascending slot order, as a cell-list builder produces them. The results do
-not depend on the order, but the throughput does. In the cycle model (run
-record *Cycle model of the pair passes*) the benchmark runs at 0.844 pairs
-per cycle in revision A and 0.811 in revision B in ascending order, and at
-0.726 in revision B in random order, below the requirement of 0.8. The
-cluster's testbench measures 0.8793 on revision A's RTL in the recorded
-runs.
+not depend on the order, but the throughput does. On the benchmark the
+cluster's testbench measures 0.8485 pairs per cycle in revision A and 0.8097
+in revisions B, C and D, and in random order revision B runs at 0.7282 in
+the cycle model, below the requirement of 0.8. The rate also depends on the
+draw. Over 360 legal draws of the benchmark's generator and of a cell-list
+builder (run record *Pair rate over workload draws*), revisions B, C and D
+run at 0.7761 to 0.8195 pairs per cycle and miss 0.8 on 202 draws, and
+revision A runs at 0.7746 to 0.8793 and misses it on 7. Every evaluation
+stays within 36,000 cycles. Expect the rate of your own neighbor lists to
+lie in these ranges.
 
 Scan
 ----

@@ -73,11 +73,11 @@ its bank. The combining buffer must therefore hold a backlog of committed
 entries for every bank, on top of the live entries and the free entries that
 the ready threshold keeps in reserve (four in revision B).
 
-The cycle model of the four coupled lanes (``runs/cycle_model.rst``) gives
-these figures on the benchmark at ``COMBINE_DEPTH`` = 16, the largest depth
-that the requirements accept. They come from its runs at depth 16 after the
-drain rule of the combining buffer was settled (an entry hit in a cycle of
-the drain stays live), which moved each count by 5 to 27 cycles:
+The cycle model of the four coupled lanes gives these figures on the
+benchmark at ``COMBINE_DEPTH`` = 16, the largest depth that the requirements
+accept. The model matches the RTL cycle for cycle on the benchmark (run
+record *Pair rate over workload draws*), and revision A's figures are those
+of its mended ready rule:
 
 .. list-table::
    :header-rows: 1
@@ -88,21 +88,34 @@ the drain stays live), which moved each count by 5 to 27 cycles:
      - Rate (B)
      - Cycles (B)
    * - Second atom's entry ages like any other, random order
-     - 0.845
-     - 32,659
-     - 0.674
-     - 39,985
+     - 0.8015
+     - 34,240
+     - 0.6748
+     - 39,959
+   * - Second atom's entry committed at once, random order
+     - 0.8299
+     - 33,190
+     - 0.7282
+     - 37,246
    * - Second atom's entry committed at once, ascending order
-     - 0.844
-     - 32,688
-     - 0.811
-     - 33,865
+     - 0.8485
+     - 32,453
+     - 0.8097
+     - 33,911
 
-The second policy, with the ascending order, is the design. It meets both
-targets in both revisions at depth 16, with a margin of 1.4% on the rate in
-revision B. A builder that sends a group's second atoms in random order
-meets them in revision A only; revision B then runs at 0.726 pairs per cycle
-in the cycle model (*Cycle model*, random order).
+The last row is the design. On the benchmark it meets both targets in both
+revisions, with a margin of 1.2% on the rate in revision B. The rate depends
+on the draw, because committed entries wait for their bank's turn and the
+banks of consecutive second atoms follow the schedule more or less well.
+Over other legal draws of the benchmark's generator (seeds 1 to 140) and of
+a cell-list builder (draws 1 to 220) revision B runs at 0.7761 to 0.8195 and
+misses 0.8 on 202 of 360 draws, and revision A at 0.7746 to 0.8793, missing
+it on 7 cell lists. Every evaluation stays within 36,000 cycles. The loss
+comes from the ready reserve: ``tile_ready`` falls at four free entries, so
+the backlog can use 11 of the 16 entries before every lane loses a beat. No
+change that revision B's spare cells can make meets 0.8 on every draw, and
+revision D keeps revision B's cycle counts, so the rate target stays open on
+such draws in both.
 
 Atoms, regions and pairs
 ------------------------
@@ -1109,7 +1122,7 @@ and macro placement. Its sources are revision B's with the revision D
 patches applied to a copy, so revisions A, B and C keep their sources and
 stay buildable. Every bench case gives revision B's outputs and cycle
 counts: the evaluation took 33,911 cycles at 0.8097 pairs a cycle in the
-bench's run of release 1.1 (the cycle model gives 33,865 and 0.811). The
+bench's run of release 1.1, as the cycle model gives them. The
 ports and registers are revision B's, as the interface gives them.
 
 .. list-table::
