@@ -51,10 +51,16 @@ step revd-src make --no-print-directory revd-src
 # Specification's checks on the sources: lock, design, bench, coverage (90% of lines and branches), mutants
 # They run beside the steps below, at 4, 4 and 3 threads, while each step below takes 4, to keep CI within the
 # machine's 15 cores. Their names are listed here, so that one that never reports counts as failed.
+# Revision D's runs start only on a whole copy, because a copy that stopped at a failing patch lacks the patches
+# after it and could pass in revision D's name.
 function_checks="lock,design,bench,coverage,mutants"
 steps+=(revd-cluster-bench revd-tile-bench cluster-bench)
-run_step revd-cluster-bench signoff_step signoff/gb_cluster_revd.toml revd_cluster_bench -j 4 --only "$function_checks" &
-run_step revd-tile-bench signoff_step signoff/gb_tile_revd.toml revd_tile_bench -j 4 --only "$function_checks" &
+if [ "$(cat "$out/revd-src.status")" = passed ]; then
+  run_step revd-cluster-bench signoff_step signoff/gb_cluster_revd.toml revd_cluster_bench -j 4 --only "$function_checks" &
+  run_step revd-tile-bench signoff_step signoff/gb_tile_revd.toml revd_tile_bench -j 4 --only "$function_checks" &
+else
+  echo "ci: revd-cluster-bench and revd-tile-bench not run, since revd-src failed"
+fi
 run_step cluster-bench signoff_step signoff/gb_cluster.toml cluster_bench -j 3 --only "$function_checks" &
 
 # Revision D's lint and its lock-step check against revision B on the workload
