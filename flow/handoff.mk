@@ -5,25 +5,26 @@ HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_LEVELS = gb_tile/revA gb_tile/revB gb_cluster/revA gb_cluster/revB gb_cluster/revC gb_tile/revD gb_cluster/revD
 
-# Final layouts of each level and revision: GDS, database, netlist, router extraction and DEF. Revision B of the
+# Final layouts of each level and revision: GDS, database, netlist, router extraction and DEF. Revision A's tile is
+# the layout after its ready mend (make gb_tile-reva), and its cluster's GDS holds that tile. Revision B of the
 # cluster is revision A's layout with the patched tile merged into its GDS; revision C is the restitched layout with
 # the same tile. Revision D's tile is the layout after its threshold swaps on the sign-off extraction
 # (make gb_tile-revd-vt), and its cluster the layout after the clock-buffer swaps (make gb_cluster-revd-skew).
-TILE_FINAL_A = $(BUILD)/gb_tile/route/orfs/results/asap7/gb_tile/base
+TILE_FINAL_A = $(BUILD)/reva/gb_tile/mend/orfs/results/asap7/gb_tile/reva
 TILE_FINAL_B = $(BUILD)/revb/gb_tile/patch/orfs/results/asap7/gb_tile/revb
 CLUSTER_FINAL = $(BUILD)/gb_cluster/route/orfs/results/asap7/gb_cluster/base
 CLUSTER_FINAL_C = $(BUILD)/revc/gb_cluster/orfs/results/asap7/gb_cluster/revc
 TILE_FINAL_D = $(BUILD)/revd/gb_tile/vt/orfs/results/asap7/gb_tile/revd
 CLUSTER_FINAL_D = $(BUILD)/revd/gb_cluster/skew/orfs/results/asap7/gb_cluster/revd
 
-HANDOFF_GDS_gb_tile_revA = $(BUILD)/gb_tile/final/gb_tile.gds
+HANDOFF_GDS_gb_tile_revA = $(BUILD)/reva/gb_tile/mend/gb_tile.gds
 HANDOFF_GDS_gb_tile_revB = $(BUILD)/revb/gb_tile/patch/gb_tile.gds
-HANDOFF_GDS_gb_cluster_revA = $(BUILD)/gb_cluster/final/gb_cluster.gds
+HANDOFF_GDS_gb_cluster_revA = $(BUILD)/reva/gb_cluster/gb_cluster.gds
 HANDOFF_GDS_gb_cluster_revB = $(BUILD)/revb/gb_cluster/gb_cluster.gds
 HANDOFF_GDS_gb_cluster_revC = $(BUILD)/revc/gb_cluster/gb_cluster.gds
 HANDOFF_GDS_gb_tile_revD = $(BUILD)/revd/gb_tile/vt/gb_tile.gds
 HANDOFF_GDS_gb_cluster_revD = $(BUILD)/revd/gb_cluster/skew/gb_cluster.gds
-HANDOFF_DEF_gb_tile_revA = $(BUILD)/gb_tile/final/gb_tile.def
+HANDOFF_DEF_gb_tile_revA = $(BUILD)/reva/gb_tile/mend/gb_tile.def
 HANDOFF_DEF_gb_tile_revB = $(BUILD)/revb/gb_tile/patch/gb_tile.def
 HANDOFF_DEF_gb_cluster_revA = $(BUILD)/gb_cluster/final/gb_cluster.def
 HANDOFF_DEF_gb_cluster_revB = $(BUILD)/gb_cluster/final/gb_cluster.def
