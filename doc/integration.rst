@@ -18,7 +18,11 @@ figures lie within the record check's bounds of ``runs/signoff.csv``, and
 the timing, drop and power figures below are equal to the recorded ones.
 Release 2.0's run (run record *Release 2.0*, commit ``d15945d``) rebuilt
 those layouts equal to release 1.1's and signed off revision D, whose
-figures are in the section Revision D below.
+figures are in the section Revision D below. Revision A's tile is the tile
+after its ready mend, a metal change of two spare cells, and ``gb_tile``
+and ``gb_cluster`` were signed off on it in the recorded run of commit
+``c3644b0`` (run record *Revision A's ready mend*). Where a figure of
+revision A changed with the mend, the table gives the new one.
 
 .. list-table::
    :header-rows: 1
@@ -36,14 +40,14 @@ figures are in the section Revision D below.
      - 0.49%, 0.60%
      - 1.71%, 1.74%
    * - Power on the workload at TT
-     - 48.7 mW
-     - 370.6 mW, the four tiles included
+     - 48.37 mW
+     - 369.2 mW, the four tiles included
    * - Placed cells, cell area
      - 67,007, 9,703.9 um2
      - 74,882, 10,223.2 um2
 
-On the benchmark workload the cluster's testbench gives 31,549 cycles for an
-evaluation and 0.8793 pairs per cycle in both runs, against the limits of
+On the benchmark workload the cluster's testbench gives 32,453 cycles for an
+evaluation and 0.8485 pairs per cycle in both runs, against the limits of
 36,000 cycles and 0.8 pairs per cycle.
 
 Deliverables
@@ -630,7 +634,9 @@ that is not taken, but such a beat must not carry ``eop``. A beat offered
 in the cycle in which the core reset is asserted, with ``pair_ready`` high
 in the cycle before, counts as sent in revision B and is lost with the pass.
 A cycle in which the builder sends nothing, because ``pair_ready`` was low,
-serves as the empty slot after a new-``i`` word. The first valid word of
+serves as the empty slot after a new-``i`` word. Revision A's tile as laid
+out before its ready mend keeps this rule only when another tile lowered
+``pair_ready``, so use the mended tile. The first valid word of
 each pass must have ``new_i`` set, and a word must never carry
 equal ``slot_i`` and ``slot_j``. Lane ``k`` carries only pairs of atoms in
 region ``k``, and no pair may join two regions.

@@ -35,6 +35,27 @@ writer stamps into its headers. It passed 30 of 30 steps in 2 h 35 min
 out bit for bit those of its recorded runs. The views below were written in
 the same build.
 
+Revision A's ready mend, after release 2.0
+-------------------------------------------
+
+Revision A as released loses the word after a new-``i`` word when the tile
+of that word stalls right after taking it, because its pin registers hold
+through every cycle with ``pair_ready`` low and never see the empty slot
+that such a cycle gives. The tile then sets its error bit and the pair is
+not evaluated. Revisions B, C and D do not have the fault. The RTL is
+mended, ``tile_ready`` rising one cycle after ``lane_run``, and the routed
+tile is brought to it in metal from two spare cells (``make
+gb_tile-reva``), with no cell added, removed or resized and no change
+through M1. ``gb_tile`` and ``gb_cluster`` are signed off on the mended
+tile, SIGNOFF PASS with 29 passed each, in the recorded run of commit
+``c3644b0`` (run record *Revision A's ready mend*). The mend costs the
+benchmark 904 cycles: 32,453 cycles at 0.8485 pairs per cycle. Power is
+48.37 mW for the tile and 369.2 mW for the cluster; slack, drop and skew
+are those of the table below. No release run has been made since the mend,
+so the revision A columns below are the layouts as released, before the
+mend. Use the mended tile for revision A: ``make handoff`` now writes
+revision A's tile views from it.
+
 Changes from release 1.1
 ------------------------
 
@@ -191,6 +212,16 @@ Open items
 
 Nothing that the sign-off command checks is open. These items are outside
 it and stay open:
+
+* The pair rate over workloads other than the benchmark. Over 360 legal
+  draws of the benchmark's generator and of a cell-list builder, revisions
+  B, C and D run at 0.7761 to 0.8195 pairs per cycle and miss 0.8 on 202
+  draws, and the mended revision A runs at 0.7746 to 0.8793 and misses it
+  on 7 (run record *Pair rate over workload draws*). The benchmark gives
+  0.8097 and 0.8485. Neither change of the kind that metal can make meets
+  0.8 on every draw. A ready from the next pair's entry count meets it on
+  every draw in revision D, but revision D keeps revision B's cycle counts,
+  so it is proposed and not built.
 
 * Revision D's equivalence proof against revision B's RTL with every clock
   gate held open is decided for the SRAM gates only; with the lane patch's

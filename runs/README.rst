@@ -471,3 +471,27 @@ placed standard-cell area, taps and spares included.
      -
      - 0
      -
+   * - Empty slot after a stall: the new case fails on revision A before its ready mend and passes on the mended revision A and on revisions B and D (``slot_rule.rst``)
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Pair rate over 360 legal workload draws in the cycle model, matched to the RTL, and three attempts to meet 0.8 in revisions B and D (``pair_rate.rst``)
+     - model
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Revision A's ready mend in metal, whole runs of ``gb_tile`` and ``gb_cluster`` on the mended tile, SIGNOFF PASS, 48.37 and 369.2 mW (``reva_mend.rst``, ``reva/``)
+     - sign-off
+     - +3.6
+     - 0
+     - +4.9 FF
+     -
+     - 0
+     - 9,703.9

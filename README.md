@@ -23,6 +23,18 @@ release commit is tagged `v2.0`). Release 1.1 signed
 off those five configurations (`gb_tile`, `gb_cluster`, both with revision
 B's tile, and `gb_cluster_revc`; run record `runs/release_1_1.rst`).
 
+Revision A's ready rule is mended. Its tile lost the word after a new-`i`
+word when its own stall supplied the empty slot after that word, because its
+pin registers never saw a cycle with `pair_ready` low. Now `tile_ready`
+rises one cycle after `lane_run`, and the routed tile is brought to the
+mended RTL in metal from two of its spare cells (`make gb_tile-reva`).
+`gb_tile` and `gb_cluster` are signed off again on the mended tile, each
+ending SIGNOFF PASS, in the recorded run of commit `c3644b0`
+(`SIGNOFF_SCOPE=reva make signoff`, run record `runs/reva_mend.rst`). No
+release run has been made since the mend. Revisions B, C and D are made
+from revision A before the mend, and their layouts and figures stay as
+released.
+
 Revision B is made from revision A's placed spare cells in metal only, and
 revision C restitches the cluster's scan chains in metal only, with revision
 B's tiles, so that the nine `clk` chains hold 5,457 to 5,555 flip-flops
@@ -38,9 +50,12 @@ integration notes are `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure in the first table comes from release 1.1's run of commit
-`7db5583` (`make release`, wall time 5 h 14 min, 36 of 36 steps passed,
-`runs/release_1_1.rst`), unless its row names another run. The final DEFs of
+Revision A's column holds the mended revision A, from the recorded run of
+commit `c3644b0` (`SIGNOFF_SCOPE=reva make signoff`, 19 of 19 steps passed,
+`runs/reva_mend.rst`), its own checks included, unless its row names
+another run. Revisions B's and C's columns come from release 1.1's run of
+commit `7db5583` (`make release`, wall time 5 h 14 min, 36 of 36 steps
+passed, `runs/release_1_1.rst`), unless the row names another run. The final DEFs of
 revisions A and B are bit for bit those of release 1.0 (commit `d696d88`,
 tag `v1.0`, run record `runs/release.rst`), and release 2.0's run rebuilt
 all five of release 1.1's layouts equal to that release's
@@ -50,10 +65,11 @@ cluster: its tile is revision B's.
 
 | Target | Limit | Revision A | Revision B | Revision C | Run |
 |---|---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | revision B's tile | release run |
+| Sign-off, tile | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | revision B's tile | release run |
 | Sign-off, cluster | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | PASS, 30 passed | release run |
-| Evaluation of 32,768 pairs | at most 36,000 cycles | 31,549 | 33,911 | 33,911 | release run |
-| Pair rate per tile | at least 0.8 | 0.8793 | 0.8097 | 0.8097 | the same |
+| Evaluation of 32,768 pairs | at most 36,000 cycles | 32,453 | 33,911 | 33,911 | release run |
+| Pair rate per tile, benchmark | at least 0.8 | 0.8485 | 0.8097 | 0.8097 | the same |
+| Pair rate per tile over 360 legal draws (benchmark generator at seeds 1 to 140, cell lists 1 to 220), cycle model matched to the RTL | at least 0.8 | 0.7746 to 0.8793, below 0.8 on 7 draws (open) | 0.7761 to 0.8195, below 0.8 on 202 draws (open) | as revision B | `runs/pair_rate.rst` |
 | Tile setup SS, TT, FF (function mode) | at least 0 | +3.6, +66.4, +96.0 ps | +1.9, +66.3, +96.1 ps | as revision B | release run |
 | Tile setup SS, TT, FF (shift mode, 10 ns) | at least 0 | +6,733, +6,814, +6,854 ps | +6,732, +6,814, +6,854 ps | as revision B | release run |
 | Tile hold SS, TT, FF (both modes) | at least 0 | +35.4, +17.4, +4.9 ps | +35.4, +17.4, +5.0 ps | as revision B | release run |
@@ -66,19 +82,19 @@ cluster: its tile is revision B's.
 | Worst scan join of revision C, setup and hold | at least 0 | | | setup +168.9 ps (function mode, SS), hold +70.3 ps (FF); shift setup +9,240 ps or more | the same, through the 17 joins |
 | Static drop, tile | at most 1% | 0.49% VDD, 0.60% VSS | 0.49% VDD, 0.60% VSS | as revision B | release run |
 | Static drop, cluster, each tile at its own run's power | at most 2% | 1.71% VDD, 1.74% VSS | 1.70% VDD, 1.73% VSS | 1.70% VDD, 1.73% VSS | release run |
-| Tile plus top, worst points added, per rail | at most 3% | 2.19% VDD, 2.34% VSS | 2.19% VDD, 2.33% VSS | 2.19% VDD, 2.33% VSS | release run |
+| Tile plus top, worst points added, per rail | at most 3% | 2.19% VDD, 2.34% VSS | 2.19% VDD, 2.33% VSS | 2.19% VDD, 2.33% VSS | release run (revision A's drops at both levels are unchanged by the mend) |
 | Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass at both levels | 0, 0, pass at both levels | 0, 0, pass | release run |
 | Cluster clock skew at the ports, SS | at most 46.85 ps | 44.5 ps | 44.5 ps | 44.5 ps | release run |
-| Power on the workload at TT | reported | tile 48.7 mW, cluster 370.6 mW with its tiles | tile 48.0 mW, cluster 366.9 mW with its tiles | cluster 366.9 mW with its tiles | release run |
+| Power on the workload at TT | reported | tile 48.37 mW, cluster 369.2 mW with its tiles | tile 48.0 mW, cluster 366.9 mW with its tiles | cluster 366.9 mW with its tiles | release run |
 | SLVT share | at most 25% | tile 14.3%, top 8.2% | the same cells | the same cells | release run's own checks |
 | Tile utilization (placed cell area over core less macros) | 53% | 51.8% at placement (closure pass), 57.4% on the final layout | 57.4% | 57.4% | release run's own checks, placement figure from `runs/closure_pass.rst` |
-| Spare cells, flops on the ungated tree and in a chain, M1 on spare and tapped nets | about 2%; all; none | tile 1.82%, 116 of 116, 0; cluster 1.86%, 129 of 129, 0 | tile 1.82% (6 now used), 116 of 116, 0 | cluster 1.86% (7 spare buffers now used), 129 of 129, 0 on 578 nets | release run's own checks |
-| Cells, tile and top's own logic (size check) | 78,000 and 48,000 | 52,153 and 38,810 | 51,936 (revision B's synthesis) and 38,810 | 51,936 and 38,810 | release run |
+| Spare cells, flops on the ungated tree and in a chain, M1 on spare and tapped nets | about 2%; all; none | tile 1.82% (2 now used by the mend), 116 of 116, 0 on 549 nets; cluster 1.86%, 129 of 129, 0 on 564 nets | tile 1.82% (6 now used), 116 of 116, 0 | cluster 1.86% (7 spare buffers now used), 129 of 129, 0 on 578 nets | release run's own checks |
+| Cells, tile and top's own logic (size check) | 78,000 and 48,000 | 52,323 (the mended RTL's synthesis) and 38,810 | 51,936 (revision B's synthesis) and 38,810 | 51,936 and 38,810 | release run |
 | Coverage, lines and branches | at least 90% | tile 100%, 100%; cluster 99.2%, 97.8% | tile 100%, 100%; cluster 99.2%, 97.9% | cluster 99.2%, 97.9% | release run |
 | Mutants, all and control | 85% and 70% | tile 93.3%, 90.0%; cluster 96.7%, 100% | tile 93.3%, 90.0%; cluster 96.7%, 100% | cluster 96.7%, 100% | release run |
-| Gates per change | at most 30 | | ready 5 (and 1 spare flop); flag 29 (and 5 spare flops); 0 cells added, removed or resized | 7 spare buffers, 31 connections on 24 cells; 0 cells added, removed or resized of 74,907 | release run's patch stages |
-| Layers through M1 against revision A | 0 differences | | 0 on 18 layers (tile), 0 on 19 (cluster) | 0 on 19 layers | release run's own checks |
-| Equivalence | proved | | with revision B's RTL, in two steps (exit 0) | top with revision A's top (exit 0); a bad copy fails (exit 1) | release run's own checks |
+| Gates per change | at most 30 | ready mend 2 spare cells; 0 cells added, removed or resized of 67,010 | ready 5 (and 1 spare flop); flag 29 (and 5 spare flops); 0 cells added, removed or resized | 7 spare buffers, 31 connections on 24 cells; 0 cells added, removed or resized of 74,907 | release run's patch stages |
+| Layers through M1 against revision A (for revision A, against its tile before the mend) | 0 differences | 0 on 18 layers (tile) | 0 on 18 layers (tile), 0 on 19 (cluster) | 0 on 19 layers | release run's own checks |
+| Equivalence | proved | the mended tile with the mended RTL, in two steps (exit 0); a bad copy fails (exit 1) | with revision B's RTL, in two steps (exit 0) | top with revision A's top (exit 0); a bad copy fails (exit 1) | release run's own checks |
 | Scan chains of the cluster, `clk` chains | within 5% of their mean (at most 5,779) | 4,772 to 4,836 and 11,214 | the same | 5,457 to 5,555 (mean 5,504.7) | scan shift simulation |
 | Scan shift simulation on the final netlists | every bit shifts through | tile 8 chains of 1,193 to 1,209 flops; cluster 10 chains, the longest 11,214 flops; 0 bits wrong | tile 8 chains, the same lengths; 0 bits wrong | cluster 10 chains, the longest 5,555 flops, chain 9 66; 0 bits wrong | release run's own checks |
 | Shift length at 10 ns | reported | 11,214 cycles, 112.1 us | the same | 5,555 cycles, 55.6 us | the same |
@@ -98,6 +114,7 @@ release rebuilt bit for bit.
 | Sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | release run |
 | Power on the workload at TT | tile at most 43.2 mW, cluster at most 330.2 mW (10% below revisions B and C) | 35.46 mW (revision B 48.0) | 243.32 mW with its tiles (revision C 366.9) | release run |
 | Evaluation of 32,768 pairs, pair rate | revision B's 33,911 cycles, 0.8097 | 33,911, 0.8097 | 33,911, 0.8097 | release run |
+| Pair rate over 360 legal draws, cycle model matched to the RTL | at least 0.8 | 0.7761 to 0.8195, below 0.8 on 202 draws (open) | the same | `runs/pair_rate.rst` |
 | Setup SS, TT, FF (function mode) | at least 0 | +10.7, +71.0, +99.1 ps | +29.7, +168.5, +240.3 ps | release run |
 | Setup SS, TT, FF (shift mode, 10 ns) | at least 0 | +6,742, +6,815, +6,853 ps | +529.2, +657.0, +725.5 ps | release run |
 | Hold SS, TT, FF (both modes) | at least 0 | +27.3, +12.7, +1.9 ps | +28.6, +18.7, +10.6 ps | release run |
@@ -120,12 +137,31 @@ release rebuilt bit for bit.
 
 ## Status
 
-Signed off: release 2.0, that is revision D of both levels under the release
-bars in release 2.0's run, and revisions A, B and C as release 1.1 signed
-them off, whose layouts release 2.0 rebuilt equal. The sign-off command's
+Signed off: revision A after its ready mend, `gb_tile` and `gb_cluster` in
+the recorded run of `c3644b0` (SIGNOFF PASS, 29 passed each; no release run
+since the mend), and release 2.0, that is revision D of both levels under
+the release bars in release 2.0's run, and revisions B and C as release 1.1
+signed them off, whose layouts release 2.0 and the recorded run of
+`c3644b0` rebuilt equal. The sign-off command's
 lock check is not applicable in a clean clone that stands apart from the
 locked limits; `signoff lock` in the working tree printed LOCK PASS for the
 limits files of `d15945d`. Release 2.0's commit is tagged `v2.0`.
+
+Open for every revision: the pair rate over workloads other than the
+benchmark. The requirement asks each tile to sustain 0.8 pairs per cycle
+and names no workload. On the benchmark revision A runs at 0.8485 and
+revisions B, C and D at 0.8097, but over 360 legal draws of the
+benchmark's generator and of a cell-list builder revisions B, C and D run
+at 0.7761 to 0.8195 and miss 0.8 on 202 draws, and revision A runs at
+0.7746 to 0.8793 and misses it on 7 (`runs/pair_rate.rst`, rows in
+`signoff/pending`). Three attempts were measured in the cycle model: the least ready and stall
+thresholds and a ready from the next update, both changes of the kind that
+metal can make (whether revision B's spares suffice was not checked), miss
+0.8 on cell list 130 (0.7888 and 0.7990), and an eviction at allocation,
+which metal cannot make, misses on one draw alone. A ready from the next
+pair's entry count meets 0.8 on all 360 draws (worst 0.8050) in revision D,
+but revision D must keep revision B's cycle counts, so it is proposed and
+not built.
 
 Open for revision D:
 
@@ -152,7 +188,7 @@ final netlists of every revision. Revision B's register map (`STATUS` bit 1,
 the clear through `EVICTIONS`), which revisions C and D keep, awaits the
 customer's approval.
 
-The RTL of revision A is frozen at commit `c220a49`; `rtl/` and `macros/` have not changed since. Revision D's sources are made from revision B's by the patches in `eco/revd/`. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits.
+The RTL of revision A was frozen at commit `c220a49`; `rtl/` has changed since only by the ready mend and two comments (`812429c`), and `macros/` not at all. Revision A's layouts are built from its sources before the mend (`make reva-base`, `eco/reva/base.patch`), and revisions B and D are made from those sources by the patches in `eco/revb/` and `eco/revd/`. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits.
 
 ## Running
 
