@@ -209,8 +209,11 @@ lock-step check on the workload. Later commits change the README only.
 | `make flat-timing` | Flat timing of the cluster with its tiles, from both sign-off runs |
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and both modes' SDC of both levels in every revision (A, B and D of both, C of the cluster), each folder with its manifest |
 | `make handoff-check` | Each Liberty view against its layout's port timing, and each LEF against its DEF; `make handoff-check-bad` sees both fail on edited copies |
-| `make signoff` | Everything above from a clean build, the sign-off command on all seven configurations, flat timing and the project's own checks of every revision, recording the figures in `runs/signoff.csv` (58 steps; not run whole with revision D) |
+| `make signoff` | Everything above from a clean build, the sign-off command on all seven configurations, flat timing and the project's own checks of every revision, recording the figures in `runs/signoff.csv` (62 steps; not run whole with revision D or with revision A's mend); `SIGNOFF_SCOPE=reva` does revision A alone (19 steps) |
 | `make release` | Release 2.0's run (30 steps): every revision's layout, revision D's two configurations under the sign-off command's release bars (nothing open; figures compared with `runs/signoff.csv`) with its flat timing, equivalence, lock-step and own checks, and release 1.1's five layouts against `runs/release_1_1/layouts.tsv` (`scripts/layout_digest.py`); `SIGNOFF_SCOPE=all` signs off all seven |
+| `make gb_tile-reva gb_tile-reva-diff reva-xor` | Revision A's ready mend in metal on the routed tile, its netlist difference and its base-layer XOR against the tile before the mend |
+| `make reva-synth gb_tile-reva-equivalence gb_tile-reva-equivalence-bad` | The mended tile proved equal to the mended RTL in two steps, and the proof seen to fail on a bad copy (`tools/README.rst`) |
+| `make gb_tile-reva-abstract gb_cluster-reva` | The mended tile's views, and the cluster's GDS with the mended tiles |
 | `make revb-src gb_tile-revb gb_tile-revb-diff` | Revision B's sources, the metal-only patch of the tile and its netlist difference |
 | `make gb_tile-revb-equivalence gb_tile-revb-equivalence-bad` | Revision B's patched tile proved equal to its RTL in two steps, and the proof seen to fail on a bad copy (`tools/README.rst`) |
 | `make gb_tile-revb-gate-overflow` | Revision B's overflow tests of the cluster testbench on the patched tile's gate netlist, and seen to fail on the carry copy (`tools/README.rst`) |
