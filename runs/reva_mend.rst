@@ -173,8 +173,16 @@ after each of its stalls. Over other legal workloads the mended revision A
 misses 0.8 pairs per cycle on some draws (run record *Pair rate over
 workload draws*).
 
+The hand-off views of revision A's two levels were written and checked at
+commit ``d55d5bb`` in the same build (``make handoff handoff-check
+HANDOFF_LEVELS="gb_tile/revA gb_cluster/revA"``, 31 s and 118 s): the
+mended tile's views lie within 0.63, 0.41 and 0.26 ps of its layout's port
+timing at SS, TT and FF, the cluster's within 1.60, 0.89 and 0.70 ps, each
+LEF equals its DEF (436 pins with 488 shapes, 405 with 883), and the
+mended tile's LEF is byte for byte the tile's before the mend.
+
 What was not run: ``make signoff`` and ``make release`` as whole commands,
-the hand-off views of the mended tile (``make handoff``), and the layouts of
+the hand-off of revisions B, C and D in this build, and the layouts of
 revision D. Revisions B, C and D are made from revision A before the mend
 and do not change. In this build the final layouts of release 1.1's five
 configurations, revision A's before the mend among them, came out equal to

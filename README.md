@@ -99,7 +99,7 @@ cluster: its tile is revision B's.
 | Scan shift simulation on the final netlists | every bit shifts through | tile 8 chains of 1,193 to 1,209 flops; cluster 10 chains, the longest 11,214 flops; 0 bits wrong | tile 8 chains, the same lengths; 0 bits wrong | cluster 10 chains, the longest 5,555 flops, chain 9 66; 0 bits wrong | release run's own checks |
 | Shift length at 10 ns | reported | 11,214 cycles, 112.1 us | the same | 5,555 cycles, 55.6 us | the same |
 | Scan capture on the final netlists | 0 bits wrong, no unknown | tile 64 patterns, 613,248 bits; cluster 16 patterns, 793,728 bits; 0 wrong | the same counts, 0 wrong | 16 patterns, 793,728 bits, 0 wrong | release run's own checks |
-| Hand-off views against their layouts | a few ps | 0.63 ps tile, 1.60 ps cluster, LEF equal to DEF | the same | 1.60, 0.89, 0.70 ps at SS, TT, FF; LEF equal to DEF | `make handoff-check` on the release run's build |
+| Hand-off views against their layouts | a few ps | mended tile 0.63, 0.41, 0.26 ps, cluster 1.60, 0.89, 0.70 ps at SS, TT, FF; LEF equal to DEF and byte for byte the tile's before the mend (`make handoff handoff-check` of revision A's two levels at `d55d5bb`) | 0.63 ps tile, 1.60 ps cluster, LEF equal to DEF | 1.60, 0.89, 0.70 ps at SS, TT, FF; LEF equal to DEF | `make handoff-check` on the release run's build |
 
 ### Revision D
 
