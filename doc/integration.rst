@@ -59,7 +59,11 @@ levels, and ``revC`` of the cluster) from their final routed layouts, and it
 never rebuilds a layout. The views of every revision in release 2.0 were
 written in its release run's build, from the same layouts that its sign-off
 runs read, and every manifest names commit ``d15945d``; those of revisions
-A, B and C came out as in release 1.1. Revision B's tile is made
+A, B and C came out as in release 1.1. Revision A's views now come from the
+tile after its ready mend. They were written and checked at commit
+``d55d5bb`` (run record *Revision A's ready mend*): within 0.63 ps of the
+mended tile's layout and 1.60 ps of the cluster's, with the tile's LEF byte
+for byte the one before the mend. Revision B's tile is made
 from revision A's routed tile in metal only (``make gb_tile-revb``), and
 revision B's cluster is revision A's layout with the patched tile merged
 into its GDS (``make gb_cluster-revb``). Revision C's cluster is revision
