@@ -190,4 +190,8 @@ that release's (``scripts/layout_digest.py compare
 runs/release_1_1/layouts.tsv``: every DEF bit for bit, every GDS but for
 the writer's dates). Revision D's sources differ from release 2.0's only in
 the comment above ``armed`` in the register bridge. The bench of revisions
-B and D passed with the new case (run record *Empty slot after a stall*).
+B and D passed with the new case (run record *Empty slot after a stall*),
+and the sign-off command's bench of revisions B and C (``signoff run
+signoff/gb_cluster_revb.toml --only lock,design,bench`` at ``0e5e038``)
+passed 16 of 16 items with 33,911 cycles at 0.8097 pairs per cycle, as
+released.
