@@ -81,8 +81,8 @@ step cluster-synth make --no-print-directory gb_cluster-synth TILE_VIEWS_FROM=pl
 step tile-early signoff_step signoff/gb_tile.toml tile_early -j 4 --early build/gb_tile/place/gb_tile.def
 step cluster-early signoff_step signoff/gb_cluster.toml cluster_early -j 4 --early build/gb_cluster/synth/gb_cluster.v
 
-# Revision A's tile on the sources: lock, design, bench
-step tile-bench signoff_step signoff/gb_tile.toml tile_bench -j 4 --only lock,design,bench
+# Revision A's tile on the sources, with the same checks
+step tile-bench signoff_step signoff/gb_tile.toml tile_bench -j 4 --only "$function_checks"
 
 # Wait for the checks beside, and count every step
 wait
