@@ -194,12 +194,17 @@ The RTL of revision A was frozen at commit `c220a49`; `rtl/` has changed since o
 
 `make ci` is the test command; CI runs it through `.ci/run`. It runs the
 model's tests, the sign-off command's lock, design, bench, coverage and
-mutant checks, the tile's flow through placement with its equivalence proof,
-floorplan check and scan shift simulation, the four-state reset check, and
-the early sign-off check of both levels' constraints. On commit `e62a4b4`
-it passed its thirteen steps in 12.5 minutes (755 s) from a clean clone
-with an empty home folder; one step runs revision D's lint and the
-lock-step check on the workload. Later commits change the README only.
+mutant checks on the sources of revision D's tile and cluster and of
+revision A's tile and cluster, revision D's lint and lock-step check
+against revision B on the workload, the tile's flow through placement with
+its equivalence proof, floorplan check and scan shift simulation, the
+four-state reset check, and the early sign-off check of both levels'
+constraints. Revision D's two runs and revision A's cluster run go beside
+the other steps at 4, 4 and 3 threads, and every other step takes 4. On
+commit `0b55f40` it passed its sixteen steps in 10.8 minutes (649 s) from a
+clean clone with an empty home folder. A copy with a wrong clear rule in
+revision B's patch failed CI in revision D's two runs (`test=revb`), while
+the lock-step check passed on it, since both revisions carry the patch.
 
 | Command | Does |
 |---|---|
