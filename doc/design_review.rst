@@ -581,5 +581,7 @@ targets held in every case.
      - The evaluation figure of revision B differed from the cycle model's
        (33,865 cycles at 0.811).
      - low
-     - Both figures are given with their sources.
-     - Bench's workload run of revision D
+     - Both figures were given with their sources. The cycle model,
+       corrected against the RTL, now gives the bench's 33,911 cycles at
+       0.8097.
+     - Bench's workload run of revision D; ``model/test_cycle_model.py``
