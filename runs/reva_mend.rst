@@ -181,6 +181,10 @@ timing at SS, TT and FF, the cluster's within 1.60, 0.89 and 0.70 ps, each
 LEF equals its DEF (436 pins with 488 shapes, 405 with 883), and the
 mended tile's LEF is byte for byte the tile's before the mend.
 
+The proof of the combining buffer's free-count invariants
+(``tb/formal/run.sh``) passes on the mended RTL by k-induction, since
+``lane_run`` keeps its rule.
+
 What was not run: ``make signoff`` and ``make release`` as whole commands,
 the hand-off of revisions B, C and D in this build, and the layouts of
 revision D. Revisions B, C and D are made from revision A before the mend
