@@ -53,14 +53,15 @@ integration notes are `doc/integration.rst`.
 Revision A's column holds the mended revision A, from the recorded run of
 commit `c3644b0` (`SIGNOFF_SCOPE=reva make signoff`, 19 of 19 steps passed,
 `runs/reva_mend.rst`), its own checks included, unless its row names
-another run. Revisions B's and C's columns come from release 1.1's run of
+another run. Revision B's and C's columns come from release 1.1's run of
 commit `7db5583` (`make release`, wall time 5 h 14 min, 36 of 36 steps
 passed, `runs/release_1_1.rst`), unless the row names another run. The final DEFs of
-revisions A and B are bit for bit those of release 1.0 (commit `d696d88`,
+revision A before the mend and of revision B are bit for bit those of release 1.0 (commit `d696d88`,
 tag `v1.0`, run record `runs/release.rst`), and release 2.0's run rebuilt
 all five of release 1.1's layouts equal to that release's
-(`runs/release_1_1/layouts.tsv`), so these figures stand for release 2.0
-too. Release 1.1's commit is tagged `v1.1`. Revision C changes only the
+(`runs/release_1_1/layouts.tsv`), so revision B's and C's figures stand
+for release 2.0 too, as does every figure of revision A that the mend does
+not change. Release 1.1's commit is tagged `v1.1`. Revision C changes only the
 cluster: its tile is revision B's.
 
 | Target | Limit | Revision A | Revision B | Revision C | Run |
