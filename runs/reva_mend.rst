@@ -181,11 +181,28 @@ timing at SS, TT and FF, the cluster's within 1.60, 0.89 and 0.70 ps, each
 LEF equals its DEF (436 pins with 488 shapes, 405 with 883), and the
 mended tile's LEF is byte for byte the tile's before the mend.
 
+Run under the release bars from a clean clone
+--------------------------------------------
+
+A clean clone of commit ``bcfc051`` with an empty build folder ran the same
+scope under the sign-off command's release bars (``SIGNOFF_SCOPE=reva make
+release``, eight threads). It passed 19 of 19 steps in 3,980 s (66 min).
+``gb_tile`` ended SIGNOFF PASS with 29 passed and its record check 16 of 16
+(every main figure within 2% of ``runs/signoff.csv``), and ``gb_cluster``
+SIGNOFF PASS with 29 passed and its record check 17 of 17. The lock check is
+not applicable in a clone that stands apart from the locked limits. The
+mended tile's final DEF came out bit for bit that of the recorded run
+(SHA-256 ``b7f4160be425fa8e...``), as did the cluster's
+(``36b3b769655bbba4...``), and the six flat-timing summaries byte for byte
+those in ``runs/flat_timing/``. The step lines and the verdicts are in
+``runs/reva/release_bars.log``.
+
 The proof of the combining buffer's free-count invariants
 (``tb/formal/run.sh``) passes on the mended RTL by k-induction, since
 ``lane_run`` keeps its rule.
 
-What was not run: ``make signoff`` and ``make release`` as whole commands,
+What was not run: ``make signoff`` (all revisions) and ``make release``
+(release 2.0's scope) as whole commands,
 the hand-off of revisions B, C and D in this build, and the layouts of
 revision D. Revisions B, C and D are made from revision A before the mend
 and do not change. In this build the final layouts of release 1.1's five
