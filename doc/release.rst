@@ -51,9 +51,12 @@ tile, SIGNOFF PASS with 29 passed each, in the recorded run of commit
 ``c3644b0`` (run record *Revision A's ready mend*). The mend costs the
 benchmark 904 cycles: 32,453 cycles at 0.8485 pairs per cycle. Power is
 48.37 mW for the tile and 369.2 mW for the cluster; slack, drop and skew
-are those of the table below. No release run has been made since the mend,
-so the revision A columns below are the layouts as released, before the
-mend. Use the mended tile for revision A: ``make handoff`` now writes
+are those of the table below. The same scope passed under the release
+bars from a clean clone of ``bcfc051`` (``SIGNOFF_SCOPE=reva make
+release``, 19 of 19 steps in 66 min), with the mended tile's layout bit for
+bit that of the recorded run. No release of all revisions has been cut
+since the mend, so the revision A columns below are the layouts as
+released, before the mend. Use the mended tile for revision A: ``make handoff`` now writes
 revision A's tile views from it.
 
 Changes from release 1.1

@@ -30,8 +30,12 @@ rises one cycle after `lane_run`, and the routed tile is brought to the
 mended RTL in metal from two of its spare cells (`make gb_tile-reva`).
 `gb_tile` and `gb_cluster` are signed off again on the mended tile, each
 ending SIGNOFF PASS, in the recorded run of commit `c3644b0`
-(`SIGNOFF_SCOPE=reva make signoff`, run record `runs/reva_mend.rst`). No
-release run has been made since the mend. Revisions B, C and D are made
+(`SIGNOFF_SCOPE=reva make signoff`, run record `runs/reva_mend.rst`), and
+again under the release bars from a clean clone of `bcfc051`
+(`SIGNOFF_SCOPE=reva make release`, 19 of 19 steps in 66 min, every figure
+within the record check's bounds and the mended tile's DEF bit for bit the
+recorded run's). No release of all revisions has been cut since the mend,
+and no tag names it. Revisions B, C and D are made
 from revision A before the mend, and their layouts and figures stay as
 released.
 
@@ -139,8 +143,8 @@ release rebuilt bit for bit.
 ## Status
 
 Signed off: revision A after its ready mend, `gb_tile` and `gb_cluster` in
-the recorded run of `c3644b0` (SIGNOFF PASS, 29 passed each; no release run
-since the mend), and release 2.0, that is revision D of both levels under
+the recorded run of `c3644b0` and under the release bars from a clean clone
+of `bcfc051` (SIGNOFF PASS, 29 passed each), and release 2.0, that is revision D of both levels under
 the release bars in release 2.0's run, and revisions B and C as release 1.1
 signed them off, whose layouts release 2.0 and the recorded run of
 `c3644b0` rebuilt equal. The sign-off command's
