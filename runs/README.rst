@@ -495,3 +495,11 @@ placed standard-cell area, taps and spares included.
      -
      - 0
      - 9,703.9
+   * - Revision A's ready mend under the release bars from a clean clone, ``gb_tile`` and ``gb_cluster`` SIGNOFF PASS with their record checks (``reva_mend.rst``, ``reva/release_bars.log``)
+     - release
+     - +3.6
+     - 0
+     - +4.9 FF
+     -
+     - 0
+     - 9,703.9

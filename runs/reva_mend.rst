@@ -182,7 +182,7 @@ LEF equals its DEF (436 pins with 488 shapes, 405 with 883), and the
 mended tile's LEF is byte for byte the tile's before the mend.
 
 Run under the release bars from a clean clone
---------------------------------------------
+---------------------------------------------
 
 A clean clone of commit ``bcfc051`` with an empty build folder ran the same
 scope under the sign-off command's release bars (``SIGNOFF_SCOPE=reva make
