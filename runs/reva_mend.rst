@@ -203,14 +203,21 @@ The proof of the combining buffer's free-count invariants
 
 What was not run: ``make signoff`` (all revisions) and ``make release``
 (release 2.0's scope) as whole commands,
-the hand-off of revisions B, C and D in this build, and the layouts of
-revision D. Revisions B, C and D are made from revision A before the mend
+the hand-off of revisions B, C and D in this build, and a sign-off run of
+revision D's rebuilt layouts. Revisions B, C and D are made from revision A before the mend
 and do not change. In this build the final layouts of release 1.1's five
 configurations, revision A's before the mend among them, came out equal to
 that release's (``scripts/layout_digest.py compare
 runs/release_1_1/layouts.tsv``: every DEF bit for bit, every GDS but for
 the writer's dates). Revision D's sources differ from release 2.0's only in
-the comment above ``armed`` in the register bridge. The bench of revisions
+the comment above ``armed`` in the register bridge. Its two layouts were
+built again at commit ``72e3718`` with the changed makefiles (``make
+gb_tile-revd-vt gb_cluster-revd-skew`` at 8 and 6 threads, 282 s and 633
+s): the tile's threshold swaps took 89 cells and its port stage 36 hold
+buffers, as in the recorded run of revision D's tile. Release 2.0's run
+wrote no digests of revision D's layouts, so these builds could not be
+compared bit for bit. Their digests are now in ``runs/revd/layouts.tsv``
+for the next build to compare with. The bench of revisions
 B and D passed with the new case (run record *Empty slot after a stall*),
 and the sign-off command's bench of revisions B and C (``signoff run
 signoff/gb_cluster_revb.toml --only lock,design,bench`` at ``0e5e038``)
