@@ -206,8 +206,9 @@ its equivalence proof, floorplan check and scan shift simulation, the
 four-state reset check, and the early sign-off check of both levels'
 constraints. Revision D's two runs and revision A's cluster run go beside
 the other steps at 4, 4 and 3 threads, and every other step takes 4. On
-commit `0b55f40` it passed its sixteen steps in 10.8 minutes (649 s) from a
-clean clone with an empty home folder. A copy of commit `1ca9255` with the CI script
+commit `361abd6` it passed its sixteen steps in 11.9 minutes (715 s) from a
+clean clone with an empty home folder; later commits change the README
+only. A copy of commit `1ca9255` with the CI script
 of `39dbea6` and a wrong clear rule in revision B's patch failed CI in
 revision D's two sign-off runs (`test=revb`), while the lock-step check
 passed on it, since both revisions carry the patch.
