@@ -10,17 +10,20 @@ ASAP7 at 1.067 GHz with 33 SRAM macros.
 
 ![Revision A, routed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_routed.png)
 
-Release 2.0 is signed off. From a clean checkout of commit `d15945d`,
+The design is not signed off: the target of 0.8 pairs per cycle a tile is
+missed over legal workloads in every revision (the rows in
+`signoff/pending`, *Status* below), while every configuration's run of the
+sign-off command gives SIGNOFF PASS. From a clean checkout of commit `d15945d`,
 `make release` built both levels in all four revisions to GDS, ran the
 sign-off command with its release bars on revision D's two configurations
 (`gb_tile_revd` and `gb_cluster_revd`), each ending SIGNOFF PASS, ran
 revision D's flat timing, equivalence, lock-step check and every check of
 the project's own, and found the final layouts of release 1.1's five
-configurations equal to those that release 1.1 signed off: every DEF bit
+configurations equal to those that passed in release 1.1's run: every DEF bit
 for bit, every GDS but for the dates that the stream writer stamps into its
 headers (30 of 30 steps in 2 h 35 min, run record `runs/release_2_0.rst`; the
-release commit is tagged `v2.0`). Release 1.1 signed
-off those five configurations (`gb_tile`, `gb_cluster`, both with revision
+release commit is tagged `v2.0`). Release 1.1's run gave SIGNOFF PASS on
+those five configurations (`gb_tile`, `gb_cluster`, both with revision
 B's tile, and `gb_cluster_revc`; run record `runs/release_1_1.rst`).
 
 Revision A's ready rule is mended. Its tile lost the word after a new-`i`
@@ -28,8 +31,8 @@ word when its own stall supplied the empty slot after that word, because its
 pin registers never saw a cycle with `pair_ready` low. Now `tile_ready`
 rises one cycle after `lane_run`, and the routed tile is brought to the
 mended RTL in metal from two of its spare cells (`make gb_tile-reva`).
-`gb_tile` and `gb_cluster` are signed off again on the mended tile, each
-ending SIGNOFF PASS, in the recorded run of commit `c3644b0`
+`gb_tile` and `gb_cluster` pass the sign-off command again on the mended
+tile, each ending SIGNOFF PASS, in the recorded run of commit `c3644b0`
 (`SIGNOFF_SCOPE=reva make signoff`, run record `runs/reva_mend.rst`), and
 again under the release bars from a clean clone of `bcfc051`
 (`SIGNOFF_SCOPE=reva make release`, 19 of 19 steps in 66 min, every figure
@@ -142,11 +145,11 @@ release rebuilt bit for bit.
 
 ## Status
 
-Signed off: revision A after its ready mend, `gb_tile` and `gb_cluster` in
+SIGNOFF PASS: revision A after its ready mend, `gb_tile` and `gb_cluster` in
 the recorded run of `c3644b0` and under the release bars from a clean clone
 of `bcfc051` (SIGNOFF PASS, 29 passed each), and release 2.0, that is revision D of both levels under
-the release bars in release 2.0's run, and revisions B and C as release 1.1
-signed them off, whose layouts release 2.0 and the recorded run of
+the release bars in release 2.0's run, and revisions B and C as in release
+1.1's run, whose layouts release 2.0 and the recorded run of
 `c3644b0` rebuilt equal. The sign-off command's
 lock check is not applicable in a clean clone that stands apart from the
 locked limits; `signoff lock` in the working tree printed LOCK PASS for the
@@ -222,7 +225,7 @@ passed on it, since both revisions carry the patch.
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and both modes' SDC of both levels in every revision (A, B and D of both, C of the cluster), each folder with its manifest |
 | `make handoff-check` | Each Liberty view against its layout's port timing, and each LEF against its DEF; `make handoff-check-bad` sees both fail on edited copies |
 | `make signoff` | Everything above from a clean build, the sign-off command on all seven configurations, flat timing and the project's own checks of every revision, recording the figures in `runs/signoff.csv` (62 steps; not run whole with revision D or with revision A's mend); `SIGNOFF_SCOPE=reva` does revision A alone (19 steps) |
-| `make release` | Release 2.0's run (30 steps): every revision's layout, revision D's two configurations under the sign-off command's release bars (nothing open; figures compared with `runs/signoff.csv`) with its flat timing, equivalence, lock-step and own checks, and release 1.1's five layouts against `runs/release_1_1/layouts.tsv` (`scripts/layout_digest.py`); `SIGNOFF_SCOPE=all` signs off all seven |
+| `make release` | Release 2.0's run (30 steps): every revision's layout, revision D's two configurations under the sign-off command's release bars (nothing open; figures compared with `runs/signoff.csv`) with its flat timing, equivalence, lock-step and own checks, and release 1.1's five layouts against `runs/release_1_1/layouts.tsv` (`scripts/layout_digest.py`); `SIGNOFF_SCOPE=all` runs the sign-off command on all seven |
 | `make gb_tile-reva gb_tile-reva-diff reva-xor` | Revision A's ready mend in metal on the routed tile, its netlist difference and its base-layer XOR against the tile before the mend |
 | `make reva-synth gb_tile-reva-equivalence gb_tile-reva-equivalence-bad` | The mended tile proved equal to the mended RTL in two steps, and the proof seen to fail on a bad copy (`tools/README.rst`) |
 | `make gb_tile-reva-abstract gb_cluster-reva` | The mended tile's views, and the cluster's GDS with the mended tiles |
