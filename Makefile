@@ -299,6 +299,24 @@ include flow/revd_eco.mk
 # Equivalence jobs of revision D's tile (tools/revd_eq.mk)
 include tools/revd_eq.mk
 
+# Revision A's ready rule, judged in every tile over the bench's runs (tb/tile_ports/ready.sh). The same check must
+# fail with ready held low after every stall (on the workload) and with the rule before the mend (on the cases).
+TILE_READY = $(BUILD)/tile_ready
+
+.PHONY: tile-ready tile-ready-bad
+tile-ready:
+	tb/tile_ports/ready.sh -o $(TILE_READY)/mended
+
+tile-ready-bad: reva-base
+	rm -rf $(TILE_READY)/every && mkdir -p $(TILE_READY)/every && tar -cf - rtl | tar -xf - -C $(TILE_READY)/every
+	sed -i 's/tile_ready <= (lane_run | ~new_i_held) &/tile_ready <= lane_run \&/' $(TILE_READY)/every/rtl/tile/gb_combine_buffer.sv
+	grep -q 'tile_ready <= lane_run & pass_open' $(TILE_READY)/every/rtl/tile/gb_combine_buffer.sv
+	tb/tile_ports/ready.sh -o $(TILE_READY)/every_run $(TILE_READY)/every/rtl > $(TILE_READY)/every.log 2>&1; status=$$?; \
+	  cat $(TILE_READY)/every.log; test $$status -ne 0 && grep -q '+test=workload FAILED' $(TILE_READY)/every.log
+	tb/tile_ports/ready.sh -o $(TILE_READY)/base_run $(REVA_BASE)/rtl > $(TILE_READY)/base.log 2>&1; status=$$?; \
+	  cat $(TILE_READY)/base.log; test $$status -ne 0 && grep -q '+test=cases FAILED' $(TILE_READY)/base.log
+	@echo "tile-ready-bad: both bad rules fail the check"
+
 # Base-layer XOR of revision B against revision A, each level flat on its top cell (scripts/base_xor.py). The base
 # layers are those of the kit's layer map up to M1 and V0 that the layouts hold; the cluster's top also labels its M1
 # rails. Set BASE_XOR_A and BASE_XOR_B to the two revisions' build folders.

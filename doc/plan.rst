@@ -498,11 +498,12 @@ every cycle:
   pipeline section, no copy driving more than about 300 flip-flops, and each
   section is clock-gated by its copy. The copies reset to 1.
 * ``tile_ready`` is high when the pass is open and ``next_free`` is above
-  ``READY_FREE``: 2 in revision A and 4 in revision B. In revision A it also
-  needs ``lane_run`` high in the cycle before, so it rises one cycle after
-  ``lane_run`` and the pin registers load one cycle with ``pair_ready`` low
-  after every stall. That cycle is the empty slot of a new-``i`` word taken
-  just before the stall.
+  ``READY_FREE``: 2 in revision A and 4 in revision B. In revision A, when
+  the pin registers hold a taken new-``i`` word that the tile accepts
+  (``new_i_held``) through a stall, ``tile_ready`` also needs ``lane_run``
+  high in the cycle before. It then rises one cycle after ``lane_run``, and
+  the pin registers load one cycle with ``pair_ready`` low, which is the
+  empty slot of that word. After any other stall it rises with ``lane_run``.
 
 The cluster's ``pair_ready`` is the AND of the four ``tile_ready`` outputs,
 gated by the core reset. Each tile registers ``pair_valid``, its lane word
@@ -518,8 +519,10 @@ while ``lane_run`` is high and hold otherwise. The acceptance rule is:
   cycle before the beat. A second register holds the returned ready one
   cycle longer, and it loads with the pin registers.
 
-The cycle table shows revision A with two free entries left. Cycle 0 is the
-cycle in which ``next_free`` first falls to 2 or below.
+The cycle table shows revision A with two free entries left, where the
+transferred beat P is a new-``i`` word. Cycle 0 is the cycle in which
+``next_free`` first falls to 2 or below. If P is any other word,
+``tile_ready`` is 1 in cycle k, and beat P+1 may be transferred there.
 
 .. list-table::
    :header-rows: 1

@@ -84,6 +84,9 @@ step cluster-early signoff_step signoff/gb_cluster.toml cluster_early -j 4 --ear
 # Revision A's tile on the sources, with the same checks
 step tile-bench signoff_step signoff/gb_tile.toml tile_bench -j 4 --only "$function_checks"
 
+# Revision A's ready rule in every tile over the bench's runs
+step tile-ready make --no-print-directory tile-ready
+
 # Wait for the checks beside, and count every step
 wait
 passed=0

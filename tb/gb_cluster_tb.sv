@@ -21,8 +21,8 @@ module gb_cluster_tb;
   localparam logic [7:0]  RING_JUNK    = {PKT_DONE, 6'd7};
   localparam int          IDLE_LIMIT   = 2;
   localparam int          DRAIN_OFFSET = -15;
-  localparam int          BENCH_CYCLES = 32453;
-  localparam int          BENCH_CYCLES_BUILDER = 32216;
+  localparam int          BENCH_CYCLES = 31405;
+  localparam int          BENCH_CYCLES_BUILDER = 32047;
 
   // Run options
   string   test_name;

@@ -8,6 +8,7 @@ module gb_combine_buffer (
   input  logic         drain,
   input  logic         pass_open,
   input  logic         closing,
+  input  logic         new_i_held,
   input  logic         update_valid,
   input  logic [7:0]   update_slot_i,
   input  logic [7:0]   update_slot_j,
@@ -302,15 +303,16 @@ module gb_combine_buffer (
   assign next_free = free_count + COUNT_WIDTH'(|candidate) - COUNT_WIDTH'(miss_i) - COUNT_WIDTH'(miss_j);
   assign run_next  = next_free > COUNT_WIDTH'(STALL_FREE);
 
-  // Lane run and tile ready. Ready rises one cycle after the lane restarts, so that the pins load a cycle with
-  // pair_ready low after every stall, which serves as the empty slot of a new-i word taken just before the stall.
+  // Lane run and tile ready. Where the pins hold a taken new-i word through a stall, ready rises one cycle after
+  // the lane restarts, so that the pins load a cycle with pair_ready low as that word's empty slot; after any
+  // other stall it rises with the lane.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_run   <= 1'b1;
       tile_ready <= 1'b0;
     end else begin
       lane_run   <= run_next;
-      tile_ready <= lane_run & pass_open & ~closing & (next_free > COUNT_WIDTH'(READY_FREE));
+      tile_ready <= (lane_run | ~new_i_held) & pass_open & ~closing & (next_free > COUNT_WIDTH'(READY_FREE));
     end
   end
 

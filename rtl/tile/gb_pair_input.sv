@@ -13,6 +13,7 @@ module gb_pair_input (
   output logic [1:0]   pass,
   output logic         pass_open,
   output logic         closing,
+  output logic         new_i_held,
   output logic         protocol_error,
   output logic         pair_taken,
   output logic         cache_read,
@@ -102,6 +103,9 @@ module gb_pair_input (
   assign protocol_error = run & drop;
   assign pair_taken     = run & accept;
   assign closing        = pin_eop;
+
+  // A taken new-i word in the pins, whose empty slot follows it when the pins next load
+  assign new_i_held = accept & pin_word[22];
 
   // Open at start, close when the end-of-pass beat leaves the pins
   always_ff @(posedge clk) begin

@@ -51,6 +51,7 @@ module gb_tile (
   logic [1:0]   pass;
   logic         pass_open;
   logic         closing;
+  logic         new_i_held;
   logic         protocol_error;
   logic         pair_taken;
   logic         input_busy;
@@ -120,6 +121,7 @@ module gb_tile (
     .pass           (pass),
     .pass_open      (pass_open),
     .closing        (closing),
+    .new_i_held     (new_i_held),
     .protocol_error (protocol_error),
     .pair_taken     (pair_taken),
     .cache_read     (cache_read),
@@ -182,6 +184,7 @@ module gb_tile (
     .drain         (drain),
     .pass_open     (pass_open),
     .closing       (closing),
+    .new_i_held    (new_i_held),
     .update_valid  (lane_out_valid),
     .update_slot_i (lane_out_slot_i),
     .update_slot_j (lane_out_slot_j),
