@@ -64,12 +64,12 @@ gb_tile-reva-equivalence: gb_tile-reva reva-synth
 	cp $(REVA_EQUIVALENCE)/synth.v $(REVA_EQUIVALENCE)/rtl/in/reference.v.boxes $(REVA_EQUIVALENCE)/mend/in
 	$(call run_netlist_step,gb_tile,$(REVA_TILE_LIBS),$(REVA_EQUIVALENCE)/mend,0)
 
-# The second step on a copy of the mended tile whose AND gate takes lane_run inverted, straight from the register's QN,
+# The second step on a copy of the mended tile whose OR-AND gate takes lane_run inverted, straight from the register's QN,
 # which must end in a difference (exit 1)
 REVA_EQUIVALENCE_BAD = $(REVA_EQUIVALENCE)/bad
 
 gb_tile-reva-equivalence-bad: gb_tile-reva-equivalence
-	@echo "equivalence: gb_tile, revision A mended, the AND gate on lane_run inverted"
+	@echo "equivalence: gb_tile, revision A mended, the OR-AND gate on lane_run inverted"
 	rm -rf $(REVA_EQUIVALENCE_BAD) && mkdir -p $(REVA_EQUIVALENCE_BAD)/in
 	run_n=$$(tr -d '\n' < $(REVA_EQUIVALENCE)/mend/in/netlist.v | grep -o 'u_buffer\.lane_run\$$_DFF_P_ *([^;]*' \
 	  | grep -o 'QN([^)]*)' | sed 's/^QN(//; s/)$$//; s/^ *\\//; s/ *$$//'); echo "lane_run's QN: $$run_n"; \

@@ -12,11 +12,15 @@ proc find_inst {name} {
   return $inst
 }
 
-# The two registers of the rule
+# The registers of the rule: ready, lane run, and the first stage that a taken new-i word enters
 set ready [find_inst "u_buffer.tile_ready\$_DFF_P_"]
 set run [find_inst "u_buffer.lane_run\$_DFF_P_"]
+set first_valid [find_inst "u_input.first_valid\$_DFFE_PP_"]
+set first_new_i [find_inst "u_input.first_new_i\$_DFF_P_"]
 set ready_d [[$ready findITerm D] getNet]
 set run_n [[$run findITerm QN] getNet]
+set valid_d [[$first_valid findITerm D] getNet]
+set new_i_d [[$first_new_i findITerm D] getNet]
 
 # Free spares by cell: every input still on its group's tie
 set free [dict create]
@@ -57,15 +61,19 @@ proc take {cell x y} {
   return $inst
 }
 
-# The inverter beside lane_run, the AND gate beside tile_ready
+# Both first-stage data high is a taken new-i word held in the pins. The NAND gate goes between the two registers,
+# the inverter beside lane_run, the OR-AND gate beside tile_ready
+lassign [$first_valid getLocation] x1 y1
+lassign [$first_new_i getLocation] x2 y2
+set nand [take NAND2x1 [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
 lassign [$run getLocation] x y
 set inverter [take INVx1 $x $y]
 lassign [$ready getLocation] x y
-set gate [take AND2x2 $x $y]
+set gate [take OA21x2 $x $y]
 
 # Free the spares and the tapped nets for editing
-set touched [list $ready_d $run_n]
-foreach inst [list $inverter $gate] {
+set touched [list $ready_d $run_n $valid_d $new_i_d]
+foreach inst [list $nand $inverter $gate] {
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -73,25 +81,31 @@ foreach inst [list $inverter $gate] {
     }
   }
 }
-$ready_d setDoNotTouch 0
-$run_n setDoNotTouch 0
+foreach net [list $ready_d $run_n $valid_d $new_i_d] {
+  $net setDoNotTouch 0
+}
 
-# Wire lane_run through the inverter, and the old data with it into the register
+# Ready is the old data while lane_run is high or no new-i word is held
 proc rewire {inst pin net} {
   set iterm [$inst findITerm $pin]
   $iterm disconnect
   $iterm connect $net
 }
+set none_net [odb::dbNet_create $block reva_ready_none]
 set run_net [odb::dbNet_create $block reva_ready_run]
 set ready_net [odb::dbNet_create $block reva_ready_data]
+rewire $nand A $valid_d
+rewire $nand B $new_i_d
+[$nand findITerm Y] connect $none_net
 rewire $inverter A $run_n
 [$inverter findITerm Y] connect $run_net
-rewire $gate A $ready_d
-rewire $gate B $run_net
+rewire $gate A1 $run_net
+rewire $gate A2 $none_net
+rewire $gate B $ready_d
 [$gate findITerm Y] connect $ready_net
 rewire $ready D $ready_net
-lappend touched $run_net $ready_net
-puts "reva: 2 spare cells used"
+lappend touched $none_net $run_net $ready_net
+puts "reva: 3 spare cells used"
 
 # Route the touched nets again from M2 up, with twice the spacing from M3 up as revision B's patch does
 set names [lsort -unique [lmap net $touched {$net getName}]]
