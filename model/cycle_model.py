@@ -23,11 +23,22 @@ RADIUS_DEPTH = 24
 CHAIN_DEPTH = 15
 UNLOAD_LATENCY = 10
 EMPTY_AFTER_EOP = {"A": 1, "B": 2}
+READY_RULES = ("held-new-i", "every-stall", "with-run")
 
 # The eviction schedule counts from the core reset, so its phase at the atom
 # frame follows from the testbench's timing, in which each tile's bank leads
 # the model's cycle by two. The phase is not part of the interface.
 SCHEDULE_PHASE = 2
+
+# The first pass waits for the atom frame and for the loader's clear of the
+# banks' 256 rows, whichever ends later.
+BANK_ROWS = 256
+
+# The drain reaches the buffers through the sequencer's settle step and its
+# registers, six cycles after the cycle in which every tile has seen its
+# end-of-pass word, stalled or not. A drain commits entries that the lane's
+# last pairs would still hit, so an early drain splits groups and ends late.
+DRAIN_LATENCY = 6
 
 
 @dataclass
@@ -39,9 +50,12 @@ class Policy:
     hold_idle: bool = False
     stall_free: int = STALL_FREE
     ready_free: int | None = None
-    ready_behind_run: bool = True
+    ready_rule: str = "held-new-i"
     ready_lookahead: str = ""
     evict_at_allocation: bool = False
+
+    def __post_init__(self):
+        assert self.ready_rule in READY_RULES, f"unknown ready rule {self.ready_rule}"
 
 
 class Buffer:
@@ -141,9 +155,11 @@ class Tile:
         self.pin_word = 0
         self.pin_ready = 0
         self.pin_ready_before = 0
+        self.pin_cycle = 0
         self.lane_run = 1
         self.tile_ready = 0
         self.pass_open = False
+        self.eop_seen = False
         self.drain = False
         self.following = None
         self.taken = []
@@ -154,11 +170,26 @@ class Tile:
     def accepted(self):
         return gb_model.beat_taken(self.revision, self.pin_valid, self.pin_ready, self.pin_ready_before)
 
+    def new_i_held(self):
+        """Whether the pins hold a taken new-i word that the tile accepts."""
+        pin = self.pin_word
+        dropped = not self.pass_open or self.following is not None
+        return bool(self.accepted() and pin & gb_model.WORD_VALID and pin & gb_model.WORD_NEW_I and not dropped)
+
     def step(self, cycle, pair_valid, beat, pair_ready, start):
         """One cycle of the tile; updates its registers at the cycle's end."""
         word = beat >> (24 * self.number) & 0xFFFFFF
         pass_open = self.pass_open or start
+        held = self.new_i_held()
+
+        # note the end-of-pass word for the drain, whether the lane runs or not
+        if start:
+            self.eop_seen = False
+        if self.accepted() and self.pin_word & gb_model.WORD_EOP:
+            self.eop_seen = True
+
         updates = ()
+        closing = False
         if self.lane_run:
             # a new-i word's pair enters the lane in the slot after it, where a valid word is an error
             arriving, self.following = self.following, None
@@ -169,8 +200,9 @@ class Tile:
                         self.errors += 1
                     else:
                         pair = ((pin >> 13) & 0xFF, (pin >> 5) & 0xFF)
+                        # time the pair from its transfer, as the testbench does, not from a later acceptance
                         self.taken.append(pair)
-                        self.taken_cycles.append(cycle)
+                        self.taken_cycles.append(self.pin_cycle)
                         if pin & gb_model.WORD_NEW_I:
                             self.following = pair
                         else:
@@ -183,10 +215,11 @@ class Tile:
                 updates = leaving
             self.pin_ready_before = self.pin_ready
             self.pin_valid, self.pin_word, self.pin_ready = pair_valid, word, pair_ready
+            self.pin_cycle = cycle
         else:
+            # keep the pass open until the end-of-pass word leaves the pins, as its pair is still to be taken
             self.stalls += 1
-            if self.accepted() and self.pin_word & gb_model.WORD_EOP:
-                pass_open = False
+            closing = self.accepted() and self.pin_word & gb_model.WORD_EOP
 
         free_before = self.buffer.free
         assert len(updates) <= free_before or all(u in self.buffer.live for u in updates), \
@@ -196,10 +229,11 @@ class Tile:
         self.pass_open = pass_open
         ran = self.lane_run
         self.lane_run = int(next_free > self.policy.stall_free)
-        self.tile_ready = int(pass_open and self.room(next_free, updates, (bank + 1) % 4))
+        self.tile_ready = int(pass_open and not closing and self.room(next_free, updates, (bank + 1) % 4))
 
-        # revision A's ready rises one cycle after lane_run
-        if self.revision == "A" and self.policy.ready_behind_run:
+        # hold revision A's ready for one cycle after a stall
+        rule = self.policy.ready_rule
+        if self.revision == "A" and (rule == "every-stall" or (rule == "held-new-i" and held)):
             self.tile_ready &= ran
 
     def room(self, next_free, updates, next_bank):
@@ -269,7 +303,7 @@ def simulate(atoms_count, lanes, policy, revision, limit=200000):
     pass_beats = gb_model.pass_beats(lanes)
     builder = Builder(builder_stream(pass_beats, revision), revision)
     tiles = [Tile(number, policy, revision) for number in range(4)]
-    cycle = atoms_count + 1 + LOAD_TAIL
+    cycle = max(atoms_count, BANK_ROWS) + 1 + LOAD_TAIL
     passes = []
     for pass_number in (1, 2, 3):
         for tile in tiles:
@@ -285,13 +319,13 @@ def simulate(atoms_count, lanes, policy, revision, limit=200000):
             start = cycle == start_cycle
             pair_ready = int(all(tile.tile_ready for tile in tiles))
             pair_valid, beat = builder.present()
-            closed = all(not tile.pass_open for tile in tiles) and not start
+            closed = all(tile.eop_seen for tile in tiles) and not start
             drained = all(tile.drain and tile.empty() for tile in tiles)
             for tile in tiles:
                 tile.step(cycle, pair_valid, beat, pair_ready, start)
             builder.finish(pair_valid, pair_ready)
             if closed and drain_raised is None:
-                drain_raised = cycle + 1
+                drain_raised = cycle + DRAIN_LATENCY
             if drain_raised is not None and cycle + 1 >= drain_raised:
                 for tile in tiles:
                     tile.drain = True
@@ -344,8 +378,9 @@ def main():
     parser.add_argument("--idle-limit", type=int, default=IDLE_LIMIT)
     parser.add_argument("--stall-free", type=int, default=STALL_FREE)
     parser.add_argument("--ready-free", type=int, help="ready threshold instead of the revision's")
-    parser.add_argument("--ready-with-run", action="store_true",
-                        help="variant: revision A's ready loaded with lane_run, as before its mend")
+    parser.add_argument("--ready-rule", choices=READY_RULES, default=READY_RULES[0],
+                        help="revision A's ready after a stall: low for a cycle where the pins held a "
+                             "new-i word (held-new-i), after every stall (every-stall), or never (with-run)")
     parser.add_argument("--ready-lookahead", choices=["valid", "group", "group-eviction"],
                         help="variant: ready from the entries that the next update can take")
     parser.add_argument("--evict-at-allocation", action="store_true",
@@ -373,7 +408,7 @@ def main():
             policy = Policy(depth=depth, lane_depth=args.lane_depth, idle_limit=args.idle_limit,
                             commit_second=not args.idle_second, hold_idle=args.hold_idle,
                             stall_free=args.stall_free, ready_free=args.ready_free,
-                            ready_behind_run=not args.ready_with_run,
+                            ready_rule=args.ready_rule,
                             ready_lookahead=args.ready_lookahead or "",
                             evict_at_allocation=args.evict_at_allocation)
             result = simulate(len(atoms), lanes, policy, revision)

@@ -43,7 +43,8 @@ BUILDERS = {**FAMILIES, "shuffled": shuffled}
 # Revisions and attempts: revision of the acceptance rule, then the policy
 SETTINGS = {
     "A": ("A", {}),
-    "A-before-mend": ("A", {"ready_behind_run": False}),
+    "A-every-stall": ("A", {"ready_rule": "every-stall"}),
+    "A-before-mend": ("A", {"ready_rule": "with-run"}),
     "B": ("B", {}),
     "thresholds": ("B", {"stall_free": 1, "ready_free": 3}),
     "next-valid": ("B", {"stall_free": 1, "ready_lookahead": "valid"}),
@@ -57,12 +58,19 @@ SETTINGS = {
     "A-idle-second": ("A", {"commit_second": False}),
     "B-idle-second": ("B", {"commit_second": False}),
 }
-WIDE_SETTINGS = "A,B,thresholds,next-valid,next-group,next-group-eviction,next-group+evict"
+WIDE_SETTINGS = ("A,A-every-stall,A-before-mend,B,thresholds,next-valid,next-group,next-group-eviction,"
+                 "next-group+evict")
 SIMULATED = [("bench", 16), ("cells", 14), ("cells", 15), ("cells", 130)]
-SIMULATED_SETTINGS = ["A", "A-before-mend", "B", "thresholds", "next-valid", "next-group", "next-group+evict"]
+SIMULATED_SETTINGS = ["A", "A-every-stall", "A-before-mend", "B", "thresholds", "next-valid", "next-group",
+                      "next-group+evict"]
+
+# Further draws of revision A on the RTL: the cell lists that its first mend missed, and its worst benchmark draw
+REVISION_A_DRAWS = [("cells", 79), ("cells", 101), ("cells", 109), ("cells", 155), ("cells", 165), ("cells", 176),
+                    ("bench", 116)]
+REVISION_A_SETTINGS = ["A", "A-every-stall", "A-before-mend"]
 
 # Benchmark figures of the revisions and of the earlier policies and pair orders
-BENCHMARK_ROWS = [("bench", "A"), ("bench", "A-before-mend"), ("bench", "B"),
+BENCHMARK_ROWS = [("bench", "A"), ("bench", "A-every-stall"), ("bench", "A-before-mend"), ("bench", "B"),
                   ("shuffled", "A-idle-second"), ("shuffled", "B-idle-second"),
                   ("shuffled", "A"), ("shuffled", "B")]
 
@@ -129,11 +137,11 @@ def model_draws(jobs, threads):
     return results
 
 
-def simulated_table(results):
+def simulated_table(results, draws, names):
     """Rate and evaluation cycles of the draws that were also run on the RTL."""
-    print(f"{'draw':<9} " + " ".join(f"{name[:18]:>18}" for name in SIMULATED_SETTINGS))
-    for family, seed in SIMULATED:
-        figures = [results[family, seed, name] for name in SIMULATED_SETTINGS]
+    print(f"{'draw':<9} " + " ".join(f"{name[:18]:>18}" for name in names))
+    for family, seed in draws:
+        figures = [results[family, seed, name] for name in names]
         print(f"{family + str(seed):<9} " + " ".join(f"{rate:>9.4f} {cycles:>8}" for rate, cycles in figures))
 
 
@@ -179,13 +187,17 @@ def main():
              if (family, BENCH_SEED, name) not in jobs]
     jobs += [(family, seed, name) for family, seed in SIMULATED for name in SIMULATED_SETTINGS
              if (family, seed, name) not in jobs]
+    jobs += [(family, seed, name) for family, seed in REVISION_A_DRAWS for name in REVISION_A_SETTINGS
+             if (family, seed, name) not in jobs]
     results = model_draws(jobs, args.threads)
     print()
     benchmark_table(results)
     print()
     summary_table(results, names, [family for family in FAMILIES if draws[family]], draws)
     print()
-    simulated_table(results)
+    simulated_table(results, SIMULATED, SIMULATED_SETTINGS)
+    print()
+    simulated_table(results, REVISION_A_DRAWS, REVISION_A_SETTINGS)
     if args.detail:
         for family in FAMILIES:
             print()
@@ -193,7 +205,8 @@ def main():
 
     # model the further draws under the chosen settings
     wide = {"bench": draw_range(args.wide_bench_seeds), "cells": draw_range(args.wide_cell_draws)}
-    jobs = [(family, seed, name) for family in FAMILIES for seed in wide[family] for name in wide_names]
+    jobs = [(family, seed, name) for family in FAMILIES for seed in wide[family] for name in wide_names
+            if (family, seed, name) not in results]
     if jobs:
         print()
         results.update(model_draws(jobs, args.threads))

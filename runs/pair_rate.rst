@@ -3,13 +3,14 @@ Pair rate over workload draws
 
 The requirement asks each tile to sustain 0.8 pairs per cycle after bank
 conflicts, and names no workload. The project measures it on one draw, the
-benchmark generator at seed 11, where revisions B and D run at 0.8097. This
-run measures the rate of revisions A, B and D in the cycle model over two
-families of legal workloads, traces the loss to its cause, and measures three
-changes that could restore the target. Five draws were also simulated on the
-RTL.
+benchmark generator at seed 11, where revision A runs at 0.8838 and
+revisions B and D at 0.8097. This run measures the rate of revisions A, B
+and D in the cycle model over two families of legal workloads, traces the
+loss to its cause, and measures three changes that could restore the target.
+Fourteen draws and cases of revision A and four draws of revision B and its
+changed copies were also simulated on the RTL.
 
-You reproduce every table below with one command, which takes about 9
+You reproduce every table below with one command, which takes about 16
 minutes with four processes::
 
     python3 model/pair_rate.py
@@ -39,8 +40,8 @@ word. The pair list is always valid and the result stream always ready.
 A wider check adds benchmark seeds 41 to 140 and cell-list draws 21 to 220.
 
 The rate is the model's: the lowest, over the four tiles and the three
-passes, of a tile's pairs divided by the cycles from its first to its last
-accepted pair, both counted. This is how the testbench forms
+passes, of a tile's pairs divided by the cycles from the transfer of its
+first pair to that of its last, both counted. This is how the testbench forms
 ``pairs_per_cycle``, and the two agree to the fourth decimal on every draw
 that was simulated (see *RTL confirmation*). The evaluation figure counts
 from the atom frame's header beat to the last result beat.
@@ -63,14 +64,60 @@ changes make them agree in every cycle of the pass:
 * The fixed costs are the RTL's: the first pass opens 1,033 cycles after the
   header beat, the radius map and the chain factor take 12 and 7 cycles more
   than the estimates, and unload 7 more.
-* The eviction schedule counts from the core reset, so its phase at the
-  atom frame follows from the testbench's timing. There each tile's bank
-  leads the model's cycle by two (``SCHEDULE_PHASE``). The phase is not part
-  of the interface, but with another phase pass 3 of revision A took 21
+* The eviction schedule counts from the core reset, so its phase at the atom
+  frame follows from the testbench's timing. There each tile's bank leads
+  the model's cycle by two (``SCHEDULE_PHASE``). The phase is not part of
+  the interface, but with another phase pass 3 of revision A took 21
   cycles more.
 
-Revision A's ready now rises one cycle after ``lane_run``, as its mended rule
-gives. ``--ready-with-run`` gives the rule before the mend.
+The runs of revision A's refined ready rule showed four more differences.
+The model's evaluation took 9 to 36 cycles longer than the RTL's on three
+draws (benchmark 16 and 116, cell list 155), and its rate was 0.0001 to
+0.0002 low on three (benchmark 16, cell lists 14 and 130). The earlier RTL
+runs of the first mend had shown the same on cell lists 15 and 130. A
+monitor bound into a scratch build of the testbench, which printed the
+sequencer's steps and each buffer's pass and empty flags, located the first
+of them. It is not committed.
+
+* The drain reaches the buffers six cycles after every tile has seen its
+  end-of-pass word (``DRAIN_LATENCY``), not one. An early drain commits
+  entries that the lane's last pairs still hit, so on benchmark draw 16 the
+  drain of tiles 0 and 1 ended 11 and 7 cycles late in passes 1 and 2, and on
+  benchmark draw 116 passes 2 and 3 began at another phase of the eviction
+  schedule than in the RTL.
+* The rate counts each pair from the cycle in which its beat was
+  transferred, as the testbench does. The model counted it from the cycle
+  in which the lane took it, which is later when the pin registers hold
+  the last pair of a pass through a stall.
+* A tile's pass stays open while its lane holds the end-of-pass word
+  through a stall, and the word's pair is taken when the lane runs again.
+  The model closed the pass at once and lost that pair. No draw had shown
+  this, but a lane of 40 groups of two pairs does.
+* The first pass waits for the atom frame and for the loader's clear of the
+  banks' 256 rows, whichever ends later. On a case of 123 atoms the model
+  opened it 131 cycles early.
+
+With these corrections the model gives the RTL's pairs per cycle and
+evaluation cycles exactly on every draw and case that was simulated (see
+*RTL confirmation*). Revision B's rates do not change on any of the 360
+draws, and its evaluation cycles change on one, cell list 14, which now
+takes the RTL's 34,849 cycles instead of 34,856. Of the other figures that
+the corrections move, the first mend's median over cell lists 1 to 20 goes
+from 0.8377 to 0.8363, its worst further cell list from 0.7746 to 0.7747
+(the RTL's figure), and the median of ``next-group-eviction`` over the
+first benchmark draws from 0.8557 to 0.8558.
+
+Revision A's ready is loaded with ``(lane_run | ~new_i_held) & pass_open &
+~closing & (next_free > READY_FREE)``. ``new_i_held`` is high while the pin
+registers hold a taken new-``i`` word that the tile accepts, so ready stays
+low in the first cycle after a stall only where the pins held such a word
+through the stall, and that cycle serves as the word's empty slot. After
+any other stall ready rises with ``lane_run``. Two earlier rules are kept
+as variants. The first mend (``A-every-stall``) loaded ready with
+``lane_run`` and so held it low after every stall, and before the mend
+(``A-before-mend``) ready did not depend on ``lane_run``. In
+``model/cycle_model.py`` you choose them with ``--ready-rule every-stall``
+and ``--ready-rule with-run``.
 
 .. list-table:: Benchmark (seed 11), evaluation cycles and pairs per cycle
    :header-rows: 1
@@ -79,7 +126,11 @@ gives. ``--ready-with-run`` gives the rule before the mend.
      - Model before
      - Model now
      - RTL
-   * - Revision A, mended
+   * - Revision A
+     - not modelled
+     - 31,405, 0.8838
+     - 31,405, 0.8838
+   * - Revision A, first mend
      - not modelled
      - 32,453, 0.8485
      - 32,453, 0.8485
@@ -92,13 +143,60 @@ gives. ``--ready-with-run`` gives the rule before the mend.
      - 33,911, 0.8097
      - 33,911, 0.8097
 
-The column before is the model of commit ``812429c``, and the RTL's are the
-testbench's figures. ``model/test_cycle_model.py`` holds these three
-figures, the new-``i`` slot and the mended ready. The tests were seen to
-fail on broken copies of the model: without the mend (2 of 33 tests), with
-the pair taken at its own beat (4), with the schedule phase at 0 (4), with
-the check of lost pairs turned off (2), and with the cells numbered z
-slowest (1).
+The column before is the model of commit ``812429c``. The RTL's figures are
+the testbench's, revision A's from this run's bench (see *RTL
+confirmation*) and the others from the runs recorded earlier. With the
+builder that leaves idle cycles (``+test=workload +builder=1``) revision A
+takes 32,047 cycles at 0.8610 in the RTL. The model has no such builder,
+so that figure is not compared.
+
+``model/test_cycle_model.py`` holds the benchmark figures of the three
+rules of revision A and of revision B, the RTL's figures of four draws,
+the ``stall`` case and a case of short groups under the three rules, the
+ready after a stall, the new-``i`` slot and the end-of-pass word held
+through a stall. No stall of the ``stall`` case holds a new-``i`` word in
+the pins, so there the refined rule gives the figures of the rule before
+the mend. The short groups' stalls do hold one, and the three rules give
+three different figures. Each test was seen to fail on a broken copy of
+the model, with ``python3 -m pytest test_cycle_model.py`` in a scratch copy
+of the model's folder (47 tests):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Tests that failed
+   * - Refined rule replaced by the rule before the mend
+     - 5: benchmark of revision A, benchmark draw 16, cell list 130, short
+       groups under revision A, ready after a held new-``i`` word
+   * - Refined rule replaced by the first mend
+     - 6: benchmark of revision A, benchmark draw 16, cell list 130,
+       ``stall`` case and short groups under revision A, ready after a held
+       new-``i`` word
+   * - Any taken word counted as a held new-``i`` word
+     - 4: benchmark of revision A, benchmark draw 16, cell list 130,
+       ``stall`` case under revision A
+   * - First mend's rule made the refined one
+     - 5: benchmark of the first mend, cell list 15, ``stall`` case and
+       short groups under the first mend, ready after every stall
+   * - Rule before the mend made the first mend
+     - 4: benchmark before the mend, ``stall`` case and short groups before
+       the mend, ready rising with ``lane_run``
+   * - Drain one cycle after the last end-of-pass word
+     - 3: benchmark draw 16, cell lists 15 and 14 (revision B)
+   * - Rate timed from the lane taking the pair
+     - 3: benchmark draw 16, cell lists 130 and 15
+   * - Pass closed while the lane holds the end-of-pass word
+     - 1: end-of-pass word held through a stall
+   * - First pass without the wait for the clear
+     - 3: short groups under the three rules
+   * - Unknown rule name accepted
+     - 1: unknown rule refused
+
+Earlier, the tests then in the file were seen to fail with the pair taken
+at its own beat (4 tests), with the schedule phase at 0 (4), with the check
+of lost pairs turned off (2), and with the cells numbered z slowest (1).
+``python3 -m pytest model -q`` passes 84 tests.
 
 Before the corrections the model gave revision B 0.7876 to 0.8174 over
 benchmark seeds 1 to 40, below 0.8 on 15, with seed 16 at 0.7876 in 34,683
@@ -118,15 +216,15 @@ The documents quote the model's earlier figures of the benchmark at depth
      - Revision B
    * - Second atom's entry ages like any other, random order
      - ``--idle-second --shuffled``
-     - 0.8015, 34,240
+     - 0.8568, 32,248
      - 0.6748, 39,959
    * - Second atom's entry committed at once, random order
      - ``--shuffled``
-     - 0.8299, 33,190
+     - 0.8675, 31,944
      - 0.7282, 37,246
    * - Committed at once, ascending order (the design)
      -
-     - 0.8485, 32,453
+     - 0.8838, 31,405
      - 0.8097, 33,911
 
 Ranges over draws
@@ -145,33 +243,19 @@ it in the recorded runs). Every evaluation stays within 36,000 cycles.
      - Below 0.8
      - Evaluation cycles
      - Benchmark
-   * - A (mended)
+   * - A
      - Benchmark (1-40)
-     - 0.8142 to 0.8705
-     - 0.8527
+     - 0.8361 to 0.9014
+     - 0.8698
      - 0
-     - 31,676 to 33,714
-     - 0.8485
-   * - A (mended)
+     - 30,879 to 33,018
+     - 0.8838
+   * - A
      - Cell list (1-20)
-     - 0.8100 to 0.8601
-     - 0.8377
+     - 0.8286 to 0.8884
+     - 0.8620
      - 0
-     - 32,124 to 33,888
-     -
-   * - A before the mend
-     - Benchmark (1-40)
-     - 0.8351 to 0.9016
-     - 0.8742
-     - 0
-     - 30,909 to 33,070
-     - 0.8793
-   * - A before the mend
-     - Cell list (1-20)
-     - 0.8357 to 0.8906
-     - 0.8628
-     - 0
-     - 31,200 to 33,094
+     - 31,272 to 33,334
      -
    * - B and D
      - Benchmark (1-40)
@@ -185,21 +269,21 @@ it in the recorded runs). Every evaluation stays within 36,000 cycles.
      - 0.7835 to 0.8082
      - 0.7976
      - 14
-     - 33,988 to 34,856
+     - 33,988 to 34,849
      -
-   * - A (mended)
+   * - A
      - Benchmark (41-140)
-     - 0.8131 to 0.8793
-     - 0.8511
+     - 0.8357 to 0.9011
+     - 0.8723
      - 0
-     - 31,535 to 33,833
+     - 30,860 to 32,989
      -
-   * - A (mended)
+   * - A
      - Cell list (21-220)
-     - 0.7746 to 0.8624
-     - 0.8319
-     - 7
-     - 32,062 to 35,184
+     - 0.8009 to 0.8894
+     - 0.8558
+     - 0
+     - 31,233 to 34,376
      -
    * - B and D
      - Benchmark (41-140)
@@ -218,9 +302,101 @@ it in the recorded runs). Every evaluation stays within 36,000 cycles.
 
 The benchmark's 0.8097 lies above the median of its own generator.
 Revisions B and D miss 0.8 on 8 of 40 and 32 of 100 benchmark draws and on
-14 of 20 and 148 of 200 cell lists. The mend costs revision A 0.02 to 0.03
-pairs per cycle, and the mended revision A, too, misses 0.8 on 7 of the 200
-further cell lists (draw 130 at 0.7747 in the RTL).
+14 of 20 and 148 of 200 cell lists. Revision A meets 0.8 on all 360 draws,
+by 0.1% on the worst, cell list 130 at 0.8009 (the same in the RTL).
+
+The table below compares revision A's three ready rules. The first mend
+held ready low in the cycle after every stall, which cost 0.02 to 0.03
+pairs per cycle against the rule before it and missed 0.8 on 7 of the 200
+further cell lists (79, 101, 109, 130, 155, 165 and 176). The refined rule
+spends that cycle only where the pins held a new-``i`` word through the
+stall. Its medians are 0.017 to 0.026 above the first mend's and 0.001 to
+0.004 below those of the rule before the mend, and its worst draws are
+within 0.001 of the latter's, or 0.007 below it on the first 20 cell lists.
+It is not faster on every draw: on benchmark draw 116 the first mend gives
+0.8426 against 0.8357.
+
+.. list-table:: Revision A's ready rules
+   :header-rows: 1
+
+   * - Rule
+     - Family (draws)
+     - Worst (draw)
+     - Median
+     - Below 0.8
+     - Evaluation cycles
+   * - Refined (``A``)
+     - Benchmark (1-40)
+     - 0.8361 (40)
+     - 0.8698
+     - 0
+     - 30,879 to 33,018
+   * - Refined (``A``)
+     - Cell list (1-20)
+     - 0.8286 (15)
+     - 0.8620
+     - 0
+     - 31,272 to 33,334
+   * - Refined (``A``)
+     - Benchmark (41-140)
+     - 0.8357 (116)
+     - 0.8723
+     - 0
+     - 30,860 to 32,989
+   * - Refined (``A``)
+     - Cell list (21-220)
+     - 0.8009 (130)
+     - 0.8558
+     - 0
+     - 31,233 to 34,376
+   * - First mend (``A-every-stall``)
+     - Benchmark (1-40)
+     - 0.8142 (25)
+     - 0.8527
+     - 0
+     - 31,676 to 33,714
+   * - First mend (``A-every-stall``)
+     - Cell list (1-20)
+     - 0.8100 (6)
+     - 0.8363
+     - 0
+     - 32,124 to 33,888
+   * - First mend (``A-every-stall``)
+     - Benchmark (41-140)
+     - 0.8131 (131)
+     - 0.8511
+     - 0
+     - 31,535 to 33,833
+   * - First mend (``A-every-stall``)
+     - Cell list (21-220)
+     - 0.7747 (130)
+     - 0.8319
+     - 7
+     - 32,062 to 35,176
+   * - Before the mend (``A-before-mend``)
+     - Benchmark (1-40)
+     - 0.8351 (25)
+     - 0.8742
+     - 0
+     - 30,873 to 33,118
+   * - Before the mend (``A-before-mend``)
+     - Cell list (1-20)
+     - 0.8357 (15)
+     - 0.8628
+     - 0
+     - 31,200 to 33,094
+   * - Before the mend (``A-before-mend``)
+     - Benchmark (41-140)
+     - 0.8352 (116)
+     - 0.8751
+     - 0
+     - 30,826 to 33,013
+   * - Before the mend (``A-before-mend``)
+     - Cell list (21-220)
+     - 0.8001 (120)
+     - 0.8585
+     - 0
+     - 31,197 to 34,364
 
 Cause
 -----
@@ -385,7 +561,7 @@ allocations, and ``STALL_FREE`` is 1.
 
 A further cut of the reserve was tried with ``next-group``: ready also
 counts the eviction that a committed entry of the next cycle's bank makes
-certain (``next-group-eviction``). It raises the median (0.8557 and 0.8387
+certain (``next-group-eviction``). It raises the median (0.8558 and 0.8387
 on the first draws) but lowers the worst of the further cell lists to
 0.7888, with 4 of 200 below 0.8, because the buffer then runs near
 ``STALL_FREE`` and the lanes hold more often. It is not proposed.
@@ -434,24 +610,134 @@ to 0.8055.
 RTL confirmation
 ----------------
 
-Revisions A (mended, the sources of commit ``812429c``), B and D (the copies
-that their patches make from them, with the testbench of that commit) and
-four changed copies of revision B were run in the simulator with the
-testbench's workload test on the benchmark and on the case folders that
-``--write-cases`` wrote. The changed copies were made for this run outside
-the repository and are not committed: attempt 1 (the two constants),
-``next-valid``, ``next-group``, and ``next-group`` with eviction at
-allocation. Each run took a few seconds, and every result beat was exact.
-The lines of the log have this form::
+Revision A with its refined ready rule (commit ``74f5883``) was built and
+run with the sign-off command's bench::
 
-    FIGURE evaluation_cycles 34849
-    FIGURE pairs_per_cycle 0.7835
+    signoff run signoff/gb_cluster.toml -j 4 --only lock,design,bench
 
-.. list-table:: Pairs per cycle and evaluation cycles, model / RTL
+The report gives::
+
+    PASS  bench        15 of 15 items passed, 76 s
+    figures: bench_evaluation_cycles=31405 bench_pairs_per_cycle=0.8838
+    SIGNOFF PARTIAL gb_cluster (not signed off): 3 passed; not run: coverage, ...
+
+A first run, made on the same RTL before the testbench took the new counts,
+failed only on the benchmark's two exact counts (31,405 and 32,047 cycles
+against the first mend's 32,453 and 32,216) and gave the same figures on
+every draw. The draws were written with ``--write-cases``, and the short
+groups with ``gen_cases.write_case`` from the builder in the model's tests.
+Each was run with the build's binary, the plusargs of its workload run and
+``+test=workload +case=NAME +cases=DIR``. Each run took a few seconds and
+ended with BENCH PASS, every result beat exact. The lines of the log have
+this form::
+
+    FIGURE evaluation_cycles 34376
+    FIGURE pairs_per_cycle 0.8009
+
+The draws are the benchmark, the four draws of the earlier runs, the other
+six cell lists that the first mend missed (cell list 130 is the seventh),
+the refined rule's worst benchmark draw (116) and two directed cases of the
+model's tests. Cell list 130 is also the refined rule's worst draw. The
+columns of the two earlier rules are the model's.
+
+.. list-table:: Revision A, pairs per cycle and evaluation cycles
    :header-rows: 1
 
    * - Draw
-     - A (mended)
+     - Model
+     - RTL
+     - First mend, model
+     - Before the mend, model
+   * - Benchmark 11
+     - 0.8838, 31,405
+     - 0.8838, 31,405
+     - 0.8485, 32,453
+     - 0.8793, 31,549
+   * - Benchmark 16
+     - 0.8598, 32,211
+     - 0.8598, 32,211
+     - 0.8326, 33,043
+     - 0.8684, 31,971
+   * - Benchmark 116
+     - 0.8357, 32,867
+     - 0.8357, 32,867
+     - 0.8426, 32,636
+     - 0.8352, 32,888
+   * - Cell list 14
+     - 0.8614, 32,193
+     - 0.8614, 32,193
+     - 0.8257, 33,288
+     - 0.8570, 32,349
+   * - Cell list 15
+     - 0.8286, 33,334
+     - 0.8286, 33,334
+     - 0.8146, 33,418
+     - 0.8357, 33,094
+   * - Cell list 79
+     - 0.8121, 33,800
+     - 0.8121, 33,800
+     - 0.7913, 34,456
+     - 0.8076, 33,824
+   * - Cell list 101
+     - 0.8302, 33,286
+     - 0.8302, 33,286
+     - 0.7998, 34,302
+     - 0.8279, 33,382
+   * - Cell list 109
+     - 0.8134, 33,840
+     - 0.8134, 33,840
+     - 0.7919, 34,456
+     - 0.8157, 33,728
+   * - Cell list 130
+     - 0.8009, 34,376
+     - 0.8009, 34,376
+     - 0.7747, 35,176
+     - 0.8013, 34,364
+   * - Cell list 155
+     - 0.8331, 33,133
+     - 0.8331, 33,133
+     - 0.7986, 34,217
+     - 0.8222, 33,573
+   * - Cell list 165
+     - 0.8117, 33,662
+     - 0.8117, 33,662
+     - 0.7999, 34,298
+     - 0.8128, 33,842
+   * - Cell list 176
+     - 0.8354, 32,795
+     - 0.8354, 32,795
+     - 0.7951, 34,387
+     - 0.8242, 33,371
+   * - ``stall`` case
+     - 0.7143, 3,765
+     - 0.7143, 3,765
+     - 0.7143, 3,789
+     - 0.7143, 3,765
+   * - Short groups (``model/test_cycle_model.py``)
+     - 0.6061, 1,607
+     - 0.6061, 1,607
+     - 0.5970, 1,603
+     - 0.6250, 1,595
+
+The refined rule lifts all seven cell lists that the first mend missed
+above 0.8. The lowest of them, cell list 130 at 0.8009, is also its worst
+of the 360 draws.
+
+The earlier runs used revisions A (first mend, the sources of commit
+``812429c``), B and D (the copies that their patches make from them, with
+the testbench of that commit) and four changed copies of revision B, in the
+simulator. The changed copies were made for that run outside the
+repository and are not committed: attempt 1 (the two constants),
+``next-valid``, ``next-group``, and ``next-group`` with eviction at
+allocation. Each run took a few seconds, and every result beat was exact.
+The corrected model now gives every figure of the table below exactly, and
+revision D's figures are the RTL's alone.
+
+.. list-table:: Earlier runs, pairs per cycle and evaluation cycles, model and RTL alike
+   :header-rows: 1
+
+   * - Draw
+     - A (first mend)
      - B
      - D
      - Attempt 1
@@ -459,43 +745,43 @@ The lines of the log have this form::
      - ``next-group``
      - ``next-group`` and eviction
    * - Benchmark 16
-     - 0.8326 / 0.8326, 33,055 / 33,043
-     - 0.7932 / 0.7932, 34,515 / 34,515
-     - RTL 0.7932, 34,515
-     - 0.8089 / 0.8089, 33,919 / 33,919
-     - 0.8151 / 0.8151, 33,707 / 33,707
-     - 0.8217 / 0.8217, 33,515 / 33,515
-     - 0.8363 / 0.8363, 32,999 / 32,999
+     - 0.8326, 33,043
+     - 0.7932, 34,515
+     - 0.7932, 34,515
+     - 0.8089, 33,919
+     - 0.8151, 33,707
+     - 0.8217, 33,515
+     - 0.8363, 32,999
    * - Cell list 14
-     - 0.8257 / 0.8257, 33,288 / 33,288
-     - 0.7835 / 0.7835, 34,856 / 34,849
-     - RTL 0.7835, 34,849
-     - 0.8042 / 0.8042, 34,112 / 34,112
-     - 0.8142 / 0.8142, 33,772 / 33,772
-     - 0.8217 / 0.8217, 33,508 / 33,508
-     - 0.8319 / 0.8319, 33,144 / 33,144
+     - 0.8257, 33,288
+     - 0.7835, 34,849
+     - 0.7835, 34,849
+     - 0.8042, 34,112
+     - 0.8142, 33,772
+     - 0.8217, 33,508
+     - 0.8319, 33,144
    * - Cell list 15
-     - 0.8145 / 0.8146, 33,430 / 33,418
-     - 0.7872 / 0.7872, 34,787 / 34,787
-     - RTL 0.7872, 34,787
-     - 0.8011 / 0.8011, 34,150 / 34,150
-     - 0.8121 / 0.8121, 33,862 / 33,862
-     - 0.8219 / 0.8219, 33,502 / 33,502
-     - 0.8263 / 0.8263, 33,330 / 33,330
+     - 0.8146, 33,418
+     - 0.7872, 34,787
+     - 0.7872, 34,787
+     - 0.8011, 34,150
+     - 0.8121, 33,862
+     - 0.8219, 33,502
+     - 0.8263, 33,330
    * - Cell list 130
-     - 0.7746 / 0.7747, 35,184 / 35,176
-     - 0.7761 / 0.7761, 35,248 / 35,248
-     - RTL 0.7761, 35,248
-     - 0.7888 / 0.7888, 34,716 / 34,716
-     - 0.7990 / 0.7990, 34,356 / 34,356
-     - 0.8050 / 0.8050, 34,148 / 34,148
-     - 0.8055 / 0.8055, 34,048 / 34,048
+     - 0.7747, 35,176
+     - 0.7761, 35,248
+     - 0.7761, 35,248
+     - 0.7888, 34,716
+     - 0.7990, 34,356
+     - 0.8050, 34,148
+     - 0.8055, 34,048
 
-Revision A before the mend gave 0.8013 in 34,364 cycles on cell list 130
-(model 0.8011, 34,364). The evaluation figure differs by up to 12 cycles
-where a drain ends in another cycle than the model's fixed costs give. On
-the benchmark, revision B's copies with a changed rule fail only the
-testbench's exact count of 33,911 cycles, as they must.
+Revision A before the mend gave 0.8013 in 34,364 cycles on cell list 130,
+as the model now does. Before the corrections of this run the model was up
+to 12 cycles long on the evaluation of four of these entries and 0.0001 low
+on the rate of two. On the benchmark, revision B's copies with a changed
+rule fail only the testbench's exact count of 33,911 cycles, as they must.
 
 The directed tests of revision B were run on the four changed copies
 (``+test=ready_fall``, ``stall``, ``cases`` and ``revb``). All passed on
@@ -506,6 +792,10 @@ own condition, and it would need a case that still stalls.
 
 Conclusion
 ----------
+
+Revision A with its refined ready rule meets 0.8 on every one of the 360
+draws (worst 0.8009, median 0.8558 to 0.8723), and its benchmark figure is
+0.8838 in 31,405 cycles.
 
 None of the metal changes of revision B meets 0.8 on every draw. Attempts 1
 and 2 meet it on the 60 draws of the two families (worst 0.8011 and 0.8073),
@@ -527,6 +817,11 @@ B's.
 Not run or not checked
 ----------------------
 
+* Revision A's refined rule was run only through the sign-off command's
+  lock, design and bench checks (SIGNOFF PARTIAL). No other check of the
+  sign-off command was run on it here.
+* The model has no builder with idle cycles, so the RTL's 32,047 cycles at
+  0.8610 with ``+builder=1`` are not compared with the model.
 * No synthesis, layout, timing, power or equivalence run was made for any
   attempt, so the gate counts above are estimates, and whether revision B's
   spare cells near the ready register can make attempts 1 and 2 was not
@@ -540,8 +835,17 @@ Not run or not checked
 * The cell-list draws here are this generator's. Draws of another cell-list
   builder, with other cell sizes or atom orders within a cell, were not
   run.
-* The cell-list cases clamp ``u`` on 1,308 (draw 14), 1,856 (15) and 1,909
-  (130) long pairs, as the ``stall`` and ``cutoff`` cases do. The results
-  are exact with the clamp.
-* The model's fixed costs and schedule phase were fitted to the RTL on the
-  benchmark alone.
+* The cell-list cases clamp ``u`` on 839 (draw 79), 1,201 (101), 1,037
+  (109), 1,308 (14), 1,856 (15), 1,909 (130), 1,350 (155), 1,580 (165) and
+  1,152 (176) long pairs, and the short groups on 52, as the ``stall`` and
+  ``cutoff`` cases do. The results are exact with the clamp.
+* The model's schedule phase and fixed costs were fitted on the benchmark,
+  the drain's latency on benchmark draws 16 and 116 and cell list 155, and
+  the first pass's wait for the clear on the short groups. Atom frames of
+  other lengths than 123, 775 and 1,024 atoms were not compared with the
+  model.
+* The model does not play a builder that takes a cycle with ``pair_ready``
+  low as the empty slot after a new-``i`` word (the testbench's
+  ``slot_stall`` case), which is the case that the ready rule guards. The
+  model's rule only sets the rate, and the guard itself is checked by the
+  testbench.
