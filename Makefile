@@ -317,6 +317,21 @@ tile-ready-bad: reva-base
 	  cat $(TILE_READY)/base.log; test $$status -ne 0 && grep -q '+test=cases FAILED' $(TILE_READY)/base.log
 	@echo "tile-ready-bad: both bad rules fail the check"
 
+# Pair rate of revision A's RTL over the 360 legal draws of the pair-rate run, each against the cycle model, on the
+# bench with the ready rule check bound in (model/rtl_rates.py). A model with the first mend's ready rule must differ.
+RTL_RATES = $(BUILD)/rtl_rates
+
+.PHONY: rtl-rates rtl-rates-bad
+rtl-rates:
+	tb/tile_ports/ready.sh -o $(RTL_RATES)/bench
+	python3 model/rtl_rates.py $(RTL_RATES)/bench/obj/bench --draws bench:1-140 --draws cells:1-220 --threads 4 \
+	  --out $(RTL_RATES)/draws
+
+rtl-rates-bad: rtl-rates
+	python3 model/rtl_rates.py $(RTL_RATES)/bench/obj/bench --draws bench:11 --draws cells:130 --setting A-every-stall \
+	  --threads 2 --out $(RTL_RATES)/bad > $(RTL_RATES)/bad.log 2>&1; status=$$?; grep rtl_rates $(RTL_RATES)/bad.log; \
+	  test $$status -ne 0 && grep -q 'RATE DIFFERS' $(RTL_RATES)/bad.log
+
 # Base-layer XOR of revision B against revision A, each level flat on its top cell (scripts/base_xor.py). The base
 # layers are those of the kit's layer map up to M1 and V0 that the layouts hold; the cluster's top also labels its M1
 # rails. Set BASE_XOR_A and BASE_XOR_B to the two revisions' build folders.
