@@ -1,6 +1,6 @@
 name,figure,value
-gb_cluster,bench_evaluation_cycles,32453
-gb_cluster,bench_pairs_per_cycle,0.8485
+gb_cluster,bench_evaluation_cycles,31405
+gb_cluster,bench_pairs_per_cycle,0.8838
 gb_cluster,cell_area_um2,10223.2
 gb_cluster,core_area_um2,124727
 gb_cluster,die_area_um2,124727
@@ -9,7 +9,7 @@ gb_cluster,exceptions,19
 gb_cluster,hold_slack_ns,0.009391
 gb_cluster,max_delays_ns,22.548
 gb_cluster,period_ns,0.937
-gb_cluster,power_mw,369.185
+gb_cluster,power_mw,370.864
 gb_cluster,setup_slack_ns,0.025854
 gb_cluster,synth_cells,38822
 gb_cluster,timed_endpoints,50392
@@ -59,8 +59,8 @@ gb_cluster_revd,setup_slack_ns,0.029707
 gb_cluster_revd,synth_cells,39315
 gb_cluster_revd,timed_endpoints,50466
 gb_cluster_revd,wire_length_um,1.02449e+06
-gb_tile,bench_evaluation_cycles,32453
-gb_tile,bench_pairs_per_cycle,0.8485
+gb_tile,bench_evaluation_cycles,31405
+gb_tile,bench_pairs_per_cycle,0.8838
 gb_tile,cell_area_um2,9703.89
 gb_tile,core_area_um2,19838
 gb_tile,die_area_um2,20451.5
@@ -68,11 +68,11 @@ gb_tile,excepted_endpoints,0
 gb_tile,exceptions,2
 gb_tile,hold_slack_ns,0.004911
 gb_tile,period_ns,0.937
-gb_tile,power_mw,48.3738
-gb_tile,setup_slack_ns,0.003614
-gb_tile,synth_cells,52447
+gb_tile,power_mw,48.7761
+gb_tile,setup_slack_ns,0.003615
+gb_tile,synth_cells,52201
 gb_tile,timed_endpoints,39166
-gb_tile,wire_length_um,341153
+gb_tile,wire_length_um,341258
 gb_tile_revb,bench_evaluation_cycles,33911
 gb_tile_revb,bench_pairs_per_cycle,0.8097
 gb_tile_revb,cell_area_um2,9703.89

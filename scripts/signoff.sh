@@ -22,9 +22,9 @@ esac
 # builds revision A's layouts and its ready mend, and signs off gb_tile and gb_cluster with revision A's own checks.
 scope=${SIGNOFF_SCOPE:-$default_scope}
 case $scope in
-  all) expected=63 ;;
+  all) expected=64 ;;
   revd) expected=30 ;;
-  reva) expected=20 ;;
+  reva) expected=21 ;;
   *) echo "signoff: SIGNOFF_SCOPE is all, revd or reva, not '$scope'"; exit 2 ;;
 esac
 # Revision D's cluster was laid out at six threads, and each level's layout is repeatable at a fixed thread count
@@ -149,6 +149,7 @@ revision_a() {
     after tile-slvt tile-mend python3 scripts/vt_share.py build/reva/gb_tile/mend/gb_tile.def
     after tile-capture tile-mend make --no-print-directory gb_tile-capture capture-bad NUM_CORES=4
     after tile-ready tile-layout make --no-print-directory tile-ready tile-ready-bad
+    after rtl-rates tile-layout make --no-print-directory rtl-rates rtl-rates-bad
   ) &
   wait
   after cluster-mend "cluster-layout tile-mend" make --no-print-directory gb_cluster-reva NUM_CORES="$jobs"
@@ -250,6 +251,7 @@ wait
     FOUR_STATE_TILE_NETLIST="$PWD/build/signoff/gb_tile/layout/final.v"
   after tile-capture tile-mend make --no-print-directory gb_tile-capture capture-bad NUM_CORES=4
   after tile-ready tile-layout make --no-print-directory tile-ready tile-ready-bad
+  after rtl-rates tile-layout make --no-print-directory rtl-rates rtl-rates-bad
   after revb-tile-capture revb-tile make --no-print-directory gb_tile-revb-capture NUM_CORES=4
   after cluster-capture "tile-mend cluster-signoff" make --no-print-directory gb_cluster-capture NUM_CORES=4
 ) &
