@@ -213,7 +213,9 @@ twice, no buffer overflow, the four tiles consistent).
      - medium
      - The specification now says the slot is the next cycle of the pin
        registers; a cycle in which the builder sends nothing counts.
-     - Revision-B bench, ready pattern 1, 0, 1 after a new ``i``
+     - Revision-B bench, ready pattern 1, 0, 1 after a new ``i``; the
+       ``slot_stall`` case in every revision's bench (``runs/slot_rule.rst``);
+       revision A's ready rule check (``make tile-ready``)
    * - B8
      - The interface gave no reset values for the status bits and no
        outcome for a status read in the cycle of a set.

@@ -19,9 +19,9 @@ the timing, drop and power figures below are equal to the recorded ones.
 Release 2.0's run (run record *Release 2.0*, commit ``d15945d``) rebuilt
 those layouts equal to release 1.1's and signed off revision D, whose
 figures are in the section Revision D below. Revision A's tile is the tile
-after its ready mend, a metal change of two spare cells, and ``gb_tile``
-and ``gb_cluster`` were signed off on it in the recorded run of commit
-``c3644b0`` (run record *Revision A's ready mend*). Where a figure of
+after its ready mend, a metal change of three spare cells, and ``gb_tile``
+and ``gb_cluster`` passed the sign-off command on it in the recorded run of
+commit ``74f5883`` (run record *Revision A's ready mend*). Where a figure of
 revision A changed with the mend, the table gives the new one.
 
 .. list-table::
@@ -40,14 +40,14 @@ revision A changed with the mend, the table gives the new one.
      - 0.49%, 0.60%
      - 1.71%, 1.74%
    * - Power on the workload at TT
-     - 48.37 mW
-     - 369.2 mW, the four tiles included
+     - 48.78 mW
+     - 370.9 mW, the four tiles included
    * - Placed cells, cell area
      - 67,007, 9,703.9 um2
      - 74,882, 10,223.2 um2
 
-On the benchmark workload the cluster's testbench gives 32,453 cycles for an
-evaluation and 0.8485 pairs per cycle in both runs, against the limits of
+On the benchmark workload the cluster's testbench gives 31,405 cycles for an
+evaluation and 0.8838 pairs per cycle in both runs, against the limits of
 36,000 cycles and 0.8 pairs per cycle.
 
 Deliverables
@@ -61,7 +61,7 @@ written in its release run's build, from the same layouts that its sign-off
 runs read, and every manifest names commit ``d15945d``; those of revisions
 A, B and C came out as in release 1.1. Revision A's views now come from the
 tile after its ready mend. They were written and checked at commit
-``d55d5bb`` (run record *Revision A's ready mend*): within 0.63 ps of the
+``74f5883`` (run record *Revision A's ready mend*): within 0.63 ps of the
 mended tile's layout and 1.60 ps of the cluster's, with the tile's LEF byte
 for byte the one before the mend. Revision B's tile is made
 from revision A's routed tile in metal only (``make gb_tile-revb``), and
@@ -640,7 +640,9 @@ in the cycle before, counts as sent in revision B and is lost with the pass.
 A cycle in which the builder sends nothing, because ``pair_ready`` was low,
 serves as the empty slot after a new-``i`` word. Revision A's tile as laid
 out before its ready mend keeps this rule only when another tile lowered
-``pair_ready``, so use the mended tile. The first valid word of
+``pair_ready``, so use the mended tile. It holds ``pair_tile_ready`` low
+for one cycle after a stall in which its pins held a taken new-``i`` word,
+and raises it with the lane after any other stall. The first valid word of
 each pass must have ``new_i`` set, and a word must never carry
 equal ``slot_i`` and ``slot_j``. Lane ``k`` carries only pairs of atoms in
 region ``k``, and no pair may join two regions.
@@ -648,14 +650,14 @@ region ``k``, and no pair may join two regions.
 Within a group of one atom ``i``, the builder must send the second atoms in
 ascending slot order, as a cell-list builder produces them. The results do
 not depend on the order, but the throughput does. On the benchmark the
-cluster's testbench measures 0.8485 pairs per cycle in revision A and 0.8097
+cluster's testbench measures 0.8838 pairs per cycle in revision A and 0.8097
 in revisions B, C and D, and in random order revision B runs at 0.7282 in
 the cycle model, below the requirement of 0.8. The rate also depends on the
 draw. Over 360 legal draws of the benchmark's generator and of a cell-list
 builder (run record *Pair rate over workload draws*), revisions B, C and D
 run at 0.7761 to 0.8195 pairs per cycle and miss 0.8 on 202 draws, and
-revision A runs at 0.7746 to 0.8793 and misses it on 7. Every evaluation
-stays within 36,000 cycles. Expect the rate of your own neighbor lists to
+revision A runs at 0.8009 to 0.9014 in the RTL and meets it on all. Every
+evaluation stays within 36,000 cycles. Expect the rate of your own neighbor lists to
 lie in these ranges.
 
 Scan

@@ -88,18 +88,18 @@ of its mended ready rule:
      - Rate (B)
      - Cycles (B)
    * - Second atom's entry ages like any other, random order
-     - 0.8015
-     - 34,240
+     - 0.8568
+     - 32,248
      - 0.6748
      - 39,959
    * - Second atom's entry committed at once, random order
-     - 0.8299
-     - 33,190
+     - 0.8675
+     - 31,944
      - 0.7282
      - 37,246
    * - Second atom's entry committed at once, ascending order
-     - 0.8485
-     - 32,453
+     - 0.8838
+     - 31,405
      - 0.8097
      - 33,911
 
@@ -109,8 +109,9 @@ on the draw, because committed entries wait for their bank's turn and the
 banks of consecutive second atoms follow the schedule more or less well.
 Over other legal draws of the benchmark's generator (seeds 1 to 140) and of
 a cell-list builder (draws 1 to 220) revision B runs at 0.7761 to 0.8195 and
-misses 0.8 on 202 of 360 draws, and revision A at 0.7746 to 0.8793, missing
-it on 7 cell lists. Every evaluation stays within 36,000 cycles. The loss
+misses 0.8 on 202 of 360 draws. Revision A runs at 0.8009 to 0.9014 and
+meets 0.8 on all 360, by 0.1% on the worst draw, in the model and in the
+RTL. Every evaluation stays within 36,000 cycles. Revision B's loss
 comes from the ready reserve: ``tile_ready`` falls at four free entries, so
 the backlog can use 11 of the 16 entries before every lane loses a beat. No
 change that revision B's spare cells can make meets 0.8 on every draw, and

@@ -43,18 +43,17 @@ of that word stalls right after taking it, because its pin registers hold
 through every cycle with ``pair_ready`` low and never see the empty slot
 that such a cycle gives. The tile then sets its error bit and the pair is
 not evaluated. Revisions B, C and D do not have the fault. The RTL is
-mended, ``tile_ready`` rising one cycle after ``lane_run``, and the routed
-tile is brought to it in metal from two spare cells (``make
-gb_tile-reva``), with no cell added, removed or resized and no change
-through M1. ``gb_tile`` and ``gb_cluster`` are signed off on the mended
-tile, SIGNOFF PASS with 29 passed each, in the recorded run of commit
-``c3644b0`` (run record *Revision A's ready mend*). The mend costs the
-benchmark 904 cycles: 32,453 cycles at 0.8485 pairs per cycle. Power is
-48.37 mW for the tile and 369.2 mW for the cluster; slack, drop and skew
-are those of the table below. The same scope passed under the release
-bars from a clean clone of ``bcfc051`` (``SIGNOFF_SCOPE=reva make
-release``, 19 of 19 steps in 66 min), with the mended tile's layout bit for
-bit that of the recorded run. No release of all revisions has been cut
+mended: after a stall in which the pins held a taken new-``i`` word,
+``tile_ready`` rises one cycle after ``lane_run``, and after any other
+stall with it. The routed tile is brought to the mended RTL in metal from
+three spare cells (``make gb_tile-reva``), with no cell added, removed or
+resized and no change through M1. ``gb_tile`` and ``gb_cluster`` end
+SIGNOFF PASS on the mended tile, with 29 passed each, in the recorded run
+of commit ``74f5883`` (run record *Revision A's ready mend*). The benchmark
+takes 31,405 cycles at 0.8838 pairs per cycle, 144 fewer than before the
+mend, and revision A meets 0.8 pairs per cycle on all 360 legal draws of
+the pair-rate run. Power is 48.78 mW for the tile and 370.9 mW for the
+cluster; slack, drop and skew are those of the table below. No release of all revisions has been cut
 since the mend, so the revision A columns below are the layouts as
 released, before the mend. Use the mended tile for revision A: ``make handoff`` now writes
 revision A's tile views from it.
@@ -219,9 +218,9 @@ it and stay open:
 * The pair rate over workloads other than the benchmark. Over 360 legal
   draws of the benchmark's generator and of a cell-list builder, revisions
   B, C and D run at 0.7761 to 0.8195 pairs per cycle and miss 0.8 on 202
-  draws, and the mended revision A runs at 0.7746 to 0.8793 and misses it
-  on 7 (run record *Pair rate over workload draws*). The benchmark gives
-  0.8097 and 0.8485. Neither change of the kind that metal can make meets
+  draws (run record *Pair rate over workload draws*), against 0.8097 on the
+  benchmark. Revision A with its refined ready mend meets 0.8 on all 360
+  draws in the RTL, 0.8009 on the worst. Neither change of the kind that metal can make meets
   0.8 on every draw. A ready from the next pair's entry count meets it on
   every draw in revision D, but revision D keeps revision B's cycle counts,
   so it is proposed and not built.

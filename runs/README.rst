@@ -479,7 +479,7 @@ placed standard-cell area, taps and spares included.
      -
      -
      -
-   * - Pair rate over 360 legal workload draws in the cycle model, matched to the RTL, and three attempts to meet 0.8 in revisions B and D (``pair_rate.rst``)
+   * - Pair rate over 360 legal workload draws in the cycle model, matched to the RTL, three attempts to meet 0.8 in revisions B and D, and revision A's refined ready rule on all 360 draws in the RTL (``pair_rate.rst``)
      - model
      -
      -
@@ -487,7 +487,7 @@ placed standard-cell area, taps and spares included.
      -
      -
      -
-   * - Revision A's ready mend in metal, whole runs of ``gb_tile`` and ``gb_cluster`` on the mended tile, SIGNOFF PASS, 48.37 and 369.2 mW (``reva_mend.rst``, ``reva/``)
+   * - Revision A's refined ready mend in metal from three spares, whole runs of ``gb_tile`` and ``gb_cluster`` on the mended tile, SIGNOFF PASS, 48.78 and 370.9 mW (``reva_mend.rst``, ``reva/``)
      - sign-off
      - +3.6
      - 0

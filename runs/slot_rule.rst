@@ -135,3 +135,17 @@ They are still to be updated.
 is not tested, and the builder drops only a beat that is empty in every
 lane. Coverage, the mutant checks and the lock-step check of revision D were
 not run on this change.
+
+Refined rule
+------------
+
+The mend was later refined (run record *Revision A's ready mend*):
+``tile_ready`` now stays low in the first cycle after a stall only where
+the pin registers held a taken new-``i`` word through it, which is the case
+that this record's fault needs. ``slot_stall`` passes on the refined RTL in
+the sign-off command's bench (``+test=cases``, commit ``74f5883``), and
+``make tile-ready`` judges both sides of the rule in every tile: on the
+bench's runs 277 stalls with such a word and 2,616 without, none wrong. The
+same check fails on the RTL before the mend in ``+test=cases`` (123 of 123
+stalls with a held word wrong) and on the first form of the mend in
+``+test=workload``.

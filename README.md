@@ -11,7 +11,7 @@ ASAP7 at 1.067 GHz with 33 SRAM macros.
 ![Revision A, routed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_routed.png)
 
 The design is not signed off: the target of 0.8 pairs per cycle a tile is
-missed over legal workloads in every revision (the rows in
+missed over legal workloads in revisions B, C and D (the row in
 `signoff/pending`, *Status* below), while every configuration's run of the
 sign-off command gives SIGNOFF PASS. From a clean checkout of commit `d15945d`,
 `make release` built both levels in all four revisions to GDS, ran the
@@ -28,16 +28,17 @@ B's tile, and `gb_cluster_revc`; run record `runs/release_1_1.rst`).
 
 Revision A's ready rule is mended. Its tile lost the word after a new-`i`
 word when its own stall supplied the empty slot after that word, because its
-pin registers never saw a cycle with `pair_ready` low. Now `tile_ready`
-rises one cycle after `lane_run`, and the routed tile is brought to the
-mended RTL in metal from two of its spare cells (`make gb_tile-reva`).
+pin registers never saw a cycle with `pair_ready` low. Now, after a stall
+in which the pins held a taken new-`i` word, `tile_ready` rises one cycle
+after `lane_run`, so the pins load that word's empty slot, and after any
+other stall it rises with the lane. The routed tile is brought to the
+mended RTL in metal from three of its spare cells (`make gb_tile-reva`).
 `gb_tile` and `gb_cluster` pass the sign-off command again on the mended
-tile, each ending SIGNOFF PASS, in the recorded run of commit `c3644b0`
-(`SIGNOFF_SCOPE=reva make signoff`, run record `runs/reva_mend.rst`), and
-again under the release bars from a clean clone of `bcfc051`
-(`SIGNOFF_SCOPE=reva make release`, 19 of 19 steps in 66 min, every figure
-within the record check's bounds and the mended tile's DEF bit for bit the
-recorded run's). No release of all revisions has been cut since the mend,
+tile, each ending SIGNOFF PASS, in the recorded run of commit `74f5883`
+(`SIGNOFF_SCOPE=reva make signoff`, 20 of 20 steps, run record
+`runs/reva_mend.rst`). The benchmark takes 31,405 cycles at 0.8838 pairs
+per cycle, and revision A meets 0.8 on all 360 legal draws of the pair-rate
+run in the RTL. No release of all revisions has been cut since the mend,
 and no tag names it. Revisions B, C and D are made
 from revision A before the mend, and their layouts and figures stay as
 released.
@@ -58,7 +59,7 @@ integration notes are `doc/integration.rst`.
 ## Targets and results
 
 Revision A's column holds the mended revision A, from the recorded run of
-commit `c3644b0` (`SIGNOFF_SCOPE=reva make signoff`, 19 of 19 steps passed,
+commit `74f5883` (`SIGNOFF_SCOPE=reva make signoff`, 20 of 20 steps passed,
 `runs/reva_mend.rst`), its own checks included, unless its row names
 another run. Revision B's and C's columns come from release 1.1's run of
 commit `7db5583` (`make release`, wall time 5 h 14 min, 36 of 36 steps
@@ -75,9 +76,9 @@ cluster: its tile is revision B's.
 |---|---|---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | revision B's tile | release run |
 | Sign-off, cluster | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | PASS, 30 passed | release run |
-| Evaluation of 32,768 pairs | at most 36,000 cycles | 32,453 | 33,911 | 33,911 | release run |
-| Pair rate per tile, benchmark | at least 0.8 | 0.8485 | 0.8097 | 0.8097 | the same |
-| Pair rate per tile over 360 legal draws (benchmark generator at seeds 1 to 140, cell lists 1 to 220), cycle model matched to the RTL | at least 0.8 | 0.7746 to 0.8793, below 0.8 on 7 draws (open) | 0.7761 to 0.8195, below 0.8 on 202 draws (open) | as revision B | `runs/pair_rate.rst` |
+| Evaluation of 32,768 pairs | at most 36,000 cycles | 31,405 | 33,911 | 33,911 | release run |
+| Pair rate per tile, benchmark | at least 0.8 | 0.8838 | 0.8097 | 0.8097 | the same |
+| Pair rate per tile over 360 legal draws (benchmark generator at seeds 1 to 140, cell lists 1 to 220) | at least 0.8 | 0.8009 to 0.9014 in the RTL, none below 0.8 (`make rtl-rates` at `a0c6d2f`) | 0.7761 to 0.8195 in the cycle model matched to the RTL, below 0.8 on 202 draws (open) | as revision B | `runs/pair_rate.rst` |
 | Tile setup SS, TT, FF (function mode) | at least 0 | +3.6, +66.4, +96.0 ps | +1.9, +66.3, +96.1 ps | as revision B | release run |
 | Tile setup SS, TT, FF (shift mode, 10 ns) | at least 0 | +6,733, +6,814, +6,854 ps | +6,732, +6,814, +6,854 ps | as revision B | release run |
 | Tile hold SS, TT, FF (both modes) | at least 0 | +35.4, +17.4, +4.9 ps | +35.4, +17.4, +5.0 ps | as revision B | release run |
@@ -93,21 +94,21 @@ cluster: its tile is revision B's.
 | Tile plus top, worst points added, per rail | at most 3% | 2.19% VDD, 2.34% VSS | 2.19% VDD, 2.33% VSS | 2.19% VDD, 2.33% VSS | release run (revision A's drops at both levels are unchanged by the mend) |
 | Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass at both levels | 0, 0, pass at both levels | 0, 0, pass | release run |
 | Cluster clock skew at the ports, SS | at most 46.85 ps | 44.5 ps | 44.5 ps | 44.5 ps | release run |
-| Power on the workload at TT | reported | tile 48.37 mW, cluster 369.2 mW with its tiles | tile 48.0 mW, cluster 366.9 mW with its tiles | cluster 366.9 mW with its tiles | release run |
+| Power on the workload at TT | reported | tile 48.78 mW, cluster 370.9 mW with its tiles | tile 48.0 mW, cluster 366.9 mW with its tiles | cluster 366.9 mW with its tiles | release run |
 | SLVT share | at most 25% | tile 14.3%, top 8.2% | the same cells | the same cells | release run's own checks |
 | Tile utilization (placed cell area over core less macros) | 53% | 51.8% at placement (closure pass), 57.4% on the final layout | 57.4% | 57.4% | release run's own checks, placement figure from `runs/closure_pass.rst` |
-| Spare cells, flops on the ungated tree and in a chain, M1 on spare and tapped nets | about 2%; all; none | tile 1.82% (2 now used by the mend), 116 of 116, 0 on 549 nets; cluster 1.86%, 129 of 129, 0 on 564 nets | tile 1.82% (6 now used), 116 of 116, 0 | cluster 1.86% (7 spare buffers now used), 129 of 129, 0 on 578 nets | release run's own checks |
-| Cells, tile and top's own logic (size check) | 78,000 and 48,000 | 52,323 (the mended RTL's synthesis) and 38,810 | 51,936 (revision B's synthesis) and 38,810 | 51,936 and 38,810 | release run |
+| Spare cells, flops on the ungated tree and in a chain, M1 on spare and tapped nets | about 2%; all; none | tile 1.82% (3 now used by the mend), 116 of 116, 0 on 552 nets; cluster 1.86%, 129 of 129, 0 on 564 nets | tile 1.82% (6 now used), 116 of 116, 0 | cluster 1.86% (7 spare buffers now used), 129 of 129, 0 on 578 nets | release run's own checks |
+| Cells, tile and top's own logic (size check) | 78,000 and 48,000 | 52,081 (the mended RTL's synthesis) and 38,810 | 51,936 (revision B's synthesis) and 38,810 | 51,936 and 38,810 | release run |
 | Coverage, lines and branches | at least 90% | tile 100%, 100%; cluster 99.2%, 97.8% | tile 100%, 100%; cluster 99.2%, 97.9% | cluster 99.2%, 97.9% | release run |
 | Mutants, all and control | 85% and 70% | tile 93.3%, 90.0%; cluster 96.7%, 100% | tile 93.3%, 90.0%; cluster 96.7%, 100% | cluster 96.7%, 100% | release run |
-| Gates per change | at most 30 | ready mend 2 spare cells; 0 cells added, removed or resized of 67,010 | ready 5 (and 1 spare flop); flag 29 (and 5 spare flops); 0 cells added, removed or resized | 7 spare buffers, 31 connections on 24 cells; 0 cells added, removed or resized of 74,907 | release run's patch stages |
+| Gates per change | at most 30 | ready mend 3 spare cells; 0 cells added, removed or resized of 67,010 | ready 5 (and 1 spare flop); flag 29 (and 5 spare flops); 0 cells added, removed or resized | 7 spare buffers, 31 connections on 24 cells; 0 cells added, removed or resized of 74,907 | release run's patch stages |
 | Layers through M1 against revision A (for revision A, against its tile before the mend) | 0 differences | 0 on 18 layers (tile) | 0 on 18 layers (tile), 0 on 19 (cluster) | 0 on 19 layers | release run's own checks |
 | Equivalence | proved | the mended tile with the mended RTL, in two steps (exit 0); a bad copy fails (exit 1) | with revision B's RTL, in two steps (exit 0) | top with revision A's top (exit 0); a bad copy fails (exit 1) | release run's own checks |
 | Scan chains of the cluster, `clk` chains | within 5% of their mean (at most 5,779) | 4,772 to 4,836 and 11,214 | the same | 5,457 to 5,555 (mean 5,504.7) | scan shift simulation |
 | Scan shift simulation on the final netlists | every bit shifts through | tile 8 chains of 1,193 to 1,209 flops; cluster 10 chains, the longest 11,214 flops; 0 bits wrong | tile 8 chains, the same lengths; 0 bits wrong | cluster 10 chains, the longest 5,555 flops, chain 9 66; 0 bits wrong | release run's own checks |
 | Shift length at 10 ns | reported | 11,214 cycles, 112.1 us | the same | 5,555 cycles, 55.6 us | the same |
 | Scan capture on the final netlists | 0 bits wrong, no unknown | tile 64 patterns, 613,248 bits; cluster 16 patterns, 793,728 bits; 0 wrong | the same counts, 0 wrong | 16 patterns, 793,728 bits, 0 wrong | release run's own checks |
-| Hand-off views against their layouts | a few ps | mended tile 0.63, 0.41, 0.26 ps, cluster 1.60, 0.89, 0.70 ps at SS, TT, FF; LEF equal to DEF and byte for byte the tile's before the mend (`make handoff handoff-check` of revision A's two levels at `d55d5bb`) | 0.63 ps tile, 1.60 ps cluster, LEF equal to DEF | 1.60, 0.89, 0.70 ps at SS, TT, FF; LEF equal to DEF | `make handoff-check` on the release run's build |
+| Hand-off views against their layouts | a few ps | mended tile 0.63, 0.41, 0.26 ps, cluster 1.60, 0.89, 0.70 ps at SS, TT, FF; LEF equal to DEF and byte for byte the tile's before the mend (`make handoff handoff-check` of revision A's two levels at `74f5883`) | 0.63 ps tile, 1.60 ps cluster, LEF equal to DEF | 1.60, 0.89, 0.70 ps at SS, TT, FF; LEF equal to DEF | `make handoff-check` on the release run's build |
 
 ### Revision D
 
@@ -146,23 +147,23 @@ release rebuilt bit for bit.
 ## Status
 
 SIGNOFF PASS: revision A after its ready mend, `gb_tile` and `gb_cluster` in
-the recorded run of `c3644b0` and under the release bars from a clean clone
-of `bcfc051` (SIGNOFF PASS, 29 passed each), and release 2.0, that is revision D of both levels under
+the recorded run of `74f5883` (29 passed each), and release 2.0, that is revision D of both levels under
 the release bars in release 2.0's run, and revisions B and C as in release
-1.1's run, whose layouts release 2.0 and the recorded run of
-`c3644b0` rebuilt equal. The sign-off command's
+1.1's run, whose layouts release 2.0 rebuilt equal; the recorded run of
+`74f5883` rebuilt revision A's tile before the mend with release 1.1's DEF. The sign-off command's
 lock check is not applicable in a clean clone that stands apart from the
 locked limits; `signoff lock` in the working tree printed LOCK PASS for the
 limits files of `d15945d`. Release 2.0's commit is tagged `v2.0`.
 
-Open for every revision: the pair rate over workloads other than the
+Open for revisions B, C and D: the pair rate over workloads other than the
 benchmark. The requirement asks each tile to sustain 0.8 pairs per cycle
-and names no workload. On the benchmark revision A runs at 0.8485 and
-revisions B, C and D at 0.8097, but over 360 legal draws of the
-benchmark's generator and of a cell-list builder revisions B, C and D run
-at 0.7761 to 0.8195 and miss 0.8 on 202 draws, and revision A runs at
-0.7746 to 0.8793 and misses it on 7 (`runs/pair_rate.rst`, rows in
-`signoff/pending`). Three attempts were measured in the cycle model: the least ready and stall
+and names no workload. On the benchmark revisions B, C and D run at
+0.8097, but over 360 legal draws of the benchmark's generator and of a
+cell-list builder they run at 0.7761 to 0.8195 and miss 0.8 on 202 draws
+(`runs/pair_rate.rst`, the row in `signoff/pending`). Revision A with its
+refined ready mend runs at 0.8838 on the benchmark and at 0.8009 to 0.9014
+on the same 360 draws in the RTL, so it meets 0.8 on every one, by 0.1% on
+the worst (`make rtl-rates`). Three attempts were measured in the cycle model: the least ready and stall
 thresholds and a ready from the next update, both changes of the kind that
 metal can make (whether revision B's spares suffice was not checked), miss
 0.8 on cell list 130 (0.7888 and 0.7990), and an eviction at allocation,
@@ -196,7 +197,7 @@ final netlists of every revision. Revision B's register map (`STATUS` bit 1,
 the clear through `EVICTIONS`), which revisions C and D keep, awaits the
 customer's approval.
 
-The RTL of revision A was frozen at commit `c220a49`; `rtl/` has changed since only by the ready mend and two comments (`812429c`), and `macros/` not at all. Revision A's layouts are built from its sources before the mend (`make reva-base`, `eco/reva/base.patch`), and revisions B and D are made from those sources by the patches in `eco/revb/` and `eco/revd/`. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits.
+The RTL of revision A was frozen at commit `c220a49`; `rtl/` has changed since only by the ready mend and two comments (`812429c`, the mend refined in `e0ef1f3`), and `macros/` not at all. Revision A's layouts are built from its sources before the mend (`make reva-base`, `eco/reva/base.patch`), and revisions B and D are made from those sources by the patches in `eco/revb/` and `eco/revd/`. The outlines of the freeze (tile 147.366 x 138.78 um, cluster 865.08 x 144.18 um) are in the locked limits.
 
 ## Running
 
@@ -224,9 +225,11 @@ passed on it, since both revisions carry the patch.
 | `make flat-timing` | Flat timing of the cluster with its tiles, from both sign-off runs |
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and both modes' SDC of both levels in every revision (A, B and D of both, C of the cluster), each folder with its manifest |
 | `make handoff-check` | Each Liberty view against its layout's port timing, and each LEF against its DEF; `make handoff-check-bad` sees both fail on edited copies |
-| `make signoff` | Everything above from a clean build, the sign-off command on all seven configurations, flat timing and the project's own checks of every revision, recording the figures in `runs/signoff.csv` (62 steps; not run whole with revision D or with revision A's mend); `SIGNOFF_SCOPE=reva` does revision A alone (19 steps) |
+| `make signoff` | Everything above from a clean build, the sign-off command on all seven configurations, flat timing and the project's own checks of every revision, recording the figures in `runs/signoff.csv` (64 steps; not run whole with revision D or with revision A's mend); `SIGNOFF_SCOPE=reva` does revision A alone (21 steps) |
 | `make release` | Release 2.0's run (30 steps): every revision's layout, revision D's two configurations under the sign-off command's release bars (nothing open; figures compared with `runs/signoff.csv`) with its flat timing, equivalence, lock-step and own checks, and release 1.1's five layouts against `runs/release_1_1/layouts.tsv` (`scripts/layout_digest.py`); `SIGNOFF_SCOPE=all` runs the sign-off command on all seven |
 | `make gb_tile-reva gb_tile-reva-diff reva-xor` | Revision A's ready mend in metal on the routed tile, its netlist difference and its base-layer XOR against the tile before the mend |
+| `make tile-ready tile-ready-bad` | Revision A's ready rule judged in every tile over the bench's runs (`tb/tile_ports/ready.sh`), and seen to fail on ready held low after every stall and on the rule before the mend |
+| `make rtl-rates rtl-rates-bad` | Revision A's pair rate over the 360 legal draws in the RTL, each against the cycle model (`model/rtl_rates.py`), and seen to differ from the model of the first mend |
 | `make reva-synth gb_tile-reva-equivalence gb_tile-reva-equivalence-bad` | The mended tile proved equal to the mended RTL in two steps, and the proof seen to fail on a bad copy (`tools/README.rst`) |
 | `make gb_tile-reva-abstract gb_cluster-reva` | The mended tile's views, and the cluster's GDS with the mended tiles |
 | `make revb-src gb_tile-revb gb_tile-revb-diff` | Revision B's sources, the metal-only patch of the tile and its netlist difference |
