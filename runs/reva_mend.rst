@@ -215,6 +215,25 @@ DEF (436 pins with 488 shapes, 405 with 883), and the mended tile's LEF is
 byte for byte that of the tile's views before the mend
 (``build/gb_tile/abstract/gb_tile.lef``).
 
+Run under the release bars from a clean clone
+---------------------------------------------
+
+A clean clone of commit ``6cd4491``, which holds this run's
+``runs/signoff.csv``, ran the same scope with an empty build folder under
+the sign-off command's release bars (``SIGNOFF_SCOPE=reva make release``,
+eight threads). It passed 21 of 21 steps in 6,237 s (104 min), the last 20
+minutes beside a CI run. ``gb_tile`` ended SIGNOFF PASS with 29 passed and
+its record check 16 of 16 (every main figure within 2% of
+``runs/signoff.csv``), and ``gb_cluster`` SIGNOFF PASS with 29 passed and
+its record check 17 of 17. The lock check is not applicable in a clone that
+stands apart from the locked limits. The final DEFs came out bit for bit
+those of the recorded run: the tile before the mend (SHA-256
+``806b7ba2cef43bbf...``, release 1.1's), the mended tile
+(``24a1a2180d39a3e0...``) and the cluster (``36b3b769655bbba4...``,
+release 1.1's). The six flat-timing summaries are byte for byte those in
+``runs/flat_timing/``, and ``make rtl-rates`` gave the figures above. The
+step lines and the verdicts are in ``runs/reva/release_bars.log``.
+
 The proof of the combining buffer's free-count invariants
 (``tb/formal/run.sh``) passes on the mended RTL by k-induction, with
 ``new_i_held`` a free input of the buffer.

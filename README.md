@@ -36,7 +36,10 @@ mended RTL in metal from three of its spare cells (`make gb_tile-reva`).
 `gb_tile` and `gb_cluster` pass the sign-off command again on the mended
 tile, each ending SIGNOFF PASS, in the recorded run of commit `74f5883`
 (`SIGNOFF_SCOPE=reva make signoff`, 20 of 20 steps, run record
-`runs/reva_mend.rst`). The benchmark takes 31,405 cycles at 0.8838 pairs
+`runs/reva_mend.rst`), and again under the release bars from a clean clone
+of `6cd4491` (`SIGNOFF_SCOPE=reva make release`, 21 of 21 steps in 104 min,
+every figure within the record check's bounds and every final DEF bit for
+bit the recorded run's). The benchmark takes 31,405 cycles at 0.8838 pairs
 per cycle, and revision A meets 0.8 on all 360 legal draws of the pair-rate
 run in the RTL. No release of all revisions has been cut since the mend,
 and no tag names it. Revisions B, C and D are made
@@ -147,7 +150,8 @@ release rebuilt bit for bit.
 ## Status
 
 SIGNOFF PASS: revision A after its ready mend, `gb_tile` and `gb_cluster` in
-the recorded run of `74f5883` (29 passed each), and release 2.0, that is revision D of both levels under
+the recorded run of `74f5883` and under the release bars from a clean clone
+of `6cd4491` (29 passed each), and release 2.0, that is revision D of both levels under
 the release bars in release 2.0's run, and revisions B and C as in release
 1.1's run, whose layouts release 2.0 rebuilt equal; the recorded run of
 `74f5883` rebuilt revision A's tile before the mend with release 1.1's DEF. The sign-off command's
@@ -207,11 +211,13 @@ mutant checks on the sources of revision D's tile and cluster and of
 revision A's tile and cluster, revision D's lint and lock-step check
 against revision B on the workload, the tile's flow through placement with
 its equivalence proof, floorplan check and scan shift simulation, the
-four-state reset check, and the early sign-off check of both levels'
-constraints. Revision D's two runs and revision A's cluster run go beside
-the other steps at 4, 4 and 3 threads, and every other step takes 4. On
-commit `361abd6` it passed its sixteen steps in 11.9 minutes (715 s) from a
-clean clone with an empty home folder; later commits change the README
+four-state reset check, the early sign-off check of both levels'
+constraints, and revision A's ready rule check (`make tile-ready`).
+Revision D's two runs and revision A's cluster run go beside the other
+steps at 4, 4 and 3 threads, and every other step takes 4. On commit
+`d35abcc` it passed its seventeen steps in 19.9 minutes (1,196 s) from a
+clean clone with an empty home folder, while a run of the release bars
+shared the machine; later commits change documents and run records
 only. A copy of commit `1ca9255` with the CI script
 of `39dbea6` and a wrong clear rule in revision B's patch failed CI in
 revision D's two sign-off runs (`test=revb`), while the lock-step check
