@@ -53,7 +53,10 @@ of commit ``74f5883`` (run record *Revision A's ready mend*). The benchmark
 takes 31,405 cycles at 0.8838 pairs per cycle, 144 fewer than before the
 mend, and revision A meets 0.8 pairs per cycle on all 360 legal draws of
 the pair-rate run. Power is 48.78 mW for the tile and 370.9 mW for the
-cluster; slack, drop and skew are those of the table below. No release of all revisions has been cut
+cluster; slack, drop and skew are those of the table below. The same scope
+passed under the release bars from a clean clone of ``6cd4491``
+(``SIGNOFF_SCOPE=reva make release``, 21 of 21 steps), with every final DEF
+bit for bit that of the recorded run. No release of all revisions has been cut
 since the mend, so the revision A columns below are the layouts as
 released, before the mend. Use the mended tile for revision A: ``make handoff`` now writes
 revision A's tile views from it.
