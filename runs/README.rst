@@ -487,6 +487,22 @@ placed standard-cell area, taps and spares included.
      -
      -
      -
+   * - Revision A's first ready mend in metal from two spares (ready low after every stall), whole runs of ``gb_tile`` and ``gb_cluster`` on the mended tile, SIGNOFF PASS, 48.37 and 369.2 mW (``reva_mend_first.rst``, ``reva_first/``)
+     - sign-off
+     - +3.6
+     - 0
+     - +4.9 FF
+     -
+     - 0
+     - 9,703.9
+   * - Revision A's first ready mend under the release bars from a clean clone, ``gb_tile`` and ``gb_cluster`` SIGNOFF PASS with their record checks (``reva_mend_first.rst``, ``reva_first/release_bars.log``)
+     - release
+     - +3.6
+     - 0
+     - +4.9 FF
+     -
+     - 0
+     - 9,703.9
    * - Revision A's refined ready mend in metal from three spares, whole runs of ``gb_tile`` and ``gb_cluster`` on the mended tile, SIGNOFF PASS, 48.78 and 370.9 mW (``reva_mend.rst``, ``reva/``)
      - sign-off
      - +3.6
@@ -495,7 +511,7 @@ placed standard-cell area, taps and spares included.
      -
      - 0
      - 9,703.9
-   * - Revision A's ready mend under the release bars from a clean clone, ``gb_tile`` and ``gb_cluster`` SIGNOFF PASS with their record checks (``reva_mend.rst``, ``reva/release_bars.log``)
+   * - Revision A's refined ready mend under the release bars from a clean clone, ``gb_tile`` and ``gb_cluster`` SIGNOFF PASS with their record checks (``reva_mend.rst``, ``reva/release_bars.log``)
      - release
      - +3.6
      - 0

@@ -20,6 +20,8 @@ none of them changes.
 The first form of the mend held ready low in the cycle after every stall.
 It cost the benchmark 904 cycles and missed 0.8 pairs per cycle on 7 of 360
 legal draws. The refined rule costs the cycle only where the slot is owed.
+The first form and its recorded run at commit ``c3644b0`` are in the run
+record *Revision A's first ready mend*.
 
 Every figure below comes from the whole run ``SIGNOFF_SCOPE=reva make
 signoff`` of commit ``74f5883`` at eight threads, which made the mend,

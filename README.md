@@ -39,7 +39,12 @@ tile, each ending SIGNOFF PASS, in the recorded run of commit `74f5883`
 `runs/reva_mend.rst`), and again under the release bars from a clean clone
 of `6cd4491` (`SIGNOFF_SCOPE=reva make release`, 21 of 21 steps in 104 min,
 every figure within the record check's bounds and every final DEF bit for
-bit the recorded run's). The benchmark takes 31,405 cycles at 0.8838 pairs
+bit the recorded run's). The first form of the mend held ready low in the
+cycle after every stall and took two spares; its script is kept as
+`eco/reva/first_mend.tcl`, outside the build and CI, and runs at commit
+`c3644b0` (as `flow/gb_tile/reva_mend.tcl`, by `make gb_tile-reva`), whose
+recorded run passed with 32,453 cycles at 0.8485 (run record
+`runs/reva_mend_first.rst`). The benchmark takes 31,405 cycles at 0.8838 pairs
 per cycle, and revision A meets 0.8 on all 360 legal draws of the pair-rate
 run in the RTL. No release of all revisions has been cut since the mend,
 and no tag names it. Revisions B, C and D are made
