@@ -13,6 +13,7 @@ import gen_cases
 import systems
 
 TARGET = 0.8
+CYCLE_LIMIT = 36000
 BENCH_SEED = gen_cases.CASES["bench"][1]
 
 
@@ -115,6 +116,30 @@ def detail_table(results, names, family, seeds):
         print(f"{seed:<6} " + " ".join(f"{results[family, seed, name][0]:>10.4f}" for name in names))
 
 
+def misses_table(results, names, draws):
+    """Every draw on which a setting falls below the target rate or above the cycle limit, with its figures under
+    every setting, and the draw of most evaluation cycles under each setting."""
+    print(f"draws below {TARGET} or above {CYCLE_LIMIT} cycles under any setting")
+    print(f"{'draw':<11} " + " ".join(f"{name[:18]:>18}" for name in names))
+    for family in FAMILIES:
+        seeds = [seed for seed in draws[family]
+                 if any(results[family, seed, name][0] < TARGET or results[family, seed, name][1] > CYCLE_LIMIT
+                        for name in names)]
+        for seed in sorted(seeds, key=lambda seed: results[family, seed, names[0]][0]):
+            figures = [results[family, seed, name] for name in names]
+            marks = ["*" if rate < TARGET or cycles > CYCLE_LIMIT else " " for rate, cycles in figures]
+            print(f"{family + str(seed):<11} " + " ".join(f"{rate:>8.4f} {cycles:>7}{mark}"
+                                                        for (rate, cycles), mark in zip(figures, marks)))
+    for name in names:
+        for family in FAMILIES:
+            if draws[family]:
+                seed = max(draws[family], key=lambda seed: results[family, seed, name][1])
+                below = sum(results[family, seed, name][0] < TARGET for seed in draws[family])
+                above = sum(results[family, seed, name][1] > CYCLE_LIMIT for seed in draws[family])
+                print(f"{name}: {family} {len(draws[family])} draws, {below} below {TARGET}, {above} above "
+                      f"{CYCLE_LIMIT} cycles, most cycles {results[family, seed, name][1]} ({family}{seed})")
+
+
 def write_cases(out_dir, entries):
     """Case folders of chosen draws for the testbench's workload test (+case=NAME +cases=DIR)."""
     for entry in entries:
@@ -163,6 +188,8 @@ def main():
     parser.add_argument("--wide-settings", default=WIDE_SETTINGS)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--detail", action="store_true", help="also print the rate of every draw")
+    parser.add_argument("--misses", action="store_true",
+                        help="also print every further draw below the target rate or above the cycle limit")
     parser.add_argument("--write-cases", type=pathlib.Path, metavar="DIR",
                         help="write the case folders of --case entries into DIR and stop")
     parser.add_argument("--case", action="append", default=[], metavar="FAMILY:SEED")
@@ -212,6 +239,9 @@ def main():
         results.update(model_draws(jobs, args.threads))
         print()
         summary_table(results, wide_names, [family for family in FAMILIES if wide[family]], wide)
+        if args.misses:
+            print()
+            misses_table(results, wide_names, wide)
     return 0
 
 
