@@ -653,12 +653,15 @@ not depend on the order, but the throughput does. On the benchmark the
 cluster's testbench measures 0.8838 pairs per cycle in revision A and 0.8097
 in revisions B, C and D, and in random order revision B runs at 0.7282 in
 the cycle model, below the requirement of 0.8. The rate also depends on the
-draw. Over 360 legal draws of the benchmark's generator and of a cell-list
-builder (run record *Pair rate over workload draws*), revisions B, C and D
-run at 0.7761 to 0.8195 pairs per cycle and miss 0.8 on 202 draws, and
-revision A runs at 0.8009 to 0.9014 in the RTL and meets it on all. Every
-evaluation stays within 36,000 cycles. Expect the rate of your own neighbor lists to
-lie in these ranges.
+draw. Over 3,000 legal draws of the benchmark's generator (seeds 1 to
+1,000) and of a cell-list builder (cell lists 1 to 2,000; run record *Pair
+rate over workload draws*), revisions B, C and D run at 0.7706 to 0.8262
+pairs per cycle in the cycle model and miss 0.8 on 1,708 draws, with every
+evaluation within 36,000 cycles (at most 35,446). Revision A runs at 0.7554
+to 0.9045 in the RTL and misses 0.8 on 13 cell lists, and on cell list 645
+an evaluation takes 36,145 cycles, above the limit of 36,000. These ranges
+are those of the named draws alone; other legal neighbor lists can fall
+outside them.
 
 Scan
 ----

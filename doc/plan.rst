@@ -107,16 +107,24 @@ The last row is the design. On the benchmark it meets both targets in both
 revisions, with a margin of 1.2% on the rate in revision B. The rate depends
 on the draw, because committed entries wait for their bank's turn and the
 banks of consecutive second atoms follow the schedule more or less well.
-Over other legal draws of the benchmark's generator (seeds 1 to 140) and of
-a cell-list builder (draws 1 to 220) revision B runs at 0.7761 to 0.8195 and
-misses 0.8 on 202 of 360 draws. Revision A runs at 0.8009 to 0.9014 and
-meets 0.8 on all 360, by 0.1% on the worst draw, in the model and in the
-RTL. Every evaluation stays within 36,000 cycles. Revision B's loss
-comes from the ready reserve: ``tile_ready`` falls at four free entries, so
-the backlog can use 11 of the 16 entries before every lane loses a beat. No
-change that revision B's spare cells can make meets 0.8 on every draw, and
-revision D keeps revision B's cycle counts, so the rate target stays open on
-such draws in both.
+The figures below come from named draws of the benchmark's generator and of
+a cell-list builder (run record *Pair rate over workload draws*); other
+legal lists can fall outside them. Over seeds 1 to 140 and cell lists 1 to
+220, 360 draws, revision B runs at 0.7761 to 0.8195 and misses 0.8 on 202,
+and revision A runs at 0.8009 to 0.9014 and meets 0.8 on all, in the model
+and in the RTL. Over seeds 1 to 1,000 and cell lists 1 to 2,000, 3,000
+draws, revision B runs at 0.7706 to 0.8262 in the model and misses 0.8 on
+1,708, and every evaluation stays within 36,000 cycles (at most 35,446).
+Revision A runs at 0.7554 to 0.9045 in the RTL and misses 0.8 on 13 cell
+lists, and cell list 645 takes 36,145 cycles, above the limit; the rule
+before the mend misses on 13 cell lists too. Both revisions' loss comes
+from committed entries waiting for their bank's turn, and in revision B
+from the ready reserve as well: ``tile_ready`` falls at four free entries,
+so the backlog can use 11 of the 16 entries before every lane loses a beat.
+No change that revision B's spare cells can make meets 0.8 on every draw,
+revision D keeps revision B's cycle counts, and no change of revision A
+was tried for its misses, so the rate target stays open on such draws in
+all revisions, and the cycle limit in revision A.
 
 Atoms, regions and pairs
 ------------------------

@@ -51,8 +51,8 @@ resized and no change through M1. ``gb_tile`` and ``gb_cluster`` end
 SIGNOFF PASS on the mended tile, with 29 passed each, in the recorded run
 of commit ``74f5883`` (run record *Revision A's ready mend*). The benchmark
 takes 31,405 cycles at 0.8838 pairs per cycle, 144 fewer than before the
-mend, and revision A meets 0.8 pairs per cycle on all 360 legal draws of
-the pair-rate run. Power is 48.78 mW for the tile and 370.9 mW for the
+mend; over other legal draws revision A misses both targets on some (see
+*Open items*). Power is 48.78 mW for the tile and 370.9 mW for the
 cluster; slack, drop and skew are those of the table below. The same scope
 passed under the release bars from a clean clone of ``6cd4491``
 (``SIGNOFF_SCOPE=reva make release``, 21 of 21 steps), with every final DEF
@@ -218,15 +218,23 @@ Open items
 Nothing that the sign-off command checks is open. These items are outside
 it and stay open:
 
-* The pair rate over workloads other than the benchmark. Over 360 legal
-  draws of the benchmark's generator and of a cell-list builder, revisions
-  B, C and D run at 0.7761 to 0.8195 pairs per cycle and miss 0.8 on 202
-  draws (run record *Pair rate over workload draws*), against 0.8097 on the
-  benchmark. Revision A with its refined ready mend meets 0.8 on all 360
-  draws in the RTL, 0.8009 on the worst. Neither change of the kind that metal can make meets
-  0.8 on every draw. A ready from the next pair's entry count meets it on
-  every draw in revision D, but revision D keeps revision B's cycle counts,
-  so it is proposed and not built.
+* The pair rate over workloads other than the benchmark, in every
+  revision, and revision A's evaluation cycles on one of them. Over 3,000
+  legal draws of the benchmark's generator (seeds 1 to 1,000) and of a
+  cell-list builder (cell lists 1 to 2,000; run record *Pair rate over
+  workload draws*), revisions B, C and D run at 0.7706 to 0.8262 pairs per
+  cycle in the cycle model and miss 0.8 on 1,708 draws (202 of the first
+  360), against 0.8097 on the benchmark, with every evaluation within
+  36,000 cycles. Revision A with its refined ready mend runs at 0.7554 to
+  0.9045 in the RTL and misses 0.8 on 13 cell lists, and cell list 645
+  takes 36,145 cycles, above 36,000; the rule before the mend missed on 13
+  cell lists as well, and no change of revision A was tried for them. On
+  the first 360 draws revision A meets 0.8 on all, 0.8009 on the worst.
+  These ranges are those of the named draws alone. Neither change of the
+  kind that metal can make meets 0.8 on every draw of revision B. A ready
+  from the next pair's entry count meets it on every one of the first 360
+  draws in revision D, but revision D keeps revision B's cycle counts, so
+  it is proposed and not built.
 
 * Revision D's equivalence proof against revision B's RTL with every clock
   gate held open is decided for the SRAM gates only; with the lane patch's

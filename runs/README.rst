@@ -519,3 +519,11 @@ placed standard-cell area, taps and spares included.
      -
      - 0
      - 9,703.9
+   * - Pair rate and evaluation cycles over 3,000 legal workload draws: revision A in the RTL, below 0.8 on 13 cell lists and 36,145 cycles on cell list 645; revision B in the cycle model, below 0.8 on 1,708 (``pair_rate.rst``, *Further draws*)
+     - model, RTL
+     -
+     -
+     -
+     -
+     -
+     -

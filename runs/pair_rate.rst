@@ -38,6 +38,8 @@ word. The pair list is always valid and the result stream always ready.
   pair has scale code 16.
 
 A wider check adds benchmark seeds 41 to 140 and cell-list draws 21 to 220.
+*Further draws* runs both families further, to seed 1,000 and cell list
+2,000.
 
 The rate is the model's: the lowest, over the four tiles and the three
 passes, of a tile's pairs divided by the cycles from the transfer of its
@@ -98,8 +100,10 @@ of them. It is not committed.
   opened it 131 cycles early.
 
 With these corrections the model gives the RTL's pairs per cycle and
-evaluation cycles exactly on every draw and case that was simulated (see
-*RTL confirmation*). Revision B's rates do not change on any of the 360
+evaluation cycles exactly on every draw and case in the tables of *RTL
+confirmation*. It is not exact on every draw: over the 3,000 draws of
+*Further draws* the RTL's rate differs from the model's on 19 (by up to
+0.0076) and its evaluation cycles on 166. Revision B's rates do not change on any of the 360
 draws, and its evaluation cycles change on one, cell list 14, which now
 takes the RTL's 34,849 cycles instead of 34,856. Of the other figures that
 the corrections move, the first mend's median over cell lists 1 to 20 goes
@@ -231,7 +235,8 @@ Ranges over draws
 -----------------
 
 Revision D has revision B's function and runs as revision B (lock-step with
-it in the recorded runs). Every evaluation stays within 36,000 cycles.
+it in the recorded runs). Every evaluation of these 360 draws stays within
+36,000 cycles; over further draws revision A's does not (*Further draws*).
 
 .. list-table::
    :header-rows: 1
@@ -790,12 +795,199 @@ attempt 1, ``next-valid`` and ``next-group``. With eviction at allocation
 loop was not exercised": the rule works, but the case no longer reaches its
 own condition, and it would need a case that still stalls.
 
+Further draws
+-------------
+
+The 360 draws above do not bound the rate of every legal workload. Both
+families were run further, benchmark seeds 1 to 1,000 and cell lists 1 to
+2,000, 3,000 draws, for revision A, revision A before the mend and revision
+B (as which revision D runs), in the cycle model with the script of commit
+``0cabdb2`` (18 minutes with twelve processes)::
+
+    cd model && python3 pair_rate.py --bench-seeds none --cell-draws none \
+      --settings A --wide-bench-seeds 1-1000 --wide-cell-draws 1-2000 \
+      --wide-settings A,A-before-mend,B --threads 12 --misses
+
+``--misses`` lists every draw below 0.8 or above 36,000 cycles under any of
+the three settings, and each setting's draw of most cycles. Revision A's
+3,000 draws were also run on the RTL, on the bench that ``make rtl-rates``
+builds (``tb/tile_ports/ready.sh``, revision A's RTL with the ready check
+bound into every tile), with the same script (16 minutes with twelve
+processes)::
+
+    python3 model/rtl_rates.py build/rtl_rates/bench/obj/bench \
+      --draws bench:1-1000 --draws cells:1-2000 --threads 12 \
+      --out build/rtl_rates_wide
+
+Every draw ended BENCH PASS with every result beat exact and no fault of
+the ready check. The script's verdict is FAIL, because the RTL's rate
+differs from the model's on 19 draws (below). Its summary gives::
+
+    rtl_rates: 3000 draws in the RTL, worst 0.7554 (cells645), median 0.8623, best 0.9045, 13 below 0.8, 30759 to 36145 cycles, mean 32170
+    rtl_rates: evaluation cycles equal to the model's on 2834 of 3000, the model -85 to +115 on the rest
+    rtl_rates: FAIL, the rate of 2981 of 3000 draws equal to the model's
+
+Revision A's figures below are the RTL's, the others the model's.
+
+.. list-table:: 3,000 legal draws
+   :header-rows: 1
+
+   * - Revision
+     - Family (draws)
+     - Worst (draw)
+     - Median
+     - Best
+     - Below 0.8
+     - Evaluation cycles (draw of most)
+   * - A, RTL
+     - Benchmark (1-1,000)
+     - 0.8204 (922)
+     - 0.8739
+     - 0.9045
+     - 0
+     - 30,759 to 33,474 (697)
+   * - A, RTL
+     - Cell list (1-2,000)
+     - 0.7554 (645)
+     - 0.8559
+     - 0.8946
+     - 13
+     - 31,108 to 36,145 (645)
+   * - A before the mend, model
+     - Benchmark (1-1,000)
+     - 0.8267 (697)
+     - 0.8753
+     - 0.9076
+     - 0
+     - 30,691 to 33,410 (697)
+   * - A before the mend, model
+     - Cell list (1-2,000)
+     - 0.7588 (645)
+     - 0.8583
+     - 0.8968
+     - 13
+     - 31,018 to 36,005 (645)
+   * - B and D, model
+     - Benchmark (1-1,000)
+     - 0.7834 (942)
+     - 0.8037
+     - 0.8262
+     - 299
+     - 33,308 to 34,884 (942)
+   * - B and D, model
+     - Cell list (1-2,000)
+     - 0.7706 (458)
+     - 0.7965
+     - 0.8168
+     - 1,409
+     - 33,637 to 35,446 (458)
+
+Revision A falls below 0.8 on 13 cell lists, and cell list 645 takes 36,145
+cycles, above the limit of 36,000. No benchmark draw of revision A is below
+0.8 or above 33,474 cycles. These are its misses, with the other two
+settings on the same draws:
+
+.. list-table:: Revision A's misses, pairs per cycle and evaluation cycles
+   :header-rows: 1
+
+   * - Cell list
+     - A, RTL
+     - A before the mend, model
+     - B, model
+   * - 645
+     - 0.7554, 36,145
+     - 0.7588, 36,005
+     - 0.7717, 35,371
+   * - 403
+     - 0.7716, 35,357
+     - 0.7785, 35,209
+     - 0.7826, 34,954
+   * - 549
+     - 0.7744, 35,326
+     - 0.7709, 35,458
+     - 0.7824, 34,930
+   * - 1222
+     - 0.7860, 34,854
+     - 0.7893, 34,758
+     - 0.7820, 34,968
+   * - 1194
+     - 0.7906, 34,680
+     - 0.7975, 34,404
+     - 0.7800, 35,041
+   * - 921
+     - 0.7927, 34,680
+     - 0.7991, 34,440
+     - 0.7844, 34,876
+   * - 969
+     - 0.7929, 34,621
+     - 0.8065, 34,141
+     - 0.7900, 34,670
+   * - 1262
+     - 0.7960, 34,496
+     - 0.7977, 34,440
+     - 0.7932, 34,532
+   * - 573
+     - 0.7965, 34,467
+     - 0.8009, 34,305
+     - 0.7783, 35,149
+   * - 1246
+     - 0.7971, 34,382
+     - 0.8123, 33,858
+     - 0.7731, 35,339
+   * - 1871
+     - 0.7978, 34,406
+     - 0.7950, 34,514
+     - 0.7818, 35,000
+   * - 1021
+     - 0.7987, 34,396
+     - 0.8013, 34,316
+     - 0.7720, 35,351
+   * - 1534
+     - 0.7996, 34,317
+     - 0.7966, 34,425
+     - 0.7894, 34,629
+
+On these 13 draws the RTL's figures equal the model's. The rule before the
+mend also misses on 13 cell lists, nine of them the same (its others are
+374, 529, 1833 and 1566, at 0.7869 to 0.7989), and took 36,005 cycles on
+cell list 645. So the miss is older than the mend. The refined rule moves
+it: against the rule before the mend it adds four of the draws (969, 573,
+1246 and 1021), lifts the other four above 0.8, and costs cell list 645 140
+cycles more. Revision B stays within 36,000 cycles on every draw, at most
+35,446 on cell list 458. Its rate falls below 0.7761, the worst of the 360
+draws, on six cell lists: 458 (0.7706), 645 (0.7717), 1021 (0.7720), 1246
+(0.7731), 314 (0.7744) and 1781 (0.7752).
+
+The cause is revision B's (section *Cause*): committed entries wait for
+their bank's turn, the buffers fill, and each cycle in which one tile's
+ready is low costs all four lanes a beat. On cell list 645 the model's
+lanes of tiles 0 to 3 hold in 1,152, 898, 109 and 217 cycles of pass 1, and
+every tile's buffer peaks at 15 of 16 entries; on cell list 130 they hold
+in 466, 475, 446 and 407. The cell lists' regions fill the same 3 nm cube
+with 256 atoms each, so the draws differ in where the atoms lie, and with
+it in the order in which the second atoms' banks come against the eviction
+schedule. No change of revision A was tried for these draws, and none of
+the attempts above was run on them.
+
+The RTL's rate differs from the model's on 19 of the 3,000 draws, none of
+them below 0.8 in either: benchmark seeds 197, 404, 414, 470, 685, 705, 754, 773, 915
+and 922, and cell lists 301, 467, 1477, 1482, 1536, 1649, 1676, 1855 and
+1860. The model is 0.0076 high on benchmark seed 922 (0.8280 against the
+RTL's 0.8204 in 33,400 cycles) and 0.0071 low on cell list 1855 (0.8464
+against 0.8535); on the other 17 the two differ by 0.0022 or less. The
+evaluation cycles differ on 166 draws, by -85 to +115 in the model. The
+cause of these differences was not looked for, so revision B's figures
+over the further draws, which are the model's alone, may differ from its
+RTL's by as much.
+
 Conclusion
 ----------
 
 Revision A with its refined ready rule meets 0.8 on every one of the 360
 draws (worst 0.8009, median 0.8558 to 0.8723), and its benchmark figure is
-0.8838 in 31,405 cycles.
+0.8838 in 31,405 cycles. Over 3,000 draws it misses 0.8 on 13 cell lists
+(worst 0.7554, cell list 645) and 36,000 cycles on one (36,145, cell list
+645), as the rule before the mend did; both misses are listed.
 
 None of the metal changes of revision B meets 0.8 on every draw. Attempts 1
 and 2 meet it on the 60 draws of the two families (worst 0.8011 and 0.8073),
@@ -832,6 +1024,9 @@ Not run or not checked
 * The rate of the RTL was read from the testbench's ``pairs_per_cycle``. The
   other measure, 8,192 pairs over the cycles from a pass's first
   transferred beat to its end-of-pass beat, was not formed.
+* The 3,000 further draws of revision B and of revision A before the mend
+  were run in the model only, not on the RTL, and none of the three
+  attempts was run on them.
 * The cell-list draws here are this generator's. Draws of another cell-list
   builder, with other cell sizes or atom orders within a cell, were not
   run.

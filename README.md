@@ -11,9 +11,10 @@ ASAP7 at 1.067 GHz with 33 SRAM macros.
 ![Revision A, routed cluster: tiles 0 and 1, the top's region with its record and bank columns, tiles 2 and 3 mirrored](doc/images/gb_cluster_routed.png)
 
 The design is not signed off: the target of 0.8 pairs per cycle a tile is
-missed over legal workloads in revisions B, C and D (the row in
-`signoff/pending`, *Status* below), while every configuration's run of the
-sign-off command gives SIGNOFF PASS. From a clean checkout of commit `d15945d`,
+missed over legal workloads in all four revisions, and revision A takes
+36,145 cycles for an evaluation on one of them, above the limit of 36,000
+(the rows in `signoff/pending`, *Status* below), while every
+configuration's run of the sign-off command gives SIGNOFF PASS. From a clean checkout of commit `d15945d`,
 `make release` built both levels in all four revisions to GDS, ran the
 sign-off command with its release bars on revision D's two configurations
 (`gb_tile_revd` and `gb_cluster_revd`), each ending SIGNOFF PASS, ran
@@ -39,14 +40,13 @@ tile, each ending SIGNOFF PASS, in the recorded run of commit `74f5883`
 `runs/reva_mend.rst`), and again under the release bars from a clean clone
 of `6cd4491` (`SIGNOFF_SCOPE=reva make release`, 21 of 21 steps in 104 min,
 every figure within the record check's bounds and every final DEF bit for
-bit the recorded run's). The first form of the mend held ready low in the
-cycle after every stall and took two spares; its script is kept as
+bit the recorded run's). The benchmark takes 31,405 cycles at 0.8838 pairs
+per cycle. The first form of the mend held ready low in the cycle after
+every stall and took two spares; its script is kept as
 `eco/reva/first_mend.tcl`, outside the build and CI, and runs at commit
 `c3644b0` (as `flow/gb_tile/reva_mend.tcl`, by `make gb_tile-reva`), whose
 recorded run passed with 32,453 cycles at 0.8485 (run record
-`runs/reva_mend_first.rst`). The benchmark takes 31,405 cycles at 0.8838 pairs
-per cycle, and revision A meets 0.8 on all 360 legal draws of the pair-rate
-run in the RTL. No release of all revisions has been cut since the mend,
+`runs/reva_mend_first.rst`). No release of all revisions has been cut since the mend,
 and no tag names it. Revisions B, C and D are made
 from revision A before the mend, and their layouts and figures stay as
 released.
@@ -84,9 +84,11 @@ cluster: its tile is revision B's.
 |---|---|---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | revision B's tile | release run |
 | Sign-off, cluster | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | PASS, 30 passed | release run |
-| Evaluation of 32,768 pairs | at most 36,000 cycles | 31,405 | 33,911 | 33,911 | release run |
+| Evaluation of 32,768 pairs, benchmark | at most 36,000 cycles | 31,405 | 33,911 | 33,911 | release run |
+| Evaluation of 32,768 pairs over 3,000 legal draws (benchmark generator at seeds 1 to 1,000, cell lists 1 to 2,000) | at most 36,000 cycles | 30,759 to 36,145 in the RTL, above 36,000 on cell list 645 (open) | 33,308 to 35,446 in the cycle model (cell list 458 the most) | as revision B | `runs/pair_rate.rst`, *Further draws* |
 | Pair rate per tile, benchmark | at least 0.8 | 0.8838 | 0.8097 | 0.8097 | the same |
 | Pair rate per tile over 360 legal draws (benchmark generator at seeds 1 to 140, cell lists 1 to 220) | at least 0.8 | 0.8009 to 0.9014 in the RTL, none below 0.8 (`make rtl-rates` at `a0c6d2f`) | 0.7761 to 0.8195 in the cycle model matched to the RTL, below 0.8 on 202 draws (open) | as revision B | `runs/pair_rate.rst` |
+| Pair rate per tile over 3,000 legal draws (benchmark generator at seeds 1 to 1,000, cell lists 1 to 2,000) | at least 0.8 | 0.7554 (cell list 645) to 0.9045 in the RTL, below 0.8 on 13 cell lists (open) | 0.7706 (cell list 458) to 0.8262 in the cycle model, below 0.8 on 1,708 draws (open) | as revision B | `runs/pair_rate.rst`, *Further draws* |
 | Tile setup SS, TT, FF (function mode) | at least 0 | +3.6, +66.4, +96.0 ps | +1.9, +66.3, +96.1 ps | as revision B | release run |
 | Tile setup SS, TT, FF (shift mode, 10 ns) | at least 0 | +6,733, +6,814, +6,854 ps | +6,732, +6,814, +6,854 ps | as revision B | release run |
 | Tile hold SS, TT, FF (both modes) | at least 0 | +35.4, +17.4, +4.9 ps | +35.4, +17.4, +5.0 ps | as revision B | release run |
@@ -132,6 +134,7 @@ release rebuilt bit for bit.
 | Power on the workload at TT | tile at most 43.2 mW, cluster at most 330.2 mW (10% below revisions B and C) | 35.46 mW (revision B 48.0) | 243.32 mW with its tiles (revision C 366.9) | release run |
 | Evaluation of 32,768 pairs, pair rate | revision B's 33,911 cycles, 0.8097 | 33,911, 0.8097 | 33,911, 0.8097 | release run |
 | Pair rate over 360 legal draws, cycle model matched to the RTL | at least 0.8 | 0.7761 to 0.8195, below 0.8 on 202 draws (open) | the same | `runs/pair_rate.rst` |
+| Pair rate and evaluation over 3,000 legal draws (benchmark generator at seeds 1 to 1,000, cell lists 1 to 2,000), cycle model | at least 0.8, at most 36,000 cycles | 0.7706 (cell list 458) to 0.8262, below 0.8 on 1,708 draws (open); 33,308 to 35,446 cycles | the same | `runs/pair_rate.rst`, *Further draws* |
 | Setup SS, TT, FF (function mode) | at least 0 | +10.7, +71.0, +99.1 ps | +29.7, +168.5, +240.3 ps | release run |
 | Setup SS, TT, FF (shift mode, 10 ns) | at least 0 | +6,742, +6,815, +6,853 ps | +529.2, +657.0, +725.5 ps | release run |
 | Hold SS, TT, FF (both modes) | at least 0 | +27.3, +12.7, +1.9 ps | +28.6, +18.7, +10.6 ps | release run |
@@ -164,22 +167,35 @@ lock check is not applicable in a clean clone that stands apart from the
 locked limits; `signoff lock` in the working tree printed LOCK PASS for the
 limits files of `d15945d`. Release 2.0's commit is tagged `v2.0`.
 
-Open for revisions B, C and D: the pair rate over workloads other than the
-benchmark. The requirement asks each tile to sustain 0.8 pairs per cycle
-and names no workload. On the benchmark revisions B, C and D run at
-0.8097, but over 360 legal draws of the benchmark's generator and of a
-cell-list builder they run at 0.7761 to 0.8195 and miss 0.8 on 202 draws
-(`runs/pair_rate.rst`, the row in `signoff/pending`). Revision A with its
-refined ready mend runs at 0.8838 on the benchmark and at 0.8009 to 0.9014
-on the same 360 draws in the RTL, so it meets 0.8 on every one, by 0.1% on
-the worst (`make rtl-rates`). Three attempts were measured in the cycle model: the least ready and stall
-thresholds and a ready from the next update, both changes of the kind that
-metal can make (whether revision B's spares suffice was not checked), miss
-0.8 on cell list 130 (0.7888 and 0.7990), and an eviction at allocation,
-which metal cannot make, misses on one draw alone. A ready from the next
-pair's entry count meets 0.8 on all 360 draws (worst 0.8050) in revision D,
-but revision D must keep revision B's cycle counts, so it is proposed and
-not built.
+Open for all revisions: the pair rate over workloads other than the
+benchmark, and in revision A the evaluation cycles on one of them. The
+requirement asks each tile to sustain 0.8 pairs per cycle and an
+evaluation to finish within 36,000 cycles, and names no workload. The
+ranges below come from named draws of the benchmark's generator and of a
+cell-list builder (`runs/pair_rate.rst`), and other legal neighbor lists
+can fall outside them. On the benchmark revisions B, C and D run at
+0.8097, but over 3,000 legal draws (seeds 1 to 1,000, cell lists 1 to
+2,000) they run at 0.7706 to 0.8262 in the cycle model and miss 0.8 on
+1,708 of them, 202 of the first 360; every evaluation stays within 36,000
+cycles (at most 35,446). Revision A with its refined ready mend runs at
+0.8838 on the benchmark and at 0.8009 to 0.9014 on the first 360 draws in
+the RTL (`make rtl-rates`), but over the 3,000 draws, all run on the RTL,
+it runs at 0.7554 to 0.9045 and falls below 0.8 on 13 cell lists, and cell
+list 645 takes 36,145 cycles at 0.7554. The rule before the mend missed on
+13 cell lists as well, so these misses are older than the mend; no change
+of revision A was tried for them. Revision A's misses stand in one row of
+`signoff/pending`, those of revisions B, C and D in another. The cycle
+model's rate differs from the RTL's on 19 of revision A's 3,000 draws, by
+up to 0.0076, so revision B's figures over the further draws may differ
+from its RTL's by as much. Three attempts were measured in the cycle model
+on the first 360 draws: the least ready and stall thresholds and a ready
+from the next update, both changes of the kind that metal can make
+(whether revision B's spares suffice was not checked), miss 0.8 on cell
+list 130 (0.7888 and 0.7990), and an eviction at allocation, which metal
+cannot make, misses on one draw alone. A ready from the next pair's entry
+count meets 0.8 on all 360 draws (worst 0.8050) in revision D, but
+revision D must keep revision B's cycle counts, so it is proposed and not
+built.
 
 Open for revision D:
 
