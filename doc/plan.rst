@@ -107,8 +107,8 @@ The last row is the design. On the benchmark it meets both targets in both
 revisions, with a margin of 1.2% on the rate in revision B. The rate depends
 on the draw, because committed entries wait for their bank's turn and the
 banks of consecutive second atoms follow the schedule more or less well.
-The figures below come from named draws of the benchmark's generator and of
-a cell-list builder (run record *Pair rate over workload draws*); other
+The figures that follow come from named draws of the benchmark's generator
+and of a cell-list builder (run record *Pair rate over workload draws*); other
 legal lists can fall outside them. Over seeds 1 to 140 and cell lists 1 to
 220, 360 draws, revision B runs at 0.7761 to 0.8195 and misses 0.8 on 202,
 and revision A runs at 0.8009 to 0.9014 and meets 0.8 on all, in the model

@@ -10,8 +10,9 @@ loss to its cause, and measures three changes that could restore the target.
 Fourteen draws and cases of revision A and four draws of revision B and its
 changed copies were also simulated on the RTL.
 
-You reproduce every table below with one command, which takes about 16
-minutes with four processes::
+You reproduce every table below but those of *Further draws*, which give
+their own commands, with one command, which takes about 16 minutes with
+four processes::
 
     python3 model/pair_rate.py
 
